@@ -1,0 +1,28 @@
+# Leuser-PPI bank partition: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size: twice the partition's estimate of 14,000 cells
+cells = 28000
+
+[limits]
+# 3% per rail shared between the partition and the top
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# functional clock
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+# scan shift clock, on the partition's clock port in shift mode
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.20]
