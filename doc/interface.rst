@@ -1,0 +1,645 @@
+===================================
+Leuser-PPI interface specification
+===================================
+
+Overview
+========
+
+Leuser-PPI receives radar spokes on the video stream, draws them into a
+512 x 512 persistence image and sends that image to the display controller on
+the pixel stream. Settings and status travel over the chip's register ring.
+This specification gives what you see at the ports and registers, the
+arithmetic that places each sample, the partition interface, and the outcome
+wherever two requests meet on one address or resource. Names such as
+RING_NODE and PORT_CREDITS are constants of the package ``ppi_pkg``.
+
+Clocks and resets
+=================
+
+============  =========  =========  ===============================================
+clock         frequency  period     source
+============  =========  =========  ===============================================
+``core_clk``  100 MHz    10.0 ns    chip clock pad
+``vid_clk``   50 MHz     20.0 ns    sent with the video, asynchronous
+``pix_clk``   65 MHz     15.384 ns  display controller's panel timing, asynchronous
+``ring_clk``  10 MHz     100.0 ns   register ring, asynchronous
+``scan_clk``  25 MHz     40.0 ns    tester, shift mode only
+============  =========  =========  ===============================================
+
+Each clock has its own active-low reset: ``core_rst_n``, ``vid_rst_n``,
+``pix_rst_n`` and ``ring_rst_n``. A reset is asserted asynchronously and
+released through a two-flop synchronizer in its own domain, and it is held
+inactive while ``test_mode`` is high. Every clock must run while its reset is
+asserted. What each reset does alone and its minimum length are given in
+Reset of one domain.
+
+Ports
+=====
+
+==================================================================  =======  =====  ================  =====================================================
+port                                                                dir      width  clock             function
+==================================================================  =======  =====  ================  =====================================================
+``core_clk``, ``vid_clk``, ``pix_clk``, ``ring_clk``, ``scan_clk``  in       1                        clocks
+``core_rst_n``, ``vid_rst_n``, ``pix_rst_n``, ``ring_rst_n``        in       1      asynchronous      resets of the four domains
+``vid_tdata``                                                       in       8      vid_clk           one range sample or header byte a beat
+``vid_tvalid``, ``vid_tlast``, ``vid_tuser``                        in       1      vid_clk           beat valid, last sample of a spoke, header beat
+``vid_tready``                                                      out      1      vid_clk           high whenever the video receiver is out of reset
+``pix_tdata``                                                       out      16     pix_clk           four screen pixels of one row
+``pix_tvalid``, ``pix_tlast``, ``pix_tuser``                        out      1      pix_clk           beat valid, last beat of a row, first beat of a frame
+``pix_tready``                                                      in       1      pix_clk           display takes the beat
+``ring_rx_valid``, ``ring_rx_data``                                 in       1, 8   ring_clk          ring bytes from the previous node
+``ring_tx_valid``, ``ring_tx_data``                                 out      1, 8   ring_clk          ring bytes to the next node
+``test_mode``, ``scan_en``                                          in       1      static, scan_clk  scan mode and shift enable
+``scan_in``, ``scan_out``                                           in, out  12     scan_clk          scan chains
+==================================================================  =======  =====  ================  =====================================================
+
+Video stream
+============
+
+A spoke is 4 header beats with ``vid_tuser`` high, followed by 2,048 sample
+beats with ``vid_tuser`` low, the last of which has ``vid_tlast`` high. Angles
+are 16-bit, 65,536 counts a revolution, clockwise from north. The azimuth is
+relative to the bow and the heading is that of the bow from north.
+
+=====================  ========================
+beat                   ``vid_tdata``
+=====================  ========================
+0                      azimuth[7:0]
+1                      azimuth[15:8]
+2                      heading[7:0]
+3                      heading[15:8]
+4 + n, n = 0 to 2,047  range sample n, unsigned
+=====================  ========================
+
+``vid_tready`` is a register that is high whenever the video receiver is out
+of reset, so the stream is never back-pressured. Sample n is written to word
+n / 4 of the spoke buffer, bits [8 (n mod 4) + 7 : 8 (n mod 4)]. Spokes are
+written into buffers 0, 1, 0, 1 and so on, and the core releases them in the
+same order.
+
+The receiver is idle after reset and after each spoke. A beat with
+``vid_tuser`` high begins a spoke, and beats with ``vid_tuser`` low that arrive
+while it is idle are discarded without a count. A spoke whose framing is wrong
+is dropped and counted once:
+
+* A beat with ``vid_tuser`` high where a sample is expected drops the spoke in
+  progress and begins a new spoke as its header beat 0.
+* A beat with ``vid_tuser`` low in place of header beat 1, 2 or 3, a beat with
+  ``vid_tlast`` high before sample 2,047, or sample 2,047 without ``vid_tlast``
+  drops the spoke. The receiver then discards beats up to and including the
+  next beat with ``vid_tlast`` high, unless a beat with ``vid_tuser`` high comes
+  first and begins a new spoke.
+
+=========================================================================  ===========
+cause of a drop                                                            DROP_COUNT
+=========================================================================  ===========
+no free spoke buffer at header beat 0 (the whole spoke is discarded)       +1
+wrong framing as above                                                     +1
+CONTROL.convert_enable low when the spoke's setup would start              +1
+vid reset, for each spoke the core holds that has not finished converting  +1 each
+spoke partly received when ``vid_rst_n`` asserts                           not counted
+spoke begun while the receiver sees the core in reset                      not counted
+=========================================================================  ===========
+
+Pixel stream
+============
+
+A beat carries four screen pixels of one row. Pixel column 4j + i of the row
+is in ``pix_tdata[4i+3:4i]`` of beat j. A row is 128 beats and a frame is 512
+rows in raster order, row 0 at the top of the screen. ``pix_tlast`` is high on
+the last beat of each row and ``pix_tuser`` on the first beat of each frame.
+Frames follow each other. Once ``pix_tvalid`` is high, the beat is held until
+``pix_tready`` takes it. Cycles with ``pix_tvalid`` low may fall between any
+two beats.
+
+Screen pixel (c, r) of a frame shows memory pixel ((ox + c) mod 512,
+(oy + r) mod 512), where (ox, oy) is the applied origin that the frame took at
+its first beat. While CONTROL.readout_enable is low, the readout finishes the
+frame it is reading and starts no other. The readout holds before a frame
+after core reset until the full clear is finished, and during a recenter.
+
+Register ring
+=============
+
+Bytes move one a ring_clk cycle with ``ring_rx_valid`` and ``ring_tx_valid``
+high. A frame is 7 bytes on consecutive cycles. A frame starts with a valid
+byte that follows a cycle with ``ring_rx_valid`` low, or directly after the
+seventh byte of the previous frame.
+
+======  ========================================  ========================================================================
+byte    request                                   response from this node
+======  ========================================  ========================================================================
+0       node address                              RING_NODE | RING_RESPONSE (8'hD0)
+1       {write, register[6:0]}                    as received
+2       RING_STATUS_REQUEST (8'h00), not checked  RING_STATUS_OK (8'h01) or RING_STATUS_ERROR (8'h02)
+3 to 6  write data, most significant byte first   register value after the access, most significant byte first, 0 on error
+======  ========================================  ========================================================================
+
+This node's address is RING_NODE (8'h50). A frame whose byte 0 differs is
+forwarded unchanged, each byte one ring_clk cycle after it arrives. A frame
+whose byte 0 equals RING_NODE is consumed and not forwarded. When the access
+is complete, the node sends its response frame, starting within 12 ring_clk
+cycles after the last byte of the request. Reads and writes alike return the
+register's value after the access. The response has RING_STATUS_ERROR and
+data 0 when the register is not in the map or the core is in reset. A frame
+that breaks off before its seventh byte is dropped if it was addressed to this
+node. The ring master keeps at most one request to this node outstanding and
+sends no other frame until the response has passed, so a forwarded frame never
+meets a response.
+
+Registers
+=========
+
+All registers are 32 bits. Shadow registers are written over the ring and
+take effect through COMMIT.
+
+====  ============  =============  =====================================================================================================  =============
+addr  name          access         fields                                                                                                 reset
+====  ============  =============  =====================================================================================================  =============
+0x00  ID            RO             identification                                                                                         32'h5050_4901
+0x01  CONTROL       RW, immediate  [0] convert_enable, [1] readout_enable                                                                 3
+0x02  COMMIT        WO, reads 0    any write copies the whole shadow set into the committed set
+0x03  ORIGIN        RW, shadow     [8:0] ox, [24:16] oy, the memory pixel at screen (0, 0)                                                0
+0x04  OFFSET        RW, shadow     [15:0] x, [31:16] y, off-center offset from screen (256, 256), signed pixels with 4 fraction bits      0
+0x05  TRANSLATION   RW, shadow     [15:0] x, [31:16] y, own-ship translation since the last recenter, signed pixels with 4 fraction bits  0
+0x06  RANGE_STEP    RW, shadow     [15:0] screen pixels a sample, unsigned with 16 fraction bits, [16] north_up (bearing adds heading)    32'h0000_4000
+0x07  GAP           RW, shadow     [10:0] first sample index that also gets a gap-fill update                                             1024
+0x08  INTENSITY     RW, shadow     [7:0] threshold                                                                                        16
+0x09  DECAY         RW, shadow     [15:0] interval in units of 65,536 core cycles (0 = no decay), [19:16] step                            0
+0x0A  STATUS        RO             [0] walker busy, [1] clear running, [2] all partitions idle, [3] recenter pending
+0x0B  SPOKE_COUNT   RO             spokes converted since core reset                                                                      0
+0x0C  DROP_COUNT    RO             spokes dropped since core reset                                                                        0
+0x0D  SPOKE_CYCLES  RO             [15:0] conversion cycles of the last spoke, [31:16] largest since core reset                           0
+====  ============  =============  =====================================================================================================  =============
+
+The committed set resets to the same values as the shadow set. A read of a
+shadow register returns the shadow value. Bits outside the fields are not
+stored and read as 0. A write to a read-only register changes nothing and is
+answered with RING_STATUS_OK and the register's value. Addresses 0x0E to 0x7F
+are answered with RING_STATUS_ERROR. SPOKE_COUNT and DROP_COUNT wrap, and the
+fields of SPOKE_CYCLES saturate at 65,535.
+
+STATUS bit 0 is high while a spoke is being walked or waits set up for the
+walker. Bit 1 is high from the request of a full or band clear until the clear
+is finished. Bit 2 is high when every partition's ``bank_idle`` is high and the
+update switch is empty. Bit 3 (recenter pending) is high while the committed
+ORIGIN differs from the applied origin.
+
+The conversion cycles of a spoke are counted from the cycle of the walker's
+first spoke RAM read for that spoke to the cycle after its last update is
+taken by the update switch, or after its last sample if it sends no update.
+A spoke that waited for a clear before its walk is left out of
+SPOKE_CYCLES[31:16].
+
+Settings commit
+===============
+
+Ring writes to ORIGIN, OFFSET, TRANSLATION, RANGE_STEP, GAP, INTENSITY and
+DECAY change the shadow set only. A write to COMMIT copies the whole shadow
+set into the committed set in one core cycle. When two commits come before a
+spoke's setup, the later one wins.
+
+===============================================  ========================================================
+settings                                         take effect
+===============================================  ========================================================
+CONTROL                                          in the core cycle of the write
+OFFSET, TRANSLATION, RANGE_STEP, GAP, INTENSITY  with the first spoke whose setup starts after the commit
+ORIGIN                                           at the recenter that the commit starts
+DECAY                                            at the commit
+===============================================  ========================================================
+
+The setup of a spoke starts when the spoke has been handed to the core and
+the walker has taken the previous spoke, or at once if the walker is idle. At
+that moment the setup latches one complete committed set, which travels with
+the spoke to the walker. A spoke therefore never sees part of a commit. The
+testbench knows the time of a commit only between the last byte of the COMMIT
+request and the first byte of its response. A spoke whose setup starts inside
+that window may get the old set or the new one, and in either case gets it
+whole.
+
+While a recenter is pending, the setup latches no new set and each spoke
+reuses the set that the setup holds. The recenter loads that held set when it
+starts its band clear (see Recentering), so the held set's origin is always
+the applied origin, and a spoke's translation and origin always come from one
+commit.
+
+A spoke whose set differs from the previous spoke's in RANGE_STEP[15:0] or
+north_up requires a full clear, which runs just before that spoke is walked.
+After core reset the previous set is taken to be the reset values.
+
+Conversion
+==========
+
+The arithmetic below is exact. The reference model and the RTL follow it bit
+for bit. ``>>>`` is an arithmetic shift (floor), and products are signed.
+sin and cos are TRIG_BITS = 18 bits with 16 fraction bits.
+
+Seed or recursion
+-----------------
+
+The bearing is b = (azimuth + (north_up ? heading : 0)) mod 2^16 and
+d = b - b_prev as a signed 16-bit difference, b_prev being the previous
+spoke's bearing. Spokes are numbered from 0 in the order they are set up
+since the last core or vid reset. The CORDIC seeds (c, s) for a spoke when
+one of these holds:
+
+* it is the first spoke after a core reset or a vid reset,
+* the walker has been idle, with no spoke set up, for 65,536 consecutive core
+  cycles (standby),
+* \|d\| > 32,
+* its number mod 64 is 0.
+
+::
+
+    CORDIC seed
+      q = b[15:14]
+      x = 39797    y = 0    z = b[13:0] << 8            angle units of 2^-24 revolution
+      for i = 0 to 15
+        if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+        else:       x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+      (c, s) = (x, y) for q = 0, (-y, x) for q = 1, (-x, -y) for q = 2, (y, -x) for q = 3
+
+    ATAN[i] = round(atan(2^-i) / (2 pi) * 2^24)
+            = 2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
+              10430, 5215, 2608, 1304, 652, 326, 163, 81
+
+    recursion, |d| <= 32
+      C[k] = round(cos(2 pi k / 65536) * 2^16)    S[k] = round(sin(2 pi k / 65536) * 2^16)    k = -32 to 32
+      c' = (c * C[d] - s * S[d]) >>> 16
+      s' = (s * C[d] + c * S[d]) >>> 16
+
+Rounding is to the nearest integer, halves up. C[0] = 65536 and S[0] = 0, so
+a step with d = 0 leaves (c, s) unchanged.
+
+Error bound
+-----------
+
+The error of c and s against the exact cosine and sine is at most 165 LSB of
+2^-16 (2.5 x 10^-3). The seed is within 29 LSB, because the angle left
+after 16 iterations is at most ATAN[15] (2.0 LSB), the floors of 16
+iterations add at most 26.5 LSB through a gain below 1.17, and the start
+value adds 0.3 LSB. A recursion step with truncating arithmetic adds at most
+2.12 LSB to the error vector (1.41 LSB from the two floors and 0.71 LSB from
+the rounded table), and the rotation keeps the earlier error. A seed is followed by at most 63
+steps and the gap vector takes one more, so the bound is 29 + 64 x 2.12,
+with a small allowance for the gain of the table entries. The reference
+model checks the bound over full revolutions at several step sizes and across
+bearing jumps and dropped spokes. Its worst case is 94.4 LSB, and the seed
+alone is within 11.2 LSB over all 65,536 bearings. At the reset range step of
+0.25 pixels a sample, the bound moves the last sample by at most 1.3 pixels.
+
+Gap, step vectors and origin
+----------------------------
+
+::
+
+    g   = d >>> 1                     g = 0 after a seed, so the gap lane is off for that spoke
+    cg  = (c * C[-g] - s * S[-g]) >>> 16
+    sg  = (s * C[-g] + c * S[-g]) >>> 16
+
+    step = RANGE_STEP[15:0], unsigned
+    dx  = (step * s) >>> 16           dy  = -((step * c) >>> 16)
+    gdx = (step * sg) >>> 16          gdy = -((step * cg) >>> 16)
+
+    X0  = (256 << 16) + (OFFSET.x << 12) + (TRANSLATION.x << 12)
+    Y0  = (256 << 16) + (OFFSET.y << 12) + (TRANSLATION.y << 12)
+
+Screen x runs right and y runs down. OFFSET and TRANSLATION are sign-extended.
+dx, dy, gdx, gdy, X0, Y0 and the accumulators are ACC_BITS = 28-bit two's
+complement values with 16 fraction bits, and every sum wraps modulo 2^28. As
+long as OFFSET plus TRANSLATION stays within 1,750 pixels of zero on each
+axis, no wrapped position falls inside the window. The gap lane is enabled
+when g is not 0. Note that d = 1 gives g = 0 and no gap lane, while d = -1
+gives g = -1 and a gap lane on the previous spoke's bearing.
+
+Walk
+----
+
+::
+
+    for n = 0 to 2047
+      X  = X0 + n * dx     Y  = Y0 + n * dy        by accumulation, modulo 2^28
+      GX = X0 + n * gdx    GY = Y0 + n * gdy
+      primary lane at (X >>> 16, Y >>> 16)
+      gap lane at (GX >>> 16, GY >>> 16), only when the gap lane is enabled and n >= GAP
+      a lane at screen pixel (sx, sy) counts only if 0 <= sx <= 511 and 0 <= sy <= 511
+      its memory pixel is ((sx + ox) mod 512, (sy + oy) mod 512)
+      v = 0 if sample[n] < threshold, else max(1, sample[n] >> 4)
+      each counting lane sends (memory pixel, v) when v is not 0
+
+(ox, oy) is the applied origin in force while the spoke is walked. When both
+lanes name one memory pixel, one update with the larger value is sent. Both
+lanes carry the same sample, so the values are equal. Updates of one spoke
+reach the switch in sample order.
+
+Addressing
+==========
+
+======================  =============================================
+quantity                rule
+======================  =============================================
+partition               p = 2 (y mod 2) + (x mod 2)
+local coordinates       u = x >> 1, v = y >> 1, each 0 to 255
+word column and nibble  k = u >> 4, nibble = u mod 16
+macro                   m = (k + v) mod 4
+macro address           4 v + (k >> 2), 10 bits
+word tag                {m[1:0], address[9:0]}, TAG_BITS = 12
+nibble in a word        nibble i is bits [4i+3:4i] of the 64-bit word
+======================  =============================================
+
+The mapping is one-to-one, and horizontally or vertically neighbouring words
+of one partition lie in different macros.
+
+Partition interface
+===================
+
+============================  =======  ====================  ===============================================================================
+port                          dir      width                 meaning
+============================  =======  ====================  ===============================================================================
+``core_clk``, ``core_rst_n``  in       1                     clock, and the top's synchronized core reset
+``test_mode``, ``scan_en``    in       1                     scan control, ``scan_en`` drives the clock gates' test enable
+``scan_in``, ``scan_out``     in, out  BANK_SCAN_CHAINS = 2  scan chains, ``scan_out`` tied low in RTL
+``upd_valid``                 in       1                     update present
+``upd_word``                  in       12                    word tag
+``upd_nibble``                in       4                     nibble in the word
+``upd_value``                 in       4                     pixel value, merged by max-hold
+``upd_credit``                out      1                     one update FIFO entry freed
+``swp_valid``                 in       1                     sweep operation present
+``swp_op``                    in       2                     SWP_DECAY (0), SWP_CLEAR_NIBBLES (1), SWP_CLEAR_WORDS (2)
+``swp_word``                  in       12                    word tag, of which CLEAR_WORDS uses only the address [9:0]
+``swp_arg``                   in       16                    DECAY [3:0] step, CLEAR_NIBBLES nibble mask, CLEAR_WORDS [3:0] macro mask
+``swp_credit``                out      1                     one sweep FIFO entry freed
+``rd_valid``                  in       1                     readout read request
+``rd_word``                   in       12                    word tag
+``rd_credit``                 out      1                     one read FIFO entry freed
+``rd_resp_valid``             out      1                     read data returned, in request order
+``rd_resp_data``              out      64                    the word as the macro holds it
+``bank_idle``                 out      1                     all input FIFOs empty, no entry in FILL, no dirty entry, no macro write pending
+============================  =======  ====================  ===============================================================================
+
+Every input is registered inside the partition before use, and every output
+leaves from a register. The top registers the other end of each port in the
+spine. CLEAR_WORDS clears the given address in every macro whose bit is set in
+the mask, and CLEAR_NIBBLES zeroes the masked nibbles of one word.
+
+Credits
+-------
+
+Each of ``upd_``, ``swp_`` and ``rd_`` has an input FIFO of PORT_CREDITS = 4
+entries in the partition, and the top holds one credit for each free entry.
+The rules are the same for all three ports:
+
+* After core reset the top holds 4 credits and the FIFO is empty.
+* The top sends an operation by holding ``*_valid`` high for one cycle with its
+  fields, which spends one credit. It never sends without a credit. There is
+  no ready signal, and the partition takes every valid cycle.
+* The partition pulses ``*_credit`` for one cycle each time it removes an entry
+  from that FIFO, at most once a cycle. Each pulse returns one credit, and the
+  count never exceeds 4.
+* All 4 credits home means that the FIFO is empty and nothing is in flight on
+  that port.
+* The readout sends a read only when it holds a credit and has room for one
+  more response. Responses come in request order, one a cycle at most, with
+  no back-pressure.
+
+A send without a credit, a credit pulse with nothing to return, and a
+response that finds no room are protocol errors. ``bank_idle`` passes through
+the partition's output register and the spine's register, so sweep control
+counts it only when it is seen high 2 or more cycles after the last credit of
+interest has come home.
+
+Combining buffer
+================
+
+The combining buffer is fully associative with COMBINE_ENTRIES entries, a
+parameter of ``ppi_bank`` that is fixed in the design plan. An entry holds a word tag, 16 nibbles, a set
+of pending nibbles, a dirty flag and a state, FREE, FILL (read issued) or
+OPEN. The buffer accepts one operation a cycle from its input FIFOs, and an
+update goes ahead of a waiting decay.
+
+1. Lookup, merge and allocation complete in one cycle, so the next operation
+   on the same word in the following cycle sees the result.
+2. An update that hits an OPEN entry merges by max-hold and marks the entry
+   dirty. An update that hits a FILL entry merges into the pending nibbles.
+   When the fill returns, each nibble becomes the larger of the read nibble
+   and the pending one.
+3. A decay or a CLEAR_NIBBLES that hits a FILL entry waits until the entry is
+   OPEN. On an OPEN entry a decay subtracts the step from every nibble with a
+   floor of 0, and a clear zeroes the masked nibbles.
+4. A whole-word clear that hits an entry makes it OPEN, zero and dirty at
+   once, and the fill data is discarded. A whole-word clear that misses writes
+   zeros straight to the macro without a fill, so a partition can clear four
+   words a cycle.
+5. A miss allocates a FREE entry in the same cycle and issues the read. With no
+   FREE entry the input stalls. Least recently used clean OPEN entries are
+   freed ahead of need.
+6. A dirty entry is written back within 8 cycles of its first merge, apart from
+   waiting for its macro port. It then stays OPEN and clean, and a later hit
+   merges into it and schedules another write.
+7. Each macro port serves one access a cycle. Write-backs, clear writes and
+   fills go before readout reads, in an order the partition chooses among
+   themselves. A read at the head of the read FIFO waits at most 3 cycles for
+   its macro port, after which it takes the next cycle of that port.
+8. The readout sees memory only, so an update becomes visible to it once it
+   has been written back.
+
+The partition behaves as if every accepted operation were applied to a flat
+image in the order in which the buffer accepts them.
+
+Decay and clear
+===============
+
+Decay
+-----
+
+When DECAY.interval is N > 0, a decay sweep starts every N x 65,536 core
+cycles. The timer counts from core reset or from the commit that changed the
+interval, and it restarts at each expiry. A sweep sends SWP_DECAY with
+DECAY.step, read at the sweep start, for each of the 4,096 words of every
+partition. Each pixel p becomes max(0, p - step). If the timer expires while
+a decay sweep or a clear is running, the new sweep starts when that one ends,
+and at most one expiry is held.
+
+Clears
+------
+
+A full clear sets every pixel to 0, as SWP_CLEAR_WORDS with macro mask 4'hF
+for addresses 0 to 1023 in every partition. It runs after core reset before
+the first spoke and the first frame, before a spoke that requires it (see
+Settings commit), and at a recenter that shifts an axis by 256. A full clear
+before a spoke does not hold the readout.
+
+A band clear sets to 0 the memory pixels that a recenter brings into the
+window, and nothing else. With the applied origin (ox, oy) and the new one
+(ox', oy'), the shift on each axis is Dx = ((ox' - ox + 256) mod 512) - 256
+and Dy likewise, each from -256 to 255. A shift of -256 on either axis gives
+a full clear instead. Otherwise the band is
+
+* memory columns ox to ox + Dx - 1 (mod 512) in every row when Dx > 0, or
+  ox' to ox - 1 when Dx < 0,
+* memory rows oy to oy + Dy - 1 (mod 512) in every column when Dy > 0, or
+  oy' to oy - 1 when Dy < 0.
+
+Sweep control sends CLEAR_NIBBLES for words partly inside the band and
+CLEAR_WORDS where an address lies inside it in all four macros.
+
+A clear never overtakes an update that was queued before it. Every clear runs
+this sequence:
+
+1. The walker is held at a spoke boundary.
+2. Clears are sent only when both lanes are idle, the switch queues and
+   boundary registers are empty and all ``upd_`` credits are home.
+3. The clear is finished when all its operations have been sent, all ``swp_``
+   credits are home and every partition has then shown ``bank_idle`` high.
+4. The walker is released.
+
+Recentering
+===========
+
+A commit whose ORIGIN differs from the applied origin starts a recenter and
+sets STATUS bit 3. Conversion keeps the old origin, and the set in force
+before the commit, until the readout ends its current frame. The walker and
+the readout then switch origins together:
+
+1. The readout stops at the end of its frame, or at once if it is already
+   stopped, and all its reads return. It holds there.
+2. The setup starts no new spoke. The walker finishes the spokes already set
+   up and is held at the next spoke boundary.
+3. The setup latches the committed set as its held set, and the band between
+   the applied origin and that set's origin is cleared as above.
+4. That origin becomes the applied origin of both the walker and the readout
+   in one cycle.
+5. The readout and the setup are released. The next frame and the next spoke
+   both use the new origin.
+
+In standby the walker is already at a spoke boundary, so the new origin is
+applied at the end of the current frame. A commit that comes after step 3
+has begun is not part of this recenter. If it changes ORIGIN again, STATUS
+bit 3 stays high after step 4 and a further recenter follows at the end of
+the next frame.
+
+Where requests meet
+===================
+
+===========================================================  ===============================================================================================================
+requests                                                     outcome
+===========================================================  ===============================================================================================================
+both lanes of one sample on one pixel                        one update with the larger value
+both lanes on one partition, different pixels                both queued and applied, the walker stalls only when the queue is full, order free
+updates on one word                                          max-hold per nibble, order free
+update and decay on one word                                 order free, the pixel ends at max(p, v) - s or max(p - s, v), floored at 0
+update and clear on one word                                 cannot meet, updates queued before the clear are applied first and updates of later spokes after it
+decay and clear on one word                                  in the order sent on ``swp_``, a cleared nibble ends at 0 either way
+write-back or fill against a readout read on one macro port  write-back and fill first, the read waits at most 3 cycles at the head of its FIFO
+readout read and an update not yet written back              the beat shows the value before or after the update
+readout and a full clear for a range or orientation change   each pixel of the frame shows its value before or after the clear
+ring write to a shadow register during a spoke               no effect until COMMIT
+CONTROL.convert_enable cleared during a spoke                the spoke being walked or set up completes, later spokes are dropped and counted
+COMMIT while a spoke is walked                               the spoke keeps its set, the next spoke set up takes the new one
+COMMIT during a spoke's setup                                the spoke gets the set latched when its setup started, whole, and a clear it requires runs just before its walk
+COMMIT during a frame                                        the frame is unaffected, a new origin waits for the frame's end
+recenter                                                     both origins switch between frames and between spokes, after the band clear
+spoke arriving with both buffers busy                        dropped whole and counted
+decay timer expiring during a sweep or clear                 the sweep starts when the other ends
+ring request while the core is in reset                      RING_STATUS_ERROR with data 0
+===========================================================  ===============================================================================================================
+
+Reset of one domain
+===================
+
+No port accepts a transfer while the logic behind it is in reset. Each
+crossing carries a synchronized in-reset flag in each direction through two
+stages. A received toggle or Gray pointer passes through two more destination
+stages than the flag, so the flag always blocks it first. While one side sees
+the other side's flag, it returns its own toggles and pointers toward that
+side to their reset values, returns the crossing to its empty state, and
+takes the received toggles as they stand without acting on them.
+
+core_rst_n
+----------
+
+Every core_clk register of the top and of the four partitions is reset. The
+shadow and committed sets, CONTROL and the counters return to their reset
+values, the combining buffers lose their entries and the credits return to 4.
+The macros keep their contents until the full clear, and their enables fall
+at the first core_clk edge. Across the crossings, the video receiver frees
+both spoke buffers and discards the spoke it is receiving, both pixel FIFO
+pointers are held at zero, and the ring node answers every request with
+RING_STATUS_ERROR. A beat already offered on the pixel stream stays until it
+is taken, and ``pix_tvalid`` then stays low until the first frame after the
+full clear. After release the sweep control runs the full clear, and the first
+spoke is seeded.
+
+vid_rst_n
+---------
+
+``vid_tready`` is low and beats are ignored. The spoke being received is lost.
+The core frees both spoke buffers and drops every spoke it holds that has not
+finished converting, counting each. Updates that such a spoke has already
+sent stay in the image, so after a dropped walk each pixel lies between its
+value without that spoke and with it. The spoke setup returns to its state
+after reset, so the next spoke is number 0 and is seeded.
+
+pix_rst_n
+---------
+
+``pix_tvalid``, ``pix_tlast`` and ``pix_tuser`` are low and ``pix_tready`` is
+ignored. The core side holds both FIFO pointers at zero and abandons the frame
+it was reading. When it sees the pixel side out of reset it starts a new
+frame, which counts as a frame boundary for a pending recenter.
+
+ring_rst_n
+----------
+
+``ring_tx_valid`` is low, and bytes arriving on ``ring_rx_data`` are neither
+forwarded nor answered. A request whose toggle reached the core before the flag may be
+carried out, but no response is sent for it. Registers keep their values.
+
+Minimum lengths
+---------------
+
+A flag reaches the destination within 3 of its cycles, a toggle or Gray
+pointer within 5, and the destination acts one cycle later. A reset is held
+for at least 8 cycles of the slowest clock of the domains it must clear,
+which covers those 6 destination cycles and the 2-cycle release in its own
+domain.
+
+==============  ====================  ========  ===============================================
+reset           clocks it must clear  minimum   in cycles
+==============  ====================  ========  ===============================================
+``core_rst_n``  core, vid, pix, ring  800 ns    80 core_clk, 40 vid_clk, 52 pix_clk, 8 ring_clk
+``vid_rst_n``   vid, core             160 ns    8 vid_clk, 16 core_clk
+``pix_rst_n``   pix, core             123.1 ns  8 pix_clk, 13 core_clk
+``ring_rst_n``  ring, core            800 ns    8 ring_clk, 80 core_clk
+==============  ====================  ========  ===============================================
+
+First access after a reset
+--------------------------
+
+==============  =======================================================================================================================================================
+reset           first access and its outcome
+==============  =======================================================================================================================================================
+``core_rst_n``  a ring request starting 4 or more ring_clk cycles after the reset rises gets a normal response, an earlier one may get RING_STATUS_ERROR
+``core_rst_n``  a spoke whose header beat 0 comes 5 or more vid_clk cycles after the reset rises is converted after the full clear
+``vid_rst_n``   ``vid_tready`` rises within 4 vid_clk cycles after the reset rises, and a spoke beginning at that beat is received
+``pix_rst_n``   the first beat offered after the reset carries ``pix_tuser``
+``ring_rst_n``  a frame is received when ``ring_rx_valid`` is low at the fourth ring_clk edge after the reset rises and its first byte comes at the fifth edge or later
+==============  =======================================================================================================================================================
+
+Scan
+====
+
+In the func mode ``test_mode`` and ``scan_en`` are low. In the shift mode both
+are high, the clock mux at the root of every domain selects ``scan_clk``, and
+the resets are held inactive. The top has TOP_SCAN_CHAINS = 12 chains.
+
+================================  =============================================
+``scan_in`` / ``scan_out`` index  chain
+================================  =============================================
+0 to 3                            the top's own chains
+4 + 2b + i                        chain i (0 or 1) of ``u_bank<b>``, b = 0 to 3
+================================  =============================================
+
+The chains are stitched by location and ordered by clock tree, with a lockup
+latch where a chain crosses trees. ``scan_out`` is tied low in RTL and
+connected by scan insertion.
