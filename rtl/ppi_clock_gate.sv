@@ -1,0 +1,19 @@
+// Clock gate wrapper
+
+module ppi_clock_gate
+  import ppi_pkg::*;
+(
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gated_clk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_enable)
+  );
+
+endmodule

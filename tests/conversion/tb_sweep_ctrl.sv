@@ -1,0 +1,375 @@
+// Sweep control testbench
+
+module tb_sweep_ctrl;
+  import ppi_pkg::*;
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [8:0] origin_x = '0;
+  logic [8:0] origin_y = '0;
+  logic [15:0] decay_interval = '0;
+  logic [3:0] decay_step = '0;
+  logic [8:0] applied_x;
+  logic [8:0] applied_y;
+  logic walker_hold;
+  logic walker_busy = 1'b0;
+  logic clear_request = 1'b0;
+  logic clear_done;
+  logic readout_hold;
+  logic readout_stopped = 1'b0;
+  logic switch_empty = 1'b1;
+  logic [3:0] swp_valid;
+  logic [3:0][1:0] swp_op;
+  logic [3:0][11:0] swp_word;
+  logic [3:0][15:0] swp_arg;
+  logic [3:0] swp_credit = '0;
+  logic [3:0] bank_idle = '1;
+  logic clear_busy;
+  logic recenter_pending;
+
+  logic [3:0] image [4][4096][16];
+  logic [29:0] bank_fifo [4][$];
+  int quiet [4];
+  int errors = 0;
+  int operations [4];
+  int clear_operations [4];
+  bit walker_running = 1'b0;
+  bit walks_enabled = 1'b0;
+  int walk_left = 0;
+  int empty_delay = 0;
+  int stop_delay = 0;
+  int service_percent = 70;
+  bit corrupt = $test$plusargs("corrupt");
+
+  always #5 core_clk = ~core_clk;
+
+  ppi_sweep_ctrl dut (.*);
+
+  // partitions: apply each operation to the image, return credits, report idle late
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      swp_credit[p] <= 1'b0;
+      quiet[p]++;
+      if (swp_valid[p]) begin
+        if (bank_fifo[p].size() == PORT_CREDITS) begin
+          $display("FAIL partition %0d sweep FIFO overflow", p);
+          errors++;
+        end
+        bank_fifo[p].push_back({swp_op[p], swp_word[p], swp_arg[p]});
+        operations[p]++;
+        if (swp_op[p] != SWP_DECAY) clear_operations[p]++;
+        if (swp_op[p] != SWP_DECAY && (walker_busy || walker_running)) begin
+          $display("FAIL clear sent to partition %0d while the walker runs", p);
+          errors++;
+        end
+      end
+      if (bank_fifo[p].size() != 0 && $urandom_range(99) < service_percent) begin
+        logic [29:0] op;
+        op = bank_fifo[p].pop_front();
+        apply(p, op[29:28], op[27:16], op[15:0]);
+        swp_credit[p] <= 1'b1;
+        quiet[p] = 0;
+      end
+      bank_idle[p] <= (bank_fifo[p].size() == 0) && (quiet[p] >= 3);
+    end
+  end
+
+  task automatic apply(input int p, input logic [1:0] op, input logic [11:0] word, input logic [15:0] argument);
+    case (op)
+      SWP_DECAY: begin
+        for (int n = 0; n < 16; n++) begin
+          image[p][word][n] = (image[p][word][n] > argument[3:0]) ? image[p][word][n] - argument[3:0] : 4'd0;
+        end
+      end
+      SWP_CLEAR_NIBBLES: begin
+        for (int n = 0; n < 16; n++) begin
+          if (argument[n]) image[p][word][n] = 4'd0;
+        end
+      end
+      default: begin
+        for (int m = 0; m < 4; m++) begin
+          if (argument[m]) begin
+            for (int n = 0; n < 16; n++) begin
+              image[p][{2'(m), word[9:0]}][n] = 4'd0;
+            end
+          end
+        end
+      end
+    endcase
+  endtask
+
+  // walker: starts walks only while not held and finishes the one it runs
+  always @(posedge core_clk) begin
+    if (walker_running) begin
+      walk_left--;
+      if (walk_left == 0) begin
+        walker_running = 1'b0;
+        empty_delay = 5;
+      end
+    end else if (walks_enabled && !walker_hold && $urandom_range(99) < 5) begin
+      walker_running = 1'b1;
+      walk_left = $urandom_range(50, 400);
+    end
+    walker_busy <= walker_running;
+    if (empty_delay > 0) empty_delay--;
+    switch_empty <= !walker_running && (empty_delay == 0);
+  end
+
+  // readout: stops at a frame end some time after the hold
+  always @(posedge core_clk) begin
+    if (!readout_hold) begin
+      readout_stopped <= 1'b0;
+      stop_delay = $urandom_range(20, 300);
+    end else if (stop_delay > 0) begin
+      stop_delay--;
+    end else begin
+      readout_stopped <= 1'b1;
+    end
+  end
+
+  // check the order of holds and origin changes
+  logic [8:0] applied_x_before;
+  logic [8:0] applied_y_before;
+  logic clear_done_before = 1'b0;
+  logic held_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if ({applied_x, applied_y} != {applied_x_before, applied_y_before}) begin
+        if (!held_before) begin
+          $display("FAIL origin changed while readout or walker could run");
+          errors++;
+        end
+        for (int p = 0; p < 4; p++) begin
+          if (bank_fifo[p].size() != 0 || quiet[p] < 3) begin
+            $display("FAIL origin changed with partition %0d still busy", p);
+            errors++;
+          end
+        end
+      end
+      if (walker_hold && !readout_stopped && recenter_pending && dut.state != 3'd0 && !dut.job_reset) begin
+        $display("FAIL walker held for a recenter before the readout stopped");
+        errors++;
+      end
+      if (clear_done && clear_done_before) begin
+        $display("FAIL clear_done longer than one cycle");
+        errors++;
+      end
+    end
+    applied_x_before <= applied_x;
+    applied_y_before <= applied_y;
+    clear_done_before <= clear_done;
+    held_before <= readout_stopped && walker_hold && !walker_busy;
+  end
+
+  task automatic fill(input logic [3:0] value);
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 4096; w++) begin
+        for (int n = 0; n < 16; n++) begin
+          image[p][w][n] = value;
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [3:0] pixel(input int x, input int y);
+    int p;
+    int u;
+    int v;
+    int k;
+    int m;
+    int address;
+    p = 2 * (y % 2) + (x % 2);
+    u = x >> 1;
+    v = y >> 1;
+    k = u >> 4;
+    m = (k + v) % 4;
+    address = 4 * v + (k >> 2);
+    return image[p][m * 1024 + address][u % 16];
+  endfunction
+
+  // a memory column is exposed when its screen column leaves 0..511 under the shift
+  function automatic bit exposed(input int position, input int old_origin, input int shift);
+    int screen;
+    if (shift == -256) return 1'b1;
+    screen = (position - old_origin + 512) % 512;
+    return (screen - shift < 0) || (screen - shift > 511);
+  endfunction
+
+  function automatic int signed_shift(input int from, input int to);
+    int shift;
+    shift = (to - from + 512) % 512;
+    return (shift >= 256) ? shift - 512 : shift;
+  endfunction
+
+  task automatic wait_idle(input int limit);
+    int cycles = 0;
+    while ((clear_busy || recenter_pending) && cycles < limit) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    repeat (3) @(posedge core_clk);
+    if (clear_busy || recenter_pending) begin
+      $display("FAIL sweep control still busy after %0d cycles", limit);
+      errors++;
+    end
+  endtask
+
+  task automatic recenter(input int new_x, input int new_y);
+    int old_x;
+    int old_y;
+    int shift_x;
+    int shift_y;
+    int wrong;
+    int cleared;
+    int start;
+    old_x = applied_x;
+    old_y = applied_y;
+    shift_x = signed_shift(old_x, new_x);
+    shift_y = signed_shift(old_y, new_y);
+    fill(4'hF);
+    for (int p = 0; p < 4; p++) clear_operations[p] = 0;
+    @(negedge core_clk);
+    origin_x = 9'(new_x);
+    origin_y = 9'(new_y);
+    start = $time;
+    repeat (3) @(posedge core_clk);
+    wait_idle(100000);
+    if (applied_x != 9'(new_x) || applied_y != 9'(new_y)) begin
+      $display("FAIL origin (%0d, %0d) not applied", new_x, new_y);
+      errors++;
+    end
+    if (corrupt) image[1][7][3] = 4'd0;
+    wrong = 0;
+    cleared = 0;
+    for (int x = 0; x < 512; x++) begin
+      for (int y = 0; y < 512; y++) begin
+        bit want;
+        logic [3:0] got;
+        want = exposed(x, old_x, shift_x) || exposed(y, old_y, shift_y);
+        got = pixel(x, y);
+        if (got != (want ? 4'd0 : 4'hF)) begin
+          if (wrong < 5) $display("FAIL (%0d, %0d) -> (%0d, %0d): pixel (%0d, %0d) is %0d", old_x, old_y, new_x, new_y, x, y, got);
+          wrong++;
+        end
+        if (want) cleared++;
+      end
+    end
+    errors += wrong;
+    $display("sweep: recenter (%0d, %0d) -> (%0d, %0d), shift (%0d, %0d): %0d pixels cleared, %0d operations a partition, %0d ns",
+             old_x, old_y, new_x, new_y, shift_x, shift_y, cleared, clear_operations[0], ($time - start));
+  endtask
+
+  initial begin
+    fill(4'hF);
+    repeat (5) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    if (!walker_hold || !readout_hold || !clear_busy) begin
+      $display("FAIL holds not raised after reset");
+      errors++;
+    end
+
+    $display("sweep: full clear after reset");
+    wait_idle(20000);
+    if (walker_hold || readout_hold) begin
+      $display("FAIL holds still raised after the reset clear");
+      errors++;
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 4096; w++) begin
+        for (int n = 0; n < 16; n++) begin
+          if (image[p][w][n] != 4'd0) begin
+            if (errors < 5) $display("FAIL partition %0d word %h nibble %0d not cleared", p, w, n);
+            errors++;
+          end
+        end
+      end
+      if (clear_operations[p] != 1024) begin
+        $display("FAIL partition %0d got %0d clear operations", p, clear_operations[p]);
+        errors++;
+      end
+    end
+
+    $display("sweep: band clears with the walker running");
+    walks_enabled = 1'b1;
+    recenter(10, 0);
+    recenter(0, 0);
+    recenter(500, 0);
+    recenter(20, 0);
+    recenter(20, 300);
+    recenter(20, 44);
+    recenter(1, 1);
+    recenter(2, 2);
+    recenter(511, 511);
+    recenter(0, 0);
+    recenter(3, 7);
+    recenter(200, 450);
+    recenter(456, 450);
+    recenter(456, 194);
+    recenter(457, 195);
+    recenter(457 + 255 - 512, 195 - 255 + 512);
+    recenter(457 + 255 - 512, 195 - 255 + 512);
+    for (int i = 0; i < 8; i++) begin
+      recenter($urandom_range(511), $urandom_range(511));
+    end
+
+    $display("sweep: clear on request");
+    walks_enabled = 1'b0;
+    repeat (500) @(posedge core_clk);
+    fill(4'hF);
+    @(negedge core_clk);
+    clear_request = 1'b1;
+    while (!clear_done) @(posedge core_clk);
+    @(negedge core_clk);
+    clear_request = 1'b0;
+    if (walker_hold) begin
+      $display("FAIL walker held for a requested clear");
+      errors++;
+    end
+    wait_idle(1000);
+    for (int x = 0; x < 512; x++) begin
+      for (int y = 0; y < 512; y++) begin
+        if (pixel(x, y) != 4'd0) errors++;
+      end
+    end
+
+    $display("sweep: decay every 65,536 cycles");
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 4096; w++) begin
+        for (int n = 0; n < 16; n++) begin
+          image[p][w][n] = 4'((w + n + p) % 16);
+        end
+      end
+      operations[p] = 0;
+    end
+    decay_step = 4'd3;
+    decay_interval = 16'd1;
+    walks_enabled = 1'b1;
+    repeat (65536 + 6000) @(posedge core_clk);
+    decay_interval = 16'd0;
+    walks_enabled = 1'b0;
+    repeat (100) @(posedge core_clk);
+    for (int p = 0; p < 4; p++) begin
+      if (operations[p] != 4096) begin
+        $display("FAIL partition %0d got %0d decay operations", p, operations[p]);
+        errors++;
+      end
+      for (int w = 0; w < 4096; w++) begin
+        for (int n = 0; n < 16; n++) begin
+          int initial_value;
+          initial_value = (w + n + p) % 16;
+          if (image[p][w][n] != 4'((initial_value > 3) ? initial_value - 3 : 0)) errors++;
+        end
+      end
+    end
+
+    if (errors == 0) begin
+      $display("PASS tb_sweep_ctrl");
+    end else begin
+      $display("FAIL tb_sweep_ctrl: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
