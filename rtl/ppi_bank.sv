@@ -300,18 +300,21 @@ module ppi_bank
   );
 
   // gate enables
-  // The macro clock also runs through reset so that launch enables fall on an
-  // edge, and one cycle after each read so that its capture register loads.
+  // The macro clock runs while a launch enable is high, so the enable always
+  // falls on an edge, also in reset. It runs one cycle after each read so
+  // that the capture register loads.
   assign buffer_enable = buffer_busy;
-  assign macro_enable = ~core_rst_n | buffer_macro_work | read_head_valid | |ram_enable | |read_pending;
+  assign macro_enable = buffer_macro_work | read_head_valid | |ram_enable | |read_pending;
   assign readout_enable = read_head_valid | readout_busy;
 
   // register outputs on the free-running clock
+  // A write still in the launch registers reaches its macro at the edge that
+  // raises bank_idle, so it needs no term of its own.
   logic idle_next;
 
   assign idle_next = ~upd_valid_q & ~swp_valid_q & ~rd_valid_q
                      & ~update_head_valid & ~sweep_head_valid & ~read_head_valid
-                     & buffer_settled & ~|(ram_enable & ram_write);
+                     & buffer_settled;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -69,7 +69,6 @@ module ppi_bank_combine
   entry_set_t           entry_allocated;
   entry_set_t           entry_open;
   entry_set_t           entry_dirty;
-  entry_set_t           entry_fill_busy;
   entry_set_t           entry_used;
 
   // operation register
@@ -293,13 +292,17 @@ module ppi_bank_combine
   // Each use sets a flag. The victim is the first clean entry without it, and
   // when every clean entry has it the flags are cleared for another pass.
   // Entries on the current operation's address are skipped, so a stalled
-  // operation cannot hold the only victim.
+  // operation cannot hold the only victim. A word clear can open an entry
+  // whose fill is still in flight. That entry is clean three cycles after
+  // its allocation at the earliest and can be allocated again only in the
+  // cycle its stale fill lands, which the still-set open flag discards. A
+  // longer fill pipeline would need a per-entry fill flag here.
   entry_set_t reclaim_eligible;
   entry_set_t reclaim_fresh;
   entry_set_t reclaim;
   logic       used_age;
 
-  assign reclaim_eligible = entry_allocated & entry_open & ~entry_dirty & ~entry_fill_busy
+  assign reclaim_eligible = entry_allocated & entry_open & ~entry_dirty
                             & ~({ENTRIES{op_valid}} & address_match);
   assign reclaim_fresh = reclaim_eligible & ~entry_used;
   assign reclaim = {ENTRIES{few_free}} & first_set(reclaim_fresh);
@@ -469,13 +472,11 @@ module ppi_bank_combine
       entry_allocated <= '0;
       entry_open <= '0;
       entry_dirty <= '0;
-      entry_fill_busy <= '0;
       entry_used <= '0;
     end else begin
       entry_allocated <= allocate | (entry_allocated & ~reclaim);
       entry_open <= ~allocate & (entry_open | clear_write | fill_apply);
       entry_dirty <= merge_write | allocate | clear_write | (entry_dirty & ~write_pick);
-      entry_fill_busy <= allocate | (entry_fill_busy & ~fill_apply);
       entry_used <= merge_write | allocate | clear_write | (entry_used & ~{ENTRIES{used_age}});
     end
   end
@@ -498,8 +499,10 @@ module ppi_bank_combine
   end
 
   // report activity for the clock gates and bank_idle
-  assign busy = update_valid | sweep_valid | op_valid | |entry_dirty | |entry_fill_busy | |zero_valid;
+  // The buffer clock must run until every fill has landed, because a frozen
+  // fill stage would resume later against an entry that was reused.
+  assign busy = update_valid | sweep_valid | op_valid | |entry_dirty | request_valid | |stage_valid | |zero_valid;
   assign macro_work = request_valid | |entry_dirty | |zero_valid;
-  assign settled = ~op_valid & ~|entry_dirty & ~|entry_fill_busy & ~|zero_valid;
+  assign settled = ~op_valid & ~|entry_dirty & ~request_valid & ~|stage_valid & ~|zero_valid;
 
 endmodule

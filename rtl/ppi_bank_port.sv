@@ -54,10 +54,12 @@ module ppi_bank_port
     end
   end
 
-  // zero writes take the cleared data word
+  // send zeros for a zero write
   assign write_data_next = write_data & {WORD_BITS{write_request}};
 
-  // launch registers, no reset: the enable falls on a clock edge only
+  // launch the access
+  // These registers have no reset, so a core reset moves a macro pin only at
+  // a clock edge.
   always_ff @(posedge clk) begin
     macro_enable <= enable_next;
     macro_write <= write_next;

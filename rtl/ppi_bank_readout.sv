@@ -36,11 +36,11 @@ module ppi_bank_readout
   assign read_address = head_word[MACRO_ADDR_BITS-1:0];
   assign head_pop = |read_grant;
 
-  // count cycles lost at the head
-  // After two lost cycles the read blocks new fills, zero writes and
+  // mark a head read that lost its port
+  // After two lost cycles the read blocks new misses, zero writes and
   // write-backs on its macro, so it is granted by its fourth cycle at the
-  // head. The block is registered as a macro set to keep the FIFO read mux
-  // out of the write-back pick.
+  // head. The block is registered per macro to keep the FIFO read mux out of
+  // the write-back pick.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_lost <= 1'b0;
