@@ -118,8 +118,11 @@ module ppi_bank
   logic [TAG_BITS-1:0]   read_head_word;
   logic                  read_pop;
 
+  // The update FIFO covers the credit loop's round trip of about six cycles, so
+  // a burst to one partition runs at one update a cycle.
   ppi_bank_fifo #(
-    .WIDTH (UPDATE_WIDTH)
+    .WIDTH (UPDATE_WIDTH),
+    .DEPTH (UPDATE_CREDITS)
   ) u_update_fifo (
     .write_clk   (core_clk),
     .read_clk    (buffer_clk),
@@ -309,11 +312,12 @@ module ppi_bank
 
   // register outputs on the free-running clock
   // A write still in the launch registers reaches its macro at the edge that
-  // raises bank_idle, so it needs no term of its own.
+  // raises bank_idle, so it needs no term of its own. Readout reads change no
+  // word and are left out, so a clear can finish under full readout traffic.
   logic idle_next;
 
-  assign idle_next = ~upd_valid_q & ~swp_valid_q & ~rd_valid_q
-                     & ~update_head_valid & ~sweep_head_valid & ~read_head_valid
+  assign idle_next = ~upd_valid_q & ~swp_valid_q
+                     & ~update_head_valid & ~sweep_head_valid
                      & buffer_settled;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -20,6 +20,7 @@ package ppi_pkg;
   localparam int MACRO_ADDR_BITS = 10;
   localparam int TAG_BITS = 12;
   localparam int PORT_CREDITS = 4;
+  localparam int UPDATE_CREDITS = 8;
 
   // angles: 65,536 counts a revolution
   localparam int ANGLE_BITS = 16;

@@ -12,7 +12,6 @@ module ppi_readout
   input  logic                               readout_hold,
   input  logic [IMAGE_BITS-1:0]              origin_x,
   input  logic [IMAGE_BITS-1:0]              origin_y,
-  output logic                               frame_boundary,
   output logic                               readout_stopped,
 
   output logic [BANKS-1:0]                   rd_valid,
@@ -44,7 +43,6 @@ module ppi_readout
     .readout_hold    (readout_hold),
     .origin_x        (origin_x),
     .origin_y        (origin_y),
-    .frame_boundary  (frame_boundary),
     .readout_stopped (readout_stopped),
     .rd_valid        (rd_valid),
     .rd_word         (rd_word),

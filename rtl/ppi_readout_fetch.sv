@@ -10,7 +10,6 @@ module ppi_readout_fetch
   input  logic                               readout_hold,
   input  logic [IMAGE_BITS-1:0]              origin_x,
   input  logic [IMAGE_BITS-1:0]              origin_y,
-  output logic                               frame_boundary,
   output logic                               readout_stopped,
 
   output logic [BANKS-1:0]                   rd_valid,
@@ -88,9 +87,7 @@ module ppi_readout_fetch
     if (!core_rst_n) begin
       readout_stopped <= 1'b1;
       draining <= 1'b0;
-      frame_boundary <= 1'b0;
     end else begin
-      frame_boundary <= draining & drained;
       if (frame_start) begin
         readout_stopped <= 1'b0;
         draining <= 1'b0;

@@ -21,8 +21,10 @@ module ppi_regs
 
   output logic                          convert_enable,
   output logic                          readout_enable,
-  output logic [IMAGE_BITS-1:0]         origin_x,
-  output logic [IMAGE_BITS-1:0]         origin_y,
+  output logic                          recenter_request,
+  output logic [IMAGE_BITS-1:0]         staged_origin_x,
+  output logic [IMAGE_BITS-1:0]         staged_origin_y,
+  input  logic                          settings_load,
   output logic [15:0]                   offset_x,
   output logic [15:0]                   offset_y,
   output logic [15:0]                   translation_x,
@@ -106,7 +108,7 @@ module ppi_regs
   // Open the register clock for requests, answers and counter events, and during reset so that
   // every register sees an edge while its reset is asserted.
   assign regs_clock_enable = core_in_reset | request_strobe | acknowledge_strobe | spoke_count_increment |
-                             drop_count_increment | spoke_done;
+                             drop_count_increment | spoke_done | settings_load;
 
   // decode the address
   logic write_strobe;
@@ -188,7 +190,56 @@ module ppi_regs
     end
   end
 
-  // committed set, copied whole at COMMIT
+  // A commit that moves the origin waits in the staged set until sweep control loads it, so that
+  // every spoke set up before the recenter keeps the set in force before that commit. A load and
+  // a commit in one cycle act in that order.
+  logic                         commit_strobe;
+  logic [IMAGE_BITS-1:0]        origin_x;
+  logic [IMAGE_BITS-1:0]        origin_y;
+  logic [IMAGE_BITS-1:0]        loaded_origin_x;
+  logic [IMAGE_BITS-1:0]        loaded_origin_y;
+  logic                         origin_move;
+  logic [15:0]                  staged_offset_x;
+  logic [15:0]                  staged_offset_y;
+  logic [15:0]                  staged_translation_x;
+  logic [15:0]                  staged_translation_y;
+  logic [15:0]                  staged_range_step;
+  logic                         staged_north_up;
+  logic [SAMPLE_INDEX_BITS-1:0] staged_gap_start;
+  logic [SAMPLE_BITS-1:0]       staged_threshold;
+
+  assign commit_strobe = write_strobe & (request_register == REG_COMMIT);
+  assign loaded_origin_x = settings_load ? staged_origin_x : origin_x;
+  assign loaded_origin_y = settings_load ? staged_origin_y : origin_y;
+  assign origin_move = (shadow_origin_x != loaded_origin_x) | (shadow_origin_y != loaded_origin_y);
+
+  // stage a commit that moves the origin
+  always_ff @(posedge regs_gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      recenter_request <= 1'b0;
+    end else if (commit_strobe) begin
+      recenter_request <= origin_move;
+    end else if (settings_load) begin
+      recenter_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge regs_gated_clk) begin
+    if (commit_strobe & origin_move) begin
+      staged_origin_x <= shadow_origin_x;
+      staged_origin_y <= shadow_origin_y;
+      staged_offset_x <= shadow_offset_x;
+      staged_offset_y <= shadow_offset_y;
+      staged_translation_x <= shadow_translation_x;
+      staged_translation_y <= shadow_translation_y;
+      staged_range_step <= shadow_range_step;
+      staged_north_up <= shadow_north_up;
+      staged_gap_start <= shadow_gap_start;
+      staged_threshold <= shadow_threshold;
+    end
+  end
+
+  // committed set, from a commit that keeps the origin or from the staged set at a load
   always_ff @(posedge regs_gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       origin_x <= '0;
@@ -201,9 +252,7 @@ module ppi_regs
       north_up <= 1'b0;
       gap_start <= GAP_RESET;
       threshold <= THRESHOLD_RESET;
-      decay_interval <= '0;
-      decay_step <= '0;
-    end else if (write_strobe & (request_register == REG_COMMIT)) begin
+    end else if (commit_strobe & ~origin_move) begin
       origin_x <= shadow_origin_x;
       origin_y <= shadow_origin_y;
       offset_x <= shadow_offset_x;
@@ -214,6 +263,26 @@ module ppi_regs
       north_up <= shadow_north_up;
       gap_start <= shadow_gap_start;
       threshold <= shadow_threshold;
+    end else if (settings_load) begin
+      origin_x <= staged_origin_x;
+      origin_y <= staged_origin_y;
+      offset_x <= staged_offset_x;
+      offset_y <= staged_offset_y;
+      translation_x <= staged_translation_x;
+      translation_y <= staged_translation_y;
+      range_step <= staged_range_step;
+      north_up <= staged_north_up;
+      gap_start <= staged_gap_start;
+      threshold <= staged_threshold;
+    end
+  end
+
+  // decay settings take effect at every commit
+  always_ff @(posedge regs_gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      decay_interval <= '0;
+      decay_step <= '0;
+    end else if (commit_strobe) begin
       decay_interval <= shadow_decay_interval;
       decay_step <= shadow_decay_step;
     end
@@ -261,7 +330,7 @@ module ppi_regs
       REG_GAP: read_value = {21'd0, shadow_gap_start};
       REG_INTENSITY: read_value = {24'd0, shadow_threshold};
       REG_DECAY: read_value = {12'd0, shadow_decay_step, shadow_decay_interval};
-      REG_STATUS: read_value = {28'd0, recenter_pending, &bank_idle, clear_busy, walker_busy};
+      REG_STATUS: read_value = {28'd0, recenter_pending, (&bank_idle) & switch_empty, clear_busy, walker_busy};
       REG_SPOKE_COUNT: read_value = spoke_count;
       REG_DROP_COUNT: read_value = drop_count;
       REG_SPOKE_CYCLES: read_value = {cycles_max, cycles_last};

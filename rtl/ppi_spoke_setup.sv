@@ -20,6 +20,7 @@ module ppi_spoke_setup
 
   // control and committed settings
   input  logic                                convert_enable,
+  input  logic                                setup_hold,
   input  logic [15:0]                         offset_x,
   input  logic [15:0]                         offset_y,
   input  logic [15:0]                         translation_x,
@@ -47,10 +48,10 @@ module ppi_spoke_setup
   // buffer read out by the walker
   input  logic                                buffer_release,
 
-  // status counters
+  // status
+  output logic                                setup_busy,
   output logic                                spoke_count_increment,
-  output logic                                drop_count_increment,
-  output logic                                spoke_seeded
+  output logic                                drop_count_increment
 );
 
   localparam int OPERAND_B_BITS = 9;
@@ -58,6 +59,7 @@ module ppi_spoke_setup
   localparam logic signed [15:0] RECURSION_LIMIT = 16'sd32;
   localparam int RELEASE_SPACING = 7;
   localparam logic [15:0] SCREEN_CENTER = 16'h1000;
+  localparam logic [15:0] RANGE_STEP_RESET = 16'h4000;
 
   typedef enum logic [2:0] {
     BUFFER_FREE,
@@ -122,7 +124,9 @@ module ppi_spoke_setup
   logic          walking_index;
   logic          candidate_valid;
   logic          candidate;
+  logic          setup_due;
   logic          setup_start;
+  logic          setup_refused;
   logic          setup_finish;
   logic          accept;
   logic [1:0]    discarded;
@@ -146,13 +150,11 @@ module ppi_spoke_setup
   logic [7:0]                    gap_sine_magnitude;
   logic                          far_turn;
   logic                          seed;
-  logic                          seeded;
   logic [5:0]                    spoke_index;
   logic [15:0]                   step;
   logic                          step_north_up;
   logic [15:0]                   previous_step;
   logic                          previous_north_up;
-  logic                          previous_valid;
   logic [7:0]                    turn_sine;
   logic [7:0]                    gap_sine;
   logic                          turn_negative;
@@ -194,16 +196,23 @@ module ppi_spoke_setup
   assign candidate = (buffer_state[oldest] == BUFFER_FULL) ? oldest : !oldest;
   assign walking_index = (buffer_state[1] == BUFFER_WALK);
 
-  assign setup_start = candidate_valid && (phase == PHASE_IDLE) && !desc_valid && !vid_reset_seen;
+  // Test convert_enable when the setup would start, and drop the spoke then if it is low.
+  assign setup_due = candidate_valid && (phase == PHASE_IDLE) && !desc_valid && !vid_reset_seen && !setup_hold;
+  assign setup_start = setup_due && convert_enable;
+  assign setup_refused = setup_due && !convert_enable;
+  assign setup_busy = (phase != PHASE_IDLE) || desc_valid;
   assign setup_finish = (phase == PHASE_JOBS) && (job == 3'd7) && (job_step == 3'd4);
   assign accept = desc_valid && desc_ready;
   assign release_now = (buffer_state[oldest] == BUFFER_DONE) && (release_holdoff == '0) && !vid_reset_seen;
   assign holding = (buffer_state[0] != BUFFER_FREE) || (buffer_state[1] != BUFFER_FREE) || orphan;
 
-  // count spokes that a video reset discards
+  // Count every spoke that a video reset catches before its walk ends as dropped, the walk it leaves
+  // running included, so that walk is not counted again as converted.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      discarded[i] = vid_reset_seen && ((buffer_state[i] == BUFFER_FULL) || (buffer_state[i] == BUFFER_SETUP) || (buffer_state[i] == BUFFER_READY));
+      discarded[i] = vid_reset_seen && ((buffer_state[i] == BUFFER_FULL) || (buffer_state[i] == BUFFER_SETUP) ||
+                                        (buffer_state[i] == BUFFER_READY) ||
+                                        ((buffer_state[i] == BUFFER_WALK) && !buffer_release));
     end
   end
 
@@ -219,15 +228,15 @@ module ppi_spoke_setup
         end else begin
           case (buffer_state[i])
             BUFFER_FREE: begin
-              if (arrival && (arrival_index == 1'(i)) && convert_enable) begin
+              if (arrival && (arrival_index == 1'(i))) begin
                 buffer_state[i] <= BUFFER_FULL;
-              end else if (arrival && (arrival_index == 1'(i))) begin
-                buffer_state[i] <= BUFFER_DONE;
               end
             end
             BUFFER_FULL: begin
               if (setup_start && (candidate == 1'(i))) begin
                 buffer_state[i] <= BUFFER_SETUP;
+              end else if (setup_refused && (candidate == 1'(i))) begin
+                buffer_state[i] <= BUFFER_DONE;
               end
             end
             BUFFER_SETUP: begin
@@ -306,9 +315,9 @@ module ppi_spoke_setup
       idle_cycles <= '0;
       standby <= 1'b0;
     end else begin
-      drops_pending <= drops_pending + 3'(vid_drop) + 3'(arrival && !convert_enable) + 3'(discarded[0]) + 3'(discarded[1]) - 3'(drops_pending != '0);
+      drops_pending <= drops_pending + 3'(vid_drop) + 3'(setup_refused) + 3'(discarded[0]) + 3'(discarded[1]) - 3'(drops_pending != '0);
       drop_count_increment <= (drops_pending != '0);
-      spoke_count_increment <= buffer_release;
+      spoke_count_increment <= buffer_release && !orphan;
       if (holding) begin
         idle_cycles <= '0;
       end else if (idle_cycles != 16'hFFFF) begin
@@ -510,10 +519,9 @@ module ppi_spoke_setup
       desc_y0 <= offset_y + translation_y + SCREEN_CENTER;
       desc_gap_start <= gap_start;
       desc_threshold <= threshold;
-      desc_clear_first <= previous_valid && ((range_step != previous_step) || (north_up != previous_north_up));
+      desc_clear_first <= (range_step != previous_step) || (north_up != previous_north_up);
     end
     if (phase == PHASE_DECIDE) begin
-      seeded <= seed;
       turn_sine <= turn_sine_magnitude;
       gap_sine <= gap_sine_magnitude;
       turn_negative <= turn[6];
@@ -554,26 +562,28 @@ module ppi_spoke_setup
     end
   end
 
-  // commit the recursion state when the walker takes the spoke
+  // Commit the recursion state when the walker takes the spoke. A video reset restarts the
+  // numbering, so the next spoke is seeded.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cosine <= '0;
       sine <= '0;
       bearing_previous <= '0;
-      previous_step <= '0;
+      previous_step <= RANGE_STEP_RESET;
       previous_north_up <= 1'b0;
-      previous_valid <= 1'b0;
       spoke_index <= '0;
-      spoke_seeded <= 1'b0;
-    end else if (accept) begin
-      cosine <= next_cosine;
-      sine <= next_sine;
-      bearing_previous <= bearing;
-      previous_step <= step;
-      previous_north_up <= step_north_up;
-      previous_valid <= 1'b1;
-      spoke_index <= spoke_index + 6'd1;
-      spoke_seeded <= seeded;
+    end else begin
+      if (accept) begin
+        cosine <= next_cosine;
+        sine <= next_sine;
+        bearing_previous <= bearing;
+        previous_step <= step;
+        previous_north_up <= step_north_up;
+        spoke_index <= spoke_index + 6'd1;
+      end
+      if (vid_reset_seen) begin
+        spoke_index <= '0;
+      end
     end
   end
 

@@ -7,15 +7,21 @@ module ppi_sweep_ctrl
   input  logic                                core_clk,
   input  logic                                core_rst_n,
 
-  // committed settings
-  input  logic [IMAGE_BITS-1:0]               origin_x,
-  input  logic [IMAGE_BITS-1:0]               origin_y,
+  // staged origin and decay settings from the registers
+  input  logic                                recenter_request,
+  input  logic [IMAGE_BITS-1:0]               staged_origin_x,
+  input  logic [IMAGE_BITS-1:0]               staged_origin_y,
+  output logic                                settings_load,
   input  logic [15:0]                         decay_interval,
   input  logic [3:0]                          decay_step,
 
   // applied origin to the walker and the readout
   output logic [IMAGE_BITS-1:0]               applied_x,
   output logic [IMAGE_BITS-1:0]               applied_y,
+
+  // spoke setup
+  output logic                                setup_hold,
+  input  logic                                setup_busy,
 
   // walker
   output logic                                walker_hold,
@@ -48,6 +54,7 @@ module ppi_sweep_ctrl
 
   typedef enum logic [2:0] {
     SWEEP_IDLE,
+    SWEEP_FINISH,
     SWEEP_DRAIN,
     SWEEP_SEND,
     SWEEP_CREDITS,
@@ -59,18 +66,21 @@ module ppi_sweep_ctrl
   sweep_state_t          state_next;
   logic                  job_reset;
   logic                  job_recenter;
+  logic                  recenter_active;
+  logic                  recenter_applied;
   logic                  serve_request;
   logic [IMAGE_BITS-1:0] target_x;
   logic [IMAGE_BITS-1:0] target_y;
-  logic [IMAGE_BITS-1:0] applied_x_next;
-  logic [IMAGE_BITS-1:0] applied_y_next;
   logic [IMAGE_BITS-1:0] shift_x;
   logic [IMAGE_BITS-1:0] shift_y;
   logic [1:0]            settle_count;
   logic [BANKS-1:0]      idle_seen;
   logic [BANKS-1:0]      bank_idle_held;
   logic                  drained;
+  logic                  spokes_done;
+  logic                  recenter_ready;
   logic                  finish;
+  logic                  recenter_finish;
   logic                  new_request;
 
   // band handed to the engines
@@ -82,11 +92,13 @@ module ppi_sweep_ctrl
   logic [IMAGE_BITS-1:0] row_count;
 
   // decay timer
+  logic [15:0]           interval_seen;
   logic [15:0]           prescale;
   logic [15:0]           interval_count;
   logic                  decay_pending;
   logic                  decay_start;
   logic [3:0]            decay_amount;
+  logic                  decay_allowed;
   logic [BANKS-1:0]      decay_running;
   logic [BANKS-1:0]      clear_running;
   logic [BANKS-1:0]      credits_home;
@@ -95,18 +107,37 @@ module ppi_sweep_ctrl
   // A request stays high for one cycle after clear_done, so it is not taken again then.
   assign new_request = clear_request && !clear_done;
   assign drained = !walker_busy && switch_empty;
+  assign spokes_done = drained && !setup_busy;
   assign finish = (state == SWEEP_CHECK) && ((idle_seen | bank_idle_held) == '1);
+  assign recenter_finish = finish && job_recenter;
+
+  // The readout gets one cycle to start a frame after each recenter, so a recenter staged meanwhile waits for that frame's end.
+  assign recenter_ready = recenter_request && readout_stopped && !recenter_applied;
+
+  // The staged set is loaded in the cycle the band is latched, so the registers and the band see the same origin.
+  assign settings_load = (state == SWEEP_FINISH) && !new_request && recenter_request && spokes_done;
 
   // The shift is read modulo 512 in the shorter direction, so the band lies between the old and new origin.
-  assign shift_x = origin_x - applied_x;
-  assign shift_y = origin_y - applied_y;
+  assign shift_x = staged_origin_x - applied_x;
+  assign shift_y = staged_origin_y - applied_y;
 
   always_comb begin
     state_next = state;
     case (state)
       SWEEP_IDLE: begin
-        if (new_request || (recenter_pending && readout_stopped)) begin
+        if (new_request) begin
           state_next = SWEEP_DRAIN;
+        end else if (recenter_active || recenter_ready) begin
+          state_next = SWEEP_FINISH;
+        end
+      end
+      SWEEP_FINISH: begin
+        if (new_request) begin
+          state_next = SWEEP_DRAIN;
+        end else if (settings_load) begin
+          state_next = SWEEP_SEND;
+        end else if (!recenter_request) begin
+          state_next = SWEEP_IDLE;
         end
       end
       SWEEP_DRAIN: begin
@@ -137,15 +168,14 @@ module ppi_sweep_ctrl
     endcase
   end
 
-  assign applied_x_next = (finish && job_recenter) ? target_x : applied_x;
-  assign applied_y_next = (finish && job_recenter) ? target_y : applied_y;
-
   // run the clear sequence
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= SWEEP_DRAIN;
       job_reset <= 1'b1;
       job_recenter <= 1'b0;
+      recenter_active <= 1'b0;
+      recenter_applied <= 1'b0;
       serve_request <= 1'b0;
       walker_hold <= 1'b1;
       readout_hold <= 1'b1;
@@ -164,24 +194,39 @@ module ppi_sweep_ctrl
       clear_busy <= (state_next != SWEEP_IDLE);
       clear_done <= 1'b0;
       clear_start <= 1'b0;
+      recenter_applied <= recenter_finish;
       bank_idle_held <= bank_idle;
-      applied_x <= applied_x_next;
-      applied_y <= applied_y_next;
-      recenter_pending <= (origin_x != applied_x_next) || (origin_y != applied_y_next);
-      readout_hold <= ((job_reset || job_recenter) && !finish) || (origin_x != applied_x_next) || (origin_y != applied_y_next);
+      recenter_pending <= recenter_request || job_recenter;
+      readout_hold <= (job_reset && !finish) || (recenter_active && !recenter_finish) ||
+                      (recenter_request && !recenter_applied && !recenter_finish);
+      if (recenter_finish) begin
+        applied_x <= target_x;
+        applied_y <= target_y;
+      end
       case (state)
         SWEEP_IDLE: begin
           if (new_request) begin
             serve_request <= 1'b1;
-          end else if (recenter_pending && readout_stopped) begin
+          end else if (recenter_ready) begin
+            recenter_active <= 1'b1;
+          end
+        end
+        SWEEP_FINISH: begin
+          if (new_request) begin
+            serve_request <= 1'b1;
+          end else if (settings_load) begin
             job_recenter <= 1'b1;
             walker_hold <= 1'b1;
+            clear_start <= 1'b1;
+            clear_full <= (shift_x == HALF_TURN) || (shift_y == HALF_TURN);
+          end else if (!recenter_request) begin
+            recenter_active <= 1'b0;
           end
         end
         SWEEP_DRAIN: begin
           if (drained) begin
             clear_start <= 1'b1;
-            clear_full <= !job_recenter || clear_request || (shift_x == HALF_TURN) || (shift_y == HALF_TURN);
+            clear_full <= 1'b1;
             serve_request <= serve_request || clear_request;
           end
         end
@@ -200,6 +245,9 @@ module ppi_sweep_ctrl
             job_reset <= 1'b0;
             job_recenter <= 1'b0;
             walker_hold <= 1'b0;
+            if (job_recenter) begin
+              recenter_active <= 1'b0;
+            end
           end
         end
         default: begin
@@ -208,21 +256,27 @@ module ppi_sweep_ctrl
     end
   end
 
+  assign setup_hold = recenter_active;
+
   // latch the target origin and the band
   always_ff @(posedge core_clk) begin
-    if ((state == SWEEP_DRAIN) && drained) begin
-      target_x <= origin_x;
-      target_y <= origin_y;
-      column_first <= shift_x[IMAGE_BITS-1] ? origin_x : applied_x;
+    if (settings_load) begin
+      target_x <= staged_origin_x;
+      target_y <= staged_origin_y;
+      column_first <= shift_x[IMAGE_BITS-1] ? staged_origin_x : applied_x;
       column_count <= shift_x[IMAGE_BITS-1] ? -shift_x : shift_x;
-      row_first <= shift_y[IMAGE_BITS-1] ? origin_y : applied_y;
+      row_first <= shift_y[IMAGE_BITS-1] ? staged_origin_y : applied_y;
       row_count <= shift_y[IMAGE_BITS-1] ? -shift_y : shift_y;
     end
   end
 
-  // count decay intervals of 65,536 cycles
+  // Decay runs beside the walker while a recenter waits for its spokes, and pauses during a clear.
+  assign decay_allowed = (state == SWEEP_IDLE) || (state == SWEEP_FINISH);
+
+  // count decay intervals of 65,536 cycles, from the commit that changed the interval
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      interval_seen <= '0;
       prescale <= '0;
       interval_count <= '0;
       decay_pending <= 1'b0;
@@ -230,13 +284,14 @@ module ppi_sweep_ctrl
       decay_amount <= '0;
     end else begin
       decay_start <= 1'b0;
-      if (decay_interval == '0) begin
+      interval_seen <= decay_interval;
+      if ((decay_interval == '0) || (decay_interval != interval_seen)) begin
         prescale <= '0;
         interval_count <= '0;
       end else begin
         prescale <= prescale + 16'd1;
       end
-      if ((decay_interval != '0) && (prescale == 16'hFFFF)) begin
+      if ((decay_interval != '0) && (decay_interval == interval_seen) && (prescale == 16'hFFFF)) begin
         if ((interval_count + 16'd1) >= decay_interval) begin
           interval_count <= '0;
           decay_pending <= 1'b1;
@@ -244,7 +299,7 @@ module ppi_sweep_ctrl
           interval_count <= interval_count + 16'd1;
         end
       end
-      if (decay_pending && (state == SWEEP_IDLE) && (decay_running == '0)) begin
+      if (decay_pending && decay_allowed && (decay_running == '0)) begin
         decay_start <= 1'b1;
         decay_pending <= 1'b0;
         decay_amount <= decay_step;
@@ -261,7 +316,7 @@ module ppi_sweep_ctrl
       .core_rst_n    (core_rst_n),
       .decay_start   (decay_start),
       .decay_step    (decay_amount),
-      .decay_hold    (state != SWEEP_IDLE),
+      .decay_hold    (!decay_allowed),
       .clear_start   (clear_start),
       .clear_full    (clear_full),
       .column_first  (column_first),

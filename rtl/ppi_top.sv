@@ -198,8 +198,10 @@ module ppi_top
   // registers and committed settings
   logic                             convert_enable;
   logic                             readout_enable;
-  logic [IMAGE_BITS-1:0]            origin_x;
-  logic [IMAGE_BITS-1:0]            origin_y;
+  logic                             recenter_request;
+  logic [IMAGE_BITS-1:0]            staged_origin_x;
+  logic [IMAGE_BITS-1:0]            staged_origin_y;
+  logic                             settings_load;
   logic [15:0]                      offset_x;
   logic [15:0]                      offset_y;
   logic [15:0]                      translation_x;
@@ -222,6 +224,7 @@ module ppi_top
 
   // status between the conversion units
   logic                             walker_busy;
+  logic                             spoke_pending;
   logic                             spoke_done;
   logic [15:0]                      spoke_cycles;
   logic                             spoke_waited;
@@ -249,8 +252,10 @@ module ppi_top
     .acknowledge_data      (acknowledge_data),
     .convert_enable        (convert_enable),
     .readout_enable        (readout_enable),
-    .origin_x              (origin_x),
-    .origin_y              (origin_y),
+    .recenter_request      (recenter_request),
+    .staged_origin_x       (staged_origin_x),
+    .staged_origin_y       (staged_origin_y),
+    .settings_load         (settings_load),
     .offset_x              (offset_x),
     .offset_y              (offset_y),
     .translation_x         (translation_x),
@@ -261,7 +266,7 @@ module ppi_top
     .threshold             (threshold),
     .decay_interval        (decay_interval),
     .decay_step            (decay_step),
-    .walker_busy           (walker_busy),
+    .walker_busy           (spoke_pending),
     .clear_busy            (clear_busy),
     .recenter_pending      (recenter_pending),
     .bank_idle             (bank_idle),
@@ -309,6 +314,8 @@ module ppi_top
   logic [SAMPLE_BITS-1:0]           desc_threshold;
   logic                             desc_clear_first;
   logic                             buffer_release;
+  logic                             setup_hold;
+  logic                             setup_busy;
 
   ppi_spoke_setup u_spoke_setup (
     .core_clk              (convert_gated_clk),
@@ -321,6 +328,7 @@ module ppi_top
     .release_toggle        (release_toggle),
     .core_in_reset         (setup_in_reset),
     .convert_enable        (convert_enable),
+    .setup_hold            (setup_hold),
     .offset_x              (offset_x),
     .offset_y              (offset_y),
     .translation_x         (translation_x),
@@ -343,10 +351,13 @@ module ppi_top
     .desc_threshold        (desc_threshold),
     .desc_clear_first      (desc_clear_first),
     .buffer_release        (buffer_release),
+    .setup_busy            (setup_busy),
     .spoke_count_increment (spoke_count_increment),
-    .drop_count_increment  (drop_count_increment),
-    .spoke_seeded          ()
+    .drop_count_increment  (drop_count_increment)
   );
+
+  // A spoke counts as busy from the end of its setup until its walk ends.
+  assign spoke_pending = walker_busy | desc_valid;
 
   // walker
   logic [IMAGE_BITS-1:0]            applied_x;
@@ -434,12 +445,16 @@ module ppi_top
   ppi_sweep_ctrl u_sweep_ctrl (
     .core_clk         (convert_gated_clk),
     .core_rst_n       (core_sync_rst_n),
-    .origin_x         (origin_x),
-    .origin_y         (origin_y),
+    .recenter_request (recenter_request),
+    .staged_origin_x  (staged_origin_x),
+    .staged_origin_y  (staged_origin_y),
+    .settings_load    (settings_load),
     .decay_interval   (decay_interval),
     .decay_step       (decay_step),
     .applied_x        (applied_x),
     .applied_y        (applied_y),
+    .setup_hold       (setup_hold),
+    .setup_busy       (setup_busy),
     .walker_hold      (walker_hold),
     .walker_busy      (walker_busy),
     .clear_request    (clear_request),
@@ -473,7 +488,6 @@ module ppi_top
     .readout_hold    (readout_hold),
     .origin_x        (applied_x),
     .origin_y        (applied_y),
-    .frame_boundary  (),
     .readout_stopped (readout_stopped),
     .rd_valid        (rd_valid),
     .rd_word         (rd_word),

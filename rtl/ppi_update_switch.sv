@@ -27,6 +27,7 @@ module ppi_update_switch
 );
 
   localparam int ENTRY_BITS = TAG_BITS + 4 + PIXEL_BITS;
+  localparam int CREDIT_BITS = $clog2(UPDATE_CREDITS + 1);
 
   logic [1:0][ENTRY_BITS-1:0] lane_entry;
   logic [BANKS-1:0][1:0]      room;
@@ -46,8 +47,8 @@ module ppi_update_switch
     logic [ENTRY_BITS-1:0] tail;
     logic [1:0]            count;
     logic [1:0]            count_next;
-    logic [2:0]            credits;
-    logic [2:0]            credits_next;
+    logic [CREDIT_BITS-1:0] credits;
+    logic [CREDIT_BITS-1:0] credits_next;
     logic [1:0]            free;
     logic                  credit_returned;
     logic                  send;
@@ -57,16 +58,16 @@ module ppi_update_switch
     logic [ENTRY_BITS-1:0] entry;
 
     // send the head wherever a credit is left
-    assign send = (count != 2'd0) && (credits != 3'd0);
+    assign send = (count != 2'd0) && (credits != '0);
     assign count_next = count - 2'(send) + 2'(push_first) + 2'(push_second);
-    assign credits_next = credits - 3'(send) + 3'(credit_returned);
+    assign credits_next = credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_returned);
 
     // Register the room a cycle ahead, counting the entry that the next cycle sends, so lane_ready is a mux of registers.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         free <= 2'd2;
       end else begin
-        free <= 2'd2 - count_next + 2'((count_next != 2'd0) && (credits_next != 3'd0));
+        free <= 2'd2 - count_next + 2'((count_next != 2'd0) && (credits_next != '0));
       end
     end
 
@@ -105,7 +106,7 @@ module ppi_update_switch
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         credit_returned <= 1'b0;
-        credits <= 3'(PORT_CREDITS);
+        credits <= CREDIT_BITS'(UPDATE_CREDITS);
       end else begin
         credit_returned <= upd_credit[p];
         credits <= credits_next;
@@ -129,7 +130,7 @@ module ppi_update_switch
 
     assign upd_valid[p] = valid;
     assign {upd_word[p], upd_nibble[p], upd_value[p]} = entry;
-    assign partition_empty[p] = !valid && (count == 2'd0) && (credits == 3'(PORT_CREDITS));
+    assign partition_empty[p] = !valid && (count == 2'd0) && (credits == CREDIT_BITS'(UPDATE_CREDITS));
   end
 
   // report drained when nothing is queued, in flight or owed

@@ -210,15 +210,17 @@ module ppi_video_rx
     end
   end
 
-  // capture header bytes
-  always_ff @(posedge vid_gated_clk) begin
-    if (store_header) begin
-      case (header_byte)
-        2'd0: spoke_azimuth[write_buffer][7:0] <= beat_data;
-        2'd1: spoke_azimuth[write_buffer][15:8] <= beat_data;
-        2'd2: spoke_heading[write_buffer][7:0] <= beat_data;
-        default: spoke_heading[write_buffer][15:8] <= beat_data;
-      endcase
+  // capture header bytes into the claimed buffer
+  for (genvar b = 0; b < 2; b++) begin : g_header
+    always_ff @(posedge vid_gated_clk) begin
+      if (store_header & (write_buffer == 1'(b))) begin
+        case (header_byte)
+          2'd0: spoke_azimuth[b][7:0] <= beat_data;
+          2'd1: spoke_azimuth[b][15:8] <= beat_data;
+          2'd2: spoke_heading[b][7:0] <= beat_data;
+          default: spoke_heading[b][15:8] <= beat_data;
+        endcase
+      end
     end
   end
 

@@ -69,6 +69,10 @@ module ppi_walker
   logic        waiting;
   logic        walk_waited;
   logic [15:0] cycle_count;
+  logic [15:0] cycle_next;
+  logic [15:0] update_cycles;
+  logic        updated;
+  logic        update_taken;
   logic        output_free;
   logic        walk_end;
 
@@ -129,6 +133,10 @@ module ppi_walker
   assign output_free = (!lane_valid[0] || lane_ready[0]) && (!lane_valid[1] || lane_ready[1]);
   assign walk_end = (walk_state == WALK_RUN) && c_last && output_free;
 
+  // A spoke's time ends in the cycle after its last update is taken, or after its last sample if it sends none.
+  assign update_taken = |(lane_valid & lane_ready);
+  assign cycle_next = (cycle_count != 16'hFFFF) ? cycle_count + 16'd1 : cycle_count;
+
   // sequence spokes and clears, count conversion cycles
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -142,6 +150,8 @@ module ppi_walker
       spoke_waited <= 1'b0;
       spoke_cycles <= '0;
       cycle_count <= '0;
+      update_cycles <= '0;
+      updated <= 1'b0;
     end else begin
       spoke_done <= 1'b0;
       case (walk_state)
@@ -156,6 +166,7 @@ module ppi_walker
             waiting <= 1'b0;
             walk_waited <= waiting;
             cycle_count <= '0;
+            updated <= 1'b0;
           end else if (desc_valid && !walker_hold && clear_needed) begin
             walk_state <= WALK_CLEAR;
             clear_request <= 1'b1;
@@ -169,15 +180,17 @@ module ppi_walker
           end
         end
         default: begin
-          if (cycle_count != 16'hFFFF) begin
-            cycle_count <= cycle_count + 16'd1;
+          cycle_count <= cycle_next;
+          if (update_taken) begin
+            update_cycles <= cycle_next;
+            updated <= 1'b1;
           end
           if (walk_end) begin
             walk_state <= WALK_IDLE;
             walker_busy <= 1'b0;
             spoke_done <= 1'b1;
             spoke_waited <= walk_waited;
-            spoke_cycles <= (cycle_count != 16'hFFFF) ? cycle_count + 16'd1 : cycle_count;
+            spoke_cycles <= (update_taken || !updated) ? cycle_next : update_cycles;
           end
         end
       endcase

@@ -1,72 +1,173 @@
-import math, random
-random.seed(7)
-ATAN=[round(math.atan(2**-i)/(2*math.pi)*2**24) for i in range(16)]
-def C(d): return round(math.cos(2*math.pi*d/65536)*65536)
-def S(d): return round(math.sin(2*math.pi*d/65536)*65536)
-def sx(v,bits=16): return v-(1<<bits) if v>>(bits-1) else v
-def cordic(b):
-    q=b>>14; r=b&0x3fff; x=39797; y=0; z=r<<8
+#!/usr/bin/env python3
+# Spoke setup test vectors
+
+import argparse
+import math
+import random
+from pathlib import Path
+
+ATAN = [round(math.atan(2 ** -i) / (2 * math.pi) * 2 ** 24) for i in range(16)]
+CORDIC_GAIN_START = 39797
+RANGE_STEP_RESET = 0x4000
+ACC_BITS = 28
+
+
+def cos_table(delta):
+    return round(math.cos(2 * math.pi * delta / 65536) * 65536)
+
+
+def sin_table(delta):
+    return round(math.sin(2 * math.pi * delta / 65536) * 65536)
+
+
+def signed(value, bits=16):
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def cordic(bearing):
+    quadrant = bearing >> 14
+    x = CORDIC_GAIN_START
+    y = 0
+    z = (bearing & 0x3FFF) << 8
     for i in range(16):
-        d=1 if z>=0 else -1
-        x,y,z=x-d*(y>>i),y+d*(x>>i),z-d*ATAN[i]
-    return [(x,y),(-y,x),(-x,-y),(y,-x)][q]
-spokes=[]
-az=1000
-def add(az,hd=0,nu=0,step=0x4000,ox=0,oy=0,tx=0,ty=0,gap=1024,thr=16,standby=0):
-    spokes.append(dict(az=az&0xffff,hd=hd&0xffff,nu=nu,step=step,ox=ox&0xffff,oy=oy&0xffff,tx=tx&0xffff,ty=ty&0xffff,gap=gap,thr=thr,standby=standby))
-add(1000)
-for d in [5,5,5,-3,0,1,-1,2,-2,32,-32,33,16,-17,31]:
-    az+=d; add(az)
-for b in [0x3fff,0x4000,0x4001,0x7fff,0x8000,0xbfff,0xc000,0xffff,0x0000,0x2345,0x9abc,0xe001]:
-    az=b; add(az)
-az=0x1234
-add(az,hd=0x4321,nu=1)
-for d in [7,-9,20]:
-    az+=d; add(az,hd=0x4321,nu=1,step=0x4000)
-add(az+3,hd=0x4330,nu=0)
-add(az+6,hd=0x4330,nu=0,step=0xffff,ox=-4000,oy=12345,tx=-32768,ty=32767,gap=0,thr=0)
-add(az+9,step=0x0001,ox=0x7fff,oy=-1,tx=5,ty=-5,gap=2047,thr=255)
-add(az+40,step=0x8000,ox=-100,oy=-200,tx=300,ty=-400,gap=100,thr=200)
-# run on past the 64th and 128th spoke
-while len(spokes)<140:
-    az+=random.randint(-32,32)
-    add(az,step=0x8000,ox=random.randint(-2048,2047),oy=random.randint(-2048,2047),tx=random.randint(-500,500),ty=random.randint(-500,500),gap=random.randint(0,2047),thr=random.randint(0,255))
-add(az+4,step=0x8000,standby=1)
-add(az+8,step=0x8000)
-c=s=0; bprev=0; index=0; prev=None
-rows=[]
-for sp in spokes:
-    b=(sp['az']+(sp['hd'] if sp['nu'] else 0))&0xffff
-    d=sx((b-bprev)&0xffff)
-    seed=sp['standby'] or index%64==0 or abs(d)>32
-    if seed:
-        cn,sn=cordic(b); g=0
-    else:
-        cn=(c*C(d)-s*S(d))>>16; sn=(s*C(d)+c*S(d))>>16; g=d>>1
-    cg=(cn*C(-g)-sn*S(-g))>>16; sg=(sn*C(-g)+cn*S(-g))>>16
-    st=sp['step']
-    dx=(st*sn)>>16; dy=-((st*cn)>>16); gdx=(st*sg)>>16; gdy=-((st*cg)>>16)
-    X0=((256<<16)+(sx(sp['ox'])<<12)+(sx(sp['tx'])<<12))%(1<<28)
-    Y0=((256<<16)+(sx(sp['oy'])<<12)+(sx(sp['ty'])<<12))%(1<<28)
-    assert X0&0xfff==0 and Y0&0xfff==0
-    gap_en=int((not seed) and g!=0)
-    clear=int(prev is not None and (st!=prev[0] or sp['nu']!=prev[1]))
-    for v in (dx,dy,gdx,gdy,cn,sn): assert -(1<<17)<=v<(1<<17)
-    rows.append((sp,X0>>12,Y0>>12,dx&0x3ffff,dy&0x3ffff,gdx&0x3ffff,gdy&0x3ffff,gap_en,clear,int(seed)))
-    c,s,bprev,index,prev=cn,sn,b,index+1,(st,sp['nu'])
-out=open('/work/main/tests/conversion/setup_vectors.svh','w')
-out.write("// Spoke setup expected descriptors\n\n")
-out.write(f"localparam int SPOKES = {len(rows)};\n\n")
-out.write("// azimuth heading north_up step offset_x offset_y translation_x translation_y gap threshold standby\n")
-out.write("// x0 y0 dx dy gap_dx gap_dy gap_enable clear_first seeded\n")
-out.write("localparam logic [255:0] VECTORS [SPOKES] = '{\n")
-lines=[]
-for (sp,x0,y0,dx,dy,gdx,gdy,ge,cf,sd) in rows:
-    fields=[(sp['az'],16),(sp['hd'],16),(sp['nu'],1),(sp['step'],16),(sp['ox'],16),(sp['oy'],16),(sp['tx'],16),(sp['ty'],16),(sp['gap'],11),(sp['thr'],8),(sp['standby'],1),
-            (x0,16),(y0,16),(dx,18),(dy,18),(gdx,18),(gdy,18),(ge,1),(cf,1),(sd,1)]
-    val=0; width=0
-    for v,w in fields:
-        val=(val<<w)|v; width+=w
-    lines.append(f"  256'h{val:064x}")
-out.write(",\n".join(lines)+"\n};\n")
-print("fields width",width,"spokes",len(rows),"seeds",sum(r[9] for r in rows),"gap on",sum(r[7] for r in rows),"clears",sum(r[8] for r in rows))
+        direction = 1 if z >= 0 else -1
+        x, y, z = x - direction * (y >> i), y + direction * (x >> i), z - direction * ATAN[i]
+    return [(x, y), (-y, x), (-x, -y), (y, -x)][quadrant]
+
+
+def spoke(azimuth, heading=0, north_up=0, step=RANGE_STEP_RESET, offset_x=0, offset_y=0,
+          translation_x=0, translation_y=0, gap=1024, threshold=16, standby=0):
+    return dict(azimuth=azimuth & 0xFFFF, heading=heading & 0xFFFF, north_up=north_up, step=step,
+                offset_x=offset_x & 0xFFFF, offset_y=offset_y & 0xFFFF,
+                translation_x=translation_x & 0xFFFF, translation_y=translation_y & 0xFFFF,
+                gap=gap, threshold=threshold, standby=standby)
+
+
+def make_spokes():
+    random.seed(7)
+    spokes = [spoke(1000)]
+
+    # recursion steps, seeds on large turns
+    azimuth = 1000
+    for delta in [5, 5, 5, -3, 0, 1, -1, 2, -2, 32, -32, 33, 16, -17, 31]:
+        azimuth += delta
+        spokes.append(spoke(azimuth))
+
+    # quadrant edges
+    for bearing in [0x3FFF, 0x4000, 0x4001, 0x7FFF, 0x8000, 0xBFFF, 0xC000, 0xFFFF, 0x0000, 0x2345, 0x9ABC, 0xE001]:
+        azimuth = bearing
+        spokes.append(spoke(azimuth))
+
+    # north up, orientation and range changes, extreme settings
+    azimuth = 0x1234
+    spokes.append(spoke(azimuth, heading=0x4321, north_up=1))
+    for delta in [7, -9, 20]:
+        azimuth += delta
+        spokes.append(spoke(azimuth, heading=0x4321, north_up=1, step=0x4000))
+    spokes.append(spoke(azimuth + 3, heading=0x4330, north_up=0))
+    spokes.append(spoke(azimuth + 6, heading=0x4330, north_up=0, step=0xFFFF, offset_x=-4000, offset_y=12345,
+                        translation_x=-32768, translation_y=32767, gap=0, threshold=0))
+    spokes.append(spoke(azimuth + 9, step=0x0001, offset_x=0x7FFF, offset_y=-1, translation_x=5, translation_y=-5,
+                        gap=2047, threshold=255))
+    spokes.append(spoke(azimuth + 40, step=0x8000, offset_x=-100, offset_y=-200, translation_x=300,
+                        translation_y=-400, gap=100, threshold=200))
+
+    # run on past the 64th and 128th spoke
+    while len(spokes) < 140:
+        azimuth += random.randint(-32, 32)
+        spokes.append(spoke(azimuth, step=0x8000, offset_x=random.randint(-2048, 2047),
+                            offset_y=random.randint(-2048, 2047), translation_x=random.randint(-500, 500),
+                            translation_y=random.randint(-500, 500), gap=random.randint(0, 2047),
+                            threshold=random.randint(0, 255)))
+
+    # standby before the last two
+    spokes.append(spoke(azimuth + 4, step=0x8000, standby=1))
+    spokes.append(spoke(azimuth + 8, step=0x8000))
+    return spokes
+
+
+def expected_descriptors(spokes):
+    cosine = sine = 0
+    bearing_previous = 0
+    index = 0
+    previous_scale = (RANGE_STEP_RESET, 0)
+    rows = []
+    for settings in spokes:
+        bearing = (settings['azimuth'] + (settings['heading'] if settings['north_up'] else 0)) & 0xFFFF
+        delta = signed((bearing - bearing_previous) & 0xFFFF)
+        seed = settings['standby'] or index % 64 == 0 or abs(delta) > 32
+        if seed:
+            next_cosine, next_sine = cordic(bearing)
+            gap_turn = 0
+        else:
+            next_cosine = (cosine * cos_table(delta) - sine * sin_table(delta)) >> 16
+            next_sine = (sine * cos_table(delta) + cosine * sin_table(delta)) >> 16
+            gap_turn = delta >> 1
+        gap_cosine = (next_cosine * cos_table(-gap_turn) - next_sine * sin_table(-gap_turn)) >> 16
+        gap_sine = (next_sine * cos_table(-gap_turn) + next_cosine * sin_table(-gap_turn)) >> 16
+
+        step = settings['step']
+        dx = (step * next_sine) >> 16
+        dy = -((step * next_cosine) >> 16)
+        gap_dx = (step * gap_sine) >> 16
+        gap_dy = -((step * gap_cosine) >> 16)
+        x0 = ((256 << 16) + (signed(settings['offset_x']) << 12) + (signed(settings['translation_x']) << 12)) % (1 << ACC_BITS)
+        y0 = ((256 << 16) + (signed(settings['offset_y']) << 12) + (signed(settings['translation_y']) << 12)) % (1 << ACC_BITS)
+        assert x0 & 0xFFF == 0 and y0 & 0xFFF == 0
+        for value in (dx, dy, gap_dx, gap_dy, next_cosine, next_sine):
+            assert -(1 << 17) <= value < (1 << 17)
+
+        gap_enable = int((not seed) and gap_turn != 0)
+        scale = (step, settings['north_up'])
+        clear_first = int(scale != previous_scale)
+        rows.append((settings, x0 >> 12, y0 >> 12, dx & 0x3FFFF, dy & 0x3FFFF, gap_dx & 0x3FFFF, gap_dy & 0x3FFFF,
+                     gap_enable, clear_first, int(seed)))
+        cosine, sine, bearing_previous, index, previous_scale = next_cosine, next_sine, bearing, index + 1, scale
+    return rows
+
+
+def pack(row):
+    settings, x0, y0, dx, dy, gap_dx, gap_dy, gap_enable, clear_first, seeded = row
+    fields = [(settings['azimuth'], 16), (settings['heading'], 16), (settings['north_up'], 1), (settings['step'], 16),
+              (settings['offset_x'], 16), (settings['offset_y'], 16), (settings['translation_x'], 16),
+              (settings['translation_y'], 16), (settings['gap'], 11), (settings['threshold'], 8),
+              (settings['standby'], 1), (x0, 16), (y0, 16), (dx, 18), (dy, 18), (gap_dx, 18), (gap_dy, 18),
+              (gap_enable, 1), (clear_first, 1), (seeded, 1)]
+    value = 0
+    width = 0
+    for field, bits in fields:
+        value = (value << bits) | field
+        width += bits
+    return value, width
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Write the spoke setup testbench's table of spoke headers, settings and expected descriptors, "
+                    "computed with the conversion arithmetic of the interface specification.")
+    parser.add_argument("--output", type=Path, default=Path(__file__).resolve().parent / "setup_vectors.svh",
+                        help="SystemVerilog include to write (default: setup_vectors.svh beside this script)")
+    arguments = parser.parse_args()
+
+    rows = expected_descriptors(make_spokes())
+    packed = [pack(row) for row in rows]
+    lines = [
+        "// Spoke setup expected descriptors",
+        "// Generated by tests/conversion/make_setup_vectors.py, do not edit.",
+        "",
+        f"localparam int SPOKES = {len(rows)};",
+        "",
+        "// azimuth heading north_up step offset_x offset_y translation_x translation_y gap threshold standby",
+        "// x0 y0 dx dy gap_dx gap_dy gap_enable clear_first seeded",
+        "localparam logic [255:0] VECTORS [SPOKES] = '{",
+        ",\n".join(f"  256'h{value:064x}" for value, _ in packed),
+        "};",
+    ]
+    arguments.output.write_text("\n".join(lines) + "\n")
+    print(f"make_setup_vectors: {len(rows)} spokes of {packed[0][1]} bits, "
+          f"{sum(row[9] for row in rows)} seeded, {sum(row[7] for row in rows)} with the gap lane, "
+          f"{sum(row[8] for row in rows)} clears, written to {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()

@@ -5,12 +5,16 @@ module tb_sweep_ctrl;
 
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
-  logic [8:0] origin_x = '0;
-  logic [8:0] origin_y = '0;
+  logic recenter_request = 1'b0;
+  logic [8:0] staged_origin_x = '0;
+  logic [8:0] staged_origin_y = '0;
+  logic settings_load;
   logic [15:0] decay_interval = '0;
   logic [3:0] decay_step = '0;
   logic [8:0] applied_x;
   logic [8:0] applied_y;
+  logic setup_hold;
+  logic setup_busy = 1'b0;
   logic walker_hold;
   logic walker_busy = 1'b0;
   logic clear_request = 1'b0;
@@ -36,6 +40,18 @@ module tb_sweep_ctrl;
   bit walker_running = 1'b0;
   bit walks_enabled = 1'b0;
   int walk_left = 0;
+  int setup_left = 0;
+  bit spoke_waiting = 1'b0;
+  bit spoke_clear_first = 1'b0;
+  bit spoke_cleared = 1'b0;
+  int clear_first_percent = 0;
+  logic [17:0] spoke_origin;
+  logic [17:0] walk_origin;
+  int spokes_walked = 0;
+  int loads = 0;
+  int load_lost = 0;
+  int decay_starts = 0;
+  longint decay_start_time = 0;
   int empty_delay = 0;
   int stop_delay = 0;
   int service_percent = 70;
@@ -98,21 +114,81 @@ module tb_sweep_ctrl;
     endcase
   endtask
 
-  // walker: starts walks only while not held and finishes the one it runs
+  // Setup and walker: the setup starts a spoke only while not held and takes the applied origin
+  // then, the walker takes a set-up spoke while not held, after a clear if the spoke asks for one.
   always @(posedge core_clk) begin
+    if (clear_done) clear_request <= 1'b0;
     if (walker_running) begin
       walk_left--;
       if (walk_left == 0) begin
         walker_running = 1'b0;
         empty_delay = 5;
       end
-    end else if (walks_enabled && !walker_hold && $urandom_range(99) < 5) begin
-      walker_running = 1'b1;
-      walk_left = $urandom_range(50, 400);
+    end else if (spoke_waiting && !walker_hold) begin
+      if (spoke_clear_first && !spoke_cleared) begin
+        if (!clear_request) clear_request <= 1'b1;
+      end else begin
+        if (spoke_origin != {applied_x, applied_y}) begin
+          $display("FAIL spoke set up at origin (%0d, %0d) walked at (%0d, %0d)",
+                   spoke_origin[17:9], spoke_origin[8:0], applied_x, applied_y);
+          errors++;
+        end
+        walker_running = 1'b1;
+        walk_left = $urandom_range(50, 400);
+        walk_origin = spoke_origin;
+        spoke_waiting = 1'b0;
+        spokes_walked++;
+      end
     end
+    if (clear_done && spoke_waiting) spoke_cleared = 1'b1;
+    if (setup_left > 0) begin
+      setup_left--;
+      if (setup_left == 0) begin
+        spoke_waiting = 1'b1;
+        spoke_cleared = 1'b0;
+        spoke_clear_first = ($urandom_range(99) < clear_first_percent);
+      end
+    end else if (walks_enabled && !setup_hold && !spoke_waiting && $urandom_range(99) < 5) begin
+      setup_left = $urandom_range(10, 60);
+      spoke_origin = {applied_x, applied_y};
+    end
+    setup_busy <= (setup_left > 0) || spoke_waiting;
     walker_busy <= walker_running;
     if (empty_delay > 0) empty_delay--;
     switch_empty <= !walker_running && (empty_delay == 0);
+  end
+
+  // registers: a load takes the staged set, unless a commit restages it in the same cycle
+  bit restage = 1'b0;
+  logic [17:0] restage_origin;
+
+  always @(posedge core_clk) begin
+    if (settings_load) begin
+      loads++;
+      if (!recenter_request) begin
+        $display("FAIL load without a staged set");
+        errors++;
+      end
+      if (setup_busy || walker_busy || !switch_empty || !readout_stopped) begin
+        $display("FAIL load with setup %0b walker %0b switch empty %0b readout stopped %0b",
+                 setup_busy, walker_busy, switch_empty, readout_stopped);
+        errors++;
+      end
+      if (restage) begin
+        {staged_origin_x, staged_origin_y} <= restage_origin;
+        restage = 1'b0;
+      end else begin
+        recenter_request <= 1'b0;
+      end
+    end
+  end
+
+  // count decay sweeps
+  always @(posedge core_clk) begin
+    if (dut.decay_start) begin
+      decay_starts++;
+      decay_start_time = $time;
+    end
   end
 
   // readout: stops at a frame end some time after the hold
@@ -132,6 +208,7 @@ module tb_sweep_ctrl;
   logic [8:0] applied_y_before;
   logic clear_done_before = 1'b0;
   logic held_before = 1'b0;
+  bit loaded = 1'b0;
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
@@ -155,6 +232,16 @@ module tb_sweep_ctrl;
         $display("FAIL clear_done longer than one cycle");
         errors++;
       end
+      if ({applied_x, applied_y} != {applied_x_before, applied_y_before}) loaded = 1'b0;
+      if (loaded && !setup_hold) begin
+        $display("FAIL setup released before the origin was applied");
+        errors++;
+      end
+      if (loaded && (walker_running || !walker_hold)) begin
+        $display("FAIL walker free between the load and the origin switch");
+        errors++;
+      end
+      if (settings_load) loaded = 1'b1;
     end
     applied_x_before <= applied_x;
     applied_y_before <= applied_y;
@@ -230,8 +317,9 @@ module tb_sweep_ctrl;
     fill(4'hF);
     for (int p = 0; p < 4; p++) clear_operations[p] = 0;
     @(negedge core_clk);
-    origin_x = 9'(new_x);
-    origin_y = 9'(new_y);
+    staged_origin_x = 9'(new_x);
+    staged_origin_y = 9'(new_y);
+    recenter_request = (9'(new_x) != applied_x) || (9'(new_y) != applied_y);
     start = $time;
     repeat (3) @(posedge core_clk);
     wait_idle(100000);
@@ -259,6 +347,34 @@ module tb_sweep_ctrl;
     $display("sweep: recenter (%0d, %0d) -> (%0d, %0d), shift (%0d, %0d): %0d pixels cleared, %0d operations a partition, %0d ns",
              old_x, old_y, new_x, new_y, shift_x, shift_y, cleared, clear_operations[0], ($time - start));
   endtask
+
+  task automatic stage(input logic [8:0] new_x, input logic [8:0] new_y);
+    @(negedge core_clk);
+    staged_origin_x = new_x;
+    staged_origin_y = new_y;
+    recenter_request = 1'b1;
+  endtask
+
+  task automatic wait_origin(input logic [8:0] want_x, input logic [8:0] want_y, input int limit);
+    int cycles = 0;
+    while ({applied_x, applied_y} != {want_x, want_y} && cycles < limit) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if ({applied_x, applied_y} != {want_x, want_y}) begin
+      $display("FAIL origin (%0d, %0d) not applied within %0d cycles", want_x, want_y, limit);
+      errors++;
+    end
+  endtask
+
+  // pick an origin away from the applied one
+  function automatic logic [17:0] other_origin();
+    logic [8:0] x;
+    logic [8:0] y;
+    x = applied_x + 9'($urandom_range(200, 1));
+    y = applied_y - 9'($urandom_range(200, 1));
+    return {x, y};
+  endfunction
 
   initial begin
     fill(4'hF);
@@ -314,6 +430,114 @@ module tb_sweep_ctrl;
       recenter($urandom_range(511), $urandom_range(511));
     end
 
+    $display("sweep: spokes that ask for a clear while a recenter waits for them");
+    begin
+      int served = 0;
+      clear_first_percent = 40;
+      for (int i = 0; i < 40; i++) begin
+        logic [17:0] target;
+        target = other_origin();
+        stage(target[17:9], target[8:0]);
+        while (recenter_request || recenter_pending) begin
+          @(posedge core_clk);
+          if (clear_done && dut.recenter_active && !dut.job_recenter) served++;
+        end
+        wait_origin(target[17:9], target[8:0], 10);
+      end
+      clear_first_percent = 0;
+      $display("sweep: %0d clears served while a recenter waited, %0d spokes walked", served, spokes_walked);
+      if (served == 0) begin
+        $display("FAIL no clear request met a waiting recenter");
+        errors++;
+      end
+    end
+    wait_idle(100000);
+
+    $display("sweep: a commit that restores the origin withdraws the recenter");
+    begin
+      bit withdrawn = 1'b0;
+      for (int attempt = 0; attempt < 50 && !withdrawn; attempt++) begin
+        logic [17:0] target;
+        logic [17:0] original;
+        int loads_before;
+        int cycles;
+        original = {applied_x, applied_y};
+        target = other_origin();
+        loads_before = loads;
+        stage(target[17:9], target[8:0]);
+        cycles = 0;
+        while (!(dut.state == 3'd1 && walker_busy) && loads == loads_before && cycles < 20000) begin
+          @(posedge core_clk);
+          cycles++;
+        end
+        if (loads == loads_before && dut.state == 3'd1) begin
+          @(negedge core_clk);
+          staged_origin_x = original[17:9];
+          staged_origin_y = original[8:0];
+          recenter_request = 1'b0;
+          repeat (20) @(posedge core_clk);
+          if (loads != loads_before || {applied_x, applied_y} != original) begin
+            $display("FAIL withdrawn recenter still loaded or applied");
+            errors++;
+          end
+          if (setup_hold || dut.state != 3'd0 || readout_hold) begin
+            $display("FAIL withdrawn recenter left setup_hold %0b readout_hold %0b state %0d", setup_hold, readout_hold, dut.state);
+            errors++;
+          end
+          withdrawn = 1'b1;
+        end
+        wait_idle(100000);
+      end
+      if (!withdrawn) begin
+        $display("FAIL never caught a recenter waiting for a walk");
+        errors++;
+      end
+    end
+
+    $display("sweep: a commit after the load starts a second recenter after one more frame");
+    for (int i = 0; i < 6; i++) begin
+      logic [17:0] first;
+      logic [17:0] second;
+      int loads_before;
+      bit frame_between;
+      first = other_origin();
+      second = {first[17:9] + 9'd37, first[8:0] + 9'd301};
+      loads_before = loads;
+      if (i % 2 == 0) begin
+        // commit in the cycle after the load
+        stage(first[17:9], first[8:0]);
+        while (loads == loads_before) @(posedge core_clk);
+        stage(second[17:9], second[8:0]);
+      end else begin
+        // commit in the cycle of the load
+        restage_origin = second;
+        stage(first[17:9], first[8:0]);
+        restage = 1'b1;
+        while (loads == loads_before) @(posedge core_clk);
+      end
+      wait_origin(first[17:9], first[8:0], 100000);
+      if (!recenter_request || !recenter_pending) begin
+        $display("FAIL second recenter not pending after the first");
+        errors++;
+      end
+      frame_between = 1'b0;
+      while ({applied_x, applied_y} == first) begin
+        @(posedge core_clk);
+        if (!readout_stopped) frame_between = 1'b1;
+      end
+      if ({applied_x, applied_y} != second) begin
+        $display("FAIL second recenter applied (%0d, %0d)", applied_x, applied_y);
+        errors++;
+      end
+      if (!frame_between) begin
+        $display("FAIL no frame between two recenters");
+        errors++;
+      end
+      wait_idle(100000);
+    end
+    walks_enabled = 1'b0;
+    $display("sweep: %0d spokes walked, %0d loads", spokes_walked, loads);
+
     $display("sweep: clear on request");
     walks_enabled = 1'b0;
     repeat (500) @(posedge core_clk);
@@ -361,6 +585,28 @@ module tb_sweep_ctrl;
           initial_value = (w + n + p) % 16;
           if (image[p][w][n] != 4'((initial_value > 3) ? initial_value - 3 : 0)) errors++;
         end
+      end
+    end
+
+    $display("sweep: a commit that changes the interval restarts the decay timer");
+    begin
+      int starts_before;
+      longint changed_at;
+      longint elapsed;
+      decay_step = 4'd0;
+      decay_interval = 16'd2;
+      repeat (100000) @(posedge core_clk);
+      starts_before = decay_starts;
+      @(negedge core_clk);
+      decay_interval = 16'd1;
+      changed_at = $time;
+      while (decay_starts == starts_before) @(posedge core_clk);
+      elapsed = (decay_start_time - changed_at) / 10;
+      decay_interval = 16'd0;
+      $display("sweep: first decay %0d cycles after the change", elapsed);
+      if (elapsed < 65536 || elapsed > 65536 + 8) begin
+        $display("FAIL decay started %0d cycles after the interval changed, expected 65,536", elapsed);
+        errors++;
       end
     end
 

@@ -90,7 +90,7 @@ module tb_update_switch;
         upd_credit[p] <= 1'b1;
       end
       if (upd_valid[p]) begin
-        if (bank_fifo[p].size() == PORT_CREDITS) begin
+        if (bank_fifo[p].size() == UPDATE_CREDITS) begin
           $display("FAIL partition %0d FIFO overflow", p);
           errors++;
         end

@@ -46,6 +46,9 @@ module tb_walker;
   int expected_count [2];
   int merges;
   logic [21:0] expected [2][$];
+  longint cycle = 0;
+  longint first_read_cycle = -1;
+  longint last_take_cycle = -1;
 
   always #5 core_clk = ~core_clk;
 
@@ -66,6 +69,13 @@ module tb_walker;
       end
     end
     if (buffer_release) releases++;
+  end
+
+  // note the first RAM read and the last update taken, which bound the conversion time
+  always @(posedge core_clk) begin
+    cycle++;
+    if (ram_read_enable != '0 && first_read_cycle < 0) first_read_cycle = cycle;
+    if ((lane_valid & lane_ready) != '0) last_take_cycle = cycle;
   end
 
   // switch: random ready, check each accepted update in order
@@ -171,9 +181,12 @@ module tb_walker;
     return {2'(p), 2'(m), 10'(address), 4'(u % 16), 4'(value)};
   endfunction
 
+  // Expect the time up to the cycle after the last update taken, or the given time if the spoke sends none.
   task automatic run_spoke(input string name, input int percent, input int expected_cycles, input bit corrupt = 0);
     int cycles;
     reads[desc_buffer] = 0;
+    first_read_cycle = -1;
+    last_take_cycle = -1;
     expect_spoke();
     if (corrupt) desc_threshold = desc_threshold + 8'd1;
     ready_percent = percent;
@@ -199,6 +212,7 @@ module tb_walker;
       $display("FAIL %s: %0d words read", name, reads[desc_buffer]);
       errors++;
     end
+    if (last_take_cycle >= 0) expected_cycles = int'(last_take_cycle + 1 - first_read_cycle);
     if (expected_cycles != 0 && spoke_cycles != 16'(expected_cycles)) begin
       $display("FAIL %s: %0d conversion cycles, expected %0d", name, spoke_cycles, expected_cycles);
       errors++;
@@ -323,6 +337,26 @@ module tb_walker;
       $display("FAIL plain spoke flagged as waiting");
       errors++;
     end
+
+    // echoes only in the first half: the time ends at the last update
+    for (int w = 0; w < 512; w++) memory[desc_buffer][w] = (w < 256) ? 32'hF0F0_F0F0 : 32'd0;
+    origin_x = 9'd0;
+    origin_y = 9'd0;
+    desc_x0 = 16'h1000;
+    desc_y0 = 16'h1000;
+    desc_dx = 18'(11585);
+    desc_dy = 18'(-11585);
+    desc_gap_enable = 1'b0;
+    desc_threshold = 8'd16;
+    run_spoke("first half", 100, 0);
+    if (spoke_cycles > 16'd1100) begin
+      $display("FAIL echoes to sample 1,023 took %0d cycles", spoke_cycles);
+      errors++;
+    end
+
+    // no echo at all: the time ends after the last sample
+    for (int w = 0; w < 512; w++) memory[desc_buffer][w] = 32'd0;
+    run_spoke("no echo", 100, 2052);
 
     if (errors == 0) begin
       $display("PASS tb_walker");

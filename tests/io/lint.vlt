@@ -14,7 +14,3 @@ lint_off -rule UNUSEDPARAM -file "*ppi_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*ppi_top.sv" -match "*scan_in*"
 lint_off -rule UNUSEDSIGNAL -file "*ppi_bank.sv" -match "*test_mode*"
 lint_off -rule UNUSEDSIGNAL -file "*ppi_bank.sv" -match "*scan_in*"
-
-// outputs that no unit of the top consumes yet
-lint_off -rule PINCONNECTEMPTY -file "*ppi_top.sv" -match "*frame_boundary*"
-lint_off -rule PINCONNECTEMPTY -file "*ppi_top.sv" -match "*spoke_seeded*"

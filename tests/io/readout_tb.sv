@@ -19,7 +19,6 @@ module readout_tb;
   logic                               readout_hold = 1'b0;
   logic [IMAGE_BITS-1:0]              origin_x = '0;
   logic [IMAGE_BITS-1:0]              origin_y = '0;
-  logic                               frame_boundary;
   logic                               readout_stopped;
   logic [BANKS-1:0]                   rd_valid;
   logic [BANKS-1:0][TAG_BITS-1:0]     rd_word;
@@ -41,7 +40,6 @@ module readout_tb;
     .readout_hold    (readout_hold),
     .origin_x        (origin_x),
     .origin_y        (origin_y),
-    .frame_boundary  (frame_boundary),
     .readout_stopped (readout_stopped),
     .rd_valid        (rd_valid),
     .rd_word         (rd_word),

@@ -78,8 +78,10 @@ module ring_tb;
 
   logic                         convert_enable;
   logic                         readout_enable;
-  logic [IMAGE_BITS-1:0]        origin_x;
-  logic [IMAGE_BITS-1:0]        origin_y;
+  logic                         recenter_request;
+  logic [IMAGE_BITS-1:0]        staged_origin_x;
+  logic [IMAGE_BITS-1:0]        staged_origin_y;
+  logic                         settings_load = 1'b0;
   logic [15:0]                  offset_x;
   logic [15:0]                  offset_y;
   logic [15:0]                  translation_x;
@@ -122,8 +124,10 @@ module ring_tb;
     .acknowledge_data      (acknowledge_data),
     .convert_enable        (convert_enable),
     .readout_enable        (readout_enable),
-    .origin_x              (origin_x),
-    .origin_y              (origin_y),
+    .recenter_request      (recenter_request),
+    .staged_origin_x       (staged_origin_x),
+    .staged_origin_y       (staged_origin_y),
+    .settings_load         (settings_load),
     .offset_x              (offset_x),
     .offset_y              (offset_y),
     .translation_x         (translation_x),
@@ -243,10 +247,15 @@ module ring_tb;
     end
   endtask
 
-  // register model
+  // register model: a commit that moves the origin is staged until a load
   logic [31:0] shadow [16];
   logic [31:0] committed [16];
+  logic [31:0] staged [16];
+  bit          staged_valid;
   logic [31:0] control;
+  int          staged_commits = 0;
+  int          direct_commits = 0;
+  int          loads = 0;
 
   function automatic logic [31:0] field_mask(input logic [6:0] register);
     case (register)
@@ -269,11 +278,47 @@ module ring_tb;
     shadow[REG_GAP] = 1024;
     shadow[REG_INTENSITY] = 16;
     committed = shadow;
+    staged_valid = 1'b0;
     control = 3;
   endtask
 
+  task automatic model_commit();
+    committed[REG_DECAY] = shadow[REG_DECAY];
+    if (shadow[REG_ORIGIN] != committed[REG_ORIGIN]) begin
+      staged = shadow;
+      staged_valid = 1'b1;
+      staged_commits++;
+    end else begin
+      committed = shadow;
+      staged_valid = 1'b0;
+      direct_commits++;
+    end
+  endtask
+
+  task automatic model_load();
+    logic [31:0] decay;
+    decay = committed[REG_DECAY];
+    committed = staged;
+    committed[REG_DECAY] = decay;
+    staged_valid = 1'b0;
+    loads++;
+  endtask
+
+  // load the staged set as sweep control would, in one core cycle
+  task automatic load_pulse();
+    @(negedge core_clk);
+    settings_load = 1'b1;
+    @(negedge core_clk);
+    settings_load = 1'b0;
+    model_load();
+  endtask
+
   task automatic check_committed();
-    check(origin_x == committed[REG_ORIGIN][8:0] && origin_y == committed[REG_ORIGIN][24:16], "committed ORIGIN");
+    check(u_regs.origin_x == committed[REG_ORIGIN][8:0] && u_regs.origin_y == committed[REG_ORIGIN][24:16], "committed ORIGIN");
+    check(recenter_request == staged_valid, "recenter request");
+    if (staged_valid) begin
+      check(staged_origin_x == staged[REG_ORIGIN][8:0] && staged_origin_y == staged[REG_ORIGIN][24:16], "staged ORIGIN");
+    end
     check({offset_y, offset_x} == committed[REG_OFFSET], "committed OFFSET");
     check({translation_y, translation_x} == committed[REG_TRANSLATION], "committed TRANSLATION");
     check({north_up, range_step} == committed[REG_RANGE_STEP][16:0], "committed RANGE_STEP");
@@ -294,7 +339,7 @@ module ring_tb;
     if (write && register == REG_CONTROL) begin
       control = data & 32'h3;
     end else if (write && register == REG_COMMIT) begin
-      committed = shadow;
+      model_commit();
     end else if (write) begin
       shadow[register[3:0]] = data & field_mask(register);
     end
@@ -302,7 +347,7 @@ module ring_tb;
       REG_ID: expected = ID_VALUE;
       REG_CONTROL: expected = control;
       REG_COMMIT: expected = 0;
-      REG_STATUS: expected = {28'd0, recenter_pending, &bank_idle, clear_busy, walker_busy};
+      REG_STATUS: expected = {28'd0, recenter_pending, (&bank_idle) & switch_empty, clear_busy, walker_busy};
       default: expected = shadow[register[3:0]];
     endcase
     access(write, register, data, status, value, answered);
@@ -389,6 +434,63 @@ module ring_tb;
     check_committed();
     expect_access(1'b1, REG_CONTROL, 0);
     check_committed();
+
+    // stage commits that move the origin and load them
+    $display("step: staged commit");
+    for (int n = 0; n < 40; n++) begin
+      int choice;
+      choice = $urandom_range(9);
+      if (choice < 3) begin
+        expect_access(1'b1, REG_ORIGIN, $urandom);
+      end else if (choice < 5) begin
+        expect_access(1'b1, 7'($urandom_range(REG_DECAY, REG_OFFSET)), $urandom);
+      end else if (choice == 5) begin
+        expect_access(1'b1, REG_ORIGIN, committed[REG_ORIGIN]);
+      end else if (choice < 8) begin
+        expect_access(1'b1, REG_COMMIT, 0);
+      end else if (staged_valid) begin
+        load_pulse();
+      end
+      check_committed();
+    end
+
+    // a load and a commit in one core cycle act in that order
+    for (int n = 0; n < 4; n++) begin
+      expect_access(1'b1, REG_ORIGIN, $urandom);
+      expect_access(1'b1, REG_TRANSLATION, $urandom);
+      expect_access(1'b1, REG_COMMIT, 0);
+      check(staged_valid, "no staged set before the joint load");
+      expect_access(1'b1, REG_TRANSLATION, $urandom);
+      if (n % 2 == 1) begin
+        expect_access(1'b1, REG_ORIGIN, staged[REG_ORIGIN]);
+      end
+      model_load();
+      model_commit();
+      fork
+        begin
+          logic [7:0]  joint_status;
+          logic [31:0] joint_value;
+          bit          joint_answered;
+          access(1'b1, REG_COMMIT, 0, joint_status, joint_value, joint_answered);
+        end
+        begin
+          while (!u_regs.commit_strobe) begin
+            @(posedge core_clk);
+            #1ns;
+          end
+          settings_load = 1'b1;
+          @(posedge core_clk);
+          #1ns;
+          settings_load = 1'b0;
+        end
+      join
+      check_committed();
+      if (staged_valid) begin
+        load_pulse();
+        check_committed();
+      end
+    end
+    $display("ring_tb: %0d staged commits, %0d direct commits, %0d loads", staged_commits, direct_commits, loads);
     for (int n = 0; n < 6; n++) begin
       expect_access($urandom_range(1), 7'($urandom_range(127, 14)), $urandom);
     end
@@ -403,6 +505,9 @@ module ring_tb;
     recenter_pending = 1'b1;
     bank_idle = 4'b1111;
     expect_access(1'b0, REG_STATUS, 0);
+    switch_empty = 1'b0;
+    expect_access(1'b0, REG_STATUS, 0);
+    switch_empty = 1'b1;
     clear_busy = 1'b0;
     recenter_pending = 1'b0;
     spokes = $urandom_range(20, 5);

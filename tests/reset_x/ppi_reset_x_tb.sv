@@ -66,22 +66,28 @@ module ppi_reset_x_tb;
 
   // check control outputs on every core edge after the resets have acted
   task automatic check_controls(input string phase);
-    if ($isunknown({vid_tready, pix_tvalid, ring_tx_valid, scan_out})) begin
+    // Test each output on its own, because Icarus reports every concatenation as unknown.
+    if ($isunknown(vid_tready) || $isunknown(pix_tvalid) || $isunknown(ring_tx_valid) || $isunknown(scan_out)) begin
       unknown_cycles++;
       if (unknown_cycles <= 10)
-        $display("reset_x: %s: unknown control output at %0t ns: vid_tready=%b pix_tvalid=%b ring_tx_valid=%b scan_out=%b",
-                 phase, $time, vid_tready, pix_tvalid, ring_tx_valid, scan_out);
+        $display("reset_x: %s: unknown control output at %0t: vid_tready=%b pix_tvalid=%b ring_tx_valid=%b scan_out=%b",
+                 phase, $realtime, vid_tready, pix_tvalid, ring_tx_valid, scan_out);
     end
-    if (pix_tvalid === 1'b1 && $isunknown({pix_tlast, pix_tuser})) begin
+    if (pix_tvalid === 1'b1 && ($isunknown(pix_tlast) || $isunknown(pix_tuser))) begin
       unknown_cycles++;
       if (unknown_cycles <= 10)
-        $display("reset_x: %s: unknown pix_tlast/pix_tuser with pix_tvalid at %0t ns", phase, $time);
+        $display("reset_x: %s: unknown pix_tlast or pix_tuser with pix_tvalid at %0t", phase, $realtime);
     end
   endtask
 
   initial begin
-    $display("reset_x: resets asserted for 1000 ns");
-    #1000.0;
+    $timeformat(-9, 0, " ns", 0);
+    $display("reset_x: resets asserted for 1000 ns, checking control outputs from 800 ns");
+    #800.0;
+    while ($realtime < 1000.0) begin
+      @(posedge core_clk);
+      check_controls("in reset");
+    end
     core_rst_n = 1'b1;
     vid_rst_n = 1'b1;
     pix_rst_n = 1'b1;

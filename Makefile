@@ -1,0 +1,44 @@
+# Leuser-PPI build and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+LEVELS := ppi_bank ppi_top
+SIGNOFF_CORES ?= 8
+PYTHON ?= python3
+
+include mk/flow.mk
+include mk/model.mk
+
+.PHONY: help ci cases lock function reset-x early signoff clean-signoff
+
+help:
+	@echo "make ci        what CI runs: lock, design, bench (and mutants), flow to global placement, early sign-off"
+	@echo "make cases     regenerate tests/cases from the reference model and check the sine/cosine bound"
+	@echo "make model     protocol models of the combining buffer (rumur, not in CI)"
+	@echo "make signoff   every level from RTL to GDS, then the sign-off command and the project's own scripts"
+
+# reference model and its cases; the committed cases must equal the generated ones
+cases:
+	$(PYTHON) model/check_recursion.py
+	$(PYTHON) model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# locked limits and the function checks of each level
+lock:
+	signoff lock
+
+function:
+	@for level in $(LEVELS); do \
+	  echo "== function checks of $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench$(FUNCTION_EXTRA) --out build/signoff-ci/$$level || exit 1; \
+	done
+
+# four-state reset simulation in Icarus
+reset-x:
+	tests/reset_x/run.sh
+
+ci:
+	scripts/run_steps.sh cases function reset-x ci-flow
+
+clean-signoff:
+	rm -rf build/signoff build/signoff-ci

@@ -1,0 +1,102 @@
+{
+  "top": "ppi_bank",
+  "files": [
+    "rtl/ppi_pkg.sv",
+    "rtl/ppi_bank.sv",
+    "rtl/ppi_bank_combine.sv",
+    "rtl/ppi_bank_fifo.sv",
+    "rtl/ppi_bank_port.sv",
+    "rtl/ppi_bank_ram.sv",
+    "rtl/ppi_bank_readout.sv",
+    "rtl/ppi_clock_gate.sv",
+    "rtl/ppi_sync.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ppi_tb",
+    "files": [
+      "rtl/ppi_clock_mux.sv",
+      "rtl/ppi_readout.sv",
+      "rtl/ppi_readout_fetch.sv",
+      "rtl/ppi_readout_fifo.sv",
+      "rtl/ppi_readout_stream.sv",
+      "rtl/ppi_regs.sv",
+      "rtl/ppi_reset_sync.sv",
+      "rtl/ppi_ring_node.sv",
+      "rtl/ppi_setup_cordic.sv",
+      "rtl/ppi_setup_multiplier.sv",
+      "rtl/ppi_spoke_ram.sv",
+      "rtl/ppi_spoke_setup.sv",
+      "rtl/ppi_sweep_ctrl.sv",
+      "rtl/ppi_sweep_engine.sv",
+      "rtl/ppi_top.sv",
+      "rtl/ppi_update_switch.sv",
+      "rtl/ppi_video_rx.sv",
+      "rtl/ppi_walker.sv",
+      "tb/ppi_tb_model.sv",
+      "tb/ppi_tb_video.sv",
+      "tb/ppi_tb_ring.sv",
+      "tb/ppi_tb_pixels.sv",
+      "tb/ppi_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/azimuth_jump.hex",
+      "tests/cases/basic.hex",
+      "tests/cases/gapfill.hex",
+      "tests/cases/orientation.hex",
+      "tests/cases/range_change.hex",
+      "tests/cases/recenter.hex"
+    ],
+    "instance": "dut.u_bank0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=standby",
+      "+test=cases +set=1",
+      "+test=cases +set=2",
+      "+test=resets_alone",
+      "+test=resets_together +seed=1",
+      "+test=reset_toggle_order",
+      "+test=macro_after_reset",
+      "+test=recenter_midframe",
+      "+test=commit_in_setup",
+      "+test=clear_after_queue",
+      "+test=exhaust"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ppi_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ppi_bank/config.mk",
+    "sdc": [
+      "constraints/ppi_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,50 @@
+# Bank partition sign-off
+include = "signoff/ppi_bank.limits.toml"
+design = "designs/ppi_bank.json"
+
+[files]
+synth = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/1_2_yosys.v"
+odb = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/6_final.odb"
+gds = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppi_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppi_bank_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# the top's spoke RAM, met only in the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# scan flops are swapped in after synthesis and stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain ones at the floorplan and the chains are stitched by location after global placement; the RTL declares the ports and ties scan_out low."
+
+# partition ports
+# Both ends of every port are registered, with the top's register in the spine. The top keeps 60% of the
+# period outside for its clock-to-output and the channel wire.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]

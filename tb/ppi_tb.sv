@@ -1,0 +1,1497 @@
+// Leuser-PPI top-level testbench
+
+module ppi_tb;
+  import ppi_pkg::*;
+
+  // domains, in the order of reset_length[]
+  localparam int CORE = 0;
+  localparam int VID = 1;
+  localparam int PIX = 2;
+  localparam int RING = 3;
+
+  // minimum reset lengths (ns)
+  realtime reset_length [0:3] = '{800.0, 160.0, 123.1, 800.0};
+
+  localparam int CASE_WORDS = 262144;
+  localparam int FRAME_BEATS = 65536;
+  localparam int STANDBY_CYCLES = 65536;
+  localparam int SPOKE_CYCLES_LIMIT = 2100;
+  localparam logic [3:0] STATUS_IDLE = 4'b0100;
+
+  // clocks
+  realtime core_period = 10.0;
+  realtime vid_period = 20.0;
+  realtime pix_period = 15.384;
+  realtime ring_period = 100.0;
+  realtime vid_stretch = 0.0;
+  logic core_clk = 1'b0;
+  logic vid_clk = 1'b0;
+  logic pix_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  // resets start inactive and fall at 1 ns, so that every reset sees an edge
+  logic core_rst_n = 1'b1;
+  logic vid_rst_n = 1'b1;
+  logic pix_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // test inputs held in functional mode
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  logic [7:0] vid_tdata;
+  logic vid_tvalid;
+  logic vid_tready;
+  logic vid_tlast;
+  logic vid_tuser;
+  logic [15:0] pix_tdata;
+  logic pix_tvalid;
+  logic pix_tready;
+  logic pix_tlast;
+  logic pix_tuser;
+  logic ring_rx_valid;
+  logic [7:0] ring_rx_data;
+  logic ring_tx_valid;
+  logic [7:0] ring_tx_data;
+
+  always #(core_period / 2.0) core_clk = ~core_clk;
+  always #(pix_period / 2.0) pix_clk = ~pix_clk;
+  always #(ring_period / 2.0) ring_clk = ~ring_clk;
+
+  // Stretch one vid_clk phase on request, to move its edges against core_clk
+  always begin
+    realtime half;
+    half = vid_period / 2.0 + vid_stretch;
+    vid_stretch = 0.0;
+    #(half);
+    vid_clk = ~vid_clk;
+  end
+
+  ppi_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .vid_clk       (vid_clk),
+    .vid_rst_n     (vid_rst_n),
+    .pix_clk       (pix_clk),
+    .pix_rst_n     (pix_rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .vid_tdata     (vid_tdata),
+    .vid_tvalid    (vid_tvalid),
+    .vid_tready    (vid_tready),
+    .vid_tlast     (vid_tlast),
+    .vid_tuser     (vid_tuser),
+    .pix_tdata     (pix_tdata),
+    .pix_tvalid    (pix_tvalid),
+    .pix_tready    (pix_tready),
+    .pix_tlast     (pix_tlast),
+    .pix_tuser     (pix_tuser),
+    .ring_rx_valid (ring_rx_valid),
+    .ring_rx_data  (ring_rx_data),
+    .ring_tx_valid (ring_tx_valid),
+    .ring_tx_data  (ring_tx_data)
+  );
+
+  ppi_tb_video video (
+    .vid_clk    (vid_clk),
+    .vid_rst_n  (vid_rst_n),
+    .vid_tdata  (vid_tdata),
+    .vid_tvalid (vid_tvalid),
+    .vid_tready (vid_tready),
+    .vid_tlast  (vid_tlast),
+    .vid_tuser  (vid_tuser)
+  );
+
+  ppi_tb_ring ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_rx_valid (ring_rx_valid),
+    .ring_rx_data  (ring_rx_data),
+    .ring_tx_valid (ring_tx_valid),
+    .ring_tx_data  (ring_tx_data)
+  );
+
+  ppi_tb_pixels pixels (
+    .pix_clk    (pix_clk),
+    .pix_rst_n  (pix_rst_n),
+    .core_rst_n (core_rst_n),
+    .pix_tdata  (pix_tdata),
+    .pix_tvalid (pix_tvalid),
+    .pix_tready (pix_tready),
+    .pix_tlast  (pix_tlast),
+    .pix_tuser  (pix_tuser)
+  );
+
+  ppi_tb_model model ();
+
+  int errors = 0;
+  string test_name;
+  int seed = 1;
+  int case_set = 0;
+  realtime watchdog_ns = 5.0e6;
+  logic [7:0] samples [0:SPOKE_SAMPLES-1];
+  logic [31:0] case_words [0:CASE_WORDS-1];
+  logic [3:0] expected [0:511][0:511];
+  realtime last_spoke_end = -1.0e9;
+
+  // reporting
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("error: %0.3f us: %s", $realtime / 1000.0, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.3f us] %s: %s", $realtime / 1000.0, test_name, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + video.errors + ring.errors + pixels.errors;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = total_errors();
+    if (pixels.broken_captures != 0)
+      note($sformatf("%0d frame captures were cut by a reset", pixels.broken_captures));
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s with %0d errors", test_name, total);
+    end
+    $finish;
+  endtask
+
+  // Simulated time that each run may take, about twice what it needs
+  function automatic realtime watchdog_for(string name);
+    case (name)
+      "cases": return 40.0e6;
+      "resets_together": return 40.0e6;
+      "commit_in_setup": return 30.0e6;
+      "resets_alone": return 10.0e6;
+      default: return 8.0e6;
+    endcase
+  endfunction
+
+  // Stop a run that hangs
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run still going after %0.0f us", watchdog_ns / 1000.0));
+    finish_run();
+  end
+
+  // resets
+
+  function automatic void set_reset(int domain, logic value);
+    case (domain)
+      CORE: core_rst_n = value;
+      VID: vid_rst_n = value;
+      PIX: pix_rst_n = value;
+      default: ring_rst_n = value;
+    endcase
+  endfunction
+
+  task automatic rising_edge(int domain);
+    case (domain)
+      CORE: @(posedge core_clk);
+      VID: @(posedge vid_clk);
+      PIX: @(posedge pix_clk);
+      default: @(posedge ring_clk);
+    endcase
+  endtask
+
+  task automatic falling_edge(int domain);
+    case (domain)
+      CORE: @(negedge core_clk);
+      VID: @(negedge vid_clk);
+      PIX: @(negedge pix_clk);
+      default: @(negedge ring_clk);
+    endcase
+  endtask
+
+  // Assert a reset 1 ns after a rising edge of its clock, so the bench sees it at the next falling edge
+  task automatic assert_reset(int domain);
+    rising_edge(domain);
+    #1;
+    set_reset(domain, 1'b0);
+  endtask
+
+  // Release a reset at a falling edge of its clock, so the next rising edge is the first out of reset
+  task automatic release_reset(int domain);
+    falling_edge(domain);
+    set_reset(domain, 1'b1);
+  endtask
+
+  // Assert one reset for its minimum length, or longer
+  task automatic reset_domain(int domain, realtime length = 0.0);
+    assert_reset(domain);
+    #(length > reset_length[domain] ? length : reset_length[domain]);
+    release_reset(domain);
+  endtask
+
+  // Assert the resets in mask now, together, and release each after its own minimum length
+  task automatic reset_now(logic [3:0] mask);
+    for (int domain = 0; domain < 4; domain++)
+      if (mask[domain])
+        set_reset(domain, 1'b0);
+    fork
+      if (mask[CORE]) begin #(reset_length[CORE]); release_reset(CORE); end
+      if (mask[VID]) begin #(reset_length[VID]); release_reset(VID); end
+      if (mask[PIX]) begin #(reset_length[PIX]); release_reset(PIX); end
+      if (mask[RING]) begin #(reset_length[RING]); release_reset(RING); end
+    join
+  endtask
+
+  // Start the predictor afresh after a core reset
+  function automatic void core_reset_done();
+    model.reset_core();
+    last_spoke_end = -1.0e9;
+  endfunction
+
+  // Reset every domain, wait until the ring node takes frames, and wait for the full clear
+  task automatic start_up();
+    note("reset of every domain");
+    @(posedge core_clk);
+    #1;
+    reset_now(4'b1111);
+    core_reset_done();
+    repeat (4)
+      @(negedge ring_clk);
+    wait_idle();
+  endtask
+
+  // register ring
+
+  task automatic ring_access(bit write, logic [6:0] register, logic [31:0] data, output logic [7:0] status,
+                             output logic [31:0] value, input bit at_once = 1'b0);
+    ring.access(write, register, data, status, value, at_once);
+  endtask
+
+  task automatic read_register(logic [6:0] register, output logic [31:0] value);
+    logic [7:0] status;
+    ring_access(1'b0, register, 32'd0, status, value);
+    if (status !== RING_STATUS_OK)
+      fail($sformatf("read of register %02h: status %02h", register, status));
+  endtask
+
+  // Write a register, check the status and the value returned, and tell the predictor
+  task automatic write_register(logic [6:0] register, logic [31:0] data);
+    logic [7:0] status;
+    logic [31:0] value;
+    longint predicted;
+    model.write_register(register, data);
+    predicted = model.read_register(register);
+    ring_access(1'b1, register, data, status, value);
+    if (status !== RING_STATUS_OK)
+      fail($sformatf("write of register %02h: status %02h", register, status));
+    else if (predicted >= 0 && value !== predicted[31:0])
+      fail($sformatf("write of register %02h returns %08h, expected %08h", register, value, predicted[31:0]));
+  endtask
+
+  task automatic expect_register(logic [6:0] register, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] seen;
+    read_register(register, seen);
+    if ((seen & mask) !== (value & mask))
+      fail($sformatf("register %02h reads %08h, expected %08h under %08h", register, seen, value, mask));
+  endtask
+
+  task automatic commit();
+    write_register(REG_COMMIT, 32'd1);
+  endtask
+
+  // Poll STATUS until the converter and every sweep are idle
+  task automatic wait_idle(realtime timeout = 4.0e6);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (status[3:0] == STATUS_IDLE)
+        break;
+      if ($realtime - start > timeout) begin
+        fail($sformatf("STATUS stays %04b, not idle", status[3:0]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  // spokes
+
+  function automatic void noise(int below, int random_seed);
+    int unsigned state;
+    state = random_seed;
+    for (int n = 0; n < SPOKE_SAMPLES; n++) begin
+      state = state * 1103515245 + 12345;
+      samples[n] = below > 0 ? 8'((state >> 16) % below) : 8'd0;
+    end
+  endfunction
+
+  function automatic void echo(int first, int last, int level, int ripple = 0);
+    for (int n = first; n <= last; n++)
+      samples[n] = 8'(level + (ripple > 0 ? (n * 37) % ripple : 0));
+  endfunction
+
+  // Tell whether the walker will have been idle long enough to seed the next spoke: 0 no, 1 yes, 2 too near to tell
+  function automatic int standby_before_spoke();
+    realtime idle;
+    idle = $realtime - last_spoke_end;
+    if (idle > STANDBY_CYCLES * core_period + 60000.0)
+      return 1;
+    if (idle > STANDBY_CYCLES * core_period - 80000.0)
+      return 2;
+    return 0;
+  endfunction
+
+  // Draw the spoke in samples[] in the predictor, which must not depend on an idle time too near standby
+  function automatic void predict_spoke(int azimuth, int heading, int standby);
+    for (int n = 0; n < SPOKE_SAMPLES; n++)
+      model.samples[n] = samples[n];
+    model.spoke(azimuth, heading, standby);
+    if (model.standby_guessed)
+      fail($sformatf("spoke at azimuth %0d follows an idle time too near standby to predict its seed", azimuth));
+  endfunction
+
+  // Send a spoke from samples[] and draw it in the predictor
+  task automatic send_spoke(int azimuth, int heading, int idle = 2, bit predict = 1'b1);
+    for (int n = 0; n < SPOKE_SAMPLES; n++)
+      video.samples[n] = samples[n];
+    if (predict)
+      predict_spoke(azimuth, heading, standby_before_spoke());
+    video.send_spoke(azimuth, heading, idle);
+    last_spoke_end = $realtime;
+  endtask
+
+  // frames
+
+  // Wait until the frames armed in the sink have been captured
+  task automatic wait_captures(int target, output bit captured);
+    realtime start;
+    start = $realtime;
+    while (pixels.captures < target && $realtime - start < (pixels.armed + 2.5) * FRAME_BEATS * pix_period * 1.3)
+      @(posedge pix_clk);
+    captured = pixels.captures >= target;
+    if (!captured)
+      fail($sformatf("frame capture: %0d frames short", target - pixels.captures));
+    pixels.armed = 0;
+  endtask
+
+  // Capture the next count frames that start, into alternate buffers
+  task automatic capture_frames(int count, output bit captured);
+    int target;
+    target = pixels.captures + count;
+    pixels.armed = count;
+    wait_captures(target, captured);
+  endtask
+
+  function automatic int buffer_of(int capture);
+    return capture % 2;
+  endfunction
+
+  // Compare a captured frame with the predictor's image at the origin the frame took
+  function automatic int compare_model(int buffer, string label);
+    int mismatches;
+    int nonzero;
+    logic [3:0] seen;
+    logic [3:0] want;
+    mismatches = 0;
+    nonzero = 0;
+    for (int row = 0; row < 512; row++)
+      for (int column = 0; column < 512; column++) begin
+        seen = pixels.frame[buffer][row][column];
+        want = model.screen_pixel(row, column);
+        if (want != 4'd0)
+          nonzero++;
+        if (seen !== want) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("%s: screen pixel (%0d, %0d) is %0d, expected %0d", label, column, row, seen, want));
+        end
+      end
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d pixels differ", label, mismatches));
+    else
+      note($sformatf("%s: frame ok, %0d nonzero pixels", label, nonzero));
+    return mismatches;
+  endfunction
+
+  function automatic int compare_expected(int buffer, string label);
+    int mismatches;
+    mismatches = 0;
+    for (int row = 0; row < 512; row++)
+      for (int column = 0; column < 512; column++)
+        if (pixels.frame[buffer][row][column] !== expected[row][column]) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("%s: screen pixel (%0d, %0d) is %0d, expected %0d", label, column, row,
+                           pixels.frame[buffer][row][column], expected[row][column]));
+        end
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d pixels differ", label, mismatches));
+    return mismatches;
+  endfunction
+
+  // Compare where a dropped walk leaves each pixel between its saved and its predicted value, then adopt the frame
+  function automatic int compare_range(int buffer, string label);
+    int mismatches;
+    logic [3:0] seen;
+    mismatches = 0;
+    for (int row = 0; row < 512; row++)
+      for (int column = 0; column < 512; column++) begin
+        seen = pixels.frame[buffer][row][column];
+        if (seen < model.saved_screen_pixel(row, column) || seen > model.screen_pixel(row, column)) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("%s: screen pixel (%0d, %0d) is %0d, expected %0d to %0d", label, column, row, seen,
+                           model.saved_screen_pixel(row, column), model.screen_pixel(row, column)));
+        end
+        model.set_screen_pixel(row, column, seen);
+      end
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d pixels out of range", label, mismatches));
+    else
+      note($sformatf("%s: frame ok", label));
+    return mismatches;
+  endfunction
+
+  function automatic void clear_expected();
+    for (int row = 0; row < 512; row++)
+      for (int column = 0; column < 512; column++)
+        expected[row][column] = 4'd0;
+  endfunction
+
+  // Capture the next frame and compare it with the predictor
+  task automatic check_frame(string label);
+    bit captured;
+    model.frame_boundary();
+    capture_frames(1, captured);
+    if (captured)
+      void'(compare_model(buffer_of(pixels.captures - 1), label));
+  endtask
+
+  // With the readout stopped, start one frame, capture it, and let the readout stop after it
+  task automatic capture_on_demand(output bit captured);
+    int target;
+    target = pixels.captures + 1;
+    pixels.armed = 1;
+    write_register(REG_CONTROL, {30'd0, 1'b1, model.control[0]});
+    while (!pixels.capturing && pixels.captures < target)
+      @(posedge pix_clk);
+    write_register(REG_CONTROL, {30'd0, 1'b0, model.control[0]});
+    wait_captures(target, captured);
+  endtask
+
+  task automatic check_counts(int spokes, int drops);
+    expect_register(REG_SPOKE_COUNT, spokes);
+    expect_register(REG_DROP_COUNT, drops);
+  endtask
+
+  // Wait until the capture in progress has reached a row
+  task automatic wait_row(int row);
+    while (!(pixels.capturing && pixels.beat >= row * 128))
+      @(posedge pix_clk);
+  endtask
+
+  // run: workload
+
+  // Back-to-back spokes at the acquisition rate, near-axis gap fill mixed with near range
+  task automatic run_workload();
+    logic [31:0] value;
+    int spokes;
+    int longest;
+    start_up();
+    write_register(REG_RANGE_STEP, 32'h0000_2000);
+    commit();
+    wait_idle();
+
+    spokes = 16;
+    $display("FIGURE load_start_ns %0.0f", $realtime);
+    for (int i = 0; i < spokes; i++) begin
+      if (i % 2 == 0) begin
+        noise(0, i);
+        echo(1, SPOKE_SAMPLES - 1, 24, 200);
+      end else begin
+        noise(16, i);
+        echo(0, 479, 64, 176);
+      end
+      send_spoke((16'hFF80 + 16 * i) & 16'hFFFF, 3 * i, 2);
+      if (i % 4 == 3)
+        note($sformatf("spoke %0d sent", i));
+    end
+    read_register(REG_STATUS, value);
+    if (!value[0])
+      fail("STATUS shows the walker idle while the last spoke converts");
+    wait_idle();
+    $display("FIGURE load_end_ns %0.0f", $realtime);
+
+    check_counts(spokes, 0);
+    read_register(REG_SPOKE_CYCLES, value);
+    longest = value[31:16];
+    $display("FIGURE spoke_cycles %0d", longest);
+    if (longest > SPOKE_CYCLES_LIMIT)
+      fail($sformatf("largest conversion time %0d cycles, over %0d", longest, SPOKE_CYCLES_LIMIT));
+    // The last spoke's echoes end at sample 479, so its own time counts to there.
+    if (longest < SPOKE_SAMPLES || value[15:0] < 480 || value[15:0] > longest)
+      fail($sformatf("SPOKE_CYCLES %08h out of range", value));
+    check_frame("workload image");
+  endtask
+
+  // run: standby
+
+  // No video, readout streaming, ring idle for a fixed window
+  task automatic run_standby();
+    localparam realtime WINDOW = 1.1e6;
+    longint frames_before;
+    longint beats_before;
+    longint cycles_before;
+    realtime start;
+    bit captured;
+    start_up();
+    check_counts(0, 0);
+
+    // open the window at a frame start
+    pixels.armed = 1;
+    frames_before = pixels.frames;
+    while (pixels.frames == frames_before)
+      @(posedge pix_clk);
+    start = $realtime;
+    frames_before = pixels.frames;
+    beats_before = pixels.beats;
+    cycles_before = pixels.cycles;
+    #(WINDOW);
+    $display("FIGURE standby_start_ns %0.0f", start);
+    $display("FIGURE standby_end_ns %0.0f", $realtime);
+    $display("FIGURE standby_ns %0.0f", WINDOW);
+    note($sformatf("window of %0.0f us: %0d frame starts, %0d beats in %0d cycles", WINDOW / 1000.0,
+                   pixels.frames - frames_before, pixels.beats - beats_before, pixels.cycles - cycles_before));
+
+    if (pixels.frames - frames_before < 1)
+      fail("no new frame started in the standby window");
+    if ((pixels.beats - beats_before) * 100 < (pixels.cycles - cycles_before) * 99)
+      fail("pixel stream below full rate in standby");
+    if (pixels.captures == 0)
+      fail("no whole frame seen in the standby window");
+    else
+      void'(compare_model(buffer_of(pixels.captures - 1), "standby frame"));
+    check_counts(0, 0);
+    wait_idle();
+  endtask
+
+  // run: cases
+
+  // Play one case file from the reference model
+  task automatic play_case(string name);
+    int position;
+    int step;
+    int frames;
+    logic [31:0] command;
+    logic [31:0] value;
+    logic [7:0] status;
+    bit captured;
+    string path;
+
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < CASE_WORDS; i++)
+      case_words[i] = 32'hFFFF_FFFF;
+    $readmemh(path, case_words);
+    if (case_words[0] === 32'hFFFF_FFFF) begin
+      fail($sformatf("case file %s is missing or empty", path));
+      return;
+    end
+    note($sformatf("case %s", name));
+    start_up();
+
+    position = 0;
+    frames = 0;
+    forever begin
+      if (position >= CASE_WORDS || case_words[position] === 32'hFFFF_FFFF) begin
+        fail($sformatf("case %s runs past its end at word %0d", name, position));
+        return;
+      end
+      command = case_words[position];
+      position++;
+      case (command[31:28])
+        4'h0: begin
+          note($sformatf("case %s: end, %0d frames", name, frames));
+          return;
+        end
+        4'h1: begin
+          ring_access(1'b1, command[6:0], case_words[position], status, value);
+          if (status !== RING_STATUS_OK)
+            fail($sformatf("case %s: write of register %02h: status %02h", name, command[6:0], status));
+          position++;
+        end
+        4'h2: begin
+          read_register(command[6:0], value);
+          if ((value & case_words[position + 1]) !== case_words[position])
+            fail($sformatf("case %s: register %02h reads %08h, expected %08h under %08h", name, command[6:0],
+                           value, case_words[position], case_words[position + 1]));
+          position += 2;
+        end
+        4'h3: begin
+          for (int w = 0; w < SPOKE_WORDS; w++)
+            for (int i = 0; i < 4; i++)
+              video.samples[4 * w + i] = case_words[position + 1 + w][8*i +: 8];
+          video.send_spoke(int'(case_words[position][15:0]), int'(case_words[position][31:16]),
+                           int'(command[15:0]));
+          position += 1 + SPOKE_WORDS;
+        end
+        4'h4: wait_idle();
+        4'h5: wait_core(int'(command[23:0]));
+        4'h6: begin
+          for (int row = 0; row < 512; row++)
+            for (int column = 0; column < 512; column++)
+              expected[row][column] = 4'd0;
+          for (int i = 0; i < int'(command[23:0]); i++) begin
+            value = case_words[position + 1 + i];
+            expected[value[24:16]][value[15:7]] = value[3:0];
+          end
+          position += 1 + int'(command[23:0]);
+          capture_frames(1, captured);
+          if (captured && compare_expected(buffer_of(pixels.captures - 1), $sformatf("case %s frame %0d", name, frames)) == 0)
+            note($sformatf("case %s step %0d: frame ok, %0d nonzero pixels", name, step, command[23:0]));
+          frames++;
+        end
+        4'h7: begin
+          step = int'(command[23:0]);
+          note($sformatf("case %s step %0d", name, step));
+        end
+        default: begin
+          fail($sformatf("case %s: unknown command %08h at word %0d", name, command, position - 1));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic run_cases();
+    string names [$];
+    if (case_set != 2)
+      names = '{"basic", "gapfill", "recenter"};
+    if (case_set != 1)
+      names = {names, '{"range_change", "azimuth_jump", "orientation"}};
+    foreach (names[i])
+      play_case(names[i]);
+  endtask
+
+  // run: register map and the one-sided ring reset
+
+  // Read every settings register and compare with the predictor
+  task automatic check_settings(string label);
+    logic [31:0] value;
+    logic [6:0] registers [0:9];
+    registers = '{REG_ID, REG_CONTROL, REG_COMMIT, REG_ORIGIN, REG_OFFSET, REG_TRANSLATION, REG_RANGE_STEP,
+                  REG_GAP, REG_INTENSITY, REG_DECAY};
+    foreach (registers[i]) begin
+      read_register(registers[i], value);
+      if (value !== model.read_register(registers[i]))
+        fail($sformatf("%s: register %02h reads %08h, expected %08h", label, registers[i], value,
+                       model.read_register(registers[i])));
+    end
+  endtask
+
+  // Check status and data of an access whose outcome the bench knows
+  task automatic expect_access(bit write, logic [6:0] register, logic [31:0] data, logic [7:0] status,
+                               logic [31:0] value, string label, bit at_once = 1'b0);
+    logic [7:0] seen_status;
+    logic [31:0] seen_value;
+    ring_access(write, register, data, seen_status, seen_value, at_once);
+    if (seen_status !== status || seen_value !== value)
+      fail($sformatf("%s: register %02h answers status %02h data %08h, expected %02h %08h", label, register,
+                     seen_status, seen_value, status, value));
+  endtask
+
+  task automatic run_reset_toggle_order();
+    logic [7:0] status;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] previous;
+    start_up();
+
+    // check reset values and the register map
+    note("register map");
+    check_settings("after reset");
+    expect_register(REG_STATUS, STATUS_IDLE, 32'hF);
+    check_counts(0, 0);
+    expect_register(REG_SPOKE_CYCLES, 32'd0);
+    for (int register = 14; register < 128; register += 19) begin
+      expect_access(1'b0, 7'(register), 32'd0, RING_STATUS_ERROR, 32'd0, "unknown register");
+      expect_access(1'b1, 7'(register), 32'hFFFF_FFFF, RING_STATUS_ERROR, 32'd0, "unknown register");
+    end
+    expect_access(1'b1, REG_ID, 32'h1234_5678, RING_STATUS_OK, ID_VALUE, "write of ID");
+    expect_access(1'b1, REG_SPOKE_COUNT, 32'h1234_5678, RING_STATUS_OK, 32'd0, "write of SPOKE_COUNT");
+    for (int register = REG_ORIGIN; register <= REG_DECAY; register++)
+      write_register(7'(register), 32'hFFFF_FFFF);
+    check_settings("all ones written");
+    for (int register = REG_ORIGIN; register <= REG_DECAY; register++)
+      write_register(7'(register), 32'h0);
+    check_settings("zeros written");
+
+    // check that frames for other nodes pass through
+    note("frames for other nodes");
+    ring.pass_through(8'h51, 32'h0123_4567);
+    ring.pass_through(RING_NODE | RING_RESPONSE, 32'h89AB_CDEF);
+    ring.pass_through(8'h00, 32'hFFFF_0000);
+    ring.pass_through(8'h4F, 32'h5050_5050);
+
+    // give every settings register a value of its own
+    write_register(REG_OFFSET, 32'h0123_FEDC);
+    write_register(REG_TRANSLATION, 32'hFF00_0100);
+    write_register(REG_RANGE_STEP, 32'h0001_3000);
+    write_register(REG_GAP, 32'd700);
+    write_register(REG_DECAY, 32'h0003_0000);
+    write_register(REG_CONTROL, 32'd1);
+
+    // Reset the ring node alone in each cycle after a write request has come in
+    for (int offset = 0; offset < 6; offset++) begin
+      previous = model.shadow[REG_INTENSITY];
+      written = 32'd40 + offset;
+      note($sformatf("ring reset %0d cycles after a write request", offset));
+      ring.send_frame({RING_NODE, 1'b1, REG_INTENSITY, RING_STATUS_REQUEST, written});
+      repeat (offset)
+        @(negedge ring_clk);
+      reset_domain(RING);
+
+      // first frame the node must take after the reset
+      repeat (4)
+        @(negedge ring_clk);
+      ring_access(1'b0, REG_INTENSITY, 32'd0, status, value, 1'b1);
+      if (status !== RING_STATUS_OK)
+        fail($sformatf("first access after the ring reset: status %02h", status));
+      if (value !== written && value !== previous)
+        fail($sformatf("INTENSITY reads %08h after the reset, neither old %08h nor written %08h", value,
+                       previous, written));
+      model.shadow[REG_INTENSITY] = value;
+      check_settings($sformatf("ring reset at offset %0d", offset));
+    end
+
+    // Reset the core alone in each cycle after a write request has come in
+    for (int offset = 0; offset < 4; offset++) begin
+      note($sformatf("core reset %0d cycles after a write request", offset));
+      write_register(REG_GAP, 32'd500 + offset);
+      fork
+        ring_access(1'b1, REG_INTENSITY, 32'd60 + offset, status, value);
+        begin
+          repeat (RING_FRAME_BYTES + offset)
+            @(negedge ring_clk);
+          reset_domain(CORE);
+        end
+      join
+      if (!(status === RING_STATUS_ERROR && value === 32'd0) && !(status === RING_STATUS_OK && value === 60 + offset))
+        fail($sformatf("write during the core reset answers status %02h data %08h", status, value));
+      core_reset_done();
+      repeat (4)
+        @(negedge ring_clk);
+      wait_idle();
+      check_settings($sformatf("core reset at offset %0d", offset));
+    end
+  endtask
+
+  // run: core reset during write-back traffic
+
+  task automatic run_macro_after_reset();
+    bit captured;
+    int target;
+    start_up();
+
+    // Draw a vertical line over the whole height, a new word every few samples, two lanes apart.
+    write_register(REG_OFFSET, {16'(255 * 16 + 12), 16'h0000});
+    write_register(REG_GAP, 32'd0);
+    commit();
+    noise(0, 1);
+    echo(0, SPOKE_SAMPLES - 1, 40, 200);
+    send_spoke(65536 - 32, 0, 2, 1'b0);
+    send_spoke(0, 0, 2, 1'b0);
+    wait_core(800);
+    note("core reset during the walk");
+    target = pixels.captures + 2;
+    pixels.armed = 2;
+    reset_domain(CORE);
+    core_reset_done();
+
+    // The first frame after the reset must be clear; spokes drawn while it reads its lower half show in the next.
+    wait_row(300);
+    noise(8, 5);
+    samples[0] = 8'd0;
+    echo(100, 900, 200, 50);
+    send_spoke(100, 0, 2);
+    send_spoke(120, 0, 2);
+    wait_captures(target, captured);
+    if (captured) begin
+      clear_expected();
+      if (compare_expected(buffer_of(target - 2), "first frame after the core reset") == 0)
+        note("first frame after the core reset: clear");
+      void'(compare_model(buffer_of(target - 1), "spokes after the core reset"));
+    end
+    wait_idle();
+    check_counts(2, 0);
+  endtask
+
+  // run: recenter in the middle of a frame
+
+  task automatic run_recenter_midframe();
+    bit captured;
+    int target;
+    logic [31:0] status;
+    target = pixels.captures + 2;
+    pixels.armed = 2;
+    start_up();
+
+    // radial lines east and west, read in the lower half of the first frame
+    noise(12, 3);
+    samples[0] = 8'd0;
+    echo(1, 1023, 160, 64);
+    send_spoke(16384, 0, 2);
+    noise(12, 4);
+    samples[0] = 8'd0;
+    echo(1, 1023, 96, 64);
+    send_spoke(49152, 0, 2);
+
+    // Commit a new origin and threshold while the frame is at row 150
+    wait_row(150);
+    note("commit of origin (40, 500) and threshold 100 at row 150");
+    write_register(REG_ORIGIN, {16'd500, 16'd40});
+    write_register(REG_INTENSITY, 32'd100);
+    commit();
+    read_register(REG_STATUS, status);
+    if (!status[3])
+      fail("STATUS shows no recenter pending after the commit");
+
+    // A spoke now keeps the old origin and threshold; its rows were read already, so only the next frame shows it.
+    noise(12, 5);
+    echo(440, 600, 40, 50);
+    send_spoke(200, 0, 2, 1'b0);
+    wait_captures(target, captured);
+    if (captured) begin
+      void'(compare_model(buffer_of(target - 2), "frame during the commit, old origin"));
+      predict_spoke(200, 0, 0);
+      model.frame_boundary();
+      void'(compare_model(buffer_of(target - 1), "next frame, new origin"));
+    end
+    wait_idle();
+    check_counts(3, 0);
+  endtask
+
+  // run: commit of a doubled range step around a spoke's setup
+
+  longint last_vid_edge_ps;
+
+  always @(posedge vid_clk)
+    last_vid_edge_ps = longint'($realtime * 1000.0 + 0.5);
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // Send a spoke whose last beat is taken delta_ps after the COMMIT request's last byte, and watch STATUS for a clear
+  task automatic raced_commit(int azimuth, longint delta_ps, output bit cleared);
+    longint ring_ps;
+    longint last_edge_ps;
+    longint first_beat_ps;
+    longint shift_ps;
+    longint vid_ps;
+    logic [7:0] status;
+    logic [31:0] value;
+
+    // Stretch one vid_clk phase where the offset needs the other half of the vid cycle
+    vid_ps = longint'(vid_period * 1000.0);
+    shift_ps = ((50000 + delta_ps - last_vid_edge_ps) % vid_ps + vid_ps) % vid_ps;
+    if (shift_ps != 0) begin
+      vid_stretch = shift_ps / 1000.0;
+      repeat (3)
+        @(posedge vid_clk);
+    end
+
+    // choose the ring edge of the last byte, then the vid edge of the first beat
+    ring_ps = ((now_ps() + 60000000) / 100000) * 100000 + 50000;
+    last_edge_ps = ring_ps + delta_ps;
+    first_beat_ps = last_edge_ps - longint'(HEADER_BEATS + SPOKE_SAMPLES - 1) * vid_ps;
+    cleared = 1'b0;
+    fork
+      begin
+        #((first_beat_ps - now_ps()) / 1000.0 - vid_period / 2.0 - 1.0);
+        video.send_spoke(azimuth, 0, 2);
+        if (video.last_beat_time * 1000.0 > last_edge_ps + vid_ps / 2 + 1000 ||
+            video.last_beat_time * 1000.0 < last_edge_ps - 1000)
+          fail("raced spoke ended at the wrong time");
+      end
+      begin
+        #((ring_ps - now_ps()) / 1000.0 - 6.5 * ring_period - 1.0);
+        ring_access(1'b1, REG_COMMIT, 32'd1, status, value);
+        if (status !== RING_STATUS_OK)
+          fail($sformatf("raced COMMIT answers status %02h", status));
+        repeat (8) begin
+          read_register(REG_STATUS, value);
+          cleared |= value[1];
+        end
+      end
+    join
+  endtask
+
+  // Race a COMMIT of the other range step against a spoke; the full clear that a change needs tells which it took
+  task automatic raced_step(int azimuth, longint delta_ps, ref logic [31:0] previous_step, output bit took_new);
+    logic [31:0] other_step;
+    logic [31:0] cycles;
+    int standby;
+    other_step = previous_step == 32'h4000 ? 32'h2000 : 32'h4000;
+    write_register(REG_RANGE_STEP, previous_step);
+    commit();
+    write_register(REG_RANGE_STEP, other_step);
+    for (int n = 0; n < SPOKE_SAMPLES; n++) begin
+      video.samples[n] = samples[n];
+      model.samples[n] = samples[n];
+    end
+    standby = standby_before_spoke();
+    raced_commit(azimuth, delta_ps, took_new);
+    last_spoke_end = $realtime;
+    wait_idle();
+    model.save();
+    if (took_new) begin
+      model.commit();
+      previous_step = other_step;
+    end
+    predict_spoke(azimuth, 0, standby);
+    model.commit();
+
+    // At 0.25 pixels a sample the echoes leave the window by sample 1,448; at 0.125 they end inside it.
+    read_register(REG_SPOKE_CYCLES, cycles);
+    if ((cycles[15:0] < 1650) != (previous_step == 32'h4000))
+      fail($sformatf("SPOKE_CYCLES[15:0] is %0d after a spoke whose last update is at sample %0d", cycles[15:0],
+                     previous_step == 32'h4000 ? model.last_update_sample : 1900));
+  endtask
+
+  task automatic run_commit_in_setup();
+    localparam int OFFSETS = 8;
+    bit took_new;
+    bit seen_new;
+    bit seen_old;
+    bit captured;
+    bit cleared;
+    logic [31:0] previous_step;
+    logic [31:0] value;
+    longint low_ps;
+    longint high_ps;
+    longint middle_ps;
+    int probe;
+    int mismatches;
+    start_up();
+    write_register(REG_CONTROL, 32'd1);
+
+    // echoes up to sample 1,900, a line of 237 pixels at the small step and cut by the window at the large one
+    noise(0, 1);
+    samples[0] = 8'd0;
+    echo(1, 1900, 96, 64);
+
+    // The first spoke after reset at a new step waits for a full clear, and is left out of the largest time.
+    write_register(REG_RANGE_STEP, 32'h2000);
+    commit();
+    fork
+      send_spoke(60000, 0, 2);
+      begin
+        cleared = 1'b0;
+        repeat (24) begin
+          read_register(REG_STATUS, value);
+          cleared |= value[1];
+        end
+      end
+    join
+    wait_idle();
+    if (!cleared)
+      fail("no full clear seen in STATUS before the first spoke at a new range step");
+    read_register(REG_SPOKE_CYCLES, value);
+    if (value[31:16] != 16'd0 || value[15:0] < 16'd1900 || value[15:0] > 16'd2100)
+      fail($sformatf("SPOKE_CYCLES reads %08h after a spoke that waited for a clear", value));
+    previous_step = 32'h2000;
+
+    // Find the smallest offset at which the spoke takes the new set
+    low_ps = -2000000;
+    high_ps = 3000000;
+    probe = 0;
+    seen_new = 1'b0;
+    seen_old = 1'b0;
+    while (high_ps - low_ps > 20000) begin
+      middle_ps = ((low_ps + high_ps) / 40000) * 20000;
+      raced_step(3000 * probe, middle_ps, previous_step, took_new);
+      note($sformatf("probe at %0d ns: %s set", middle_ps / 1000, took_new ? "new" : "old"));
+      seen_new |= took_new;
+      seen_old |= !took_new;
+      if (took_new)
+        high_ps = middle_ps;
+      else
+        low_ps = middle_ps;
+      probe++;
+    end
+    if (!seen_new || !seen_old) begin
+      fail("the probes found no offset where the set a spoke takes changes");
+      return;
+    end
+    note($sformatf("a spoke takes the new set from %0d ns after the COMMIT's last byte", high_ps / 1000));
+
+    // Race at each core cycle around that offset and check the line in a frame
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      noise(0, offset);
+      samples[0] = 8'd0;
+      echo(1, 1900, 48 + 16 * offset, 16);
+      raced_step(7000 * offset + 5000, high_ps + (offset - OFFSETS / 2) * longint'(core_period * 1000.0),
+                 previous_step, took_new);
+      capture_on_demand(captured);
+      if (!captured)
+        continue;
+      mismatches = compare_model(buffer_of(pixels.captures - 1), $sformatf("offset %0d cycles, %s set",
+                                 offset - OFFSETS / 2, took_new ? "new" : "old"));
+      if (mismatches == 0)
+        continue;
+
+      // tell whether the frame shows the other outcome
+      model.restore();
+      if (!took_new)
+        model.commit();
+      model.spoke(7000 * offset + 5000, 0, 1'b1);
+      model.commit();
+      mismatches = 0;
+      for (int row = 0; row < 512; row++)
+        for (int column = 0; column < 512; column++)
+          if (pixels.frame[buffer_of(pixels.captures - 1)][row][column] !== model.screen_pixel(row, column))
+            mismatches++;
+      fail($sformatf("offset %0d: the frame %s", offset - OFFSETS / 2, mismatches == 0 ?
+                     "shows the other step than SPOKE_CYCLES" : "matches neither step"));
+      return;
+    end
+  endtask
+
+  // run: recenter while a long-range spoke fills the switch queues
+
+  task automatic run_clear_after_queue();
+    bit captured;
+    int target;
+    realtime next_frame;
+    start_up();
+
+    // Start the spoke far below the window, so that its last 512 samples climb to row 0 with both lanes.
+    write_register(REG_RANGE_STEP, 32'h0000_FFFF);
+    write_register(REG_OFFSET, {16'(1700 * 16), 16'h0000});
+    write_register(REG_GAP, 32'd0);
+    commit();
+    noise(0, 7);
+    echo(1, SPOKE_SAMPLES - 1, 32, 220);
+    send_spoke(65536 - 32, 0, 2);
+    wait_idle();
+
+    // Place the next spoke so that the frame ends in the middle of its walk
+    while (!(pixels.beat > 64 && pixels.beat < 4096))
+      @(posedge pix_clk);
+    next_frame = pixels.last_frame_time + FRAME_BEATS * pix_period;
+    #(next_frame - $realtime - 12000.0 - (HEADER_BEATS + SPOKE_SAMPLES) * vid_period);
+    video.beats_accepted = 0;
+    fork
+      send_spoke(0, 0, 2);
+      begin
+        wait (video.beats_accepted >= HEADER_BEATS + SPOKE_SAMPLES);
+        wait_core(200);
+        note("commit of origin (0, 24) during the walk");
+        write_register(REG_ORIGIN, {16'd24, 16'd0});
+        commit();
+        target = pixels.captures + 1;
+        pixels.armed = 1;
+      end
+    join
+    wait_captures(target, captured);
+    model.frame_boundary();
+    if (captured)
+      void'(compare_model(buffer_of(target - 1), "frame after the recenter"));
+    wait_idle();
+    check_counts(2, 0);
+  endtask
+
+  // run: many distinct words in a short time
+
+  task automatic run_exhaust();
+    bit captured;
+    realtime decay_start;
+    start_up();
+    write_register(REG_CONTROL, 32'd1);
+
+    // Start at the lower left corner and fan out along the diagonal, both lanes on from sample 0.
+    write_register(REG_RANGE_STEP, 32'h0000_FFFF);
+    write_register(REG_OFFSET, {16'(255 * 16 + 8), 16'(-255 * 16 - 8)});
+    write_register(REG_GAP, 32'd0);
+    commit();
+    for (int i = 0; i < 8; i++) begin
+      noise(0, i);
+      echo(0, SPOKE_SAMPLES - 1, 32, 224);
+      send_spoke(8192 - 112 + 32 * i, 0, 2);
+    end
+    wait_idle();
+    check_counts(8, 0);
+
+    // One decay sweep of step 1 leaves every drawn pixel nonzero, so a lost update still shows.
+    note("decay every 131,072 cycles by 1");
+    write_register(REG_DECAY, 32'h0001_0002);
+    commit();
+    decay_start = $realtime;
+    #(2 * STANDBY_CYCLES * core_period + 30000.0 - ($realtime - decay_start));
+    wait_idle();
+    model.decay(1);
+    capture_on_demand(captured);
+    if (captured)
+      void'(compare_model(buffer_of(pixels.captures - 1), "diagonal spokes after one decay sweep"));
+    if ($realtime - decay_start > 4 * STANDBY_CYCLES * core_period)
+      fail("the frame outlasted the second decay sweep");
+  endtask
+
+  // run: each reset alone in mid-traffic
+
+  task automatic run_resets_alone();
+    logic [7:0] status;
+    logic [31:0] value;
+    int spokes;
+    int drops;
+    int target;
+    bit captured;
+    start_up();
+    spokes = 0;
+    drops = 0;
+
+    // vid reset in the middle of a spoke with the walker idle, then a spoke from the first cycle after it
+    note("vid reset in the middle of a spoke");
+    noise(12, 11);
+    samples[0] = 8'd0;
+    echo(1, 1023, 120, 80);
+    send_spoke(32768, 0, 2);
+    spokes++;
+    video.beats_accepted = 0;
+    fork
+      send_spoke(32768 + 2000, 0, 2, 1'b0);
+      begin
+        wait (video.beats_accepted >= 1500);
+        assert_reset(VID);
+        video.abort = 1'b1;
+        #(reset_length[VID]);
+        release_reset(VID);
+      end
+    join
+    model.reset_setup();
+    noise(12, 12);
+    samples[0] = 8'd0;
+    echo(1, 1023, 200, 40);
+    for (int n = 0; n < SPOKE_SAMPLES; n++)
+      video.samples[n] = samples[n];
+    for (int n = 0; n < SPOKE_SAMPLES; n++)
+      model.samples[n] = samples[n];
+    model.spoke(32768 + 4000, 0, 1'b0);
+    video.send_spoke(32768 + 4000, 0, 2, SPOKE_SAMPLES, 1'b1);
+    last_spoke_end = $realtime;
+    spokes++;
+    wait_idle();
+    check_counts(spokes, drops);
+
+    // vid reset while a spoke is walked: it is dropped and counted, and keeps part of its updates
+    note("vid reset during a walk");
+    noise(12, 13);
+    samples[0] = 8'd0;
+    echo(1, 2047, 180, 60);
+    model.save();
+    send_spoke(16384 + 3000, 0, 2);
+    wait_core(1000);
+    reset_domain(VID);
+    model.reset_setup();
+    drops++;
+    wait_idle();
+    check_counts(spokes, drops);
+
+    // pix reset in the middle of a frame; the stream restarts with a frame start
+    note("pix reset in the middle of a frame");
+    target = pixels.captures + 1;
+    pixels.armed = 2;
+    wait_row(100);
+    reset_domain(PIX);
+    wait_captures(target, captured);
+    if (captured)
+      void'(compare_range(buffer_of(target - 1), "first frame after the pix reset"));
+
+    // ring reset in the middle of a request, a frame during the reset, then one at the first edge allowed
+    note("ring reset in the middle of a request");
+    fork
+      ring.send_frame({RING_NODE, 1'b1, REG_INTENSITY, RING_STATUS_REQUEST, 32'd99});
+      begin
+        repeat (3)
+          @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b0;
+        fork
+          ring.send_frame({RING_NODE, 1'b0, REG_ID, RING_STATUS_REQUEST, 32'd0});
+          begin
+            #(reset_length[RING]);
+            release_reset(RING);
+          end
+        join
+      end
+    join
+    repeat (4)
+      @(negedge ring_clk);
+    expect_access(1'b0, REG_ID, 32'd0, RING_STATUS_OK, ID_VALUE, "first access after the ring reset", 1'b1);
+    check_settings("after the ring reset");
+
+    // core reset in the middle of a spoke, with a request that must be refused
+    note("core reset in the middle of a spoke");
+    noise(12, 14);
+    video.beats_accepted = 0;
+    fork
+      send_spoke(16384, 0, 2, 1'b0);
+      begin
+        wait (video.beats_accepted >= 1000);
+        @(posedge ring_clk);
+        #1;
+        core_rst_n = 1'b0;
+        fork
+          begin
+            #(reset_length[CORE]);
+            release_reset(CORE);
+          end
+          expect_access(1'b0, REG_ID, 32'd0, RING_STATUS_ERROR, 32'd0, "access during the core reset");
+        join
+        video.abort = 1'b1;
+      end
+    join
+    core_reset_done();
+
+    // first ring request and first spoke the specification allows after the core reset
+    fork
+      begin
+        repeat (3)
+          @(posedge ring_clk);
+        @(negedge ring_clk);
+        expect_access(1'b0, REG_GAP, 32'd0, RING_STATUS_OK, 32'd1024, "first access after the core reset", 1'b1);
+      end
+      begin
+        target = pixels.captures + 1;
+        pixels.armed = 1;
+        repeat (4)
+          @(posedge vid_clk);
+        @(negedge vid_clk);
+        noise(12, 15);
+        samples[0] = 8'd0;
+        echo(1, 1023, 180, 60);
+        for (int n = 0; n < SPOKE_SAMPLES; n++)
+          video.samples[n] = samples[n];
+        for (int n = 0; n < SPOKE_SAMPLES; n++)
+          model.samples[n] = samples[n];
+        model.spoke(32768 + 300, 0, 1'b0);
+        video.send_spoke(32768 + 300, 0, 2, SPOKE_SAMPLES, 1'b1);
+        last_spoke_end = $realtime;
+      end
+    join
+    wait_captures(target, captured);
+    if (captured)
+      void'(compare_model(buffer_of(target - 1), "first frame after the core reset"));
+    wait_idle();
+    check_counts(1, 0);
+
+    // drops for convert_enable low and for wrong framing
+    note("spokes dropped by CONTROL and by framing");
+    write_register(REG_CONTROL, 32'd2);
+    send_spoke(5000, 0, 2, 1'b0);
+    wait_idle();
+    check_counts(1, 1);
+    write_register(REG_CONTROL, 32'd3);
+    video.send_spoke(5000, 0, 2, 1000);
+    video.send_spoke(5000, 0, 2, 2049);
+    wait_idle();
+    check_counts(1, 3);
+
+    // With video five times faster than the walk, the third and fourth spokes find both buffers busy.
+    note("spokes that find both buffers busy");
+    vid_period = 4.0;
+    noise(12, 16);
+    for (int i = 0; i < 4; i++)
+      send_spoke(5000 + 1000 * i, 0, 0, 1'b0);
+    vid_period = 20.0;
+    wait_idle();
+    check_counts(3, 5);
+  endtask
+
+  // run: all resets together, from a random state and across each crossing
+
+  // Random settings and spokes, with every reset asserted in the middle of the last spoke
+  task automatic random_traffic(int spokes);
+    int beat;
+    for (int i = 0; i < spokes; i++) begin
+      write_register(REG_RANGE_STEP, {15'd0, 1'($urandom_range(1)), 16'(16'h1000 + $urandom_range(16'h6000))});
+      write_register(REG_ORIGIN, {7'd0, 9'($urandom), 7'd0, 9'($urandom)});
+      write_register(REG_INTENSITY, $urandom_range(40));
+      commit();
+      noise($urandom_range(40), $urandom);
+      echo($urandom_range(1500), 1500 + $urandom_range(547), 16 + $urandom_range(200), 32);
+      if (i < spokes - 1) begin
+        send_spoke($urandom_range(65535), $urandom_range(65535), $urandom_range(20), 1'b0);
+      end else begin
+        beat = $urandom_range(HEADER_BEATS + SPOKE_SAMPLES - 1, 1);
+        video.beats_accepted = 0;
+        fork
+          send_spoke($urandom_range(65535), $urandom_range(65535), 0, 1'b0);
+          begin
+            wait (video.beats_accepted >= beat);
+            repeat ($urandom_range(7))
+              @(posedge core_clk);
+            #1;
+            note($sformatf("all resets at beat %0d of a spoke", beat));
+            video.abort = 1'b1;
+            reset_now(4'b1111);
+          end
+        join
+      end
+    end
+  endtask
+
+  // After all resets together: the first ring access, spoke and frame that the specification allows
+  task automatic after_resets_together(string label);
+    bit captured;
+    int target;
+    core_reset_done();
+    target = pixels.captures + 1;
+    pixels.armed = 1;
+    fork
+      begin
+        repeat (4)
+          @(negedge ring_clk);
+        expect_access(1'b0, REG_GAP, 32'd0, RING_STATUS_OK, 32'd1024, {label, ": first access"}, 1'b1);
+      end
+      begin
+        repeat (4)
+          @(posedge vid_clk);
+        @(negedge vid_clk);
+        noise(12, target);
+        samples[0] = 8'd0;
+        echo(1, 1023, 100 + target % 120, 40);
+        for (int n = 0; n < SPOKE_SAMPLES; n++)
+          video.samples[n] = samples[n];
+        for (int n = 0; n < SPOKE_SAMPLES; n++)
+          model.samples[n] = samples[n];
+        model.spoke(32768 + 600 * target, 0, 1'b0);
+        video.send_spoke(32768 + 600 * target, 0, 2, SPOKE_SAMPLES, 1'b1);
+        last_spoke_end = $realtime;
+      end
+    join
+    wait_captures(target, captured);
+    if (captured)
+      void'(compare_model(buffer_of(target - 1), {label, ": first frame"}));
+    check_counts(1, 0);
+  endtask
+
+  task automatic run_resets_together();
+    void'($urandom(seed));
+    start_up();
+
+    // Reset everything at a random moment of random traffic
+    pixels.stall_percent = 20;
+    note($sformatf("random traffic, seed %0d", seed));
+    random_traffic(3);
+    pixels.stall_percent = 0;
+    after_resets_together("reset during random traffic");
+
+    // Assert every reset in each core cycle of the ring request's crossing into the core
+    for (int offset = 10; offset < 18; offset++) begin
+      note($sformatf("all resets %0d core cycles after a ring request", offset));
+      @(negedge ring_clk);
+      fork
+        ring.send_frame({RING_NODE, 1'b1, REG_GAP, RING_STATUS_REQUEST, 32'd300}, 1'b1);
+        begin
+          repeat (RING_FRAME_BYTES)
+            @(posedge ring_clk);
+          repeat (offset)
+            @(posedge core_clk);
+          #1;
+          reset_now(4'b1111);
+        end
+      join
+      after_resets_together($sformatf("request offset %0d", offset));
+    end
+
+    // Assert every reset in each ring cycle of the acknowledgement's way back
+    for (int offset = 2; offset < 6; offset++) begin
+      note($sformatf("all resets %0d ring cycles after a ring request", offset));
+      @(negedge ring_clk);
+      fork
+        ring.send_frame({RING_NODE, 1'b1, REG_GAP, RING_STATUS_REQUEST, 32'd300}, 1'b1);
+        begin
+          repeat (RING_FRAME_BYTES + offset)
+            @(posedge ring_clk);
+          #1;
+          reset_now(4'b1111);
+        end
+      join
+      after_resets_together($sformatf("acknowledgement offset %0d", offset));
+    end
+
+    // Assert every reset in each core cycle of the spoke handover
+    for (int offset = 0; offset < 8; offset++) begin
+      note($sformatf("all resets %0d core cycles after a spoke's last beat", offset));
+      noise(12, offset);
+      video.beats_accepted = 0;
+      fork
+        send_spoke(1000 * offset, 0, 2, 1'b0);
+        begin
+          wait (video.beats_accepted >= HEADER_BEATS + SPOKE_SAMPLES);
+          repeat (offset)
+            @(posedge core_clk);
+          #1;
+          reset_now(4'b1111);
+        end
+      join
+      after_resets_together($sformatf("handover offset %0d", offset));
+    end
+  endtask
+
+  // run selection
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test= given");
+      finish_run();
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("set=%d", case_set));
+    watchdog_ns = watchdog_for(test_name);
+    void'($value$plusargs("period_ns=%f", core_period));
+
+    // Frames dominate these runs, so pix_clk runs at the readout's full core-side rate of a beat a core cycle.
+    if (test_name == "resets_together" || test_name == "commit_in_setup")
+      pix_period = core_period;
+    note($sformatf("core_clk %0.3f ns, vid_clk %0.3f ns, pix_clk %0.3f ns, ring_clk %0.3f ns", core_period,
+                   vid_period, pix_period, ring_period));
+
+    // first reset at 1 ns, so every reset sees an edge
+    #1;
+    case (test_name)
+      "workload": run_workload();
+      "standby": run_standby();
+      "cases": run_cases();
+      "resets_alone": run_resets_alone();
+      "resets_together": run_resets_together();
+      "reset_toggle_order": run_reset_toggle_order();
+      "macro_after_reset": run_macro_after_reset();
+      "recenter_midframe": run_recenter_midframe();
+      "commit_in_setup": run_commit_in_setup();
+      "clear_after_queue": run_clear_after_queue();
+      "exhaust": run_exhaust();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+#!/bin/sh
+# Build the top-level testbench with Verilator and run it outside sign-off
+
+# Usage: tests/bench/run_bench.sh [run ...]   e.g. "test=workload" or "test=cases +set=1"
+set -e
+cd "$(dirname "$0")/../.."
+build=${BENCH_BUILD:-build/bench}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$build"
+
+# Write plain models of the two kit cells that the RTL instantiates, since sign-off makes its own from Liberty.
+cat > "$build/cells.sv" <<'CELLS'
+module sg13g2_slgcp_1 (output wire GCLK, input wire GATE, input wire CLK, input wire SCE);
+  reg enable_latch;
+  always_latch if (!CLK) enable_latch = GATE | SCE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+module sg13g2_mux2_1 (output wire X, input wire A0, input wire A1, input wire S);
+  assign X = S ? A1 : A0;
+endmodule
+CELLS
+
+# build with the options that sign-off uses
+rtl="rtl/ppi_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ppi_pkg.sv$')"
+echo "building the bench in $build"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  -j 2 -O1 --top-module ppi_tb --Mdir "$build/obj" -o ppi_tb -Irtl \
+  $rtl "$build/cells.sv" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  tb/ppi_tb_model.sv tb/ppi_tb_video.sv tb/ppi_tb_ring.sv tb/ppi_tb_pixels.sv tb/ppi_tb.sv \
+  > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+
+# run each selected run and report its verdict
+if [ $# -eq 0 ]; then
+  set -- "test=workload" "test=standby" "test=cases +set=1" "test=cases +set=2" "test=resets_alone" \
+    "test=resets_together +seed=1" "test=reset_toggle_order" "test=macro_after_reset" "test=recenter_midframe" \
+    "test=commit_in_setup" "test=clear_after_queue" "test=exhaust"
+fi
+failed=0
+for run in "$@"; do
+  name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
+  log="$build/$name.log"
+  echo "run $run"
+  # shellcheck disable=SC2086
+  "$build/obj/ppi_tb" +verilator+seed+1 +$run +period_ns=10 > "$log" 2>&1 || true
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
+  echo "  ${verdict:-no verdict} (${seconds:-?} s cpu), log $log"
+  grep -E '^(error|FIGURE)' "$log" | head -10 | sed 's/^/  /'
+  [ "$verdict" = "BENCH PASS" ] || failed=$((failed + 1))
+done
+echo "$failed of $# runs failed"
+[ "$failed" -eq 0 ]
