@@ -35,9 +35,8 @@ Findings
      - ``upd_``, ``swp_`` and ``rd_`` run on credits against four-entry input
        FIFOs in the partition. The readout requests only what it has room to
        receive.
-     - Pipeline protocol model with both boundary registers and the credit
-       loop. Bench run of near-range spokes that keep every combining-buffer
-       entry busy, with no update lost against the reference model.
+     - Pipeline protocol model (credits conserved, no FIFO overflow).
+       ``test=exhaust``. ``tests/bank`` exhaust phase at 8 entries.
    * - 2
      - Beyond the gap-fill range the gap lane often lands on the primary
        lane's own pixel. Both lanes then wait for one partition and the switch
@@ -47,9 +46,8 @@ Findings
      - The walker merges two lanes that name one pixel into one update with
        the larger value, and the switch has a two-entry queue for each
        partition.
-     - Sustained workload with near-axis, long-range gap-fill spokes, held to
-       the target through ``bench_spoke_cycles``. Directed near-axis spoke
-       against the reference model.
+     - ``test=workload``, held to the target through
+       ``bench_spoke_cycles``. ``test=cases`` (case gapfill).
    * - 3
      - After a recenter the band clear runs only in cycles free of updates.
        The next spoke overtakes the clear front and the clear then zeroes its
@@ -61,9 +59,8 @@ Findings
        words a cycle in each partition, and one that hits zeroes its entry at
        once. The first spoke after a clear is left out of the conversion
        figure.
-     - Message protocol model with a clear and an update on one word. Bench
-       run that recenters between spokes and compares the band and the next
-       spoke's echoes with the reference model.
+     - Message protocol model. ``test=cases`` (case recenter),
+       ``test=clear_after_queue``. ``tests/bank`` clear in fill phase.
    * - 4
      - Settings that apply only at spoke boundaries tear a frame whenever a
        new origin lands inside it, about 24 times in 25. In standby no boundary
@@ -75,9 +72,8 @@ Findings
        Conversion settings apply from the next spoke set up, the readout takes
        its origin at frame start, and a range or orientation change clears the
        whole image before the next spoke.
-     - Bench runs that commit during a spoke, in standby and mid-frame, each
-       checked against the reference model, and a range change followed by a
-       frame read.
+     - ``test=commit_in_setup``, ``test=recenter_midframe``, ``test=cases``
+       (cases recenter, committed in standby, and range_change).
    * - 5
      - The sine/cosine recursion cannot start at an arbitrary bearing. After a
        reset, standby or dropped spokes the first spoke may arrive at
@@ -88,9 +84,9 @@ Findings
      - An iterative CORDIC seeds the recursion after a reset, after standby,
        on a bearing jump of more than 32 counts and every 64th spoke. The
        interface specification states the error bound.
-     - Recursion check of the reference model over full revolutions and
-       across jumps. Bench runs with an azimuth jump and with dropped spokes
-       against the reference model.
+     - Recursion check of the reference model (``make cases``).
+       ``test=cases`` (case azimuth_jump, with missing spokes, a jump and a
+       standby seed).
    * - 6
      - With ``vid_rst_n`` alone while the walker reads buffer 0, the handover
        toggle returns to its reset value, the receiver writes into the buffer
@@ -103,8 +99,7 @@ Findings
        pixel FIFO pointers at zero with ``pix_tvalid`` low until the next frame
        start, and makes the ring node answer with an error while the core is
        in reset.
-     - Bench runs that reset each domain alone in mid-traffic and check these
-       outcomes, with an access in the first cycle after each reset ends.
+     - ``test=resets_alone``, ``test=resets_together``.
    * - 7
      - ``core_rst_n`` asserted during a write-back clears A_MEN and A_WEN at a
        random time, inside the macro's setup and hold window in about 7% of
@@ -112,8 +107,9 @@ Findings
      - medium
      - Registers that drive a macro pin have no asynchronous reset, and the
        macro enables fall only on a clock edge.
-     - Mid-traffic reset runs on the synthesized and final netlists, with the
-       words read back afterwards.
+     - ``test=macro_after_reset`` on RTL and on the synthesized and final
+       netlists. ``tests/bank`` reset phase, which checks that no macro pin
+       moves when the reset asserts.
    * - 8
      - A +0.3 ns offset on the combining-buffer entries cannot help the hit
        loop, which launches and captures in that group. It only takes margin
@@ -122,7 +118,7 @@ Findings
      - The entries are scheduled at 0.0 ns and the loop closes by logic
        depth.
      - Placed and final timing of the hit loop at the slow corner, and the
-       skew schedule report at both corners.
+       skew schedule report at both corners (no bench run).
    * - 9
      - A committed new origin is applied to conversion at the next spoke
        boundary while the readout is mid-frame. The spokes drawn with it write
@@ -164,9 +160,114 @@ Findings
      - Received toggles and Gray pointers pass two more destination stages
        than the in-reset flag, so the flag always blocks them first. Each
        reset's minimum length includes this delay.
-     - ``test=reset_toggle_order``
+     - ``test=reset_toggle_order`` (ring crossing),
+       ``test=resets_together`` (every crossing)
 
 Protocol model findings
 =======================
 
-The model runs are described in the Verification section of the design plan.
+Two rumur models check the combining buffer's protocol (``make model``,
+outside CI). The message model (``models/bank_messages.m``) lets every
+operation, macro grant and fill return happen in any order, and treats a
+message that an entry's state does not expect as an error. It runs with 2
+words, 2 entries, 2 nibbles a word and pixel values 0 to 2. The pipeline model
+(``models/bank_pipeline.m``) steps the partition one core cycle at a time,
+with the update and sweep credit loops through both boundary registers, the
+four-entry input FIFOs, the macro port arbitration and the sweep control's
+hold and drain. It runs with 3 words, 2 entries and values 0 to 2. Both check
+ownership (one entry per word, fill data only for a reading entry), data
+(open entries and uncached words match the flat image), order (a zero write
+precedes every later access, no clear passes an update sent ahead of it) and
+deadlock (bounded waits and write-back age).
+
+To stay small, the pipeline model leaves out the following, which the
+partition's unit testbench covers instead:
+
+* one nibble a word, a decay step of 1 and a single macro port for all words,
+  where the partition has 16 nibbles and four ports,
+* at most one sweep operation in flight,
+* the readout as a contender for the port only, without its data,
+* ``bank_idle`` without the input registers.
+
+The pipeline model's port arbitration is not the RTL's. The model raises a
+write-back that has waited 6 cycles above zero writes and fills, while the
+RTL serves fills, zero writes, write-backs and then readout reads, with a
+readout read that has lost twice raised above zero writes and write-backs.
+The model's bounds on waiting therefore do not carry over to the RTL, whose
+bounds the unit testbench checks.
+
+The run results of both models (state counts, run times and any failing
+invariant) are not yet recorded here. The rows below are the cases that the
+models are written to catch, each with the rule that the RTL follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - A CLEAR_WORDS that misses queues a zero write. An update on the same
+       word then misses, and its fill reads the word before the zeros land,
+       so the cleared pixels come back (message model with
+       ``ZERO_WRITE_BLOCKS_WORD`` false).
+     - high
+     - An operation never reads a word whose zero write is queued. In the
+       RTL the zero write is granted in the cycle after the clear, which
+       carries no fill, and a readout read that delays it also blocks new
+       misses on that macro.
+     - ``tests/bank`` random and wide phases (flat-image compare).
+   * - M2
+     - A CLEAR_WORDS hits a word whose fill is still in flight, and the
+       returning fill overwrites the zeros.
+     - high
+     - The clear makes the entry OPEN, zero and dirty at once, and a fill
+       already issued is dropped when it returns to an open entry. The model
+       also cancels a fill not yet granted, which cannot occur in the RTL
+       because a fill is issued in the cycle after its allocation.
+     - ``tests/bank`` clear in fill phase.
+   * - M3
+     - A decay or CLEAR_NIBBLES applied to a FILL entry's pending nibbles
+       only, so the word read from the macro arrives undecayed or
+       uncleared.
+     - high
+     - Such an operation waits until the entry is OPEN. On a miss the RTL
+       applies it to the word read at the fill, before the updates accepted
+       after it (the model allocates and retries instead).
+     - ``tests/bank`` random and wide phases. ``test=exhaust`` (decay after
+       dense spokes).
+   * - M4
+     - Clears are sent while updates are still in the switch queues, the
+       boundary registers or the ``upd_`` FIFO (pipeline model with
+       ``EARLY_CLEAR`` true). This is row 11.
+     - high
+     - As row 11.
+     - ``test=clear_after_queue``.
+   * - M5
+     - A run of updates keeps a waiting sweep operation out of the buffer for
+       as long as it lasts, so a decay sweep stops behind a dense spoke.
+     - medium
+     - The partition takes a waiting sweep operation after at most 15
+       updates have passed it.
+     - ``tests/bank``, every phase (sweep wait of at most 15 updates).
+   * - M6
+     - Fills and zero writes on one macro keep a dirty word from its
+       write-back past 8 cycles.
+     - medium
+     - None in the RTL. The requirement counts port contention apart, and
+       fills stop once no entry is free, so the wait is bounded by the entry
+       count. The model's raised write-back is not used.
+     - ``tests/bank`` write-back check (8 cycles, contention counted apart).
+       An assertion in the combining buffer is still owed.
+   * - M7
+     - Fills and write-backs keep a readout read waiting without bound, and
+       the pixel stream runs dry.
+     - medium
+     - A readout read that has lost its port twice blocks new misses, zero
+       writes and write-backs on its macro, so it is granted by its fourth
+       cycle at the head.
+     - ``tests/bank`` readout-wait check (3 cycles) and clear and read
+       phase.

@@ -70,6 +70,10 @@ pins has to be budgeted outside that 3%. Chip straps that run beside the
 block's TopMetal2 lines keep the spacing given in the design plan, section
 Power.
 
+The block reaches its standby power only when its conversion clock gate has
+closed, 1.31 ms after the last spoke, register write or clear, and only while
+DECAY.interval is 0. Budget the chip's standby state with that delay.
+
 Clocks and resets
 =================
 
@@ -105,7 +109,9 @@ shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high.
    * - 4 + 2b + i
      - chain i (0 or 1) of ``u_bank<b>`` (b = 0 to 3)
 
-The chain lengths are set by scan insertion and are not given here.
+The chain lengths are set by scan insertion and are not given here. Shifting
+writes the bank and spoke RAMs at random, so assert every reset after a scan
+test. The full clear that follows the core reset restores a blank image.
 
 Register ring
 =============
@@ -113,7 +119,8 @@ Register ring
 The block is one node of the chip's register ring, with node address 8'h50.
 Its responses carry 8'hD0 in byte 0. Frames for other nodes pass through it
 one ring_clk cycle later. The ring master must keep at most one request to
-this node outstanding and send no other frame until the response has passed.
+this node outstanding and send no other frame until the response has passed,
+because the node drops bytes that arrive while it sends a response.
 
 Sign-off status
 ===============

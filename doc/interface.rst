@@ -74,32 +74,41 @@ beat                   ``vid_tdata``
 ``vid_tready`` is a register that is high whenever the video receiver is out
 of reset, so the stream is never back-pressured. Sample n is written to word
 n / 4 of the spoke buffer, bits [8 (n mod 4) + 7 : 8 (n mod 4)]. Spokes are
-written into buffers 0, 1, 0, 1 and so on, and the core releases them in the
-same order.
+written into buffers 0, 1, 0, 1 and so on, starting with buffer 0 after a
+core or vid reset, and the core releases them in the same order. A buffer is
+released when the walker has read its last word, a few core cycles before the
+walk ends.
 
 The receiver is idle after reset and after each spoke. A beat with
-``vid_tuser`` high begins a spoke, and beats with ``vid_tuser`` low that arrive
-while it is idle are discarded without a count. A spoke whose framing is wrong
-is dropped and counted once:
+``vid_tuser`` high begins a spoke as its header beat 0, unless the beat before
+it had ``vid_tuser`` high and ``vid_tlast`` low. The header is the run of
+consecutive beats with ``vid_tuser`` high. Beats with ``vid_tuser`` low that
+arrive while the receiver is idle are discarded without a count. A spoke whose framing is wrong is dropped and counted once:
 
 * A beat with ``vid_tuser`` high where a sample is expected drops the spoke in
   progress and begins a new spoke as its header beat 0.
-* A beat with ``vid_tuser`` low in place of header beat 1, 2 or 3, a beat with
-  ``vid_tlast`` high before sample 2,047, or sample 2,047 without ``vid_tlast``
-  drops the spoke. The receiver then discards beats up to and including the
-  next beat with ``vid_tlast`` high, unless a beat with ``vid_tuser`` high comes
-  first and begins a new spoke.
+* A header of other than 4 beats, a beat with ``vid_tlast`` high before sample
+  2,047 (header beats included), or sample 2,047 without ``vid_tlast`` drops
+  the spoke.
 
-=========================================================================  ===========
-cause of a drop                                                            DROP_COUNT
-=========================================================================  ===========
-no free spoke buffer at header beat 0 (the whole spoke is discarded)       +1
-wrong framing as above                                                     +1
-CONTROL.convert_enable low when the spoke's setup would start              +1
-vid reset, for each spoke the core holds that has not finished converting  +1 each
-spoke partly received when ``vid_rst_n`` asserts                           not counted
-spoke begun while the receiver sees the core in reset                      not counted
-=========================================================================  ===========
+After a drop the receiver discards beats with ``vid_tuser`` low until a beat
+with ``vid_tuser`` high begins a new spoke.
+
+==========================================================================  ============
+cause of a drop                                                             DROP_COUNT
+==========================================================================  ============
+no free spoke buffer at header beat 0 (the whole spoke is discarded)        +1
+wrong framing as above                                                      +1
+CONTROL.convert_enable low when the spoke's setup would start               +1
+vid reset, for each spoke the core holds whose last word the walker has     +1 each
+not read
+spoke partly received when ``vid_rst_n`` asserts                            not counted
+spoke begun while the receiver sees the core in reset                       not counted
+==========================================================================  ============
+
+The receiver passes at most one drop every 8 vid_clk cycles to the core and
+holds up to 15 more. Drops that come faster than that for longer are lost
+from DROP_COUNT, which needs a stream of malformed one-beat spokes.
 
 Pixel stream
 ============
@@ -110,13 +119,18 @@ rows in raster order, row 0 at the top of the screen. ``pix_tlast`` is high on
 the last beat of each row and ``pix_tuser`` on the first beat of each frame.
 Frames follow each other. Once ``pix_tvalid`` is high, the beat is held until
 ``pix_tready`` takes it. Cycles with ``pix_tvalid`` low may fall between any
-two beats.
+two beats. In standby, with ``pix_tready`` held high, none falls inside a
+frame and at most one falls between frames.
 
 Screen pixel (c, r) of a frame shows memory pixel ((ox + c) mod 512,
 (oy + r) mod 512), where (ox, oy) is the applied origin that the frame took at
-its first beat. While CONTROL.readout_enable is low, the readout finishes the
-frame it is reading and starts no other. The readout holds before a frame
-after core reset until the full clear is finished, and during a recenter.
+its start. A frame starts when the reads of the previous frame have all
+returned, or at once if the readout is stopped, provided that
+CONTROL.readout_enable is high, no clear or recenter holds the readout, and
+neither side of the pixel FIFO is in reset. While CONTROL.readout_enable is
+low, the readout finishes the frame it is reading and starts no other. The
+readout is held before a frame after core reset until the full clear is
+finished, and during a recenter (see Recentering).
 
 Register ring
 =============
@@ -139,13 +153,17 @@ This node's address is RING_NODE (8'h50). A frame whose byte 0 differs is
 forwarded unchanged, each byte one ring_clk cycle after it arrives. A frame
 whose byte 0 equals RING_NODE is consumed and not forwarded. When the access
 is complete, the node sends its response frame, starting within 12 ring_clk
-cycles after the last byte of the request. Reads and writes alike return the
-register's value after the access. The response has RING_STATUS_ERROR and
-data 0 when the register is not in the map or the core is in reset. A frame
-that breaks off before its seventh byte is dropped if it was addressed to this
-node. The ring master keeps at most one request to this node outstanding and
-sends no other frame until the response has passed, so a forwarded frame never
-meets a response.
+cycles after the last byte of the request and only after a cycle with
+``ring_rx_valid`` low. Reads and writes alike return the register's value
+after the access. The response has RING_STATUS_ERROR and data 0 when the
+register is not in the map or the core is in reset.
+
+A frame that breaks off before its seventh byte is dropped if it was
+addressed to this node. A frame to this node that arrives while the node
+still owes a response is consumed without an answer. The ring master keeps at
+most one request to this node outstanding and sends no other frame until the
+response has passed, because bytes that arrive while the node sends its
+response are neither forwarded nor answered.
 
 Registers
 =========
@@ -158,7 +176,7 @@ addr  name          access         fields                                       
 ====  ============  =============  =====================================================================================================  =============
 0x00  ID            RO             identification                                                                                         32'h5050_4901
 0x01  CONTROL       RW, immediate  [0] convert_enable, [1] readout_enable                                                                 3
-0x02  COMMIT        WO, reads 0    any write copies the whole shadow set into the committed set
+0x02  COMMIT        WO, reads 0    any write commits or stages the whole shadow set (see Settings commit)
 0x03  ORIGIN        RW, shadow     [8:0] ox, [24:16] oy, the memory pixel at screen (0, 0)                                                0
 0x04  OFFSET        RW, shadow     [15:0] x, [31:16] y, off-center offset from screen (256, 256), signed pixels with 4 fraction bits      0
 0x05  TRANSLATION   RW, shadow     [15:0] x, [31:16] y, own-ship translation since the last recenter, signed pixels with 4 fraction bits  0
@@ -179,53 +197,63 @@ answered with RING_STATUS_OK and the register's value. Addresses 0x0E to 0x7F
 are answered with RING_STATUS_ERROR. SPOKE_COUNT and DROP_COUNT wrap, and the
 fields of SPOKE_CYCLES saturate at 65,535.
 
-STATUS bit 0 is high while a spoke is being walked or waits set up for the
-walker. Bit 1 is high from the request of a full or band clear until the clear
-is finished. Bit 2 is high when every partition's ``bank_idle`` is high and the
-update switch is empty. Bit 3 (recenter pending) is high while the committed
-ORIGIN differs from the applied origin.
+==========  ===============================================================================================================
+STATUS bit  high while
+==========  ===============================================================================================================
+0           a spoke is set up and waits for the walker, or is being walked
+1           sweep control is busy: the full clear after core reset, a full clear before a spoke, or a recenter from step 2
+2           every partition's ``bank_idle`` is high and the update switch is empty
+3           a recenter is pending, from the cycle after its commit until the cycle after its step 4
+==========  ===============================================================================================================
 
-The conversion cycles of a spoke are counted from the cycle of the walker's
-first spoke RAM read for that spoke to the cycle after its last update is
-taken by the update switch, or after its last sample if it sends no update.
-A spoke that waited for a clear before its walk is left out of
-SPOKE_CYCLES[31:16].
+SPOKE_COUNT counts a spoke when its buffer is released. DROP_COUNT counts the
+causes listed under Video stream.
+
+The conversion cycles of a spoke are counted from the cycle in which the
+walker issues its first spoke RAM read to the cycle in which the update
+switch takes its last update, both included. A spoke that sends no update
+counts to the cycle in which its sample 2,047 leaves the walker. A spoke that
+is never stalled and sends an update for sample 2,047 takes 2,052 cycles, and
+back-to-back spokes start 2,053 cycles apart. SPOKE_CYCLES[15:0] takes every
+spoke. SPOKE_CYCLES[31:16] leaves out a spoke that, once set up, waited for a
+clear: the full clear after core reset, a recenter's band clear, or the full
+clear that its own set requires.
 
 Settings commit
 ===============
 
 Ring writes to ORIGIN, OFFSET, TRANSLATION, RANGE_STEP, GAP, INTENSITY and
 DECAY change the shadow set only. A write to COMMIT copies the whole shadow
-set into the committed set in one core cycle. When two commits come before a
-spoke's setup, the later one wins.
+set into the committed set in one core cycle, unless its ORIGIN differs from
+the committed origin. Such a commit stages the set instead and starts a
+recenter, and the staged set becomes the committed set at step 3 of that
+recenter (see Recentering).
 
-===============================================  ========================================================
+===============================================  ==================================================================
 settings                                         take effect
-===============================================  ========================================================
+===============================================  ==================================================================
 CONTROL                                          in the core cycle of the write
+DECAY                                            at every commit, staged or not
 OFFSET, TRANSLATION, RANGE_STEP, GAP, INTENSITY  with the first spoke whose setup starts after the commit
-ORIGIN                                           at the recenter that the commit starts
-DECAY                                            at the commit
-===============================================  ========================================================
+the same, from a commit that moves ORIGIN        with the first spoke whose setup starts after the recenter
+ORIGIN                                           at step 4 of the recenter, for the walker and the readout together
+===============================================  ==================================================================
 
 The setup of a spoke starts when the spoke has been handed to the core and
-the walker has taken the previous spoke, or at once if the walker is idle. At
-that moment the setup latches one complete committed set, which travels with
-the spoke to the walker. A spoke therefore never sees part of a commit. The
-testbench knows the time of a commit only between the last byte of the COMMIT
-request and the first byte of its response. A spoke whose setup starts inside
-that window may get the old set or the new one, and in either case gets it
-whole.
-
-While a recenter is pending, the setup latches no new set and each spoke
-reuses the set that the setup holds. The recenter loads that held set when it
-starts its band clear (see Recentering), so the held set's origin is always
-the applied origin, and a spoke's translation and origin always come from one
-commit.
+the walker has taken the previous spoke, or at once if the walker is idle,
+unless a recenter holds the setup. At that moment the setup latches one
+complete committed set, which travels with the spoke to the walker. A spoke
+therefore never sees part of a commit. When two commits come before a
+spoke's setup, the later one wins. The testbench knows the time of a commit
+only between the last byte of the COMMIT request and the first byte of its
+response. A spoke whose setup starts inside that window may get the old set
+or the new one, and in either case gets it whole.
 
 A spoke whose set differs from the previous spoke's in RANGE_STEP[15:0] or
 north_up requires a full clear, which runs just before that spoke is walked.
-After core reset the previous set is taken to be the reset values.
+The previous spoke is the last one the walker took. After core reset the
+previous set is taken to be the reset values, and a vid reset does not change
+it.
 
 Conversion
 ==========
@@ -238,16 +266,21 @@ Seed or recursion
 -----------------
 
 The bearing is b = (azimuth + (north_up ? heading : 0)) mod 2^16 and
-d = b - b_prev as a signed 16-bit difference, b_prev being the previous
-spoke's bearing. Spokes are numbered from 0 in the order they are set up
-since the last core or vid reset. The CORDIC seeds (c, s) for a spoke when
-one of these holds:
+d = b - b_prev as a signed 16-bit difference, b_prev being the bearing of the
+last spoke the walker took. The walker numbers the spokes it takes from 0
+after each core or vid reset, and dropped spokes get no number. The CORDIC
+seeds (c, s) for a spoke when one of these holds:
 
-* it is the first spoke after a core reset or a vid reset,
-* the walker has been idle, with no spoke set up, for 65,536 consecutive core
-  cycles (standby),
-* \|d\| > 32,
-* its number mod 64 is 0.
+* its number mod 64 is 0, which includes the first spoke after a core or vid
+  reset,
+* the core has held no spoke for 65,536 consecutive core cycles before it
+  arrives (standby),
+* \|d\| > 32.
+
+The core holds a spoke from about 10 core cycles after its last beat until
+its buffer is released, about 10 core cycles before its walk ends. A
+testbench that needs a known outcome keeps an idle gap at least 100 core
+cycles away from the standby limit.
 
 ::
 
@@ -268,8 +301,9 @@ one of these holds:
       c' = (c * C[d] - s * S[d]) >>> 16
       s' = (s * C[d] + c * S[d]) >>> 16
 
-Rounding is to the nearest integer, halves up. C[0] = 65536 and S[0] = 0, so
-a step with d = 0 leaves (c, s) unchanged.
+Rounding is to the nearest integer, halves up. C[k] = 65536 for every k in
+the table and S[0] = 0, so a step with d = 0 leaves (c, s) unchanged. Each
+sum is floored once, after the full-width addition.
 
 Error bound
 -----------
@@ -280,13 +314,14 @@ after 16 iterations is at most ATAN[15] (2.0 LSB), the floors of 16
 iterations add at most 26.5 LSB through a gain below 1.17, and the start
 value adds 0.3 LSB. A recursion step with truncating arithmetic adds at most
 2.12 LSB to the error vector (1.41 LSB from the two floors and 0.71 LSB from
-the rounded table), and the rotation keeps the earlier error. A seed is followed by at most 63
-steps and the gap vector takes one more, so the bound is 29 + 64 x 2.12,
-with a small allowance for the gain of the table entries. The reference
-model checks the bound over full revolutions at several step sizes and across
-bearing jumps and dropped spokes. Its worst case is 94.4 LSB, and the seed
-alone is within 11.2 LSB over all 65,536 bearings. At the reset range step of
-0.25 pixels a sample, the bound moves the last sample by at most 1.3 pixels.
+the rounded table), and the rotation keeps the earlier error. A seed is
+followed by at most 63 steps and the gap vector takes one more, so the bound
+is 29 + 64 x 2.12, with a small allowance for the gain of the table entries.
+The reference model checks the bound over full revolutions at several step
+sizes and across bearing jumps and dropped spokes. Its worst case is
+94.6 LSB, and the seed alone is within 11.2 LSB over all 65,536 bearings. At
+the reset range step of 0.25 pixels a sample, the bound moves the last sample
+by at most 1.3 pixels.
 
 Gap, step vectors and origin
 ----------------------------
@@ -306,11 +341,12 @@ Gap, step vectors and origin
 
 Screen x runs right and y runs down. OFFSET and TRANSLATION are sign-extended.
 dx, dy, gdx, gdy, X0, Y0 and the accumulators are ACC_BITS = 28-bit two's
-complement values with 16 fraction bits, and every sum wraps modulo 2^28. As
-long as OFFSET plus TRANSLATION stays within 1,750 pixels of zero on each
-axis, no wrapped position falls inside the window. The gap lane is enabled
-when g is not 0. Note that d = 1 gives g = 0 and no gap lane, while d = -1
-gives g = -1 and a gap lane on the previous spoke's bearing.
+complement values with 16 fraction bits, and every sum wraps modulo 2^28. The
+host must keep OFFSET plus TRANSLATION within 1,750 pixels of zero on each
+axis. Inside that range no wrapped position falls inside the window, and
+outside it the spoke origin is not specified. The gap lane is enabled when
+g is not 0. Note that d = 1 gives g = 0 and no gap lane, while d = -1 gives
+g = -1 and a gap lane on the previous spoke's bearing.
 
 Walk
 ----
@@ -327,10 +363,10 @@ Walk
       v = 0 if sample[n] < threshold, else max(1, sample[n] >> 4)
       each counting lane sends (memory pixel, v) when v is not 0
 
-(ox, oy) is the applied origin in force while the spoke is walked. When both
-lanes name one memory pixel, one update with the larger value is sent. Both
-lanes carry the same sample, so the values are equal. Updates of one spoke
-reach the switch in sample order.
+(ox, oy) is the applied origin, which does not change while a spoke is
+walked. When both lanes name one memory pixel, the gap lane's update is
+dropped. Both lanes carry the same sample, so nothing is lost. Updates of one
+spoke reach the switch in sample order.
 
 Addressing
 ==========
@@ -353,9 +389,9 @@ of one partition lie in different macros.
 Partition interface
 ===================
 
-============================  =======  ====================  ===============================================================================
+============================  =======  ====================  ===========================================================================
 port                          dir      width                 meaning
-============================  =======  ====================  ===============================================================================
+============================  =======  ====================  ===========================================================================
 ``core_clk``, ``core_rst_n``  in       1                     clock, and the top's synchronized core reset
 ``test_mode``, ``scan_en``    in       1                     scan control, ``scan_en`` drives the clock gates' test enable
 ``scan_in``, ``scan_out``     in, out  BANK_SCAN_CHAINS = 2  scan chains, ``scan_out`` tied low in RTL
@@ -373,14 +409,21 @@ port                          dir      width                 meaning
 ``rd_word``                   in       12                    word tag
 ``rd_credit``                 out      1                     one read FIFO entry freed
 ``rd_resp_valid``             out      1                     read data returned, in request order
-``rd_resp_data``              out      64                    the word as the macro holds it
-``bank_idle``                 out      1                     all input FIFOs empty, no entry in FILL, no dirty entry, no macro write pending
-============================  =======  ====================  ===============================================================================
+``rd_resp_data``              out      64                    the word as the macro holds it, held until the next response
+``bank_idle``                 out      1                     no update or sweep work in the previous cycle (see below)
+============================  =======  ====================  ===========================================================================
 
 Every input is registered inside the partition before use, and every output
 leaves from a register. The top registers the other end of each port in the
 spine. CLEAR_WORDS clears the given address in every macro whose bit is set in
-the mask, and CLEAR_NIBBLES zeroes the masked nibbles of one word.
+the mask, and CLEAR_NIBBLES zeroes the masked nibbles of one word. An
+operation with ``swp_op`` = 3 is accepted and has no effect.
+
+``bank_idle`` is high when, in the previous cycle, the ``upd_`` and ``swp_``
+input registers and FIFOs and the operation register were empty, no fill was
+in flight, no entry was dirty and no zero write was queued. Readout reads
+change no word and do not count, so a clear can finish under full readout
+traffic.
 
 Credits
 -------
@@ -408,43 +451,50 @@ the partition's output register and the spine's register, so sweep control
 counts it only when it is seen high 2 or more cycles after the last credit of
 interest has come home.
 
-Combining buffer
-================
+Partition behaviour
+===================
 
-The combining buffer is fully associative with COMBINE_ENTRIES entries, a
-parameter of ``ppi_bank`` that is fixed in the design plan. An entry holds a word tag, 16 nibbles, a set
-of pending nibbles, a dirty flag and a state, FREE, FILL (read issued) or
-OPEN. The buffer accepts one operation a cycle from its input FIFOs, and an
-update goes ahead of a waiting decay.
+The partition moves one operation a cycle from the head of its update or
+sweep FIFO into its operation register. That move is the acceptance, and the
+partition's memory behaves as if every accepted operation were applied to a
+flat image in the order of acceptance. An update is taken before a waiting
+sweep operation, but a sweep operation is taken at the latest after 15
+updates have passed it. Acceptance stalls only while the combining buffer
+cannot take the head operation, for example when a word that misses finds no
+free entry.
 
-1. Lookup, merge and allocation complete in one cycle, so the next operation
-   on the same word in the following cycle sees the result.
-2. An update that hits an OPEN entry merges by max-hold and marks the entry
-   dirty. An update that hits a FILL entry merges into the pending nibbles.
-   When the fill returns, each nibble becomes the larger of the read nibble
-   and the pending one.
-3. A decay or a CLEAR_NIBBLES that hits a FILL entry waits until the entry is
-   OPEN. On an OPEN entry a decay subtracts the step from every nibble with a
-   floor of 0, and a clear zeroes the masked nibbles.
-4. A whole-word clear that hits an entry makes it OPEN, zero and dirty at
-   once, and the fill data is discarded. A whole-word clear that misses writes
-   zeros straight to the macro without a fill, so a partition can clear four
-   words a cycle.
-5. A miss allocates a FREE entry in the same cycle and issues the read. With no
-   FREE entry the input stalls. Least recently used clean OPEN entries are
-   freed ahead of need.
-6. A dirty entry is written back within 8 cycles of its first merge, apart from
-   waiting for its macro port. It then stays OPEN and clean, and a later hit
-   merges into it and schedules another write.
-7. Each macro port serves one access a cycle. Write-backs, clear writes and
-   fills go before readout reads, in an order the partition chooses among
-   themselves. A read at the head of the read FIFO waits at most 3 cycles for
-   its macro port, after which it takes the next cycle of that port.
-8. The readout sees memory only, so an update becomes visible to it once it
-   has been written back.
+The combining buffer holds up to COMBINE_ENTRIES words, a parameter of
+``ppi_bank`` that is fixed in the design plan. It reads a word that misses,
+merges accepted operations into the words it holds and writes dirty words
+back. Readout reads see the macros only, so an operation becomes visible to
+the readout once its word has been written back. After a core reset, dirty
+words not yet written back are lost, and a macro write already launched
+completes.
 
-The partition behaves as if every accepted operation were applied to a flat
-image in the order in which the buffer accepts them.
+===================================================  ==========================================================================
+event                                                timing
+===================================================  ==========================================================================
+``*_valid`` at the pin to the ``*_credit`` pulse     3 cycles when the FIFO is empty and the operation is accepted at once
+``rd_valid`` at the pin to ``rd_resp_valid``         6 cycles when the macro port is free
+readout read at the head of its FIFO                 waits at most 3 cycles for its macro port and is granted by its fourth
+merge of an update that hits an open word, to the    2 cycles when the macro port is free
+macro write
+merge of an operation that misses, to the macro      6 cycles when the macro port is free
+write
+first merge into a dirty word, to the macro write    at most 8 cycles, apart from cycles in which its macro port serves a fill,
+                                                     a zero write or an urgent readout read, or another word takes the single
+                                                     write-back slot
+CLEAR_WORDS on words the buffer does not hold        one operation a cycle, so a full clear writes four words a cycle
+===================================================  ==========================================================================
+
+An operation merges in the cycle after its acceptance, which is 3 cycles
+after ``*_valid`` at the pin when the FIFO is empty. The macro write is the
+cycle in which the macro's enable and write inputs are high.
+
+Fills, zero writes and write-backs go before readout reads on a macro port.
+A readout read that has lost its macro port twice at the head of its FIFO
+blocks new misses, zero writes and write-backs on its macro, which gives the
+bound in the table.
 
 Decay and clear
 ===============
@@ -453,12 +503,11 @@ Decay
 -----
 
 When DECAY.interval is N > 0, a decay sweep starts every N x 65,536 core
-cycles. The timer counts from core reset or from the commit that changed the
-interval, and it restarts at each expiry. A sweep sends SWP_DECAY with
-DECAY.step, read at the sweep start, for each of the 4,096 words of every
-partition. Each pixel p becomes max(0, p - step). If the timer expires while
-a decay sweep or a clear is running, the new sweep starts when that one ends,
-and at most one expiry is held.
+cycles. The timer runs only while the interval is not 0, starts at the commit
+that sets a new interval, and restarts at each expiry. A sweep sends
+SWP_DECAY with the DECAY.step that is committed when the sweep starts, for
+each of the 4,096 words of every partition. Each pixel p becomes
+max(0, p - step).
 
 Clears
 ------
@@ -480,8 +529,11 @@ a full clear instead. Otherwise the band is
 * memory rows oy to oy + Dy - 1 (mod 512) in every column when Dy > 0, or
   oy' to oy - 1 when Dy < 0.
 
-Sweep control sends CLEAR_NIBBLES for words partly inside the band and
-CLEAR_WORDS where an address lies inside it in all four macros.
+In each partition, sweep control sends CLEAR_NIBBLES with a nibble mask for
+every row of each word column that the column band touches, then
+CLEAR_WORDS with macro mask 4'hF for addresses 4v to 4v + 3 of each local
+row v in the row band. A shift of 255 on both axes takes 2,816 operations a
+partition.
 
 A clear never overtakes an update that was queued before it. Every clear runs
 this sequence:
@@ -496,104 +548,155 @@ this sequence:
 Recentering
 ===========
 
-A commit whose ORIGIN differs from the applied origin starts a recenter and
-sets STATUS bit 3. Conversion keeps the old origin, and the set in force
-before the commit, until the readout ends its current frame. The walker and
-the readout then switch origins together:
+A commit whose ORIGIN differs from the committed origin stages the whole
+shadow set and starts a recenter. Until step 3 below, spokes are set up with
+the set in force before that commit, and the walker and readout keep the old
+origin. A later commit that also differs replaces the staged set, so the last
+one before step 3 is loaded. A later commit whose ORIGIN equals the committed
+origin cancels the recenter and takes effect like any other commit.
 
 1. The readout stops at the end of its frame, or at once if it is already
    stopped, and all its reads return. It holds there.
 2. The setup starts no new spoke. The walker finishes the spokes already set
-   up and is held at the next spoke boundary.
-3. The setup latches the committed set as its held set, and the band between
-   the applied origin and that set's origin is cleared as above.
-4. That origin becomes the applied origin of both the walker and the readout
-   in one cycle.
+   up, with the full clear first if one requires it, and stops at the next
+   spoke boundary with the update switch empty.
+3. The staged set becomes the committed set, and the band between the
+   applied origin and the staged origin is cleared as above.
+4. The staged origin becomes the applied origin of both the walker and the
+   readout in one cycle.
 5. The readout and the setup are released. The next frame and the next spoke
-   both use the new origin.
+   both use the new origin, and that spoke takes the loaded set or a later
+   commit.
 
 In standby the walker is already at a spoke boundary, so the new origin is
-applied at the end of the current frame. A commit that comes after step 3
-has begun is not part of this recenter. If it changes ORIGIN again, STATUS
-bit 3 stays high after step 4 and a further recenter follows at the end of
-the next frame.
+applied at the end of the current frame. A commit that comes after step 3 has
+begun is not part of this recenter. If it changes ORIGIN again, STATUS bit 3
+stays high after step 4, the readout may start one more frame, and a further
+recenter follows at the end of that frame.
 
 Where requests meet
 ===================
 
-===========================================================  ===============================================================================================================
-requests                                                     outcome
-===========================================================  ===============================================================================================================
-both lanes of one sample on one pixel                        one update with the larger value
-both lanes on one partition, different pixels                both queued and applied, the walker stalls only when the queue is full, order free
-updates on one word                                          max-hold per nibble, order free
-update and decay on one word                                 order free, the pixel ends at max(p, v) - s or max(p - s, v), floored at 0
-update and clear on one word                                 cannot meet, updates queued before the clear are applied first and updates of later spokes after it
-decay and clear on one word                                  in the order sent on ``swp_``, a cleared nibble ends at 0 either way
-write-back or fill against a readout read on one macro port  write-back and fill first, the read waits at most 3 cycles at the head of its FIFO
-readout read and an update not yet written back              the beat shows the value before or after the update
-readout and a full clear for a range or orientation change   each pixel of the frame shows its value before or after the clear
-ring write to a shadow register during a spoke               no effect until COMMIT
-CONTROL.convert_enable cleared during a spoke                the spoke being walked or set up completes, later spokes are dropped and counted
-COMMIT while a spoke is walked                               the spoke keeps its set, the next spoke set up takes the new one
-COMMIT during a spoke's setup                                the spoke gets the set latched when its setup started, whole, and a clear it requires runs just before its walk
-COMMIT during a frame                                        the frame is unaffected, a new origin waits for the frame's end
-recenter                                                     both origins switch between frames and between spokes, after the band clear
-spoke arriving with both buffers busy                        dropped whole and counted
-decay timer expiring during a sweep or clear                 the sweep starts when the other ends
-ring request while the core is in reset                      RING_STATUS_ERROR with data 0
-===========================================================  ===============================================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - requests
+     - outcome
+   * - both lanes of one sample on one pixel
+     - one update, the gap lane's is dropped
+   * - both lanes on one partition, different pixels
+     - both queued and applied, the walker stalls only when the queue is
+       full, order free
+   * - updates on one word
+     - max-hold per nibble, order free
+   * - update and decay on one word
+     - order free, the pixel ends at max(p, v) - s or max(p - s, v), floored
+       at 0
+   * - update and a waiting sweep operation in one partition
+     - the update first, the sweep operation after at most 15 updates
+   * - update and clear on one word
+     - cannot meet, updates queued before the clear are applied first and
+       updates of later spokes after it
+   * - decay and clear on one word
+     - in the order sent on ``swp_``, a cleared nibble ends at 0 either way
+   * - decay sweep and a clear
+     - the sweep pauses from the request of the clear until the clear is
+       finished, then resumes. The wait of a recenter in its steps 1 and 2
+       does not pause it.
+   * - decay timer expiring during a decay sweep
+     - the next sweep starts when that one ends, at most one expiry is held
+   * - write-back, fill or zero write against a readout read on one macro
+       port
+     - the write-back, fill or zero write first, within the readout's bound
+       on waiting
+   * - readout read and an update not yet written back
+     - the beat shows the value before or after the update
+   * - readout and a full clear for a range or orientation change
+     - each pixel of the frame shows its value before or after the clear
+   * - ring write to a shadow register during a spoke
+     - no effect until COMMIT
+   * - CONTROL.convert_enable cleared during a spoke
+     - the spoke being walked or set up completes, later spokes are dropped
+       and counted
+   * - COMMIT while a spoke is walked
+     - the spoke keeps its set, the next spoke set up takes the new one
+   * - COMMIT during a spoke's setup
+     - the spoke gets the set latched when its setup started, whole, and a
+       clear it requires runs just before its walk
+   * - COMMIT during a frame
+     - the frame is unaffected, a new origin waits for the frame's end
+   * - COMMIT while a recenter is pending
+     - the staged set is replaced, or the recenter is cancelled when ORIGIN
+       equals the committed origin
+   * - recenter
+     - both origins switch between frames and between spokes, after the
+       band clear
+   * - spoke arriving with both buffers busy
+     - dropped whole and counted
+   * - ring request while the core is in reset
+     - RING_STATUS_ERROR with data 0
+   * - request to this node while a response is owed
+     - consumed, no answer
 
 Reset of one domain
 ===================
 
 No port accepts a transfer while the logic behind it is in reset. Each
 crossing carries a synchronized in-reset flag in each direction through two
-stages. A received toggle or Gray pointer passes through two more destination
-stages than the flag, so the flag always blocks it first. While one side sees
-the other side's flag, it returns its own toggles and pointers toward that
-side to their reset values, returns the crossing to its empty state, and
-takes the received toggles as they stand without acting on them.
+stages. A received toggle or Gray pointer passes through two more
+destination stages than the flag, so the flag always blocks it first. While
+one side sees the other side's flag, it ignores the toggles and pointers it
+receives, and the crossing returns to its empty state.
 
 core_rst_n
 ----------
 
-Every core_clk register of the top and of the four partitions is reset. The
-shadow and committed sets, CONTROL and the counters return to their reset
-values, the combining buffers lose their entries and the credits return to 4.
-The macros keep their contents until the full clear, and their enables fall
-at the first core_clk edge. Across the crossings, the video receiver frees
-both spoke buffers and discards the spoke it is receiving, both pixel FIFO
-pointers are held at zero, and the ring node answers every request with
-RING_STATUS_ERROR. A beat already offered on the pixel stream stays until it
-is taken, and ``pix_tvalid`` then stays low until the first frame after the
-full clear. After release the sweep control runs the full clear, and the first
-spoke is seeded.
+Every core_clk register of the top and of the four partitions that holds
+state is reset. The shadow and committed sets, CONTROL and the counters
+return to their reset values, the combining buffers lose their entries and
+the credits return to 4. The macros keep their contents until the full clear,
+and their enables fall at the first core_clk edge. Across the crossings, the
+video receiver frees both spoke buffers and discards the spoke it is
+receiving, both pixel FIFO pointers are held at zero, and the ring node
+answers every request with RING_STATUS_ERROR. From the fourth pix_clk edge
+after ``core_rst_n`` falls, no beat is added to the pixel stream. The beat
+then on the port stays until it is taken, and ``pix_tvalid`` then stays low
+until the first frame after the full clear. After release the sweep control
+runs the full clear, and the first spoke is seeded.
 
 vid_rst_n
 ---------
 
 ``vid_tready`` is low and beats are ignored. The spoke being received is lost.
-The core frees both spoke buffers and drops every spoke it holds that has not
-finished converting, counting each. Updates that such a spoke has already
-sent stay in the image, so after a dropped walk each pixel lies between its
-value without that spoke and with it. The spoke setup returns to its state
-after reset, so the next spoke is number 0 and is seeded.
+The core frees both spoke buffers and drops every spoke it holds whose last
+word the walker has not read, counting each. A walk in progress runs to its
+end, so its updates reach the image, but it is counted as dropped and not as
+converted. The receiver refills buffer 0 first, writing a word every 8 core
+cycles from about 40 core cycles after the reset ends. If the walk in
+progress reads that buffer and falls behind the receiver, it takes its later
+samples from the new spoke. Otherwise each pixel that the walk reaches ends
+between its value without that spoke and with it.
+The spoke numbering restarts, so the next spoke is number 0 and is seeded.
 
 pix_rst_n
 ---------
 
 ``pix_tvalid``, ``pix_tlast`` and ``pix_tuser`` are low and ``pix_tready`` is
-ignored. The core side holds both FIFO pointers at zero and abandons the frame
-it was reading. When it sees the pixel side out of reset it starts a new
-frame, which counts as a frame boundary for a pending recenter.
+ignored. The core side holds both FIFO pointers at zero and continues the
+frame it was reading, whose beats are discarded. After the reset, the pixel
+side discards every beat until the first beat of the next frame, which is
+the first beat offered. That frame starts at the end of the interrupted one,
+or once both sides of the FIFO are out of reset if that is later. The end of
+the interrupted frame is a frame boundary for a pending recenter.
 
 ring_rst_n
 ----------
 
 ``ring_tx_valid`` is low, and bytes arriving on ``ring_rx_data`` are neither
-forwarded nor answered. A request whose toggle reached the core before the flag may be
-carried out, but no response is sent for it. Registers keep their values.
+forwarded nor answered. A request whose toggle reached the core before the
+flag may be carried out, but no response is sent for it. Registers keep their
+values.
 
 Minimum lengths
 ---------------
@@ -616,15 +719,27 @@ reset           clocks it must clear  minimum   in cycles
 First access after a reset
 --------------------------
 
-==============  =======================================================================================================================================================
-reset           first access and its outcome
-==============  =======================================================================================================================================================
-``core_rst_n``  a ring request starting 4 or more ring_clk cycles after the reset rises gets a normal response, an earlier one may get RING_STATUS_ERROR
-``core_rst_n``  a spoke whose header beat 0 comes 5 or more vid_clk cycles after the reset rises is converted after the full clear
-``vid_rst_n``   ``vid_tready`` rises within 4 vid_clk cycles after the reset rises, and a spoke beginning at that beat is received
-``pix_rst_n``   the first beat offered after the reset carries ``pix_tuser``
-``ring_rst_n``  a frame is received when ``ring_rx_valid`` is low at the fourth ring_clk edge after the reset rises and its first byte comes at the fifth edge or later
-==============  =======================================================================================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - first access and its outcome
+   * - ``core_rst_n``
+     - a ring request starting 4 or more ring_clk cycles after the reset
+       rises gets a normal response, an earlier one may get RING_STATUS_ERROR
+   * - ``core_rst_n``
+     - a spoke whose header beat 0 comes 5 or more vid_clk cycles after the
+       reset rises is converted after the full clear
+   * - ``vid_rst_n``
+     - ``vid_tready`` rises within 4 vid_clk cycles after the reset rises,
+       and a spoke whose header beat 0 is the first beat taken is received
+   * - ``pix_rst_n``
+     - the first beat offered after the reset carries ``pix_tuser``
+   * - ``ring_rst_n``
+     - a frame is received when ``ring_rx_valid`` is low at the fourth
+       ring_clk edge after the reset rises and its first byte comes at the
+       fifth edge or later
 
 Scan
 ====
@@ -642,4 +757,7 @@ the resets are held inactive. The top has TOP_SCAN_CHAINS = 12 chains.
 
 The chains are stitched by location and ordered by clock tree, with a lockup
 latch where a chain crosses trees. ``scan_out`` is tied low in RTL and
-connected by scan insertion.
+connected by scan insertion. Shift mode writes the bank and spoke RAMs at
+random, because their launch registers are on the chains and the macro
+clocks run. Assert every reset after a scan test, and the full clear after
+core reset restores a blank image.
