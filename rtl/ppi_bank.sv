@@ -3,7 +3,7 @@
 module ppi_bank
   import ppi_pkg::*;
 #(
-  parameter int COMBINE_ENTRIES = 16
+  parameter int COMBINE_ENTRIES = 10
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
