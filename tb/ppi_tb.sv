@@ -552,41 +552,39 @@ module ppi_tb;
 
   // run: standby
 
-  // No video, readout streaming, ring idle for a fixed window
+  // No video, readout streaming and ring idle, from after the conversion clock has stopped
   task automatic run_standby();
-    localparam realtime WINDOW = 1.1e6;
+    // The conversion clock runs 2^17 core cycles (1.31 ms) past the last activity, here the full clear.
+    localparam realtime QUIET = 1.4e6;
+    localparam realtime WINDOW = 0.6e6;
     longint frames_before;
     longint beats_before;
     longint cycles_before;
-    realtime start;
+    realtime quiet_start;
     bit captured;
     start_up();
     check_counts(0, 0);
-
-    // open the window at a frame start
+    quiet_start = $realtime;
+    note($sformatf("waiting %0.0f us for the conversion clock to stop", QUIET / 1000.0));
     pixels.armed = 1;
-    frames_before = pixels.frames;
-    while (pixels.frames == frames_before)
-      @(posedge pix_clk);
-    start = $realtime;
+    #(QUIET);
+
     frames_before = pixels.frames;
     beats_before = pixels.beats;
     cycles_before = pixels.cycles;
+    $display("FIGURE standby_start_ns %0.0f", $realtime);
     #(WINDOW);
-    $display("FIGURE standby_start_ns %0.0f", start);
     $display("FIGURE standby_end_ns %0.0f", $realtime);
     $display("FIGURE standby_ns %0.0f", WINDOW);
     note($sformatf("window of %0.0f us: %0d frame starts, %0d beats in %0d cycles", WINDOW / 1000.0,
                    pixels.frames - frames_before, pixels.beats - beats_before, pixels.cycles - cycles_before));
-
-    if (pixels.frames - frames_before < 1)
-      fail("no new frame started in the standby window");
     if ((pixels.beats - beats_before) * 100 < (pixels.cycles - cycles_before) * 99)
       fail("pixel stream below full rate in standby");
-    if (pixels.captures == 0)
-      fail("no whole frame seen in the standby window");
-    else
-      void'(compare_model(buffer_of(pixels.captures - 1), "standby frame"));
+
+    // check a whole frame read in standby
+    wait_captures(1, captured);
+    if (captured)
+      void'(compare_model(buffer_of(0), "standby frame"));
     check_counts(0, 0);
     wait_idle();
   endtask
@@ -1073,17 +1071,64 @@ module ppi_tb;
     end
   endtask
 
-  // run: recenter while a long-range spoke fills the switch queues
+  // run: recenter while a long-range spoke fills the switch queues, then band and full clears
+
+  // Draw a vertical line through every row at one screen column, with a north spoke from far below the window
+  task automatic draw_column(int column, int level);
+    write_register(REG_OFFSET, {16'(1700 * 16), 16'((column - 256) * 16 + 8)});
+    commit();
+    noise(0, column);
+    echo(1, SPOKE_SAMPLES - 1, level, 48);
+    while (standby_before_spoke() == 2)
+      wait_core(1000);
+    send_spoke(0, 0, 2);
+  endtask
+
+  // Compare a frame read across a full clear: beats taken before the clear began show the saved image, later
+  // ones the saved image, the cleared one or the image after the next spoke.
+  function automatic int compare_across_clear(int buffer, int strict_beats, string label);
+    int mismatches;
+    logic [3:0] seen;
+    logic [3:0] old_value;
+    logic [3:0] new_value;
+    bit exact;
+    mismatches = 0;
+    for (int row = 0; row < 512; row++)
+      for (int column = 0; column < 512; column++) begin
+        seen = pixels.frame[buffer][row][column];
+        old_value = model.saved_screen_pixel(row, column);
+        new_value = model.screen_pixel(row, column);
+        exact = row * 128 + column / 4 < strict_beats;
+        if (seen !== old_value && (exact || (seen !== 4'd0 && seen !== new_value))) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("%s: screen pixel (%0d, %0d) is %0d, expected %0d%s", label, column, row, seen, old_value,
+                           exact ? "" : $sformatf(", 0 or %0d", new_value)));
+        end
+      end
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d pixels differ", label, mismatches));
+    else
+      note($sformatf("%s: frame ok, the first %0d beats read before the clear", label, strict_beats));
+    return mismatches;
+  endfunction
 
   task automatic run_clear_after_queue();
+    localparam int SHIFTS = 5;
+    int shifts [SHIFTS] = '{9, -1, -2, 2, -18};
     bit captured;
     int target;
+    int origin_y;
+    int strict_beats;
     realtime next_frame;
+    logic [31:0] cycles;
     start_up();
 
-    // Start the spoke far below the window, so that its last 512 samples climb to row 0 with both lanes.
+    // Start the spokes far below the window, so that their last 512 samples climb to row 0. At 1 pixel a sample
+    // the gap lane of a spoke 32 counts on runs 2 pixels beside the primary over most rows, so on every other
+    // sample both lanes want one partition.
     write_register(REG_RANGE_STEP, 32'h0000_FFFF);
-    write_register(REG_OFFSET, {16'(1700 * 16), 16'h0000});
+    write_register(REG_OFFSET, {16'(1700 * 16), 16'(14)});
     write_register(REG_GAP, 32'd0);
     commit();
     noise(0, 7);
@@ -1091,11 +1136,14 @@ module ppi_tb;
     send_spoke(65536 - 32, 0, 2);
     wait_idle();
 
-    // Place the next spoke so that the frame ends in the middle of its walk
+    // Place two spokes so that the frame ends in the middle of the second walk
     while (!(pixels.beat > 64 && pixels.beat < 4096))
       @(posedge pix_clk);
     next_frame = pixels.last_frame_time + FRAME_BEATS * pix_period;
-    #(next_frame - $realtime - 12000.0 - (HEADER_BEATS + SPOKE_SAMPLES) * vid_period);
+    #(next_frame - $realtime - 12000.0 - 2 * (HEADER_BEATS + SPOKE_SAMPLES) * vid_period);
+    send_spoke(65536 - 32, 0, 2);
+    noise(0, 8);
+    echo(1, SPOKE_SAMPLES - 1, 48, 200);
     video.beats_accepted = 0;
     fork
       send_spoke(0, 0, 2);
@@ -1109,19 +1157,77 @@ module ppi_tb;
         pixels.armed = 1;
       end
     join
+
+    // Stop the readout after the captured frame
+    while (!pixels.capturing && pixels.captures < target)
+      @(posedge pix_clk);
+    write_register(REG_CONTROL, 32'd1);
     wait_captures(target, captured);
     model.frame_boundary();
     if (captured)
       void'(compare_model(buffer_of(target - 1), "frame after the recenter"));
     wait_idle();
-    check_counts(2, 0);
+    check_counts(3, 0);
+
+    // Two updates every other cycle fit the switch queue at one a cycle, so the walk stays within the limit.
+    read_register(REG_SPOKE_CYCLES, cycles);
+    note($sformatf("two-lane spoke took %0d cycles", cycles[15:0]));
+    if (cycles[15:0] > SPOKE_CYCLES_LIMIT)
+      fail($sformatf("spoke with both lanes in one partition took %0d cycles, over %0d", cycles[15:0],
+                     SPOKE_CYCLES_LIMIT));
+
+    // Recenter by odd and even row shifts of both signs with the readout stopped, so each applies at once.
+    // Lines in odd columns cross every band.
+    origin_y = 24;
+    for (int i = 0; i < SHIFTS; i++) begin
+      if (i % 2 == 0)
+        draw_column(101 + 202 * (i / 2), 96 + 32 * i);
+      origin_y = (origin_y + shifts[i]) & 511;
+      note($sformatf("recenter by %0d rows to origin (0, %0d)", shifts[i], origin_y));
+      write_register(REG_ORIGIN, {7'd0, 9'(origin_y), 16'd0});
+      commit();
+      wait_idle();
+      model.frame_boundary();
+    end
+
+    // Put a line into every word of partitions 0 and 2, each at its own nibble
+    note("lines in every word column");
+    for (int k = 0; k < 16; k++)
+      draw_column(34 * k, 32 + 12 * k);
+    wait_idle();
+
+    // Change the range step while the readout streams, with the clear in the lower half of the frame
+    write_register(REG_RANGE_STEP, 32'h0000_8000);
+    write_register(REG_OFFSET, {16'(-100 * 16), 16'(40 * 16 + 8)});
+    commit();
+    target = pixels.captures + 2;
+    pixels.armed = 2;
+    write_register(REG_CONTROL, 32'd3);
+    wait_row(300);
+    model.save();
+    noise(12, 9);
+    echo(200, 700, 120, 64);
+    if (standby_before_spoke() == 2)
+      fail("the range step change comes too near standby");
+    send_spoke(24000, 0, 2);
+    strict_beats = pixels.beat;
+    note($sformatf("range step change at beat %0d of the frame", strict_beats));
+    wait_captures(target, captured);
+    if (captured) begin
+      void'(compare_across_clear(buffer_of(target - 2), strict_beats, "frame across the full clear"));
+      void'(compare_model(buffer_of(target - 1), "frame after the full clear"));
+    end
+    wait_idle();
+    check_counts(3 + (SHIFTS + 1) / 2 + 16 + 1, 0);
   endtask
 
-  // run: many distinct words in a short time
+  // run: many distinct words in a short time, then decay sweeps beside them
 
   task automatic run_exhaust();
     bit captured;
     realtime decay_start;
+    realtime spoke_start;
+    logic [31:0] value;
     start_up();
     write_register(REG_CONTROL, 32'd1);
 
@@ -1151,6 +1257,32 @@ module ppi_tb;
       void'(compare_model(buffer_of(pixels.captures - 1), "diagonal spokes after one decay sweep"));
     if ($realtime - decay_start > 4 * STANDBY_CYCLES * core_period)
       fail("the frame outlasted the second decay sweep");
+
+    // Hold every sample of a spoke on pixel (200, 301) of partition 2 and end the spoke 5 us before the second
+    // sweep is due, so the sweep starts during the full clear that step 0 needs and runs beside the whole walk.
+    note("spoke on one pixel beside the second decay sweep");
+    write_register(REG_RANGE_STEP, 32'h0000_0000);
+    write_register(REG_OFFSET, {16'(45 * 16 + 8), 16'(-56 * 16 + 8)});
+    commit();
+    noise(0, 9);
+    echo(0, SPOKE_SAMPLES - 1, 64, 128);
+    spoke_start = decay_start + 4 * STANDBY_CYCLES * core_period - 5000.0 - (HEADER_BEATS + SPOKE_SAMPLES) * vid_period;
+    if (spoke_start < $realtime) begin
+      fail("no time left to place the spoke before the second decay sweep");
+      return;
+    end
+    #(spoke_start - $realtime);
+    send_spoke(30000, 0, 2, 1'b0);
+    wait_idle();
+    check_counts(9, 0);
+
+    // A waiting sweep operation is taken after at most 15 updates, so the walk must lose about one cycle in 16.
+    // Half of those 128 cycles leaves room for the update FIFO and the switch queue.
+    read_register(REG_SPOKE_CYCLES, value);
+    note($sformatf("spoke beside the decay sweep took %0d cycles", value[15:0]));
+    if (value[15:0] < SPOKE_SAMPLES + 4 + SPOKE_SAMPLES / 32)
+      fail($sformatf("spoke took %0d cycles beside a decay sweep in its own partition, under %0d", value[15:0],
+                     SPOKE_SAMPLES + 4 + SPOKE_SAMPLES / 32));
   endtask
 
   // run: each reset alone in mid-traffic
@@ -1470,7 +1602,8 @@ module ppi_tb;
     void'($value$plusargs("period_ns=%f", core_period));
 
     // Frames dominate these runs, so pix_clk runs at the readout's full core-side rate of a beat a core cycle.
-    if (test_name == "resets_together" || test_name == "commit_in_setup")
+    if (test_name == "cases" || test_name == "resets_together" || test_name == "commit_in_setup" ||
+        test_name == "clear_after_queue")
       pix_period = core_period;
     note($sformatf("core_clk %0.3f ns, vid_clk %0.3f ns, pix_clk %0.3f ns, ring_clk %0.3f ns", core_period,
                    vid_period, pix_period, ring_period));

@@ -2,6 +2,7 @@
 # Build the top-level testbench with Verilator and run it outside sign-off
 
 # Usage: tests/bench/run_bench.sh [run ...]   e.g. "test=workload" or "test=cases +set=1"
+# BENCH_RTL=dir builds against another copy of the RTL, for example one with a mutant applied by hand.
 set -e
 cd "$(dirname "$0")/../.."
 build=${BENCH_BUILD:-build/bench}
@@ -21,11 +22,13 @@ endmodule
 CELLS
 
 # build with the options that sign-off uses
-rtl="rtl/ppi_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ppi_pkg.sv$')"
-echo "building the bench in $build"
+source_dir=${BENCH_RTL:-rtl}
+[ -f "$source_dir/ppi_pkg.sv" ] || { echo "no RTL in $source_dir"; exit 1; }
+rtl="$source_dir/ppi_pkg.sv $(ls "$source_dir"/*.sv | grep -v '/ppi_pkg.sv$')"
+echo "building the bench in $build from $source_dir"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  -j 2 -O1 --top-module ppi_tb --Mdir "$build/obj" -o ppi_tb -Irtl \
+  -j 2 -O1 --top-module ppi_tb --Mdir "$build/obj" -o ppi_tb -I"$source_dir" \
   $rtl "$build/cells.sv" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
