@@ -11,7 +11,7 @@ the pixel stream. Settings and status travel over the chip's register ring.
 This specification gives what you see at the ports and registers, the
 arithmetic that places each sample, the partition interface, and the outcome
 wherever two requests meet on one address or resource. Names such as
-RING_NODE and PORT_CREDITS are constants of the package ``ppi_pkg``.
+RING_NODE, PORT_CREDITS and UPDATE_CREDITS are constants of the package ``ppi_pkg``.
 
 Clocks and resets
 =================
@@ -428,18 +428,22 @@ traffic.
 Credits
 -------
 
-Each of ``upd_``, ``swp_`` and ``rd_`` has an input FIFO of PORT_CREDITS = 4
-entries in the partition, and the top holds one credit for each free entry.
-The rules are the same for all three ports:
+Each of ``upd_``, ``swp_`` and ``rd_`` has an input FIFO in the partition, and
+the top holds one credit for each free entry. The ``upd_`` FIFO has
+UPDATE_CREDITS = 8 entries, because a credit takes about six cycles to come
+back and a burst of updates to one partition must run at one a cycle. The
+``swp_`` and ``rd_`` FIFOs have PORT_CREDITS = 4 entries. The rules are the
+same for all three ports:
 
-* After core reset the top holds 4 credits and the FIFO is empty.
+* After core reset the top holds one credit for each entry and the FIFO is
+  empty.
 * The top sends an operation by holding ``*_valid`` high for one cycle with its
   fields, which spends one credit. It never sends without a credit. There is
   no ready signal, and the partition takes every valid cycle.
 * The partition pulses ``*_credit`` for one cycle each time it removes an entry
   from that FIFO, at most once a cycle. Each pulse returns one credit, and the
-  count never exceeds 4.
-* All 4 credits home means that the FIFO is empty and nothing is in flight on
+  count never exceeds the FIFO's depth.
+* All credits home means that the FIFO is empty and nothing is in flight on
   that port.
 * The readout sends a read only when it holds a credit and has room for one
   more response. Responses come in request order, one a cycle at most, with
