@@ -27,11 +27,11 @@ cases:
 lock:
 	signoff lock
 
+# The top's bench covers the partitions where they stand, so mutants and coverage are drawn there over all
+# RTL, partition included.
 function:
-	@for level in $(LEVELS); do \
-	  echo "== function checks of $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench$(FUNCTION_EXTRA) --out build/signoff-ci/$$level || exit 1; \
-	done
+	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/ppi_bank
+	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-ci/ppi_top
 
 # four-state reset simulation in Icarus
 reset-x:
