@@ -1,0 +1,4 @@
+# Bank partition, functional mode
+
+set ::ppi_mode func
+source constraints/ppi_bank.sdc

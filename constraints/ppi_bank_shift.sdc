@@ -1,0 +1,4 @@
+# Bank partition, scan shift mode
+
+set ::ppi_mode shift
+source constraints/ppi_bank.sdc

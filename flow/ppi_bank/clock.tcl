@@ -1,0 +1,3 @@
+# Bank partition clock tree
+
+source $::env(FLOW_LIB)/clock.tcl

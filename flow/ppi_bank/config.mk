@@ -1,0 +1,67 @@
+# Bank partition flow settings
+
+export DESIGN_NAME = ppi_bank
+export DESIGN_NICKNAME = ppi_bank
+export PLATFORM = ihp-sg13g2
+
+export RTL_DIR ?= rtl
+export VERILOG_FILES = $(RTL_DIR)/ppi_pkg.sv $(RTL_DIR)/ppi_bank.sv $(sort $(wildcard $(RTL_DIR)/ppi_bank_*.sv)) \
+                       $(RTL_DIR)/ppi_clock_gate.sv $(RTL_DIR)/ppi_sync.sv
+export SDC_FILE = constraints/ppi_bank_flow.sdc
+
+# bank RAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK_RAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK_RAM).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(BANK_RAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK_RAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK_RAM)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+
+export FLOW_LIB = flow/lib
+export BLOCK_DIR = flow/ppi_bank
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+
+# floorplan
+export DIE_AREA = 0 0 1770.72 1564.92
+export CORE_AREA = 4.80 3.78 1765.92 1561.14
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_LIB)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_LIB)/rows.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export SCAN_CHAINS = 2
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_LIB)/clock_detach.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK_RAM).gds
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,3 @@
+# Bank partition placement
+
+source $::env(FLOW_LIB)/scan_stitch.tcl

@@ -1,0 +1,3 @@
+# Top level clock tree
+
+source $::env(FLOW_LIB)/clock.tcl

@@ -1,0 +1,3 @@
+# Top level placement
+
+source $::env(FLOW_LIB)/scan_stitch.tcl

@@ -1,0 +1,144 @@
+# Physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON_EXE ?= python3
+FLOW_LEVELS = ppi_bank ppi_top
+FLOW_STAGES = synth floorplan place cts route final abstract
+
+# ORFS stage targets
+orfs_synth = do-yosys-canonicalize do-yosys do-1_synth
+orfs_floorplan = do-floorplan
+orfs_place = do-place
+orfs_cts = do-cts
+orfs_route = do-route
+orfs_final = do-finish do-gds
+
+# config.mk section read by each stage
+section_synth = synthesis
+section_floorplan = floorplan
+section_place = placement
+section_cts = clock tree
+section_route = routing
+section_final = finishing
+section_abstract = finishing
+
+# The platform appends the clock gate to its dont-use list. The RTL instantiates that gate, so the list is
+# given on the command line, where it replaces the platform's.
+FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+
+# input files of each stage
+flow_inputs_synth = $(wildcard $(or $(RTL_DIR),rtl)/*.sv constraints/$(1)*.sdc flow/lib/blackbox_params.tcl)
+flow_inputs_floorplan = $(if $(filter ppi_top,$(1)),$(wildcard build/ppi_bank/abstract/*)) $(wildcard flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan_replace.tcl flow/lib/rows.tcl \
+  flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/blocks.mk)
+flow_inputs_place = $(wildcard flow/lib/scan_stitch.tcl flow/lib/connect.tcl flow/$(1)/place.tcl)
+flow_inputs_cts = $(wildcard flow/lib/clock.tcl flow/lib/clock_detach.tcl flow/lib/skew_report.tcl flow/$(1)/clock*.tcl \
+  constraints/skew_schedule.tcl constraints/$(1)*.sdc)
+flow_inputs_route = $(wildcard $(if $(filter ppi_top,$(1)),flow/lib/partition_antennas.tcl) flow/$(1)/route.tcl)
+flow_inputs_final = $(wildcard flow/lib/final*.tcl flow/$(1)/final.tcl)
+flow_inputs_abstract = $(wildcard flow/lib/abstract.tcl)
+
+# command of each stage
+# The partition's views are written by an own script, one session for each corner.
+flow_results = build/$(1)/results/ihp-sg13g2/$(1)/base
+flow_run = $(call orfs,$(1)) $(orfs_$(2))
+flow_run_abstract = for corner in slow fast typ; do \
+    ABSTRACT_DB=$(flow_results)/$(or $(ABSTRACT_SOURCE),6_final).odb ABSTRACT_CORNER=$$$$corner \
+    ABSTRACT_DIR=build/$(1)/abstract FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/lib/abstract.tcl || exit 1; \
+  done
+
+# One stage of one level. Its key hashes the previous stage's key, its section of config.mk and its input
+# files, so an edit reruns the flow from the first stage that reads the edited file, and later stages follow.
+define flow_stage
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(if $(3),$(1)-$(3))
+	@mkdir -p build/$(1)/keys
+	@key=$$$$( { $(if $(3),cat build/$(1)/keys/$(3),true); echo "RTL_DIR=$(RTL_DIR)"; \
+	    awk -v want="$(section_$(2))" 'BEGIN { cur = "common" } \
+	      /^# (synthesis|floorplan|placement|clock tree|routing|finishing)$$$$/ { cur = substr($$$$0, 3); next } \
+	      cur == want || (want == "synthesis" && cur == "common")' flow/$(1)/config.mk; \
+	    sha256sum $(flow_inputs_$(2)) /dev/null; } | sha256sum | cut -c1-16 ); \
+	if [ -f build/$(1)/keys/$(2) ] && [ "$$$$(cat build/$(1)/keys/$(2))" = "$$$$key" ]; then \
+	  echo "$(1) $(2): unchanged ($$$$key)"; \
+	else \
+	  echo "$(1) $(2): running ($$$$key)"; \
+	  rm -f build/$(1)/keys/$(2); \
+	  { $(if $(flow_run_$(2)),$(flow_run_$(2)),$(flow_run)); } > build/$(1)/$(2).log 2>&1 || { tail -40 build/$(1)/$(2).log; exit 1; }; \
+	  echo $$$$key > build/$(1)/keys/$(2); \
+	fi
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),synth,)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),floorplan,synth)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),place,floorplan)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),cts,place)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),route,cts)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),final,route)))
+$(eval $(call flow_stage,ppi_bank,abstract,final))
+
+# partition views from placement
+# They let the top start before the partition is routed. Figures that rest on them are estimates.
+.PHONY: ppi_bank-abstract-placed
+ppi_bank-abstract-placed: ppi_bank-place
+	@$(MAKE) --no-print-directory -f mk/flow.mk ABSTRACT_SOURCE=3_place ppi_bank-abstract-run
+
+.PHONY: ppi_bank-abstract-run
+ppi_bank-abstract-run:
+	@echo "ppi_bank abstract: views from $(ABSTRACT_SOURCE)"
+	@{ for corner in slow fast typ; do \
+	    ABSTRACT_DB=$(call flow_results,ppi_bank)/$(ABSTRACT_SOURCE).odb ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_DIR=build/ppi_bank/abstract FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/lib/abstract.tcl || exit 1; \
+	  done; } > build/ppi_bank/abstract.log 2>&1 || { tail -40 build/ppi_bank/abstract.log; exit 1; }
+
+# continuous integration
+# The partition is built through placement and held to its constraints, its floorplan and scan targets and
+# its early sign-off; the top is held to its early sign-off on the synthesized netlist.
+BANK_PLACED = build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/3_place.odb
+TOP_SYNTH = build/ppi_top/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v
+
+.PHONY: ci-flow
+ci-flow: ppi_bank-place ppi_top-synth
+	@echo "ci-flow: constraints of the placed partition"
+	@CHECK_DB=$(BANK_PLACED) CHECK_SDC=constraints/ppi_bank_flow.sdc FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit flow/lib/check_constraints.tcl > build/ppi_bank/check_constraints.log 2>&1 \
+	  || { tail -20 build/ppi_bank/check_constraints.log; exit 1; }
+	@if grep -E "WARNING STA-[0-9]+\].*(not found|matched no|no .* matched)" build/ppi_bank/check_constraints.log; then \
+	  echo "ci-flow: FAIL, a constraint matches nothing"; exit 1; fi
+	@tail -1 build/ppi_bank/check_constraints.log
+	@echo "ci-flow: floorplan and scan targets"
+	@CHECK_LEVEL=ppi_bank CHECK_DB=$(BANK_PLACED) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > build/ppi_bank/check_floorplan.log 2>&1 || { grep -E "FAIL|check_floorplan" build/ppi_bank/check_floorplan.log; exit 1; }
+	@tail -1 build/ppi_bank/check_floorplan.log
+	@echo "ci-flow: early sign-off of the placed partition"
+	@signoff run signoff/ppi_bank.toml --early $(BANK_PLACED) > build/ppi_bank/early.log 2>&1 \
+	  || { cat build/ppi_bank/early.log; exit 1; }
+	@tail -1 build/ppi_bank/early.log
+	@echo "ci-flow: early sign-off of the synthesized top"
+	@signoff run signoff/ppi_top.toml --early $(TOP_SYNTH) > build/ppi_top/early.log 2>&1 \
+	  || { cat build/ppi_top/early.log; exit 1; }
+	@tail -1 build/ppi_top/early.log
+
+# layout pictures
+# make ppi_bank-picture STAGE=3_place writes build/pictures/ppi_bank_3_place.png
+STAGE ?= 3_place
+.PHONY: ppi_bank-picture ppi_top-picture
+ppi_bank-picture ppi_top-picture: %-picture:
+	@mkdir -p build/pictures
+	@PICTURE_DB=$(call flow_results,$*)/$(STAGE).odb PICTURE_BOXES=build/pictures/$*_$(STAGE).txt \
+	  openroad -no_splash -exit flow/lib/picture.tcl > build/pictures/$*_$(STAGE).log 2>&1
+	@$(PYTHON_EXE) flow/lib/picture.py build/pictures/$*_$(STAGE).txt build/pictures/$*_$(STAGE).png
+
+# skew schedule against the built tree
+.PHONY: ppi_bank-skew ppi_top-skew
+ppi_bank-skew ppi_top-skew: %-skew:
+	@SKEW_DB=$(call flow_results,$*)/$(or $(SKEW_STAGE),4_cts).odb SKEW_SDC=constraints/$*_flow.sdc SKEW_LEVEL=$* \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/lib/skew_report.tcl 2>&1 | grep -E "skew|Error"
+
+# TopMetal2 spacing of the top's layout
+.PHONY: ppi_top-tm2
+ppi_top-tm2:
+	@$(PYTHON_EXE) scripts/check_tm2_spacing.py $(call flow_results,ppi_top)/6_final.gds
