@@ -9,7 +9,7 @@ PYTHON ?= python3
 include mk/flow.mk
 include mk/model.mk
 
-.PHONY: help ci cases lock function reset-x early signoff clean-signoff
+.PHONY: help ci cases lock function unit reset-x early signoff clean-signoff
 
 help:
 	@echo "make ci        what CI runs: lock, design, bench (and mutants), flow to global placement, early sign-off"
@@ -33,12 +33,18 @@ function:
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/ppi_bank
 	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-ci/ppi_top
 
+# unit benches of the partition, the conversion path and the I/O units
+unit:
+	tests/bank/run.sh
+	tests/conversion/run.sh
+	tests/io/run.sh
+
 # four-state reset simulation in Icarus
 reset-x:
 	tests/reset_x/run.sh
 
 ci:
-	scripts/run_steps.sh cases function reset-x ci-flow
+	scripts/run_steps.sh cases unit function reset-x ci-flow
 
 clean-signoff:
 	rm -rf build/signoff build/signoff-ci

@@ -59,8 +59,10 @@ Findings
        words a cycle in each partition, and one that hits zeroes its entry at
        once. The first spoke after a clear is left out of the conversion
        figure.
-     - Message protocol model. ``test=cases`` (case recenter),
-       ``test=clear_after_queue``. ``tests/bank`` clear in fill phase.
+     - Both protocol models (rows M2, P1 and P4 below). ``test=cases``
+       (case recenter), ``test=clear_after_queue``. ``tests/bank`` clear in
+       fill phase and phases ``P1 and P2 clear order`` and ``P4 clear on a
+       granted fill``.
    * - 4
      - Settings that apply only at spoke boundaries tear a frame whenever a
        new origin lands inside it, about 24 times in 25. In standby no boundary
@@ -150,7 +152,8 @@ Findings
        ``upd_`` FIFOs are empty, with all ``upd_`` credits home. The walker is
        released only when all clears are accepted, all ``swp_`` credits are
        home and every partition has shown ``bank_idle``.
-     - ``test=clear_after_queue``
+     - ``test=clear_after_queue``. Pipeline protocol model (rows P1 to P3
+       below) and ``tests/bank`` phase ``P3 idle after clear``.
    * - 12
      - A reset on one side returns its toggles and Gray pointers to their
        reset values. If they cross with the same delay as the in-reset flag,
@@ -166,108 +169,246 @@ Findings
 Protocol model findings
 =======================
 
-Two rumur models check the combining buffer's protocol (``make model``,
-outside CI). The message model (``models/bank_messages.m``) lets every
-operation, macro grant and fill return happen in any order, and treats a
-message that an entry's state does not expect as an error. It runs with 2
-words, 2 entries, 2 nibbles a word and pixel values 0 to 2. The pipeline model
-(``models/bank_pipeline.m``) steps the partition one core cycle at a time,
-with the update and sweep credit loops through both boundary registers, the
-four-entry input FIFOs, the macro port arbitration and the sweep control's
-hold and drain. It runs with 3 words, 2 entries and values 0 to 2. Both check
-ownership (one entry per word, fill data only for a reading entry), data
-(open entries and uncached words match the flat image), order (a zero write
-precedes every later access, no clear passes an update sent ahead of it) and
-deadlock (bounded waits and write-back age).
+Two rumur models check the combining buffer's protocol. You run them with
+``make model``, outside CI, and each run is expected either to pass or, for a
+variant with one rule switched off, to fail. The message model
+(``models/bank_messages.m``) lets every operation, macro access and fill
+return happen in any order, and treats a message that an entry's state does
+not expect as an error. The pipeline model (``models/bank_pipeline.m``) steps
+the partition one core cycle at a time, with the update and sweep credit
+loops through both boundary registers, the input FIFOs, the macro port
+arbitration and the sweep control's clear protocol. Both check ownership (one
+entry per word, fill data only for a reading entry), data (open entries and
+uncached words match the flat image), order (a zero write precedes every
+later access of its word, no clear and update pass each other against the
+order that the walker sent them) and deadlock.
 
-To stay small, the pipeline model leaves out the following, which the
-partition's unit testbench covers instead:
+.. list-table:: ``make model`` with 2 threads, 3 min 17 s in all
+   :header-rows: 1
+   :widths: 26 34 12 12 6 10
 
-* one nibble a word, a decay step of 1 and a single macro port for all words,
-  where the partition has 16 nibbles and four ports,
-* at most one sweep operation in flight,
-* the readout as a contender for the port only, without its data,
-* ``bank_idle`` without the input registers.
+   * - run
+     - settings
+     - states
+     - rules fired
+     - time
+     - verdict
+   * - bank_messages
+     - 2 words, 2 entries, 2 nibbles, values 0 to 2
+     - 589,314
+     - 12,743,743
+     - 57 s
+     - pass
+   * - bank_pipeline
+     - 3 words, 2 entries, values 0 and 1, top's clear protocol
+     - 1,943,934
+     - 10,201,800
+     - 80 s
+     - pass
+   * - bank_pipeline_free
+     - clears and updates in any order, 2 words
+     - 376,902
+     - 1,609,142
+     - 11 s
+     - pass
+   * - bank_pipeline_free_stall
+     - clears and updates in any order, 3 words, 1 entry
+     - 935,083
+     - 4,108,414
+     - 26 s
+     - pass
+   * - bank_messages_unordered_zero
+     - operations on a word not held behind its zero write
+     - 37
+     - 80
+     - 0 s
+     - fails as it must
+   * - bank_pipeline_early_clear
+     - clears sent at any time
+     - 3,534
+     - 5,028
+     - 0 s
+     - fails as it must
 
-The pipeline model's port arbitration is not the RTL's. The model raises a
-write-back that has waited 6 cycles above zero writes and fills, while the
-RTL serves fills, zero writes, write-backs and then readout reads, with a
-readout read that has lost twice raised above zero writes and write-backs.
-The model's bounds on waiting therefore do not carry over to the RTL, whose
-bounds the unit testbench checks.
+The two failing variants stop at their first error, so their state counts
+vary from run to run with two threads. Two runs outside ``make model`` set
+the pipeline model's limits tighter: under the top's clear protocol every
+write-back lands within 7 cycles (2,501,625 states, pass), and a stalled head
+operation is taken within 9 cycles once updates stop (a limit of 8 fails).
 
-The run results of both models (state counts, run times and any failing
-invariant) are not yet recorded here. The rows below are the cases that the
-models are written to catch, each with the rule that the RTL follows.
+What the models leave out
+-------------------------
+
+The message model takes each operation in the step that sends it, so it has
+no input FIFOs, credits or sweep operation waiting at the head, and it checks
+a readout read where the read reaches the macro rather than at its response.
+
+To finish within five minutes, the pipeline model leaves out the following:
+
+* pixel values above 1 and more than one nibble a word (updates carry 1),
+* more than one macro port and more than one sweep operation in flight,
+* the ``rd_`` credit loop, the read FIFO and readout reads at low priority,
+  so that the readout is only an urgent read at most once in three cycles,
+* the switch queue and the second walker lane,
+* least-recently-used reclaim (the lowest clean entry is freed instead),
+* the eight update credits (four are modelled), the operation register (the
+  model merges in the acceptance cycle), the limit of 15 updates passing a
+  waiting sweep operation and the single write-back slot,
+* liveness, which is replaced by bounds on write-back age and stage stalls.
+
+The model's port priority is not the RTL's. The model raises a write-back
+that has waited 6 cycles above zero writes and fills, and makes a readout
+read urgent after 2 lost cycles. The RTL serves fills, zero writes,
+write-backs and readout reads in that order, and a readout read that has lost
+twice blocks zero writes, write-backs and new misses on its macro. The
+model's cycle bounds therefore do not carry over, and the unit testbench
+checks the RTL's bounds.
+
+Counterexamples
+---------------
+
+Each counterexample is replayed at the partition pins by a phase of the
+partition's unit testbench (``tests/bank/run.sh``, at 8, 16 and 32 entries),
+at the model's pin cycles or the nearest that the credits allow. A phase
+checks the flat image, reads the words back through ``rd_`` and reports pass
+or fail. Assertions for the rules below run in every phase, random traffic
+included. Pin cycles count from the first ``*_valid`` of the case, and A, B
+and C are addresses 0, 1 and 2 of macro 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 5 35 8 30 22
 
    * - row
      - failing case
      - severity
-     - fix
+     - fix or rule in the design
      - test or run
    * - M1
-     - A CLEAR_WORDS that misses queues a zero write. An update on the same
-       word then misses, and its fill reads the word before the zeros land,
-       so the cleared pixels come back (message model with
-       ``ZERO_WRITE_BLOCKS_WORD`` false).
+     - A CLEAR_WORDS on A misses and queues a zero write. An update on A
+       opens it, a second CLEAR_WORDS zeroes the open entry, and a last
+       update sets nibble 0 to 1. The entry's write-back reaches the macro
+       ahead of the queued zero write, so A reads 0 where the image holds 1
+       (message model, rule switched off in
+       ``bank_messages_unordered_zero``).
      - high
-     - An operation never reads a word whose zero write is queued. In the
-       RTL the zero write is granted in the cycle after the clear, which
-       carries no fill, and a readout read that delays it also blocks new
-       misses on that macro.
-     - ``tests/bank`` random and wide phases (flat-image compare).
+     - No fill read and no write-back of a word reaches its macro between
+       the acceptance of a CLEAR_WORDS that missed on it and its zero write.
+       The cycle after a clear carries no fill, write-backs skip a port with
+       a zero write queued, and the urgent readout read that alone can hold
+       a zero write back also blocks new misses on its macro.
+     - Phase ``M1 zero write order``: the four steps, and the first two
+       alone, at 8 pin offsets against background misses and a readout read
+       every cycle on macro 0. An operation on A met its held zero write in
+       20 cycles.
    * - M2
-     - A CLEAR_WORDS hits a word whose fill is still in flight, and the
-       returning fill overwrites the zeros.
+     - A DECAY on A misses and its read is granted. A CLEAR_WORDS on A while
+       the read is in flight makes the entry open, zero and dirty. The entry
+       is written back and reclaimed, and with a longer fill path the
+       dropped read data lands in the entry that now holds B (message model
+       with the reclaim guard off).
      - high
-     - The clear makes the entry OPEN, zero and dirty at once, and a fill
-       already issued is dropped when it returns to an open entry. The model
-       also cancels a fill not yet granted, which cannot occur in the RTL
-       because a fill is issued in the cycle after its allocation.
-     - ``tests/bank`` clear in fill phase.
+     - Fill data that returns to an entry made open by a full-word clear is
+       dropped, and an entry is not given to another word before its
+       dropped data has returned. In the RTL a cleared entry is clean 3
+       cycles after its allocation at the earliest, so it can be allocated
+       again only in the cycle its stale fill lands, where the entry's open
+       flag discards the data. A longer fill path needs a flag in each
+       entry.
+     - Phase ``M2 dropped fill``: the two clears back to back, then a miss
+       every cycle, A and every missed word read back. The reclaim of an
+       entry with its dropped fill in flight was reached in no phase, and
+       the assertion that fill data lands only in the allocation waiting for
+       it covers that case.
    * - M3
-     - A decay or CLEAR_NIBBLES applied to a FILL entry's pending nibbles
-       only, so the word read from the macro arrives undecayed or
-       uncleared.
+     - An update on A misses (A in FILL), and a DECAY on A a cycle later is
+       applied to the pending nibbles only. Nibble 1 keeps its value from
+       memory although the decay was accepted after it.
      - high
-     - Such an operation waits until the entry is OPEN. On a miss the RTL
-       applies it to the word read at the fill, before the updates accepted
-       after it (the model allocates and retries instead).
-     - ``tests/bank`` random and wide phases. ``test=exhaust`` (decay after
-       dense spokes).
-   * - M4
-     - Clears are sent while updates are still in the switch queues, the
-       boundary registers or the ``upd_`` FIFO (pipeline model with
-       ``EARLY_CLEAR`` true). This is row 11.
+     - A decay or CLEAR_NIBBLES that hits a word in FILL waits until the
+       word is open. One that misses is applied to the word read from the
+       macro, ahead of the updates accepted after it.
+     - Phase ``M3 decay on fill``: the decay 1 cycle before to 3 cycles
+       after the update, nibble 1 must read 0.
+   * - P1
+     - Clears sent while the walker runs (``bank_pipeline_early_clear``).
+       CLEAR_NIBBLES on A waits in the partition, and an update to A sent a
+       cycle later is accepted first, so the clear zeroes the new echo. The
+       partition is right by acceptance order, the walker's intent is lost.
+       This is rows 3 and 11.
      - high
-     - As row 11.
-     - ``test=clear_after_queue``.
-   * - M5
-     - A run of updates keeps a waiting sweep operation out of the buffer for
-       as long as it lasts, so a decay sweep stops behind a dense spoke.
+     - The clear sequence of the interface specification: the walker is
+       held, clears go only with every ``upd_`` credit home, and the walker
+       is released once every ``swp_`` credit is home and ``bank_idle`` has
+       then been seen. A ``swp_credit`` pulse means acceptance, so no update
+       sent after the credits are home can pass a clear.
+     - Phase ``P1 and P2 clear order``: the update passes a clear held
+       behind a decay on a word in FILL, and follows it when sent after the
+       credits. ``tests/conversion`` sweep control test (no clear sent while
+       the walker runs). ``test=clear_after_queue``.
+   * - P2
+     - The walker is released when the band's last clear is sent, without
+       waiting for the ``swp_`` credits. An update sent two cycles later
+       overtakes the waiting clear, as in P1.
+     - high
+     - As P1.
+     - Phase ``P1 and P2 clear order`` (update 2 cycles after the clear).
+       ``tests/conversion`` sweep control test (origin switched and walker
+       released only with every partition drained).
+   * - P3
+     - Sweep control takes a ``bank_idle`` sample in the cycle that the last
+       ``swp_credit`` reaches the spine register. The sample was produced
+       while the clear was still in the partition's input register, so the
+       clear is declared finished with memory still holding the old word.
+     - high
+     - A ``bank_idle`` sample counts only from the second cycle after the
+       last ``swp_credit`` pulse at the partition pin, as seen in the spine
+       register. ``bank_idle`` also covers the input registers and FIFOs.
+     - Phase ``P3 idle after clear``: ``bank_idle`` stays low from 2 cycles
+       after ``swp_valid`` until the clear is in memory (credit at pin cycle
+       3, memory and ``bank_idle`` at 6). ``test=clear_after_queue`` reads
+       the band after a recenter before any spoke.
+   * - P4
+     - An update on A misses, and a CLEAR_WORDS on A arrives in the cycle
+       that A's read is granted. If the clear cancels that read, the data
+       returns to an open entry that expects none, and overwrites the zeros
+       or lands in another entry.
+     - high
+     - A read granted before or in the clear's own cycle stays outstanding
+       and its data is dropped when it returns. The pending nibbles are
+       discarded, because they are older than the clear.
+     - Phase ``P4 clear on a granted fill``: the clear 0 to 4 cycles after
+       the update, then a later update that must leave the rest of A zero.
+   * - P5
+     - DECAY on B opens it, C takes the last free entry, and the reclaimer
+       frees B, open and clean, in the cycle that an update hits it. The
+       update is lost.
+     - high
+     - The reclaimer never frees an entry on the current operation's
+       address.
+     - Phase ``P5 reclaim``: misses keep the buffer without a free entry
+       until the reclaimer's choice falls on B as the update hits it.
+   * - P6
+     - Under free traffic a miss on B waits for an urgent write-back, a zero
+       write, an urgent readout read and a younger miss's fill, and then
+       loses one more cycle to a readout read. B is written back 9 cycles
+       after its allocation.
      - medium
-     - The partition takes a waiting sweep operation after at most 15
-       updates have passed it.
-     - ``tests/bank``, every phase (sweep wait of at most 15 updates).
-   * - M6
-     - Fills and zero writes on one macro keep a dirty word from its
-       write-back past 8 cycles.
-     - medium
-     - None in the RTL. The requirement counts port contention apart, and
-       fills stop once no entry is free, so the wait is bounded by the entry
-       count. The model's raised write-back is not used.
-     - ``tests/bank`` write-back check (8 cycles, contention counted apart).
-       An assertion in the combining buffer is still owed.
-   * - M7
-     - Fills and write-backs keep a readout read waiting without bound, and
-       the pixel stream runs dry.
-     - medium
-     - A readout read that has lost its port twice blocks new misses, zero
-       writes and write-backs on its macro, so it is granted by its fourth
-       cycle at the head.
-     - ``tests/bank`` readout-wait check (3 cycles) and clear and read
-       phase.
+     - The interface specification states the bound apart from contention:
+       8 cycles, not counting cycles in which the port serves a fill, a zero
+       write or an urgent readout read, or another word takes the single
+       write-back slot.
+     - Phase ``P6 write-back bound``: the model's sequence gives 8 cycles,
+       2 of them contention, and zero writes ahead of B give 15 cycles, 9 of
+       them contention. The write-back assertion holds in every phase.
+
+The unit testbench also shows each check failing once. Copies of the RTL,
+each with one rule broken, fail the phase that covers the rule: misses not
+blocked by an urgent read (M1), fills written into a cleared entry (M1, M2,
+P4), pending nibbles kept on a full-word clear (M1, P4), a decay merged into a
+word in FILL (M3), the reclaimer free to take the operation's entry (P5) and
+``bank_idle`` without the input registers and FIFOs (P3, and with the P3
+sample timing its sample check too). On the RTL as it is, ``+replay_fault``
+inverts every phase's expected word, ``+idle_sample=-2`` moves the P3 sample
+before the credit and ``+wb_limit=5`` tightens the write-back bound, and each
+makes the phases fail.

@@ -450,10 +450,15 @@ same for all three ports:
   no back-pressure.
 
 A send without a credit, a credit pulse with nothing to return, and a
-response that finds no room are protocol errors. ``bank_idle`` passes through
-the partition's output register and the spine's register, so sweep control
-counts it only when it is seen high 2 or more cycles after the last credit of
-interest has come home.
+response that finds no room are protocol errors.
+
+``bank_idle`` passes through the partition's output register and the spine's
+register, so a sample can predate the last operations sent. Sweep control
+counts a ``bank_idle`` sample only if the spine register holds it in the
+second cycle after the last ``swp_credit`` pulse at the partition pin or
+later, which is the first cycle in which its count shows every credit home.
+An earlier sample can show the partition idle while a clear is still in its
+input register.
 
 Partition behaviour
 ===================
@@ -499,6 +504,29 @@ Fills, zero writes and write-backs go before readout reads on a macro port.
 A readout read that has lost its macro port twice at the head of its FIFO
 blocks new misses, zero writes and write-backs on its macro, which gives the
 bound in the table.
+
+Words being read or cleared
+---------------------------
+
+A word that misses is read from its macro, and the buffer holds it in FILL
+until the read data returns. Operations that meet such a word, or a word
+whose zero write is still queued, follow these rules:
+
+* A CLEAR_WORDS that misses a word queues a zero write to its macro. No fill
+  read and no write-back of that word reaches the macro between the
+  acceptance of the clear and the zero write, so every later operation on the
+  word starts from zero.
+* A CLEAR_WORDS that hits a word in FILL makes it open, zero and dirty in the
+  same cycle. The updates already merged into it are discarded, because they
+  are older than the clear, and the read data is dropped when it returns. The
+  entry goes to another word no earlier than the cycle in which that data
+  returns.
+* A decay or CLEAR_NIBBLES that hits a word in FILL waits in the operation
+  register until the read data has merged, and no other operation is accepted
+  meanwhile. One that misses is applied to the word read from the macro,
+  ahead of the updates accepted after it.
+* An update that hits a word in FILL merges into it, and each nibble ends as
+  the larger of the read nibble and the merged one.
 
 Decay and clear
 ===============
@@ -546,7 +574,8 @@ this sequence:
 2. Clears are sent only when both lanes are idle, the switch queues and
    boundary registers are empty and all ``upd_`` credits are home.
 3. The clear is finished when all its operations have been sent, all ``swp_``
-   credits are home and every partition has then shown ``bank_idle`` high.
+   credits are home and every partition has then shown ``bank_idle`` high,
+   with samples counted as under Credits.
 4. The walker is released.
 
 Recentering
@@ -601,7 +630,10 @@ Where requests meet
      - the update first, the sweep operation after at most 15 updates
    * - update and clear on one word
      - cannot meet, updates queued before the clear are applied first and
-       updates of later spokes after it
+       updates of later spokes after it. At the partition pins they apply in
+       acceptance order, and an update sent after a clear that waits at the
+       head of its FIFO is accepted first, which is why clears follow the
+       sequence under Clears.
    * - decay and clear on one word
      - in the order sent on ``swp_``, a cleared nibble ends at 0 either way
    * - decay sweep and a clear
