@@ -164,7 +164,11 @@ Findings
        than the in-reset flag, so the flag always blocks them first. Each
        reset's minimum length includes this delay.
      - ``test=reset_toggle_order`` (ring crossing),
-       ``test=resets_together`` (every crossing)
+       ``test=resets_together`` (every crossing). In RTL simulation both
+       synchronizers take equal time, so the I/O unit benches
+       (``tests/io``) replace every synchronizer with a model that delays
+       each change by a random extra cycle, with one-sided resets on the
+       ring and the pixel FIFO.
 
 Protocol model findings
 =======================
