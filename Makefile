@@ -8,6 +8,7 @@ PYTHON ?= python3
 
 include mk/flow.mk
 include mk/model.mk
+include mk/own.mk
 
 .PHONY: help ci cases lock function unit reset-x early signoff clean-signoff
 
@@ -45,6 +46,16 @@ reset-x:
 
 ci:
 	scripts/run_steps.sh cases unit function reset-x ci-flow
+
+# every level to GDS, the sign-off command at each level, then the project's own scripts
+# The partition is signed off first, since the top's check of levels reads its verdict. The own scripts run
+# even when a level is open, and the target fails if any of them fails.
+signoff: ppi_bank-abstract ppi_top-final
+	@failed=0; \
+	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) || failed=1; \
+	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
 
 clean-signoff:
 	rm -rf build/signoff build/signoff-ci

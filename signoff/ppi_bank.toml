@@ -48,3 +48,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 24.0]
 output_ns = [0.0, 24.0]
+
+# scan control
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The partition declares the chip's test-mode port beside scan_en so that its LEF and RTL agree. Its clock and reset come muxed and held from the top in test mode, so nothing inside reads it."

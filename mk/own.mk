@@ -1,0 +1,89 @@
+# Project's own sign-off scripts
+
+# Every script reads the levels' sign-off folders. BANK_NETLIST, TOP_NETLIST, BANK_SPEF and TOP_SPEF on the
+# command line name other views, for example the flow's results before a sign-off run exists.
+BANK_SIGNOFF ?= build/signoff/ppi_bank
+TOP_SIGNOFF ?= build/signoff/ppi_top
+OWN_BUILD ?= build/own
+OWN_THREADS ?= 4
+own_views = BANK_DIR=$(BANK_SIGNOFF) TOP_DIR=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME)
+own_sta = sta -no_splash -threads $(OWN_THREADS) -exit
+
+OWN_CHECKS = own-flat-timing own-clock own-hold-buffers own-idle-power own-scan-shift
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# flat timing, both modes at both corners
+own-flat-timing:
+	@mkdir -p $(OWN_BUILD)/flat_timing
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	  log=$(OWN_BUILD)/flat_timing/$$mode-$$corner.log; \
+	  echo "own-flat-timing: $$mode mode, $$corner corner, log $$log"; \
+	  $(own_views) MODE=$$mode CORNER=$$corner $(own_sta) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL) |^flat_timing: (setup|hold) " $$log | sed 's/^/  /'; \
+	  grep -qE "^(PASS|FAIL) flat_timing" $$log || { echo "  no verdict"; failed=1; }; \
+	done; done; \
+	worst=$$(cat $(OWN_BUILD)/flat_timing/*-*.log | awk '/^(PASS|FAIL) flat_timing .* setup WNS/ { \
+	  setup = $$7; hold = $$14; if (n == 0 || setup < s) s = setup; if (n == 0 || hold < h) h = hold; n++ } \
+	  END { if (n) printf "setup WNS %s ns, hold WNS %s ns over %d sessions", s, h, n; else printf "no session timed" }'); \
+	if [ $$failed -eq 0 ]; then echo "PASS own-flat-timing: $$worst"; else echo "FAIL own-flat-timing: $$worst"; exit 1; fi
+
+# clock insertion and the skew schedule through the hierarchy, judged at the slow corner
+own-clock:
+	@mkdir -p $(OWN_BUILD)/clock
+	@failed=0; for corner in slow fast; do \
+	  log=$(OWN_BUILD)/clock/$$corner.log; \
+	  echo "own-clock: $$corner corner, log $$log"; \
+	  $(own_views) CORNER=$$corner $(own_sta) scripts/clock_hierarchy.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL|INFO) " $$log | sed 's/^/  /'; \
+	  grep -qE "^(PASS|FAIL) clock_hierarchy" $$log || { echo "  no verdict"; failed=1; }; \
+	done; \
+	figure=$$(sed -n 's/^\(PASS\|FAIL\) clock_hierarchy slow: //p' $(OWN_BUILD)/clock/slow.log); \
+	if [ $$failed -eq 0 ]; then echo "PASS own-clock: $$figure"; else echo "FAIL own-clock: $${figure:-no figure}"; exit 1; fi
+
+# hold buffer share of the cell area
+own-hold-buffers:
+	@mkdir -p $(OWN_BUILD)
+	@log=$(OWN_BUILD)/hold_buffers.log; echo "own-hold-buffers: log $$log"; \
+	$(own_views) $(own_sta) scripts/hold_buffers.tcl > $$log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL) hold_buffers |^hold_buffers: " $$log | sed 's/^/  /'; \
+	figure=$$(sed -n 's/^\(PASS\|FAIL\) hold_buffers: //p' $$log | tail -1); \
+	if [ $$status -eq 0 ] && [ -n "$$figure" ]; then echo "PASS own-hold-buffers: $$figure"; \
+	else echo "FAIL own-hold-buffers: $${figure:-no figure}"; exit 1; fi
+
+# standby over full load, standard cells only
+own-idle-power:
+	@mkdir -p $(OWN_BUILD)/power
+	@$(own_views) POWER_BUILD=$(OWN_BUILD)/power THREADS=$(OWN_THREADS) tests/power/run.sh workload standby \
+	  || { echo "FAIL own-idle-power: no activity"; exit 1; }
+	@log=$(OWN_BUILD)/power/idle_power.log; echo "own-idle-power: log $$log"; \
+	$(own_views) POWER_BUILD=$(OWN_BUILD)/power $(own_sta) scripts/idle_power.tcl > $$log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL) |^idle_power " $$log | sed 's/^/  /'; \
+	figure=$$(sed -n 's/^\(PASS\|FAIL\) idle_power: //p' $$log); \
+	if [ $$status -eq 0 ] && [ -n "$$figure" ]; then echo "PASS own-idle-power: $$figure"; \
+	else echo "FAIL own-idle-power: $${figure:-no figure}"; exit 1; fi
+
+# scan shift through every chain, the partition alone and then the top
+own-scan-shift:
+	@mkdir -p $(OWN_BUILD)
+	@failed=0; for level in ppi_bank ppi_top; do \
+	  log=$(OWN_BUILD)/scan_shift_$$level.log; echo "own-scan-shift: $$level, log $$log"; \
+	  $(own_views) SCAN_BUILD=$(OWN_BUILD)/scan_shift/$$level tests/scan_shift/run.sh $$level > $$log 2>&1 || failed=1; \
+	  grep -E "^(scan_chains|scan_shift: chain|SCAN|PASS|FAIL)" $$log | sed 's/^/  /'; \
+	done; \
+	figure=$$(sed -n 's/^\(PASS\|FAIL\) scan_shift \(ppi_[a-z]*\): \([0-9]* chains\).*/\2 \3/p' \
+	  $(OWN_BUILD)/scan_shift_ppi_bank.log $(OWN_BUILD)/scan_shift_ppi_top.log | paste -sd, - | sed 's/,/, /g'); \
+	if [ $$failed -eq 0 ]; then echo "PASS own-scan-shift: $$figure shift cleanly"; \
+	else echo "FAIL own-scan-shift: $${figure:-no chain} judged, see the logs"; exit 1; fi
+
+# all of them, each to its verdict
+own-checks:
+	@mkdir -p $(OWN_BUILD)
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check 2>&1 | tee $(OWN_BUILD)/$$check.out; \
+	  grep -qE "^PASS $$check:" $(OWN_BUILD)/$$check.out || failed=$$((failed + 1)); \
+	done; \
+	echo "== summary"; for check in $(OWN_CHECKS); do grep -E "^(PASS|FAIL) $$check:" $(OWN_BUILD)/$$check.out | tail -1; done; \
+	if [ $$failed -eq 0 ]; then echo "PASS own-checks: all 5 scripts pass"; \
+	else echo "FAIL own-checks: $$failed of 5 scripts fail"; exit 1; fi
