@@ -1,0 +1,123 @@
+Runs
+====
+
+Each run that decided something has a record in the folder of its name. Slack is the slow corner unless
+it says otherwise. Figures of the top rest on the partition's views and are estimates until the top is
+signed off. A dash means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 9 9 14 10 8 18
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns), slow / fast
+     - overflow
+     - DRC
+     - area
+   * - ``bank-synthesis``
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19,424 logic cells at 16 entries
+   * - ``bank-sizing``
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14,290 logic cells at 10 entries
+   * - ``bank-placement-1``
+     - detailed placement
+     - -0.260
+     - -4.99
+     - -0.679 (ideal clocks)
+     - \-
+     - \-
+     - 56.7% utilization
+   * - ``bank-placement-2``
+     - detailed placement
+     - +0.041
+     - 0
+     - -0.688 / -0.286 (ideal clocks)
+     - \-
+     - \-
+     - 1,435,470 um2, 52.3%
+   * - ``bank-clock-tree``
+     - clock tree
+     - +0.03
+     - 0
+     - 47 hold buffers
+     - \-
+     - \-
+     - \-
+   * - ``bank-final``
+     - GDS, abstract (16 entries)
+     - +0.154
+     - 0
+     - +0.035 / +0.008
+     - 0
+     - 0 router
+     - 1,472,677 um2, 53.7%
+   * - ``bank-signoff-trial``
+     - sign-off of ``bank-final``
+     - -0.175
+     - -0.854
+     - hold -0.043 fast
+     - 0
+     - see record
+     - \-
+   * - ``bank-head``
+     - GDS (10 entries)
+     - +0.20
+     - 0
+     - see record
+     - 0
+     - 0 router
+     - 1,370,026 um2, 50%
+   * - ``top-synthesis``
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,907 logic cells
+   * - ``top-placement-1``
+     - detailed placement
+     - -23.229
+     - -33.41
+     - -0.336 (ideal clocks)
+     - \-
+     - \-
+     - \-
+   * - ``top-placement-2``
+     - detailed placement
+     - +1.372
+     - 0
+     - -0.336 / -0.136 (ideal clocks)
+     - 629 (placer estimate)
+     - \-
+     - 29,034 cells, die 3,799 x 3,504 um
+   * - ``top-clock-tree``
+     - clock tree
+     - \-
+     - \-
+     - 96 hold buffers
+     - \-
+     - \-
+     - register spread 2.71 ns
+   * - ``own-checks``
+     - own scripts on the routed partition and the top's tree
+     - -4.359 (flat)
+     - \-
+     - -2.363 (flat, shift)
+     - \-
+     - \-
+     - hold buffers 2.3% of the chip

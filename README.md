@@ -9,7 +9,55 @@ partition, `ppi_bank`, with 18 SRAM macros.
 
 <img src="runs/top-placement-2/layout.png" alt="ppi_top placed" width="360">
 
-STATUS_TABLE
+## Status
+
+The design is **not signed off**. The RTL, the specification, the reference model, the protocol models,
+the testbench and the partition's layout are in place; the top level is placed and its clock tree is being
+built. No level has been given `SIGNOFF PASS` yet, and the open items are listed below and in
+`signoff/pending`. Figures come from commit `b747bbe` (RTL and flow) unless the table names an older run;
+`runs/README.rst` has the run table and each run's record.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `signoff run --only bench`, both levels | met |
+| bench at both levels | 12 runs pass | 12 of 12, 27 to 37 s of CPU | `signoff run --only bench` | met |
+| coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `signoff run --only coverage` | met |
+| mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` | met |
+| mutants (partition draw) | 26 of 30, 14 of 20 control | 23 of 30, 14 of 20 | `bank-signoff-trial` | open, bench being sharpened |
+| partition cells | estimate 14,000 | 14,290 logic cells at `COMBINE_ENTRIES` = 10 | `bank-sizing` | met |
+| top cells | estimate 15,000 | 22,907 logic cells | `top-synthesis` | 53% over the estimate, no function cut |
+| partition placed timing | core_clk WNS no worse than -0.5 ns | +0.041 ns | `bank-placement-2` | met |
+| top placed timing | core_clk WNS no worse than -0.5 ns | +1.372 ns (estimate, partition views) | `top-placement-2` | met, on the RTL before `ca1c394` |
+| partition routed, flow timing | no negative slack | +0.20 ns setup, 0 router violations | `bank-head` | met in the flow |
+| partition sign-off setup and hold | no negative slack | -0.175 ns setup, -0.043 ns hold at fast | `bank-signoff-trial` (16 entries) | open |
+| partition utilization | 53% | 50.0% at 10 entries on the 16-entry outline | `bank-head` | open, outline to be fixed at RTL freeze |
+| channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
+| skew schedule, partition, slow | RAMs -1.0 ns within 150 ps | -1.005 ns | `bank-head` | met; entries group 0.187 ns from plan, open |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 6.29 ns (top tree, estimate) | `own-checks` | open |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.38 ns partition, 2.79 ns through the top | `bank-head`, `own-checks` | open at the top |
+| hold buffers | under 10% of cell area | 2.3% of the chip (top at its clock tree) | `own-checks` | met so far |
+| idle standard-cell power | at most 15% of full load | 49.8% (39.3 of 78.8 mW) | `own-checks` | open |
+| static IR drop, partition | 1.5% | passes the command's check | `bank-signoff-trial` | met on the 16-entry layout |
+| LVS, partition | clean | clean | `bank-signoff-trial` | met on the 16-entry layout |
+| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `own-checks` | met on the partition and the top's tree |
+| four-state reset simulation | no unknown control output | none | `make reset-x` | met |
+| top routing, DRC, LVS, IR, sign-off | `SIGNOFF PASS` | not run | - | open |
+
+Weaknesses found and not yet fixed:
+
+- Standby keeps half of full-load power, mostly in the clock tree ahead of the gates (12.9 mW at the top,
+  6.0 mW in the partitions), the readout (7.0 mW, running by design) and the partitions' ungated input
+  FIFOs (5.4 mW). Meeting 15% needs gates nearer the clock roots and gated FIFO write sides.
+- The top's core_clk tree spreads 2.7 ns over the T-shaped region; the top needs its own trunk along the
+  strip and up the spine, and the convert gate's enable should be registered beside the gate.
+- A video reset that catches a walk in progress lets the walk finish; if the receiver refills that buffer
+  and overtakes a stalled walk, that spoke's pixels are not bounded (it is counted as dropped).
+- A shift in scan mode writes the RAMs at random; a core reset after a scan test clears the image.
+- The partition's write-back rule (8 cycles apart from contention) is asserted in its unit bench, not in
+  the RTL, so the top-level bench does not check it.
+- After a pixel-side reset the core side finishes the interrupted frame and discards its beats, so the
+  first new frame starts one frame later than the earliest possible.
+- Mutants 11 and 27 of the top draw change no output; `runs/bench-mutants` gives the reasons.
 
 ## Documents
 
