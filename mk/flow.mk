@@ -34,7 +34,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # input files of each stage
 flow_inputs_synth = $(wildcard $(or $(RTL_DIR),rtl)/*.sv constraints/$(1)*.sdc flow/lib/blackbox_params.tcl)
 flow_inputs_floorplan = $(if $(filter ppi_top,$(1)),$(wildcard build/ppi_bank/abstract/*)) $(wildcard flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan_replace.tcl flow/lib/rows.tcl \
-  flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/blocks.mk)
+  flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/clock_roots.tcl flow/$(1)/pdn.tcl flow/$(1)/blocks.mk)
 flow_inputs_place = $(wildcard flow/lib/scan_stitch.tcl flow/lib/connect.tcl flow/$(1)/place.tcl)
 flow_inputs_cts = $(wildcard flow/lib/clock.tcl flow/lib/clock_detach.tcl flow/lib/skew_report.tcl flow/$(1)/clock*.tcl \
   constraints/skew_schedule.tcl constraints/$(1)*.sdc)
@@ -101,7 +101,10 @@ BANK_PLACED = build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/3_place.odb
 TOP_SYNTH = build/ppi_top/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v
 
 .PHONY: ci-flow
-ci-flow: ppi_bank-place ppi_top-synth
+# The top's synthesis links the partition as a LEF master, so the views from placement come first.
+ci-flow: ppi_bank-place
+	@$(MAKE) --no-print-directory ppi_bank-abstract-placed
+	@$(MAKE) --no-print-directory ppi_top-synth
 	@echo "ci-flow: constraints of the placed partition"
 	@CHECK_DB=$(BANK_PLACED) CHECK_SDC=constraints/ppi_bank_flow.sdc FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit flow/lib/check_constraints.tcl > build/ppi_bank/check_constraints.log 2>&1 \

@@ -264,20 +264,32 @@ foreach inst $cells {
   if {[[$inst findITerm SCD] getNet] eq "NULL" || [[$inst findITerm SCE] getNet] eq "NULL"} { incr loose }
 }
 result [expr {$scan_flops > 0 && $loose == 0}] "$scan_flops scan flops, $loose with an open scan pin"
-proc next_in_chain {net} {
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    set term [[$pin getMTerm] getName]
-    if {$term eq "SCD" || ($master eq "sg13g2_dllrq_1" && $term eq "D")} { return $inst }
-  }
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    if {[[$pin getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      return $inst
+# follow a scan net through its buffers to the next scan input or to the chain's scan_out
+# A flop's output can feed repair buffers toward its functional loads beside the buffer toward the chain, so
+# every buffer branch is searched.
+proc next_in_chain {net port} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set buffers {}
+    foreach branch $frontier {
+      foreach bterm [$branch getBTerms] {
+        if {[$bterm getName] eq $port} { return [list port $branch] }
+      }
+      foreach pin [$branch getITerms] {
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        set term [[$pin getMTerm] getName]
+        if {$term eq "SCD" || ($master eq "sg13g2_dllrq_1" && $term eq "D")} { return [list inst $inst] }
+        if {$term eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} { lappend buffers $inst }
+      }
+    }
+    set frontier {}
+    foreach inst $buffers {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend frontier $output }
     }
   }
-  return ""
+  return [list none ""]
 }
 set chained 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -287,9 +299,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set steps 0
   while {$net ne "NULL" && $steps < 100000} {
     incr steps
-    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$chain\]"} break
-    set inst [next_in_chain $net]
-    if {$inst eq ""} {
+    lassign [next_in_chain $net "scan_out\[$chain\]"] kind inst
+    if {$kind eq "port"} break
+    if {$kind eq "none"} {
       set net NULL
       break
     }
@@ -297,8 +309,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr length
       set last [$inst getName]
     }
-    set output [expr {[$inst findITerm Q] ne "NULL" ? "Q" : "X"}]
-    set net [[$inst findITerm $output] getNet]
+    set net [[$inst findITerm Q] getNet]
   }
   set reached [expr {$net ne "NULL" && $length > 0}]
   incr chained $length

@@ -29,8 +29,8 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # floorplan
-export DIE_AREA = 0 0 1770.72 1564.92
-export CORE_AREA = 4.80 3.78 1765.92 1561.14
+export DIE_AREA = 0 0 1669.92 1564.92
+export CORE_AREA = 4.80 3.78 1665.12 1561.14
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 1
