@@ -81,6 +81,14 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 router
      - 1,370,026 um2, 50%
+   * - ``bank-outline``
+     - detailed placement (redrawn outline)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 51.6% utilization
    * - ``top-synthesis``
      - synthesis
      - \-

@@ -30,7 +30,7 @@ built. No level has been given `SIGNOFF PASS` yet, and the open items are listed
 | top placed timing | core_clk WNS no worse than -0.5 ns | +1.372 ns (estimate, partition views) | `top-placement-2` | met, on the RTL before `ca1c394` |
 | partition routed, flow timing | no negative slack | +0.20 ns setup, 0 router violations | `bank-head` | met in the flow |
 | partition sign-off setup and hold | no negative slack | -0.175 ns setup, -0.043 ns hold at fast | `bank-signoff-trial` (16 entries) | open |
-| partition utilization | 53% | 50.0% at 10 entries on the 16-entry outline | `bank-head` | open, outline to be fixed at RTL freeze |
+| partition utilization | 53% | 50.0% routed on the 16-entry outline; 51.6% placed on the outline redrawn in `85e4866` | `bank-head`, `bank-outline` | open until the redrawn outline is routed |
 | channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
 | skew schedule, partition, slow | RAMs -1.0 ns within 150 ps | -1.005 ns | `bank-head` | met; entries group 0.187 ns from plan, open |
 | core_clk insertion through the hierarchy | at most 5.1 ns | 6.29 ns (top tree, estimate) | `own-checks` | open |
