@@ -74,10 +74,10 @@ signed off. A dash means the run did not reach that stage.
      - see record
      - \-
    * - ``bank-head``
-     - GDS (10 entries)
-     - +0.20
-     - 0
-     - see record
+     - GDS and sign-off (10 entries)
+     - +0.20 flow, -0.185 sign-off
+     - 0 flow, -0.304 sign-off
+     - -0.028 fast (sign-off)
      - 0
      - 0 router
      - 1,370,026 um2, 50%
