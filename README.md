@@ -23,13 +23,14 @@ built. No level has been given `SIGNOFF PASS` yet, and the open items are listed
 | bench at both levels | 12 runs pass | 12 of 12, 27 to 37 s of CPU | `signoff run --only bench` | met |
 | coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `signoff run --only coverage` | met |
 | mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` | met |
-| mutants (partition draw) | 26 of 30, 14 of 20 control | 23 of 30, 14 of 20 | `bank-signoff-trial` | open, bench being sharpened |
+| mutants (partition draw) | 26 of 30, 14 of 20 control | 24 of 30 | `bank-head` | open, bench being sharpened |
 | partition cells | estimate 14,000 | 14,290 logic cells at `COMBINE_ENTRIES` = 10 | `bank-sizing` | met |
 | top cells | estimate 15,000 | 22,907 logic cells | `top-synthesis` | 53% over the estimate, no function cut |
 | partition placed timing | core_clk WNS no worse than -0.5 ns | +0.041 ns | `bank-placement-2` | met |
 | top placed timing | core_clk WNS no worse than -0.5 ns | +1.372 ns (estimate, partition views) | `top-placement-2` | met, on the RTL before `ca1c394` |
 | partition routed, flow timing | no negative slack | +0.20 ns setup, 0 router violations | `bank-head` | met in the flow |
-| partition sign-off setup and hold | no negative slack | -0.175 ns setup, -0.043 ns hold at fast | `bank-signoff-trial` (16 entries) | open |
+| partition sign-off setup and hold | no negative slack | -0.185 ns setup, -0.028 ns hold at fast | `bank-head` | open |
+| partition sign-off, other checks | `SIGNOFF PASS` | 24 checks pass (gatesim, rtl, equiv, lvs, ir, power among them); electrical, clocks and drc open | `bank-head` | open |
 | partition utilization | 53% | 50.0% routed on the 16-entry outline; 51.6% placed on the outline redrawn in `85e4866` | `bank-head`, `bank-outline` | open until the redrawn outline is routed |
 | channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
 | skew schedule, partition, slow | RAMs -1.0 ns within 150 ps | -1.005 ns | `bank-head` | met; entries group 0.187 ns from plan, open |
@@ -37,8 +38,8 @@ built. No level has been given `SIGNOFF PASS` yet, and the open items are listed
 | core_clk skew outside scheduled groups | at most 0.6 ns | 0.38 ns partition, 2.79 ns through the top | `bank-head`, `own-checks` | open at the top |
 | hold buffers | under 10% of cell area | 2.3% of the chip (top at its clock tree) | `own-checks` | met so far |
 | idle standard-cell power | at most 15% of full load | 49.8% (39.3 of 78.8 mW) | `own-checks` | open |
-| static IR drop, partition | 1.5% | passes the command's check | `bank-signoff-trial` | met on the 16-entry layout |
-| LVS, partition | clean | clean | `bank-signoff-trial` | met on the 16-entry layout |
+| static IR drop, partition | 1.5% | passes the command's check | `bank-head` | met |
+| LVS, partition | clean | clean | `bank-head` | met |
 | scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `own-checks` | met on the partition and the top's tree |
 | four-state reset simulation | no unknown control output | none | `make reset-x` | met |
 | top routing, DRC, LVS, IR, sign-off | `SIGNOFF PASS` | not run | - | open |
