@@ -81,6 +81,14 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 router
      - 1,370,026 um2, 50%
+   * - ``bank-eco``
+     - routed ECO of ``bank-head``
+     - +0.048 (sign-off)
+     - 0
+     - +0.051 fast (sign-off)
+     - \-
+     - 0 router
+     - 13 RAM outputs and 51 clock leaves buffered
    * - ``bank-outline``
      - detailed placement (redrawn outline)
      - \-

@@ -2,10 +2,15 @@
 include = "signoff/ppi_bank.limits.toml"
 design = "designs/ppi_bank.json"
 
+# The signed-off layout is the routed ECO's; -D layout=base judges the flow's own result, whose parasitics
+# the ECO reads.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/1_2_yosys.v"
-odb = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/6_final.odb"
-gds = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/6_final.gds"
+odb = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/$layout/6_final.odb"
+gds = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -18,6 +18,12 @@ module ppi_tb;
   localparam int SPOKE_CYCLES_LIMIT = 2100;
   localparam logic [3:0] STATUS_IDLE = 4'b0100;
 
+  // A partition grants a readout read by its fourth cycle at the head of its FIFO and answers 6 cycles later.
+  // With four reads queued in each partition a word pair is back within about 22 core cycles of its request, and
+  // a row's first pair within about 50 of the last request of the row before. Frames may pause, but one that
+  // stops for longer than this many pixel clock cycles has had a read wait past that bound.
+  localparam int PAUSE_LIMIT = 64;
+
   // clocks
   realtime core_period = 10.0;
   realtime vid_period = 20.0;
@@ -163,6 +169,8 @@ module ppi_tb;
     total = total_errors();
     if (pixels.broken_captures != 0)
       note($sformatf("%0d frame captures were cut by a reset", pixels.broken_captures));
+    note($sformatf("longest pixel stream pause since the last count: %0d cycles inside a frame, %0d between frames",
+                   pixels.longest_inside, pixels.longest_between));
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -445,8 +453,8 @@ module ppi_tb;
     return mismatches;
   endfunction
 
-  // Compare where a dropped walk leaves each pixel between its saved and its predicted value, then adopt the frame
-  function automatic int compare_range(int buffer, string label);
+  // Check that each pixel lies between its saved and its predicted value, and adopt the frame if asked
+  function automatic int compare_range(int buffer, string label, bit adopt = 1'b1);
     int mismatches;
     logic [3:0] seen;
     mismatches = 0;
@@ -459,7 +467,8 @@ module ppi_tb;
             fail($sformatf("%s: screen pixel (%0d, %0d) is %0d, expected %0d to %0d", label, column, row, seen,
                            model.saved_screen_pixel(row, column), model.screen_pixel(row, column)));
         end
-        model.set_screen_pixel(row, column, seen);
+        if (adopt)
+          model.set_screen_pixel(row, column, seen);
       end
     if (mismatches != 0)
       fail($sformatf("%s: %0d pixels out of range", label, mismatches));
@@ -513,10 +522,17 @@ module ppi_tb;
     logic [31:0] value;
     int spokes;
     int longest;
+    int target;
+    bit captured;
+
+    // The first frame after reset is read while the spokes are drawn.
+    target = pixels.captures + 1;
+    pixels.armed = 1;
     start_up();
     write_register(REG_RANGE_STEP, 32'h0000_2000);
     commit();
     wait_idle();
+    model.save();
 
     spokes = 16;
     $display("FIGURE load_start_ns %0.0f", $realtime);
@@ -547,6 +563,11 @@ module ppi_tb;
     // The last spoke's echoes end at sample 479, so its own time counts to there.
     if (longest < SPOKE_SAMPLES || value[15:0] < 480 || value[15:0] > longest)
       fail($sformatf("SPOKE_CYCLES %08h out of range", value));
+
+    // Beats read beside the fills and write-backs show each pixel between its value before and after the load.
+    wait_captures(target, captured);
+    if (captured)
+      void'(compare_range(buffer_of(target - 1), "frame read during the load", 1'b0));
     check_frame("workload image");
   endtask
 
@@ -554,19 +575,30 @@ module ppi_tb;
 
   // No video, readout streaming and ring idle, from after the conversion clock has stopped
   task automatic run_standby();
-    // The conversion clock runs 2^17 core cycles (1.31 ms) past the last activity, here the full clear.
+    // The conversion clock runs 2^17 core cycles (1.31 ms) past the last activity, here the spoke.
     localparam realtime QUIET = 1.4e6;
     localparam realtime WINDOW = 0.6e6;
     longint frames_before;
     longint beats_before;
     longint cycles_before;
-    realtime quiet_start;
     bit captured;
     start_up();
     check_counts(0, 0);
-    quiet_start = $realtime;
+
+    // Draw memory row 0 with the origin at (0, 0). Its 16 words in each of partitions 0 and 1 pass through every
+    // combining-buffer entry one after another, and the first words must survive the write-backs of the later ones.
+    note("line along memory row 0");
+    write_register(REG_OFFSET, {16'(-255 * 16 - 8), 16'(-256 * 16 + 8)});
+    commit();
+    noise(0, 2);
+    echo(0, SPOKE_SAMPLES - 1, 160, 96);
+    send_spoke(16384, 0, 2);
+    wait_idle();
+    check_counts(1, 0);
+
     note($sformatf("waiting %0.0f us for the conversion clock to stop", QUIET / 1000.0));
     pixels.armed = 1;
+    pixels.clear_pauses();
     #(QUIET);
 
     frames_before = pixels.frames;
@@ -581,11 +613,17 @@ module ppi_tb;
     if ((pixels.beats - beats_before) * 100 < (pixels.cycles - cycles_before) * 99)
       fail("pixel stream below full rate in standby");
 
+    // With the ring idle since the spoke, no pause may fall inside a frame and at most one cycle between frames.
+    note($sformatf("longest pause in standby: %0d cycles inside a frame, %0d between frames", pixels.longest_inside,
+                   pixels.longest_between));
+    if (pixels.longest_inside != 0 || pixels.longest_between > 1)
+      fail("pixel stream pauses in standby");
+
     // check a whole frame read in standby
     wait_captures(1, captured);
     if (captured)
       void'(compare_model(buffer_of(0), "standby frame"));
-    check_counts(0, 0);
+    check_counts(1, 0);
     wait_idle();
   endtask
 
@@ -1271,18 +1309,27 @@ module ppi_tb;
       fail("no time left to place the spoke before the second decay sweep");
       return;
     end
+
+    // Stream frames beside the walk, whose write-backs keep one macro port of partition 2 busy in every cycle.
+    write_register(REG_CONTROL, 32'd3);
     #(spoke_start - $realtime);
     send_spoke(30000, 0, 2, 1'b0);
     wait_idle();
     check_counts(9, 0);
+    note($sformatf("longest pause of the frame read beside the walk: %0d cycles", pixels.longest_inside));
 
     // A waiting sweep operation is taken after at most 15 updates, so the walk must lose about one cycle in 16.
-    // Half of those 128 cycles leaves room for the update FIFO and the switch queue.
+    // Half of those 128 cycles leaves room for the update FIFO and the switch queue. Updates go first otherwise,
+    // so the walk loses at most one cycle for every 15 updates, with 32 more for sweep operations that wait for
+    // a fill or for an urgent readout read in the operation register.
     read_register(REG_SPOKE_CYCLES, value);
     note($sformatf("spoke beside the decay sweep took %0d cycles", value[15:0]));
     if (value[15:0] < SPOKE_SAMPLES + 4 + SPOKE_SAMPLES / 32)
       fail($sformatf("spoke took %0d cycles beside a decay sweep in its own partition, under %0d", value[15:0],
                      SPOKE_SAMPLES + 4 + SPOKE_SAMPLES / 32));
+    if (value[15:0] > SPOKE_SAMPLES + 4 + SPOKE_SAMPLES / 15 + 32)
+      fail($sformatf("spoke took %0d cycles beside a decay sweep in its own partition, over %0d", value[15:0],
+                     SPOKE_SAMPLES + 4 + SPOKE_SAMPLES / 15 + 32));
   endtask
 
   // run: each reset alone in mid-traffic
@@ -1599,6 +1646,7 @@ module ppi_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("set=%d", case_set));
     watchdog_ns = watchdog_for(test_name);
+    pixels.pause_limit = PAUSE_LIMIT;
     void'($value$plusargs("period_ns=%f", core_period));
 
     // Frames dominate these runs, so pix_clk runs at the readout's full core-side rate of a beat a core cycle.

@@ -44,6 +44,12 @@ module ppi_tb_pixels
   bit held;
   logic [17:0] held_beat;
 
+  // pauses of the stream while pix_tready is held high, in pix_clk cycles
+  int pause;
+  int longest_inside;
+  int longest_between;
+  int pause_limit = 0;
+
   initial begin
     pix_tready = 1'b1;
     errors = 0;
@@ -62,7 +68,15 @@ module ppi_tb_pixels
     broken_captures = 0;
     held = 1'b0;
     held_beat = 18'd0;
+    pause = 0;
+    clear_pauses();
   end
+
+  // Start a new measurement of the longest pauses
+  function automatic void clear_pauses();
+    longest_inside = 0;
+    longest_between = 0;
+  endfunction
 
   function automatic void report(string text);
     errors++;
@@ -102,6 +116,15 @@ module ppi_tb_pixels
       if (held && (!pix_tvalid || {pix_tdata, pix_tlast, pix_tuser} !== held_beat))
         report("beat withdrawn or changed before it was taken");
 
+      // Count a pause only while ready is high and a frame has started since the last reset
+      if (restart || stall_percent > 0) begin
+        pause = 0;
+      end else if (!pix_tvalid) begin
+        pause++;
+        if (pause_limit > 0 && beat != 0 && pause == pause_limit + 1)
+          report($sformatf("stream pauses over %0d cycles at beat %0d of a frame", pause_limit, beat));
+      end
+
       // choose ready for the next rising edge
       if (stall_percent > 0)
         pix_tready = $urandom_range(99) >= stall_percent;
@@ -116,6 +139,13 @@ module ppi_tb_pixels
 
   function automatic void take_beat();
     beats++;
+    if (!restart && stall_percent == 0) begin
+      if (beat == 0 && pause > longest_between)
+        longest_between = pause;
+      if (beat != 0 && pause > longest_inside)
+        longest_inside = pause;
+    end
+    pause = 0;
     if (pix_tuser) begin
       if (!restart && beat != 0)
         report($sformatf("frame start after %0d beats of a frame", beat));

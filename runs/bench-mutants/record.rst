@@ -47,3 +47,33 @@ Two mutants change no output under any legal stimulus and stay survivors:
 
 The general draw is now 28 of 30 and the control draw 20 of 20, at commit ``5380092``. The partition's
 own draw is a different set and is still open (``bank-signoff-trial``).
+
+Partition draw
+--------------
+
+The partition's own configuration draws its mutants from the partition's RTL alone, and the bench that
+judges them is the same top-level bench, with the partition where it stands. The first whole run caught 23
+of 30 and 14 of 20. Four sharper checks were added: the first frame after reset read while the workload's
+spokes are drawn, with every pixel between its value before and after; a line along memory row 0 before
+standby, compared exactly; frames streaming beside the one-pixel spoke with no pause over 64 pixel cycles;
+and an upper bound of 2,220 cycles on that spoke. They catch mutants 20, 22, 100 and 103.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The control draw passes at 16 of 20. The general draw stays open at 25 of 30, since the survivors change
+nothing that the specification fixes:
+
+* 8, a full-word clear that hits entry 7 also queues a zero write: the macro ends at zero either way.
+* 9, ``request_valid`` loses its reset: the first edge in reset clears it, and the one fill read it can
+  issue is thrown away by the reset fill pipeline.
+* 19, entry 4 offered for write-back while clean: it rewrites the same data, and readout reads on that
+  macro wait two more cycles, inside the 3-cycle bound.
+* 21 and 28, the round-robin write-back pointer: only the order of write-backs changes, and the 8-cycle
+  bound excludes cycles in which another word holds the write-back slot.
+
+The partition's unit bench sees its ports' credit and read latency directly and would likely catch 19
+and 94, but it sets the partition's parameter and reads inside it, so it cannot serve as a sign-off bench
+as written.

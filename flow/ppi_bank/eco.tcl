@@ -1,0 +1,208 @@
+# Bank partition routed ECO
+
+set work_home $::env(WORK_HOME)
+set base $work_home/results/ihp-sg13g2/ppi_bank/base
+set variant $work_home/results/ihp-sg13g2/ppi_bank/$::env(FLOW_VARIANT)
+set parasitics $::env(ECO_PARASITICS)
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set_thread_count $::env(NUM_CORES)
+file mkdir $variant
+
+# load both corners
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_dir/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram_dir/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_db $base/6_final.odb
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# read the constraints of the built tree
+set ::clock_tree_built 1
+source constraints/ppi_bank_flow.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set slow [sta::find_scene slow]
+
+# list the pins of each signal net with the place and master of each instance
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures $block]
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# remove fillers and open the global routing
+remove_fillers
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# buffer the overloaded RAM outputs at their pins
+# The RAM's Liberty allows 64 fF on a read data pin. Every pin above 52 fF at the slow corner gets a buffer
+# right below the pin, so that the RAM drives only that buffer.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    set sta_net [get_nets [$net getName]]
+    if {[$sta_net capacitance $slow max] < 52e-15} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -buffer_name ram_output_buffer_$buffered -net_name ram_output_$buffered \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units) - 4.0}]]
+    incr buffered
+  }
+}
+puts "eco: $buffered RAM outputs buffered"
+
+# buffer the slow RAM inputs at their pins
+# Read data and write data share the long wires below the macros. A write data pin whose slew is within 8%
+# of the RAM's 0.595 ns limit gets its own buffer beside the pin.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] < 0.55} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+      -buffer_name ram_input_buffer_$buffered -net_name ram_input_$buffered \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units) - 4.0}]]
+    incr buffered
+  }
+}
+puts "eco: $buffered RAM inputs buffered"
+
+# split the slow clock leaves
+# The branch balancing put a delay cell at the end of some leaves, and a delay cell cannot drive eight
+# registers within the 150 ps clock slew limit. Each such leaf gets a buffer behind its delay cell. The delay
+# cell then sees one input, which gives back most of the buffer's own delay.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr clocked }
+  }
+  if {$clocked < 2} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -buffer_name clock_leaf_buffer_$buffered -net_name clock_leaf_$buffered \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  incr buffered
+}
+puts "eco: $buffered clock leaves split"
+
+# buffer the bare scan ports
+set buffered 0
+foreach port [get_ports {scan_in* scan_out*}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set bare 1
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} { set bare 0 }
+  }
+  if {!$bare} continue
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name scan_port_buffer_$buffered \
+    -net_name scan_port_$buffered
+  incr buffered
+}
+puts "eco: $buffered scan ports buffered"
+
+# estimate the edited nets
+# The sign-off parasitics stay on every net that was not touched. Nets at the new buffers get placement
+# estimates, and so do the nets that the repairs below change.
+est::set_parasitics_src placement
+foreach buffer [get_cells {*ram_output_buffer_* *ram_input_buffer_* *clock_leaf_buffer_* *scan_port_buffer_*}] {
+  foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] {
+    est::estimate_parasitic_net $net
+  }
+}
+
+# repair setup and hold
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# legalize the new and resized cells
+# Every cell that kept its place and master is locked, so that only the edited cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} continue
+  if {[dict get $placed_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# drop the wires of every edited net
+set destroyed 0
+dict for {name pins} [net_signatures $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr destroyed
+}
+puts "eco: $destroyed nets to route again"
+
+# route the edits
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $work_home/reports/ihp-sg13g2/ppi_bank/$::env(FLOW_VARIANT)/5_route_drc.rpt
+
+# repair antennas on the rerouted nets
+if {[check_antennas] && [repair_antennas]} {
+  detailed_route -droute_end_iter 64 -verbose 1
+  check_antennas
+}
+
+# fill and connect
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement
+
+# write the variant's fill stage
+write_db $variant/6_1_fill.odb
+file copy -force $base/6_1_fill.sdc $variant/6_1_fill.sdc

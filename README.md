@@ -23,14 +23,14 @@ built. No level has been given `SIGNOFF PASS` yet, and the open items are listed
 | bench at both levels | 12 runs pass | 12 of 12, 27 to 37 s of CPU | `signoff run --only bench` | met |
 | coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `signoff run --only coverage` | met |
 | mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` | met |
-| mutants (partition draw) | 26 of 30, 14 of 20 control | 24 of 30 | `bank-head` | open, bench being sharpened |
+| mutants (partition draw) | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | `bench-mutants` | open, survivors change only timing the specification leaves free |
 | partition cells | estimate 14,000 | 14,290 logic cells at `COMBINE_ENTRIES` = 10 | `bank-sizing` | met |
 | top cells | estimate 15,000 | 22,907 logic cells | `top-synthesis` | 53% over the estimate, no function cut |
 | partition placed timing | core_clk WNS no worse than -0.5 ns | +0.041 ns | `bank-placement-2` | met |
 | top placed timing | core_clk WNS no worse than -0.5 ns | +1.372 ns (estimate, partition views) | `top-placement-2` | met, on the RTL before `ca1c394` |
 | partition routed, flow timing | no negative slack | +0.20 ns setup, 0 router violations | `bank-head` | met in the flow |
-| partition sign-off setup and hold | no negative slack | -0.185 ns setup, -0.028 ns hold at fast | `bank-head` | open |
-| partition sign-off, other checks | `SIGNOFF PASS` | 24 checks pass (gatesim, rtl, equiv, lvs, ir, power among them); electrical, clocks and drc open | `bank-head` | open |
+| partition sign-off setup and hold | no negative slack | -0.185 ns setup, -0.028 ns hold at fast; +0.048 and +0.051 ns after the routed ECO | `bank-head`, `bank-eco` | met on the ECO, open until `make signoff` runs it |
+| partition sign-off, other checks | `SIGNOFF PASS` | 24 checks pass (gatesim, rtl, equiv, lvs, ir, power among them); electrical and clocks pass after the ECO; drc not finished | `bank-head`, `bank-eco` | open |
 | partition utilization | 53% | 50.0% routed on the 16-entry outline; 51.6% placed on the outline redrawn in `85e4866` | `bank-head`, `bank-outline` | open until the redrawn outline is routed |
 | channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
 | skew schedule, partition, slow | RAMs -1.0 ns within 150 ps | -1.005 ns | `bank-head` | met; entries group 0.187 ns from plan, open |
