@@ -92,14 +92,18 @@ if {$::ppi_mode ne "shift"} {
   set_output_delay {*}$outside -max 50.0 $ring_outputs
   set_output_delay {*}$outside -min 0.0 $ring_outputs
 
+
   # scan ports, core_clk
   # Every chain ends on a core_clk register, and the scan inputs reach only the partitions' scan pins while
-  # scan_en is low. The tester reads nothing in this mode, so half the period is left outside.
-  set outside [at_mean_arrival core_clk]
-  set_input_delay {*}$outside -max 5.0 [get_ports scan_in*]
-  set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-  set_output_delay {*}$outside -max 5.0 [get_ports scan_out*]
-  set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+  # scan_en is low. The tester reads nothing in this mode, so half the period is left outside. The flow
+  # times these ports against scan_clk instead.
+  if {$::ppi_mode eq "func"} {
+    set outside [at_mean_arrival core_clk]
+    set_input_delay {*}$outside -max 5.0 [get_ports scan_in*]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+    set_output_delay {*}$outside -max 5.0 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+  }
 
   # raw resets
   # Each raw reset is asynchronous to every clock and reaches only its domain's reset synchronizer, which
@@ -167,9 +171,13 @@ if {$::ppi_mode eq "shift"} {
 
 if {$::ppi_mode eq "flow"} {
 
-  # mode inputs, scan_clk
-  # Test mode and scan enable come from the tester, which drives them against scan_clk.
+  # scan and mode ports, scan_clk
+  # Test mode, scan enable and the scan data come from the tester, which drives and samples them against
+  # scan_clk with the scan budget.
   set outside [at_mean_arrival scan_clk]
-  set_input_delay {*}$outside -max 10.0 [get_ports {test_mode scan_en}]
-  set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en}]
+  set tester_inputs [get_ports {test_mode scan_en scan_in*}]
+  set_input_delay {*}$outside -max 10.0 $tester_inputs
+  set_input_delay {*}$outside -min 0.0 $tester_inputs
+  set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 }

@@ -31,9 +31,12 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
+# partition views that the top reads
+BANK_VIEWS ?= build/ppi_bank/abstract
+
 # input files of each stage
 flow_inputs_synth = $(wildcard $(or $(RTL_DIR),rtl)/*.sv constraints/$(1)*.sdc flow/lib/blackbox_params.tcl)
-flow_inputs_floorplan = $(if $(filter ppi_top,$(1)),$(wildcard build/ppi_bank/abstract/*)) $(wildcard flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan_replace.tcl flow/lib/rows.tcl \
+flow_inputs_floorplan = $(if $(filter ppi_top,$(1)),$(wildcard $(BANK_VIEWS)/*)) $(wildcard flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan_replace.tcl flow/lib/rows.tcl \
   flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/clock_roots.tcl flow/$(1)/pdn.tcl flow/$(1)/blocks.mk)
 flow_inputs_place = $(wildcard flow/lib/scan_stitch.tcl flow/lib/connect.tcl flow/$(1)/place.tcl)
 flow_inputs_cts = $(wildcard flow/lib/clock.tcl flow/lib/clock_detach.tcl flow/lib/skew_report.tcl flow/$(1)/clock*.tcl \

@@ -41,6 +41,21 @@ proc branch_root {iterm} {
   return ""
 }
 
+# delay a whole leaf net
+# The delay goes ahead of the net's driving buffer where there is one, so that a delay cell never drives
+# register clock pins, whose edges would then be slow.
+proc delay_net {net delay prefix} {
+  set driver ""
+  foreach pin [[[ord::get_db_block] findNet $net] getITerms] {
+    if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+  }
+  if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
+    delay_ahead [list [get_pins [$driver getName]/A]] $delay $prefix
+  } else {
+    delay_ahead [get_pins -of_objects [get_nets $net] -filter "direction == input"] $delay $prefix
+  }
+}
+
 # loads of a clock net that lead only to plain registers, one list a net
 # A buffer that also leads to a gate, a partition, a macro or a macro driver is looked into, so that the
 # delay goes below the point where the branches part.
@@ -258,7 +273,7 @@ for {set round 0} {$round < 8} {incr round} {
     set delay [expr {$latest - $mean}]
     if {$root eq "port"} {
       foreach net [lsort -unique [dict get $leaves $root]] {
-        delay_ahead [get_pins -of_objects [get_nets $net] -filter "direction == input"] $delay skew_branch
+        delay_net $net $delay skew_branch
       }
     } else {
       set output [[$block findInst $root] findITerm [expr {[string match *_gate/u_cell $root] ? "GCLK" : "X"}]]
@@ -270,7 +285,13 @@ for {set round 0} {$round < 8} {incr round} {
       }
       dict for {leaf pins} [plain_loads [$block findNet $net]] {
         if {$leaf eq "other"} continue
-        delay_ahead [lmap pin $pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}] $delay skew_branch
+        set buffered [lmap pin $pins {expr {[[$pin getMTerm] getName] eq "A" ? $pin : [continue]}}]
+        set all [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
+        if {![llength $buffered] && [llength $pins] == [llength $all]} {
+          delay_net $leaf $delay skew_branch
+        } else {
+          delay_ahead [lmap pin $pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}] $delay skew_branch
+        }
       }
     }
     incr delayed

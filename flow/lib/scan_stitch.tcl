@@ -131,11 +131,30 @@ proc lockup {from_net clock_net near} {
   return $out
 }
 
+# buffer a scan port
+# Every port that switches needs a cell of its own between it and the logic, so each scan port gets a
+# buffer beside it.
+proc port_buffer {bterm name} {
+  set block $::scan_block
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # stitch each chain from its port to its port
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set end [lindex $cuts $chain]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [port_buffer $port scan_in_buffer_$chain]
+  [$buffer findITerm A] connect [$port getNet]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $previous
   set previous_inst ""
   for {set index $start} {$index < $end} {incr index} {
     set inst [lindex $flops $index]
@@ -153,13 +172,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set previous_inst $inst
   }
-  set tied [tie_source [$block findBTerm "scan_out\[$chain\]"]]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [tie_source $out_port]
   if {$tied eq ""} {
     utl::error FLW 901 "scan_out\[$chain\] is not tied off in the netlist"
   }
   lassign $tied tie load
   $load disconnect
-  $load connect $previous
+  if {$load eq $out_port} {
+    set buffer [port_buffer $load scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm X] connect $buffered
+    $load connect $buffered
+  } else {
+    $load connect $previous
+  }
   if {[llength [[[$tie findITerm L_LO] getNet] getITerms]] == 1} {
     set tie_net [[$tie findITerm L_LO] getNet]
     odb::dbInst_destroy $tie

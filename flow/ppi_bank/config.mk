@@ -48,6 +48,11 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export SCAN_CHAINS = 2
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
+# The RAMs' read data pins allow 64 fF and their inputs 0.595 ns, and sign-off's wires came out longer than
+# placement's estimate, so repair keeps a margin on both.
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 20
+
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
@@ -55,7 +60,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_detach.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+# Sign-off's extraction took about 50 ps of hold from the flow's at the fast corner, so repair keeps 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing

@@ -21,7 +21,8 @@ export CORNERS = slow fast
 # bank partition views
 # The partition is a hardened block: synthesis keeps it as a black box and the later stages read its abstract.
 # The frontend still resolves every module below the black box, so the bank RAM's view is read too.
-BANK_VIEWS = build/ppi_bank/abstract
+BANK_BUILD ?= build/ppi_bank
+BANK_VIEWS ?= $(BANK_BUILD)/abstract
 export SYNTH_BLACKBOXES = ppi_bank
 export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/blackbox_params.tcl
 export ADDITIONAL_TYP_LIBS += $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
@@ -39,17 +40,27 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # floorplan
-export DIE_AREA = 0 0 3799.20 3504.06
-export CORE_AREA = 28.80 26.46 3770.40 3477.60
-export STRIP_HEIGHT = 300
-export SPINE_WIDTH = 200
+export STRIP_HEIGHT = 450
+export SPINE_WIDTH = 400
 export BANK_CHANNEL = 20
+
+# outline from the partition's views
+# The core holds two partition columns with the spine between them, and the strip, two partition rows and
+# the channel above each other, rounded up to whole sites (0.48 um) and rows (3.78 um). The ring takes
+# 28.80 um and 26.46 um beside the core.
+BANK_SIZE := $(or $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(BANK_VIEWS)/ppi_bank.lef 2>/dev/null),1669.92 1564.92)
+CORE_SIZE := $(shell echo $(BANK_SIZE) | awk '{ \
+  w = 2 * $$1 + $(SPINE_WIDTH); h = $(STRIP_HEIGHT) + 2 * $$2 + $(BANK_CHANNEL); \
+  printf "%.2f %.2f", int(w / 0.48 + 0.999) * 0.48, int(h / 3.78 + 0.999) * 3.78 }')
+export CORE_AREA = $(shell echo $(CORE_SIZE) | awk '{printf "28.80 26.46 %.2f %.2f", 28.80 + $$1, 26.46 + $$2}')
+export DIE_AREA = $(shell echo $(CORE_SIZE) | awk '{printf "0 0 %.2f %.2f", 57.60 + $$1, 52.92 + $$2}')
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_LIB)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BLOCK_DIR)/clock_roots.tcl
 export TAPCELL_TCL = $(FLOW_LIB)/rows.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -71,19 +82,27 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # repairs the long clock wires itself, moves such buffers off the partitions, joins the gates at the root
 # and balances the branches.
 export CTS_ARGS = -sink_clustering_enable -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                  -sink_clustering_size $(CTS_CLUSTER_SIZE)
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_detach.tcl
 export CLOCK_ROOT_DRIVERS = 1
 export PARTITION_CLOCK_PINS = u_bank*/core_clk
-export PARTITION_INSERTION_NS = 2.82
+export PARTITION_INSERTION_NS = 2.98
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
+# The junction of the strip and the spine keeps some overflow after the congestion iterations, which the
+# detailed router resolves, so global routing accepts it instead of relaxing one clock net at a time.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/partition_antennas.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# The test-mode muxes select the clocks ahead of the port budgets' reference pins, and the stock metrics
+# report never ends on such a design. Timing is reported by the flow's own report instead.
+export SKIP_REPORT_METRICS = 1
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SPOKE_RAM).gds build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/6_final.gds
+BANK_GDS ?= $(BANK_BUILD)/results/ihp-sg13g2/ppi_bank/base/6_final.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SPOKE_RAM).gds $(BANK_GDS)

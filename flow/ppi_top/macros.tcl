@@ -48,8 +48,10 @@ foreach inst $banks {
 }
 
 # spoke RAMs in the middle of the strip, pins up
+# They stand on either side of the spine's foot, so that their pin rows leave the junction of the strip and
+# the spine to the spine's own wiring.
 set rams [of_master RM_IHPSG13_2P_512x32_c2_bm_bist]
-set ram_gap [expr {int(40 * $units)}]
+set ram_gap [expr {$spine + int(40 * $units)}]
 set ram_width [[[lindex $rams 0] getMaster] getWidth]
 set x [expr {$middle - $ram_width - $ram_gap / 2}]
 foreach inst $rams {
