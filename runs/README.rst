@@ -129,6 +129,22 @@ signed off. A dash means the run did not reach that stage.
      - \-
      - \-
      - register spread 2.71 ns
+   * - ``top-route``
+     - global route (200 um spine)
+     - \-
+     - \-
+     - \-
+     - 9,361 cells
+     - \-
+     - \-
+   * - ``top-final``
+     - GDS (400 um spine)
+     - -0.187
+     - -0.19
+     - -0.169 / -0.101
+     - 0
+     - 0 router
+     - 11,926,373 um2 with the partitions
    * - ``own-checks``
      - own scripts on the routed partition and the top's tree
      - -4.359 (flat)

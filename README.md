@@ -7,15 +7,16 @@ in SRAM. The image is streamed to the display controller in raster order, four p
 in IHP SG13G2 for a 100 MHz core clock as one top level, `ppi_top`, and four placements of one hardened
 partition, `ppi_bank`, with 18 SRAM macros.
 
-<img src="runs/top-placement-2/layout.png" alt="ppi_top placed" width="360">
+<img src="runs/top-final/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
 
 ## Status
 
 The design is **not signed off**. The RTL, the specification, the reference model, the protocol models,
-the testbench and the partition's layout are in place; the top level is placed and its clock tree is being
-built. No level has been given `SIGNOFF PASS` yet, and the open items are listed below and in
-`signoff/pending`. Figures come from commit `b747bbe` (RTL and flow) unless the table names an older run;
-`runs/README.rst` has the run table and each run's record.
+the testbench and both levels' layouts are in place: the partition is routed on the current RTL and
+judged whole by the sign-off command, and the top is routed to GDS on the partition's earlier views. No
+level has been given `SIGNOFF PASS` yet, and the open items are listed below and in `signoff/pending`.
+RTL freeze is not declared. Figures come from the RTL of commit `b747bbe` unless the table names an older
+run; `runs/README.rst` has the run table and each run's record.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -42,7 +43,10 @@ built. No level has been given `SIGNOFF PASS` yet, and the open items are listed
 | LVS, partition | clean | clean | `bank-head` | met |
 | scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `own-checks` | met on the partition and the top's tree |
 | four-state reset simulation | no unknown control output | none | `make reset-x` | met |
-| top routing, DRC, LVS, IR, sign-off | `SIGNOFF PASS` | not run | - | open |
+| top routing | no overflow, no violation | 0 overflow, 0 router violations, GDS written | `top-final` (16-entry partition views) | met in the flow |
+| top timing in the flow | no negative slack | -0.187 ns setup, -0.169 ns hold (estimate, partition views) | `top-final` | open |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation in 129 lines | `top-final` | met |
+| top sign-off, DRC, LVS, IR | `SIGNOFF PASS` | not run | - | open |
 
 Weaknesses found and not yet fixed:
 
