@@ -4,7 +4,6 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 FLOW_LEVELS = ppi_bank ppi_top
-FLOW_STAGES = synth floorplan place cts route final abstract
 
 # ORFS stage targets
 orfs_synth = do-yosys-canonicalize do-yosys do-1_synth

@@ -97,6 +97,14 @@ signed off. A dash means the run did not reach that stage.
      - \-
      - \-
      - 51.6% utilization
+   * - ``bank-current``
+     - GDS, views (10 entries, redrawn outline)
+     - +0.173
+     - 0
+     - +0.155 / +0.056
+     - 0
+     - 0 router
+     - 52.8% utilization
    * - ``top-synthesis``
      - synthesis
      - \-
@@ -145,6 +153,14 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 router
      - 11,926,373 um2 with the partitions
+   * - ``top-current``
+     - GDS (die from the partition's views)
+     - -0.340
+     - -0.34
+     - -0.308 / -0.100
+     - 0
+     - 0 router
+     - die 3,798 x 3,655 um, 1,434 hold buffers
    * - ``own-checks``
      - own scripts on the routed partition and the top's tree
      - -4.359 (flat)

@@ -67,7 +67,7 @@ proc plain_loads {net} {
     set inst [$pin getInst]
     set name [$inst getName]
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match *_gate/u_cell $name] || [string match skew_*_driver_* $name]} {
+    if {[$master isBlock] || [string match *_gate/u_cell $name] || [string match *skew_*_driver_* $name]} {
       set kind mixed
       lappend found [list other $pin]
       continue
@@ -340,11 +340,6 @@ dict for {group placed} $::skew_groups {
     }
     estimate_parasitics -placement
   }
-}
-
-if {[info exists ::env(CLOCK_CHECKPOINT)]} {
-  write_db $::env(CLOCK_CHECKPOINT)
-  exit 1
 }
 
 # repair setup and hold on the built tree

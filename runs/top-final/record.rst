@@ -36,7 +36,6 @@ The one setup miss ends at ``u_sweep_ctrl/g_engine[0].u_engine/clear_phase[1]`` 
 the spoke RAMs' port B address pins and a few scan inputs in the readout and the spoke setup. Both follow
 from the top's register spread of 2.7 ns (``top-clock-tree``), which repair did not fully absorb.
 
-The partition has since been redrawn at 10 entries (1,669.92 um wide). This top was built on the earlier
-partition, so its die must be recomputed from the current views (core width twice the partition's width
-plus the spine) before the next run. Not run: the sign-off command on the top, flat timing across the
+The partition has since been redrawn at 10 entries (1,669.92 um wide), and the top's outline is now
+computed from the partition's views (``top-current``). Not run: the sign-off command on the top, flat timing across the
 levels, and the stricter antenna deck on the top's GDS.

@@ -13,7 +13,7 @@ partition, `ppi_bank`, with 18 SRAM macros.
 
 The design is **not signed off**. The RTL, the specification, the reference model, the protocol models,
 the testbench and both levels' layouts are in place: the partition is routed on the current RTL and
-judged whole by the sign-off command, and the top is routed to GDS on the partition's earlier views. No
+judged whole by the sign-off command, and the top is routed to GDS on the partition's current views. No
 level has been given `SIGNOFF PASS` yet, and the open items are listed below and in `signoff/pending`.
 RTL freeze is not declared. Figures come from the RTL of commit `b747bbe` unless the table names an older
 run; `runs/README.rst` has the run table and each run's record.
@@ -32,7 +32,7 @@ run; `runs/README.rst` has the run table and each run's record.
 | partition routed, flow timing | no negative slack | +0.20 ns setup, 0 router violations | `bank-head` | met in the flow |
 | partition sign-off setup and hold | no negative slack | -0.185 ns setup, -0.028 ns hold at fast; +0.048 and +0.051 ns after the routed ECO | `bank-head`, `bank-eco` | met on the ECO, open until `make signoff` runs it |
 | partition sign-off, other checks | `SIGNOFF PASS` | 24 checks pass (gatesim, rtl, equiv, lvs, ir, power among them); electrical and clocks pass after the ECO; drc not finished | `bank-head`, `bank-eco` | open |
-| partition utilization | 53% | 50.0% routed on the 16-entry outline; 51.6% placed on the outline redrawn in `85e4866` | `bank-head`, `bank-outline` | open until the redrawn outline is routed |
+| partition utilization | 53% | 52.8% routed on the outline redrawn in `85e4866` | `bank-current` | met |
 | channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
 | skew schedule, partition, slow | RAMs -1.0 ns within 150 ps | -1.005 ns | `bank-head` | met; entries group 0.187 ns from plan, open |
 | core_clk insertion through the hierarchy | at most 5.1 ns | 6.29 ns (top tree, estimate) | `own-checks` | open |
@@ -43,8 +43,8 @@ run; `runs/README.rst` has the run table and each run's record.
 | LVS, partition | clean | clean | `bank-head` | met |
 | scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `own-checks` | met on the partition and the top's tree |
 | four-state reset simulation | no unknown control output | none | `make reset-x` | met |
-| top routing | no overflow, no violation | 0 overflow, 0 router violations, GDS written | `top-final` (16-entry partition views) | met in the flow |
-| top timing in the flow | no negative slack | -0.187 ns setup, -0.169 ns hold (estimate, partition views) | `top-final` | open |
+| top routing | no overflow, no violation | 0 overflow, 0 router violations, GDS written | `top-current` | met in the flow |
+| top timing in the flow | no negative slack | -0.340 ns setup, -0.308 ns hold (estimate, partition views) | `top-current` | open, from 2.1 ns of register spread in the top's clock tree |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation in 129 lines | `top-final` | met |
 | top sign-off, DRC, LVS, IR | `SIGNOFF PASS` | not run | - | open |
 
