@@ -49,12 +49,10 @@ ci:
 	scripts/run_steps.sh cases unit function reset-x ci-flow
 
 # every level to GDS, the sign-off command at each level, then the project's own scripts
-# The partition is signed off first, since the top's check of levels reads its verdict. The own scripts run
-# even when a level is open, and the target fails if any of them fails.
-# The partition's ECO reads the sign-off parasitics of the flow's layout, so those are extracted first.
-signoff: ppi_bank-final ppi_bank-abstract ppi_top-final
-	signoff run signoff/ppi_bank.toml -D layout=base -j $(SIGNOFF_CORES) --only parasitics --out build/signoff-base/ppi_bank
-	$(MAKE) --no-print-directory ppi_bank-eco ECO_PARASITICS=build/signoff-base/ppi_bank/parasitics
+# The partition is signed off first, since the top's check of levels reads its verdict. Its ECO and views
+# are stages of the flow (mk/flow.mk). The own scripts run even when a level is open, and the target fails
+# if any of them fails.
+signoff: ppi_bank-abstract ppi_top-final
 	@failed=0; \
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) || failed=1; \
 	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) || failed=1; \

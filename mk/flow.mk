@@ -21,6 +21,8 @@ section_cts = clock tree
 section_route = routing
 section_final = finishing
 section_abstract = finishing
+section_parasitics = finishing
+section_eco = finishing
 
 # The platform appends the clock gate to its dont-use list. The RTL instantiates that gate, so the list is
 # given on the command line, where it replaces the platform's.
@@ -32,25 +34,38 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # partition views that the top reads
 BANK_VIEWS ?= build/ppi_bank/abstract
+BANK_GDS ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.gds
 
 # input files of each stage
-flow_inputs_synth = $(wildcard $(or $(RTL_DIR),rtl)/*.sv constraints/$(1)*.sdc flow/lib/blackbox_params.tcl)
+flow_rtl_ppi_bank = ppi_pkg.sv ppi_bank.sv ppi_bank_*.sv ppi_clock_gate.sv ppi_sync.sv
+flow_rtl_ppi_top = *.sv
+flow_inputs_synth = $(wildcard $(addprefix $(or $(RTL_DIR),rtl)/,$(flow_rtl_$(1))) constraints/$(1)*.sdc flow/lib/blackbox_params.tcl)
 flow_inputs_floorplan = $(if $(filter ppi_top,$(1)),$(wildcard $(BANK_VIEWS)/*)) $(wildcard flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan_replace.tcl flow/lib/rows.tcl \
   flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/clock_roots.tcl flow/$(1)/pdn.tcl flow/$(1)/blocks.mk)
 flow_inputs_place = $(wildcard flow/lib/scan_stitch.tcl flow/lib/connect.tcl flow/$(1)/place.tcl)
 flow_inputs_cts = $(wildcard flow/lib/clock.tcl flow/lib/clock_detach.tcl flow/lib/skew_report.tcl flow/$(1)/clock*.tcl \
   constraints/skew_schedule.tcl constraints/$(1)*.sdc)
 flow_inputs_route = $(wildcard $(if $(filter ppi_top,$(1)),flow/lib/partition_antennas.tcl) flow/$(1)/route.tcl)
-flow_inputs_final = $(wildcard flow/lib/final*.tcl flow/$(1)/final.tcl)
+flow_inputs_final = $(wildcard flow/lib/final*.tcl flow/$(1)/final.tcl $(if $(filter ppi_top,$(1)),$(BANK_GDS)))
+flow_inputs_parasitics = $(wildcard signoff/ppi_bank*.toml designs/ppi_bank.json constraints/ppi_bank*.sdc)
+flow_inputs_eco = $(wildcard flow/ppi_bank/eco.tcl mk/eco.mk)
 flow_inputs_abstract = $(wildcard flow/lib/abstract.tcl)
 
 # command of each stage
-# The partition's views are written by an own script, one session for each corner.
+# The partition's ECO reads the sign-off parasitics of the flow's layout, and its views are written from
+# the ECO's layout with the sign-off parasitics of each corner, one session for each corner.
 flow_results = build/$(1)/results/ihp-sg13g2/$(1)/base
 flow_run = $(call orfs,$(1)) $(orfs_$(2))
-flow_run_abstract = for corner in slow fast typ; do \
-    ABSTRACT_DB=$(flow_results)/$(or $(ABSTRACT_SOURCE),6_final).odb ABSTRACT_CORNER=$$$$corner \
-    ABSTRACT_DIR=build/$(1)/abstract FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/lib/abstract.tcl || exit 1; \
+BANK_SIGNOFF_BASE = build/signoff-base/ppi_bank
+BANK_SIGNOFF_ECO = build/signoff-eco/ppi_bank
+flow_run_parasitics = signoff run signoff/ppi_bank.toml -D layout=base -j $(NUM_CORES) --only parasitics \
+  --out $(BANK_SIGNOFF_BASE)
+flow_run_eco = $(MAKE) --no-print-directory ppi_bank-eco-run ECO_PARASITICS=$(BANK_SIGNOFF_BASE)/parasitics
+flow_run_abstract = signoff run signoff/ppi_bank.toml -j $(NUM_CORES) --only parasitics --out $(BANK_SIGNOFF_ECO) && \
+  for corner in slow fast typ; do \
+    ABSTRACT_DB=build/$(1)/results/ihp-sg13g2/$(1)/eco/6_final.odb ABSTRACT_CORNER=$$$$corner \
+    ABSTRACT_SPEF_DIR=$(BANK_SIGNOFF_ECO)/parasitics ABSTRACT_DIR=build/$(1)/abstract FLOW_HOME=$(FLOW_HOME) \
+    openroad -no_splash -exit flow/lib/abstract.tcl || exit 1; \
   done
 
 # One stage of one level. Its key hashes the previous stage's key, its section of config.mk and its input
@@ -80,7 +95,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),place,floorplan
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),cts,place)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),route,cts)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),final,route)))
-$(eval $(call flow_stage,ppi_bank,abstract,final))
+$(eval $(call flow_stage,ppi_bank,parasitics,final))
+$(eval $(call flow_stage,ppi_bank,eco,parasitics))
+$(eval $(call flow_stage,ppi_bank,abstract,eco))
 
 # partition views from placement
 # They let the top start before the partition is routed. Figures that rest on them are estimates.

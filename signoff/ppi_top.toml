@@ -25,7 +25,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "ppi_bank"
 lef = "build/ppi_bank/abstract/ppi_bank.lef"
-gds = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/6_final.gds"
+gds = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.gds"
 lib = { slow = "build/ppi_bank/abstract/ppi_bank_slow.lib", typical = "build/ppi_bank/abstract/ppi_bank_typ.lib", fast = "build/ppi_bank/abstract/ppi_bank_fast.lib" }
 
 # scan flops are swapped in after synthesis and the top's own chains stitched after placement
@@ -74,3 +74,42 @@ output_ns = [0.0, 10.0]
 name = "*_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_readout.u_fifo.read_gray", "u_readout.u_fifo.write_gray", "u_readout.u_fifo.write_binary[4]",
+        "u_readout.u_fifo.read_in_reset", "u_readout.u_fifo.write_in_reset",
+        "u_regs.acknowledge_toggle", "u_regs.core_in_reset",
+        "u_ring_node.request_toggle", "u_ring_node.ring_in_reset",
+        "u_spoke_setup.release_toggle", "u_spoke_setup.core_in_reset",
+        "u_video_rx.spoke_toggle", "u_video_rx.drop_toggle", "u_video_rx.vid_in_reset"]
+reason = "Gray pointers of the pixel FIFO (the top bit of the write count is shared with its Gray code), request, acknowledge, spoke, drop and release toggles, and each side's in-reset flag, each into a chain of two or more stages."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "vid_rst_n", "pix_rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.release_stage", "u_vid_reset_sync.release_stage", "u_pix_reset_sync.release_stage", "u_ring_reset_sync.release_stage"]
+reason = "Each domain's reset pin is asserted asynchronously and released through its own two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_video_rx.spoke_azimuth", "u_video_rx.spoke_heading"]
+to = ["u_spoke_setup.bearing"]
+reason = "The spoke's azimuth and heading are held in the video domain from the spoke toggle until the release toggle returns; spoke setup loads them only after the toggle has passed its synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acknowledge_data", "u_regs.acknowledge_error"]
+to = ["u_ring_node.response_data", "u_ring_node.response_error"]
+reason = "The register file holds the read data and error from its acknowledge toggle until the next request; the ring node loads them when the toggle leaves its synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_data", "u_ring_node.request_register", "u_ring_node.request_write"]
+reason = "The ring node holds a request's address, data and direction from its request toggle until the acknowledge returns; the register file decodes them only in the cycle after the toggle leaves its synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readout.u_fifo.storage"]
+reason = "Pixel FIFO words are written in the core domain and read in the pixel domain only at addresses that the synchronized write pointer has passed."

@@ -14,12 +14,19 @@ read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # constrain and annotate
-set routed [file exists [file rootname $::env(ABSTRACT_DB)].spef]
+# A routed database is annotated with the sign-off extraction of this corner where ABSTRACT_SPEF_DIR names
+# it, else with the flow's own.
+set spef [file rootname $::env(ABSTRACT_DB)].spef
+if {[info exists ::env(ABSTRACT_SPEF_DIR)]} {
+  set spef $::env(ABSTRACT_SPEF_DIR)/[string map {m55C m40C} $macro_corner].spef
+  if {![file exists $spef]} { error "abstract: no parasitics at $spef" }
+}
+set routed [file exists $spef]
 set ::clock_tree_built [expr {![string match 3_* [file tail $::env(ABSTRACT_DB)]]}]
 set ::ppi_mode abstract
 source constraints/ppi_bank.sdc
 if {$routed} {
-  read_spef [file rootname $::env(ABSTRACT_DB)].spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
@@ -34,4 +41,4 @@ write_timing_model -library_name ppi_bank_$corner -cell_name ppi_bank $::env(ABS
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/ppi_bank.lef
 }
-puts "abstract: ppi_bank $corner view from [file tail $::env(ABSTRACT_DB)]"
+puts "abstract: ppi_bank $corner view from $::env(ABSTRACT_DB) and [file tail $spef]"

@@ -104,5 +104,5 @@ export SKIP_REPORT_METRICS = 1
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-BANK_GDS ?= $(BANK_BUILD)/results/ihp-sg13g2/ppi_bank/base/6_final.gds
+BANK_GDS ?= $(BANK_BUILD)/results/ihp-sg13g2/ppi_bank/eco/6_final.gds
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SPOKE_RAM).gds $(BANK_GDS)
