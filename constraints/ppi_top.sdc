@@ -56,6 +56,14 @@ if {$::ppi_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# scan segments between clock roots in functional mode
+# Each lockup latch joins the end of one root's chain segment to the next root's first flop. With scan_en
+# held low nothing it passes is selected, and the roots it joins share no functional path.
+if {$::ppi_mode eq "func"} {
+  # scan data only, never selected with scan_en low
+  set_false_path -through [get_pins scan_lockup_*/Q]
+}
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -17,9 +17,9 @@ ppi_bank-eco-run:
 	@echo "ppi_bank eco: editing $(ECO_WORK_HOME) into variant $(ECO_VARIANT)"
 	@WORK_HOME=$(abspath $(ECO_WORK_HOME)) FLOW_VARIANT=$(ECO_VARIANT) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	  openroad -no_splash -exit flow/ppi_bank/eco.tcl > $(ECO_WORK_HOME)/eco.log 2>&1 \
-	  || { tail -40 $(ECO_WORK_HOME)/eco.log; exit 1; }
-	@grep "^eco:" $(ECO_WORK_HOME)/eco.log
+	  openroad -no_splash -exit flow/ppi_bank/eco.tcl > $(ECO_WORK_HOME)/eco_edit.log 2>&1 \
+	  || { tail -40 $(ECO_WORK_HOME)/eco_edit.log; exit 1; }
+	@grep "^eco:" $(ECO_WORK_HOME)/eco_edit.log
 	@echo "ppi_bank eco: final report and GDS"
 	@$(eco_orfs) do-6_report do-gds > $(ECO_WORK_HOME)/eco_final.log 2>&1 \
 	  || { tail -40 $(ECO_WORK_HOME)/eco_final.log; exit 1; }

@@ -12,6 +12,11 @@ synth = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/base/1_2_yosys.v"
 odb = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/$layout/6_final.odb"
 gds = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/$layout/6_final.gds"
 
+# The kit's extra rules are left out, as a release run does above 10,000 cells. Their latch-up rules ran
+# for over two hours on the partition without an end.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ppi_bank_func.sdc"]

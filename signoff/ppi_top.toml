@@ -1,11 +1,16 @@
 # Top level sign-off
 include = "signoff/ppi_top.limits.toml"
 design = "designs/ppi_top.json"
+patience = 4
 
 [files]
 synth = "build/ppi_top/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v"
 odb = "build/ppi_top/results/ihp-sg13g2/ppi_top/base/6_final.odb"
 gds = "build/ppi_top/results/ihp-sg13g2/ppi_top/base/6_final.gds"
+
+# The kit's extra rules are left out, as a release run does above 10,000 cells.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

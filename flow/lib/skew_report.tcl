@@ -26,10 +26,11 @@ if {![info exists skew_schedule]} {
 }
 
 # arrival of one clock pin by corner, in ns
-proc pin_arrivals {pin} {
+# Where a root mux passes two clocks to the pin, only the group's own clock counts.
+proc pin_arrivals {pin clock} {
   set found {}
-  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-    dict for {corner seconds} $corners { dict set found $corner [expr {$seconds * 1e9}] }
+  dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock] {
+    dict set found $corner [expr {$seconds * 1e9}]
   }
   return $found
 }
@@ -74,7 +75,7 @@ dict for {group entry} $skew_schedule {
     set low 1e9
     set high -1e9
     foreach pin $pins {
-      set arrival [dict get [pin_arrivals $pin] $corner]
+      set arrival [dict get [pin_arrivals $pin [dict get $entry clock]] $corner]
       set total [expr {$total + $arrival}]
       set low [expr {min($low, $arrival)}]
       set high [expr {max($high, $arrival)}]

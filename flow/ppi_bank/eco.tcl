@@ -33,35 +33,8 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set slow [sta::find_scene slow]
 
-# list the pins of each signal net with the place and master of each instance
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-        [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-set before [net_signatures $block]
-set placed_before {}
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# remove fillers and open the global routing
-remove_fillers
-set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
+source flow/lib/eco_procs.tcl
+eco_begin
 
 # buffer the overloaded RAM outputs at their pins
 # The RAM's Liberty allows 64 fF on a read data pin. Every pin above 52 fF at the slow corner gets a buffer
@@ -159,50 +132,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# legalize the new and resized cells
-# Every cell that kept its place and master is locked, so that only the edited cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} continue
-  if {[dict get $placed_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# drop the wires of every edited net
-set destroyed 0
-dict for {name pins} [net_signatures $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr destroyed
-}
-puts "eco: $destroyed nets to route again"
-
-# route the edits
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $work_home/reports/ihp-sg13g2/ppi_bank/$::env(FLOW_VARIANT)/5_route_drc.rpt
-
-# repair antennas on the rerouted nets
-if {[check_antennas] && [repair_antennas]} {
-  detailed_route -droute_end_iter 64 -verbose 1
-  check_antennas
-}
-
-# fill and connect
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-global_connect
-check_placement
-
-# write the variant's fill stage
-write_db $variant/6_1_fill.odb
-file copy -force $base/6_1_fill.sdc $variant/6_1_fill.sdc
+eco_finish $work_home $base $variant

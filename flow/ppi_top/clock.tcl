@@ -1,3 +1,121 @@
 # Top level clock tree
 
-source $::env(FLOW_LIB)/clock.tcl
+source $::env(FLOW_LIB)/clock_procs.tcl
+source $::env(BLOCK_DIR)/clock_pad.tcl
+set ::skew_inserted 0
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# join the held pins and drive the roots
+join_held_pins
+estimate_parasitics -placement
+drive_roots
+
+# run a trunk up the spine to the partitions
+# The partition clock pins face the spine in two pairs, 1.2 mm and 2.8 mm above the root. A chain of buf_16
+# on the spine's centre line carries the root clock to them, with stations evenly spaced at most 700 um
+# apart, and each pair branches off at its own height. A buf_16 takes about 0.13 ns at the slow corner, so
+# long stations keep the partitions' insertion down. The tree builder never sees these nets.
+set partition_pins [get_pins $::env(PARTITION_CLOCK_PINS)]
+set heights {}
+set trunk_x 0.0
+foreach pin $partition_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  dict lappend heights [expr {$y / double($units)}] [get_full_name $pin]
+  set trunk_x [expr {$trunk_x + $x / double($units) / [llength $partition_pins]}]
+}
+set station [[$block findInst [driver_of [lindex $partition_pins 0]]] getLocation]
+set trunk_y [expr {[lindex $station 1] / double($units)}]
+set net [get_full_name [get_nets -of_objects [lindex $partition_pins 0]]]
+foreach height [lsort -real [dict keys $heights]] {
+  set count [expr {int(ceil(($height - $trunk_y) / 700.0)) - 1}]
+  set step [expr {($height - $trunk_y) / ($count + 1)}]
+  for {set index 0} {$index < $count} {incr index} {
+    set trunk_y [expr {$trunk_y + $step}]
+    set loads [get_pins [concat {*}[dict values $heights]]]
+    set loads [lmap pin $loads {expr {[get_full_name [get_nets -of_objects $pin]] eq $net ? $pin : [continue]}}]
+    insert_ahead sg13g2_buf_16 $net $loads clock_trunk_$::skew_inserted [list $trunk_x $trunk_y]
+    set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+  }
+  insert_ahead sg13g2_buf_16 $net [get_pins [dict get $heights $height]] clock_trunk_$::skew_inserted [list $trunk_x $height]
+}
+puts "clock: partition trunk to [dict size $heights] heights at x $trunk_x"
+
+repair_clock_wires
+detailed_placement
+
+# Port budgets count from the mean register arrival once the tree exists, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+drive_macro_groups
+estimate_parasitics -placement
+
+# align the partitions
+# Each partition pin gets a buf_8 beside it. The partitions' registers sit their own insertion behind the
+# pin, and the latest of them sets the arrival that every core_clk register of the top is brought to.
+set insertion $::env(PARTITION_INSERTION_NS)
+set drivers {}
+foreach pin $partition_pins {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_ahead sg13g2_buf_8 [get_full_name [get_nets -of_objects $pin]] [list $pin] skew_${cell}_driver_$::skew_inserted \
+    [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  dict set drivers $cell [list $pin [get_pins [driver_of $pin]/A]]
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 8} {incr round} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {cell entry} $drivers {
+    dict set arrivals $cell [expr {[group_arrival [list [lindex $entry 0]] core_clk] + $insertion}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set delayed 0
+  dict for {cell arrival} $arrivals {
+    puts [format "skew: %s round %d, partition registers at %.3f ns, latest %.3f" $cell $round $arrival $latest]
+    if {$arrival >= $latest - 0.25} continue
+    incr delayed [pad_ahead [lindex [dict get $drivers $cell] 1] [expr {$latest - $arrival}] skew_$cell]
+  }
+  if {!$delayed} break
+  estimate_parasitics -placement
+}
+set core_target $latest
+
+# bring the registers to their arrival
+# Every core_clk register of the top is brought to the partitions' arrival, less its group's offset, and the
+# other clocks' registers to their own latest arrival. Delay goes ahead of the highest buffer whose
+# registers all need it.
+source constraints/skew_schedule.tcl
+set offsets {}
+dict for {group entry} $skew_schedule {
+  if {[dict get $entry level] ne $::env(DESIGN_NAME) || [dict get $entry clock] ne "core_clk"} continue
+  foreach pin [get_pins -quiet [dict get $entry sinks]] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { dict set offsets [get_full_name $pin] [dict get $entry offset_ns] }
+  }
+}
+pad_registers core_clk $core_target $offsets
+foreach clock {vid_clk pix_clk ring_clk} {
+  pad_registers $clock "" {}
+}
+
+trim_macro_groups
+
+# bring them again once the delay cells are legal
+# Legalizing the delay cells moves some of them off their buffers, and trimming the RAM drivers loads the
+# branch above them, so a second pass catches the registers that this left early.
+detailed_placement
+estimate_parasitics -placement
+pad_registers core_clk $core_target $offsets
+foreach clock {vid_clk pix_clk ring_clk} {
+  pad_registers $clock "" {}
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [::clock_arrival::measure core_clk] clock registers means
+set times [lmap corners [dict values $registers] {expr {[dict get $corners slow] * 1e9}}]
+puts [format "clock: core_clk registers from %.3f to %.3f ns before repair" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+repair_on_tree
+
+# report the schedule as built
+source $::env(FLOW_LIB)/skew_report.tcl

@@ -1,0 +1,107 @@
+# Clock arrival padding
+
+# instance that drives a clock pin's net, or "" at a port
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+  return ""
+}
+
+# clock input of a tree cell that delay may go ahead of, or "" for a root mux, a root driver or logic
+proc paddable_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} { return [$inst findITerm CLK] }
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return "" }
+  set input [$inst findITerm A]
+  set above [clock_driver $input]
+  if {$above ne "" && [string match sg13g2_mux2_* [[$above getMaster] getName]]} { return "" }
+  return $input
+}
+
+# delay cells ahead of one pin: 0.65 ns cells for the bulk, then 0.25 ns cells, counted short at the slow
+# corner so that a round never passes the target
+proc pad_ahead {pin delay prefix} {
+  set long [expr {int($delay / 0.65)}]
+  set short [expr {int(($delay - 0.65 * $long) / 0.25)}]
+  set cells [concat [lrepeat $long sg13g2_dlygate4sd3_1] [lrepeat $short sg13g2_dlygate4sd1_1]]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  foreach cell $cells {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_ahead $cell $net [list $pin] ${prefix}_$::skew_inserted [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  }
+  return [llength $cells]
+}
+
+# bring a clock's registers to one arrival
+# Each register wants the target (or the clock's latest arrival) plus its group's offset. A tree cell can be
+# delayed by the least that any register below it wants, so delay goes ahead of the highest cell that wants
+# 0.25 ns or more and leads only to registers, and the rounds repeat until no such cell is left.
+proc pad_registers {clock target offsets} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 10} {incr round} {
+    set arrivals {}
+    set iterms {}
+    dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+      if {![dict exists $corners slow]} continue
+      dict set arrivals [get_full_name $pin] [expr {[dict get $corners slow] * 1e9}]
+      dict set iterms [get_full_name $pin] [sta::sta_to_db_pin $pin]
+    }
+    if {![dict size $arrivals]} return
+    set goal [expr {$target eq "" ? [tcl::mathfunc::max {*}[dict values $arrivals]] : $target}]
+
+    # mark the cells above macro and partition clock pins
+    set mixed {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A_CLK B_CLK core_clk}} continue
+        for {set cell [clock_driver $iterm]} {$cell ne ""} {set cell [clock_driver $input]} {
+          set input [paddable_input $cell]
+          if {$input eq ""} break
+          dict set mixed [$cell getName] 1
+        }
+      }
+    }
+
+    # find what each tree cell wants
+    set wants {}
+    set parents {}
+    set early 0
+    dict for {name arrival} $arrivals {
+      set want [expr {$goal + ([dict exists $offsets $name] ? [dict get $offsets $name] : 0.0) - $arrival}]
+      if {$want >= 0.25} { incr early }
+      set child ""
+      for {set cell [clock_driver [dict get $iterms $name]]} {$cell ne ""} {set cell [clock_driver $input]} {
+        set input [paddable_input $cell]
+        if {$input eq ""} break
+        set cell_name [$cell getName]
+        if {![dict exists $wants $cell_name] || $want < [dict get $wants $cell_name]} { dict set wants $cell_name $want }
+        if {$child ne ""} { dict set parents $child $cell_name }
+        set child $cell_name
+      }
+    }
+
+    # delay the highest cells that want it
+    set padded 0
+    set cells 0
+    dict for {cell_name want} $wants {
+      if {$want < 0.25 || [dict exists $mixed $cell_name]} continue
+      if {[dict exists $parents $cell_name]} {
+        set parent [dict get $parents $cell_name]
+        if {![dict exists $mixed $parent] && [dict get $wants $parent] >= 0.25} continue
+      }
+      set input [paddable_input [$block findInst $cell_name]]
+      set pin [get_pins $cell_name/[[$input getMTerm] getName]]
+      incr cells [pad_ahead $pin $want skew_pad]
+      incr padded
+    }
+    puts [format "clock: %s round %d, target %.3f ns, %d registers early by 0.25 ns or more, %d tree cells delayed by %d cells" \
+      $clock $round $goal $early $padded $cells]
+    if {!$padded} return
+    estimate_parasitics -placement
+  }
+}
