@@ -57,11 +57,14 @@ if {$::ppi_mode eq "func"} {
 }
 
 # scan segments between clock roots in functional mode
-# Each lockup latch joins the end of one root's chain segment to the next root's first flop. With scan_en
-# held low nothing it passes is selected, and the roots it joins share no functional path.
+# Each lockup latch joins the end of one root's chain segment to the next root's first flop, and a chain
+# may start on a video, pixel or ring flop. With scan_en held low nothing they pass is selected, and the
+# roots they join share no functional path.
 if {$::ppi_mode eq "func"} {
   # scan data only, never selected with scan_en low
   set_false_path -through [get_pins scan_lockup_*/Q]
+  # scan inputs into the first flops of the video, pixel and ring roots, never selected with scan_en low
+  set_false_path -from [get_ports scan_in*] -to [get_clocks {vid_clk pix_clk ring_clk}]
 }
 
 # drivers and loads

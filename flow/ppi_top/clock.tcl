@@ -112,6 +112,30 @@ foreach clock {vid_clk pix_clk ring_clk} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# bring every root to the core root in shift mode
+# scan_clk passes every root mux in shift mode, and the core root's tree is some 4 ns deeper than the
+# video, pixel and ring roots'. Delay cells ahead of those muxes' scan inputs bring their registers to the
+# core root's mean, so that shift paths between roots and the tester's ports see no skew, and the hold repair
+# leaves the functional crossings alone. Functional mode never passes these cells.
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals {}
+  dict for {pin corners} [lindex [::clock_arrival::measure scan_clk] 1] {
+    set mux [root_mux [sta::sta_to_db_pin $pin]]
+    if {$mux ne ""} { dict lappend arrivals $mux [expr {[dict get $corners slow] * 1e9}] }
+  }
+  set means [dict map {mux times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set target [dict get $means u_core_clock_mux/u_cell]
+  set cells 0
+  dict for {mux mean} $means {
+    puts [format "clock: scan_clk round %d, %s registers at %.3f ns, core root at %.3f" $round $mux $mean $target]
+    if {$mean < $target - 0.25} { incr cells [pad_ahead [get_pins $mux/A1] [expr {$target - $mean}] skew_scan] }
+  }
+  if {!$cells} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 lassign [::clock_arrival::measure core_clk] clock registers means
 set times [lmap corners [dict values $registers] {expr {[dict get $corners slow] * 1e9}}]
 puts [format "clock: core_clk registers from %.3f to %.3f ns before repair" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]

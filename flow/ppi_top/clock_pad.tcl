@@ -10,6 +10,17 @@ proc clock_driver {iterm} {
   return ""
 }
 
+# root mux above a clock pin, or "" where none is
+proc root_mux {iterm} {
+  for {set cell [clock_driver $iterm]} {$cell ne ""} {set cell [clock_driver $input]} {
+    if {[string match sg13g2_mux2_* [[$cell getMaster] getName]]} { return [$cell getName] }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+  }
+  return ""
+}
+
 # clock input of a tree cell that delay may go ahead of, or "" for a root mux, a root driver or logic
 proc paddable_input {inst} {
   set master [[$inst getMaster] getName]
@@ -42,13 +53,16 @@ proc pad_ahead {pin delay prefix} {
 # 0.25 ns or more and leads only to registers, and the rounds repeat until no such cell is left.
 proc pad_registers {clock target offsets} {
   set block [ord::get_db_block]
+  set split 0
   for {set round 0} {$round < 10} {incr round} {
     set arrivals {}
     set iterms {}
+    set pins {}
     dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
       if {![dict exists $corners slow]} continue
       dict set arrivals [get_full_name $pin] [expr {[dict get $corners slow] * 1e9}]
       dict set iterms [get_full_name $pin] [sta::sta_to_db_pin $pin]
+      dict set pins [get_full_name $pin] $pin
     }
     if {![dict size $arrivals]} return
     set goal [expr {$target eq "" ? [tcl::mathfunc::max {*}[dict values $arrivals]] : $target}]
@@ -101,7 +115,28 @@ proc pad_registers {clock target offsets} {
     }
     puts [format "clock: %s round %d, target %.3f ns, %d registers early by 0.25 ns or more, %d tree cells delayed by %d cells" \
       $clock $round $goal $early $padded $cells]
-    if {!$padded} return
+
+    # split early registers off their buffer
+    # The tree builder hangs some registers on a buffer that also drives later leaves. Where no cell is left
+    # to delay, the early registers of each such buffer get a buffer of their own, which the next round delays.
+    if {!$padded} {
+      if {!$early || $split} return
+      set groups {}
+      dict for {name arrival} $arrivals {
+        set want [expr {$goal + ([dict exists $offsets $name] ? [dict get $offsets $name] : 0.0) - $arrival}]
+        set driver [clock_driver [dict get $iterms $name]]
+        if {$want < 0.25 || $driver eq ""} continue
+        dict lappend groups [[[dict get $iterms $name] getNet] getName] [dict get $pins $name]
+      }
+      set units [$block getDbUnitsPerMicron]
+      dict for {net loads} $groups {
+        lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found x y
+        insert_ahead [expr {[llength $loads] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_2"}] $net $loads skew_split_$::skew_inserted \
+          [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+      }
+      puts "clock: $clock round $round, early registers of [dict size $groups] buffers split off"
+      set split 1
+    }
     estimate_parasitics -placement
   }
 }

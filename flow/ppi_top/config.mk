@@ -78,12 +78,13 @@ export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The tree builder's long-wire repair drops buffers on a straight line, over the partitions too, where no
-# row is left, and its latency balancing delays the free registers by a gated branch's depth. The clock step
-# repairs the long clock wires itself, moves such buffers off the partitions, joins the gates at the root
-# and balances the branches.
+# row is left. It moves H-tree buffers that fall on a partition to the partition's far edge, and its latency
+# balancing delays the free registers by a gated branch's depth. The clock step repairs the long clock
+# wires itself, moves such buffers off the partitions, runs a trunk to the partitions and brings every
+# register to their arrival.
 export CTS_ARGS = -sink_clustering_enable -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
-export PRE_CTS_TCL = $(FLOW_LIB)/clock_detach.tcl
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_pre.tcl
 export CLOCK_ROOT_DRIVERS = 1
 export PARTITION_CLOCK_PINS = u_bank*/core_clk
 export PARTITION_INSERTION_NS = 2.84

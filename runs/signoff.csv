@@ -1,0 +1,19 @@
+name,figure,value
+ppi_bank,bench_load_end_ns,707300
+ppi_bank,bench_load_start_ns,25500
+ppi_bank,bench_spoke_cycles,2052
+ppi_bank,bench_standby_end_ns,2.0974e+06
+ppi_bank,bench_standby_ns,600000
+ppi_bank,bench_standby_start_ns,1.4974e+06
+ppi_bank,cell_area_um2,308909
+ppi_bank,core_area_um2,2.58572e+06
+ppi_bank,die_area_um2,2.61329e+06
+ppi_bank,excepted_endpoints,0
+ppi_bank,exceptions,4
+ppi_bank,hold_slack_ns,0.06155
+ppi_bank,period_ns,10
+ppi_bank,power_mw,5.93832
+ppi_bank,setup_slack_ns,0.255441
+ppi_bank,synth_cells,16306
+ppi_bank,timed_endpoints,9226
+ppi_bank,wire_length_um,1.39778e+06
