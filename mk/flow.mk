@@ -43,11 +43,11 @@ flow_inputs_synth = $(wildcard $(addprefix $(or $(RTL_DIR),rtl)/,$(flow_rtl_$(1)
 flow_inputs_floorplan = $(if $(filter ppi_top,$(1)),$(wildcard $(BANK_VIEWS)/*)) $(wildcard flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan_replace.tcl flow/lib/rows.tcl \
   flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/clock_roots.tcl flow/$(1)/pdn.tcl flow/$(1)/blocks.mk)
 flow_inputs_place = $(wildcard flow/lib/scan_stitch.tcl flow/lib/connect.tcl flow/$(1)/place.tcl)
-flow_inputs_cts = $(wildcard flow/lib/clock*.tcl flow/lib/skew_report.tcl flow/$(1)/clock*.tcl \
+flow_inputs_cts = $(wildcard flow/lib/clock*.tcl flow/lib/skew_report.tcl flow/$(1)/clock*.tcl flow/$(1)/legalize.tcl \
   constraints/skew_schedule.tcl constraints/$(1)*.sdc)
-flow_inputs_route = $(wildcard $(if $(filter ppi_top,$(1)),flow/lib/partition_antennas.tcl) flow/$(1)/route.tcl)
+flow_inputs_route = $(wildcard $(if $(filter ppi_top,$(1)),flow/lib/partition_antennas.tcl) flow/$(1)/route*.tcl flow/$(1)/legalize.tcl)
 flow_inputs_final = $(wildcard flow/lib/final*.tcl flow/$(1)/final.tcl $(if $(filter ppi_top,$(1)),$(BANK_GDS)))
-flow_inputs_parasitics = $(wildcard signoff/ppi_bank*.toml designs/ppi_bank.json constraints/ppi_bank*.sdc)
+flow_inputs_parasitics = $(wildcard signoff/ppi_bank*.toml constraints/ppi_bank*.sdc)
 flow_inputs_eco = $(wildcard flow/$(1)/eco.tcl flow/lib/eco_procs.tcl mk/eco.mk)
 flow_inputs_abstract = $(wildcard flow/lib/abstract.tcl)
 

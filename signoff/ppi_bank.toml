@@ -32,6 +32,14 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# partition testbench at its own pins
+# The top-level testbench cannot see the partition's write-back order or read latency from the chip's
+# ports, so this bench drives one partition at its pins.
+[[extra_bench]]
+top = "ppi_bank_pins_tb"
+files = ["tests/bank/ppi_bank_pins_tb.sv"]
+plusargs = ["+test=pins"]
+
 # scan flops are swapped in after synthesis and stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -96,7 +96,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # routing
 # The junction of the strip and the spine keeps some overflow after the congestion iterations, which the
 # detailed router resolves, so global routing accepts it instead of relaxing one clock net at a time.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/partition_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # The test-mode muxes select the clocks ahead of the port budgets' reference pins, and the stock metrics

@@ -36,6 +36,21 @@ for count in $entries; do
   "$obj/ppi_bank_unit_tb" "$@" || failures=$((failures + 1))
 done
 
+# build and run the pin testbench at the partition's own entry count
+echo "bank: building the pin testbench"
+obj=$build/obj_pins
+verilator --binary --timing -j 2 -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  +define+FUNCTIONAL --top-module ppi_bank_pins_tb --Mdir "$obj" -o ppi_bank_pins_tb \
+  "$rtl/ppi_pkg.sv" "$rtl"/ppi_bank*.sv "$rtl/ppi_clock_gate.sv" \
+  "$root/tests/bank/sg13g2_slgcp_1.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$root/tests/bank/ppi_bank_pins_tb.sv" > "$build/build_pins.log" 2>&1 \
+  || { tail -n 30 "$build/build_pins.log"; exit 1; }
+echo "bank: running the pin testbench"
+"$obj/ppi_bank_pins_tb" "$@" | tee "$build/pins.log"
+grep -q '^BENCH PASS$' "$build/pins.log" || failures=$((failures + 1))
+
 if [ "$failures" -ne 0 ]; then
   echo "bank: $failures of the runs failed"
   exit 1

@@ -1,0 +1,15 @@
+# Top level routing preparation
+
+source $::env(FLOW_LIB)/partition_antennas.tcl
+source $::env(BLOCK_DIR)/legalize.tcl
+
+# legalize the repairs off the partitions
+# Repair after global routing buffers long wires on their straight line, over the partitions too, and the
+# legalization after it fails there. Every legalization of this stage first moves such buffers into the
+# spine or the strip.
+rename detailed_placement ::stock_detailed_placement
+proc detailed_placement {args} {
+  place_between_pins
+  place_inside_core
+  ::stock_detailed_placement {*}$args
+}
