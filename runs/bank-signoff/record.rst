@@ -6,8 +6,7 @@ The first whole ``signoff run signoff/ppi_bank.toml`` on the partition's own bui
 outline of ``bank-outline``, the sign-off command extracted that layout (``-D layout=base --only
 parasitics``), the routed ECO (``flow/ppi_bank/eco.tcl``) repaired it against those parasitics, and the
 run judged the ECO's layout. The views that the top reads were written from the same layout, one session
-for each corner, with the sign-off extraction of that corner. The run took 11 minutes for everything but
-the mutants on 5 threads, and 50 minutes with them.
+for each corner, with the sign-off extraction of that corner. The first run took 12 minutes on 5 threads.
 
 .. code-block:: text
 
@@ -20,7 +19,21 @@ the mutants on 5 threads, and 50 minutes with them.
 
 Every check that failed did so only on a pending row that had nothing left to cover: slack, electrical,
 clock slew and DRC now pass on this layout, and those rows were removed, together with the row for levels.
-With that list the verdict is ``SIGNOFF OPEN``, and the one open item is the partition's mutant draw.
+The one open item was the partition's mutant draw (25 of 30).
+
+Second run
+----------
+
+With the testbench at the partition's pins added as an extra bench (``bench-write-back``), the layout
+rebuilt from the same inputs (its extraction stage no longer hashes the bench list) and the rows above
+removed, the whole run at commit ``73f0e41`` gives the partition's first pass, in 32 minutes on 6 threads:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 704 s
+   SIGNOFF PASS ppi_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures equal the first run's, and ``runs/signoff.csv`` holds them.
 
 =====================================  ==========================================================
 figure                                 value
@@ -37,7 +50,7 @@ DRC, main rules                        0 markers in 590 rules
 LVS                                    clean, 344,694 instances and 20,920 nets
 cell area / macro area / core          308,909 / 1,055,785 / 2,585,716 um2
 utilization                            52.8%
-mutants, all / control                 25 of 30 / 16 of 20
+mutants, all / control                 25 of 30 / 16 of 20, then 28 of 30 / 18 of 20
 =====================================  ==========================================================
 
 The kit's extra DRC rules were left out (``decks.extra_rules = false``), as a release run does above
