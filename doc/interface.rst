@@ -13,6 +13,9 @@ arithmetic that places each sample, the partition interface, and the outcome
 wherever two requests meet on one address or resource. Names such as
 RING_NODE, PORT_CREDITS and UPDATE_CREDITS are constants of the package ``ppi_pkg``.
 
+This specification describes the RTL frozen at commit ``a471a46``. A later
+change to what it specifies comes as an ECO with its own sign-off.
+
 Clocks and resets
 =================
 
@@ -495,6 +498,10 @@ first merge into a dirty word, to the macro write    at most 8 cycles, apart fro
                                                      write-back slot
 CLEAR_WORDS on words the buffer does not hold        one operation a cycle, so a full clear writes four words a cycle
 ===================================================  ==========================================================================
+
+While a dirty word waits for the write-back slot, no other word takes the
+slot more than twice, so a stream of updates to one word cannot hold back the
+write-back of another.
 
 An operation merges in the cycle after its acceptance, which is 3 cycles
 after ``*_valid`` at the pin when the FIFO is empty. The macro write is the
