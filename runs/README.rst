@@ -105,6 +105,30 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 router
      - 52.8% utilization
+   * - ``bank-signoff``
+     - sign-off of the ECO'd layout, then ``SIGNOFF PASS``
+     - +0.255 (sign-off)
+     - 0
+     - +0.161 / +0.062 (sign-off)
+     - 0
+     - 0 markers, LVS clean
+     - 308,909 um2 cells, 52.8%
+   * - ``bench-write-back``
+     - partition mutant draw with the pin testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28 of 30, 18 of 20 mutants
+   * - ``top-trunk``
+     - clock tree with trunk and padding (estimate)
+     - +0.55 (flow)
+     - \-
+     - +0.04 (flow)
+     - \-
+     - \-
+     - register spread 0.640 ns
    * - ``top-synthesis``
      - synthesis
      - \-

@@ -13,3 +13,8 @@ proc detailed_placement {args} {
   place_inside_core
   ::stock_detailed_placement {*}$args
 }
+
+# open Metal2 a little more at the top
+# The junction of the strip and the spine runs a track short of vertical capacity once the repairs after
+# global routing add their buffers, and the incremental routing after each repair stops on it.
+set_global_routing_layer_adjustment Metal2 0.55
