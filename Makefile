@@ -9,6 +9,7 @@ PYTHON ?= python3
 include mk/flow.mk
 include mk/model.mk
 include mk/eco.mk
+include mk/eco_top.mk
 include mk/own.mk
 
 .PHONY: help ci cases lock function unit reset-x early signoff clean-signoff
@@ -49,10 +50,10 @@ ci:
 	scripts/run_steps.sh cases unit function reset-x ci-flow
 
 # every level to GDS, the sign-off command at each level, then the project's own scripts
-# The partition is signed off first, since the top's check of levels reads its verdict. Its ECO and views
-# are stages of the flow (mk/flow.mk). The own scripts run even when a level is open, and the target fails
-# if any of them fails.
-signoff: ppi_bank-abstract ppi_top-final
+# The partition is signed off first, since the top's check of levels reads its verdict. Its ECO and views,
+# and the top's ECO, are stages of the flow (mk/flow.mk). The own scripts run even when a level is open,
+# and the target fails if any of them fails.
+signoff: ppi_bank-abstract ppi_top-eco
 	@failed=0; \
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) || failed=1; \
 	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) || failed=1; \
@@ -65,7 +66,7 @@ clean-signoff:
 # hand-off views for chip integration, from the signed-off layouts
 # Each level's GDS, netlist, parasitics and constraints, and the partition's abstract, go to build/handoff.
 HANDOFF = build/handoff
-TOP_LAYOUT ?= base
+TOP_LAYOUT ?= eco
 .PHONY: handoff
 handoff:
 	@for level in $(LEVELS); do \

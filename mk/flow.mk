@@ -47,20 +47,20 @@ flow_inputs_cts = $(wildcard flow/lib/clock*.tcl flow/lib/skew_report.tcl flow/$
   constraints/skew_schedule.tcl constraints/$(1)*.sdc)
 flow_inputs_route = $(wildcard $(if $(filter ppi_top,$(1)),flow/lib/partition_antennas.tcl) flow/$(1)/route*.tcl flow/$(1)/legalize.tcl)
 flow_inputs_final = $(wildcard flow/lib/final*.tcl flow/$(1)/final.tcl $(if $(filter ppi_top,$(1)),$(BANK_GDS)))
-flow_inputs_parasitics = $(wildcard signoff/ppi_bank*.toml constraints/ppi_bank*.sdc)
-flow_inputs_eco = $(wildcard flow/$(1)/eco.tcl flow/lib/eco_procs.tcl mk/eco.mk)
+flow_inputs_parasitics = $(wildcard signoff/$(1)*.toml constraints/$(1)*.sdc)
+flow_inputs_eco = $(wildcard flow/$(1)/eco.tcl flow/lib/eco_procs.tcl $(if $(filter ppi_top,$(1)),mk/eco_top.mk,mk/eco.mk))
 flow_inputs_abstract = $(wildcard flow/lib/abstract.tcl)
 
 # command of each stage
-# The partition's ECO reads the sign-off parasitics of the flow's layout, and its views are written from
-# the ECO's layout with the sign-off parasitics of each corner, one session for each corner.
+# Each level's ECO reads the sign-off parasitics of the flow's layout. The partition's views are written
+# from its ECO's layout with the sign-off parasitics of each corner, one session for each corner.
 flow_results = build/$(1)/results/ihp-sg13g2/$(1)/base
 flow_run = $(call orfs,$(1)) $(orfs_$(2))
-BANK_SIGNOFF_BASE = build/signoff-base/ppi_bank
 BANK_SIGNOFF_ECO = build/signoff-eco/ppi_bank
-flow_run_parasitics = signoff run signoff/ppi_bank.toml -D layout=base -j $(NUM_CORES) --only parasitics \
-  --out $(BANK_SIGNOFF_BASE)
-flow_run_eco = $(MAKE) --no-print-directory ppi_bank-eco-run ECO_PARASITICS=$(BANK_SIGNOFF_BASE)/parasitics
+flow_run_parasitics = signoff run signoff/$(1).toml -D layout=base -j $(NUM_CORES) --only parasitics \
+  --out build/signoff-base/$(1)
+flow_run_eco = $(MAKE) --no-print-directory $(1)-eco-run ECO_PARASITICS=build/signoff-base/$(1)/parasitics \
+  TOP_ECO_PARASITICS=build/signoff-base/$(1)/parasitics
 flow_run_abstract = signoff run signoff/ppi_bank.toml -j $(NUM_CORES) --only parasitics --out $(BANK_SIGNOFF_ECO) && \
   for corner in slow fast typ; do \
     ABSTRACT_DB=build/$(1)/results/ihp-sg13g2/$(1)/eco/6_final.odb ABSTRACT_CORNER=$$$$corner \
@@ -95,8 +95,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),place,floorplan
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),cts,place)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),route,cts)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),final,route)))
-$(eval $(call flow_stage,ppi_bank,parasitics,final))
-$(eval $(call flow_stage,ppi_bank,eco,parasitics))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),parasitics,final)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),eco,parasitics)))
 $(eval $(call flow_stage,ppi_bank,abstract,eco))
 
 # partition views from placement

@@ -3,10 +3,15 @@ include = "signoff/ppi_top.limits.toml"
 design = "designs/ppi_top.json"
 patience = 4
 
+# The signed-off layout is the routed ECO's; -D layout=base judges the flow's own result, whose parasitics
+# the ECO reads.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/ppi_top/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v"
-odb = "build/ppi_top/results/ihp-sg13g2/ppi_top/base/6_final.odb"
-gds = "build/ppi_top/results/ihp-sg13g2/ppi_top/base/6_final.gds"
+odb = "build/ppi_top/results/ihp-sg13g2/ppi_top/$layout/6_final.odb"
+gds = "build/ppi_top/results/ihp-sg13g2/ppi_top/$layout/6_final.gds"
 
 # The kit's extra rules are left out, as a release run does above 10,000 cells.
 [decks]

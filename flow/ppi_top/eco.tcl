@@ -1,0 +1,117 @@
+# Top level routed ECO
+
+set work_home $::env(WORK_HOME)
+set base $work_home/results/ihp-sg13g2/ppi_top/base
+set variant $work_home/results/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)
+set parasitics $::env(ECO_PARASITICS)
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set bank_views $::env(BANK_VIEWS)
+set_thread_count $::env(NUM_CORES)
+file mkdir $variant
+
+# load both corners
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $bank_views/ppi_bank_slow.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $bank_views/ppi_bank_fast.lib
+read_db $base/6_final.odb
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# read the constraints of the built tree
+set ::clock_tree_built 1
+set ::ppi_mode flow
+source constraints/ppi_top.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set slow [sta::find_scene slow]
+source flow/lib/eco_procs.tcl
+eco_begin
+
+# buffer the overloaded spoke RAM outputs at their pins
+# The RAM's Liberty allows 64 fF on a read data pin, and port B's data runs from the strip up the spine.
+# Every pin above 52 fF at the slow corner gets a buffer right above the pin.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "ppi_bank"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    if {[[get_nets [$net getName]] capacitance $slow max] < 52e-15} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -buffer_name ram_output_buffer_$buffered -net_name ram_output_$buffered \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units) + 4.0}]]
+    incr buffered
+  }
+}
+puts "eco: $buffered RAM outputs buffered"
+
+# split the clock buffers over the fanout limit
+# A tree buffer that drives more than the Liberty's eight loads gets a buffer for each group of up to
+# eight loads, taken in order along the row, at the group's middle.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set pins [get_pins [lmap load $group {format %s/%s [[lindex $load 2] getName] [lindex $load 3]}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($units)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($units)}]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 -buffer_name clock_split_$split \
+      -net_name clock_split_$split -location [list $x $y]
+    incr split
+  }
+}
+puts "eco: $split clock load groups buffered"
+
+# delay the ring reset into its synchronizer
+# In shift mode the tester's ring_rst_n counts from the mean scan clock arrival, which the ring root meets
+# only to within 0.2 ns, so its release misses removal at the ring reset synchronizer. One delay cell ahead
+# of the synchronizer's reset pins covers it. Functional mode bounds the reset by the ring period.
+set reset_pins [get_pins -of_objects [get_cells u_ring_reset_sync/*] -filter "direction == input && name == RESET_B"]
+set reset_net [get_full_name [get_nets -of_objects [lindex $reset_pins 0]]]
+insert_buffer -net $reset_net -load_pins $reset_pins -buffer_cell sg13g2_dlygate4sd3_1 \
+  -buffer_name ring_reset_delay -net_name ring_reset_delayed
+puts "eco: [llength $reset_pins] ring reset synchronizer pins delayed"
+
+# estimate the edited nets
+# The sign-off parasitics stay on every net that was not touched. Nets at the new cells get placement
+# estimates, and so do the nets that the repairs below change.
+est::set_parasitics_src placement
+foreach cell [get_cells {ram_output_buffer_* clock_split_* ring_reset_delay}] {
+  foreach net [get_nets -of_objects [get_pins -of_objects $cell]] {
+    est::estimate_parasitic_net $net
+  }
+}
+
+# repair setup and hold
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+eco_finish $work_home $base $variant
