@@ -59,12 +59,16 @@ if {$::ppi_mode eq "func"} {
 # scan segments between clock roots in functional mode
 # Each lockup latch joins the end of one root's chain segment to the next root's first flop, and a chain
 # may start on a video, pixel or ring flop. With scan_en held low nothing they pass is selected, and the
-# roots they join share no functional path.
+# roots they join share no functional path, so each such crossing is only bounded by the scan period.
 if {$::ppi_mode eq "func"} {
-  # scan data only, never selected with scan_en low
-  set_false_path -through [get_pins scan_lockup_*/Q]
-  # scan inputs into the first flops of the video, pixel and ring roots, never selected with scan_en low
-  set_false_path -from [get_ports scan_in*] -to [get_clocks {vid_clk pix_clk ring_clk}]
+  # scan data only, bounded by the scan clock's period
+  set_max_delay 40.0 -ignore_clock_latency -through [get_pins scan_lockup_*/Q]
+  # scan data only, no hold relation
+  set_false_path -hold -through [get_pins scan_lockup_*/Q]
+  # scan inputs into the first flops of the video, pixel and ring roots, bounded by the scan clock's period
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {vid_clk pix_clk ring_clk}]
+  # scan inputs into those roots, no hold relation
+  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {vid_clk pix_clk ring_clk}]
 }
 
 # drivers and loads

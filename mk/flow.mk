@@ -41,7 +41,7 @@ flow_rtl_ppi_bank = ppi_pkg.sv ppi_bank.sv ppi_bank_*.sv ppi_clock_gate.sv ppi_s
 flow_rtl_ppi_top = *.sv
 flow_inputs_synth = $(wildcard $(addprefix $(or $(RTL_DIR),rtl)/,$(flow_rtl_$(1))) constraints/$(1)*.sdc flow/lib/blackbox_params.tcl)
 flow_inputs_floorplan = $(if $(filter ppi_top,$(1)),$(wildcard $(BANK_VIEWS)/*)) $(wildcard flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan_replace.tcl flow/lib/rows.tcl \
-  flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/clock_roots.tcl flow/$(1)/pdn.tcl flow/$(1)/blocks.mk)
+  flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/clock_roots.tcl flow/$(1)/rows.tcl flow/$(1)/pdn.tcl flow/$(1)/blocks.mk)
 flow_inputs_place = $(wildcard flow/lib/scan_stitch.tcl flow/lib/connect.tcl flow/$(1)/place.tcl)
 flow_inputs_cts = $(wildcard flow/lib/clock*.tcl flow/lib/skew_report.tcl flow/$(1)/clock*.tcl flow/$(1)/legalize.tcl \
   constraints/skew_schedule.tcl constraints/$(1)*.sdc)
@@ -163,4 +163,4 @@ ppi_bank-skew ppi_top-skew: %-skew:
 # TopMetal2 spacing of the top's layout
 .PHONY: ppi_top-tm2
 ppi_top-tm2:
-	@$(PYTHON_EXE) scripts/check_tm2_spacing.py $(call flow_results,ppi_top)/6_final.gds
+	@$(PYTHON_EXE) scripts/check_tm2_spacing.py build/ppi_top/results/ihp-sg13g2/ppi_top/$(or $(TM2_LAYOUT),eco)/6_final.gds

@@ -9,7 +9,7 @@ OWN_THREADS ?= 4
 own_views = BANK_DIR=$(BANK_SIGNOFF) TOP_DIR=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME)
 own_sta = sta -no_splash -threads $(OWN_THREADS) -exit
 
-OWN_CHECKS = own-flat-timing own-clock own-hold-buffers own-idle-power own-scan-shift
+OWN_CHECKS = own-flat-timing own-clock own-hold-buffers own-idle-power own-scan-shift own-tm2-spacing
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -76,6 +76,19 @@ own-scan-shift:
 	if [ $$failed -eq 0 ]; then echo "PASS own-scan-shift: $$figure shift cleanly"; \
 	else echo "FAIL own-scan-shift: $${figure:-no chain} judged, see the logs"; exit 1; fi
 
+# TopMetal2 spacing of the top's GDS
+# The partitions draw nothing on TopMetal2, and the top's GDS holds their layouts too.
+OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/eco/6_final.gds
+own-tm2-spacing:
+	@mkdir -p $(OWN_BUILD)
+	@failed=0; for gds in $(OWN_GDS); do \
+	  echo "own-tm2-spacing: $$gds"; \
+	  $(or $(PYTHON_EXE),python3) scripts/check_tm2_spacing.py $$gds 2>&1 | sed 's/^/  /'; \
+	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS own-tm2-spacing: no violation in $(words $(OWN_GDS)) layouts"; \
+	else echo "FAIL own-tm2-spacing: see the lines above"; exit 1; fi
+
 # all of them, each to its verdict
 own-checks:
 	@mkdir -p $(OWN_BUILD)
@@ -85,5 +98,5 @@ own-checks:
 	  grep -qE "^PASS $$check:" $(OWN_BUILD)/$$check.out || failed=$$((failed + 1)); \
 	done; \
 	echo "== summary"; for check in $(OWN_CHECKS); do grep -E "^(PASS|FAIL) $$check:" $(OWN_BUILD)/$$check.out | tail -1; done; \
-	if [ $$failed -eq 0 ]; then echo "PASS own-checks: all 5 scripts pass"; \
-	else echo "FAIL own-checks: $$failed of 5 scripts fail"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "PASS own-checks: all $(words $(OWN_CHECKS)) scripts pass"; \
+	else echo "FAIL own-checks: $$failed of $(words $(OWN_CHECKS)) scripts fail"; exit 1; fi

@@ -44,6 +44,46 @@ puts "clock: partition trunk to [dict size $heights] heights at x $trunk_x"
 repair_clock_wires
 detailed_placement
 
+# put each leaf buffer among its registers
+# Moving the tree off the partitions and repairing its long wires leaves some leaf buffers at the foot of
+# the spine, a millimetre from the registers they drive, whose clock edges then take 0.6 ns. Each buffer
+# that drives only registers goes to the placed cell nearest their middle.
+set spots {}
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  if {[incr count] % 4 == 0} { lappend spots [$inst getLocation] }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} { set xs {}; break }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$inst getLocation] from_x from_y
+  if {abs($from_x - $x) + abs($from_y - $y) < 100 * $units} continue
+  set best ""
+  foreach spot $spots {
+    set distance [expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$spot] }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  incr moved
+}
+puts "clock: $moved leaf buffers moved among their registers"
+detailed_placement
+
 # Port budgets count from the mean register arrival once the tree exists, so the constraints are read again.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

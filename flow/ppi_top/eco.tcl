@@ -64,42 +64,51 @@ puts "eco: $buffered RAM outputs buffered"
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-  set loads {}
+  set count 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
-    }
+    if {[$iterm isInputSignal]} { incr count }
   }
-  if {[llength $loads] <= 8} continue
+  if {$count <= 8} continue
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list $x $y $pin]
+  }
   set loads [lsort -integer -index 0 $loads]
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
-    set pins [get_pins [lmap load $group {format %s/%s [[lindex $load 2] getName] [lindex $load 3]}]]
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($units)}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($units)}]
-    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 -buffer_name clock_split_$split \
-      -net_name clock_split_$split -location [list $x $y]
+    insert_buffer -load_pins [lmap load $group {lindex $load 2}] -buffer_cell sg13g2_buf_16 \
+      -buffer_name clock_split_$split -net_name clock_split_$split -location [list $x $y]
     incr split
   }
 }
 puts "eco: $split clock load groups buffered"
 
-# delay the ring reset into its synchronizer
-# In shift mode the tester's ring_rst_n counts from the mean scan clock arrival, which the ring root meets
-# only to within 0.2 ns, so its release misses removal at the ring reset synchronizer. One delay cell ahead
-# of the synchronizer's reset pins covers it. Functional mode bounds the reset by the ring period.
-set reset_pins [get_pins -of_objects [get_cells u_ring_reset_sync/*] -filter "direction == input && name == RESET_B"]
-set reset_net [get_full_name [get_nets -of_objects [lindex $reset_pins 0]]]
-insert_buffer -net $reset_net -load_pins $reset_pins -buffer_cell sg13g2_dlygate4sd3_1 \
-  -buffer_name ring_reset_delay -net_name ring_reset_delayed
-puts "eco: [llength $reset_pins] ring reset synchronizer pins delayed"
+# delay the raw resets into their synchronizers
+# In shift mode the tester's resets count from the mean scan clock arrival, which the video, pixel and
+# ring roots meet only to within 0.2 ns, so a release can miss removal at its synchronizer. One delay cell
+# ahead of each synchronizer's reset pins covers it. Functional mode bounds each reset by its period.
+foreach sync {core vid pix ring} {
+  set reset_pins [get_pins -of_objects [get_cells u_${sync}_reset_sync/*] -filter "direction == input && name == RESET_B"]
+  set reset_net [get_full_name [get_nets -of_objects [lindex $reset_pins 0]]]
+  insert_buffer -net $reset_net -load_pins $reset_pins -buffer_cell sg13g2_dlygate4sd3_1 \
+    -buffer_name ${sync}_reset_delay -net_name ${sync}_reset_delayed
+}
+puts "eco: four reset synchronizers delayed"
+
+# time the tester's inputs for hold
+# In shift mode the tester drives the functional inputs against the mean scan clock arrival, which the flow
+# constraints leave out, so their hold repair is added here.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {vid_t* pix_tready ring_rx_*}]
 
 # estimate the edited nets
 # The sign-off parasitics stay on every net that was not touched. Nets at the new cells get placement
 # estimates, and so do the nets that the repairs below change.
 est::set_parasitics_src placement
-foreach cell [get_cells {ram_output_buffer_* clock_split_* ring_reset_delay}] {
+foreach cell [get_cells {ram_output_buffer_* clock_split_* *_reset_delay}] {
   foreach net [get_nets -of_objects [get_pins -of_objects $cell]] {
     est::estimate_parasitic_net $net
   }
