@@ -60,11 +60,13 @@ if {$::ppi_mode eq "func"} {
 # Each lockup latch joins the end of one root's chain segment to the next root's first flop, and a chain
 # may start on a video, pixel or ring flop. With scan_en held low nothing they pass is selected, and the
 # roots they join share no functional path, so each such crossing is only bounded by the scan period.
-if {$::ppi_mode eq "func"} {
+# The chains are stitched after placement, so a synthesized netlist has no lockup latch yet.
+set lockups [get_pins -quiet scan_lockup_*/Q]
+if {$::ppi_mode eq "func" && [llength $lockups]} {
   # scan data only, bounded by the scan clock's period
-  set_max_delay 40.0 -ignore_clock_latency -through [get_pins scan_lockup_*/Q]
+  set_max_delay 40.0 -ignore_clock_latency -through $lockups
   # scan data only, no hold relation
-  set_false_path -hold -through [get_pins scan_lockup_*/Q]
+  set_false_path -hold -through $lockups
   # scan inputs into the first flops of the video, pixel and ring roots, bounded by the scan clock's period
   set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {vid_clk pix_clk ring_clk}]
   # scan inputs into those roots, no hold relation
