@@ -120,7 +120,8 @@ Findings
      - The entries are scheduled at 0.0 ns and the loop closes by logic
        depth.
      - Placed and final timing of the hit loop at the slow corner, and the
-       skew schedule report at both corners (no bench run).
+       skew schedule report at both corners (no bench run): ``bank-signoff``
+       and ``own-checks-final``.
    * - 9
      - A committed new origin is applied to conversion at the next spoke
        boundary while the readout is mid-frame. The spokes drawn with it write
