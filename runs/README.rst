@@ -121,14 +121,6 @@ signed off. A dash means the run did not reach that stage.
      - \-
      - \-
      - 28 of 30, 18 of 20 mutants
-   * - ``top-trunk``
-     - clock tree with trunk and padding (estimate)
-     - +0.55 (flow)
-     - \-
-     - +0.04 (flow)
-     - \-
-     - \-
-     - register spread 0.640 ns
    * - ``top-synthesis``
      - synthesis
      - \-
@@ -193,3 +185,27 @@ signed off. A dash means the run did not reach that stage.
      - \-
      - \-
      - hold buffers 2.3% of the chip
+   * - ``top-trunk``
+     - clock tree with trunk and padding (estimate)
+     - +0.55 (flow)
+     - \-
+     - +0.04 (flow)
+     - \-
+     - \-
+     - register spread 0.640 ns
+   * - ``top-signoff``
+     - GDS, routed ECO, sign-off (28 checks pass)
+     - +0.177 (sign-off)
+     - 0
+     - -0.098 / -0.054 (sign-off)
+     - 0
+     - 0 markers, LVS clean
+     - 545,443 um2 cells, 1,778 hold cells
+   * - ``own-checks-final``
+     - own scripts on both final layouts
+     - +0.122 (flat)
+     - 0
+     - -0.098 / -0.054 (flat)
+     - \-
+     - \-
+     - register spread 1.593 ns, idle ratio 54.6%

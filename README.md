@@ -7,62 +7,69 @@ in SRAM. The image is streamed to the display controller in raster order, four p
 in IHP SG13G2 for a 100 MHz core clock as one top level, `ppi_top`, and four placements of one hardened
 partition, `ppi_bank`, with 18 SRAM macros.
 
-<img src="runs/top-final/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
+<img src="runs/top-signoff/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
 
 ## Status
 
-The design is **not signed off**. The RTL, the specification, the reference model, the protocol models,
-the testbench and both levels' layouts are in place: the partition is routed on the current RTL and
-judged whole by the sign-off command, and the top is routed to GDS on the partition's current views. No
-level has been given `SIGNOFF PASS` yet, and the open items are listed below and in `signoff/pending`.
-RTL freeze is not declared. Figures come from the RTL of commit `b747bbe` unless the table names an older
-run; `runs/README.rst` has the run table and each run's record.
+The partition `ppi_bank` is **signed off**: `signoff run signoff/ppi_bank.toml` gives `SIGNOFF PASS` on
+its own layout (run `bank-signoff`, commit `73f0e41`). The top `ppi_top` is **not signed off**; it is
+routed to GDS with its own clock trunk, repaired by a routed ECO, and judged whole by the sign-off command,
+which leaves the items in `signoff/pending`. The RTL is frozen at commit `a471a46` (the plan's Partition
+outline section gives the partition's final figures). Figures come from commit `6d53d8c` unless the
+table names another run; `runs/README.rst` has the run table and each run's record.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `signoff run --only bench`, both levels | met |
-| bench at both levels | 12 runs pass | 12 of 12, 27 to 37 s of CPU | `signoff run --only bench` | met |
-| coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `signoff run --only coverage` | met |
-| mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` | met |
-| mutants (partition draw) | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | `bench-mutants` | open, survivors change only timing the specification leaves free |
-| partition cells | estimate 14,000 | 14,290 logic cells at `COMBINE_ENTRIES` = 10 | `bank-sizing` | met |
-| top cells | estimate 15,000 | 22,907 logic cells | `top-synthesis` | 53% over the estimate, no function cut |
-| partition placed timing | core_clk WNS no worse than -0.5 ns | +0.041 ns | `bank-placement-2` | met |
-| top placed timing | core_clk WNS no worse than -0.5 ns | +1.372 ns (estimate, partition views) | `top-placement-2` | met, on the RTL before `ca1c394` |
-| partition routed, flow timing | no negative slack | +0.20 ns setup, 0 router violations | `bank-head` | met in the flow |
-| partition sign-off setup and hold | no negative slack | -0.185 ns setup, -0.028 ns hold at fast; +0.048 and +0.051 ns after the routed ECO | `bank-head`, `bank-eco` | met on the ECO, open until `make signoff` runs it |
-| partition sign-off, other checks | `SIGNOFF PASS` | 24 checks pass (gatesim, rtl, equiv, lvs, ir, power among them); electrical and clocks pass after the ECO; drc not finished | `bank-head`, `bank-eco` | open |
-| partition utilization | 53% | 52.8% routed on the outline redrawn in `85e4866` | `bank-current` | met |
+| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `bank-signoff`, `top-signoff` | met |
+| bench at both levels | 12 runs pass | 12 of 12, with the partition's pin testbench too | `bank-signoff`, `top-signoff` | met |
+| coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `top-signoff` | met |
+| mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `top-signoff` | met |
+| mutants (partition draw) | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `bank-signoff` | met |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `bank-signoff` | met |
+| partition setup and hold | no negative slack | +0.255 ns setup, +0.062 ns hold (fast) | `bank-signoff` | met |
+| partition utilization | 53% | 52.8% (308,909 um2 cells, 1,055,785 um2 macros, 2,585,716 um2 core) | `bank-signoff` | met |
+| static IR drop, partition | 1.5% | 0.077% | `bank-signoff` | met |
+| top cells | estimate 15,000 | 23,125 logic cells | `top-synthesis` | 54% over the estimate, no function cut |
 | channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
-| skew schedule, partition, slow | RAMs -1.0 ns within 150 ps | -1.005 ns | `bank-head` | met; entries group 0.187 ns from plan, open |
-| core_clk insertion through the hierarchy | at most 5.1 ns | 6.29 ns (top tree, estimate) | `own-checks` | open |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.38 ns partition, 2.79 ns through the top | `bank-head`, `own-checks` | open at the top |
-| hold buffers | under 10% of cell area | 2.3% of the chip (top at its clock tree) | `own-checks` | met so far |
-| idle standard-cell power | at most 15% of full load | 49.8% (39.3 of 78.8 mW) | `own-checks` | open |
-| static IR drop, partition | 1.5% | passes the command's check | `bank-head` | met |
-| LVS, partition | clean | clean | `bank-head` | met |
-| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `own-checks` | met on the partition and the top's tree |
+| top sign-off | `SIGNOFF PASS` | 28 checks pass (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them); slack and clocks missed | `top-signoff` | open |
+| top setup and hold | no negative slack | +0.177 ns setup; hold -0.098 ns (slow), -0.054 ns (fast) on 2 to 8 endpoints | `top-signoff` | open |
+| top port register skew, clock slew | 0.5 ns, 150 ps | 0.688 ns at 2 of 7 port registers; 398 ps on 251 of 3,852 clock pins | `top-signoff` | open |
+| static IR drop, top | 1.5% | 0.307% | `top-signoff` | met |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 4.829 ns | `own-checks-final` | met |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.38 ns in the partition alone, 1.593 ns through the top | `bank-signoff`, `own-checks-final` | open at the top |
+| scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns; through the top 0.22 to 0.67 ns off | `own-checks-final` | open |
+| flat timing, both modes and corners | no negative slack | +0.122 ns setup, -0.098 ns hold (top endpoints only) | `own-checks-final` | open |
+| hold buffers | under 10% of cell area | 2.06% of the chip (partition 0.62%, top 5.32%) | `own-checks-final` | met |
+| idle standard-cell power | at most 15% of full load | 54.6% (35.98 of 65.91 mW) | `own-checks-final` | open |
+| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `own-checks-final` | met |
 | four-state reset simulation | no unknown control output | none | `make reset-x` | met |
-| top routing | no overflow, no violation | 0 overflow, 0 router violations, GDS written | `top-current` | met in the flow |
-| top timing in the flow | no negative slack | -0.340 ns setup, -0.308 ns hold (estimate, partition views) | `top-current` | open, from 2.1 ns of register spread in the top's clock tree |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation in 129 lines | `top-final` | met |
-| top sign-off, DRC, LVS, IR | `SIGNOFF PASS` | not run | - | open |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation in 129 lines | `own-checks-final` | met |
+
+The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
+above 10,000 cells; on an earlier partition layout their latch-up rules ran over two hours without an end,
+and the others found nothing. DRC density is not checked.
 
 Weaknesses found and not yet fixed:
 
-- Standby keeps half of full-load power, mostly in the clock tree ahead of the gates (12.9 mW at the top,
-  6.0 mW in the partitions), the readout (7.0 mW, running by design) and the partitions' ungated input
-  FIFOs (5.4 mW). Meeting 15% needs gates nearer the clock roots and gated FIFO write sides.
-- The top's core_clk tree spreads 2.7 ns over the T-shaped region; the top needs its own trunk along the
-  strip and up the spine, and the convert gate's enable should be registered beside the gate.
+- Standby keeps about half of full-load power: the clock tree ahead of the gates at both levels, the readout
+  (running by design) and the partitions' ungated input FIFOs. Meeting 15% needs the partitions' gates at
+  their clock pins, where the top's already are, and gated FIFO write sides, which is an RTL change after
+  freeze and so an ECO.
+- The top's clock tree is balanced by delay cells sized from placement parasitics, which read the long
+  clock wires slower than the sign-off extraction does, so the routed registers spread 1.1 ns through the
+  hierarchy and the scheduled groups sit off their offsets. The next pass should size the padding from
+  global-route parasitics.
+- The core_clk insertion through the hierarchy is close to its 5.1 ns budget, because the upper partitions'
+  pins are 2.8 mm from the root on Metal2 to Metal5 and each partition adds 2.8 ns of its own.
 - A video reset that catches a walk in progress lets the walk finish; if the receiver refills that buffer
   and overtakes a stalled walk, that spoke's pixels are not bounded (it is counted as dropped).
 - A shift in scan mode writes the RAMs at random; a core reset after a scan test clears the image.
-- The partition's write-back rule (8 cycles apart from contention) is asserted in its unit bench, not in
-  the RTL, so the top-level bench does not check it.
+- The partition's write-back rule is checked by its unit and pin testbenches, not by an assertion in the
+  RTL, and the top-level testbench cannot see it from the chip's ports.
 - After a pixel-side reset the core side finishes the interrupted frame and discards its beats, so the
   first new frame starts one frame later than the earliest possible.
-- Mutants 11 and 27 of the top draw change no output; `runs/bench-mutants` gives the reasons.
+- Mutants 11 and 27 of the top draw and 8 and 9 of the partition draw change no output that the
+  specification fixes; `runs/bench-mutants` and `runs/bench-write-back` give the reasons.
 
 ## Documents
 
@@ -100,6 +107,7 @@ with a line `ci: N passed, M failed`.
 | `make cases` | the reference model's case files and the recursion error check |
 | `make model` | the combining buffer's Murphi models (rumur), outside CI |
 | `make ppi_bank-final`, `make ppi_top-final` | a level through routing and GDS, restarting from the first stage whose inputs changed |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts |
+| `make signoff` | every level from a clean checkout to GDS with each level's routed ECO and the partition's views, then `signoff run` at both levels and the project's own scripts |
+| `make handoff` | the hand-off views after `make signoff`: both levels' GDS, netlists, sign-off SPEF and constraints, and the partition's LEF and Liberty |
 
 Link `build/` to a folder with room (for example under `/var/cache`) before a full run.
