@@ -36,8 +36,8 @@ table names another run; `runs/README.rst` has the run table and each run's reco
 | top port register skew, clock slew | 0.5 ns, 150 ps | 0.688 ns at 2 of 7 port registers; 398 ps on 251 of 3,852 clock pins | `top-signoff` | open |
 | static IR drop, top | 1.5% | 0.307% | `top-signoff` | met |
 | core_clk insertion through the hierarchy | at most 5.1 ns | 4.829 ns | `own-checks-final` | met |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.38 ns in the partition alone, 1.593 ns through the top | `bank-signoff`, `own-checks-final` | open at the top |
-| scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns; through the top 0.22 to 0.67 ns off | `own-checks-final` | open |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.42 ns in the partition alone, 1.593 ns through the top | `bank-signoff`, `own-checks-final` | open at the top |
+| scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns after its clock step; through the top 0.22 to 0.67 ns off | `own-checks-final` | open |
 | flat timing, both modes and corners | no negative slack | +0.122 ns setup, -0.098 ns hold (top endpoints only) | `own-checks-final` | open |
 | hold buffers | under 10% of cell area | 2.06% of the chip (partition 0.62%, top 5.32%) | `own-checks-final` | met |
 | idle standard-cell power | at most 15% of full load | 54.6% (35.98 of 65.91 mW) | `own-checks-final` | open |
@@ -56,9 +56,10 @@ Weaknesses found and not yet fixed:
   their clock pins, where the top's already are, and gated FIFO write sides, which is an RTL change after
   freeze and so an ECO.
 - The top's clock tree is balanced by delay cells sized from placement parasitics, which read the long
-  clock wires slower than the sign-off extraction does, so the routed registers spread 1.1 ns through the
-  hierarchy and the scheduled groups sit off their offsets. The next pass should size the padding from
-  global-route parasitics.
+  clock wires slower than the sign-off extraction does, and leaf buffers moved among their registers hang
+  on long wires from their parents, so the routed registers spread 1.6 ns through the hierarchy, some
+  clock pins exceed 150 ps and the scheduled groups sit off their offsets. The next pass should place
+  whole subtrees and size the padding from global-route parasitics.
 - The core_clk insertion through the hierarchy is close to its 5.1 ns budget, because the upper partitions'
   pins are 2.8 mm from the root on Metal2 to Metal5 and each partition adds 2.8 ns of its own.
 - A video reset that catches a walk in progress lets the walk finish; if the receiver refills that buffer
