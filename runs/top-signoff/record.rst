@@ -49,8 +49,13 @@ loads by pin object, delays all four raw resets and times the tester's inputs fo
    PASS  lvs          11 of 11 items passed, 908 s
    SIGNOFF FAIL ppi_top (not signed off): 28 passed; failed: slack, clocks; not applicable: frozen, rebuilt, faults, record
 
-Both failures are listed in ``signoff/pending`` with their figures, and a run with that list gives
-``SIGNOFF OPEN``.
+Both failures are listed in ``signoff/pending`` with their figures. The whole run at commit
+``6d53d8c``, with that list and ``runs/signoff.csv``, gives the same figures and:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN ppi_top (not signed off): 29 passed; open: slack, clocks; not applicable: frozen, rebuilt, faults
 
 =========================================  =================================================
 figure                                     value

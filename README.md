@@ -14,7 +14,7 @@ partition, `ppi_bank`, with 18 SRAM macros.
 The partition `ppi_bank` is **signed off**: `signoff run signoff/ppi_bank.toml` gives `SIGNOFF PASS` on
 its own layout (run `bank-signoff`, commit `73f0e41`). The top `ppi_top` is **not signed off**; it is
 routed to GDS with its own clock trunk, repaired by a routed ECO, and judged whole by the sign-off command,
-which leaves the items in `signoff/pending`. The RTL is frozen at commit `a471a46` (the plan's Partition
+which gives `SIGNOFF OPEN` with the misses in `signoff/pending` (run `top-signoff`). The RTL is frozen at commit `a471a46` (the plan's Partition
 outline section gives the partition's final figures). Figures come from commit `6d53d8c` unless the
 table names another run; `runs/README.rst` has the run table and each run's record.
 
@@ -31,7 +31,7 @@ table names another run; `runs/README.rst` has the run table and each run's reco
 | static IR drop, partition | 1.5% | 0.077% | `bank-signoff` | met |
 | top cells | estimate 15,000 | 23,125 logic cells | `top-synthesis` | 54% over the estimate, no function cut |
 | channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
-| top sign-off | `SIGNOFF PASS` | 28 checks pass (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them); slack and clocks missed | `top-signoff` | open |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 29 checks pass (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them); slack and clocks open | `top-signoff` | open |
 | top setup and hold | no negative slack | +0.177 ns setup; hold -0.098 ns (slow), -0.054 ns (fast) on 2 to 8 endpoints | `top-signoff` | open |
 | top port register skew, clock slew | 0.5 ns, 150 ps | 0.688 ns at 2 of 7 port registers; 398 ps on 251 of 3,852 clock pins | `top-signoff` | open |
 | static IR drop, top | 1.5% | 0.307% | `top-signoff` | met |
