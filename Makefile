@@ -51,9 +51,9 @@ ci:
 
 # every level to GDS, the sign-off command at each level, then the project's own scripts
 # The partition is signed off first, since the top's check of levels reads its verdict. Its ECO and views,
-# and the top's ECO, are stages of the flow (mk/flow.mk). The own scripts run even when a level is open,
-# and the target fails if any of them fails.
-signoff: ppi_bank-abstract ppi_top-eco
+# and the top's ECO and closure round, are stages of the flow (mk/flow.mk). The own scripts run even when a
+# level is open, and the target fails if any of them fails.
+signoff: ppi_bank-abstract ppi_top-closure
 	@failed=0; \
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) || failed=1; \
 	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) || failed=1; \
@@ -66,7 +66,7 @@ clean-signoff:
 # hand-off views for chip integration, from the signed-off layouts
 # Each level's GDS, netlist, parasitics and constraints, and the partition's abstract, go to build/handoff.
 HANDOFF = build/handoff
-TOP_LAYOUT ?= eco
+TOP_LAYOUT ?= closure
 .PHONY: handoff
 handoff:
 	@for level in $(LEVELS); do \

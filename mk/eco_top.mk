@@ -22,3 +22,22 @@ ppi_top-eco-run:
 	@$(top_eco_orfs) do-6_report do-gds > build/ppi_top/eco_final.log 2>&1 \
 	  || { tail -40 build/ppi_top/eco_final.log; exit 1; }
 	@ls build/ppi_top/results/ihp-sg13g2/ppi_top/eco/6_final.odb build/ppi_top/results/ihp-sg13g2/ppi_top/eco/6_final.gds
+
+# make ppi_top-closure-run edits the routed ECO against its own sign-off parasitics in TOP_CLOSURE_PARASITICS
+# and writes the final report and the GDS of the flow variant closure.
+TOP_CLOSURE_PARASITICS ?= build/signoff-eco/ppi_top/parasitics
+
+.PHONY: ppi_top-closure-run
+ppi_top-closure-run:
+	@test -f $(TOP_CLOSURE_PARASITICS)/typ_1p20V_25C.spef || { echo "ppi_top closure: no parasitics in $(TOP_CLOSURE_PARASITICS)"; exit 1; }
+	@mkdir -p $(foreach dir,results logs reports objects,build/ppi_top/$(dir)/ihp-sg13g2/ppi_top/closure)
+	@echo "ppi_top closure: editing variant eco into variant closure"
+	@WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=closure ECO_PARASITICS=$(abspath $(TOP_CLOSURE_PARASITICS)) \
+	  BANK_VIEWS=$(abspath $(BANK_VIEWS)) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" openroad -no_splash -exit flow/ppi_top/closure.tcl > build/ppi_top/closure_edit.log 2>&1 \
+	  || { tail -40 build/ppi_top/closure_edit.log; exit 1; }
+	@grep "^eco:" build/ppi_top/closure_edit.log
+	@echo "ppi_top closure: final report and GDS"
+	@$(subst FLOW_VARIANT=eco,FLOW_VARIANT=closure,$(top_eco_orfs)) do-6_report do-gds > build/ppi_top/closure_final.log 2>&1 \
+	  || { tail -40 build/ppi_top/closure_final.log; exit 1; }
+	@ls build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.odb build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.gds

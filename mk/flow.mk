@@ -23,6 +23,8 @@ section_final = finishing
 section_abstract = finishing
 section_parasitics = finishing
 section_eco = finishing
+section_extract = finishing
+section_closure = finishing
 
 # The platform appends the clock gate to its dont-use list. The RTL instantiates that gate, so the list is
 # given on the command line, where it replaces the platform's.
@@ -37,23 +39,30 @@ BANK_VIEWS ?= build/ppi_bank/abstract
 BANK_GDS ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.gds
 
 # input files of each stage
+# Files that an earlier stage of the same make run writes are named outright: make reads a folder once, so a
+# wildcard would miss them in a run from a clean checkout.
+BANK_VIEW_FILES = $(addprefix $(BANK_VIEWS)/,ppi_bank.lef ppi_bank_fast.lib ppi_bank_slow.lib ppi_bank_typ.lib)
 flow_rtl_ppi_bank = ppi_pkg.sv ppi_bank.sv ppi_bank_*.sv ppi_clock_gate.sv ppi_sync.sv
 flow_rtl_ppi_top = *.sv
 flow_inputs_synth = $(wildcard $(addprefix $(or $(RTL_DIR),rtl)/,$(flow_rtl_$(1))) constraints/$(1)*.sdc flow/lib/blackbox_params.tcl)
-flow_inputs_floorplan = $(if $(filter ppi_top,$(1)),$(wildcard $(BANK_VIEWS)/*)) $(wildcard flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan_replace.tcl flow/lib/rows.tcl \
+flow_inputs_floorplan = $(if $(filter ppi_top,$(1)),$(BANK_VIEW_FILES)) $(wildcard flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan_replace.tcl flow/lib/rows.tcl \
   flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/clock_roots.tcl flow/$(1)/rows.tcl flow/$(1)/pdn.tcl flow/$(1)/blocks.mk)
 flow_inputs_place = $(wildcard flow/lib/scan_stitch.tcl flow/lib/connect.tcl flow/$(1)/place.tcl)
 flow_inputs_cts = $(wildcard flow/lib/clock*.tcl flow/lib/skew_report.tcl flow/$(1)/clock*.tcl flow/$(1)/legalize.tcl \
   constraints/skew_schedule.tcl constraints/$(1)*.sdc)
 flow_inputs_route = $(wildcard $(if $(filter ppi_top,$(1)),flow/lib/partition_antennas.tcl) flow/$(1)/route*.tcl flow/$(1)/legalize.tcl)
-flow_inputs_final = $(wildcard flow/lib/final*.tcl flow/$(1)/final.tcl $(if $(filter ppi_top,$(1)),$(BANK_GDS)))
+flow_inputs_final = $(wildcard flow/lib/final*.tcl flow/$(1)/final.tcl) $(if $(filter ppi_top,$(1)),$(BANK_GDS))
 flow_inputs_parasitics = $(wildcard signoff/$(1)*.toml constraints/$(1)*.sdc)
 flow_inputs_eco = $(wildcard flow/$(1)/eco.tcl flow/lib/eco_procs.tcl $(if $(filter ppi_top,$(1)),mk/eco_top.mk,mk/eco.mk))
 flow_inputs_abstract = $(wildcard flow/lib/abstract.tcl)
+flow_inputs_extract = $(flow_inputs_parasitics)
+flow_inputs_closure = $(wildcard flow/$(1)/closure.tcl flow/$(1)/clock_pad.tcl flow/lib/eco_procs.tcl flow/lib/clock_procs.tcl \
+  mk/eco_top.mk)
 
 # command of each stage
 # Each level's ECO reads the sign-off parasitics of the flow's layout. The partition's views are written
-# from its ECO's layout with the sign-off parasitics of each corner, one session for each corner.
+# from its ECO's layout with the sign-off parasitics of each corner, one session for each corner. The top
+# then has a closure round, a second ECO against the sign-off parasitics of the first one's layout.
 flow_results = build/$(1)/results/ihp-sg13g2/$(1)/base
 flow_run = $(call orfs,$(1)) $(orfs_$(2))
 BANK_SIGNOFF_ECO = build/signoff-eco/ppi_bank
@@ -61,6 +70,9 @@ flow_run_parasitics = signoff run signoff/$(1).toml -D layout=base -j $(NUM_CORE
   --out build/signoff-base/$(1)
 flow_run_eco = $(MAKE) --no-print-directory $(1)-eco-run ECO_PARASITICS=build/signoff-base/$(1)/parasitics \
   TOP_ECO_PARASITICS=build/signoff-base/$(1)/parasitics
+flow_run_extract = signoff run signoff/$(1).toml -D layout=eco -j $(NUM_CORES) --only parasitics \
+  --out build/signoff-eco/$(1)
+flow_run_closure = $(MAKE) --no-print-directory $(1)-closure-run TOP_CLOSURE_PARASITICS=build/signoff-eco/$(1)/parasitics
 flow_run_abstract = signoff run signoff/ppi_bank.toml -j $(NUM_CORES) --only parasitics --out $(BANK_SIGNOFF_ECO) && \
   for corner in slow fast typ; do \
     ABSTRACT_DB=build/$(1)/results/ihp-sg13g2/$(1)/eco/6_final.odb ABSTRACT_CORNER=$$$$corner \
@@ -98,6 +110,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),final,route)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),parasitics,final)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),eco,parasitics)))
 $(eval $(call flow_stage,ppi_bank,abstract,eco))
+$(eval $(call flow_stage,ppi_top,extract,eco))
+$(eval $(call flow_stage,ppi_top,closure,extract))
 
 # partition views from placement
 # They let the top start before the partition is routed. Figures that rest on them are estimates.
@@ -163,4 +177,4 @@ ppi_bank-skew ppi_top-skew: %-skew:
 # TopMetal2 spacing of the top's layout
 .PHONY: ppi_top-tm2
 ppi_top-tm2:
-	@$(PYTHON_EXE) scripts/check_tm2_spacing.py build/ppi_top/results/ihp-sg13g2/ppi_top/$(or $(TM2_LAYOUT),eco)/6_final.gds
+	@$(PYTHON_EXE) scripts/check_tm2_spacing.py build/ppi_top/results/ihp-sg13g2/ppi_top/$(or $(TM2_LAYOUT),closure)/6_final.gds

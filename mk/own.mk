@@ -78,7 +78,7 @@ own-scan-shift:
 
 # TopMetal2 spacing of the top's GDS
 # The partitions draw nothing on TopMetal2, and the top's GDS holds their layouts too.
-OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/eco/6_final.gds
+OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.gds
 own-tm2-spacing:
 	@mkdir -p $(OWN_BUILD)
 	@failed=0; for gds in $(OWN_GDS); do \

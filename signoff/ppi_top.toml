@@ -3,10 +3,11 @@ include = "signoff/ppi_top.limits.toml"
 design = "designs/ppi_top.json"
 patience = 4
 
-# The signed-off layout is the routed ECO's; -D layout=base judges the flow's own result, whose parasitics
-# the ECO reads.
+# The signed-off layout is the closure round's, a second routed ECO; -D layout=base judges the flow's own
+# result, whose parasitics the first ECO reads, and -D layout=eco the first ECO's, whose parasitics the
+# closure round reads.
 [vars]
-layout = "eco"
+layout = "closure"
 
 [files]
 synth = "build/ppi_top/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v"

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_LIB)/clock_procs.tcl
 source $::env(BLOCK_DIR)/clock_pad.tcl
+source $::env(BLOCK_DIR)/legalize.tcl
 set ::skew_inserted 0
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -44,44 +45,95 @@ puts "clock: partition trunk to [dict size $heights] heights at x $trunk_x"
 repair_clock_wires
 detailed_placement
 
-# put each leaf buffer among its registers
-# Moving the tree off the partitions and repairing its long wires leaves some leaf buffers at the foot of
-# the spine, a millimetre from the registers they drive, whose clock edges then take 0.6 ns. Each buffer
-# that drives only registers goes to the placed cell nearest their middle.
-set spots {}
-set count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
-  if {[incr count] % 4 == 0} { lappend spots [$inst getLocation] }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+# place each branch of the tree among its loads
+# Moving the tree off the partitions and repairing its long wires leaves some branches at the foot of the
+# spine, a millimetre from the registers they drive, whose clock edges then take 0.3 to 0.6 ns. The tree
+# builder also hangs dummy loads on some buffers. Leaves go first: each tree buffer whose loads are only
+# register clock pins and dummy loads goes to the placed cell nearest its registers' middle, and loses its
+# dummy loads. Then each tree buffer whose loads are only placed tree buffers and registers follows them,
+# level by level, so that the long wire runs once, above the branch, rather than to every leaf. Root
+# drivers, the partition trunk and the schedule's cells stay where they are.
+proc tree_buffer {inst} {
+  set name [$inst getName]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
+  if {[string match clock_root_* $name] || [string match clock_trunk_* $name] || [string match *skew_* $name]} { return 0 }
   set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] ne "CLK"} { set xs {}; break }
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {![llength $xs]} continue
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  lassign [$inst getLocation] from_x from_y
-  if {abs($from_x - $x) + abs($from_y - $y) < 100 * $units} continue
-  set best ""
-  foreach spot $spots {
-    set distance [expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$spot] }
-  }
-  $inst setLocation [lindex $best 1] [lindex $best 2]
-  incr moved
+  expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}
 }
-puts "clock: $moved leaf buffers moved among their registers"
+
+# split the leaves whose registers lie far apart
+# A gated branch with few registers, or a cluster along the spine, can spread one leaf's registers over a
+# millimetre; its buffer then drives them through a long wire whose edges break the clock slew limit at the
+# far registers. Each leaf whose registers span more than 200 um gets a buf_8 for each group of them within
+# 200 um, at the group's middle, and is then placed with the rest of the tree.
+set clustered 0
+foreach inst [$block getInsts] {
+  if {![tree_buffer $inst]} continue
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm X] getNet] getName]] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} { set loads {}; break }
+    lappend loads $pin
+  }
+  if {[llength $loads] < 2} continue
+  set groups [spatial_groups $loads 200.0]
+  if {[llength $groups] < 2} continue
+  foreach group $groups {
+    lassign $group members x y
+    insert_ahead sg13g2_buf_8 [get_full_name [get_nets -of_objects [lindex $members 0]]] $members clock_cluster_$::skew_inserted [list $x $y]
+    [[sta::sta_to_db_pin [lindex $members 0]] getNet] setSigType CLOCK
+    incr clustered
+  }
+}
+puts "clock: $clustered register groups of spread leaves buffered"
+
+set spots [placed_spots 4]
+set placed {}
+set moved 0
+set dummies 0
+for {set level 0} {$level < 12} {incr level} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]] || ![tree_buffer $inst]} continue
+    set xs {}
+    set ys {}
+    set loose {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set term [[$iterm getMTerm] getName]
+      if {[string match clkload* [$load getName]]} {
+        lappend loose $load
+        continue
+      }
+      if {!($term eq "CLK" && ![[$load getMaster] isBlock]) && !($term eq "A" && [dict exists $placed [$load getName]])} {
+        set xs {}
+        break
+      }
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    lappend found [list $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $loose]
+  }
+  if {![llength $found]} break
+  foreach entry $found {
+    lassign $entry inst x y loose
+    dict set placed [$inst getName] 1
+    lassign [$inst getLocation] from_x from_y
+    if {abs($from_x - $x) + abs($from_y - $y) < 100 * $units} continue
+    foreach load $loose {
+      odb::dbInst_destroy $load
+      incr dummies
+    }
+    move_to_nearest $inst $spots $x $y
+    incr moved
+  }
+  puts "clock: level $level, [llength $found] tree buffers placed"
+}
+puts "clock: $moved tree buffers moved among their loads, $dummies dummy loads removed"
 detailed_placement
 
 # Port budgets count from the mean register arrival once the tree exists, so the constraints are read again.

@@ -32,6 +32,35 @@ proc paddable_input {inst} {
   return $input
 }
 
+# groups of pins whose places lie at most span microns apart along the longer side of their box, each as
+# {pins x y} with the group's middle in microns
+proc spatial_groups {pins span} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set places {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend places [list $pin [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  }
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set groups {}
+  set group {}
+  foreach place [lsort -real -index $axis $places] {
+    if {[llength $group] && [lindex $place $axis] - [lindex $group 0 $axis] > $span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $place
+  }
+  lappend groups $group
+  lmap group $groups {
+    list [lmap place $group {lindex $place 0}] \
+      [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}] \
+      [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 2}]] / [llength $group]}]
+  }
+}
+
 # delay cells ahead of one pin: 0.65 ns cells for the bulk, then 0.25 ns cells, counted short at the slow
 # corner so that a round never passes the target
 proc pad_ahead {pin delay prefix} {
@@ -118,7 +147,8 @@ proc pad_registers {clock target offsets} {
 
     # split early registers off their buffer
     # The tree builder hangs some registers on a buffer that also drives later leaves. Where no cell is left
-    # to delay, the early registers of each such buffer get a buffer of their own, which the next round delays.
+    # to delay, the early registers of each such buffer get a buffer of their own for each group of them
+    # within 200 um, at the group's middle, which the next round delays.
     if {!$padded} {
       if {!$early || $split} return
       set groups {}
@@ -128,11 +158,12 @@ proc pad_registers {clock target offsets} {
         if {$want < 0.25 || $driver eq ""} continue
         dict lappend groups [[[dict get $iterms $name] getNet] getName] [dict get $pins $name]
       }
-      set units [$block getDbUnitsPerMicron]
       dict for {net loads} $groups {
-        lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found x y
-        insert_ahead [expr {[llength $loads] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_2"}] $net $loads skew_split_$::skew_inserted \
-          [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+        foreach group [spatial_groups $loads 200.0] {
+          lassign $group members x y
+          insert_ahead [expr {[llength $members] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] $net $members \
+            skew_split_$::skew_inserted [list $x $y]
+        }
       }
       puts "clock: $clock round $round, early registers of [dict size $groups] buffers split off"
       set split 1

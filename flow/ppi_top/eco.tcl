@@ -60,7 +60,7 @@ puts "eco: $buffered RAM outputs buffered"
 
 # split the clock buffers over the fanout limit
 # A tree buffer that drives more than the Liberty's eight loads gets a buffer for each group of up to
-# eight loads, taken in order along the row, at the group's middle.
+# eight loads, taken in order along the longer side of their box, at the group's middle.
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
@@ -74,7 +74,10 @@ foreach net [$block getNets] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     lappend loads [list $x $y $pin]
   }
-  set loads [lsort -integer -index 0 $loads]
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($units)}]
@@ -106,9 +109,10 @@ set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {vid_t* pix_tready ri
 
 # estimate the edited nets
 # The sign-off parasitics stay on every net that was not touched. Nets at the new cells get placement
-# estimates, and so do the nets that the repairs below change.
+# estimates, and so do the nets that the repairs below change. A new cell takes the hierarchy of the loads
+# it drives, so the names are matched at every level.
 est::set_parasitics_src placement
-foreach cell [get_cells {ram_output_buffer_* clock_split_* *_reset_delay}] {
+foreach cell [get_cells -hierarchical {ram_output_buffer_* clock_split_* *_reset_delay}] {
   foreach net [get_nets -of_objects [get_pins -of_objects $cell]] {
     est::estimate_parasitic_net $net
   }

@@ -1,0 +1,169 @@
+# Top level closure round
+# A second routed ECO, on the first one's layout and the sign-off extraction of it. The first round judged
+# its edits on placement estimates of the nets it changed; this one sees those nets as routed, and mends what
+# they left: clock pins over the sign-off slew limit, drivers over their capacitance limit, port registers
+# away from their clock's mean arrival, and hold. Every net that no edit touches keeps its sign-off
+# parasitics.
+
+set work_home $::env(WORK_HOME)
+set base $work_home/results/ihp-sg13g2/ppi_top/eco
+set variant $work_home/results/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)
+set parasitics $::env(ECO_PARASITICS)
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set bank_views $::env(BANK_VIEWS)
+set_thread_count $::env(NUM_CORES)
+file mkdir $variant
+
+# the sign-off corners: slow and fast for timing, typical for the clock slew limit
+define_corners slow fast typ
+foreach {corner std sram spef} {
+  slow slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C
+  typ typ_1p20V_25C typ_1p20V_25C typ_1p20V_25C
+} {
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$std.lib
+  read_liberty -corner $corner $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram.lib
+  read_liberty -corner $corner $bank_views/ppi_bank_$corner.lib
+}
+read_db $base/6_final.odb
+foreach {corner spef} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} {
+  read_spef -corner $corner $parasitics/$spef.spef
+}
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+set ::ppi_mode flow
+source constraints/ppi_top.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set typ [sta::find_scene typ]
+source flow/lib/eco_procs.tcl
+source flow/lib/clock_procs.tcl
+source flow/ppi_top/clock_pad.tcl
+set ::skew_inserted 0
+eco_begin
+
+# worst transition at a pin at the typical corner, in ns
+proc typical_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $::typ] max 0 6])}]
+  }
+  return $worst
+}
+
+# place of a pin in microns
+proc pin_place {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  list [expr {$x / double($::units)}] [expr {$y / double($::units)}]
+}
+
+# clock pins over the slew limit
+# Sign-off holds register clock pins to 150 ps at the typical corner. Each clock net with a pin above 135 ps
+# gets a buf_8 for each group of its register pins that lie within 150 um of one another, at the group's
+# middle, so that the long wire ends at a buffer input, which the limit does not cover.
+set nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[typical_slew $pin] <= 0.135} continue
+  dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set split 0
+dict for {net over} $nets {
+  set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  foreach group [spatial_groups $loads 150.0] {
+    lassign $group members x y
+    insert_buffer -net $net -load_pins $members -buffer_cell sg13g2_buf_8 \
+      -buffer_name clock_slew_$split -net_name clock_slew_$split -location [list $x $y]
+    incr split
+  }
+}
+puts "eco: [dict size $nets] clock nets over the slew limit, $split buffers"
+
+# estimate the edited nets
+# A new cell takes the hierarchy of the loads it drives, so the names are matched at every level.
+est::set_parasitics_src placement
+proc estimate_cells {pattern} {
+  foreach cell [get_cells -quiet -hierarchical $pattern] {
+    foreach net [get_nets -of_objects [get_pins -of_objects $cell]] {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+estimate_cells clock_slew_*
+
+# drivers near their capacitance limit
+# The routed capacitance of a long data net can pass the Liberty limit of its driver where the flow's
+# estimates kept it under. repair_design, with a 10% margin and long wires left alone, buffers or sizes
+# exactly those drivers; every other net keeps its sign-off parasitics.
+report_check_types -max_capacitance -violators
+repair_design -max_wire_length 5000 -cap_margin 10
+
+# port registers to their clock's mean arrival
+# Sign-off holds every register on a port path to within 0.5 ns of its clock's mean arrival at each corner.
+# The port registers are those that launch to an output and those whose data input an input reaches; the
+# test inputs, held by case analysis in each mode, and the raw resets, bounded apart, are left out. A port
+# register that arrives more than 0.3 ns early at the slow corner gets a buf_4 of its own near its clock pin
+# and delay cells ahead of it for its lag, counted short, a round at a time; one that is late is only
+# reported.
+set port_registers {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {core_clk vid_clk pix_clk ring_clk scan_clk scan_en test_mode} || [string match *_rst_n $name]} continue
+  foreach pin [get_fanout -from $port -endpoints_only] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getMTerm] getName] ne "D"} continue
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach port [all_outputs] {
+  foreach cell [get_fanin -to $port -startpoints_only -only_cells] { dict set port_registers [get_full_name $cell] 1 }
+}
+puts "eco: [dict size $port_registers] port registers"
+set padded 0
+for {set round 0} {$round < 4} {incr round} {
+  set delayed 0
+  foreach clock {core_clk vid_clk pix_clk ring_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [expr {[dict get $means slow] * 1e9}]
+    dict for {pin corners} $pins {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {![dict exists $port_registers $cell]} continue
+      set offset [expr {[dict get $corners slow] * 1e9 - $mean}]
+      if {abs($offset) > 0.3} {
+        puts [format "eco: %s port register %s at %+.3f ns from the mean, round %d" $clock $cell $offset $round]
+      }
+      if {$offset >= -0.3} continue
+      set net [get_nets -of_objects $pin]
+      set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+      if {![string match port_skew_* [get_name $driver]]} {
+        insert_buffer -net [get_full_name $net] -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+          -buffer_name port_skew_$padded -net_name port_skew_$padded -location [pin_place $pin]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        incr padded
+      }
+      incr padded [pad_ahead [get_pins -of_objects $driver -filter "direction == input"] [expr {-$offset}] port_delay]
+      incr delayed
+    }
+  }
+  estimate_cells port_*
+  if {!$delayed} break
+}
+
+# repair setup and hold
+# Hold is repaired to 0.08 ns, since the nets that these edits and the repair add are still estimates.
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.08
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+eco_finish $work_home $base $variant
