@@ -159,14 +159,17 @@ ci-flow: ppi_bank-place
 	@tail -1 build/ppi_top/early.log
 
 # layout pictures
-# make ppi_bank-picture STAGE=3_place writes build/pictures/ppi_bank_3_place.png
+# make ppi_bank-picture STAGE=3_place writes build/pictures/ppi_bank_base_3_place.png; VARIANT names another
+# flow variant (eco, closure) and CLOCK=1 draws the clock nets' flight lines over the cells.
 STAGE ?= 3_place
+VARIANT ?= base
+picture_name = $*_$(VARIANT)_$(STAGE)$(if $(CLOCK),_clock)
 .PHONY: ppi_bank-picture ppi_top-picture
 ppi_bank-picture ppi_top-picture: %-picture:
 	@mkdir -p build/pictures
-	@PICTURE_DB=$(call flow_results,$*)/$(STAGE).odb PICTURE_BOXES=build/pictures/$*_$(STAGE).txt \
-	  openroad -no_splash -exit flow/lib/picture.tcl > build/pictures/$*_$(STAGE).log 2>&1
-	@$(PYTHON_EXE) flow/lib/picture.py build/pictures/$*_$(STAGE).txt build/pictures/$*_$(STAGE).png
+	@PICTURE_DB=build/$*/results/ihp-sg13g2/$*/$(VARIANT)/$(STAGE).odb PICTURE_BOXES=build/pictures/$(picture_name).txt \
+	  PICTURE_CLOCK=$(CLOCK) openroad -no_splash -exit flow/lib/picture.tcl > build/pictures/$(picture_name).log 2>&1
+	@$(PYTHON_EXE) flow/lib/picture.py build/pictures/$(picture_name).txt build/pictures/$(picture_name).png
 
 # skew schedule against the built tree
 .PHONY: ppi_bank-skew ppi_top-skew

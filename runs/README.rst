@@ -209,3 +209,11 @@ signed off. A dash means the run did not reach that stage.
      - \-
      - \-
      - register spread 1.593 ns, idle ratio 54.6%
+   * - ``top-closure``
+     - tree among its loads, closure round, sign-off (``SIGNOFF PASS``)
+     - +0.233 (sign-off)
+     - 0
+     - +0.128 / +0.080 (sign-off); +0.075 in shift mode
+     - 0
+     - 0 markers, LVS clean
+     - 522,808 um2 cells, clock slew 66.5 ps, register spread 0.964 ns, idle ratio 55.8%

@@ -2,6 +2,7 @@
 
 # Run in openroad with PICTURE_DB and PICTURE_BOXES. Writes one line a shape: the group, then the box in um.
 # Cells are grouped by their top-level instance, macros and partitions by name, and supply straps above the rails by layer.
+# With PICTURE_CLOCK set, each clock net adds a flight line from its driver to each load, as two thin boxes.
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 proc box_line {group box} {
@@ -35,5 +36,28 @@ foreach net [$block getNets] {
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   puts $out [box_line pin [$bterm getBBox]]
+}
+if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) ne ""} {
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set half 1.5
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x0 y0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x1 y1
+      set xa [expr {min($x0, $x1) / $units}]
+      set xb [expr {max($x0, $x1) / $units}]
+      set ya [expr {min($y0, $y1) / $units}]
+      set yb [expr {max($y0, $y1) / $units}]
+      puts $out [format "clock %.2f %.2f %.2f %.2f" $xa [expr {$y0 / $units - $half}] $xb [expr {$y0 / $units + $half}]]
+      puts $out [format "clock %.2f %.2f %.2f %.2f" [expr {$x1 / $units - $half}] $ya [expr {$x1 / $units + $half}] $yb]
+    }
+  }
 }
 close $out

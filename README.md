@@ -7,23 +7,26 @@ in SRAM. The image is streamed to the display controller in raster order, four p
 in IHP SG13G2 for a 100 MHz core clock as one top level, `ppi_top`, and four placements of one hardened
 partition, `ppi_bank`, with 18 SRAM macros.
 
-<img src="runs/top-signoff/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
+<img src="runs/top-closure/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
 
 ## Status
 
-The partition `ppi_bank` is **signed off**: `signoff run signoff/ppi_bank.toml` gives `SIGNOFF PASS` on
-its own layout (run `bank-signoff`, commit `73f0e41`). The top `ppi_top` is **not signed off**; it is
-routed to GDS with its own clock trunk, repaired by a routed ECO, and judged whole by the sign-off command,
-which gives `SIGNOFF OPEN` with the misses in `signoff/pending` (run `top-signoff`). The RTL is frozen at commit `a471a46` (the plan's Partition
-outline section gives the partition's final figures). Figures come from commit `6d53d8c` unless the
-table names another run; `runs/README.rst` has the run table and each run's record.
+Both levels are **signed off**. The partition `ppi_bank` gives `SIGNOFF PASS` on its own layout (run
+`bank-signoff`, commit `73f0e41`), and the top `ppi_top` gives `SIGNOFF PASS` on its layout after the
+closure round (run `top-closure`, commit `8eaa083`), with the partition's views and GDS. The project's own
+scripts still find open items, listed in the table and in `signoff/pending`: skew through the hierarchy,
+the scheduled groups and the idle power ratio. Both runs were made stage by stage in the working build
+folder; `make signoff` has not yet run to its end from a clean checkout (the partition's stages, rebuilt
+there, gave byte-identical netlists, DEF and views). The RTL is frozen at commit `a471a46` (the plan's Partition outline section gives the
+partition's final figures). Figures come from the run and commit that the table names; `runs/README.rst`
+has the run table and each run's record.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `bank-signoff`, `top-signoff` | met |
-| bench at both levels | 12 runs pass | 12 of 12, with the partition's pin testbench too | `bank-signoff`, `top-signoff` | met |
-| coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `top-signoff` | met |
-| mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `top-signoff` | met |
+| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `bank-signoff`, `top-closure` | met |
+| bench at both levels | 12 runs pass | 12 of 12, with the partition's pin testbench too | `bank-signoff`, `top-closure` | met |
+| coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `top-closure` | met |
+| mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `top-closure` | met |
 | mutants (partition draw) | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `bank-signoff` | met |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `bank-signoff` | met |
 | partition setup and hold | no negative slack | +0.255 ns setup, +0.062 ns hold (fast) | `bank-signoff` | met |
@@ -31,19 +34,19 @@ table names another run; `runs/README.rst` has the run table and each run's reco
 | static IR drop, partition | 1.5% | 0.077% | `bank-signoff` | met |
 | top cells | estimate 15,000 | 23,125 logic cells | `top-synthesis` | 54% over the estimate, no function cut |
 | channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 29 checks pass (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them); slack and clocks open | `top-signoff` | open |
-| top setup and hold | no negative slack | +0.177 ns setup; hold -0.098 ns (slow), -0.054 ns (fast) on 2 to 8 endpoints | `top-signoff` | open |
-| top port register skew, clock slew | 0.5 ns, 150 ps | 0.688 ns at 2 of 7 port registers; 398 ps on 251 of 3,852 clock pins | `top-signoff` | open |
-| static IR drop, top | 1.5% | 0.307% | `top-signoff` | met |
-| core_clk insertion through the hierarchy | at most 5.1 ns | 4.829 ns | `own-checks-final` | met |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.42 ns in the partition alone, 1.593 ns through the top | `bank-signoff`, `own-checks-final` | open at the top |
-| scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns after its clock step; through the top 0.22 to 0.67 ns off | `own-checks-final` | open |
-| flat timing, both modes and corners | no negative slack | +0.122 ns setup, -0.098 ns hold (top endpoints only) | `own-checks-final` | open |
-| hold buffers | under 10% of cell area | 2.06% of the chip (partition 0.62%, top 5.32%) | `own-checks-final` | met |
-| idle standard-cell power | at most 15% of full load | 54.6% (35.98 of 65.91 mW) | `own-checks-final` | open |
-| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `own-checks-final` | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them) | `top-closure` | met |
+| top setup and hold | no negative slack | +0.233 ns setup, +0.075 ns hold (fast, shift mode) | `top-closure` | met |
+| top port register skew, clock slew | 0.5 ns, 150 ps | 0.286 ns (core_clk, slow); 66.5 ps worst of 3,852 clock pins | `top-closure` | met |
+| static IR drop, top | 1.5% | 0.126% | `top-closure` | met |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 4.623 ns | `top-closure` (own scripts) | met |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.42 ns in the partition alone, 0.964 ns through the top | `bank-signoff`, `top-closure` (own scripts) | open at the top |
+| scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns after its clock step; through the top 0.21 to 0.89 ns off | `top-closure` (own scripts) | open |
+| flat timing, both modes and corners | no negative slack | +0.233 ns setup, +0.043 ns hold | `top-closure` (own scripts) | met |
+| hold buffers | under 10% of cell area | 1.17% of the chip (partition 0.62%, top 2.48%) | `top-closure` (own scripts) | met |
+| idle standard-cell power | at most 15% of full load | 55.8% (33.48 of 59.97 mW) | `top-closure` (own scripts) | open |
+| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-closure` (own scripts) | met |
 | four-state reset simulation | no unknown control output | none | `make reset-x` | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation in 129 lines | `own-checks-final` | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-closure` (own scripts) | met |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
 above 10,000 cells; on an earlier partition layout their latch-up rules ran over two hours without an end,
@@ -55,11 +58,11 @@ Weaknesses found and not yet fixed:
   (running by design) and the partitions' ungated input FIFOs. Meeting 15% needs the partitions' gates at
   their clock pins, where the top's already are, and gated FIFO write sides, which is an RTL change after
   freeze and so an ECO.
-- The top's clock tree is balanced by delay cells sized from placement parasitics, which read the long
-  clock wires slower than the sign-off extraction does, and leaf buffers moved among their registers hang
-  on long wires from their parents, so the routed registers spread 1.6 ns through the hierarchy, some
-  clock pins exceed 150 ps and the scheduled groups sit off their offsets. The next pass should place
-  whole subtrees and size the padding from global-route parasitics.
+- The top's clock tree is balanced by delay cells sized from placement estimates whose clock wire figures
+  put registers behind long wires up to 1.0 ns later than the sign-off extraction does, so the routed
+  registers spread 0.96 ns through the hierarchy and the scheduled groups sit off their offsets. The
+  figures measured against the extraction are in `runs/top-closure`; the tree step of the next pass uses
+  them.
 - The core_clk insertion through the hierarchy is close to its 5.1 ns budget, because the upper partitions'
   pins are 2.8 mm from the root on Metal2 to Metal5 and each partition adds 2.8 ns of its own.
 - A video reset that catches a walk in progress lets the walk finish; if the receiver refills that buffer
@@ -108,7 +111,8 @@ with a line `ci: N passed, M failed`.
 | `make cases` | the reference model's case files and the recursion error check |
 | `make model` | the combining buffer's Murphi models (rumur), outside CI |
 | `make ppi_bank-final`, `make ppi_top-final` | a level through routing and GDS, restarting from the first stage whose inputs changed |
-| `make signoff` | every level from a clean checkout to GDS with each level's routed ECO and the partition's views, then `signoff run` at both levels and the project's own scripts |
+| `make signoff` | every level from a clean checkout to GDS with each level's routed ECO, the top's closure round and the partition's views, then `signoff run` at both levels and the project's own scripts |
+| `make ppi_top-picture VARIANT=closure STAGE=6_final CLOCK=1` | a layout picture by unit, with the clock nets' flight lines, in `build/pictures` |
 | `make handoff` | the hand-off views after `make signoff`: both levels' GDS, netlists, sign-off SPEF and constraints, and the partition's LEF and Liberty |
 
 Link `build/` to a folder with room (for example under `/var/cache`) before a full run.
