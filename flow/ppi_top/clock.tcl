@@ -7,6 +7,15 @@ set ::skew_inserted 0
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# clock wires as the router lays them
+# The platform estimates a clock wire at 2.49 ohm and 0.145 fF a micron, near Metal2. The routed top lays
+# its clock nets 42% on Metal4, 29% on Metal2, 26% on Metal3 and 3% on Metal5, and its long runs up the spine
+# on Metal4 (0.63 ohm a micron). Against the sign-off extraction of the routed top (run top-closure), the
+# platform's figures put the top's registers 0.30 ns late on average and up to 1.0 ns late behind long wires,
+# so padding sized from them left those registers early; 0.6 ohm and 0.169 fF a micron put every register
+# within 0.15 ns of the extraction (0.036 ns standard deviation) and the partition pins within 0.06 ns.
+set_wire_rc -clock -resistance 0.6e-3 -capacitance 1.69e-4
+
 # join the held pins and drive the roots
 join_held_pins
 estimate_parasitics -placement
