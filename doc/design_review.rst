@@ -121,7 +121,7 @@ Findings
        depth.
      - Placed and final timing of the hit loop at the slow corner, and the
        skew schedule report at both corners (no bench run): ``bank-signoff``
-       and ``own-checks-final``.
+       and ``top-calibrated``.
    * - 9
      - A committed new origin is applied to conversion at the next spoke
        boundary while the readout is mid-frame. The spokes drawn with it write

@@ -217,3 +217,11 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 markers, LVS clean
      - 522,808 um2 cells, clock slew 66.5 ps, register spread 0.964 ns, idle ratio 55.8%
+   * - ``top-calibrated``
+     - tree padded on the calibrated clock wire estimate, sign-off (``SIGNOFF PASS``)
+     - +0.406 (sign-off)
+     - 0
+     - +0.123 / +0.071 (sign-off); +0.047 in shift mode
+     - 0
+     - 0 markers, LVS clean
+     - 517,168 um2 cells, clock slew 126.9 ps, register spread 0.842 ns, idle ratio 55.8%

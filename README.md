@@ -7,13 +7,13 @@ in SRAM. The image is streamed to the display controller in raster order, four p
 in IHP SG13G2 for a 100 MHz core clock as one top level, `ppi_top`, and four placements of one hardened
 partition, `ppi_bank`, with 18 SRAM macros.
 
-<img src="runs/top-closure/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
+<img src="runs/top-calibrated/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
 
 ## Status
 
 Both levels are **signed off**. The partition `ppi_bank` gives `SIGNOFF PASS` on its own layout (run
 `bank-signoff`, commit `73f0e41`), and the top `ppi_top` gives `SIGNOFF PASS` on its layout after the
-closure round (run `top-closure`, commit `8eaa083`), with the partition's views and GDS. The project's own
+closure round (run `top-calibrated`, commit `2b0f7ad`), with the partition's views and GDS. The project's own
 scripts still find open items, listed in the table and in `signoff/pending`: skew through the hierarchy,
 the scheduled groups and the idle power ratio. Both runs were made stage by stage in the working build
 folder; `make signoff` has not yet run to its end from a clean checkout (the partition's stages, rebuilt
@@ -23,10 +23,10 @@ has the run table and each run's record.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `bank-signoff`, `top-closure` | met |
-| bench at both levels | 12 runs pass | 12 of 12, with the partition's pin testbench too | `bank-signoff`, `top-closure` | met |
-| coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `top-closure` | met |
-| mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `top-closure` | met |
+| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `bank-signoff`, `top-calibrated` | met |
+| bench at both levels | 12 runs pass | 12 of 12, with the partition's pin testbench too | `bank-signoff`, `top-calibrated` | met |
+| coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `top-calibrated` | met |
+| mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `top-calibrated` | met |
 | mutants (partition draw) | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `bank-signoff` | met |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `bank-signoff` | met |
 | partition setup and hold | no negative slack | +0.255 ns setup, +0.062 ns hold (fast) | `bank-signoff` | met |
@@ -34,19 +34,19 @@ has the run table and each run's record.
 | static IR drop, partition | 1.5% | 0.077% | `bank-signoff` | met |
 | top cells | estimate 15,000 | 23,125 logic cells | `top-synthesis` | 54% over the estimate, no function cut |
 | channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them) | `top-closure` | met |
-| top setup and hold | no negative slack | +0.233 ns setup, +0.075 ns hold (fast, shift mode) | `top-closure` | met |
-| top port register skew, clock slew | 0.5 ns, 150 ps | 0.286 ns (core_clk, slow); 66.5 ps worst of 3,852 clock pins | `top-closure` | met |
-| static IR drop, top | 1.5% | 0.126% | `top-closure` | met |
-| core_clk insertion through the hierarchy | at most 5.1 ns | 4.623 ns | `top-closure` (own scripts) | met |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.42 ns in the partition alone, 0.964 ns through the top | `bank-signoff`, `top-closure` (own scripts) | open at the top |
-| scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns after its clock step; through the top 0.21 to 0.89 ns off | `top-closure` (own scripts) | open |
-| flat timing, both modes and corners | no negative slack | +0.233 ns setup, +0.043 ns hold | `top-closure` (own scripts) | met |
-| hold buffers | under 10% of cell area | 1.17% of the chip (partition 0.62%, top 2.48%) | `top-closure` (own scripts) | met |
-| idle standard-cell power | at most 15% of full load | 55.8% (33.48 of 59.97 mW) | `top-closure` (own scripts) | open |
-| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-closure` (own scripts) | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them) | `top-calibrated` | met |
+| top setup and hold | no negative slack | +0.406 ns setup, +0.047 ns hold (fast, shift mode) | `top-calibrated` | met |
+| top port register skew, clock slew | 0.5 ns, 150 ps | 0.173 ns (core_clk, slow); 126.9 ps worst of 3,852 clock pins | `top-calibrated` | met |
+| static IR drop, top | 1.5% | 0.151% | `top-calibrated` | met |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 4.400 ns | `top-calibrated` (own scripts) | met |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.42 ns in the partition alone, 0.842 ns through the top | `bank-signoff`, `top-calibrated` (own scripts) | open at the top |
+| scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns after its clock step; through the top 0.29 to 0.58 ns off | `top-calibrated` (own scripts) | open |
+| flat timing, both modes and corners | no negative slack | +0.255 ns setup, +0.001 ns hold (shift mode, fast) | `top-calibrated` (own scripts) | met, hold with no margin |
+| hold buffers | under 10% of cell area | 0.88% of the chip (partition 0.62%, top 1.52%) | `top-calibrated` (own scripts) | met |
+| idle standard-cell power | at most 15% of full load | 55.8% (33.42 of 59.84 mW) | `top-calibrated` (own scripts) | open |
+| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-calibrated` (own scripts) | met |
 | four-state reset simulation | no unknown control output | none | `make reset-x` | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-closure` (own scripts) | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-calibrated` (own scripts) | met |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
 above 10,000 cells; on an earlier partition layout their latch-up rules ran over two hours without an end,
@@ -58,13 +58,17 @@ Weaknesses found and not yet fixed:
   (running by design) and the partitions' ungated input FIFOs. Meeting 15% needs the partitions' gates at
   their clock pins, where the top's already are, and gated FIFO write sides, which is an RTL change after
   freeze and so an ECO.
-- The top's clock tree is balanced by delay cells sized from placement estimates whose clock wire figures
-  put registers behind long wires up to 1.0 ns later than the sign-off extraction does, so the routed
-  registers spread 0.96 ns through the hierarchy and the scheduled groups sit off their offsets. The
-  figures measured against the extraction are in `runs/top-closure`; the tree step of the next pass uses
-  them.
-- The core_clk insertion through the hierarchy is close to its 5.1 ns budget, because the upper partitions'
-  pins are 2.8 mm from the root on Metal2 to Metal5 and each partition adds 2.8 ns of its own.
+- Through the hierarchy the core_clk registers spread 0.84 ns against 0.6 ns, and the scheduled groups sit
+  0.29 to 0.58 ns off their offsets: the partition's own registers span 0.42 ns, the top aligns the
+  partitions' pins only to 0.25 ns and pads its registers in steps of 0.25 ns. The sign-off's port
+  register skew (0.173 ns) and clock slew pass. Closing the 0.6 ns needs finer padding steps and the
+  partition's spread inside its budget.
+- Flat timing meets hold by 0.001 ns on one shift-mode path at the fast corner (`pix_tready` into the
+  stream's valid register), where the sign-off on the partitions' views gives 0.047 ns: flat, the mean
+  scan_clk arrival that the tester's budget counts from takes in the partitions' registers too.
+- The core_clk insertion through the hierarchy (4.40 ns) leaves 0.7 ns of its 5.1 ns budget, because the
+  upper partitions' pins are 2.8 mm from the root on Metal2 to Metal5 and each partition adds up to 2.8 ns
+  of its own.
 - A video reset that catches a walk in progress lets the walk finish; if the receiver refills that buffer
   and overtakes a stalled walk, that spoke's pixels are not bounded (it is counted as dropped).
 - A shift in scan mode writes the RAMs at random; a core reset after a scan test clears the image.
