@@ -9,7 +9,7 @@ OWN_THREADS ?= 4
 own_views = BANK_DIR=$(BANK_SIGNOFF) TOP_DIR=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME)
 own_sta = sta -no_splash -threads $(OWN_THREADS) -exit
 
-OWN_CHECKS = own-flat-timing own-clock own-hold-buffers own-idle-power own-scan-shift own-tm2-spacing
+OWN_CHECKS = own-flat-timing own-clock own-hold-buffers own-idle-power own-scan-shift own-tm2-spacing own-floorplan
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -88,6 +88,22 @@ own-tm2-spacing:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS own-tm2-spacing: no violation in $(words $(OWN_GDS)) layouts"; \
 	else echo "FAIL own-tm2-spacing: see the lines above"; exit 1; fi
+
+# utilization, channels, keep-outs, pins, grid and scan chains of each level's final layout
+BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb
+TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.odb
+own-floorplan:
+	@mkdir -p $(OWN_BUILD)
+	@failed=0; figure=""; for level in ppi_bank ppi_top; do \
+	  db=$(BANK_FINAL_DB); [ $$level = ppi_top ] && db=$(TOP_FINAL_DB); \
+	  log=$(OWN_BUILD)/floorplan_$$level.log; echo "own-floorplan: $$level, $$db, log $$log"; \
+	  CHECK_LEVEL=$$level CHECK_DB=$$db openroad -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "^FAIL|utilization|channel .* um|check_floorplan: [0-9]+ checks" $$log | sed 's/^/  /'; \
+	  count=$$(sed -n 's/^check_floorplan: \([0-9]* checks, [0-9]* failed\)$$/\1/p' $$log); \
+	  [ -n "$$count" ] || { echo "  no verdict"; failed=1; }; \
+	  figure="$$figure$${figure:+, }$$level $${count:-no verdict}"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS own-floorplan: $$figure"; else echo "FAIL own-floorplan: $$figure"; exit 1; fi
 
 # all of them, each to its verdict
 own-checks:
