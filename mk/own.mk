@@ -9,7 +9,7 @@ OWN_THREADS ?= 4
 own_views = BANK_DIR=$(BANK_SIGNOFF) TOP_DIR=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME)
 own_sta = sta -no_splash -threads $(OWN_THREADS) -exit
 
-OWN_CHECKS = own-flat-timing own-clock own-hold-buffers own-idle-power own-scan-shift own-tm2-spacing own-floorplan
+OWN_CHECKS = own-flat-timing own-clock own-hold-buffers own-idle-power own-scan-shift own-tm2-spacing own-floorplan own-reset-x
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -104,6 +104,15 @@ own-floorplan:
 	  figure="$$figure$${figure:+, }$$level $${count:-no verdict}"; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS own-floorplan: $$figure"; else echo "FAIL own-floorplan: $$figure"; exit 1; fi
+
+# four-state reset simulation of the RTL in Icarus
+own-reset-x:
+	@mkdir -p $(OWN_BUILD)
+	@log=$(OWN_BUILD)/reset_x.log; echo "own-reset-x: log $$log"; \
+	RESET_X_OUT=$(OWN_BUILD)/reset_x tests/reset_x/run.sh > $$log 2>&1; status=$$?; \
+	grep -E "^reset_x: (PASS|FAIL)" $$log | sed 's/^/  /'; \
+	if [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $$log; then echo "PASS own-reset-x: $$(sed -n 's/^reset_x: PASS:* *//p' $$log | tail -1)"; \
+	else echo "FAIL own-reset-x: see $$log"; exit 1; fi
 
 # all of them, each to its verdict
 own-checks:
