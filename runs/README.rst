@@ -225,3 +225,11 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 markers, LVS clean
      - 517,168 um2 cells, clock slew 126.9 ps, register spread 0.842 ns, idle ratio 55.8%
+   * - ``clean-signoff``
+     - ``make signoff`` from a clean checkout, both levels
+     - +0.420 at ``2b0f7ad``; +0.726 at ``a020f03``
+     - 0
+     - +0.049; +0.021 (sign-off, shift mode, fast)
+     - 0
+     - 0 markers, LVS clean
+     - ``2b0f7ad``: both levels ``SIGNOFF PASS``; ``a020f03``: top ``SIGNOFF FAIL`` (one RAM pin at 67.4 fF, record)

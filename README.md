@@ -16,8 +16,11 @@ Both levels are **signed off**. The partition `ppi_bank` gives `SIGNOFF PASS` on
 closure round (run `top-calibrated`, commit `2b0f7ad`), with the partition's views and GDS. The project's own
 scripts still find open items, listed in the table and in `signoff/pending`: skew through the hierarchy,
 the scheduled groups and the idle power ratio. Both runs were made stage by stage in the working build
-folder; `make signoff` has not yet run to its end from a clean checkout (the partition's stages, rebuilt
-there, gave byte-identical netlists, DEF and views). The RTL is frozen at commit `a471a46` (the plan's Partition outline section gives the
+folder. `make signoff` from a clean checkout (run `clean-signoff`) signed off both levels at `2b0f7ad`, and
+showed that the top's tree step did not repeat exactly; seeded at `a020f03`, the top rebuilt byte-identical
+in both folders, but that layout misses the sign-off on one spoke RAM output (67.4 fF against 64) and
+flat timing on one shift-mode hold path (-0.032 ns), both left by the closure round, which is being
+mended. The RTL is frozen at commit `a471a46` (the plan's Partition outline section gives the
 partition's final figures). Figures come from the run and commit that the table names; `runs/README.rst`
 has the run table and each run's record.
 
