@@ -98,6 +98,27 @@ proc estimate_cells {pattern} {
 }
 estimate_cells clock_slew_*
 
+# spoke RAM outputs near their limit
+# The RAM's Liberty allows 64 fF on a read data pin. The first ECO buffers those over 52 fF on the flow
+# layout's extraction, but its routing can lengthen a neighbour, and repair_design leaves a net that a macro
+# drives. Every RAM output still over 52 fF at the slow corner gets a buffer right above its pin.
+set slow [sta::find_scene slow]
+set ram_buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "ppi_bank"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    if {[[get_nets [$net getName]] capacitance $slow max] < 52e-15} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name ram_output_late_$ram_buffered \
+      -net_name ram_output_late_$ram_buffered -location [list [expr {$x / double($units)}] [expr {$y / double($units) + 4.0}]]
+    incr ram_buffered
+  }
+}
+puts "eco: $ram_buffered RAM outputs buffered"
+estimate_cells ram_output_late_*
+
 # drivers near their capacitance limit
 # The routed capacitance of a long data net can pass the Liberty limit of its driver where the flow's
 # estimates kept it under. repair_design, with a 10% margin and long wires left alone, buffers or sizes
@@ -155,6 +176,19 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_cells port_*
   if {!$delayed} break
 }
+
+# time the tester's inputs for hold
+# In shift mode the tester drives the functional inputs against the mean scan clock arrival, which the flow
+# constraints leave out, so their hold repair is added here as in the first ECO.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {vid_t* pix_tready ring_rx_*}]
+
+# give the tester's inputs a hold margin of their own
+# Flat timing counts the tester's budget from a mean scan_clk arrival that takes in the partitions'
+# registers, about 0.05 ns later than the sign-off's on the partitions' views, and the flow's mean is not
+# shift mode's either: scan_in[1] into the walker, repaired to 0.08 ns here, kept 0.021 ns at sign-off and
+# -0.032 ns flat. The tester's inputs are therefore repaired as if they came 0.08 ns earlier.
+set_input_delay {*}$outside -min -0.08 -add_delay [get_ports {scan_in* vid_t* pix_tready ring_rx_*}]
 
 # repair setup and hold
 # Hold is repaired to 0.08 ns, since the nets that these edits and the repair add are still estimates.
