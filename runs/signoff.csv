@@ -23,16 +23,16 @@ ppi_top,bench_spoke_cycles,2052
 ppi_top,bench_standby_end_ns,2.0974e+06
 ppi_top,bench_standby_ns,600000
 ppi_top,bench_standby_start_ns,1.4974e+06
-ppi_top,cell_area_um2,517168
+ppi_top,cell_area_um2,518138
 ppi_top,core_area_um2,1.34733e+07
 ppi_top,die_area_um2,1.38818e+07
 ppi_top,excepted_endpoints,1094
 ppi_top,exceptions,22
-ppi_top,hold_slack_ns,0.046786
+ppi_top,hold_slack_ns,0.063833
 ppi_top,max_delays_ns,185.384
 ppi_top,period_ns,10
-ppi_top,power_mw,54.9744
-ppi_top,setup_slack_ns,0.405734
+ppi_top,power_mw,54.9593
+ppi_top,setup_slack_ns,0.726257
 ppi_top,synth_cells,24687
 ppi_top,timed_endpoints,17544
-ppi_top,wire_length_um,1.89845e+06
+ppi_top,wire_length_um,1.90201e+06
