@@ -233,3 +233,11 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 markers, LVS clean
      - ``2b0f7ad``: both levels ``SIGNOFF PASS``; ``a020f03``: top ``SIGNOFF FAIL`` (one RAM pin at 67.4 fF, record)
+   * - ``top-repeat``
+     - seeded tree step, mended closure round, sign-off (``SIGNOFF PASS``)
+     - +0.726 (sign-off)
+     - 0
+     - +0.133 / +0.081 (sign-off); +0.064 output hold in shift mode
+     - 0
+     - 0 markers, LVS clean
+     - 518,140 um2 cells, clock slew 130.1 ps, rebuilt byte-identical from a clean checkout

@@ -7,29 +7,27 @@ in SRAM. The image is streamed to the display controller in raster order, four p
 in IHP SG13G2 for a 100 MHz core clock as one top level, `ppi_top`, and four placements of one hardened
 partition, `ppi_bank`, with 18 SRAM macros.
 
-<img src="runs/top-calibrated/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
+<img src="runs/top-repeat/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
 
 ## Status
 
 Both levels are **signed off**. The partition `ppi_bank` gives `SIGNOFF PASS` on its own layout (run
 `bank-signoff`, commit `73f0e41`), and the top `ppi_top` gives `SIGNOFF PASS` on its layout after the
-closure round (run `top-calibrated`, commit `2b0f7ad`), with the partition's views and GDS. The project's own
+closure round (run `top-repeat`, commit `eab710e`), with the partition's views and GDS. The project's own
 scripts still find open items, listed in the table and in `signoff/pending`: skew through the hierarchy,
-the scheduled groups and the idle power ratio. Both runs were made stage by stage in the working build
-folder. `make signoff` from a clean checkout (run `clean-signoff`) signed off both levels at `2b0f7ad`, and
-showed that the top's tree step did not repeat exactly; seeded at `a020f03`, the top rebuilt byte-identical
-in both folders, but that layout misses the sign-off on one spoke RAM output (67.4 fF against 64) and
-flat timing on one shift-mode hold path (-0.032 ns), both left by the closure round, which is being
-mended. The RTL is frozen at commit `a471a46` (the plan's Partition outline section gives the
+the scheduled groups and the idle power ratio. `make signoff` from a clean checkout (run `clean-signoff`)
+signed off both levels at `2b0f7ad`; it showed that the top's tree step did not repeat exactly, and at
+`a020f03`, seeded, the top rebuilt byte-identical in both folders but missed on one spoke RAM output and
+one shift-mode hold path that the closure round left, which `eab710e` mends. The RTL is frozen at commit `a471a46` (the plan's Partition outline section gives the
 partition's final figures). Figures come from the run and commit that the table names; `runs/README.rst`
 has the run table and each run's record.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `bank-signoff`, `top-calibrated` | met |
-| bench at both levels | 12 runs pass | 12 of 12, with the partition's pin testbench too | `bank-signoff`, `top-calibrated` | met |
-| coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `top-calibrated` | met |
-| mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `top-calibrated` | met |
+| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `bank-signoff`, `top-repeat` | met |
+| bench at both levels | 12 runs pass | 12 of 12, with the partition's pin testbench too | `bank-signoff`, `top-repeat` | met |
+| coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `top-repeat` | met |
+| mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `top-repeat` | met |
 | mutants (partition draw) | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `bank-signoff` | met |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `bank-signoff` | met |
 | partition setup and hold | no negative slack | +0.255 ns setup, +0.062 ns hold (fast) | `bank-signoff` | met |
@@ -37,10 +35,10 @@ has the run table and each run's record.
 | static IR drop, partition | 1.5% | 0.077% | `bank-signoff` | met |
 | top cells | estimate 15,000 | 23,125 logic cells | `top-synthesis` | 54% over the estimate, no function cut |
 | channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them) | `top-calibrated` | met |
-| top setup and hold | no negative slack | +0.406 ns setup, +0.047 ns hold (fast, shift mode) | `top-calibrated` | met |
-| top port register skew, clock slew | 0.5 ns, 150 ps | 0.173 ns (core_clk, slow); 126.9 ps worst of 3,852 clock pins | `top-calibrated` | met |
-| static IR drop, top | 1.5% | 0.151% | `top-calibrated` | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them) | `top-repeat` | met |
+| top setup and hold | no negative slack | +0.726 ns setup, +0.064 ns hold (output hold of `vid_tready`, shift mode, fast) | `top-repeat` | met |
+| top port register skew, clock slew | 0.5 ns, 150 ps | 0.134 ns (core_clk, slow); 130.1 ps worst of 3,852 clock pins | `top-repeat` | met |
+| static IR drop, top | 1.5% | 0.150% | `top-repeat` | met |
 | core_clk insertion through the hierarchy | at most 5.1 ns | 4.400 ns | `top-calibrated` (own scripts) | met |
 | core_clk skew outside scheduled groups | at most 0.6 ns | 0.42 ns in the partition alone, 0.842 ns through the top | `bank-signoff`, `top-calibrated` (own scripts) | open at the top |
 | scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns after its clock step; through the top 0.29 to 0.58 ns off | `top-calibrated` (own scripts) | open |
