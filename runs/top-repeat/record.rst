@@ -58,3 +58,35 @@ cell area / wire length                    518,140 um2 / 1.902 m
 =========================================  =================================================
 
 runs/signoff.csv holds these figures. The kit's extra DRC rules and its density rules were not run.
+
+Own scripts on this layout
+--------------------------
+
+``make own-checks`` on this run's sign-off folder, eight scripts:
+
+.. code-block:: text
+
+   PASS own-flat-timing: setup WNS 0.255 ns, hold WNS 0.053 ns over 4 sessions
+   FAIL own-clock: insertion core_clk 4.429 ns, pix_clk 0.826 ns, ring_clk 0.858 ns, vid_clk 1.659 ns; 0 insertion and 5 skew checks failed
+   PASS own-hold-buffers: ppi_bank 0.62%, ppi_top 1.69%, chip 0.94%
+   FAIL own-idle-power: standby 33.416 mW over full load 59.828 mW is 55.9% (limit 15%)
+   PASS own-scan-shift: ppi_bank 2 chains, ppi_top 12 chains shift cleanly
+   PASS own-tm2-spacing: no violation in 1 layouts
+   PASS own-floorplan: ppi_bank 38 checks, 0 failed, ppi_top 56 checks, 0 failed
+   PASS own-reset-x: no control output unknown after reset
+   FAIL own-checks: 2 of 8 scripts fail
+
+The clock script, slow corner (the fast corner passes: insertion 1.920 ns, no skew check over):
+
+.. code-block:: text
+
+   PASS insertion slow core_clk: 11780 sinks from 2.640 to 4.429 ns, mean 4.004 (limit 5.1 at slow)
+   FAIL skew slow: registers from 3.555 to 4.429 ns, mean 4.005, spread 0.874 ns (limit 0.6 at slow)
+   FAIL skew slow bank_ram: 16 sinks, offset -1.238 ns, planned -1.000, worst sink 0.365 ns from plan (limit 0.15 at slow)
+   FAIL skew slow spoke_ram_read: 2 sinks, offset 0.110 ns, planned -0.500, worst sink 0.613 ns from plan (limit 0.15 at slow)
+   FAIL skew slow combine_entries: 3200 sinks, offset -0.026 ns, planned 0.000, worst sink 0.286 ns from plan (limit 0.15 at slow)
+   FAIL skew slow walker_acc: 112 sinks, offset -0.205 ns, planned -0.300, worst sink 0.328 ns from plan (limit 0.15 at slow)
+
+Both failures stand in ``signoff/pending`` with these figures. The floorplan script, new among the own
+scripts at ``cf10546``, was seen to fail when given the partition's layout as the top's (the partitions
+missing, 142 pins off their edges, supply pins on TopMetal1).

@@ -31,23 +31,23 @@ has the run table and each run's record.
 | mutants (partition draw) | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `bank-signoff` | met |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `bank-signoff` | met |
 | partition setup and hold | no negative slack | +0.255 ns setup, +0.062 ns hold (fast) | `bank-signoff` | met |
-| partition utilization | 53% | 52.8% (308,909 um2 cells, 1,055,785 um2 macros, 2,585,716 um2 core) | `bank-signoff` | met |
+| partition utilization | 53% | 52.8% (308,909 um2 cells, 1,055,785 um2 macros, 2,585,716 um2 core) | `bank-signoff`, `top-repeat` (own scripts) | met |
 | static IR drop, partition | 1.5% | 0.077% | `bank-signoff` | met |
 | top cells | estimate 15,000 | 23,125 logic cells | `top-synthesis` | 54% over the estimate, no function cut |
-| channels between partitions | at most 30 um | 20 um | `top-placement-2` | met |
+| channels between partitions | at most 30 um | 20 um | `top-repeat` (own scripts) | met |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them) | `top-repeat` | met |
 | top setup and hold | no negative slack | +0.726 ns setup, +0.064 ns hold (output hold of `vid_tready`, shift mode, fast) | `top-repeat` | met |
 | top port register skew, clock slew | 0.5 ns, 150 ps | 0.134 ns (core_clk, slow); 130.1 ps worst of 3,852 clock pins | `top-repeat` | met |
 | static IR drop, top | 1.5% | 0.150% | `top-repeat` | met |
-| core_clk insertion through the hierarchy | at most 5.1 ns | 4.400 ns | `top-calibrated` (own scripts) | met |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.42 ns in the partition alone, 0.842 ns through the top | `bank-signoff`, `top-calibrated` (own scripts) | open at the top |
-| scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns after its clock step; through the top 0.29 to 0.58 ns off | `top-calibrated` (own scripts) | open |
-| flat timing, both modes and corners | no negative slack | +0.255 ns setup, +0.001 ns hold (shift mode, fast) | `top-calibrated` (own scripts) | met, hold with no margin |
-| hold buffers | under 10% of cell area | 0.88% of the chip (partition 0.62%, top 1.52%) | `top-calibrated` (own scripts) | met |
-| idle standard-cell power | at most 15% of full load | 55.8% (33.42 of 59.84 mW) | `top-calibrated` (own scripts) | open |
-| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-calibrated` (own scripts) | met |
-| four-state reset simulation | no unknown control output | none | `make reset-x` | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-calibrated` (own scripts) | met |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 4.429 ns | `top-repeat` (own scripts) | met |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.42 ns in the partition alone, 0.874 ns through the top | `bank-signoff`, `top-repeat` (own scripts) | open at the top |
+| scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns after its clock step; through the top 0.29 to 0.61 ns off | `top-repeat` (own scripts) | open |
+| flat timing, both modes and corners | no negative slack | +0.255 ns setup, +0.053 ns hold (shift mode, fast) | `top-repeat` (own scripts) | met |
+| hold buffers | under 10% of cell area | 0.94% of the chip (partition 0.62%, top 1.69%) | `top-repeat` (own scripts) | met |
+| idle standard-cell power | at most 15% of full load | 55.9% (33.42 of 59.83 mW) | `top-repeat` (own scripts) | open |
+| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-repeat` (own scripts) | met |
+| four-state reset simulation | no unknown control output | none | `make reset-x`, `top-repeat` (own scripts) | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-repeat` (own scripts) | met |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
 above 10,000 cells; on an earlier partition layout their latch-up rules ran over two hours without an end,
@@ -59,15 +59,18 @@ Weaknesses found and not yet fixed:
   (running by design) and the partitions' ungated input FIFOs. Meeting 15% needs the partitions' gates at
   their clock pins, where the top's already are, and gated FIFO write sides, which is an RTL change after
   freeze and so an ECO.
-- Through the hierarchy the core_clk registers spread 0.84 ns against 0.6 ns, and the scheduled groups sit
-  0.29 to 0.58 ns off their offsets: the partition's own registers span 0.42 ns, the top aligns the
+- Through the hierarchy the core_clk registers spread 0.87 ns against 0.6 ns, and the scheduled groups sit
+  0.29 to 0.61 ns off their offsets: the partition's own registers span 0.42 ns, the top aligns the
   partitions' pins only to 0.25 ns and pads its registers in steps of 0.25 ns. The sign-off's port
-  register skew (0.173 ns) and clock slew pass. Closing the 0.6 ns needs finer padding steps and the
+  register skew (0.134 ns) and clock slew pass. Closing the 0.6 ns needs finer padding steps and the
   partition's spread inside its budget.
-- Flat timing meets hold by 0.001 ns on one shift-mode path at the fast corner (`pix_tready` into the
-  stream's valid register), where the sign-off on the partitions' views gives 0.047 ns: flat, the mean
-  scan_clk arrival that the tester's budget counts from takes in the partitions' registers too.
-- The core_clk insertion through the hierarchy (4.40 ns) leaves 0.7 ns of its 5.1 ns budget, because the
+- Flat timing reads the tester's input paths 0.05 ns tighter than the sign-off on the partitions' views,
+  since flat the mean scan_clk arrival takes in the partitions' registers; the closure round repairs those
+  inputs with 0.08 ns more margin for it.
+- The closure round repeats the first ECO's RAM output buffering (the same loop in both scripts), and the
+  shared clock procedures sample cells with an unseeded rand(): the top seeds it, the partition's tree
+  step does not move a cell with it.
+- The core_clk insertion through the hierarchy (4.43 ns) leaves 0.67 ns of its 5.1 ns budget, because the
   upper partitions' pins are 2.8 mm from the root on Metal2 to Metal5 and each partition adds up to 2.8 ns
   of its own.
 - A video reset that catches a walk in progress lets the walk finish; if the receiver refills that buffer
