@@ -227,12 +227,12 @@ signed off. A dash means the run did not reach that stage.
      - 517,168 um2 cells, clock slew 126.9 ps, register spread 0.842 ns, idle ratio 55.8%
    * - ``clean-signoff``
      - ``make signoff`` from a clean checkout, both levels
-     - +0.420 at ``2b0f7ad``; +0.726 at ``a020f03``
+     - +0.420 at ``2b0f7ad``; +0.726 at ``a020f03`` and ``eab710e``
      - 0
-     - +0.049; +0.021 (sign-off, shift mode, fast)
+     - +0.049; +0.021; +0.064 (sign-off, worst of each)
      - 0
      - 0 markers, LVS clean
-     - ``2b0f7ad``: both levels ``SIGNOFF PASS``; ``a020f03``: top ``SIGNOFF FAIL`` (one RAM pin at 67.4 fF, record)
+     - ``2b0f7ad`` and ``eab710e``: both levels ``SIGNOFF PASS``; ``a020f03``: top ``SIGNOFF FAIL`` (one RAM pin at 67.4 fF, record)
    * - ``top-repeat``
      - seeded tree step, mended closure round, sign-off (``SIGNOFF PASS``)
      - +0.726 (sign-off)

@@ -76,3 +76,32 @@ repair_design found and did not mend (a macro drives it); and the closure round 
 inputs for hold in shift mode as the first ECO does, so ``pix_tready`` into the stream's valid register
 kept only 0.021 ns, which flat timing reads 0.053 ns tighter. The record fails on setup, which moved by
 more than 0.2 ns from the recorded figure of ``top-calibrated``.
+
+Third run, at ``eab710e``
+-------------------------
+
+Started at ``eab710e`` (the closure round mended); the clone took ``74ae15d`` (the recorded figures of
+``top-repeat``) before its top sign-off ended. Only the closure round and what follows reran. Its closure
+layout was byte-identical to the working build's (DEF and netlist), and the sign-off gave the same figures:
+setup +0.726 ns, hold +0.064 ns, cell area 518,140 um2, power 54.96 mW.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ppi_bank: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   PASS  lvs          11 of 11 items passed, 1024 s
+   PASS  drc          3 of 3 items passed, 1385 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ppi_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS own-flat-timing: setup WNS 0.255 ns, hold WNS 0.053 ns over 4 sessions
+   FAIL own-clock: insertion core_clk 4.429 ns, pix_clk 0.826 ns, ring_clk 0.858 ns, vid_clk 1.659 ns; 0 insertion and 5 skew checks failed
+   PASS own-hold-buffers: ppi_bank 0.62%, ppi_top 1.69%, chip 0.94%
+   FAIL own-idle-power: standby 33.416 mW over full load 59.828 mW is 55.9% (limit 15%)
+   PASS own-scan-shift: ppi_bank 2 chains, ppi_top 12 chains shift cleanly
+   PASS own-tm2-spacing: no violation in 1 layouts
+   PASS own-floorplan: ppi_bank 38 checks, 0 failed, ppi_top 56 checks, 0 failed
+   PASS own-reset-x: no control output unknown after reset
+   FAIL own-checks: 2 of 8 scripts fail
+
+``make signoff`` ends with an error because two own scripts fail, both listed in ``signoff/pending`` with
+these figures, which equal the working build's (``top-repeat``).

@@ -16,9 +16,10 @@ Both levels are **signed off**. The partition `ppi_bank` gives `SIGNOFF PASS` on
 closure round (run `top-repeat`, commit `eab710e`), with the partition's views and GDS. The project's own
 scripts still find open items, listed in the table and in `signoff/pending`: skew through the hierarchy,
 the scheduled groups and the idle power ratio. `make signoff` from a clean checkout (run `clean-signoff`)
-signed off both levels at `2b0f7ad`; it showed that the top's tree step did not repeat exactly, and at
-`a020f03`, seeded, the top rebuilt byte-identical in both folders but missed on one spoke RAM output and
-one shift-mode hold path that the closure round left, which `eab710e` mends. The RTL is frozen at commit `a471a46` (the plan's Partition outline section gives the
+signed off both levels at `eab710e` too, rebuilding the partition and the top's final layout
+byte-identical to the working build, with the same own-script results; its earlier runs at `2b0f7ad` and
+`a020f03` found that the top's tree step did not repeat exactly and two misses of the closure round, which
+`a020f03` and `eab710e` mend. The RTL is frozen at commit `a471a46` (the plan's Partition outline section gives the
 partition's final figures). Figures come from the run and commit that the table names; `runs/README.rst`
 has the run table and each run's record.
 
