@@ -122,8 +122,15 @@ rows in raster order, row 0 at the top of the screen. ``pix_tlast`` is high on
 the last beat of each row and ``pix_tuser`` on the first beat of each frame.
 Frames follow each other. Once ``pix_tvalid`` is high, the beat is held until
 ``pix_tready`` takes it. Cycles with ``pix_tvalid`` low may fall between any
-two beats. In standby, with ``pix_tready`` held high, none falls inside a
-frame and at most one falls between frames.
+two beats. With ``pix_tready`` held high, none falls inside a frame and at
+most one falls between frames.
+
+The display controller of the 1024 x 768 panel takes the window once a frame.
+Its pix_clk runs at 65 MHz with 1,344 x 806 clocks a frame (60 Hz), and
+``pix_tready`` is high for 128 consecutive clocks, one row of the window, in
+each of the first 512 panel lines and low for the rest of each line and for
+the last 294 lines. This display pattern is the readout's load in both power
+workloads, standby and full load.
 
 Screen pixel (c, r) of a frame shows memory pixel ((ox + c) mod 512,
 (oy + r) mod 512), where (ox, oy) is the applied origin that the frame took at

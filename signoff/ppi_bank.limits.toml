@@ -26,3 +26,10 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
+
+# partition outline, fixed at RTL freeze
+# The final layout's 308,909 um2 of standard cells and 1,055,785 um2 of macros at 53% utilization, with
+# the die margin, come to 2,613,000 um2; the bound leaves 1% for the cells that the gated clocks add.
+[[goal]]
+figure = "die_area_um2"
+max = 2640000

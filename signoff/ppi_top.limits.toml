@@ -91,3 +91,11 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_spoke_cycles"
 max = 2100
+
+# die outline, fixed at RTL freeze
+# Four partition outlines (4 x 2,640,000 um2), two channels of 30 um beside them, and the top's own
+# 518,140 um2 of standard cells and two spoke RAMs (301,300 um2) at 53% utilization make a core of about
+# 3,494 um square; with a 40 um supply ring margin on each side the die is 3,574 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 12800000
