@@ -27,12 +27,17 @@ ppi_top-eco-run:
 # and writes the final report and the GDS of the flow variant closure.
 TOP_CLOSURE_PARASITICS ?= build/signoff-eco/ppi_top/parasitics
 
+# the partitions' clock pins and mean register insertion, as the tree step reads them
+top_clock_setting = $(shell awk '$$1 == "export" && $$2 == "$(1)" {print $$4}' flow/ppi_top/config.mk)
+
 .PHONY: ppi_top-closure-run
 ppi_top-closure-run:
 	@test -f $(TOP_CLOSURE_PARASITICS)/typ_1p20V_25C.spef || { echo "ppi_top closure: no parasitics in $(TOP_CLOSURE_PARASITICS)"; exit 1; }
 	@mkdir -p $(foreach dir,results logs reports objects,build/ppi_top/$(dir)/ihp-sg13g2/ppi_top/closure)
 	@echo "ppi_top closure: editing variant eco into variant closure"
 	@WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=closure ECO_PARASITICS=$(abspath $(TOP_CLOSURE_PARASITICS)) \
+	  PARTITION_CLOCK_PINS='$(call top_clock_setting,PARTITION_CLOCK_PINS)' \
+	  PARTITION_INSERTION_NS=$(call top_clock_setting,PARTITION_INSERTION_NS) \
 	  BANK_VIEWS=$(abspath $(BANK_VIEWS)) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" openroad -no_splash -exit flow/ppi_top/closure.tcl > build/ppi_top/closure_edit.log 2>&1 \
 	  || { tail -40 build/ppi_top/closure_edit.log; exit 1; }

@@ -56,7 +56,7 @@ flow_inputs_parasitics = $(wildcard signoff/$(1)*.toml constraints/$(1)*.sdc)
 flow_inputs_eco = $(wildcard flow/$(1)/eco.tcl flow/lib/eco_procs.tcl $(if $(filter ppi_top,$(1)),mk/eco_top.mk,mk/eco.mk))
 flow_inputs_abstract = $(wildcard flow/lib/abstract.tcl)
 flow_inputs_extract = $(flow_inputs_parasitics)
-flow_inputs_closure = $(wildcard flow/$(1)/closure.tcl flow/$(1)/clock_pad.tcl flow/lib/eco_procs.tcl flow/lib/clock_procs.tcl \
+flow_inputs_closure = $(wildcard flow/$(1)/closure.tcl flow/lib/clock_pad.tcl flow/lib/eco_procs.tcl flow/lib/clock_procs.tcl \
   mk/eco_top.mk)
 
 # command of each stage

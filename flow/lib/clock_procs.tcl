@@ -183,12 +183,13 @@ proc repair_clock_wires {} {
   }
   set stranded {}
   set spots {}
+  set sampled 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
     lassign [$inst getLocation] x y
     if {[covered $x $y $obstacles]} {
       lappend stranded $inst
-    } elseif {[llength $spots] < 4000 || rand() < 0.1} {
+    } elseif {[incr sampled] <= 4000 || $sampled % 10 == 0} {
       lappend spots [list $x $y]
     }
   }

@@ -89,3 +89,39 @@ proc eco_finish {work_home base variant} {
   file copy -force $base/6_1_fill.sdc $variant/6_1_fill.sdc
 
 }
+
+# estimate the nets at some new cells
+# The sign-off parasitics stay on every other net. A new cell takes the hierarchy of the loads it drives, so
+# the names are matched at every level.
+proc estimate_cells {pattern} {
+  foreach cell [get_cells -quiet -hierarchical $pattern] {
+    foreach net [get_nets -of_objects [get_pins -of_objects $cell]] {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+
+# buffer the RAM outputs over a load at their pins
+# The RAMs' Liberty allows 64 fF on a read data pin. Every RAM output above the load at the slow corner gets
+# a buf_4 beside its pin, offset by shift microns across the pin row, so that the RAM drives only that
+# buffer. Partitions are left alone. Returns the count.
+proc buffer_ram_outputs {prefix limit shift} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set slow [sta::find_scene slow]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "ppi_bank"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      if {[[get_nets [$net getName]] capacitance $slow max] < $limit} continue
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name ${prefix}_$buffered \
+        -net_name ${prefix}_net_$buffered -location [list [expr {$x / double($units)}] [expr {$y / double($units) + $shift}]]
+      incr buffered
+    }
+  }
+  puts "eco: $buffered RAM outputs buffered"
+  return $buffered
+}

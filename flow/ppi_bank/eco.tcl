@@ -37,24 +37,7 @@ source flow/lib/eco_procs.tcl
 eco_begin
 
 # buffer the overloaded RAM outputs at their pins
-# The RAM's Liberty allows 64 fF on a read data pin. Every pin above 52 fF at the slow corner gets a buffer
-# right below the pin, so that the RAM drives only that buffer.
-set buffered 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-    set sta_net [get_nets [$net getName]]
-    if {[$sta_net capacitance $slow max] < 52e-15} continue
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-      -buffer_name ram_output_buffer_$buffered -net_name ram_output_$buffered \
-      -location [list [expr {$x / double($units)}] [expr {$y / double($units) - 4.0}]]
-    incr buffered
-  }
-}
-puts "eco: $buffered RAM outputs buffered"
+buffer_ram_outputs ram_output_buffer 52e-15 -4.0
 
 # buffer the slow RAM inputs at their pins
 # Read data and write data share the long wires below the macros. A write data pin whose slew is within 8%
@@ -117,11 +100,24 @@ puts "eco: $buffered scan ports buffered"
 # The sign-off parasitics stay on every net that was not touched. Nets at the new buffers get placement
 # estimates, and so do the nets that the repairs below change.
 est::set_parasitics_src placement
-foreach buffer [get_cells {*ram_output_buffer_* *ram_input_buffer_* *clock_leaf_buffer_* *scan_port_buffer_*}] {
-  foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] {
-    est::estimate_parasitic_net $net
-  }
-}
+estimate_cells {*ram_output_buffer_* *ram_input_buffer_* *clock_leaf_buffer_* *scan_port_buffer_*}
+
+# bring the early registers to the mean on the extraction
+# The tree step pads on placement estimates, which put the macro ports' registers 0.1 to 0.26 ns later than
+# the sign-off extraction of the routed partition, and no clock wire setting mends it (run bank-clock-cal).
+# On the extraction, each register earlier than the mean of the registers by a padding step or more gets
+# delay cells ahead of the highest tree cell that leads only to such registers.
+source flow/lib/clock_procs.tcl
+source flow/lib/clock_pad.tcl
+set ::skew_inserted 0
+set ::pad_prefix eco_skew
+set ::pad_estimate {estimate_cells eco_skew_*}
+set means [lindex [::clock_arrival::measure core_clk] 2]
+pad_registers core_clk [expr {[dict get $means slow] * 1e9}] {}
+lassign [::clock_arrival::measure core_clk] clock registers means
+set times [lmap corners [dict values $registers] {expr {[dict get $corners slow] * 1e9}}]
+puts [format "eco: core_clk registers from %.3f to %.3f ns, mean %.3f, after padding" \
+  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[dict get $means slow] * 1e9}]]
 
 # repair setup and hold
 report_worst_slack -max

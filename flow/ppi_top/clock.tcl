@@ -1,7 +1,7 @@
 # Top level clock tree
 
 source $::env(FLOW_LIB)/clock_procs.tcl
-source $::env(BLOCK_DIR)/clock_pad.tcl
+source $::env(FLOW_LIB)/clock_pad.tcl
 source $::env(BLOCK_DIR)/legalize.tcl
 set ::skew_inserted 0
 set block [ord::get_db_block]
@@ -21,35 +21,37 @@ join_held_pins
 estimate_parasitics -placement
 drive_roots
 
-# run a trunk up the spine to the partitions
-# The partition clock pins face the spine in two pairs, 1.2 mm and 2.8 mm above the root. A chain of buf_16
-# on the spine's centre line carries the root clock to them, with stations evenly spaced at most 700 um
-# apart, and each pair branches off at its own height. A buf_16 takes about 0.13 ns at the slow corner, so
-# long stations keep the partitions' insertion down. The tree builder never sees these nets.
+# run a trunk from each partition's gate to its pin
+# Each partition pin hangs on its own gate at the core root, at the foot of the spine, and faces the spine
+# 1.0 mm or 2.6 mm above the root. A chain of buf_16 on the spine's centre line carries each gate's clock to
+# its pin's height, with stations evenly spaced at most 700 um apart, and the four chains run side by side
+# 8 um apart. A buf_16 takes about 0.13 ns at the slow corner, so long stations keep the partitions'
+# insertion down. The tree builder never sees these nets.
 set partition_pins [get_pins $::env(PARTITION_CLOCK_PINS)]
-set heights {}
 set trunk_x 0.0
 foreach pin $partition_pins {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  dict lappend heights [expr {$y / double($units)}] [get_full_name $pin]
   set trunk_x [expr {$trunk_x + $x / double($units) / [llength $partition_pins]}]
 }
-set station [[$block findInst [driver_of [lindex $partition_pins 0]]] getLocation]
-set trunk_y [expr {[lindex $station 1] / double($units)}]
-set net [get_full_name [get_nets -of_objects [lindex $partition_pins 0]]]
-foreach height [lsort -real [dict keys $heights]] {
+set lane 0
+foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $partition_pins] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x height
+  set height [expr {$height / double($units)}]
+  set lane_x [expr {$trunk_x + 8.0 * ($lane - 1.5)}]
+  set station [[$block findInst [driver_of $pin]] getLocation]
+  set trunk_y [expr {[lindex $station 1] / double($units)}]
   set count [expr {int(ceil(($height - $trunk_y) / 700.0)) - 1}]
   set step [expr {($height - $trunk_y) / ($count + 1)}]
   for {set index 0} {$index < $count} {incr index} {
     set trunk_y [expr {$trunk_y + $step}]
-    set loads [get_pins [concat {*}[dict values $heights]]]
-    set loads [lmap pin $loads {expr {[get_full_name [get_nets -of_objects $pin]] eq $net ? $pin : [continue]}}]
-    insert_ahead sg13g2_buf_16 $net $loads clock_trunk_$::skew_inserted [list $trunk_x $trunk_y]
-    set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+    insert_ahead sg13g2_buf_16 [get_full_name [get_nets -of_objects $pin]] [list $pin] clock_trunk_$::skew_inserted \
+      [list $lane_x $trunk_y]
   }
-  insert_ahead sg13g2_buf_16 $net [get_pins [dict get $heights $height]] clock_trunk_$::skew_inserted [list $trunk_x $height]
+  insert_ahead sg13g2_buf_16 [get_full_name [get_nets -of_objects $pin]] [list $pin] clock_trunk_$::skew_inserted \
+    [list $lane_x $height]
+  puts [format "clock: trunk to %s, %d stations at x %.1f" [get_full_name $pin] [expr {$count + 1}] $lane_x]
+  incr lane
 }
-puts "clock: partition trunk to [dict size $heights] heights at x $trunk_x"
 
 repair_clock_wires
 detailed_placement
@@ -154,7 +156,9 @@ estimate_parasitics -placement
 
 # align the partitions
 # Each partition pin gets a buf_8 beside it. The partitions' registers sit their own insertion behind the
-# pin, and the latest of them sets the arrival that every core_clk register of the top is brought to.
+# pin, and the latest of them sets the arrival that every core_clk register of the top is brought to. The
+# nearer pair's trunks take delay cells ahead of their pin drivers until every pin lies within a padding
+# step of the latest, and the fast corner is reported beside it.
 set insertion $::env(PARTITION_INSERTION_NS)
 set drivers {}
 foreach pin $partition_pins {
@@ -174,8 +178,11 @@ for {set round 0} {$round < 8} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set delayed 0
   dict for {cell arrival} $arrivals {
-    puts [format "skew: %s round %d, partition registers at %.3f ns, latest %.3f" $cell $round $arrival $latest]
-    if {$arrival >= $latest - 0.25} continue
+    set pin_arrivals [::clock_arrival::at_vertex [lindex [[lindex [dict get $drivers $cell] 0] vertices] 0] rise]
+    set fast_pin [expr {[dict exists $pin_arrivals core_clk fast] ? [dict get $pin_arrivals core_clk fast] * 1e9 : -1.0}]
+    puts [format "skew: %s round %d, partition registers at %.3f ns, latest %.3f, pin at %.3f ns fast" \
+      $cell $round $arrival $latest $fast_pin]
+    if {$arrival >= $latest - $::pad_step} continue
     incr delayed [pad_ahead [lindex [dict get $drivers $cell] 1] [expr {$latest - $arrival}] skew_$cell]
   }
   if {!$delayed} break

@@ -4,12 +4,6 @@ source $::env(FLOW_LIB)/clock_detach.tcl
 source $::env(FLOW_LIB)/clock_procs.tcl
 source $::env(BLOCK_DIR)/legalize.tcl
 
-# repeatable sampling
-# The long-wire repair of the shared clock procedures samples placed cells with rand(), which Tcl seeds
-# from the clock, so two builds of the top from one commit moved its stranded clock buffers to different
-# cells. A fixed seed makes the tree step repeat exactly.
-expr {srand(1)}
-
 # legalize the tree off the partitions
 # The tree builder moves a branch buffer that falls on a partition to the partition's far edge, outside
 # every row, and the legalization that follows it then fails. The first legalization after the tree

@@ -45,7 +45,7 @@ set units [$block getDbUnitsPerMicron]
 set typ [sta::find_scene typ]
 source flow/lib/eco_procs.tcl
 source flow/lib/clock_procs.tcl
-source flow/ppi_top/clock_pad.tcl
+source flow/lib/clock_pad.tcl
 set ::skew_inserted 0
 eco_begin
 
@@ -87,36 +87,14 @@ dict for {net over} $nets {
 puts "eco: [dict size $nets] clock nets over the slew limit, $split buffers"
 
 # estimate the edited nets
-# A new cell takes the hierarchy of the loads it drives, so the names are matched at every level.
 est::set_parasitics_src placement
-proc estimate_cells {pattern} {
-  foreach cell [get_cells -quiet -hierarchical $pattern] {
-    foreach net [get_nets -of_objects [get_pins -of_objects $cell]] {
-      est::estimate_parasitic_net $net
-    }
-  }
-}
 estimate_cells clock_slew_*
 
 # spoke RAM outputs near their limit
 # The RAM's Liberty allows 64 fF on a read data pin. The first ECO buffers those over 52 fF on the flow
 # layout's extraction, but its routing can lengthen a neighbour, and repair_design leaves a net that a macro
 # drives. Every RAM output still over 52 fF at the slow corner gets a buffer right above its pin.
-set slow [sta::find_scene slow]
-set ram_buffered 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "ppi_bank"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-    if {[[get_nets [$net getName]] capacitance $slow max] < 52e-15} continue
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name ram_output_late_$ram_buffered \
-      -net_name ram_output_late_$ram_buffered -location [list [expr {$x / double($units)}] [expr {$y / double($units) + 4.0}]]
-    incr ram_buffered
-  }
-}
-puts "eco: $ram_buffered RAM outputs buffered"
+buffer_ram_outputs ram_output_late 52e-15 4.0
 estimate_cells ram_output_late_*
 
 # drivers near their capacitance limit
@@ -125,6 +103,82 @@ estimate_cells ram_output_late_*
 # exactly those drivers; every other net keeps its sign-off parasitics.
 report_check_types -max_capacitance -violators
 repair_design -max_wire_length 5000 -cap_margin 10
+
+# bring the core_clk schedule to the extraction
+# The tree step pads on placement estimates. On the sign-off extraction of the first ECO's layout, the
+# partition pins are brought within a padding step of the latest, then the top's registers to the partitions'
+# mean register arrival (pin plus the partition's mean insertion) with their group's offset, and each spoke
+# RAM's clock to its offset. Where a top register or RAM clock is late by more than 0.1 ns, all four partition
+# pins are delayed by that much first, which moves the mean.
+set ::pad_prefix closure_skew
+set ::pad_estimate {estimate_cells closure_skew_*}
+source constraints/skew_schedule.tcl
+set insertion $::env(PARTITION_INSERTION_NS)
+set partition_pins [get_pins $::env(PARTITION_CLOCK_PINS)]
+set register_offsets {}
+set ram_offsets {}
+dict for {group entry} $skew_schedule {
+  if {[dict get $entry level] ne "ppi_top" || [dict get $entry clock] ne "core_clk"} continue
+  foreach pin [get_pins -quiet [dict get $entry sinks]] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict set ram_offsets [get_full_name $pin] [dict get $entry offset_ns]
+    } else {
+      dict set register_offsets [get_full_name $pin] [dict get $entry offset_ns]
+    }
+  }
+}
+proc slow_arrival {pin} {
+  expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow] * 1e9}
+}
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach pin $partition_pins { dict set pins [get_full_name $pin] [slow_arrival $pin] }
+  set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  set delayed 0
+  dict for {name arrival} $pins {
+    puts [format "eco: round %d, %s at %.3f ns, latest %.3f" $round $name $arrival $latest]
+    if {$arrival < $latest - $::pad_step} {
+      incr delayed [pad_ahead [get_pins [driver_of [get_pins $name]]/A] [expr {$latest - $arrival}] ${::pad_prefix}_pin]
+    }
+  }
+  if {$delayed} {
+    {*}$::pad_estimate
+    continue
+  }
+  set target [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + $insertion}]
+  set late 0.0
+  dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+    set name [get_full_name $pin]
+    set offset [expr {[dict exists $register_offsets $name] ? [dict get $register_offsets $name] : 0.0}]
+    set late [expr {max($late, [dict get $corners slow] * 1e9 - $target - $offset)}]
+  }
+  dict for {name offset} $ram_offsets {
+    set late [expr {max($late, [slow_arrival [get_pins $name]] - $target - $offset)}]
+  }
+  puts [format "eco: round %d, partitions' mean register arrival %.3f ns, latest top sink %.3f ns after its place" \
+    $round $target $late]
+  if {$late > 0.1} {
+    foreach pin $partition_pins {
+      pad_ahead [get_pins [driver_of $pin]/A] $late ${::pad_prefix}_pin
+    }
+    {*}$::pad_estimate
+    continue
+  }
+  pad_registers core_clk $target $register_offsets
+  set ram_drivers {}
+  dict for {name offset} $ram_offsets {
+    dict lappend ram_drivers [driver_of [get_pins $name]] [list $name $offset]
+  }
+  dict for {driver sinks} $ram_drivers {
+    set want [tcl::mathfunc::min {*}[lmap sink $sinks {
+      expr {$target + [lindex $sink 1] - [slow_arrival [get_pins [lindex $sink 0]]]}
+    }]]
+    puts [format "eco: %s wants %.3f ns more" $driver $want]
+    if {$want >= $::pad_step} { pad_ahead [get_pins $driver/A] $want ${::pad_prefix}_ram }
+  }
+  {*}$::pad_estimate
+  break
+}
 
 # port registers to their clock's mean arrival
 # Sign-off holds every register on a port path to within 0.5 ns of its clock's mean arrival at each corner.

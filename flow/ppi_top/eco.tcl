@@ -40,23 +40,7 @@ source flow/lib/eco_procs.tcl
 eco_begin
 
 # buffer the overloaded spoke RAM outputs at their pins
-# The RAM's Liberty allows 64 fF on a read data pin, and port B's data runs from the strip up the spine.
-# Every pin above 52 fF at the slow corner gets a buffer right above the pin.
-set buffered 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "ppi_bank"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-    if {[[get_nets [$net getName]] capacitance $slow max] < 52e-15} continue
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-      -buffer_name ram_output_buffer_$buffered -net_name ram_output_$buffered \
-      -location [list [expr {$x / double($units)}] [expr {$y / double($units) + 4.0}]]
-    incr buffered
-  }
-}
-puts "eco: $buffered RAM outputs buffered"
+buffer_ram_outputs ram_output_buffer 52e-15 4.0
 
 # split the clock buffers over the fanout limit
 # A tree buffer that drives more than the Liberty's eight loads gets a buffer for each group of up to

@@ -61,12 +61,39 @@ proc spatial_groups {pins span} {
   }
 }
 
-# delay cells ahead of one pin: 0.65 ns cells for the bulk, then 0.25 ns cells, counted short at the slow
-# corner so that a round never passes the target
+# smallest lag that padding corrects, in ns
+# Delay cells come in steps of about 0.1 ns at the slow corner, so a lag under half a step is left.
+set ::pad_step 0.05
+
+# name prefix of the padding cells, and how the nets are estimated again after each round
+# A routed ECO keeps the sign-off parasitics and estimates only the nets at its own cells.
+set ::pad_prefix skew
+set ::pad_estimate {estimate_parasitics -placement}
+
+# delay cells ahead of one pin for a lag
+# The bulk goes in dlygate4sd3_1 cells (0.57 ns at the slow corner with a light load), and the rest in the
+# pair of smaller cells (dlygate4sd2_1 0.28 ns, dlygate4sd1_1 0.21 ns, buf_2 0.10 ns) whose sum lies
+# nearest to it, so that each round leaves at most half a step.
+proc pad_cells {delay} {
+  set long [expr {int($delay / 0.57)}]
+  set rest [expr {$delay - 0.57 * $long}]
+  set small {sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_2 0.10}
+  set best {}
+  set best_error $rest
+  foreach {first first_delay} [concat {{} 0.0} $small] {
+    foreach {second second_delay} [concat {{} 0.0} $small] {
+      set error [expr {abs($rest - $first_delay - $second_delay)}]
+      if {$error < $best_error - 1e-6} {
+        set best [concat $first $second]
+        set best_error $error
+      }
+    }
+  }
+  concat [lrepeat $long sg13g2_dlygate4sd3_1] $best
+}
+
 proc pad_ahead {pin delay prefix} {
-  set long [expr {int($delay / 0.65)}]
-  set short [expr {int(($delay - 0.65 * $long) / 0.25)}]
-  set cells [concat [lrepeat $long sg13g2_dlygate4sd3_1] [lrepeat $short sg13g2_dlygate4sd1_1]]
+  set cells [pad_cells $delay]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   foreach cell $cells {
@@ -79,7 +106,7 @@ proc pad_ahead {pin delay prefix} {
 # bring a clock's registers to one arrival
 # Each register wants the target (or the clock's latest arrival) plus its group's offset. A tree cell can be
 # delayed by the least that any register below it wants, so delay goes ahead of the highest cell that wants
-# 0.25 ns or more and leads only to registers, and the rounds repeat until no such cell is left.
+# a padding step or more and leads only to registers, and the rounds repeat until no such cell is left.
 proc pad_registers {clock target offsets} {
   set block [ord::get_db_block]
   set split 0
@@ -116,7 +143,7 @@ proc pad_registers {clock target offsets} {
     set early 0
     dict for {name arrival} $arrivals {
       set want [expr {$goal + ([dict exists $offsets $name] ? [dict get $offsets $name] : 0.0) - $arrival}]
-      if {$want >= 0.25} { incr early }
+      if {$want >= $::pad_step} { incr early }
       set child ""
       for {set cell [clock_driver [dict get $iterms $name]]} {$cell ne ""} {set cell [clock_driver $input]} {
         set input [paddable_input $cell]
@@ -132,18 +159,18 @@ proc pad_registers {clock target offsets} {
     set padded 0
     set cells 0
     dict for {cell_name want} $wants {
-      if {$want < 0.25 || [dict exists $mixed $cell_name]} continue
+      if {$want < $::pad_step || [dict exists $mixed $cell_name]} continue
       if {[dict exists $parents $cell_name]} {
         set parent [dict get $parents $cell_name]
-        if {![dict exists $mixed $parent] && [dict get $wants $parent] >= 0.25} continue
+        if {![dict exists $mixed $parent] && [dict get $wants $parent] >= $::pad_step} continue
       }
       set input [paddable_input [$block findInst $cell_name]]
       set pin [get_pins $cell_name/[[$input getMTerm] getName]]
-      incr cells [pad_ahead $pin $want skew_pad]
+      incr cells [pad_ahead $pin $want ${::pad_prefix}_pad]
       incr padded
     }
-    puts [format "clock: %s round %d, target %.3f ns, %d registers early by 0.25 ns or more, %d tree cells delayed by %d cells" \
-      $clock $round $goal $early $padded $cells]
+    puts [format "clock: %s round %d, target %.3f ns, %d registers early by %.2f ns or more, %d tree cells delayed by %d cells" \
+      $clock $round $goal $early $::pad_step $padded $cells]
 
     # split early registers off their buffer
     # The tree builder hangs some registers on a buffer that also drives later leaves. Where no cell is left
@@ -155,19 +182,19 @@ proc pad_registers {clock target offsets} {
       dict for {name arrival} $arrivals {
         set want [expr {$goal + ([dict exists $offsets $name] ? [dict get $offsets $name] : 0.0) - $arrival}]
         set driver [clock_driver [dict get $iterms $name]]
-        if {$want < 0.25 || $driver eq ""} continue
+        if {$want < $::pad_step || $driver eq ""} continue
         dict lappend groups [[[dict get $iterms $name] getNet] getName] [dict get $pins $name]
       }
       dict for {net loads} $groups {
         foreach group [spatial_groups $loads 200.0] {
           lassign $group members x y
           insert_ahead [expr {[llength $members] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] $net $members \
-            skew_split_$::skew_inserted [list $x $y]
+            ${::pad_prefix}_split_$::skew_inserted [list $x $y]
         }
       }
       puts "clock: $clock round $round, early registers of [dict size $groups] buffers split off"
       set split 1
     }
-    estimate_parasitics -placement
+    {*}$::pad_estimate
   }
 }
