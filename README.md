@@ -11,17 +11,16 @@ partition, `ppi_bank`, with 18 SRAM macros.
 
 ## Status
 
-Both levels are **signed off**. The partition `ppi_bank` gives `SIGNOFF PASS` on its own layout (run
-`bank-signoff`, commit `73f0e41`), and the top `ppi_top` gives `SIGNOFF PASS` on its layout after the
-closure round (run `top-repeat`, commit `eab710e`), with the partition's views and GDS. The project's own
-scripts still find open items, listed in the table and in `signoff/pending`: skew through the hierarchy,
-the scheduled groups and the idle power ratio. `make signoff` from a clean checkout (run `clean-signoff`)
-signed off both levels at `eab710e` too, rebuilding the partition and the top's final layout
-byte-identical to the working build, with the same own-script results; its earlier runs at `2b0f7ad` and
-`a020f03` found that the top's tree step did not repeat exactly and two misses of the closure round, which
-`a020f03` and `eab710e` mend. The RTL is frozen at commit `a471a46` (the plan's Partition outline section gives the
-partition's final figures). Figures come from the run and commit that the table names; `runs/README.rst`
-has the run table and each run's record.
+The design is **not signed off**. The sign-off command gives `SIGNOFF PASS` at both levels: the partition
+`ppi_bank` on its own layout (run `bank-signoff`, commit `73f0e41`) and the top `ppi_top` on its layout after
+the closure round (run `top-repeat`, commit `eab710e`), with the partition's views and GDS. The project's
+own scripts still miss three targets, listed in the table and in `signoff/pending`: core_clk skew through
+the hierarchy and the scheduled groups (own clock script), the idle power ratio (own idle-power script), and
+the die outline goal (13,881,800 um2 against 12,800,000 um2). `make signoff` from a clean checkout (run
+`clean-signoff`) gave the same results at `eab710e`, rebuilding the partition and the top's final layout
+byte-identical to the working build. The RTL is frozen at commit `a471a46` (the plan's Partition outline
+section gives the partition's final figures). Figures come from the run and commit that the table names;
+`runs/README.rst` has the run table and each run's record.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
