@@ -42,7 +42,8 @@ BANK_GDS ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.gds
 # Files that an earlier stage of the same make run writes are named outright: make reads a folder once, so a
 # wildcard would miss them in a run from a clean checkout.
 BANK_VIEW_FILES = $(addprefix $(BANK_VIEWS)/,ppi_bank.lef ppi_bank_fast.lib ppi_bank_slow.lib ppi_bank_typ.lib)
-flow_rtl_ppi_bank = ppi_pkg.sv ppi_bank.sv ppi_bank_*.sv ppi_clock_gate.sv ppi_sync.sv
+flow_rtl_ppi_bank = ppi_pkg.sv ppi_bank.sv ppi_bank_combine.sv ppi_bank_fifo.sv ppi_bank_port.sv ppi_bank_ram.sv \
+  ppi_bank_readout.sv ppi_clock_gate.sv ppi_sync.sv
 flow_rtl_ppi_top = *.sv
 flow_inputs_synth = $(wildcard $(addprefix $(or $(RTL_DIR),rtl)/,$(flow_rtl_$(1))) constraints/$(1)*.sdc flow/lib/blackbox_params.tcl)
 flow_inputs_floorplan = $(if $(filter ppi_top,$(1)),$(BANK_VIEW_FILES)) $(wildcard flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan_replace.tcl flow/lib/rows.tcl \

@@ -243,6 +243,7 @@ module ppi_bank
 
   // bank RAMs, full words only
   ppi_bank_ram u_ram0 (
+    .scan_en    (scan_en),
     .clk        (macro_clk),
     .enable     (ram_enable[0]),
     .write      (ram_write[0]),
@@ -253,6 +254,7 @@ module ppi_bank
   );
 
   ppi_bank_ram u_ram1 (
+    .scan_en    (scan_en),
     .clk        (macro_clk),
     .enable     (ram_enable[1]),
     .write      (ram_write[1]),
@@ -263,6 +265,7 @@ module ppi_bank
   );
 
   ppi_bank_ram u_ram2 (
+    .scan_en    (scan_en),
     .clk        (macro_clk),
     .enable     (ram_enable[2]),
     .write      (ram_write[2]),
@@ -273,6 +276,7 @@ module ppi_bank
   );
 
   ppi_bank_ram u_ram3 (
+    .scan_en    (scan_en),
     .clk        (macro_clk),
     .enable     (ram_enable[3]),
     .write      (ram_write[3]),

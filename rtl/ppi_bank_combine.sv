@@ -498,6 +498,56 @@ module ppi_bank_combine
     end
   end
 
+`ifndef SYNTHESIS
+  // check the write-back bound
+  // A dirty period runs from the merge into a clean word to its macro write,
+  // one cycle after the pick. Cycles in which the word waits open and dirty
+  // while its port serves a fill, a zero write or an urgent readout read, or
+  // while another word takes the write-back slot, are not counted.
+  localparam int WRITE_BACK_LIMIT = 8;
+
+  logic [BANK_MACROS-1:0] write_port_busy;
+  entry_set_t             write_back_start;
+  entry_set_t             write_back_excused;
+  entry_set_t             write_back_open;
+  int unsigned            write_back_cycles [ENTRIES];
+
+  assign write_port_busy = fill_request | zero_request | read_block;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      write_back_start[i] = merge_write[i] | allocate[i] | clear_write[i];
+      write_back_excused[i] = entry_allocated[i] & entry_open[i] & entry_dirty[i] & ~write_pick[i]
+                              & (write_port_busy[entry_tag[i][TAG_BITS-1 -: MACRO_BITS]] | write_any);
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_back_open <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        write_back_cycles[i] <= 0;
+      end
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (write_pick[i] && write_back_open[i]) begin
+          assert (write_back_cycles[i] < WRITE_BACK_LIMIT)
+            else $error("write-back bound: entry %0d (word %03h) reaches its macro %0d counted cycles after its first merge, limit %0d",
+                        i, entry_tag[i], write_back_cycles[i] + 1, WRITE_BACK_LIMIT);
+        end
+        if (write_back_start[i] && (write_pick[i] || !write_back_open[i])) begin
+          write_back_open[i] <= 1'b1;
+          write_back_cycles[i] <= 1;
+        end else if (write_pick[i]) begin
+          write_back_open[i] <= 1'b0;
+        end else if (write_back_open[i] && !write_back_excused[i]) begin
+          write_back_cycles[i] <= write_back_cycles[i] + 1;
+        end
+      end
+    end
+  end
+`endif
+
   // report activity for the clock gates and bank_idle
   // The buffer clock must run until every fill has landed, because a frozen
   // fill stage would resume later against an entry that was reused.

@@ -3,6 +3,8 @@
 module ppi_bank_ram
   import ppi_pkg::*;
 (
+  input  logic                       scan_en,
+
   input  logic                       clk,
   input  logic                       enable,
   input  logic                       write,
@@ -12,10 +14,16 @@ module ppi_bank_ram
   output logic [WORD_BITS-1:0]       read_data
 );
 
+  // Hold the macro disabled while the scan chains shift, because the
+  // launch registers then drive random enables and addresses.
+  logic select;
+
+  assign select = enable & ~scan_en;
+
   // hold BIST off, A_DLY high as the datasheet asks
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (select),
     .A_WEN       (write),
     .A_REN       (~write),
     .A_ADDR      (address),

@@ -198,3 +198,24 @@ proc pad_registers {clock target offsets} {
     {*}$::pad_estimate
   }
 }
+
+# bring macro clock pins to their offset
+# The pins of each driver share its delay, so each driver is delayed by the least that its pins want, when
+# that is a padding step or more. Pins that come late are only reported. Returns the cells inserted.
+proc pad_macro_pins {pins target offset} {
+  set drivers {}
+  foreach pin $pins {
+    dict lappend drivers [driver_of $pin] $pin
+  }
+  set cells 0
+  dict for {driver loads} $drivers {
+    set want [tcl::mathfunc::min {*}[lmap pin $loads {
+      expr {$target + $offset - [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow] * 1e9}
+    }]]
+    puts [format "clock: %s drives %d macro pins that want %.3f ns more" $driver [llength $loads] $want]
+    if {$want >= $::pad_step} {
+      incr cells [pad_ahead [get_pins $driver/A] $want ${::pad_prefix}_macro]
+    }
+  }
+  return $cells
+}

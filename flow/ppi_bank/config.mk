@@ -5,8 +5,8 @@ export DESIGN_NICKNAME = ppi_bank
 export PLATFORM = ihp-sg13g2
 
 export RTL_DIR ?= rtl
-export VERILOG_FILES = $(RTL_DIR)/ppi_pkg.sv $(RTL_DIR)/ppi_bank.sv $(sort $(wildcard $(RTL_DIR)/ppi_bank_*.sv)) \
-                       $(RTL_DIR)/ppi_clock_gate.sv $(RTL_DIR)/ppi_sync.sv
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/,ppi_pkg.sv ppi_bank.sv ppi_bank_combine.sv ppi_bank_fifo.sv \
+                       ppi_bank_port.sv ppi_bank_ram.sv ppi_bank_readout.sv ppi_clock_gate.sv ppi_sync.sv)
 export SDC_FILE = constraints/ppi_bank_flow.sdc
 
 # bank RAM views

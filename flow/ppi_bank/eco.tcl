@@ -113,7 +113,11 @@ set ::skew_inserted 0
 set ::pad_prefix eco_skew
 set ::pad_estimate {estimate_cells eco_skew_*}
 set means [lindex [::clock_arrival::measure core_clk] 2]
-pad_registers core_clk [expr {[dict get $means slow] * 1e9}] {}
+set target [expr {[dict get $means slow] * 1e9}]
+pad_registers core_clk $target {}
+source constraints/skew_schedule.tcl
+pad_macro_pins [get_pins [dict get $skew_schedule bank_ram sinks]] $target [dict get $skew_schedule bank_ram offset_ns]
+{*}$::pad_estimate
 lassign [::clock_arrival::measure core_clk] clock registers means
 set times [lmap corners [dict values $registers] {expr {[dict get $corners slow] * 1e9}}]
 puts [format "eco: core_clk registers from %.3f to %.3f ns, mean %.3f, after padding" \

@@ -165,16 +165,8 @@ for {set round 0} {$round < 4} {incr round} {
     continue
   }
   pad_registers core_clk $target $register_offsets
-  set ram_drivers {}
   dict for {name offset} $ram_offsets {
-    dict lappend ram_drivers [driver_of [get_pins $name]] [list $name $offset]
-  }
-  dict for {driver sinks} $ram_drivers {
-    set want [tcl::mathfunc::min {*}[lmap sink $sinks {
-      expr {$target + [lindex $sink 1] - [slow_arrival [get_pins [lindex $sink 0]]]}
-    }]]
-    puts [format "eco: %s wants %.3f ns more" $driver $want]
-    if {$want >= $::pad_step} { pad_ahead [get_pins $driver/A] $want ${::pad_prefix}_ram }
+    pad_macro_pins [get_pins $name] $target $offset
   }
   {*}$::pad_estimate
   break
