@@ -241,3 +241,11 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 markers, LVS clean
      - 518,140 um2 cells, clock slew 130.1 ps, rebuilt byte-identical from a clean checkout
+   * - ``top-floorplan``
+     - placement and global route of six floorplans
+     - +1.18 (chosen G2, ideal clocks, no repair)
+     - 0
+     - \-
+     - 0 (G2); 306 to 825 for the others
+     - \-
+     - die 12,676,848 um2 against the 12,800,000 um2 goal

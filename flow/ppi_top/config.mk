@@ -40,8 +40,12 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # floorplan
-export STRIP_HEIGHT = 450
-export SPINE_WIDTH = 400
+# The strip is as high as the spoke RAMs (220 um) with their pin row and the video receiver above them, and
+# the spine as wide as the partitions' interface logic and the clock trunks need. Judged at global route on
+# placement (runs/top-floorplan): 300 um and 220 um route without overflow, where the RAMs stand west of
+# the spine's foot; with the RAMs astride the foot the channel above their pins overflowed.
+export STRIP_HEIGHT = 300
+export SPINE_WIDTH = 220
 export BANK_CHANNEL = 20
 
 # outline from the partition's views

@@ -47,13 +47,14 @@ foreach inst $banks {
   place $inst $x $y [expr {$index % 2 ? "MY" : "R0"}]
 }
 
-# spoke RAMs in the middle of the strip, pins up
-# They stand on either side of the spine's foot, so that their pin rows leave the junction of the strip and
-# the spine to the spine's own wiring.
+# spoke RAMs west of the spine's foot, pins up
+# The video receiver that writes them enters on the west edge, and the walker that reads them sits at the
+# spine's foot, so the RAMs stand side by side between the two. The strip east of the foot is left to the
+# setup, the registers and the ring node, whose wiring then never crosses the RAMs' pin rows.
 set rams [of_master RM_IHPSG13_2P_512x32_c2_bm_bist]
-set ram_gap [expr {$spine + int(40 * $units)}]
 set ram_width [[[lindex $rams 0] getMaster] getWidth]
-set x [expr {$middle - $ram_width - $ram_gap / 2}]
+set ram_gap [expr {int(40 * $units)}]
+set x [expr {$middle - $spine / 2 - 2 * ($ram_width + $ram_gap)}]
 foreach inst $rams {
   place $inst $x [$core yMin] MX
   set x [expr {$x + $ram_width + $ram_gap}]
