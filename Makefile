@@ -63,22 +63,5 @@ signoff: ppi_bank-abstract ppi_top-closure
 clean-signoff:
 	rm -rf build/signoff build/signoff-ci
 
-# hand-off views for chip integration, from the signed-off layouts
-# Each level's GDS, netlist, parasitics and constraints, and the partition's abstract, go to build/handoff.
-HANDOFF = build/handoff
-TOP_LAYOUT ?= closure
-.PHONY: handoff
-handoff:
-	@for level in $(LEVELS); do \
-	  test -f build/signoff/$$level/layout/final.v || { echo "handoff: $$level has no sign-off run"; exit 1; }; \
-	done
-	@mkdir -p $(HANDOFF)/ppi_bank $(HANDOFF)/ppi_top
-	cp build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.gds build/ppi_bank/abstract/ppi_bank.lef \
-	  build/ppi_bank/abstract/ppi_bank_*.lib $(HANDOFF)/ppi_bank/
-	cp build/ppi_top/results/ihp-sg13g2/ppi_top/$(TOP_LAYOUT)/6_final.gds $(HANDOFF)/ppi_top/
-	@for level in $(LEVELS); do \
-	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v; \
-	  for spef in build/signoff/$$level/parasitics/*.spef; do cp $$spef $(HANDOFF)/$$level/$${level}_$$(basename $$spef); done; \
-	  cp constraints/$${level}.sdc constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
-	done
-	@ls -R $(HANDOFF)
+# hand-off views for chip integration
+include mk/handoff.mk

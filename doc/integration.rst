@@ -5,126 +5,413 @@ Leuser-PPI integration notes
 Overview
 ========
 
-``ppi_top`` is delivered to the chip as one hard block. It contains its own
-logic, the two spoke RAMs and four placements of the hardened partition
-``ppi_bank``. Its outline, pin sides and timing budgets are derived in the
-design plan, and its ports, registers and reset behaviour are specified in
-the interface specification. This page gives what you need to place the block
-in the chip.
+``ppi_top`` is delivered to the chip as one hard block in IHP SG13G2 for a
+100 MHz core clock. It contains its own logic, the two spoke RAMs and four
+placements of the hardened partition ``ppi_bank`` (``u_bank0`` to
+``u_bank3``). The block is 3,797.76 x 3,655.26 um. Its ports, registers and
+reset behaviour are specified in the interface specification, and its
+floorplan, clocking and budgets are derived in the design plan. This guide
+gives what you receive, what your chip must provide at the block's pins, and
+what is still open.
+
+The sign-off command gives ``SIGNOFF PASS`` at both levels on the layouts
+handed over: the partition in run ``bank-signoff`` and the top in run
+``top-repeat``. The design is not signed off, because the project's own
+scripts still miss the targets listed under Known limits. Figures on this page
+come from those two runs and from the project's own scripts on their layouts.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from the routed databases of both levels.
+``make handoff``, run after ``make signoff``, writes the views to
+``build/handoff`` (``HANDOFF=`` names another folder). It refuses to start
+unless each level's last sign-off run gave ``SIGNOFF PASS`` and read exactly
+the layouts, partition views and constraints that it hands over, and it fails
+when any view is missing or empty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 24 40 36
 
    * - view
-     - contents
-     - modes and corners
+     - ``ppi_top/``
+     - ``ppi_bank/``
    * - GDS
-     - ``ppi_top`` with the four ``ppi_bank`` placements and all SRAM macros
-       merged
-     -
-   * - LEF
-     - abstract of ``ppi_top`` (outline, pins, obstructions up to TopMetal2),
-       and the abstract of ``ppi_bank``
-     -
-   * - Liberty
-     - timing models of ``ppi_top`` and ``ppi_bank``
-     - func, slow and fast corners, one file per corner
+     - ``ppi_top.gds``, the routed top with the four drawn partitions
+       and all SRAM macros merged
+     - ``ppi_bank.gds``
    * - netlist
-     - Verilog of both levels after scan insertion and routing
-     -
+     - ``ppi_top.v``, scan-inserted, with ``ppi_bank`` left undefined, and
+       ``ppi_bank_blackbox.v``, the partition's ports alone
+     - ``ppi_bank.v``, scan-inserted
    * - SPEF
-     - extracted parasitics of each level
-     - slow and fast corners
+     - ``ppi_top_slow.spef``, ``ppi_top_typ.spef``, ``ppi_top_fast.spef``
+     - the same for ``ppi_bank``
    * - SDC
-     - constraints of ``ppi_top``, with the skew schedule
-     - func and shift
-   * - skew schedule report
-     - each scheduled group with its planned offset, reason and achieved
-       arrival
-     - slow and fast corners
+     - ``constraints/`` as sign-off read them, and
+       ``ppi_top_func_effective.sdc``, ``ppi_top_shift_effective.sdc``
+       as sign-off wrote them out
+     - the same for ``ppi_bank``
+   * - LEF
+     - ``ppi_top.lef``, the block abstract
+     - ``ppi_bank.lef``, the partition abstract the top was signed off with
+   * - Liberty
+     - ``ppi_top_slow.lib``, ``ppi_top_typ.lib``, ``ppi_top_fast.lib``
+     - the same for ``ppi_bank``
+   * - reports
+     - ``port_arcs_<corner>.rst``, ``skew_schedule.rst``
+     - ``port_arcs_<corner>.rst``
 
-Each Liberty model is written in a session with one corner loaded, from
-constraints without the port driving cells, so its arcs leave out the driver
-that the chip provides. The models carry the block's clock insertion, and the
-chip's clock tree must balance against it.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The netlists and SPEF files are those that sign-off read and
+extracted. For a full netlist, read ``ppi_top.v`` with ``ppi_bank.v``. For
+the top alone, read it with ``ppi_bank_blackbox.v``.
 
-Power
-=====
+The constraint files in ``constraints/`` are the mode files named in the
+sign-off configuration with the common file that they source, and the target
+checks that they still write out exactly as the sign-off session wrote them.
+They source the sign-off tool's clock arrival helper, which sets each port
+delay against the register nearest the mean clock arrival. Where that helper
+is not installed, use the effective SDC files, in which those reference pins
+are already resolved.
 
-The supply nets are VDD and VSS. The block's grid is on TopMetal1 and
-TopMetal2, and its supply pins are on TopMetal2. Inside it, the grid joins
-each partition's supply pins on TopMetal1 from TopMetal2, and the macros'
-VDD!, VDDARRAY! and VSS! pins are tied to VDD and VSS. Signals route on
-Metal1 to Metal5 only, but TopMetal1 and TopMetal2 are taken by the grid, so
-the chip should route nothing over the block.
+Each Liberty view is written in an openroad session with one corner loaded.
+The top's views come from the top's signed-off layout with that corner's
+sign-off extraction and the functional constraints, with the partition's
+views loaded. Port drivers and loads are left out, so the views take yours,
+and write_timing_model leaves out the 5% derate, so apply your own. Each view
+is read back into sta inside a wrapper and every port is timed against the
+level's signed-off database at the same corner. A figure that differs by more
+than 50 ps, the hold uncertainty, fails the target. ``port_arcs_<corner>.rst``
+gives the representative ports.
 
-The static IR-drop limit of 3% a rail is used up inside the block, half at
-the top level and half in the partitions. The chip's own drop to the block's
-pins has to be budgeted outside that 3%. Chip straps that run beside the
-block's TopMetal2 lines keep the spacing given in the design plan, section
-Power.
+Outline and pins
+================
 
-The block reaches its standby power only when its conversion clock gate has
-closed, 1.31 ms after the last spoke, register write or clear, and only while
-DECAY.interval is 0. Budget the chip's standby state with that delay.
+Edges are named for the block placed R0. Every signal pin lies on the south,
+west or east edge, on Metal2 (south) or Metal3 (west, east). The positions
+are the pin centres in um from the block's lower left corner, along the edge,
+as ``ppi_top.lef`` gives them for the layout of ``top-repeat``.
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
+   :widths: 56 10 10 24
 
-You provide the five clocks and four resets listed in the interface
-specification. ``core_clk`` comes from the chip clock pad, ``vid_clk`` with
-the video from the front end, ``pix_clk`` from the display controller,
-``ring_clk`` with the register ring and ``scan_clk`` from the tester. All of
-them except scan_clk are asynchronous to each other, and the block
-synchronizes every crossing itself.
+   * - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``vid_clk``
+     - west
+     - Metal3
+     - y = 402.78
+   * - ``vid_rst_n``, ``vid_tvalid``, ``vid_tlast``, ``vid_tuser``,
+       ``vid_tready``
+     - west
+     - Metal3
+     - y = 445.62 to 448.98
+   * - ``vid_tdata[7:0]``
+     - west
+     - Metal3
+     - y = 449.82 to 455.70
+   * - ``pix_clk``
+     - east
+     - Metal3
+     - y = 382.62
+   * - ``pix_tdata[15:0]``
+     - east
+     - Metal3
+     - y = 436.38 to 448.98
+   * - ``pix_rst_n``, ``pix_tvalid``, ``pix_tuser``, ``pix_tready``,
+       ``pix_tlast``
+     - east
+     - Metal3
+     - y = 452.34 to 455.70
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``, ``scan_clk``, ``scan_en``,
+       ``test_mode``
+     - south
+     - Metal2
+     - x = 1,199.52 to 2,102.88
+   * - ``core_clk``
+     - south
+     - Metal2
+     - x = 1,805.28
+   * - ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``ring_tx_*``,
+       ``ring_rx_*``
+     - south
+     - Metal2
+     - x = 1,887.84 to 1,912.80
 
-Every clock must run while its reset is asserted. A reset may be asserted
-alone, in any order and at any time, and must be held for the minimum length
-given in the interface specification. Keep ``test_mode`` and ``scan_en`` low
-in function mode.
+The scan pins are spread over their range, with ``core_clk`` and the ring
+pins among them. The video pins face the front end on the west, and the pixel pins leave east toward the display controller
+across the die. The LEF blocks Metal1 to TopMetal2 over the whole outline, so
+route nothing over the block and reach its signal pins from outside its edges.
 
-The port budgets in the design plan are the conditions under which the block
-closes timing. The chip has to meet them at the block's pins.
+Clocks
+======
+
+Each clock pin feeds a clock mux at the root of its domain, which selects
+``scan_clk`` while ``test_mode`` is high. The block balances its own trees.
+Insertion from a clock pin to any of its sinks is at most 5.1 ns for
+``core_clk``, through the top and the partition, and at most 3.0 ns for the
+other clocks.
+
+============  =========  =====  ======================  ===========================
+clock         period     edge   insertion limit         latest sink, slow corner
+============  =========  =====  ======================  ===========================
+``core_clk``  10.0 ns    south  5.1 ns                  4.429 ns
+``vid_clk``   20.0 ns    west   3.0 ns                  1.659 ns
+``pix_clk``   15.384 ns  east   3.0 ns                  0.826 ns
+``ring_clk``  100.0 ns   south  3.0 ns                  0.858 ns
+``scan_clk``  40.0 ns    south  rides each root's tree  shift mode only
+============  =========  =====  ======================  ===========================
+
+The insertion figures come from the project's clock script on the layouts of
+``bank-signoff`` and ``top-repeat``. At the fast corner the latest core_clk
+sink is at 1.920 ns. The top's Liberty views carry the insertion of each clock
+as its minimum and maximum clock tree path, and their setup, hold and
+clock-to-output figures include it.
+
+The port budgets below count from the block's mean register clock arrival of
+the port's clock, not from the pin. Your registers on each interface must
+therefore be clocked at the block pin's arrival plus the block's insertion,
+which the Liberty views account for when you balance your tree against
+them. ``vid_clk``, ``pix_clk`` and ``ring_clk`` are asynchronous to
+``core_clk`` and to each other, and the block synchronizes every crossing
+itself.
+
+Resets
+======
+
+Each domain has an active-low reset that is asserted asynchronously and
+released through a two-flop synchronizer in its own domain. Drive each one
+from a reset source of your chip. The clock of every domain that a reset
+clears must run while it is asserted, and it must be held at least as long
+as the interface specification requires (section Minimum lengths):
+
+==============  =====  ======================  ========
+reset           edge   domains it clears       minimum
+==============  =====  ======================  ========
+``core_rst_n``  south  core, vid, pix, ring    800 ns
+``vid_rst_n``   west   vid, core               160 ns
+``pix_rst_n``   east   pix, core               123.1 ns
+``ring_rst_n``  south  ring, core              800 ns
+==============  =====  ======================  ========
+
+A reset may be asserted alone, in any order and at any time. What each one
+does, and the first access that succeeds after it, are given in the
+interface specification, section Reset of one domain. The resets are held
+inactive inside the block while ``test_mode`` is high.
+
+Port budgets
+============
+
+The block was closed with every input driven by sg13g2_buf_4 and every output
+loaded with 10 fF. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps, with a 5% derate early and late. The delays below are the
+time that your side takes outside the block, against the named clock.
+
+Functional mode (``test_mode`` and ``scan_en`` low):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - ports
+     - clock
+     - input max, min
+     - output max, min
+   * - ``vid_tdata``, ``vid_tvalid``, ``vid_tlast``, ``vid_tuser``;
+       ``vid_tready``
+     - vid_clk
+     - 7.0, 0.0 ns
+     - 7.0, 0.0 ns
+   * - ``pix_tready``; ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``,
+       ``pix_tuser``
+     - pix_clk
+     - 8.4, 0.0 ns
+     - 8.4, 0.0 ns
+   * - ``ring_rx_valid``, ``ring_rx_data``; ``ring_tx_valid``,
+       ``ring_tx_data``
+     - ring_clk
+     - 50.0, 0.0 ns
+     - 50.0, 0.0 ns
+   * - ``scan_in``; ``scan_out``
+     - core_clk
+     - 5.0, 0.0 ns
+     - 5.0, 0.0 ns
+
+Each raw reset is bounded by its domain's period (10.0, 20.0, 15.384 and
+100.0 ns) with no hold relation, because it reaches only its domain's
+synchronizer. The scan pins are timed in functional mode only because every
+chain ends on a core_clk register. The tester reads nothing in this mode.
+
+Shift mode (``test_mode`` and ``scan_en`` high): the tester drives and samples
+every port against ``scan_clk`` with 10.0 ns maximum and 0.0 ns minimum
+delay. That covers ``scan_in``, ``scan_out``, the video, pixel and ring ports
+and the four resets.
 
 Scan
 ====
 
-The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``, all
-shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high.
+The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. The
+chains are stitched by location and ordered by clock tree, with a lockup
+latch where a chain passes from one clock root to the next. The lengths below
+were traced on the netlists of ``bank-signoff`` and ``top-repeat`` by the
+project's scan shift simulation, which shifts every chain cleanly.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+=============  ===============================  ===========  ==============
+index          chain                            flip-flops   lockup latches
+=============  ===============================  ===========  ==============
+0              top level                        962          3
+1, 2           top level                        962 each     0
+3              top level                        963          0
+4 + 2b         chain 0 of ``u_bank<b>``         1,033        0
+5 + 2b         chain 1 of ``u_bank<b>``         1,034        0
+=============  ===============================  ===========  ==============
 
-   * - index
-     - chain
-   * - 0 to 3
-     - the top level's own chains
-   * - 4 + 2b + i
-     - chain i (0 or 1) of ``u_bank<b>`` (b = 0 to 3)
+A full load takes 1,034 ``scan_clk`` cycles. ``test_mode`` is static: hold it
+low in functional operation and high for the whole of a scan test. In shift
+mode both ``test_mode`` and ``scan_en`` are high, every root mux selects
+``scan_clk``, the resets are held inactive and every standby gate is open.
+Note that only the functional and shift modes are constrained and signed off.
+Capture with ``test_mode`` high and ``scan_en`` low has no timing sign-off.
 
-The chain lengths are set by scan insertion and are not given here. Shifting
-writes the bank and spoke RAMs at random, so assert every reset after a scan
-test. The full clear that follows the core reset restores a blank image.
+Shifting writes the bank and spoke RAMs at random, because their launch
+registers are on the chains and the macro clocks run. Assert every reset
+after a scan test, and the full clear that follows the core reset restores a
+blank image.
+
+Supply
+======
+
+The supply nets are ``VDD`` and ``VSS``, and the block's supply pins are on
+TopMetal2: horizontal straps 4.0 um wide at a 60 um pitch across the whole
+width, VDD and VSS alternating, and the horizontal lines of its ring, 8 um
+wide and 5 um apart. The ring's upright lines are on TopMetal1. TopMetal1
+straps join the TopMetal2 straps to the standard-cell rows and to each
+partition's TopMetal1 supply pins. Connect your grid to the TopMetal2 pins.
+
+Wherever one of your TopMetal2 lines runs beside a TopMetal2 line of the
+block for more than 50 um, keep the two at least 5 um apart if either is
+wider than 5 um (the kit's rule TM2.bR). The ring lines are 8 um wide, so
+this holds along the block's north and south edges.
+
+The static IR-drop limit of 3% a rail is shared between the block's two
+levels, because their drops add. Each level's share is 1.5% a rail (18 mV at
+1.20 V), the top from its supply pins to each partition's pins and the
+partition from its pins to its cells and macros.
+
+=========================  ======  ======  ===================
+level                      VDD     VSS     run
+=========================  ======  ======  ===================
+``ppi_top``                0.150%  0.128%  ``top-repeat``
+``ppi_bank``               0.057%  0.077%  ``bank-signoff``
+=========================  ======  ======  ===================
+
+Both figures count from the level's own supply pins. Budget the drop of your
+grid up to the block's pins outside the block's 3%.
+
+Standby
+=======
+
+Standby is the radar on standby with the display running: ``vid_clk`` running
+with no video, the readout serving your display, the ring idle and
+``DECAY.interval`` at 0. The block enters it by itself. Keep every clock
+running, because the gate enables and the synchronizers that reopen the gates
+run on the free root clocks.
+
+In the handed-off layouts the top gates the conversion logic
+(``u_convert_gate``), the video receiver (``u_video_gate``) and the settings
+registers (``u_regs_gate``), and each partition gates its combining buffer
+and sweep logic (``u_buffer_gate``), its macros (``u_macro_gate``) and its
+readout port (``u_readout_gate``) near its clock root. ``u_convert_gate``
+closes 2^17 core cycles (1.31 ms) after the last spoke, drop, register write,
+clear or reset, and never while ``DECAY.interval`` is not 0. Budget your
+chip's standby state with that delay. On the standby workload the block's
+standard cells draw 55.9% of their full-load power (33.42 of 59.83 mW, own
+scripts of ``top-repeat``), against the specification's 15%.
+
+The design plan (section Partition and readout gates) moves the partitions'
+gating to the core root. These gates are not in the handed-off layouts, and
+they change no port's function:
+
+* Each partition's ``core_clk`` pin is fed through a gate of its own at the
+  core root (``u_bank_gate0`` to ``u_bank_gate3``), so that the trunk to the
+  partition, its tree and its boundary registers stop together. Only the
+  stub from the root mux to the gates keeps running.
+* A partition's gate is open while an update, sweep or read is sent to it,
+  while one of its credits or read responses is outstanding, while its
+  ``bank_idle`` is low, and for 4 cycles after all of these end. It is open
+  through the core reset.
+* The readout's core side (``u_readout_gate`` at the core root) runs while
+  beats of the current frame remain to be written into the pixel FIFO and the
+  FIFO can take a word, while read responses are outstanding, while either
+  side of the FIFO is in reset and while the readout changes state. With the
+  display pattern it runs about one core cycle in ten on an active panel
+  line.
+* Every gate has ``scan_en`` as its test enable, so every gate is open in
+  shift mode.
 
 Register ring
 =============
 
-The block is one node of the chip's register ring, with node address 8'h50.
-Its responses carry 8'hD0 in byte 0. Frames for other nodes pass through it
-one ring_clk cycle later. The ring master must keep at most one request to
-this node outstanding and send no other frame until the response has passed,
-because the node drops bytes that arrive while it sends a response.
+The block is one node of your register ring, with node address RING_NODE
+(8'h50), and its responses carry 8'hD0 in byte 0. Frames for other nodes pass
+through it one ``ring_clk`` cycle later. The ring master must keep at most one
+request to this node outstanding and send no other frame until the response
+has passed, because the node neither forwards nor answers bytes that arrive
+while it sends a response.
 
-Sign-off status
-===============
+Known limits
+============
 
-The sign-off status of each level, with any figure that is still open, is
-given in the README. Treat every view as preliminary until the README
-reports the block as signed off.
+The following are not covered by the sign-off or stand open:
+
+* The fast corner's SRAM Liberty models are characterized at -55 C, not at
+  the -40 C of the fast hold corner. Sign-off and the views use them for
+  -40 C.
+* The kit's extra DRC rules (``decks.extra_rules = false``) and its density
+  rules were not run at either level. On an earlier partition layout the
+  latch-up rules ran for over two hours without an end.
+* The top's Liberty views are for functional mode only. Time shift mode with
+  the netlists, SPEF and shift constraints. The partition's views were
+  written with ``scan_en`` and ``test_mode`` free.
+* The views hold one check value for each input and clock edge, so they do
+  not follow the slew of your driver. Clock-to-output tables follow the
+  latest path, and the earliest uses the same path.
+* Capture in scan mode is not constrained (section Scan).
+
+The pending list of the sign-off (``signoff/pending``) names what is still
+missed. Its current content is five rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - row
+     - open item
+   * - ``write_back_assertion``
+     - The 8-cycle write-back bound is checked by the partition's unit
+       testbench, and its pin testbench checks only the write-back slot's
+       fairness within 40 cycles. The signed-off RTL carries no assertion.
+   * - ``idle_power_ratio``
+     - Standby draws 55.9% of full load against 15%, because the clock tree
+       ahead of the gates, the readout, the partitions' ungated input FIFOs
+       and the top's padding cells on the free branch keep running.
+   * - ``clock_hierarchy``
+     - core_clk insertion meets 5.1 ns at 4.429 ns, but the registers spread
+       0.874 ns through the hierarchy against 0.6 ns, and the scheduled groups
+       lie 0.29 to 0.61 ns from their offsets at the slow corner.
+   * - ``combine_entries_offset``
+     - The combining-buffer entries lie up to 0.286 ns from their planned
+       0.0 ns offset through the hierarchy against 0.15 ns, although the
+       partition alone meets it (0.140 ns after its tree).
+   * - ``ppi_top:goals:die_area_um2``
+     - The die is 13,881,800 um2 against the goal of 12,800,000 um2, because
+       the south strip is 450 um high across the die and the spine 400 um
+       wide.
+
+``skew_schedule.rst`` reports every scheduled group against its achieved
+arrival at the slow and the fast corner. Until the clock rows are closed, the
+views describe a block that meets its timing but not its skew schedule.
