@@ -37,63 +37,6 @@ proc branch_root {iterm} {
   return ""
 }
 
-# delay a whole leaf net
-# The delay goes ahead of the net's driving buffer where there is one, so that a delay cell never drives
-# register clock pins, whose edges would then be slow.
-proc delay_net {net delay prefix} {
-  set driver ""
-  foreach pin [[[ord::get_db_block] findNet $net] getITerms] {
-    if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-  }
-  if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
-    delay_ahead [list [get_pins [$driver getName]/A]] $delay $prefix
-  } else {
-    delay_ahead [get_pins -of_objects [get_nets $net] -filter "direction == input"] $delay $prefix
-  }
-}
-
-# loads of a clock net that lead only to plain registers, one list a net
-# A buffer that also leads to a gate, a partition, a macro or a macro driver is looked into, so that the
-# delay goes below the point where the branches part.
-proc plain_loads {net} {
-  set found {}
-  set plain {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set inst [$pin getInst]
-    set name [$inst getName]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match *_gate/u_cell $name] || [string match *skew_*_driver_* $name]} {
-      set kind mixed
-      lappend found [list other $pin]
-      continue
-    }
-    set output [$inst findITerm X]
-    if {[[$pin getMTerm] getName] ne "A" || $output eq "NULL" || [$output getNet] eq "NULL"} {
-      lappend found [list plain $pin]
-      continue
-    }
-    set below [plain_loads [$output getNet]]
-    set nets [dict keys $below]
-    if {[llength $nets] == 1 && [lindex $nets 0] eq [[$output getNet] getName] && ![dict exists $below other]} {
-      lappend found [list plain $pin]
-    } else {
-      lappend found [list other $pin]
-      dict for {key pins} $below {
-        if {$key ne "other"} { dict set plain $key $pins }
-      }
-    }
-  }
-  set direct [lmap entry $found {expr {[lindex $entry 0] eq "plain" ? [lindex $entry 1] : [continue]}}]
-  if {[llength $direct] == [llength $found]} {
-    dict set plain [$net getName] $direct
-  } else {
-    if {[llength $direct]} { dict set plain [$net getName] $direct }
-    dict set plain other 1
-  }
-  return $plain
-}
-
 # insert a cell ahead of some loads of one net
 proc insert_ahead {cell net loads name {location {}}} {
   set args [list -buffer_cell $cell -net $net -load_pins $loads -buffer_name $name -net_name $name]
@@ -241,65 +184,6 @@ proc drive_macro_groups {} {
       lappend drivers [driver_of [lindex $loads 0]]
     }
     dict set ::skew_groups $group [list $pins $drivers]
-  }
-}
-
-# balance the branches
-# The tree builder balances a gate's branch against the free registers only coarsely. Each branch that
-# arrives early on average gets delay cells for its lag each round until every branch lies within 0.1 ns of
-# the one that was latest at the start:
-# at the gate's output, at the root mux's tree (not its gates, partitions or macro drivers), or, for
-# registers straight from a port, at each of their leaf nets.
-proc balance_branches {} {
-  set block [ord::get_db_block]
-  for {set round 0} {$round < 8} {incr round} {
-    set arrivals {}
-    set leaves {}
-    dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
-      set iterm [sta::sta_to_db_pin $pin]
-      set root [branch_root $iterm]
-      dict lappend arrivals $root [expr {[dict get $corners slow] * 1e9}]
-      dict lappend leaves $root [[$iterm getNet] getName]
-    }
-    set means {}
-    dict for {root times} $arrivals {
-      dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      puts [format "clock: branch %s round %d, %d registers, mean %.3f ns" $root $round [llength $times] [dict get $means $root]]
-    }
-    if {$round == 0} {
-      set latest [tcl::mathfunc::max {*}[dict values $means]]
-    }
-    set delayed 0
-    dict for {root mean} $means {
-      if {$root eq "" || $mean >= $latest - 0.1} continue
-      set delay [expr {$latest - $mean}]
-      if {$root eq "port"} {
-        foreach net [lsort -unique [dict get $leaves $root]] {
-          delay_net $net $delay skew_branch
-        }
-      } else {
-        set output [[$block findInst $root] findITerm [expr {[string match *_gate/u_cell $root] ? "GCLK" : "X"}]]
-        set net [[$output getNet] getName]
-        if {[string match *_clock_mux/u_cell $root]} {
-          foreach pin [[$output getNet] getITerms] {
-            if {[string match clock_root_* [[$pin getInst] getName]]} { set net [[[[$pin getInst] findITerm X] getNet] getName] }
-          }
-        }
-        dict for {leaf pins} [plain_loads [$block findNet $net]] {
-          if {$leaf eq "other"} continue
-          set buffered [lmap pin $pins {expr {[[$pin getMTerm] getName] eq "A" ? $pin : [continue]}}]
-          set all [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
-          if {![llength $buffered] && [llength $pins] == [llength $all]} {
-            delay_net $leaf $delay skew_branch
-          } else {
-            delay_ahead [lmap pin $pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}] $delay skew_branch
-          }
-        }
-      }
-      incr delayed
-    }
-    if {!$delayed} break
-    estimate_parasitics -placement
   }
 }
 
