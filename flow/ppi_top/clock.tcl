@@ -203,8 +203,15 @@ dict for {group entry} $skew_schedule {
   }
 }
 pad_registers core_clk $core_target $offsets
+
+# bring the other clocks' registers to their latest arrival before padding
+# Padding rounds to the nearest cell and can pass a register's want by up to half a step, so the target is
+# taken once, or the latest register would move it up each round.
+set other_targets {}
 foreach clock {vid_clk pix_clk ring_clk} {
-  pad_registers $clock "" {}
+  set times [lmap corners [dict values [lindex [::clock_arrival::measure $clock] 1]] {expr {[dict get $corners slow] * 1e9}}]
+  dict set other_targets $clock [tcl::mathfunc::max {*}$times]
+  pad_registers $clock [dict get $other_targets $clock] {}
 }
 
 trim_macro_groups
@@ -215,8 +222,8 @@ trim_macro_groups
 detailed_placement
 estimate_parasitics -placement
 pad_registers core_clk $core_target $offsets
-foreach clock {vid_clk pix_clk ring_clk} {
-  pad_registers $clock "" {}
+dict for {clock target} $other_targets {
+  pad_registers $clock $target {}
 }
 detailed_placement
 estimate_parasitics -placement
