@@ -90,7 +90,9 @@ export CTS_ARGS = -sink_clustering_enable -distance_between_buffers $(CTS_BUF_DI
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_pre.tcl
 export CLOCK_ROOT_DRIVERS = 1
 export PARTITION_CLOCK_PINS = u_bank*/core_clk
-export PARTITION_INSERTION_NS = 2.84
+# mean register arrival behind a partition's clock pin at the slow corner, from the partition's routed ECO
+# on its sign-off extraction (eco: core_clk registers from 2.926 to 3.126 ns, mean 3.031)
+export PARTITION_INSERTION_NS = 3.03
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
