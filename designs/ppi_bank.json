@@ -29,6 +29,7 @@
   "bench": {
     "top": "ppi_tb",
     "files": [
+      "rtl/ppi_bank_wake.sv",
       "rtl/ppi_clock_mux.sv",
       "rtl/ppi_readout.sv",
       "rtl/ppi_readout_fetch.sv",

@@ -8,6 +8,7 @@
     "rtl/ppi_bank_port.sv",
     "rtl/ppi_bank_ram.sv",
     "rtl/ppi_bank_readout.sv",
+    "rtl/ppi_bank_wake.sv",
     "rtl/ppi_clock_gate.sv",
     "rtl/ppi_clock_mux.sv",
     "rtl/ppi_readout.sv",

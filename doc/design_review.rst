@@ -171,6 +171,102 @@ Findings
        each change by a random extra cycle, with one-sided resets on the
        ring and the pixel FIFO.
 
+Standby gating review
+=====================
+
+The change of the clock and power architecture for standby (the partition and
+readout gates at the core root, and the display pattern as the power
+workloads' load) was reviewed the same way before its RTL was written, by a
+reviewer who had only the requirements and the plan. Rows G1 to G8 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - In shift mode every flip-flop is on a chain, the enable registers
+       included, so a registered "scan_en was high" term never reaches a
+       gate: the partition gates follow the shifting bits and chains lose
+       shift edges.
+     - high
+     - Every gate is a ``ppi_clock_gate`` whose test enable is scan_en
+       itself, and scan_en is no term of a registered enable.
+     - ``own-scan-shift`` (every chain of both levels shifted on the final
+       netlists), ``test=shift_macros``.
+   * - G2
+     - In a blank of the display pattern the readout gate is closed with the
+       pixel FIFO full. A pix reset returns the read pointer to 0, which the
+       core side still reads as full, and the in-reset flag is on a stopped
+       clock, so the frame is never ended and the stream stops until a core
+       reset.
+     - high
+     - The pix in-reset flag is synchronized on the free core clock, two
+       stages ahead of the pointer, and the gate stays open while either
+       side is in reset and for 4 cycles after either flag changes.
+     - ``test=standby_resets`` (pix reset in a vertical and in a horizontal
+       blank, next beat carries ``pix_tuser``).
+   * - G3
+     - The plan named no enable for ``u_video_gate`` and ``u_regs_gate``.
+       If their crossing stages stopped with the gates, a spoke, a drop
+       message or a ring request arriving in standby would never open them.
+     - high
+     - The plan now states each top gate's enable and that its crossing
+       stages run on the free root clock, as the RTL already had them.
+     - ``test=standby_wake`` (spoke, ring write, COMMIT, vid reset and a
+       malformed spoke after the gates close; SPOKE_COUNT, DROP_COUNT and
+       the image checked).
+   * - G4
+     - The insertion budget left out the partition gate and its driver,
+       about 0.25 to 0.27 ns at the slow corner on every partition path,
+       which takes the expected total near the 5.1 ns limit.
+     - medium
+     - The top's row of the insertion table includes the gate, and the trunks
+       are shorter with the new floorplan.
+     - ``own-clock`` (core_clk insertion through the hierarchy at both
+       corners).
+   * - G5
+     - With DECAY.interval other than 0 the conversion clock runs through
+       standby, because the decay timer counts core cycles inside it, and
+       standby would then exceed 15%.
+     - medium
+     - None in this change: standby is defined with the interval at 0, and
+       the plan says so. Moving the decay timer onto the free clock is left
+       for a later change.
+     - ``test=standby_wake`` checks that a decay interval expiring in standby
+       reaches each partition; the power figure is not measured with decay
+       on.
+   * - G6
+     - When readout_enable falls during a frame and the last response is
+       captured while the FIFO is full, assembled beats wait with no enable
+       term left, so row 511 never completes.
+     - medium
+     - The readout gate is open while beats of the current frame remain to
+       be written into the FIFO.
+     - ``test=standby_resets`` (readout_enable cleared during the last row
+       under the display pattern; the frame completes).
+   * - G7
+     - An enable register cleared by the core reset keeps its gate shut for
+       the whole reset, so the partition's registers see no edge to settle.
+     - low
+     - The enable registers are set asynchronously by the core reset, so
+       each gate is open through reset.
+     - ``make reset-x`` (four-state reset simulation),
+       ``test=standby_resets`` (core reset while the gates are closed).
+   * - G8
+     - A standby window shorter than the 6.08 ms vertical blank can fall
+       inside it, and the plan's duty figure did not match the pattern.
+     - low
+     - The power windows cover the display pattern's active lines and its
+       blank in proportion to a whole frame, and the plan gives the duty
+       figure from the pattern.
+     - ``own-idle-power`` (breakdown by unit for both workloads).
+
 Protocol model findings
 =======================
 

@@ -337,7 +337,7 @@ gating to the core root. These gates are not in the handed-off layouts, and
 they change no port's function:
 
 * Each partition's ``core_clk`` pin is fed through a gate of its own at the
-  core root (``u_bank_gate0`` to ``u_bank_gate3``), so that the trunk to the
+  core root (``u_bank0_gate`` to ``u_bank3_gate``), so that the trunk to the
   partition, its tree and its boundary registers stop together. Only the
   stub from the root mux to the gates keeps running.
 * A partition's gate is open while an update, sweep or read is sent to it,

@@ -78,9 +78,12 @@ beat                   ``vid_tdata``
 of reset, so the stream is never back-pressured. Sample n is written to word
 n / 4 of the spoke buffer, bits [8 (n mod 4) + 7 : 8 (n mod 4)]. Spokes are
 written into buffers 0, 1, 0, 1 and so on, starting with buffer 0 after a
-core or vid reset, and the core releases them in the same order. A buffer is
-released when the walker has read its last word, a few core cycles before the
-walk ends.
+core or vid reset, and the core releases them in the same order. A spoke that
+the receiver drops takes no place in this order. A buffer is released when the
+walker has read its last word, a few core cycles before the walk ends. The
+receiver writes only a buffer that the core has released. A core reset
+releases both buffers, and a vid reset releases them as given under
+vid_rst_n.
 
 The receiver is idle after reset and after each spoke. A beat with
 ``vid_tuser`` high begins a spoke as its header beat 0, unless the beat before
@@ -404,6 +407,7 @@ port                          dir      width                 meaning
 ============================  =======  ====================  ===========================================================================
 ``core_clk``, ``core_rst_n``  in       1                     clock, and the top's synchronized core reset
 ``test_mode``, ``scan_en``    in       1                     scan control, ``scan_en`` drives the clock gates' test enable
+                                                             and holds the macro enables low
 ``scan_in``, ``scan_out``     in, out  BANK_SCAN_CHAINS = 2  scan chains, ``scan_out`` tied low in RTL
 ``upd_valid``                 in       1                     update present
 ``upd_word``                  in       12                    word tag
@@ -434,6 +438,17 @@ input registers and FIFOs and the operation register were empty, no fill was
 in flight, no entry was dirty and no zero write was queued. Readout reads
 change no word and do not count, so a clear can finish under full readout
 traffic.
+
+The top gates each partition's ``core_clk`` and stops it while the partition
+has no work. The clock has an edge at the end of every cycle in which a
+``*_valid``, a ``*_credit`` or ``rd_resp_valid`` is high, ``bank_idle`` is
+low, or a credit or read response of the partition is owed, and at the end of
+each of the 4 cycles that follow. It runs throughout core reset and while
+``scan_en`` is high. A stopped partition therefore sees no valid and holds
+its credits and ``rd_resp_valid`` low and ``bank_idle`` high. The top's RTL
+checks this at every core root edge in simulation, and a dropped edge that a
+port needed is reported as an error whose text begins with
+``partition gate:``.
 
 Credits
 -------
@@ -513,6 +528,15 @@ write-back of another.
 An operation merges in the cycle after its acceptance, which is 3 cycles
 after ``*_valid`` at the pin when the FIFO is empty. The macro write is the
 cycle in which the macro's enable and write inputs are high.
+
+The partition RTL checks the write-back bound with an assertion in every
+simulation that includes it, the top's testbench too. It counts from the merge
+that makes a clean word dirty, that cycle included, to the macro write. A
+cycle is left out only while the word is open and dirty and either its macro
+port serves a fill, a zero write or an urgent readout read, or another word
+takes the write-back slot. The cycles in which a missed word waits for its
+fill all count. A count above 8 is reported as an error whose text begins
+with ``write-back bound:``, and the run fails.
 
 Fills, zero writes and write-backs go before readout reads on a macro port.
 A readout read that has lost its macro port twice at the head of its FIFO
@@ -697,7 +721,8 @@ crossing carries a synchronized in-reset flag in each direction through two
 stages. A received toggle or Gray pointer passes through two more
 destination stages than the flag, so the flag always blocks it first. While
 one side sees the other side's flag, it ignores the toggles and pointers it
-receives, and the crossing returns to its empty state.
+receives, and the crossing returns to its empty state. The spoke buffers
+are the one exception, given under vid_rst_n.
 
 core_rst_n
 ----------
@@ -719,15 +744,25 @@ vid_rst_n
 ---------
 
 ``vid_tready`` is low and beats are ignored. The spoke being received is lost.
-The core frees both spoke buffers and drops every spoke it holds whose last
-word the walker has not read, counting each. A walk in progress runs to its
-end, so its updates reach the image, but it is counted as dropped and not as
-converted. The receiver refills buffer 0 first, writing a word every 8 core
-cycles from about 40 core cycles after the reset ends. If the walk in
-progress reads that buffer and falls behind the receiver, it takes its later
-samples from the new spoke. Otherwise each pixel that the walk reaches ends
-between its value without that spoke and with it.
-The spoke numbering restarts, so the next spoke is number 0 and is seeded.
+The core drops every spoke it holds whose last word the walker has not read,
+counting each. A walk in progress runs to its end on its own samples, so all
+its updates reach the image, but it is counted as dropped and not as
+converted. The walk is in progress if the walker took its spoke by the third
+core_clk edge after ``vid_rst_n`` falls.
+
+After the reset the receiver writes a spoke buffer only once the core has
+released it:
+
+* Buffer 0 is released at once, unless the walk in progress reads it. It is
+  then released when the walker has read its last word.
+* Buffer 1 is released within 32 vid_clk cycles after ``vid_rst_n`` rises.
+  If the walk in progress reads it, it is released when the walker has read
+  its last word instead. Buffer 1 is never released before buffer 0.
+
+The first spoke after the reset goes to buffer 0. If its header beat 0 comes
+while buffer 0 is not released, the spoke is dropped whole and counted as a
+spoke without a free buffer. The spoke numbering restarts, so the next spoke
+is number 0 and is seeded.
 
 pix_rst_n
 ---------
@@ -783,7 +818,8 @@ First access after a reset
        reset rises is converted after the full clear
    * - ``vid_rst_n``
      - ``vid_tready`` rises within 4 vid_clk cycles after the reset rises,
-       and a spoke whose header beat 0 is the first beat taken is received
+       and a spoke whose header beat 0 is the first beat taken is received,
+       unless the walk in progress at the reset reads buffer 0
    * - ``pix_rst_n``
      - the first beat offered after the reset carries ``pix_tuser``
    * - ``ring_rst_n``
@@ -807,7 +843,11 @@ the resets are held inactive. The top has TOP_SCAN_CHAINS = 12 chains.
 
 The chains are stitched by location and ordered by clock tree, with a lockup
 latch where a chain crosses trees. ``scan_out`` is tied low in RTL and
-connected by scan insertion. Shift mode writes the bank and spoke RAMs at
-random, because their launch registers are on the chains and the macro
-clocks run. Assert every reset after a scan test, and the full clear after
-core reset restores a blank image.
+connected by scan insertion. The launch registers of the bank and spoke RAMs
+are on the chains and the macro clocks run in shift, so every macro chip
+enable (``A_MEN`` of the 16 bank RAMs, ``A_MEN`` and ``B_MEN`` of the 2 spoke
+RAMs) is held low while ``scan_en`` is high, whatever the launch registers
+hold. Shift therefore neither reads nor writes a RAM, and each RAM keeps its
+contents through a scan test. The registers do not, so assert every reset
+after a scan test. The full clear after core reset then restores a blank
+image.

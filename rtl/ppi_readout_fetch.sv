@@ -13,6 +13,7 @@ module ppi_readout_fetch
   output logic                               readout_stopped,
 
   output logic [BANKS-1:0]                   rd_valid,
+  output logic [BANKS-1:0]                   rd_valid_next,
   output logic [BANKS-1:0][TAG_BITS-1:0]     rd_word,
   input  logic [BANKS-1:0]                   rd_credit,
   input  logic [BANKS-1:0]                   rd_resp_valid,
@@ -21,7 +22,9 @@ module ppi_readout_fetch
   output logic                               beat_valid,
   output logic [17:0]                        beat_data,
   input  logic                               beat_ready,
-  input  logic                               beat_restart
+  input  logic                               beat_restart,
+
+  output logic                               readout_activity
 );
 
   localparam int LANE_DEPTH = PORT_CREDITS;
@@ -152,6 +155,8 @@ module ppi_readout_fetch
   end
 
   // register requests toward the partitions
+  assign rd_valid_next = issue_to;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rd_valid <= '0;
@@ -298,5 +303,10 @@ module ppi_readout_fetch
 
   assign beat_valid = emit;
   assign beat_data = {first_pending, raw_row_last, aligned};
+
+  // report work for the readout clock gate
+  // A frame holds the clock only while the FIFO can take a beat. Requests, frame starts and stops, and a FIFO
+  // reset hold it whatever the FIFO's level. Read credits and responses are counted outside.
+  assign readout_activity = frame_start | (draining & drained) | issue | (~readout_stopped & beat_ready) | beat_restart;
 
 endmodule

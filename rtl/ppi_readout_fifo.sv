@@ -7,6 +7,7 @@ module ppi_readout_fifo
   parameter int DEPTH_BITS = 4
 ) (
   input  logic             write_clk,
+  input  logic             write_free_clk,
   input  logic             write_rst_n,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
@@ -55,11 +56,13 @@ module ppi_readout_fifo
   end
 
   // pass each flag to the other side
+  // The write side's stages run on its free clock, so that a pix reset or a freed word is seen while the gated
+  // write clock is stopped and can open it again.
   logic read_reset_seen;
   logic write_reset_seen;
 
   ppi_sync #(.STAGES(2)) u_read_reset_sync (
-    .clk   (write_clk),
+    .clk   (write_free_clk),
     .rst_n (write_rst_n),
     .d     (read_in_reset),
     .q     (read_reset_seen)
@@ -82,7 +85,7 @@ module ppi_readout_fifo
 
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_pointer_sync
     ppi_sync #(.STAGES(4)) u_read_pointer_sync (
-      .clk   (write_clk),
+      .clk   (write_free_clk),
       .rst_n (write_rst_n),
       .d     (read_gray[i]),
       .q     (read_gray_seen[i])

@@ -3,6 +3,8 @@
 module ppi_spoke_ram
   import ppi_pkg::*;
 (
+  input  logic                       scan_en,
+
   input  logic                       write_clk,
   input  logic                       write_enable,
   input  logic [SPOKE_ADDR_BITS-1:0] write_address,
@@ -14,10 +16,18 @@ module ppi_spoke_ram
   output logic [31:0]                read_data
 );
 
+  // Hold both ports disabled while the scan chains shift, because the
+  // launch registers then drive random enables and addresses.
+  logic write_select;
+  logic read_select;
+
+  assign write_select = write_enable & ~scan_en;
+  assign read_select  = read_enable & ~scan_en;
+
   // Port A only writes and port B only reads, so each side's DOUT or DIN is unused.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
-    .A_MEN       (write_enable),
+    .A_MEN       (write_select),
     .A_WEN       (write_enable),
     .A_REN       (1'b0),
     .A_ADDR      (write_address),
@@ -34,7 +44,7 @@ module ppi_spoke_ram
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (read_clk),
-    .B_MEN       (read_enable),
+    .B_MEN       (read_select),
     .B_WEN       (1'b0),
     .B_REN       (read_enable),
     .B_ADDR      (read_address),

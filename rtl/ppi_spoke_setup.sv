@@ -130,6 +130,7 @@ module ppi_spoke_setup
   logic          setup_finish;
   logic          accept;
   logic [1:0]    discarded;
+  logic [1:0]    walk_held;
   logic [2:0]    drops_pending;
   logic [15:0]   idle_cycles;
   logic          holding;
@@ -210,13 +211,16 @@ module ppi_spoke_setup
   // running included, so that walk is not counted again as converted.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
+      walk_held[i] = ((buffer_state[i] == BUFFER_WALK) && !buffer_release) || ((buffer_state[i] == BUFFER_READY) && accept);
       discarded[i] = vid_reset_seen && ((buffer_state[i] == BUFFER_FULL) || (buffer_state[i] == BUFFER_SETUP) ||
                                         (buffer_state[i] == BUFFER_READY) ||
-                                        ((buffer_state[i] == BUFFER_WALK) && !buffer_release));
+                                        ((buffer_state[i] == BUFFER_WALK) && !buffer_release && !orphan));
     end
   end
 
   // advance each buffer through its states
+  // A video reset keeps the buffer of a running walk until the walker has read it. Buffer 0 is
+  // otherwise free at once, and buffer 1 waits in DONE for a release that the receiver expects.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       buffer_state[0] <= BUFFER_FREE;
@@ -224,7 +228,13 @@ module ppi_spoke_setup
     end else begin
       for (int i = 0; i < 2; i++) begin
         if (vid_reset_seen) begin
-          buffer_state[i] <= BUFFER_FREE;
+          if (walk_held[i]) begin
+            buffer_state[i] <= BUFFER_WALK;
+          end else if (i == 0) begin
+            buffer_state[i] <= BUFFER_FREE;
+          end else begin
+            buffer_state[i] <= BUFFER_DONE;
+          end
         end else begin
           case (buffer_state[i])
             BUFFER_FREE: begin
@@ -250,7 +260,7 @@ module ppi_spoke_setup
               end
             end
             BUFFER_WALK: begin
-              if (buffer_release && !orphan) begin
+              if (buffer_release) begin
                 buffer_state[i] <= BUFFER_DONE;
               end
             end
@@ -279,11 +289,13 @@ module ppi_spoke_setup
       release_toggle <= 1'b0;
       release_holdoff <= '0;
     end else if (vid_reset_seen) begin
+      // Hold the release toggle high while a walk reads buffer 0. The receiver takes this level
+      // as its hold on buffer 0, and the toggle falls when the walker releases the buffer.
       spoke_toggle_seen <= 1'b0;
       drop_toggle_seen <= 1'b0;
       arrival_index <= 1'b0;
-      oldest <= 1'b0;
-      release_toggle <= 1'b0;
+      oldest <= !walk_held[0];
+      release_toggle <= walk_held[0];
       release_holdoff <= '0;
       orphan <= (((buffer_state[walking_index] == BUFFER_WALK) || orphan) && !buffer_release) || accept;
     end else begin

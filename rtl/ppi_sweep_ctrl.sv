@@ -42,6 +42,7 @@ module ppi_sweep_ctrl
   output logic [BANKS-1:0][TAG_BITS-1:0]      swp_word,
   output logic [BANKS-1:0][15:0]              swp_arg,
   input  logic [BANKS-1:0]                    swp_credit,
+  output logic [BANKS-1:0]                    swp_valid_next,
   input  logic [BANKS-1:0]                    bank_idle,
 
   // status
@@ -330,7 +331,8 @@ module ppi_sweep_ctrl
       .swp_op        (swp_op[p]),
       .swp_word      (swp_word[p]),
       .swp_arg       (swp_arg[p]),
-      .swp_credit    (swp_credit[p])
+      .swp_credit    (swp_credit[p]),
+      .swp_valid_next (swp_valid_next[p])
     );
   end
 

@@ -30,7 +30,8 @@ module ppi_sweep_engine
   output logic [1:0]              swp_op,
   output logic [TAG_BITS-1:0]     swp_word,
   output logic [15:0]             swp_arg,
-  input  logic                    swp_credit
+  input  logic                    swp_credit,
+  output logic                    swp_valid_next
 );
 
   localparam logic COLUMN_PHASE = 1'(PARTITION % 2);
@@ -194,6 +195,7 @@ module ppi_sweep_engine
 
   // send against credits
   assign send = op_valid && (credits != 3'd0);
+  assign swp_valid_next = send;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

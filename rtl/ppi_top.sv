@@ -174,6 +174,7 @@ module ppi_top
   );
 
   ppi_spoke_ram u_spoke_ram0 (
+    .scan_en       (scan_en),
     .write_clk     (vid_gated_clk),
     .write_enable  (ram_write_enable[0]),
     .write_address (ram_write_address),
@@ -185,6 +186,7 @@ module ppi_top
   );
 
   ppi_spoke_ram u_spoke_ram1 (
+    .scan_en       (scan_en),
     .write_clk     (vid_gated_clk),
     .write_enable  (ram_write_enable[1]),
     .write_address (ram_write_address),
@@ -415,6 +417,7 @@ module ppi_top
   logic [BANKS-1:0][3:0]            upd_nibble;
   logic [BANKS-1:0][PIXEL_BITS-1:0] upd_value;
   logic [BANKS-1:0]                 upd_credit;
+  logic [BANKS-1:0]                 upd_valid_next;
 
   ppi_update_switch u_update_switch (
     .core_clk       (convert_gated_clk),
@@ -430,6 +433,7 @@ module ppi_top
     .upd_nibble     (upd_nibble),
     .upd_value      (upd_value),
     .upd_credit     (upd_credit),
+    .upd_valid_next (upd_valid_next),
     .switch_empty   (switch_empty)
   );
 
@@ -441,6 +445,7 @@ module ppi_top
   logic [BANKS-1:0][TAG_BITS-1:0]   swp_word;
   logic [BANKS-1:0][15:0]           swp_arg;
   logic [BANKS-1:0]                 swp_credit;
+  logic [BANKS-1:0]                 swp_valid_next;
 
   ppi_sweep_ctrl u_sweep_ctrl (
     .core_clk         (convert_gated_clk),
@@ -467,43 +472,145 @@ module ppi_top
     .swp_word         (swp_word),
     .swp_arg          (swp_arg),
     .swp_credit       (swp_credit),
+    .swp_valid_next   (swp_valid_next),
     .bank_idle        (bank_idle),
     .clear_busy       (clear_busy),
     .recenter_pending (recenter_pending)
   );
 
-  // readout
+  // readout, core side below its gate
+  logic                             readout_clock_enable;
+  logic                             readout_gated_clk;
+  logic                             readout_activity;
   logic [BANKS-1:0]                 rd_valid;
+  logic [BANKS-1:0]                 rd_valid_next;
   logic [BANKS-1:0][TAG_BITS-1:0]   rd_word;
   logic [BANKS-1:0]                 rd_credit;
   logic [BANKS-1:0]                 rd_resp_valid;
   logic [BANKS-1:0][WORD_BITS-1:0]  rd_resp_data;
 
-  ppi_readout u_readout (
-    .core_clk        (core_root_clk),
-    .core_rst_n      (core_sync_rst_n),
-    .pix_clk         (pix_root_clk),
-    .pix_rst_n       (pix_sync_rst_n),
-    .readout_enable  (readout_enable),
-    .readout_hold    (readout_hold),
-    .origin_x        (applied_x),
-    .origin_y        (applied_y),
-    .readout_stopped (readout_stopped),
-    .rd_valid        (rd_valid),
-    .rd_word         (rd_word),
-    .rd_credit       (rd_credit),
-    .rd_resp_valid   (rd_resp_valid),
-    .rd_resp_data    (rd_resp_data),
-    .pix_tdata       (pix_tdata),
-    .pix_tvalid      (pix_tvalid),
-    .pix_tready      (pix_tready),
-    .pix_tlast       (pix_tlast),
-    .pix_tuser       (pix_tuser)
+  ppi_clock_gate u_readout_gate (
+    .clk         (core_root_clk),
+    .enable      (readout_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (readout_gated_clk)
   );
+
+  ppi_readout u_readout (
+    .core_clk          (core_root_clk),
+    .readout_gated_clk (readout_gated_clk),
+    .core_rst_n        (core_sync_rst_n),
+    .pix_clk           (pix_root_clk),
+    .pix_rst_n         (pix_sync_rst_n),
+    .readout_enable    (readout_enable),
+    .readout_hold      (readout_hold),
+    .origin_x          (applied_x),
+    .origin_y          (applied_y),
+    .readout_stopped   (readout_stopped),
+    .readout_activity  (readout_activity),
+    .rd_valid          (rd_valid),
+    .rd_valid_next     (rd_valid_next),
+    .rd_word           (rd_word),
+    .rd_credit         (rd_credit),
+    .rd_resp_valid     (rd_resp_valid),
+    .rd_resp_data      (rd_resp_data),
+    .pix_tdata         (pix_tdata),
+    .pix_tvalid        (pix_tvalid),
+    .pix_tready        (pix_tready),
+    .pix_tlast         (pix_tlast),
+    .pix_tuser         (pix_tuser)
+  );
+
+  // partition and readout clock enables
+  logic [BANKS-1:0]                 bank_clock_enable;
+  logic [BANKS-1:0]                 bank_gated_clk;
+
+  ppi_bank_wake u_bank_wake (
+    .core_clk             (core_root_clk),
+    .core_rst_n           (core_sync_rst_n),
+    .upd_valid            (upd_valid),
+    .upd_valid_next       (upd_valid_next),
+    .upd_credit           (upd_credit),
+    .swp_valid            (swp_valid),
+    .swp_valid_next       (swp_valid_next),
+    .swp_credit           (swp_credit),
+    .rd_valid             (rd_valid),
+    .rd_valid_next        (rd_valid_next),
+    .rd_credit            (rd_credit),
+    .rd_resp_valid        (rd_resp_valid),
+    .bank_idle            (bank_idle),
+    .readout_activity     (readout_activity),
+    .bank_clock_enable    (bank_clock_enable),
+    .readout_clock_enable (readout_clock_enable)
+  );
+
+  // partition clock gates at the core root
+  ppi_clock_gate u_bank0_gate (
+    .clk         (core_root_clk),
+    .enable      (bank_clock_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_gated_clk[0])
+  );
+
+  ppi_clock_gate u_bank1_gate (
+    .clk         (core_root_clk),
+    .enable      (bank_clock_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_gated_clk[1])
+  );
+
+  ppi_clock_gate u_bank2_gate (
+    .clk         (core_root_clk),
+    .enable      (bank_clock_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_gated_clk[2])
+  );
+
+  ppi_clock_gate u_bank3_gate (
+    .clk         (core_root_clk),
+    .enable      (bank_clock_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_gated_clk[3])
+  );
+
+`ifndef SYNTHESIS
+  // check that a closed gate drops no edge that a port needs
+  // The gate's latch holds the enable of the cycle before each edge, so a low enable sampled here means that this
+  // edge is dropped. A valid needs the edge that captures it and the next one, which passes it on from the
+  // partition's input register. A partition also needs edges while it owes a read response, and a credit, a
+  // response or a low bank_idle would stay frozen.
+  logic [BANKS-1:0] valid_held;
+  int unsigned      responses_owed [BANKS];
+
+  always @(posedge core_root_clk or negedge core_sync_rst_n) begin
+    if (!core_sync_rst_n) begin
+      valid_held <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        responses_owed[b] <= 0;
+      end
+    end else begin
+      valid_held <= upd_valid | swp_valid | rd_valid;
+      for (int b = 0; b < BANKS; b++) begin
+        responses_owed[b] <= responses_owed[b] + rd_valid[b] - rd_resp_valid[b];
+        if (!bank_clock_enable[b] && !scan_en) begin
+          assert (!upd_valid[b] && !swp_valid[b] && !rd_valid[b] && !valid_held[b])
+            else $error("partition gate: partition %0d drops an edge that a valid needs", b);
+          assert (!upd_credit[b] && !swp_credit[b] && !rd_credit[b] && !rd_resp_valid[b] && bank_idle[b] &&
+                  (responses_owed[b] == 0))
+            else $error("partition gate: partition %0d stops with a credit, a response or bank_idle low", b);
+        end
+      end
+      if (!readout_clock_enable && !scan_en) begin
+        assert ((rd_valid == '0) && (rd_credit == '0) && (rd_resp_valid == '0))
+          else $error("readout gate: the readout drops the edge of a read request, credit or response");
+      end
+    end
+  end
+`endif
 
   // partitions
   ppi_bank u_bank0 (
-    .core_clk      (core_root_clk),
+    .core_clk      (bank_gated_clk[0]),
     .core_rst_n    (core_sync_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
@@ -528,7 +635,7 @@ module ppi_top
   );
 
   ppi_bank u_bank1 (
-    .core_clk      (core_root_clk),
+    .core_clk      (bank_gated_clk[1]),
     .core_rst_n    (core_sync_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
@@ -553,7 +660,7 @@ module ppi_top
   );
 
   ppi_bank u_bank2 (
-    .core_clk      (core_root_clk),
+    .core_clk      (bank_gated_clk[2]),
     .core_rst_n    (core_sync_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
@@ -578,7 +685,7 @@ module ppi_top
   );
 
   ppi_bank u_bank3 (
-    .core_clk      (core_root_clk),
+    .core_clk      (bank_gated_clk[3]),
     .core_rst_n    (core_sync_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),

@@ -21,6 +21,7 @@ module ppi_update_switch
   output logic [BANKS-1:0][3:0]               upd_nibble,
   output logic [BANKS-1:0][PIXEL_BITS-1:0]    upd_value,
   input  logic [BANKS-1:0]                    upd_credit,
+  output logic [BANKS-1:0]                    upd_valid_next,
 
   // drained state to sweep control
   output logic                                switch_empty
@@ -129,6 +130,7 @@ module ppi_update_switch
     end
 
     assign upd_valid[p] = valid;
+    assign upd_valid_next[p] = send;
     assign {upd_word[p], upd_nibble[p], upd_value[p]} = entry;
     assign partition_empty[p] = !valid && (count == 2'd0) && (credits == CREDIT_BITS'(UPDATE_CREDITS));
   end

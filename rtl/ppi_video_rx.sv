@@ -91,9 +91,11 @@ module ppi_video_rx
   );
 
   // The toggle takes two stages more than the flag, so a reset of the core is seen first.
+  // This synchronizer keeps running through a vid reset, because the level that the core
+  // holds on the toggle during that reset tells whether a running walk still reads buffer 0.
   ppi_sync #(.STAGES(4)) u_release_sync (
     .clk   (vid_clk),
-    .rst_n (vid_rst_n),
+    .rst_n (1'b1),
     .d     (release_toggle),
     .q     (release_received)
   );
@@ -250,9 +252,11 @@ module ppi_video_rx
   end
 
   // Both toggles return to zero while the core is in reset, where its receivers restart.
+  // After a vid reset buffer 1 stays with the core until its release, and so does buffer 0
+  // while the release level is high, which marks a walk that still reads it.
   always_ff @(posedge vid_gated_clk or negedge vid_rst_n) begin
     if (!vid_rst_n) begin
-      buffer_full <= 2'b00;
+      buffer_full <= 2'b11;
       write_buffer <= 1'b0;
       release_buffer <= 1'b0;
       spoke_toggle <= 1'b0;
@@ -261,6 +265,9 @@ module ppi_video_rx
       write_buffer <= 1'b0;
       release_buffer <= 1'b0;
       spoke_toggle <= 1'b0;
+    end else if (vid_in_reset) begin
+      buffer_full <= {1'b1, release_received};
+      release_buffer <= ~release_received;
     end else begin
       if (spoke_complete) begin
         buffer_full[write_buffer] <= 1'b1;

@@ -27,6 +27,7 @@ module tb_sweep_ctrl;
   logic [3:0][11:0] swp_word;
   logic [3:0][15:0] swp_arg;
   logic [3:0] swp_credit = '0;
+  logic [3:0] swp_valid_next;
   logic [3:0] bank_idle = '1;
   logic clear_busy;
   logic recenter_pending;
@@ -60,6 +61,17 @@ module tb_sweep_ctrl;
   always #5 core_clk = ~core_clk;
 
   ppi_sweep_ctrl dut (.*);
+
+  // check that the next-state output gives each port valid a cycle ahead
+  logic [3:0] swp_valid_foretold = '0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && swp_valid !== swp_valid_foretold) begin
+      $display("FAIL swp_valid %b, next state a cycle before %b", swp_valid, swp_valid_foretold);
+      errors++;
+    end
+    swp_valid_foretold <= swp_valid_next;
+  end
 
   // partitions: apply each operation to the image, return credits, report idle late
   always @(posedge core_clk) begin

@@ -16,6 +16,7 @@ module tb_update_switch;
   logic [3:0][3:0] upd_nibble;
   logic [3:0][3:0] upd_value;
   logic [3:0] upd_credit = '0;
+  logic [3:0] upd_valid_next;
   logic switch_empty;
 
   int errors = 0;
@@ -33,6 +34,17 @@ module tb_update_switch;
   always #5 core_clk = ~core_clk;
 
   ppi_update_switch dut (.*);
+
+  // check that the next-state output gives each port valid a cycle ahead
+  logic [3:0] upd_valid_foretold = '0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && upd_valid !== upd_valid_foretold) begin
+      $display("FAIL upd_valid %b, next state a cycle before %b", upd_valid, upd_valid_foretold);
+      errors++;
+    end
+    upd_valid_foretold <= upd_valid_next;
+  end
 
   function automatic logic [1:0] pick_partition();
     case (mode)

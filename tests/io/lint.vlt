@@ -14,3 +14,7 @@ lint_off -rule UNUSEDPARAM -file "*ppi_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*ppi_top.sv" -match "*scan_in*"
 lint_off -rule UNUSEDSIGNAL -file "*ppi_bank.sv" -match "*test_mode*"
 lint_off -rule UNUSEDSIGNAL -file "*ppi_bank.sv" -match "*scan_in*"
+
+// the top's gate checks sample the gate enables and scan_en, which the latch model takes as asynchronous
+lint_off -rule SYNCASYNCNET -file "*ppi_top.sv" -match "*clock_enable*"
+lint_off -rule SYNCASYNCNET -file "*ppi_top.sv" -match "*scan_en*"

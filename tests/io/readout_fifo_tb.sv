@@ -22,18 +22,19 @@ module readout_fifo_tb;
     .WIDTH      (WIDTH),
     .DEPTH_BITS (4)
   ) dut (
-    .write_clk     (write_clk),
-    .write_rst_n   (write_rst_n),
-    .write_valid   (write_valid),
-    .write_data    (write_data),
-    .write_ready   (write_ready),
-    .write_restart (write_restart),
-    .read_clk      (read_clk),
-    .read_rst_n    (read_rst_n),
-    .read_valid    (read_valid),
-    .read_data     (read_data),
-    .read_ready    (read_ready),
-    .read_restart  (read_restart)
+    .write_clk      (write_clk),
+    .write_free_clk (write_clk),
+    .write_rst_n    (write_rst_n),
+    .write_valid    (write_valid),
+    .write_data     (write_data),
+    .write_ready    (write_ready),
+    .write_restart  (write_restart),
+    .read_clk       (read_clk),
+    .read_rst_n     (read_rst_n),
+    .read_valid     (read_valid),
+    .read_data      (read_data),
+    .read_ready     (read_ready),
+    .read_restart   (read_restart)
   );
 
   // core and pixel clocks

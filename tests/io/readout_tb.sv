@@ -31,26 +31,30 @@ module readout_tb;
   logic                               pix_tlast;
   logic                               pix_tuser;
 
+  // The core side runs ungated here, so the gate's enable terms are left open.
   ppi_readout dut (
-    .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
-    .pix_clk         (pix_clk),
-    .pix_rst_n       (pix_rst_n),
-    .readout_enable  (readout_enable),
-    .readout_hold    (readout_hold),
-    .origin_x        (origin_x),
-    .origin_y        (origin_y),
-    .readout_stopped (readout_stopped),
-    .rd_valid        (rd_valid),
-    .rd_word         (rd_word),
-    .rd_credit       (rd_credit),
-    .rd_resp_valid   (rd_resp_valid),
-    .rd_resp_data    (rd_resp_data),
-    .pix_tdata       (pix_tdata),
-    .pix_tvalid      (pix_tvalid),
-    .pix_tready      (pix_tready),
-    .pix_tlast       (pix_tlast),
-    .pix_tuser       (pix_tuser)
+    .core_clk          (core_clk),
+    .readout_gated_clk (core_clk),
+    .core_rst_n        (core_rst_n),
+    .pix_clk           (pix_clk),
+    .pix_rst_n         (pix_rst_n),
+    .readout_enable    (readout_enable),
+    .readout_hold      (readout_hold),
+    .origin_x          (origin_x),
+    .origin_y          (origin_y),
+    .readout_stopped   (readout_stopped),
+    .readout_activity  (),
+    .rd_valid          (rd_valid),
+    .rd_valid_next     (),
+    .rd_word           (rd_word),
+    .rd_credit         (rd_credit),
+    .rd_resp_valid     (rd_resp_valid),
+    .rd_resp_data      (rd_resp_data),
+    .pix_tdata         (pix_tdata),
+    .pix_tvalid        (pix_tvalid),
+    .pix_tready        (pix_tready),
+    .pix_tlast         (pix_tlast),
+    .pix_tuser         (pix_tuser)
   );
 
   int errors = 0;

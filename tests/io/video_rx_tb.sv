@@ -76,6 +76,7 @@ module video_rx_tb;
 
   for (genvar b = 0; b < 2; b++) begin : g_ram
     ppi_spoke_ram u_spoke_ram (
+      .scan_en       (1'b0),
       .write_clk     (vid_gated_clk),
       .write_enable  (ram_write_enable[b]),
       .write_address (ram_write_address),
@@ -210,13 +211,20 @@ module video_rx_tb;
     end
   end
 
+  // After a vid reset the core owes the receiver a release of buffer 1. This model never
+  // leaves a walk running across the reset, so buffer 0 is free at once.
   initial begin
     forever begin
       @(posedge core_clk);
-      if (core_in_reset || vid_reset_sync[1]) begin
+      if (core_in_reset) begin
         spoke_seen = 1'b0;
         arrival_index = 1'b0;
         pending = 0;
+        release_toggle = 1'b0;
+      end else if (vid_reset_sync[1]) begin
+        spoke_seen = 1'b0;
+        arrival_index = 1'b0;
+        pending = 1;
         release_toggle = 1'b0;
       end else begin
         if (spoke_sync[3] != spoke_seen) begin
