@@ -108,8 +108,9 @@ repair_design -max_wire_length 5000 -cap_margin 10
 # The tree step pads on placement estimates. On the sign-off extraction of the first ECO's layout, the
 # partition pins are brought within a padding step of the latest, then the top's registers to the partitions'
 # mean register arrival (pin plus the partition's mean insertion) with their group's offset, and each spoke
-# RAM's clock to its offset. Where a top register or RAM clock is late by more than 0.1 ns, all four partition
-# pins are delayed by that much first, which moves the mean.
+# RAM's clock to its offset. A RAM clock that comes late loses delay cells of the tree step ahead of its
+# driver. Late registers are only reported: delaying the partitions instead would take the latest partition
+# register past the 5.1 ns insertion limit.
 set ::pad_prefix closure_skew
 set ::pad_estimate {estimate_cells closure_skew_*}
 source constraints/skew_schedule.tcl
@@ -128,7 +129,33 @@ dict for {group entry} $skew_schedule {
   }
 }
 proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
   expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow] * 1e9}
+}
+
+# take delay cells of the tree step out ahead of late macro pins
+# Going up from the pins' driver, each delay cell or small padding buffer of the tree step whose slow-corner
+# delay (as pad_cells counts it) is at most 0.1 ns more than the lateness left is removed, and the driver's
+# input net is estimated again. Padding then brings back what a removal took too much.
+proc unpad_macro_pins {pins target offset} {
+  set driver [driver_of [lindex $pins 0]]
+  set late [tcl::mathfunc::min {*}[lmap pin $pins {expr {[slow_arrival $pin] - $target - $offset}}]]
+  if {$late < $::pad_step} return
+  set delays {sg13g2_dlygate4sd3_1 0.57 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_2 0.10}
+  set removed {}
+  set cell [clock_driver [[[ord::get_db_block] findInst $driver] findITerm A]]
+  while {$cell ne "" && [string match *skew_* [$cell getName]] && [dict exists $delays [[$cell getMaster] getName]]} {
+    set delay [dict get $delays [[$cell getMaster] getName]]
+    if {$delay > $late + 0.1} break
+    lappend removed [$cell getName]
+    set late [expr {$late - $delay}]
+    set cell [clock_driver [$cell findITerm A]]
+  }
+  puts [format "eco: %s drives %d macro pins, %d delay cells taken out, %.3f ns late after" $driver [llength $pins] \
+    [llength $removed] $late]
+  if {![llength $removed]} return
+  remove_buffers {*}$removed
+  est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver/A]]
 }
 for {set round 0} {$round < 4} {incr round} {
   set pins {}
@@ -157,15 +184,10 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts [format "eco: round %d, partitions' mean register arrival %.3f ns, latest top sink %.3f ns after its place" \
     $round $target $late]
-  if {$late > 0.1} {
-    foreach pin $partition_pins {
-      pad_ahead [get_pins [driver_of $pin]/A] $late ${::pad_prefix}_pin
-    }
-    {*}$::pad_estimate
-    continue
-  }
   pad_registers core_clk $target $register_offsets
   dict for {name offset} $ram_offsets {
+    unpad_macro_pins [get_pins $name] $target $offset
+    sta::worst_slack_cmd max
     pad_macro_pins [get_pins $name] $target $offset
   }
   {*}$::pad_estimate
