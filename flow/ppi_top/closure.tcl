@@ -141,7 +141,7 @@ proc unpad_macro_pins {pins target offset} {
   set driver [driver_of [lindex $pins 0]]
   set late [tcl::mathfunc::min {*}[lmap pin $pins {expr {[slow_arrival $pin] - $target - $offset}}]]
   if {$late < $::pad_step} return
-  set delays {sg13g2_dlygate4sd3_1 0.57 sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_2 0.10}
+  set delays {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.12}
   set removed {}
   set cell [clock_driver [[[ord::get_db_block] findInst $driver] findITerm A]]
   while {$cell ne "" && [string match *skew_* [$cell getName]] && [dict exists $delays [[$cell getMaster] getName]]} {
@@ -157,10 +157,111 @@ proc unpad_macro_pins {pins target offset} {
   remove_buffers {*}$removed
   est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver/A]]
 }
+# take the tree step's padding out ahead of late registers
+# The tree step sized its padding on placement estimates, and the extraction puts parts of the narrow spine's
+# trees later than that. Each padding cell of the tree step (skew_pad_*) whose every register, after its
+# group's offset, lies later than the target by at least the cell's own delay less a padding step is
+# removed, the highest such cells first, and the rounds repeat until none is left. Returns the cells removed.
+proc unpad_registers {target offsets} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 0} {$round < 4} {incr round} {
+    sta::worst_slack_cmd max
+    set slack {}
+    set below {}
+    set parents {}
+    dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+      set name [get_full_name $pin]
+      set late [expr {[dict get $corners slow] * 1e9 - $target - ([dict exists $offsets $name] ? [dict get $offsets $name] : 0.0)}]
+      set child ""
+      for {set cell [clock_driver [sta::sta_to_db_pin $pin]]} {$cell ne ""} {set cell [clock_driver $input]} {
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+        if {$input eq "NULL"} break
+        set cell_name [$cell getName]
+        if {[string match *skew_pad_* $cell_name]} {
+          if {![dict exists $slack $cell_name] || $late < [dict get $slack $cell_name]} { dict set slack $cell_name $late }
+          if {$child ne ""} { dict set parents $child $cell_name }
+          set child $cell_name
+        }
+      }
+    }
+    set removed {}
+    set loads {}
+    dict for {cell_name late} $slack {
+      set cell [get_cells $cell_name]
+      set out [dict get [::clock_arrival::at_vertex [lindex [[get_pins $cell_name/X] vertices] 0] rise] core_clk slow]
+      set in [dict get [::clock_arrival::at_vertex [lindex [[get_pins $cell_name/A] vertices] 0] rise] core_clk slow]
+      set delay [expr {($out - $in) * 1e9}]
+      if {$late < $delay - $::pad_step} continue
+      set parent $cell_name
+      set covered 0
+      while {[dict exists $parents $parent]} {
+        set parent [dict get $parents $parent]
+        if {[dict exists $slack $parent]} {
+          set out [dict get [::clock_arrival::at_vertex [lindex [[get_pins $parent/X] vertices] 0] rise] core_clk slow]
+          set in [dict get [::clock_arrival::at_vertex [lindex [[get_pins $parent/A] vertices] 0] rise] core_clk slow]
+          if {[dict get $slack $parent] >= ($out - $in) * 1e9 - $::pad_step} { set covered 1 }
+        }
+      }
+      if {$covered} continue
+      lappend removed $cell_name
+      lappend loads {*}[get_pins -of_objects [get_nets -of_objects [get_pins $cell_name/X]] -filter "direction == input"]
+    }
+    puts "eco: core_clk round $round, [llength $removed] padding cells of the tree step taken out"
+    if {![llength $removed]} break
+    remove_buffers {*}$removed
+    foreach pin $loads { est::estimate_parasitic_net [get_nets -of_objects $pin] }
+    incr total [llength $removed]
+  }
+  return $total
+}
+
+# drive the partition pins from their trunks' last buffers
+# The tree step put a buf_8 beside each pin for its padding, which adds 0.14 ns to the longest insertion of
+# the design. Where no delay cell stands ahead of it, it goes, and the pin's padding goes ahead of the last
+# trunk buffer instead; a buf_8 behind delay cells stays, since those cannot drive the pin.
+set pin_drivers {}
+foreach pin $partition_pins {
+  set driver [driver_of $pin]
+  set above [clock_driver [[[ord::get_db_block] findInst $driver] findITerm A]]
+  if {[string match *skew_u_bank*_driver_* $driver] && $above ne "" && [string match clock_trunk_* [$above getName]]} {
+    lappend pin_drivers $driver
+  }
+}
+if {[llength $pin_drivers]} {
+  remove_buffers {*}$pin_drivers
+  foreach pin $partition_pins { est::estimate_parasitic_net [get_nets -of_objects $pin] }
+}
+puts "eco: [llength $pin_drivers] partition pin drivers removed"
+
+# count padding cells at the loads they meet here
+# The tree step's figures for the smaller cells hold for a light load. Ahead of a buf_8 or buf_16 input they
+# take 10 to 25% longer at the slow corner, so that nearest rounding passed the want by up to 0.1 ns.
+proc pad_cells {delay} {
+  set long [expr {int($delay / 0.62)}]
+  set rest [expr {$delay - 0.62 * $long}]
+  set small {sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.12}
+  set best {}
+  set best_error $rest
+  foreach {first first_delay} [concat {{} 0.0} $small] {
+    foreach {second second_delay} [concat {{} 0.0} $small] {
+      set error [expr {abs($rest - $first_delay - $second_delay)}]
+      if {$error < $best_error - 1e-6} {
+        set best [concat $first $second]
+        set best_error $error
+      }
+    }
+  }
+  concat [lrepeat $long sg13g2_dlygate4sd3_1] $best
+}
+
 for {set round 0} {$round < 4} {incr round} {
   set pins {}
   foreach pin $partition_pins { dict set pins [get_full_name $pin] [slow_arrival $pin] }
-  set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  }
   set delayed 0
   dict for {name arrival} $pins {
     puts [format "eco: round %d, %s at %.3f ns, latest %.3f" $round $name $arrival $latest]
@@ -168,31 +269,27 @@ for {set round 0} {$round < 4} {incr round} {
       incr delayed [pad_ahead [get_pins [driver_of [get_pins $name]]/A] [expr {$latest - $arrival}] ${::pad_prefix}_pin]
     }
   }
-  if {$delayed} {
-    {*}$::pad_estimate
-    continue
-  }
-  set target [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + $insertion}]
-  set late 0.0
-  dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
-    set name [get_full_name $pin]
-    set offset [expr {[dict exists $register_offsets $name] ? [dict get $register_offsets $name] : 0.0}]
-    set late [expr {max($late, [dict get $corners slow] * 1e9 - $target - $offset)}]
-  }
-  dict for {name offset} $ram_offsets {
-    set late [expr {max($late, [slow_arrival [get_pins $name]] - $target - $offset)}]
-  }
-  puts [format "eco: round %d, partitions' mean register arrival %.3f ns, latest top sink %.3f ns after its place" \
-    $round $target $late]
-  pad_registers core_clk $target $register_offsets
-  dict for {name offset} $ram_offsets {
-    unpad_macro_pins [get_pins $name] $target $offset
-    sta::worst_slack_cmd max
-    pad_macro_pins [get_pins $name] $target $offset
-  }
+  if {!$delayed} break
   {*}$::pad_estimate
-  break
 }
+set pins {}
+foreach pin $partition_pins { dict set pins [get_full_name $pin] [slow_arrival $pin] }
+set target [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + $insertion}]
+set late 0.0
+dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+  set name [get_full_name $pin]
+  set offset [expr {[dict exists $register_offsets $name] ? [dict get $register_offsets $name] : 0.0}]
+  set late [expr {max($late, [dict get $corners slow] * 1e9 - $target - $offset)}]
+}
+puts [format "eco: partitions' mean register arrival %.3f ns, latest top register %.3f ns after its place" $target $late]
+unpad_registers $target $register_offsets
+pad_registers core_clk $target $register_offsets
+dict for {name offset} $ram_offsets {
+  unpad_macro_pins [get_pins $name] $target $offset
+  sta::worst_slack_cmd max
+  pad_macro_pins [get_pins $name] $target $offset
+}
+{*}$::pad_estimate
 
 # port registers to their clock's mean arrival
 # Sign-off holds every register on a port path to within 0.5 ns of its clock's mean arrival at each corner.

@@ -44,7 +44,9 @@ buffer_ram_outputs ram_output_buffer 52e-15 4.0
 
 # split the clock buffers over the fanout limit
 # A tree buffer that drives more than the Liberty's eight loads gets a buffer for each group of up to
-# eight loads, taken in order along the longer side of their box, at the group's middle.
+# eight loads, taken in order along the longer side of their box, at the group's middle. The partition
+# gates stay on the root driver, since each buffer ahead of them adds to the partitions' insertion, which
+# is the longest of the design.
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
@@ -55,6 +57,7 @@ foreach net [$block getNets] {
   if {$count <= 8} continue
   set loads {}
   foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if {[string match u_bank*_gate/u_cell/CLK [get_full_name $pin]]} continue
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     lappend loads [list $x $y $pin]
   }
