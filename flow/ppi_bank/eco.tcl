@@ -124,9 +124,11 @@ puts [format "eco: core_clk registers from %.3f to %.3f ns, mean %.3f, after pad
   [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[dict get $means slow] * 1e9}]]
 
 # repair setup and hold
+# Setup keeps 0.15 ns: the padding moves clocks on nets that are still estimates, and with 0.05 ns the
+# combining buffer's longest path into a port register came out 0.039 ns short on the extraction.
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max
 report_worst_slack -min

@@ -14,7 +14,11 @@ set units [$block getDbUnitsPerMicron]
 # platform's figures put the top's registers 0.30 ns late on average and up to 1.0 ns late behind long wires,
 # so padding sized from them left those registers early; 0.6 ohm and 0.169 fF a micron put every register
 # within 0.15 ns of the extraction (0.036 ns standard deviation) and the partition pins within 0.06 ns.
-set_wire_rc -clock -resistance 0.6e-3 -capacitance 1.69e-4
+#
+# The clock trees of the 12.68 mm2 floorplan, with its narrow spine, come out slower: against the sign-off
+# extraction of its flow layout (runs/top-clock-cal) 0.6 ohm and 0.169 fF a micron put the top's registers
+# 0.256 ns early on average, and 2.0 ohm and 0.15 fF a micron 0.051 ns early (standard deviation 0.145 ns).
+set_wire_rc -clock -resistance 2.0e-3 -capacitance 1.5e-4
 
 # join the held pins and drive the roots
 join_held_pins

@@ -113,6 +113,9 @@ repair_design -max_wire_length 5000 -cap_margin 10
 # register past the 5.1 ns insertion limit.
 set ::pad_prefix closure_skew
 set ::pad_estimate {estimate_cells closure_skew_*}
+
+# estimate the clock nets that the edits touch with the tree step's figures
+set_wire_rc -clock -resistance 2.0e-3 -capacitance 1.5e-4
 source constraints/skew_schedule.tcl
 set insertion $::env(PARTITION_INSERTION_NS)
 set partition_pins [get_pins $::env(PARTITION_CLOCK_PINS)]
@@ -133,15 +136,15 @@ proc slow_arrival {pin} {
   expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow] * 1e9}
 }
 
-# take delay cells of the tree step out ahead of late macro pins
-# Going up from the pins' driver, each delay cell or small padding buffer of the tree step whose slow-corner
-# delay (as pad_cells counts it) is at most 0.1 ns more than the lateness left is removed, and the driver's
-# input net is estimated again. Padding then brings back what a removal took too much.
+# take delay out ahead of late macro pins
+# Going up from the pins' driver, each delay cell of the tree step whose swap to a buf_2 saves at most
+# 0.1 ns more than the lateness left becomes a buf_2 (the saving counted at the loads these cells meet), and
+# its nets are estimated again. Padding then brings back what a swap took too much.
 proc unpad_macro_pins {pins target offset} {
   set driver [driver_of [lindex $pins 0]]
   set late [tcl::mathfunc::min {*}[lmap pin $pins {expr {[slow_arrival $pin] - $target - $offset}}]]
   if {$late < $::pad_step} return
-  set delays {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.12}
+  set delays {sg13g2_dlygate4sd3_1 0.50 sg13g2_dlygate4sd2_1 0.21 sg13g2_dlygate4sd1_1 0.11}
   set removed {}
   set cell [clock_driver [[[ord::get_db_block] findInst $driver] findITerm A]]
   while {$cell ne "" && [string match *skew_* [$cell getName]] && [dict exists $delays [[$cell getMaster] getName]]} {
@@ -151,90 +154,13 @@ proc unpad_macro_pins {pins target offset} {
     set late [expr {$late - $delay}]
     set cell [clock_driver [$cell findITerm A]]
   }
-  puts [format "eco: %s drives %d macro pins, %d delay cells taken out, %.3f ns late after" $driver [llength $pins] \
+  puts [format "eco: %s drives %d macro pins, %d delay cells made buf_2, %.3f ns late after" $driver [llength $pins] \
     [llength $removed] $late]
-  if {![llength $removed]} return
-  remove_buffers {*}$removed
-  est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver/A]]
-}
-# take the tree step's padding out ahead of late registers
-# The tree step sized its padding on placement estimates, and the extraction puts parts of the narrow spine's
-# trees later than that. Each padding cell of the tree step (skew_pad_*) whose every register, after its
-# group's offset, lies later than the target by at least the cell's own delay less a padding step is
-# removed, the highest such cells first, and the rounds repeat until none is left. Returns the cells removed.
-proc unpad_registers {target offsets} {
-  set block [ord::get_db_block]
-  set total 0
-  for {set round 0} {$round < 4} {incr round} {
-    sta::worst_slack_cmd max
-    set slack {}
-    set below {}
-    set parents {}
-    dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
-      set name [get_full_name $pin]
-      set late [expr {[dict get $corners slow] * 1e9 - $target - ([dict exists $offsets $name] ? [dict get $offsets $name] : 0.0)}]
-      set child ""
-      for {set cell [clock_driver [sta::sta_to_db_pin $pin]]} {$cell ne ""} {set cell [clock_driver $input]} {
-        set input [$cell findITerm A]
-        if {$input eq "NULL"} { set input [$cell findITerm CLK] }
-        if {$input eq "NULL"} break
-        set cell_name [$cell getName]
-        if {[string match *skew_pad_* $cell_name]} {
-          if {![dict exists $slack $cell_name] || $late < [dict get $slack $cell_name]} { dict set slack $cell_name $late }
-          if {$child ne ""} { dict set parents $child $cell_name }
-          set child $cell_name
-        }
-      }
-    }
-    set removed {}
-    set loads {}
-    dict for {cell_name late} $slack {
-      set cell [get_cells $cell_name]
-      set out [dict get [::clock_arrival::at_vertex [lindex [[get_pins $cell_name/X] vertices] 0] rise] core_clk slow]
-      set in [dict get [::clock_arrival::at_vertex [lindex [[get_pins $cell_name/A] vertices] 0] rise] core_clk slow]
-      set delay [expr {($out - $in) * 1e9}]
-      if {$late < $delay - $::pad_step} continue
-      set parent $cell_name
-      set covered 0
-      while {[dict exists $parents $parent]} {
-        set parent [dict get $parents $parent]
-        if {[dict exists $slack $parent]} {
-          set out [dict get [::clock_arrival::at_vertex [lindex [[get_pins $parent/X] vertices] 0] rise] core_clk slow]
-          set in [dict get [::clock_arrival::at_vertex [lindex [[get_pins $parent/A] vertices] 0] rise] core_clk slow]
-          if {[dict get $slack $parent] >= ($out - $in) * 1e9 - $::pad_step} { set covered 1 }
-        }
-      }
-      if {$covered} continue
-      lappend removed $cell_name
-      lappend loads {*}[get_pins -of_objects [get_nets -of_objects [get_pins $cell_name/X]] -filter "direction == input"]
-    }
-    puts "eco: core_clk round $round, [llength $removed] padding cells of the tree step taken out"
-    if {![llength $removed]} break
-    remove_buffers {*}$removed
-    foreach pin $loads { est::estimate_parasitic_net [get_nets -of_objects $pin] }
-    incr total [llength $removed]
-  }
-  return $total
-}
-
-# drive the partition pins from their trunks' last buffers
-# The tree step put a buf_8 beside each pin for its padding, which adds 0.14 ns to the longest insertion of
-# the design. Where no delay cell stands ahead of it, it goes, and the pin's padding goes ahead of the last
-# trunk buffer instead; a buf_8 behind delay cells stays, since those cannot drive the pin.
-set pin_drivers {}
-foreach pin $partition_pins {
-  set driver [driver_of $pin]
-  set above [clock_driver [[[ord::get_db_block] findInst $driver] findITerm A]]
-  if {[string match *skew_u_bank*_driver_* $driver] && $above ne "" && [string match clock_trunk_* [$above getName]]} {
-    lappend pin_drivers $driver
+  foreach cell_name $removed {
+    replace_cell [get_cells $cell_name] sg13g2_buf_2
+    foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $cell_name]]] { est::estimate_parasitic_net $net }
   }
 }
-if {[llength $pin_drivers]} {
-  remove_buffers {*}$pin_drivers
-  foreach pin $partition_pins { est::estimate_parasitic_net [get_nets -of_objects $pin] }
-}
-puts "eco: [llength $pin_drivers] partition pin drivers removed"
-
 # count padding cells at the loads they meet here
 # The tree step's figures for the smaller cells hold for a light load. Ahead of a buf_8 or buf_16 input they
 # take 10 to 25% longer at the slow corner, so that nearest rounding passed the want by up to 0.1 ns.
@@ -282,7 +208,6 @@ dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
   set late [expr {max($late, [dict get $corners slow] * 1e9 - $target - $offset)}]
 }
 puts [format "eco: partitions' mean register arrival %.3f ns, latest top register %.3f ns after its place" $target $late]
-unpad_registers $target $register_offsets
 pad_registers core_clk $target $register_offsets
 dict for {name offset} $ram_offsets {
   unpad_macro_pins [get_pins $name] $target $offset
