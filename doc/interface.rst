@@ -754,10 +754,13 @@ After the reset the receiver writes a spoke buffer only once the core has
 released it:
 
 * Buffer 0 is released at once, unless the walk in progress reads it. It is
-  then released when the walker has read its last word.
-* Buffer 1 is released within 32 vid_clk cycles after ``vid_rst_n`` rises.
-  If the walk in progress reads it, it is released when the walker has read
-  its last word instead. Buffer 1 is never released before buffer 0.
+  then released within 8 vid_clk cycles after the walker has read its last
+  word.
+* Buffer 1 is released within 32 vid_clk cycles after ``vid_rst_n`` rises
+  or after buffer 0 is released, whichever is later. If the walk in
+  progress reads it, it is released within 8 vid_clk cycles after the walker
+  has read its last word instead. Buffer 1 is never released before
+  buffer 0.
 
 The first spoke after the reset goes to buffer 0. If its header beat 0 comes
 while buffer 0 is not released, the spoke is dropped whole and counted as a

@@ -72,29 +72,95 @@ module tb_spoke_setup;
   logic [1:0] buffer_busy = '0;
   logic fill_index = 1'b0;
   logic release_index = 1'b0;
-  logic release_seen = 1'b0;
   bit cordic_seen = 1'b0;
+
+  // The walker's last word reaches the receiver within 8 vid_clk cycles, 6 for the toggle crossing and 2 for the core.
+  localparam int WALK_RELEASE_LIMIT = 8;
+  localparam int BUFFER1_RELEASE_LIMIT = 32;
+  localparam int VID_RESET_CYCLES = 8;
+
+  // receiver side
+  logic vid_clk = 1'b0;
+  logic vid_rst_n = 1'b1;
+  logic [3:0] release_sync = '0;
+  logic release_followed = 1'b0;
+  logic [1:0] core_reset_sync = '0;
+  logic [2:0] warmup = '0;
+  int vid_cycle = 0;
+  int rise_cycle = 0;
+  int flag_fall_cycle = 0;
+  int released_at [2] = '{0, 0};
 
   always #5 core_clk = ~core_clk;
 
+  initial begin
+    #3;
+    forever #10 vid_clk = ~vid_clk;
+  end
+
   ppi_spoke_setup dut (.*);
 
-  // count status pulses and model the receiver's buffer release
+  // stop a run that hangs on a buffer that never comes back
+  initial begin
+    #2ms;
+    $display("FAIL tb_spoke_setup: time-out, buffers busy %b", buffer_busy);
+    $finish;
+  end
+
+  // count status pulses
   always @(posedge core_clk) begin
     if (dut.cordic_start) cordic_seen = 1'b1;
     if (drop_count_increment) drops++;
     if (spoke_count_increment) converted++;
-    if (vid_in_reset) begin
-      release_seen <= release_toggle;
-    end else if (release_toggle != release_seen) begin
-      release_seen <= release_toggle;
-      releases++;
-      if (!buffer_busy[release_index]) begin
-        $display("FAIL release of free buffer %0d", release_index);
-        errors++;
+  end
+
+  // count vid_clk cycles
+  always @(posedge vid_clk) vid_cycle <= vid_cycle + 1;
+
+  // The release synchronizer keeps running through a vid reset, because the level held on the toggle marks a walk on buffer 0.
+  always @(posedge vid_clk) release_sync <= {release_sync[2:0], release_toggle};
+
+  // model the receiver's in-reset flag and buffer release
+  always @(posedge vid_clk or negedge vid_rst_n) begin
+    if (!vid_rst_n) begin
+      vid_in_reset <= 1'b1;
+      warmup <= '0;
+      release_followed <= 1'b0;
+      core_reset_sync <= '0;
+      buffer_busy <= 2'b11;
+      release_index <= 1'b0;
+      released_at <= '{-1, -1};
+    end else begin
+      core_reset_sync <= {core_reset_sync[0], core_in_reset};
+      release_followed <= release_sync[3];
+      if (vid_in_reset) begin
+        warmup <= warmup + 3'd1;
+        if (warmup == 3'(VID_RESET_CYCLES - 1)) begin
+          vid_in_reset <= 1'b0;
+          flag_fall_cycle <= vid_cycle;
+        end
       end
-      buffer_busy[release_index] <= 1'b0;
-      release_index <= ~release_index;
+      if (core_reset_sync[1]) begin
+        buffer_busy <= '0;
+        release_index <= 1'b0;
+      end else if (vid_in_reset) begin
+        buffer_busy <= {1'b1, release_sync[3]};
+        release_index <= ~release_sync[3];
+        if ((warmup == 3'(VID_RESET_CYCLES - 1)) && !release_sync[3]) begin
+          released_at[0] <= vid_cycle;
+        end
+      end else if (release_sync[3] != release_followed) begin
+        releases++;
+        if (!buffer_busy[release_index]) begin
+          $display("FAIL release of free buffer %0d", release_index);
+          errors++;
+        end
+        if (released_at[release_index] < 0) begin
+          released_at[release_index] <= vid_cycle;
+        end
+        buffer_busy[release_index] <= 1'b0;
+        release_index <= ~release_index;
+      end
     end
   end
 
@@ -138,10 +204,83 @@ module tb_spoke_setup;
     end
   endtask
 
+  // pulse vid_rst_n for its minimum length and check the level the core holds on the release toggle
+  task automatic vid_reset(input logic hold_level);
+    @(negedge core_clk);
+    vid_rst_n = 1'b0;
+    spoke_toggle = 1'b0;
+    drop_toggle = 1'b0;
+    fill_index = 1'b0;
+    repeat (VID_RESET_CYCLES) @(posedge vid_clk);
+    check("release level in reset", 32'(release_toggle), 32'(hold_level), -1);
+    @(negedge vid_clk);
+    vid_rst_n = 1'b1;
+    rise_cycle = vid_cycle;
+  endtask
+
+  // Check when each buffer came back after a vid reset. The walk buffer is the one that a walk
+  // still reads once the reset has ended (-1 for none), and walk_end is the vid_clk cycle at which
+  // the walker read its last word. Buffer 1 is allowed 32 cycles from the later of the reset's
+  // rise and buffer 0's release, because it never goes before buffer 0.
+  task automatic check_reset_releases(input string name, input int walk_buffer, input int walk_end);
+    int buffer1_start;
+    $display("setup: %s released buffer 0 at %0d and buffer 1 at %0d vid_clk cycles after the reset",
+             name, released_at[0] - rise_cycle, released_at[1] - rise_cycle);
+    if (released_at[0] < 0 || released_at[1] < 0) begin
+      $display("FAIL %s: buffer not released", name);
+      errors++;
+      return;
+    end
+    if (walk_buffer == 0) begin
+      if (released_at[0] < walk_end || released_at[0] > walk_end + WALK_RELEASE_LIMIT) begin
+        $display("FAIL %s: buffer 0 released at %0d, walk ended at %0d", name, released_at[0], walk_end);
+        errors++;
+      end
+    end else if (released_at[0] != flag_fall_cycle) begin
+      $display("FAIL %s: buffer 0 released at %0d, not at the reset's end %0d", name, released_at[0], flag_fall_cycle);
+      errors++;
+    end
+    if (walk_buffer == 1) begin
+      if (released_at[1] < walk_end || released_at[1] > walk_end + WALK_RELEASE_LIMIT) begin
+        $display("FAIL %s: buffer 1 released at %0d, walk ended at %0d", name, released_at[1], walk_end);
+        errors++;
+      end
+    end else begin
+      buffer1_start = (released_at[0] > rise_cycle) ? released_at[0] : rise_cycle;
+      if (released_at[1] > buffer1_start + BUFFER1_RELEASE_LIMIT) begin
+        $display("FAIL %s: buffer 1 released %0d cycles late", name, released_at[1] - buffer1_start - BUFFER1_RELEASE_LIMIT);
+        errors++;
+      end
+    end
+    if (released_at[1] < released_at[0]) begin
+      $display("FAIL %s: buffer 1 released before buffer 0", name);
+      errors++;
+    end
+  endtask
+
+  // wait until a vid_clk cycle count after the reset's rise
+  task automatic wait_after_reset(input int cycles);
+    while (vid_cycle < rise_cycle + cycles) @(posedge core_clk);
+  endtask
+
+  // convert one spoke with the walker done soon after
+  task automatic convert_spoke(input logic [15:0] azimuth, input logic expected_buffer);
+    send_spoke(azimuth, 16'h0000);
+    wait_descriptor(1000);
+    check("descriptor", 32'(desc_valid), 1, -1);
+    check("buffer", 32'(desc_buffer), 32'(expected_buffer), -1);
+    take_descriptor();
+    repeat (5) @(posedge core_clk);
+    release_buffer();
+    repeat (40) @(posedge core_clk);
+    check("buffers free after the walk", 32'(buffer_busy), 0, -1);
+  endtask
+
   initial begin
     vector_t v;
     int corrupt;
     int drops_before;
+    int walk_end;
     corrupt = $test$plusargs("corrupt");
     repeat (5) @(posedge core_clk);
     if (core_in_reset !== 1'b1) begin
@@ -231,77 +370,79 @@ module tb_spoke_setup;
     send_spoke(16'h0200, 16'h0000);
     wait_descriptor(1000);
     check("descriptor before reset", 32'(desc_valid), 1, -1);
-    vid_in_reset = 1'b1;
-    spoke_toggle = 1'b0;
-    drop_toggle = 1'b0;
-    buffer_busy = '0;
-    fill_index = 1'b0;
-    release_index = 1'b0;
-    repeat (20) @(posedge core_clk);
+    vid_reset(1'b0);
     check("descriptor withdrawn", 32'(desc_valid), 0, -1);
-    check("release toggle cleared", 32'(release_toggle), 0, -1);
     check("reset drop", drops - drops_before, 1, -1);
-    vid_in_reset = 1'b0;
-    repeat (20) @(posedge core_clk);
+    wait_after_reset(60);
+    check_reset_releases("reset with a spoke waiting", -1, 0);
+    check("buffers free after the reset", 32'(buffer_busy), 0, -1);
 
-    $display("setup: video reset during a walk");
+    $display("setup: video reset during a walk of buffer 0, spoke waiting in buffer 1");
     send_spoke(16'h8000, 16'h0000);
     wait_descriptor(1000);
-    check("descriptor after reset", 32'(desc_valid), 1, -1);
     check("first buffer after reset", 32'(desc_buffer), 0, -1);
     take_descriptor();
+    send_spoke(16'h8008, 16'h0000);
+    wait_descriptor(1000);
+    check("spoke waiting in buffer 1", 32'(desc_valid && desc_buffer), 1, -1);
     drops_before = drops;
     converted = 0;
-    vid_in_reset = 1'b1;
-    spoke_toggle = 1'b0;
-    buffer_busy = '0;
-    fill_index = 1'b0;
-    release_index = 1'b0;
-    repeat (20) @(posedge core_clk);
-    vid_in_reset = 1'b0;
-    repeat (10) @(posedge core_clk);
+    vid_reset(1'b1);
+    wait_after_reset(60);
+    check("both buffers held while the walk reads buffer 0", 32'(buffer_busy), 3, -1);
     release_buffer();
-    repeat (30) @(posedge core_clk);
-    check("orphan counted as dropped", drops - drops_before, 1, -1);
+    walk_end = vid_cycle;
+    repeat (100) @(posedge core_clk);
+    check_reset_releases("walk of buffer 0", 0, walk_end);
+    check("orphan and waiting spoke dropped", drops - drops_before, 2, -1);
     check("orphan not counted as converted", converted, 0, -1);
-    check("orphan not released", 32'(release_toggle), 0, -1);
-    send_spoke(16'h8010, 16'h0000);
-    wait_descriptor(1000);
-    check("spoke after orphan", 32'(desc_valid), 1, -1);
-    take_descriptor();
-    repeat (5) @(posedge core_clk);
-    release_buffer();
-    repeat (30) @(posedge core_clk);
-    check("release after orphan", 32'(release_toggle), 1, -1);
+    convert_spoke(16'h8010, 1'b0);
+    check("spoke after the orphan converted", converted, 1, -1);
 
-    $display("setup: video reset seen as a walk releases its buffer");
-    send_spoke(16'h8020, 16'h0000);
+    $display("setup: video reset during a walk of buffer 1, spoke waiting in buffer 0");
+    send_spoke(16'h8018, 16'h0000);
     wait_descriptor(1000);
+    check("walk buffer", 32'(desc_buffer), 1, -1);
+    take_descriptor();
+    send_spoke(16'h801c, 16'h0000);
+    wait_descriptor(1000);
+    check("spoke waiting in buffer 0", 32'(desc_valid && !desc_buffer), 1, -1);
+    drops_before = drops;
+    converted = 0;
+    vid_reset(1'b0);
+    wait_after_reset(60);
+    check("buffer 1 held while the walk reads it", 32'(buffer_busy), 2, -1);
+    release_buffer();
+    walk_end = vid_cycle;
+    repeat (100) @(posedge core_clk);
+    check_reset_releases("walk of buffer 1", 1, walk_end);
+    check("orphan and waiting spoke dropped", drops - drops_before, 2, -1);
+    check("orphan not counted as converted", converted, 0, -1);
+    convert_spoke(16'h8020, 1'b0);
+    convert_spoke(16'h8024, 1'b1);
+
+    $display("setup: video reset seen as a walk of buffer 0 ends");
+    send_spoke(16'h8028, 16'h0000);
+    wait_descriptor(1000);
+    check("walk buffer", 32'(desc_buffer), 0, -1);
     take_descriptor();
     repeat (5) @(posedge core_clk);
     drops_before = drops;
     converted = 0;
-    // raise the flag on a falling edge so the release lands in the first cycle that sees it
-    @(negedge core_clk);
-    vid_in_reset = 1'b1;
-    spoke_toggle = 1'b0;
-    buffer_busy = '0;
-    fill_index = 1'b0;
-    release_index = 1'b0;
-    repeat (2) @(posedge core_clk);
-    release_buffer();
-    repeat (20) @(posedge core_clk);
+    // Give the last word at the third core_clk edge after the fall, which is still a walk in progress.
+    fork
+      vid_reset(1'b0);
+      begin
+        @(negedge vid_rst_n);
+        repeat (2) @(posedge core_clk);
+        release_buffer();
+      end
+    join
+    wait_after_reset(60);
     check("walk ending with the reset counted as converted", converted, 1, -1);
     check("walk ending with the reset not dropped", drops - drops_before, 0, -1);
-    vid_in_reset = 1'b0;
-    repeat (10) @(posedge core_clk);
-    send_spoke(16'h8030, 16'h0000);
-    wait_descriptor(1000);
-    take_descriptor();
-    repeat (5) @(posedge core_clk);
-    release_buffer();
-    repeat (30) @(posedge core_clk);
-    check("release after reset at walk end", 32'(release_toggle), 1, -1);
+    check_reset_releases("walk ending with the reset", -1, 0);
+    convert_spoke(16'h8030, 1'b0);
 
     $display("setup: hold before a setup starts");
     setup_hold = 1'b1;
@@ -355,37 +496,32 @@ module tb_spoke_setup;
     take_descriptor();
     repeat (5) @(posedge core_clk);
     release_buffer();
-    repeat (30) @(posedge core_clk);
-    vid_in_reset = 1'b1;
-    spoke_toggle = 1'b0;
-    drop_toggle = 1'b0;
-    buffer_busy = '0;
-    fill_index = 1'b0;
-    release_index = 1'b0;
-    repeat (20) @(posedge core_clk);
-    vid_in_reset = 1'b0;
-    repeat (10) @(posedge core_clk);
+    repeat (40) @(posedge core_clk);
+    vid_reset(1'b0);
+    wait_after_reset(60);
+    check_reset_releases("idle reset", -1, 0);
     send_spoke(16'h8078, 16'h0000);
     wait_descriptor(1000);
     check("seed after a video reset", 32'(cordic_seen), 1, -1);
     take_descriptor();
     repeat (5) @(posedge core_clk);
     release_buffer();
-    repeat (30) @(posedge core_clk);
+    repeat (40) @(posedge core_clk);
 
     $display("setup: first spoke after core reset compares with the reset settings");
-    vid_in_reset = 1'b1;
+    @(negedge core_clk);
+    vid_rst_n = 1'b0;
     core_rst_n = 1'b0;
     spoke_toggle = 1'b0;
     drop_toggle = 1'b0;
-    buffer_busy = '0;
     fill_index = 1'b0;
-    release_index = 1'b0;
     repeat (10) @(posedge core_clk);
     core_rst_n = 1'b1;
     repeat (10) @(posedge core_clk);
-    vid_in_reset = 1'b0;
-    repeat (10) @(posedge core_clk);
+    vid_rst_n = 1'b1;
+    rise_cycle = vid_cycle;
+    wait_after_reset(60);
+    check_reset_releases("core and video reset", -1, 0);
     range_step = 16'h8000;
     north_up = 1'b0;
     send_spoke(16'h1000, 16'h0000);
