@@ -107,8 +107,17 @@ module ppi_bank_wake
 
 `ifndef SYNTHESIS
   // check the counts against the port protocol
+  // The checks start after the first core reset, since no register holds a defined value before it.
+  bit reset_seen = 1'b0;
+
   always @(posedge core_clk or negedge core_rst_n) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!upd_credit[b] || (update_owed[b] != '0))
           else $error("partition wake: update credit from partition %0d with none owed", b);

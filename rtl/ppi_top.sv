@@ -579,16 +579,19 @@ module ppi_top
   // edge is dropped. A valid needs the edge that captures it and the next one, which passes it on from the
   // partition's input register. A partition also needs edges while it owes a read response, and a credit, a
   // response or a low bank_idle would stay frozen.
+  // The checks start after the first core reset, since no register holds a defined value before it.
   logic [BANKS-1:0] valid_held;
   int unsigned      responses_owed [BANKS];
+  bit               gate_reset_seen = 1'b0;
 
   always @(posedge core_root_clk or negedge core_sync_rst_n) begin
     if (!core_sync_rst_n) begin
       valid_held <= '0;
+      gate_reset_seen <= 1'b1;
       for (int b = 0; b < BANKS; b++) begin
         responses_owed[b] <= 0;
       end
-    end else begin
+    end else if (gate_reset_seen) begin
       valid_held <= upd_valid | swp_valid | rd_valid;
       for (int b = 0; b < BANKS; b++) begin
         responses_owed[b] <= responses_owed[b] + rd_valid[b] - rd_resp_valid[b];
