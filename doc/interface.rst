@@ -13,7 +13,7 @@ arithmetic that places each sample, the partition interface, and the outcome
 wherever two requests meet on one address or resource. Names such as
 RING_NODE, PORT_CREDITS and UPDATE_CREDITS are constants of the package ``ppi_pkg``.
 
-This specification describes the RTL frozen at commit ``d03f572``. A later
+This specification describes the RTL frozen at commit ``3eb566b``. A later
 change to what it specifies comes as an ECO with its own sign-off.
 
 Clocks and resets
