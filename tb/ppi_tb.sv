@@ -1,5 +1,49 @@
 // Leuser-PPI top-level testbench
 
+// Observations from inside the design, filled only in the build under ppi_tb_probed
+package ppi_tb_probes;
+  bit built = 1'b0;
+  int errors = 0;
+
+  // clock gates by instance below the design, counted in root edges
+  typedef struct {
+    longint edges;
+    longint passed;
+    longint stopped;
+    longint stops;
+    longint longest;
+  } gate_record;
+
+  gate_record gates [string];
+
+  // operations at the partition pins, by partition and kind
+  localparam string KIND_NAMES [3] = '{"update", "sweep", "read"};
+  longint arrivals [4][3];
+  longint first_arrivals [4][3];
+  longint quiet_edges [4];
+
+  // macro clock edges in shift mode, and those with the chip enable high
+  bit scan_enable = 1'b0;
+  longint shift_edges [string];
+  longint shift_enables [string];
+
+  // Name of a probe's host below the design, such as u_bank0.u_ram1.u_macro
+  function automatic string host_name(string path);
+    int start;
+    int stop;
+    start = 0;
+    for (int i = 0; i + 4 <= path.len(); i++)
+      if (path.substr(i, i + 3) == "dut.") begin
+        start = i + 4;
+        break;
+      end
+    stop = path.len() - 1;
+    while (stop > start && path[stop] != ".")
+      stop--;
+    return path.substr(start, stop - 1);
+  endfunction
+endpackage
+
 module ppi_tb;
   import ppi_pkg::*;
 
@@ -27,7 +71,8 @@ module ppi_tb;
   // clocks
   realtime core_period = 10.0;
   realtime vid_period = 20.0;
-  realtime pix_period = 15.384;
+  localparam realtime PANEL_PIX_PERIOD = 15.384;
+  realtime pix_period = PANEL_PIX_PERIOD;
   realtime ring_period = 100.0;
   realtime vid_stretch = 0.0;
   logic core_clk = 1'b0;
@@ -35,6 +80,8 @@ module ppi_tb;
   logic pix_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic scan_clk = 1'b0;
+  realtime scan_period = 40.0;
+  bit scan_running = 1'b0;
 
   // resets start inactive and fall at 1 ns, so that every reset sees an edge
   logic core_rst_n = 1'b1;
@@ -147,6 +194,8 @@ module ppi_tb;
   logic [31:0] case_words [0:CASE_WORDS-1];
   logic [3:0] expected [0:511][0:511];
   realtime last_spoke_end = -1.0e9;
+  realtime last_activity = 0.0;
+  string run_names;
 
   // reporting
 
@@ -161,7 +210,7 @@ module ppi_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + video.errors + ring.errors + pixels.errors;
+    return errors + video.errors + ring.errors + pixels.errors + ppi_tb_probes::errors;
   endfunction
 
   task automatic finish_run();
@@ -174,7 +223,7 @@ module ppi_tb;
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %s with %0d errors", test_name, total);
+      $display("BENCH FAIL: %s with %0d errors", run_names, total);
     end
     $finish;
   endtask
@@ -186,6 +235,9 @@ module ppi_tb;
       "resets_together": return 40.0e6;
       "commit_in_setup": return 30.0e6;
       "resets_alone": return 10.0e6;
+      "standby_wake": return 25.0e6;
+      "standby_resets": return 20.0e6;
+      "video_reset_stalled": return 10.0e6;
       default: return 8.0e6;
     endcase
   endfunction
@@ -298,6 +350,7 @@ module ppi_tb;
     logic [31:0] value;
     longint predicted;
     model.write_register(register, data);
+    last_activity = $realtime;
     predicted = model.read_register(register);
     ring_access(1'b1, register, data, status, value);
     if (status !== RING_STATUS_OK)
@@ -382,15 +435,23 @@ module ppi_tb;
       predict_spoke(azimuth, heading, standby_before_spoke());
     video.send_spoke(azimuth, heading, idle);
     last_spoke_end = $realtime;
+    last_activity = $realtime;
   endtask
 
   // frames
+
+  // Time of one frame at full rate, or of one panel frame under the display pattern
+  function automatic realtime frame_time();
+    if (pixels.line_clocks > 0)
+      return pixels.line_clocks * pixels.frame_lines * pix_period;
+    return FRAME_BEATS * pix_period;
+  endfunction
 
   // Wait until the frames armed in the sink have been captured
   task automatic wait_captures(int target, output bit captured);
     realtime start;
     start = $realtime;
-    while (pixels.captures < target && $realtime - start < (pixels.armed + 2.5) * FRAME_BEATS * pix_period * 1.3)
+    while (pixels.captures < target && $realtime - start < (pixels.armed + 2.5) * frame_time() * 1.3)
       @(posedge pix_clk);
     captured = pixels.captures >= target;
     if (!captured)
@@ -1635,30 +1696,640 @@ module ppi_tb;
     end
   endtask
 
+  // clock gates and partition pins, watched only in the build under ppi_tb_probed
+
+  bit probes_noted = 1'b0;
+
+  function automatic bit probes_watched();
+    if (!ppi_tb_probes::built && !probes_noted)
+      note("clock gates and macro pins are not watched in this build, so their checks are left out");
+    probes_noted = 1'b1;
+    return ppi_tb_probes::built;
+  endfunction
+
+  function automatic bit gate_watched(string gate, string label);
+    if (!probes_watched())
+      return 1'b0;
+    if (!ppi_tb_probes::gates.exists(gate)) begin
+      fail($sformatf("%s: the design has no clock gate %s", label, gate));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Start the counts of gate stops and arrivals afresh for a run
+  function automatic void clear_probe_counts();
+    foreach (ppi_tb_probes::gates[gate]) begin
+      ppi_tb_probes::gates[gate].stops = 0;
+      ppi_tb_probes::gates[gate].longest = 0;
+    end
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int kind = 0; kind < 3; kind++) begin
+        ppi_tb_probes::arrivals[bank][kind] = 0;
+        ppi_tb_probes::first_arrivals[bank][kind] = 0;
+      end
+    foreach (ppi_tb_probes::shift_edges[name]) begin
+      ppi_tb_probes::shift_edges[name] = 0;
+      ppi_tb_probes::shift_enables[name] = 0;
+    end
+  endfunction
+
+  function automatic longint gate_passed(string gate);
+    if (!ppi_tb_probes::built || !ppi_tb_probes::gates.exists(gate))
+      return 0;
+    return ppi_tb_probes::gates[gate].passed;
+  endfunction
+
+  // Check that a gate has passed no edge for at least the given number of root edges
+  function automatic void expect_gate_stopped(string gate, longint edges, string label);
+    if (gate_watched(gate, label) && ppi_tb_probes::gates[gate].stopped < edges)
+      fail($sformatf("%s: %s stopped for %0d root edges, expected at least %0d", label, gate,
+                     ppi_tb_probes::gates[gate].stopped, edges));
+  endfunction
+
+  function automatic void expect_gate_opened(string gate, longint passed_before, string label);
+    if (gate_watched(gate, label) && ppi_tb_probes::gates[gate].passed == passed_before)
+      fail($sformatf("%s: %s passed no edge", label, gate));
+  endfunction
+
+  // Check that every partition has been without traffic and that its gate has stopped
+  function automatic void expect_partitions_stopped(string label);
+    if (!probes_watched())
+      return;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (ppi_tb_probes::quiet_edges[bank] < 16)
+        fail($sformatf("%s: partition %0d had traffic %0d root edges ago", label, bank,
+                       ppi_tb_probes::quiet_edges[bank]));
+      expect_gate_stopped($sformatf("u_bank%0d_gate", bank), 4, label);
+    end
+  endfunction
+
+  // Check that each gate stopped at least once during the run
+  function automatic void expect_gates_stopped_once(string label);
+    string gates [6] = '{"u_bank0_gate", "u_bank1_gate", "u_bank2_gate", "u_bank3_gate", "u_readout_gate",
+                         "u_convert_gate"};
+    foreach (gates[i])
+      if (gate_watched(gates[i], label)) begin
+        if (ppi_tb_probes::gates[gates[i]].stops == 0)
+          fail($sformatf("%s: %s never stopped", label, gates[i]));
+        else
+          note($sformatf("%s stopped %0d times, longest %0d root edges", gates[i], ppi_tb_probes::gates[gates[i]].stops,
+                         ppi_tb_probes::gates[gates[i]].longest));
+      end
+  endfunction
+
+  // Check that each kind of operation reached each partition in the first cycle after its clock had stopped
+  function automatic void expect_wake_arrivals(string label);
+    if (!probes_watched())
+      return;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int kind = 0; kind < 3; kind++)
+        if (ppi_tb_probes::first_arrivals[bank][kind] == 0)
+          fail($sformatf("%s: no %s reached partition %0d in the first edge after its clock had stopped (%0d in all)",
+                         label, ppi_tb_probes::KIND_NAMES[kind], bank, ppi_tb_probes::arrivals[bank][kind]));
+        else
+          note($sformatf("partition %0d: %0d of %0d %s operations came in the first edge after a stop", bank,
+                         ppi_tb_probes::first_arrivals[bank][kind], ppi_tb_probes::arrivals[bank][kind],
+                         ppi_tb_probes::KIND_NAMES[kind]));
+  endfunction
+
+  // display pattern
+
+  // Shorten the panel's lines and vertical blank to keep runs short. The pixel stream takes any pattern of pix_tready.
+  localparam int PANEL_LINE_CLOCKS = 192;
+  localparam int PANEL_LINES = 528;
+
+  function automatic void display_pattern();
+    pixels.ready_clocks = 128;
+    pixels.active_lines = 512;
+    pixels.frame_lines = PANEL_LINES;
+    pixels.panel_clock = 0;
+    pixels.panel_line = 0;
+    pixels.line_clocks = PANEL_LINE_CLOCKS;
+  endfunction
+
+  task automatic wait_vertical_blank(int lines);
+    while (!(pixels.panel_line == pixels.active_lines + lines && pixels.panel_clock == 0))
+      @(negedge pix_clk);
+  endtask
+
+  task automatic wait_horizontal_blank(int clocks);
+    while (!(pixels.panel_line < pixels.active_lines && pixels.panel_clock == pixels.ready_clocks + clocks))
+      @(negedge pix_clk);
+  endtask
+
+  // Time of the middle of the first vertical blank after a given time
+  function automatic realtime next_blank_middle(realtime after);
+    int line;
+    realtime at;
+    line = pixels.active_lines + (pixels.frame_lines - pixels.active_lines) / 2;
+    at = $realtime + (((line - pixels.panel_line + pixels.frame_lines) % pixels.frame_lines) * pixels.line_clocks -
+                      pixels.panel_clock) * pix_period;
+    while (at < after)
+      at += frame_time();
+    return at;
+  endfunction
+
+  // Wait late into a horizontal blank, when the pixel FIFO has filled and the partitions have stopped
+  task automatic wait_partitions_stopped(string label);
+    wait_horizontal_blank(56);
+    expect_partitions_stopped(label);
+  endtask
+
+  // Wait until the conversion clock has stopped after the last register write or spoke
+  task automatic wait_standby(realtime quiet);
+    if (last_activity + quiet > $realtime)
+      #(last_activity + quiet - $realtime);
+  endtask
+
+  // Echoes in short bursts, so that each partition gets its updates in groups with idle gaps between
+  function automatic void bursts(int level, int period, int length, int random_seed);
+    noise(0, random_seed);
+    for (int n = 0; n < SPOKE_SAMPLES; n++)
+      if (n % period < length)
+        samples[n] = 8'(level + (n * 7) % 16);
+  endfunction
+
+  function automatic void expect_from_model();
+    for (int row = 0; row < 512; row++)
+      for (int column = 0; column < 512; column++)
+        expected[row][column] = model.screen_pixel(row, column);
+  endfunction
+
+  // run: standby entered and left under the display pattern
+
+  task automatic run_standby_wake();
+    // The conversion clock runs 2^17 core cycles (1.31 ms) past the last activity.
+    localparam realtime QUIET = 1.4e6;
+    realtime decay_period;
+    realtime commit_time;
+    realtime expiry;
+    longint passed;
+    int spokes;
+    int drops;
+    decay_period = 65536 * core_period;
+    display_pattern();
+    start_up();
+    spokes = 0;
+    drops = 0;
+
+    // draw the image that standby holds
+    note("first spokes");
+    bursts(96, 48, 5, 1);
+    send_spoke(10000, 0, 2);
+    bursts(160, 40, 3, 2);
+    send_spoke(42000, 0, 2);
+    spokes += 2;
+    wait_idle();
+
+    // end standby with a spoke
+    note($sformatf("waiting %0.0f us for the conversion clock to stop", QUIET / 1000.0));
+    wait_standby(QUIET);
+    expect_gate_stopped("u_convert_gate", 5000, "standby before a spoke");
+    passed = gate_passed("u_convert_gate");
+    note("spoke in standby");
+    bursts(200, 64, 4, 3);
+    send_spoke(23000, 0, 2);
+    spokes++;
+    wait_idle();
+    expect_gate_opened("u_convert_gate", passed, "spoke in standby");
+    check_counts(spokes, drops);
+
+    // end standby with a register write
+    wait_standby(QUIET);
+    expect_gate_stopped("u_convert_gate", 5000, "standby before a register write");
+    passed = gate_passed("u_convert_gate");
+    note("register write in standby");
+    write_register(REG_INTENSITY, 32'd48);
+    expect_gate_opened("u_convert_gate", passed, "register write in standby");
+    write_register(REG_OFFSET, {16'(-20 * 16), 16'(30 * 16)});
+
+    // end standby with a commit, and draw with the committed set
+    wait_standby(QUIET);
+    expect_gate_stopped("u_convert_gate", 5000, "standby before a commit");
+    passed = gate_passed("u_convert_gate");
+    note("commit in standby");
+    commit();
+    expect_gate_opened("u_convert_gate", passed, "commit in standby");
+    bursts(120, 32, 6, 4);
+    send_spoke(52000, 0, 2);
+    spokes++;
+    wait_idle();
+
+    // Let one decay sweep start in the middle of a vertical blank, when no partition is read, then stop the
+    // timer before the second expiry. The COMMIT takes effect about 1.5 us after its request starts.
+    note("decay interval expiring in standby");
+    write_register(REG_DECAY, 32'h0002_0001);
+    expiry = next_blank_middle($realtime + decay_period + 5000.0);
+    #(expiry - decay_period - 1500.0 - $realtime);
+    commit();
+    commit_time = $realtime;
+    #(expiry - 10000.0 - $realtime);
+    expect_partitions_stopped("before the decay interval expires");
+    #(10000.0 + 2 * 4096 * core_period);
+    wait_idle();
+    write_register(REG_DECAY, 32'd0);
+    commit();
+    if ($realtime > commit_time + 2 * decay_period - 10000.0)
+      fail("the decay timer was stopped too late to rule out a second sweep");
+    model.decay(2);
+    check_frame("spokes drawn from standby after one decay sweep");
+
+    // After the partitions stop: a spoke, a ring write, a COMMIT, a vid reset and a malformed spoke
+    wait_partitions_stopped("before a spoke");
+    note("spoke with the partitions stopped");
+    bursts(140, 56, 4, 5);
+    send_spoke(30000, 0, 2);
+    spokes++;
+    wait_idle();
+    wait_partitions_stopped("before a ring write");
+    note("ring write with the partitions stopped");
+    write_register(REG_INTENSITY, 32'd24);
+    wait_partitions_stopped("before a COMMIT");
+    note("COMMIT with the partitions stopped");
+    commit();
+    wait_partitions_stopped("before a vid reset");
+    note("vid reset with the partitions stopped");
+    reset_domain(VID);
+    model.reset_setup();
+    wait_partitions_stopped("before a malformed spoke");
+    note("malformed spoke with the partitions stopped");
+    video.send_spoke(9000, 0, 2, 1000);
+    drops++;
+    wait_idle();
+    check_counts(spokes, drops);
+
+    // The next spoke takes the set committed above and is seeded after the vid reset.
+    bursts(40, 24, 6, 6);
+    send_spoke(60000, 0, 2);
+    spokes++;
+    wait_idle();
+    check_counts(spokes, drops);
+    check_frame("image after the traffic with the partitions stopped");
+
+    // gates seen to stop, and operations seen to arrive just after a stop
+    expect_gates_stopped_once("standby");
+    expect_wake_arrivals("standby");
+  endtask
+
+  // run: each reset with the partitions stopped under the display pattern
+
+  task automatic run_standby_resets();
+    bit captured;
+    int target;
+    longint beats;
+    display_pattern();
+    start_up();
+
+    // draw an image and let the partitions stop
+    bursts(150, 40, 5, 11);
+    send_spoke(7000, 0, 2);
+    wait_idle();
+
+    // core reset, then the full clear
+    wait_vertical_blank(2);
+    expect_partitions_stopped("before the core reset");
+    note("core reset in a vertical blank");
+    reset_domain(CORE);
+    core_reset_done();
+    repeat (4)
+      @(negedge ring_clk);
+    wait_idle();
+
+    // vid reset with nothing held
+    wait_partitions_stopped("before the vid reset");
+    note("vid reset in a horizontal blank");
+    reset_domain(VID);
+    model.reset_setup();
+
+    // ring reset, then a request at the first edge the specification allows
+    wait_partitions_stopped("before the ring reset");
+    note("ring reset in a horizontal blank");
+    reset_domain(RING);
+    repeat (4)
+      @(negedge ring_clk);
+    expect_access(1'b0, REG_GAP, 32'd0, RING_STATUS_OK, 32'd1024, "first access after the ring reset", 1'b1);
+    check_settings("after the ring reset");
+
+    // normal traffic
+    note("spoke after the resets");
+    bursts(180, 30, 6, 12);
+    send_spoke(33000, 0, 2);
+    wait_idle();
+    check_counts(1, 0);
+
+    // pix reset in a vertical blank, then a whole frame from the next beat offered
+    wait_vertical_blank(4);
+    expect_partitions_stopped("before the pix reset in a vertical blank");
+    note("pix reset in a vertical blank");
+    reset_domain(PIX);
+    check_frame("first frame after the pix reset in a vertical blank");
+
+    // pix reset in a horizontal blank
+    wait_partitions_stopped("before the pix reset in a horizontal blank");
+    note("pix reset in a horizontal blank");
+    reset_domain(PIX);
+    target = pixels.captures + 1;
+    pixels.armed = 1;
+
+    // Clear CONTROL.readout_enable while the core reads the last row of that frame, which must still end whole. The
+    // write starts 32 beats before the row and takes effect within about 2 us, before the core reads the row's end.
+    while (!(pixels.capturing && pixels.beat >= 511 * 128 - 32))
+      @(negedge pix_clk);
+    note("CONTROL.readout_enable cleared in the last row");
+    write_register(REG_CONTROL, 32'd1);
+    wait_captures(target, captured);
+    if (captured)
+      void'(compare_model(buffer_of(target - 1), "first frame after the pix reset in a horizontal blank"));
+
+    // no further frame starts while the readout is disabled
+    beats = pixels.beats;
+    #(40 * PANEL_LINE_CLOCKS * pix_period);
+    if (pixels.beats != beats || pix_tvalid)
+      fail($sformatf("%0d beats taken after the readout was disabled at the end of its frame", pixels.beats - beats));
+    note("readout enabled again");
+    write_register(REG_CONTROL, 32'd3);
+    while (pixels.beats == beats && $realtime - last_activity < frame_time())
+      @(negedge pix_clk);
+    if (pixels.beats == beats)
+      fail("no frame starts after the readout is enabled again");
+    wait_idle();
+    check_counts(1, 0);
+  endtask
+
+  // run: vid reset while the walk of a spoke is stalled
+
+  // Send spoke A whole and spoke B after it, and cut B with a vid reset of minimum length once STATUS has been
+  // checked. Spoke C is then offered as the first beat after the reset.
+  task automatic reset_between_spokes(int azimuth, logic [7:0] spoke_a [0:SPOKE_SAMPLES-1],
+                                      logic [7:0] spoke_b [0:SPOKE_SAMPLES-1], logic [7:0] spoke_c [0:SPOKE_SAMPLES-1],
+                                      int wait_cycles, logic [3:0] status_mask, logic [3:0] status_expected);
+    logic [31:0] status;
+    int sent;
+    sent = video.spokes_sent;
+    fork
+      begin
+        video.samples = spoke_a;
+        video.send_spoke(azimuth, 0, 0);
+        video.samples = spoke_b;
+        video.send_spoke(azimuth + 32, 0, 0);
+      end
+      begin
+        wait (video.spokes_sent == sent + 1);
+        wait_core(wait_cycles);
+        read_register(REG_STATUS, status);
+        if ((status[3:0] & status_mask) != status_expected)
+          fail($sformatf("STATUS %04b after spoke A, expected %04b under %04b", status[3:0], status_expected,
+                         status_mask));
+        note($sformatf("vid reset %0d beats into spoke B", video.beats_accepted));
+        assert_reset(VID);
+        video.abort = 1'b1;
+        #(reset_length[VID]);
+        release_reset(VID);
+      end
+    join
+    video.samples = spoke_c;
+    video.send_spoke(azimuth + 64, 0, 2, SPOKE_SAMPLES, 1'b1);
+    last_spoke_end = $realtime;
+    last_activity = $realtime;
+  endtask
+
+  task automatic run_video_reset_stalled();
+    logic [7:0] spoke_a [0:SPOKE_SAMPLES-1];
+    logic [7:0] spoke_b [0:SPOKE_SAMPLES-1];
+    logic [7:0] spoke_c [0:SPOKE_SAMPLES-1];
+    logic [31:0] converted;
+    logic [31:0] dropped;
+    logic [31:0] value;
+    bit captured;
+    int spokes;
+    int drops;
+    int warm_up;
+    int azimuth;
+    start_up();
+
+    // The full clear for a new range step holds spoke A in buffer 0 before its walk, and the reset cuts spoke B.
+    note("vid reset while a spoke waits for its full clear");
+    write_register(REG_RANGE_STEP, 32'h0000_2000);
+    commit();
+    noise(0, 21);
+    echo(100, 1500, 96, 16);
+    spoke_a = samples;
+    noise(8, 22);
+    echo(0, 2047, 176, 16);
+    spoke_b = samples;
+    noise(0, 23);
+    echo(60, 1900, 224, 32);
+    spoke_c = samples;
+
+    // predict A walked whole with C dropped, and A dropped with C converted
+    model.save();
+    samples = spoke_a;
+    predict_spoke(16000, 0, standby_before_spoke());
+    expect_from_model();
+    model.restore();
+    model.reset_setup();
+    samples = spoke_c;
+    predict_spoke(16000 + 64, 0, 0);
+
+    reset_between_spokes(16000, spoke_a, spoke_b, spoke_c, 0, 4'b0011, 4'b0011);
+    wait_idle();
+    read_register(REG_SPOKE_COUNT, converted);
+    read_register(REG_DROP_COUNT, dropped);
+    model.frame_boundary();
+    capture_frames(1, captured);
+
+    // The specification leaves free whether the walker took A before its clear. A then shows whole or not at all,
+    // and never with C's samples.
+    if (converted == 32'd1 && dropped == 32'd1) begin
+      note("spoke A dropped before its walk, spoke C converted");
+      if (captured)
+        void'(compare_model(buffer_of(pixels.captures - 1), "frame after the reset, spoke C alone"));
+    end else if (converted == 32'd0 && dropped == 32'd2) begin
+      note("spoke A walked, spoke C dropped for buffer 0");
+      if (captured && compare_expected(buffer_of(pixels.captures - 1), "frame after the reset, spoke A alone") == 0)
+        note("frame after the reset, spoke A alone: frame ok");
+      model.restore();
+      samples = spoke_a;
+      predict_spoke(16000, 0, 1);
+      model.reset_setup();
+    end else begin
+      fail($sformatf("SPOKE_COUNT %0d and DROP_COUNT %0d after the reset, expected 1 and 1, or 0 and 2", converted,
+                     dropped));
+    end
+    spokes = converted;
+    drops = dropped;
+
+    // Near-range spokes with both lanes bring buffer 0 round again. A dropped spoke C took no buffer, so one spoke
+    // fewer is needed then. A walk that has started stays ahead of the receiver's refill, and only a walk held
+    // before its start, as above, can fall behind it.
+    note("vid reset while a near-range spoke is walked from buffer 0");
+    write_register(REG_RANGE_STEP, 32'h0000_FFFF);
+    write_register(REG_OFFSET, {16'(255 * 16 + 8), 16'(-255 * 16 - 8)});
+    write_register(REG_GAP, 32'd0);
+    commit();
+    warm_up = 2 + spokes;
+    for (int i = 0; i < warm_up; i++) begin
+      noise(0, 30 + i);
+      echo(0, SPOKE_SAMPLES - 1, 32, 224);
+      send_spoke(8192 - 112 + 32 * i, 0, 2);
+    end
+    spokes += warm_up;
+    azimuth = 8192 - 112 + 32 * warm_up;
+    wait_idle();
+    check_counts(spokes, drops);
+    read_register(REG_SPOKE_CYCLES, value);
+    note($sformatf("last near-range spoke sent updates for %0d cycles", value[15:0]));
+
+    // Spoke A runs to its end on its own samples, and C, offered while A still reads buffer 0, is dropped whole.
+    noise(0, 33);
+    echo(0, SPOKE_SAMPLES - 1, 48, 16);
+    spoke_a = samples;
+    noise(0, 34);
+    echo(0, SPOKE_SAMPLES - 1, 224, 16);
+    spoke_c = samples;
+    samples = spoke_a;
+    predict_spoke(azimuth, 0, 0);
+    model.reset_setup();
+    reset_between_spokes(azimuth, spoke_a, spoke_b, spoke_c, 800, 4'b0001, 4'b0001);
+    drops += 2;
+    wait_idle();
+    check_counts(spokes, drops);
+    check_frame("frame after the reset in the walk, spoke A whole");
+
+    // With buffer 0 released, the next spokes go to buffers 0 and 1 again.
+    note("spokes after the walk has released buffer 0");
+    noise(0, 35);
+    echo(0, SPOKE_SAMPLES - 1, 144, 16);
+    send_spoke(azimuth + 96, 0, 2);
+    noise(0, 36);
+    echo(0, SPOKE_SAMPLES - 1, 96, 16);
+    send_spoke(azimuth + 128, 0, 2);
+    spokes += 2;
+    wait_idle();
+    check_counts(spokes, drops);
+    check_frame("frame with the spokes after the reset");
+  endtask
+
+  // run: no macro access in shift mode, and normal operation after every reset
+
+  task automatic start_scan_clock();
+    scan_running = 1'b1;
+    fork
+      while (scan_running || scan_clk) begin
+        #(scan_period / 2.0);
+        scan_clk = ~scan_clk;
+      end
+    join_none
+  endtask
+
+  function automatic void expect_macros_idle_in_shift(string label);
+    int ports;
+    int errors_before;
+    if (!probes_watched())
+      return;
+    ports = 0;
+    errors_before = errors;
+    foreach (ppi_tb_probes::shift_edges[name]) begin
+      ports++;
+      if (ppi_tb_probes::shift_edges[name] == 0)
+        fail($sformatf("%s: %s saw no clock edge in shift", label, name));
+      else if (ppi_tb_probes::shift_enables[name] != 0)
+        fail($sformatf("%s: %s chip enable high at %0d of %0d scan_clk edges", label, name,
+                       ppi_tb_probes::shift_enables[name], ppi_tb_probes::shift_edges[name]));
+    end
+    if (ports != BANKS * BANK_MACROS + 4)
+      fail($sformatf("%s: %0d macro ports watched, expected %0d", label, ports, BANKS * BANK_MACROS + 4));
+    else if (errors == errors_before)
+      note($sformatf("%s: no chip enable high at a scan_clk edge on %0d macro ports", label, ports));
+  endfunction
+
+  task automatic run_shift_macros();
+    localparam int SHIFT_CYCLES = 600;
+    int sent;
+    start_up();
+
+    // an image, then a walk, video and frames when shift starts
+    bursts(130, 36, 5, 41);
+    send_spoke(3000, 0, 2, 1'b0);
+    noise(12, 42);
+    echo(1, SPOKE_SAMPLES - 1, 150, 60);
+    sent = video.spokes_sent;
+    fork
+      begin
+        send_spoke(20000, 0, 0, 1'b0);
+        send_spoke(21000, 0, 2, 1'b0);
+      end
+      begin
+        wait (video.spokes_sent == sent + 1);
+        wait_core(300);
+        note($sformatf("shift for %0d scan_clk cycles", SHIFT_CYCLES));
+        pixels.quiet = 1'b1;
+        ring.quiet = 1'b1;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        start_scan_clock();
+        repeat (8)
+          @(negedge scan_clk);
+        video.abort = 1'b1;
+      end
+    join
+    repeat (SHIFT_CYCLES) begin
+      @(negedge scan_clk);
+      scan_in = TOP_SCAN_CHAINS'($urandom);
+    end
+    scan_en = 1'b0;
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    scan_running = 1'b0;
+    wait (!scan_clk);
+    scan_in = '0;
+    expect_macros_idle_in_shift("shift");
+
+    // Assert every reset after the scan test, so that the full clear restores a blank image.
+    note("every reset after shift");
+    fork
+      reset_now(4'b1111);
+      begin
+        #1;
+        pixels.quiet = 1'b0;
+        ring.quiet = 1'b0;
+      end
+    join
+    core_reset_done();
+    repeat (4)
+      @(negedge ring_clk);
+    wait_idle();
+    check_settings("after the scan test");
+    check_counts(0, 0);
+    expect_register(REG_SPOKE_CYCLES, 32'd0);
+    check_frame("first frame after the scan test");
+
+    // normal operation
+    bursts(170, 44, 6, 43);
+    send_spoke(45000, 0, 2);
+    wait_idle();
+    check_counts(1, 0);
+    check_frame("spoke after the scan test");
+  endtask
+
   // run selection
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "none";
-      fail("no +test= given");
-      finish_run();
-    end
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("set=%d", case_set));
-    watchdog_ns = watchdog_for(test_name);
-    pixels.pause_limit = PAUSE_LIMIT;
-    void'($value$plusargs("period_ns=%f", core_period));
+  // Frames dominate these runs, so pix_clk runs at the readout's full core-side rate of a beat a core cycle.
+  function automatic bit fast_pixels(string name);
+    return name == "cases" || name == "resets_together" || name == "commit_in_setup" || name == "clear_after_queue" ||
+           name == "video_reset_stalled";
+  endfunction
 
-    // Frames dominate these runs, so pix_clk runs at the readout's full core-side rate of a beat a core cycle.
-    if (test_name == "cases" || test_name == "resets_together" || test_name == "commit_in_setup" ||
-        test_name == "clear_after_queue")
-      pix_period = core_period;
+  task automatic run_one(string name);
+    test_name = name;
+    pix_period = fast_pixels(name) ? core_period : PANEL_PIX_PERIOD;
+    pixels.line_clocks = 0;
+    pixels.stall_percent = 0;
+    clear_probe_counts();
     note($sformatf("core_clk %0.3f ns, vid_clk %0.3f ns, pix_clk %0.3f ns, ring_clk %0.3f ns", core_period,
                    vid_period, pix_period, ring_period));
-
-    // first reset at 1 ns, so every reset sees an edge
-    #1;
-    case (test_name)
+    case (name)
       "workload": run_workload();
       "standby": run_standby();
       "cases": run_cases();
@@ -1670,8 +2341,44 @@ module ppi_tb;
       "commit_in_setup": run_commit_in_setup();
       "clear_after_queue": run_clear_after_queue();
       "exhaust": run_exhaust();
-      default: fail($sformatf("unknown test %s", test_name));
+      "standby_wake": run_standby_wake();
+      "standby_resets": run_standby_resets();
+      "video_reset_stalled": run_video_reset_stalled();
+      "shift_macros": run_shift_macros();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test= takes one run or several separated by commas, which then follow each other in one simulation
+  initial begin
+    string names [$];
+    int start;
+    if (!$value$plusargs("test=%s", run_names)) begin
+      run_names = "none";
+      test_name = "none";
+      fail("no +test= given");
+      finish_run();
+    end
+    start = 0;
+    for (int i = 0; i <= run_names.len(); i++)
+      if (i == run_names.len() || run_names[i] == ",") begin
+        names.push_back(run_names.substr(start, i - 1));
+        start = i + 1;
+      end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("set=%d", case_set));
+    watchdog_ns = 0.0;
+    foreach (names[i])
+      watchdog_ns += watchdog_for(names[i]);
+    pixels.pause_limit = PAUSE_LIMIT;
+    void'($value$plusargs("period_ns=%f", core_period));
+    test_name = names[0];
+    pix_period = fast_pixels(names[0]) ? core_period : pix_period;
+
+    // first reset at 1 ns, so every reset sees an edge
+    #1;
+    foreach (names[i])
+      run_one(names[i]);
     finish_run();
   end
 

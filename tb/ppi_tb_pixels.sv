@@ -44,11 +44,25 @@ module ppi_tb_pixels
   bit held;
   logic [17:0] held_beat;
 
+  // A beat left on the port by a core reset is taken once, without pix_tuser.
+  bit leftover;
+
   // pauses of the stream while pix_tready is held high, in pix_clk cycles
   int pause;
   int longest_inside;
   int longest_between;
   int pause_limit = 0;
+
+  // display pattern, pix_tready high for ready_clocks of each of the first active_lines lines, off while line_clocks is 0
+  int line_clocks = 0;
+  int ready_clocks = 128;
+  int active_lines = 512;
+  int frame_lines = 0;
+  int panel_clock = 0;
+  int panel_line = 0;
+
+  // Outputs are not judged while quiet, as in shift mode, and every beat is taken.
+  bit quiet = 1'b0;
 
   initial begin
     pix_tready = 1'b1;
@@ -68,6 +82,7 @@ module ppi_tb_pixels
     broken_captures = 0;
     held = 1'b0;
     held_beat = 18'd0;
+    leftover = 1'b0;
     pause = 0;
     clear_pauses();
   end
@@ -84,6 +99,14 @@ module ppi_tb_pixels
       $display("error: %0.3f us: pixel stream: %s", $realtime / 1000.0, text);
   endfunction
 
+  function automatic bit vertical_blank();
+    return line_clocks > 0 && panel_line >= active_lines;
+  endfunction
+
+  function automatic bit horizontal_blank();
+    return line_clocks > 0 && panel_line < active_lines && panel_clock >= ready_clocks;
+  endfunction
+
   // Drop a capture that a reset cut short
   function automatic void break_capture();
     if (capturing)
@@ -95,20 +118,37 @@ module ppi_tb_pixels
   always @(negedge pix_clk) begin
     cycles++;
 
+    // step the panel timing
+    if (line_clocks > 0) begin
+      panel_clock++;
+      if (panel_clock >= line_clocks) begin
+        panel_clock = 0;
+        panel_line = (panel_line + 1) % frame_lines;
+      end
+    end
+
     // note resets of either side
     if (!core_rst_n)
       core_reset_cycles++;
     else
       core_reset_cycles = 0;
-    if (!pix_rst_n) begin
+    if (quiet) begin
+      restart = 1'b1;
+      held = 1'b0;
+      leftover = 1'b0;
+      pix_tready = 1'b1;
+      break_capture();
+    end else if (!pix_rst_n) begin
       if (pix_tvalid || pix_tuser || pix_tlast)
         report("pix_tvalid, pix_tuser or pix_tlast high while pix_rst_n is asserted");
       restart = 1'b1;
       held = 1'b0;
+      leftover = 1'b0;
       break_capture();
     end else begin
       if (core_reset_cycles > CORE_RESET_CYCLES) begin
         restart = 1'b1;
+        leftover |= held;
         break_capture();
       end
 
@@ -117,7 +157,7 @@ module ppi_tb_pixels
         report("beat withdrawn or changed before it was taken");
 
       // Count a pause only while ready is high and a frame has started since the last reset
-      if (restart || stall_percent > 0) begin
+      if (restart || stall_percent > 0 || line_clocks > 0) begin
         pause = 0;
       end else if (!pix_tvalid) begin
         pause++;
@@ -126,7 +166,9 @@ module ppi_tb_pixels
       end
 
       // choose ready for the next rising edge
-      if (stall_percent > 0)
+      if (line_clocks > 0)
+        pix_tready = panel_line < active_lines && panel_clock < ready_clocks;
+      else if (stall_percent > 0)
         pix_tready = $urandom_range(99) >= stall_percent;
       else
         pix_tready = 1'b1;
@@ -139,6 +181,11 @@ module ppi_tb_pixels
 
   function automatic void take_beat();
     beats++;
+    if (leftover && restart && !pix_tuser) begin
+      leftover = 1'b0;
+      return;
+    end
+    leftover = 1'b0;
     if (!restart && stall_percent == 0) begin
       if (beat == 0 && pause > longest_between)
         longest_between = pause;

@@ -34,6 +34,9 @@ module ppi_tb_ring
   longint tx_start_edge;
   logic [7:0] tx_frame [0:RING_FRAME_BYTES-1];
 
+  // the node's output is not judged while quiet, as in shift mode
+  bit quiet = 1'b0;
+
   initial begin
     ring_rx_valid = 1'b0;
     ring_rx_data = 8'd0;
@@ -67,7 +70,11 @@ module ppi_tb_ring
 
   // Check the node's output half a cycle after each rising edge
   always @(negedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (quiet) begin
+      rx_index = 0;
+      tx_index = 0;
+      sampled_valid = 1'b0;
+    end else if (!ring_rst_n) begin
       if (ring_tx_valid)
         report("ring_tx_valid high while ring_rst_n is asserted");
       rx_index = 0;
