@@ -36,9 +36,11 @@ function:
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/ppi_bank
 	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-ci/ppi_top
 
-# unit benches of the partition, the conversion path and the I/O units
+# unit benches of the partition, the conversion path and the I/O units, and the write-back assertion against
+# a partition that delays its write-backs
 unit:
 	tests/bank/run.sh
+	tests/bank/write_back_mutant.sh
 	tests/conversion/run.sh
 	tests/io/run.sh
 

@@ -25,21 +25,29 @@ CELLS
 source_dir=${BENCH_RTL:-rtl}
 [ -f "$source_dir/ppi_pkg.sv" ] || { echo "no RTL in $source_dir"; exit 1; }
 rtl="$source_dir/ppi_pkg.sv $(ls "$source_dir"/*.sv | grep -v '/ppi_pkg.sv$')"
-echo "building the bench in $build from $source_dir"
+# BENCH_PROBED=1 builds the bench under ppi_tb_probed, which also watches the clock gates, the partitions'
+# clock pins and the macros' chip enables from inside the design; sign-off's bench may not look inside.
+top=ppi_tb
+probes=
+if [ "${BENCH_PROBED:-0}" = 1 ]; then
+  top=ppi_tb_probed
+  probes=tb/ppi_tb_probed.sv
+fi
+echo "building the bench ($top) in $build from $source_dir"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  -j 2 -O1 --top-module ppi_tb --Mdir "$build/obj" -o ppi_tb -I"$source_dir" \
+  -j 2 -O1 --top-module $top --Mdir "$build/obj" -o ppi_tb -I"$source_dir" \
   $rtl "$build/cells.sv" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-  tb/ppi_tb_model.sv tb/ppi_tb_video.sv tb/ppi_tb_ring.sv tb/ppi_tb_pixels.sv tb/ppi_tb.sv \
+  tb/ppi_tb_model.sv tb/ppi_tb_video.sv tb/ppi_tb_ring.sv tb/ppi_tb_pixels.sv tb/ppi_tb.sv $probes \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 # run each selected run and report its verdict
 if [ $# -eq 0 ]; then
-  set -- "test=workload" "test=standby" "test=cases +set=1" "test=cases +set=2" "test=resets_alone" \
-    "test=resets_together +seed=1" "test=reset_toggle_order" "test=macro_after_reset" "test=recenter_midframe" \
-    "test=commit_in_setup" "test=clear_after_queue" "test=exhaust"
+  set -- "test=workload" "test=standby" "test=cases" "test=resets_alone" "test=resets_together +seed=1" \
+    "test=reset_toggle_order,macro_after_reset" "test=recenter_midframe" "test=commit_in_setup" \
+    "test=clear_after_queue" "test=exhaust" "test=standby_wake,standby_resets" "test=video_reset_stalled,shift_macros"
 fi
 failed=0
 for run in "$@"; do
