@@ -55,41 +55,61 @@ proc unit_power {} {
   return $units
 }
 
+# Each workload is weighted by the display pattern's lines: 512 active and 294 blank in a frame of 806.
+set weights {active 512 blank 294}
+set frame_lines 806
+
 set failed 0
 set figures {}
 set breakdown {}
 foreach run {workload standby} {
-  set vcd $activity/$run.vcd.gz
-  set window $activity/$run.window
-  if {![file readable $vcd] || ![file readable $window]} { fail_input "no recorded $run activity in $activity" }
-  lassign [split [string trim [read [set file [open $window]]]]] from to
-  close $file
+  set run_power 0.0
+  set run_units {}
+  foreach {window lines} $weights {
+    set vcd $activity/$run.$window.vcd.gz
+    set span $activity/$run.$window.window
+    if {![file readable $vcd] || ![file readable $span]} { fail_input "no recorded $run $window activity in $activity" }
+    set file [open $span]
+    lassign [split [string trim [read $file]]] from to
+    close $file
+    if {![string is double -strict $from] || ![string is double -strict $to] || $to <= $from} {
+      fail_input "no $run $window window in $span"
+    }
 
-  # annotate the run
-  puts "idle_power: reading $vcd, window $from to $to ns"
-  read_vcd -scope $scope $vcd
-  lassign [annotation $activity/$run.annotation] annotated missing
-  puts "idle_power: $annotated pins annotated, $missing not"
-  set share [expr {$annotated + $missing > 0 ? 100.0 * $annotated / ($annotated + $missing) : 0.0}]
-  if {$share < 95.0} {
-    puts [format "FAIL idle_power %s: %.1f%% of the pins have activity (at least 95%%)" $run $share]
-    set failed 1
-  }
+    # annotate the window
+    puts "idle_power: reading $vcd, window $from to $to ns"
+    read_vcd -scope $scope $vcd
+    lassign [annotation $activity/$run.$window.annotation] annotated missing
+    puts "idle_power: $annotated pins annotated, $missing not"
+    set share [expr {$annotated + $missing > 0 ? 100.0 * $annotated / ($annotated + $missing) : 0.0}]
+    if {$share < 95.0} {
+      puts [format "FAIL idle_power %s %s: %.1f%% of the pins have activity (at least 95%%)" $run $window $share]
+      set failed 1
+    }
 
-  # sum the standard cells
-  report_power -digits 4
-  set total [lindex [sta::design_power [sta::cmd_scene]] 3]
-  set macro 0.0
-  foreach memory $memories {
-    set macro [expr {$macro + [lindex [sta::instance_power $memory [sta::cmd_scene]] 3]}]
+    # sum the standard cells
+    report_power -digits 4
+    set total [lindex [sta::design_power [sta::cmd_scene]] 3]
+    set macro 0.0
+    foreach memory $memories {
+      set macro [expr {$macro + [lindex [sta::instance_power $memory [sta::cmd_scene]] 3]}]
+    }
+    set weight [expr {double($lines) / $frame_lines}]
+    set run_power [expr {$run_power + $weight * ($total - $macro)}]
+    dict for {unit value} [unit_power] {
+      dict set run_units $unit [expr {([dict exists $run_units $unit] ? [dict get $run_units $unit] : 0.0) + \
+        $weight * $value}]
+    }
+    puts [format "idle_power %s %s: standard cells %.3f mW, RAMs %.3f mW, %.2f%% of the pins annotated" \
+      $run $window [expr {($total - $macro) * 1e3}] [expr {$macro * 1e3}] $share]
   }
-  dict set figures $run [expr {$total - $macro}]
-  dict set breakdown $run [unit_power]
-  puts [format "idle_power %s: standard cells %.3f mW, RAMs %.3f mW, %.2f%% of the pins annotated" \
-    $run [expr {($total - $macro) * 1e3}] [expr {$macro * 1e3}] $share]
+  dict set figures $run $run_power
+  dict set breakdown $run $run_units
+  puts [format "idle_power %s: standard cells %.3f mW over a frame, (512 x active + 294 x blank) / 806" \
+    $run [expr {$run_power * 1e3}]]
 }
 
-# report the units by their full-load power
+# report the units by their full-load power over a frame
 puts [format "idle_power: %-40s %10s %10s" unit "load mW" "standby mW"]
 set rows [lmap {unit value} [dict get $breakdown workload] {list $unit $value}]
 foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 24] {
@@ -99,7 +119,7 @@ foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 24] {
 }
 
 # judge the ratio
-set ratio [expr {[dict get $figures standby] / [dict get $figures workload]}]
+set ratio [expr {[dict get $figures workload] > 0.0 ? [dict get $figures standby] / [dict get $figures workload] : 1.0}]
 if {$ratio > $limit || $estimate ne ""} { set failed 1 }
 puts [format "%s idle_power: standby %.3f mW over full load %.3f mW is %.1f%% (limit %.0f%%)%s" \
   [expr {$failed ? "FAIL" : "PASS"}] [expr {[dict get $figures standby] * 1e3}] \

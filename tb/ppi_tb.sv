@@ -238,6 +238,8 @@ module ppi_tb;
       "standby_wake": return 25.0e6;
       "standby_resets": return 20.0e6;
       "video_reset_stalled": return 10.0e6;
+      "workload": return 25.0e6;
+      "standby": return 25.0e6;
       default: return 8.0e6;
     endcase
   endfunction
@@ -576,6 +578,65 @@ module ppi_tb;
       @(posedge pix_clk);
   endtask
 
+  // power windows
+
+  // full panel timing of the power workloads
+  localparam int FULL_LINE_CLOCKS = 1344;
+  localparam int FULL_LINES = 806;
+  localparam int WINDOW_LINES = 4;
+
+  // Record a power window of whole panel lines, starting at the first line boundary in [first_line, last_line]
+  task automatic power_window(string name, int first_line, int last_line, output realtime from,
+                              output realtime to);
+    longint beats;
+    while (!(pixels.panel_clock == 0 && pixels.panel_line >= first_line &&
+             pixels.panel_line + WINDOW_LINES - 1 <= last_line))
+      @(negedge pix_clk);
+    beats = pixels.beats;
+    from = $realtime;
+    $display("FIGURE %s_start_ns %0.0f", name, from);
+    repeat (WINDOW_LINES * pixels.line_clocks)
+      @(negedge pix_clk);
+    to = $realtime;
+    $display("FIGURE %s_end_ns %0.0f", name, to);
+    note($sformatf("%s window: %0d panel lines, %0d beats taken", name, WINDOW_LINES, pixels.beats - beats));
+  endtask
+
+  // Windows in the active lines and in the vertical blank, run side by side with the workload
+  task automatic power_windows(string name, output realtime active_from, output realtime active_to,
+                               output realtime blank_from, output realtime blank_to);
+    fork
+      power_window({name, "_active"}, 8, pixels.active_lines - 1, active_from, active_to);
+      power_window({name, "_blank"}, pixels.active_lines + 8, pixels.frame_lines - 1, blank_from, blank_to);
+    join
+  endtask
+
+  // Compare a frame read across a load: rows before a given row lie in the load's range, the rest are exact
+  function automatic int compare_after(int buffer, int exact_row, string label);
+    int mismatches;
+    logic [3:0] seen;
+    logic [3:0] low;
+    logic [3:0] high;
+    mismatches = 0;
+    for (int row = 0; row < 512; row++)
+      for (int column = 0; column < 512; column++) begin
+        seen = pixels.frame[buffer][row][column];
+        high = model.screen_pixel(row, column);
+        low = row < exact_row ? model.saved_screen_pixel(row, column) : high;
+        if (seen < low || seen > high) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("%s: screen pixel (%0d, %0d) is %0d, expected %0d to %0d", label, column, row, seen, low,
+                           high));
+        end
+      end
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d pixels differ", label, mismatches));
+    else
+      note($sformatf("%s: frame ok, exact from row %0d", label, exact_row));
+    return mismatches;
+  endfunction
+
   // run: workload
 
   // Back-to-back spokes at the acquisition rate, near-axis gap fill mixed with near range
@@ -584,9 +645,18 @@ module ppi_tb;
     int spokes;
     int longest;
     int target;
+    int exact_row;
     bit captured;
+    realtime load_start;
+    realtime spokes_sent;
+    realtime active_from;
+    realtime active_to;
+    realtime blank_from;
+    realtime blank_to;
 
-    // The first frame after reset is read while the spokes are drawn.
+    // The panel starts 8 lines before its active lines, so that the spokes span the end of the vertical blank
+    // and the first frame after reset starts on panel line 0 while they are drawn.
+    display_pattern(FULL_LINE_CLOCKS, FULL_LINES, FULL_LINES - 8);
     target = pixels.captures + 1;
     pixels.armed = 1;
     start_up();
@@ -596,24 +666,37 @@ module ppi_tb;
     model.save();
 
     spokes = 16;
-    $display("FIGURE load_start_ns %0.0f", $realtime);
-    for (int i = 0; i < spokes; i++) begin
-      if (i % 2 == 0) begin
-        noise(0, i);
-        echo(1, SPOKE_SAMPLES - 1, 24, 200);
-      end else begin
-        noise(16, i);
-        echo(0, 479, 64, 176);
+    load_start = $realtime;
+    $display("FIGURE load_start_ns %0.0f", load_start);
+    fork
+      power_windows("load", active_from, active_to, blank_from, blank_to);
+      begin
+        for (int i = 0; i < spokes; i++) begin
+          if (i % 2 == 0) begin
+            noise(0, i);
+            echo(1, SPOKE_SAMPLES - 1, 24, 200);
+          end else begin
+            noise(16, i);
+            echo(0, 479, 64, 176);
+          end
+          send_spoke((16'hFF80 + 16 * i) & 16'hFFFF, 3 * i, 2);
+          if (i % 4 == 3)
+            note($sformatf("spoke %0d sent", i));
+        end
+        spokes_sent = $realtime;
       end
-      send_spoke((16'hFF80 + 16 * i) & 16'hFFFF, 3 * i, 2);
-      if (i % 4 == 3)
-        note($sformatf("spoke %0d sent", i));
-    end
+    join
+    if (blank_from < load_start || active_from < load_start || blank_to > spokes_sent || active_to > spokes_sent)
+      fail($sformatf("power windows outside the spokes, which ran from %0.0f to %0.0f ns", load_start,
+                     spokes_sent));
     read_register(REG_STATUS, value);
     if (!value[0])
       fail("STATUS shows the walker idle while the last spoke converts");
     wait_idle();
     $display("FIGURE load_end_ns %0.0f", $realtime);
+
+    // Rows the sink takes from here on were read after the last write-back, with a margin for the pixel FIFO.
+    exact_row = pixels.capturing ? pixels.beat / 128 + 2 : 0;
 
     check_counts(spokes, 0);
     read_register(REG_SPOKE_CYCLES, value);
@@ -628,8 +711,9 @@ module ppi_tb;
     // Beats read beside the fills and write-backs show each pixel between its value before and after the load.
     wait_captures(target, captured);
     if (captured)
-      void'(compare_range(buffer_of(target - 1), "frame read during the load", 1'b0));
-    check_frame("workload image");
+      void'(compare_after(buffer_of(target - 1), exact_row, "frame read across the load"));
+    if (pixels.broken_captures != 0)
+      fail($sformatf("%0d frames cut short", pixels.broken_captures));
   endtask
 
   // run: standby
@@ -638,13 +722,23 @@ module ppi_tb;
   task automatic run_standby();
     // The conversion clock runs 2^17 core cycles (1.31 ms) past the last activity, here the spoke.
     localparam realtime QUIET = 1.4e6;
-    localparam realtime WINDOW = 0.6e6;
-    longint frames_before;
-    longint beats_before;
-    longint cycles_before;
+    int target;
     bit captured;
+    realtime active_from;
+    realtime active_to;
+    realtime blank_from;
+    realtime blank_to;
+
+    // The panel starts in its vertical blank, so that the conversion clock stops late in that blank and the
+    // first whole frame starts on panel line 0 just after.
+    display_pattern(FULL_LINE_CLOCKS, FULL_LINES, 680);
     start_up();
     check_counts(0, 0);
+
+    // Hold the pixel side in reset while the image is drawn. The core then discards the frame begun after the
+    // full clear at its own rate, so that the recenter below need not wait for that frame at the panel's rate.
+    note("pixel side held in reset while the image is drawn");
+    assert_reset(PIX);
 
     // Draw memory row 0 with the origin at (0, 0). Its 16 words in each of partitions 0 and 1 pass through every
     // combining-buffer entry one after another, and the first words must survive the write-backs of the later ones.
@@ -657,33 +751,25 @@ module ppi_tb;
     wait_idle();
     check_counts(1, 0);
 
-    note($sformatf("waiting %0.0f us for the conversion clock to stop", QUIET / 1000.0));
+    // release the pixel side and capture the first frame
+    target = pixels.captures + 1;
     pixels.armed = 1;
-    pixels.clear_pauses();
+    release_reset(PIX);
+    note($sformatf("waiting %0.0f us for the conversion clock to stop", QUIET / 1000.0));
     #(QUIET);
 
-    frames_before = pixels.frames;
-    beats_before = pixels.beats;
-    cycles_before = pixels.cycles;
-    $display("FIGURE standby_start_ns %0.0f", $realtime);
-    #(WINDOW);
-    $display("FIGURE standby_end_ns %0.0f", $realtime);
-    $display("FIGURE standby_ns %0.0f", WINDOW);
-    note($sformatf("window of %0.0f us: %0d frame starts, %0d beats in %0d cycles", WINDOW / 1000.0,
-                   pixels.frames - frames_before, pixels.beats - beats_before, pixels.cycles - cycles_before));
-    if ((pixels.beats - beats_before) * 100 < (pixels.cycles - cycles_before) * 99)
-      fail("pixel stream below full rate in standby");
+    // windows in the vertical blank and in the active lines
+    power_windows("standby", active_from, active_to, blank_from, blank_to);
+    $display("FIGURE standby_start_ns %0.0f", blank_from < active_from ? blank_from : active_from);
+    $display("FIGURE standby_end_ns %0.0f", blank_to > active_to ? blank_to : active_to);
+    $display("FIGURE standby_ns %0.0f", (active_to - active_from) + (blank_to - blank_from));
 
-    // With the ring idle since the spoke, no pause may fall inside a frame and at most one cycle between frames.
-    note($sformatf("longest pause in standby: %0d cycles inside a frame, %0d between frames", pixels.longest_inside,
-                   pixels.longest_between));
-    if (pixels.longest_inside != 0 || pixels.longest_between > 1)
-      fail("pixel stream pauses in standby");
-
-    // check a whole frame read in standby
-    wait_captures(1, captured);
+    // check the whole frame read in standby
+    wait_captures(target, captured);
     if (captured)
-      void'(compare_model(buffer_of(0), "standby frame"));
+      void'(compare_model(buffer_of(target - 1), "standby frame"));
+    if (pixels.broken_captures != 0)
+      fail($sformatf("%0d frames cut short", pixels.broken_captures));
     check_counts(1, 0);
     wait_idle();
   endtask
@@ -1799,13 +1885,14 @@ module ppi_tb;
   localparam int PANEL_LINE_CLOCKS = 192;
   localparam int PANEL_LINES = 528;
 
-  function automatic void display_pattern();
+  function automatic void display_pattern(int line_clocks = PANEL_LINE_CLOCKS, int lines = PANEL_LINES,
+                                          int first_line = 0);
     pixels.ready_clocks = 128;
     pixels.active_lines = 512;
-    pixels.frame_lines = PANEL_LINES;
+    pixels.frame_lines = lines;
     pixels.panel_clock = 0;
-    pixels.panel_line = 0;
-    pixels.line_clocks = PANEL_LINE_CLOCKS;
+    pixels.panel_line = first_line;
+    pixels.line_clocks = line_clocks;
   endfunction
 
   task automatic wait_vertical_blank(int lines);

@@ -3,7 +3,8 @@
 
 # Usage: tests/power/run.sh workload|standby ...
 # The netlists come from BANK_DIR and TOP_DIR (sign-off folders, build/signoff/LEVEL by default) or from
-# BANK_NETLIST and TOP_NETLIST. Output goes to POWER_BUILD (default build/own/power): RUN.vcd.gz and RUN.window.
+# BANK_NETLIST and TOP_NETLIST. Output goes to POWER_BUILD (default build/own/power): RUN.WINDOW.vcd.gz and
+# RUN.WINDOW.window for the windows active and blank of each run.
 set -e
 cd "$(dirname "$0")/../.."
 [ $# -gt 0 ] || { echo "usage: $0 workload|standby ..."; exit 1; }
@@ -38,8 +39,8 @@ stale() {
   return 1
 }
 
-# The bench writes no file, so the window of each run is taken from an RTL run first. The netlist run must
-# then print the same window, or the netlist does not behave as the RTL did.
+# The bench writes no file, so the windows of each run are taken from an RTL run first. The netlist run of
+# each window must then print the same window, or the netlist does not behave as the RTL did.
 # shellcheck disable=SC2086
 if stale "$build/rtl/ppi_tb" $rtl $bench; then
   echo "power: building the RTL bench"
@@ -74,43 +75,54 @@ fi
 
 for run in "$@"; do
   case "$run" in
-    workload) first=load_start_ns; last=load_end_ns ;;
-    standby) first=standby_start_ns; last=standby_end_ns ;;
+    workload) prefix=load ;;
+    standby) prefix=standby ;;
     *) echo "FAIL power: unknown run $run"; exit 1 ;;
   esac
 
-  # find the window in RTL
+  # find the windows in RTL
   "$build/rtl/ppi_tb" +verilator+seed+1 +test=$run +period_ns=10 > "$build/$run.rtl.log" 2>&1 || true
-  from=$(sed -n "s/^FIGURE $first \([0-9]*\)/\1/p" "$build/$run.rtl.log")
-  to=$(sed -n "s/^FIGURE $last \([0-9]*\)/\1/p" "$build/$run.rtl.log")
-  grep -q "^BENCH PASS" "$build/$run.rtl.log" && [ -n "$from" ] && [ -n "$to" ] ||
-    { echo "FAIL power: the RTL run $run gives no window, log $build/$run.rtl.log"; exit 1; }
-  echo "power: $run window $from to $to ns in RTL"
+  grep -q "^BENCH PASS" "$build/$run.rtl.log" ||
+    { echo "FAIL power: the RTL run $run fails, log $build/$run.rtl.log"; exit 1; }
+  for window in active blank; do
+    from=$(sed -n "s/^FIGURE ${prefix}_${window}_start_ns \([0-9]*\)/\1/p" "$build/$run.rtl.log")
+    to=$(sed -n "s/^FIGURE ${prefix}_${window}_end_ns \([0-9]*\)/\1/p" "$build/$run.rtl.log")
+    [ -n "$from" ] && [ -n "$to" ] ||
+      { echo "FAIL power: the RTL run $run gives no $window window, log $build/$run.rtl.log"; exit 1; }
+    echo "power: $run $window window $from to $to ns in RTL"
+    echo "$from $to" > "$build/$run.$window.rtl"
+  done
 
-  # run the netlist and compress the dump as it is written
-  # The dump also holds the bench's real variables, whose fractional values sta cannot read, so they are
-  # dropped on the way. Only the design's pins matter for power.
-  rm -f "$build/$run.fifo" "$build/$run.vcd.gz"
-  mkfifo "$build/$run.fifo"
-  awk '/^ *\$var real / || /^r/ { next } { print }' "$build/$run.fifo" | gzip -1 > "$build/$run.vcd.gz" &
-  packer=$!
-  start=$(date +%s)
-  "$build/gates/ppi_power_tb" +verilator+seed+1 +test=$run +period_ns=10 +vcd="$build/$run.fifo" \
-    +from_ns=$from +to_ns=$to > "$build/$run.gates.log" 2>&1 || true
-  # release the packer if the run never opened the dump
-  if kill -0 $packer 2>/dev/null; then timeout 5 sh -c ": > '$build/$run.fifo'" || true; fi
-  wait $packer
-  rm -f "$build/$run.fifo"
-  seconds=$(( $(date +%s) - start ))
+  for window in active blank; do
+    read -r from to < "$build/$run.$window.rtl"
+    name=$run.$window
+    rm -f "$build/$name.window"
 
-  # check that the netlist run went as the RTL run did
-  gate_from=$(sed -n "s/^FIGURE $first \([0-9]*\)/\1/p" "$build/$run.gates.log")
-  gate_to=$(sed -n "s/^FIGURE $last \([0-9]*\)/\1/p" "$build/$run.gates.log")
-  grep -E "^(error|FIGURE|power:)" "$build/$run.gates.log" | head -12 | sed 's/^/  /'
-  if [ "$gate_from" != "$from" ] || [ "$gate_to" != "$to" ] || grep -q "^error" "$build/$run.gates.log"; then
-    echo "FAIL power: the netlist run $run left the RTL's window ($gate_from to $gate_to ns), log $build/$run.gates.log"
-    exit 1
-  fi
-  echo "$from $to" > "$build/$run.window"
-  echo "power: $run recorded in $seconds s, $(du -h "$build/$run.vcd.gz" | cut -f1) of compressed dump"
+    # run the netlist and compress the dump as it is written
+    # The dump also holds the bench's real variables, whose fractional values sta cannot read, so they are
+    # dropped on the way. Only the design's pins matter for power.
+    rm -f "$build/$name.fifo" "$build/$name.vcd.gz"
+    mkfifo "$build/$name.fifo"
+    awk '/^ *\$var real / || /^r/ { next } { print }' "$build/$name.fifo" | gzip -1 > "$build/$name.vcd.gz" &
+    packer=$!
+    start=$(date +%s)
+    "$build/gates/ppi_power_tb" +verilator+seed+1 +test=$run +period_ns=10 +vcd="$build/$name.fifo" \
+      +from_ns=$from +to_ns=$to > "$build/$name.gates.log" 2>&1 || true
+    # release the packer if the run never opened the dump
+    if kill -0 $packer 2>/dev/null; then timeout 5 sh -c ": > '$build/$name.fifo'" || true; fi
+    wait $packer
+    rm -f "$build/$name.fifo"
+    seconds=$(( $(date +%s) - start ))
+
+    # check that the netlist run went as the RTL run did
+    gate_from=$(sed -n "s/^FIGURE ${prefix}_${window}_start_ns \([0-9]*\)/\1/p" "$build/$name.gates.log")
+    gate_to=$(sed -n "s/^FIGURE ${prefix}_${window}_end_ns \([0-9]*\)/\1/p" "$build/$name.gates.log")
+    grep -E "^(error|FIGURE|power:)" "$build/$name.gates.log" | head -12 | sed 's/^/  /'
+    if [ "$gate_from" != "$from" ] || [ "$gate_to" != "$to" ] || grep -q "^error" "$build/$name.gates.log"; then
+      echo "FAIL power: the netlist run $run left the RTL's $window window ($gate_from to $gate_to ns), log $build/$name.gates.log"
+      exit 1
+    fi
+    echo "$from $to" > "$build/$name.window"
+    echo "power: $run $window window recorded in $seconds s, $(du -h "$build/$name.vcd.gz" | cut -f1) of compressed dump"
+  done
 done
