@@ -102,7 +102,23 @@ estimate_cells ram_output_late_*
 # estimates kept it under. repair_design, with a 10% margin and long wires left alone, buffers or sizes
 # exactly those drivers; every other net keeps its sign-off parasitics.
 report_check_types -max_capacitance -violators
+set before_repair {}
+foreach inst [$block getInsts] { dict set before_repair [$inst getName] 1 }
 repair_design -max_wire_length 5000 -cap_margin 10
+
+# give the new buffers room to drive
+# repair_design sizes its fanout and wire buffers on placement estimates of their nets. A buf_1 that it
+# chose for a sweep control fanout came out at 360 fF on the extraction of the routed round, against its
+# 300 fF limit, so each buf_1 and buf_2 that it adds becomes a buf_4 (1.2 pF), and its nets are estimated again.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repair [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+  set cell [get_cells [$inst getName]]
+  replace_cell $cell sg13g2_buf_4
+  foreach net [get_nets -of_objects [get_pins -of_objects $cell]] { est::estimate_parasitic_net $net }
+  incr upsized
+}
+puts "eco: $upsized new repair buffers made buf_4"
 
 # bring the core_clk schedule to the extraction
 # The tree step pads on placement estimates. On the sign-off extraction of the first ECO's layout, the
