@@ -15,8 +15,8 @@ gives what you receive, what your chip must provide at the block's pins, and
 what is still open.
 
 The sign-off command gives ``SIGNOFF PASS`` at both levels on the layouts
-handed over: the partition in run ``bank-signoff`` and the top in run
-``top-repeat``. The design is not signed off, because the project's own
+handed over: the partition in run ``bank-gated`` and the top in run
+``top-gated``. The design is not signed off, because the project's own
 scripts still miss the targets listed under Known limits. Figures on this page
 come from those two runs and from the project's own scripts on their layouts.
 
@@ -91,7 +91,7 @@ Outline and pins
 Edges are named for the block placed R0. Every signal pin lies on the south,
 west or east edge, on Metal2 (south) or Metal3 (west, east). The positions
 are the pin centres in um from the block's lower left corner, along the edge,
-as ``ppi_top.lef`` gives them for the layout of ``top-repeat``.
+as ``ppi_top.lef`` gives them for the layout of ``top-gated``.
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +159,16 @@ other clocks.
 ============  =========  =====  ======================  ===========================
 clock         period     edge   insertion limit         latest sink, slow corner
 ============  =========  =====  ======================  ===========================
-``core_clk``  10.0 ns    south  5.1 ns                  4.429 ns
-``vid_clk``   20.0 ns    west   3.0 ns                  1.659 ns
-``pix_clk``   15.384 ns  east   3.0 ns                  0.826 ns
-``ring_clk``  100.0 ns   south  3.0 ns                  0.858 ns
+``core_clk``  10.0 ns    south  5.1 ns                  5.595 ns (limit missed)
+``vid_clk``   20.0 ns    west   3.0 ns                  1.843 ns
+``pix_clk``   15.384 ns  east   3.0 ns                  0.850 ns
+``ring_clk``  100.0 ns   south  3.0 ns                  1.017 ns
 ``scan_clk``  40.0 ns    south  rides each root's tree  shift mode only
 ============  =========  =====  ======================  ===========================
 
 The insertion figures come from the project's clock script on the layouts of
-``bank-signoff`` and ``top-repeat``. At the fast corner the latest core_clk
-sink is at 1.920 ns. The top's Liberty views carry the insertion of each clock
+``bank-gated`` and ``top-gated``. At the fast corner the latest core_clk
+sink is at 2.507 ns. The top's Liberty views carry the insertion of each clock
 as its minimum and maximum clock tree path, and their setup, hold and
 clock-to-output figures include it.
 
@@ -257,7 +257,7 @@ Scan
 The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. The
 chains are stitched by location and ordered by clock tree, with a lockup
 latch where a chain passes from one clock root to the next. The lengths below
-were traced on the netlists of ``bank-signoff`` and ``top-repeat`` by the
+were traced on the netlists of ``bank-gated`` and ``top-gated`` by the
 project's scan shift simulation, which shifts every chain cleanly.
 
 =============  ===============================  ===========  ==============
@@ -302,12 +302,12 @@ levels, because their drops add. Each level's share is 1.5% a rail (18 mV at
 1.20 V), the top from its supply pins to each partition's pins and the
 partition from its pins to its cells and macros.
 
-=========================  ======  ======  ===================
-level                      VDD     VSS     run
-=========================  ======  ======  ===================
-``ppi_top``                0.150%  0.128%  ``top-repeat``
-``ppi_bank``               0.057%  0.077%  ``bank-signoff``
-=========================  ======  ======  ===================
+=========================  ===============  ===================
+level                      worst rail       run
+=========================  ===============  ===================
+``ppi_top``                0.114%           ``top-gated``
+``ppi_bank``               0.006%           ``bank-gated``
+=========================  ===============  ===================
 
 Both figures count from the level's own supply pins. Budget the drop of your
 grid up to the block's pins outside the block's 3%.
@@ -321,20 +321,19 @@ with no video, the readout serving your display, the ring idle and
 running, because the gate enables and the synchronizers that reopen the gates
 run on the free root clocks.
 
-In the handed-off layouts the top gates the conversion logic
-(``u_convert_gate``), the video receiver (``u_video_gate``) and the settings
-registers (``u_regs_gate``), and each partition gates its combining buffer
-and sweep logic (``u_buffer_gate``), its macros (``u_macro_gate``) and its
-readout port (``u_readout_gate``) near its clock root. ``u_convert_gate``
-closes 2^17 core cycles (1.31 ms) after the last spoke, drop, register write,
-clear or reset, and never while ``DECAY.interval`` is not 0. Budget your
-chip's standby state with that delay. On the standby workload the block's
-standard cells draw 55.9% of their full-load power (33.42 of 59.83 mW, own
-scripts of ``top-repeat``), against the specification's 15%.
-
-The design plan (section Partition and readout gates) moves the partitions'
-gating to the core root. These gates are not in the handed-off layouts, and
-they change no port's function:
+The top gates the conversion logic (``u_convert_gate``), the video receiver
+(``u_video_gate``), the settings registers (``u_regs_gate``), the readout's
+core side (``u_readout_gate``) and each partition's clock pin
+(``u_bank0_gate`` to ``u_bank3_gate``), all at the core root, and each
+partition gates its combining buffer and sweep logic, its macros and its
+readout port below that. ``u_convert_gate`` closes 2^17 core cycles (1.31 ms)
+after the last spoke, drop, register write, clear or reset, and never while
+``DECAY.interval`` is not 0. Budget your chip's standby state with that delay.
+With your display taking the window as the specification's display pattern
+describes, the block's standard cells draw 12.7% of their full-load power in
+standby (5.270 of 41.471 mW, each weighed over a frame; own scripts of
+``top-gated``), against the specification's 15%. The gates change no port's
+function:
 
 * Each partition's ``core_clk`` pin is fed through a gate of its own at the
   core root (``u_bank0_gate`` to ``u_bank3_gate``), so that the trunk to the
@@ -383,7 +382,7 @@ The following are not covered by the sign-off or stand open:
 * Capture in scan mode is not constrained (section Scan).
 
 The pending list of the sign-off (``signoff/pending``) names what is still
-missed. Its current content is five rows:
+missed. Its current content is three rows:
 
 .. list-table::
    :header-rows: 1
@@ -391,26 +390,18 @@ missed. Its current content is five rows:
 
    * - row
      - open item
-   * - ``write_back_assertion``
-     - The 8-cycle write-back bound is checked by the partition's unit
-       testbench, and its pin testbench checks only the write-back slot's
-       fairness within 40 cycles. The signed-off RTL carries no assertion.
-   * - ``idle_power_ratio``
-     - Standby draws 55.9% of full load against 15%, because the clock tree
-       ahead of the gates, the readout, the partitions' ungated input FIFOs
-       and the top's padding cells on the free branch keep running.
    * - ``clock_hierarchy``
-     - core_clk insertion meets 5.1 ns at 4.429 ns, but the registers spread
-       0.874 ns through the hierarchy against 0.6 ns, and the scheduled groups
-       lie 0.29 to 0.61 ns from their offsets at the slow corner.
+     - core_clk insertion is 5.595 ns through the hierarchy against 5.1 ns,
+       the registers spread 1.056 ns against 0.6 ns, and bank_ram and
+       walker_acc lie 0.353 and 0.678 ns from their offsets at the slow
+       corner.
    * - ``combine_entries_offset``
-     - The combining-buffer entries lie up to 0.286 ns from their planned
-       0.0 ns offset through the hierarchy against 0.15 ns, although the
-       partition alone meets it (0.140 ns after its tree).
-   * - ``ppi_top:goals:die_area_um2``
-     - The die is 13,881,800 um2 against the goal of 12,800,000 um2, because
-       the south strip is 450 um high across the die and the spine 400 um
-       wide.
+     - The combining-buffer entries lie up to 0.235 ns from their planned
+       0.0 ns offset through the hierarchy against 0.15 ns.
+   * - ``flat_timing_hold``
+     - Flat timing in shift mode misses hold by 0.038 ns on the tester's
+       input ``vid_tdata[4]``; the sign-off on the partitions' views passes
+       it. Give the tester's inputs 0.04 ns more hold margin in shift mode.
 
 ``skew_schedule.rst`` reports every scheduled group against its achieved
 arrival at the slow and the fast corner. Until the clock rows are closed, the

@@ -249,3 +249,35 @@ signed off. A dash means the run did not reach that stage.
      - 0 (G2); 306 to 825 for the others
      - \-
      - die 12,676,848 um2 against the 12,800,000 um2 goal
+   * - ``bank-clock-cal``
+     - arrivals of ``bank-signoff``'s layout, estimate against extraction
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - macro ports' registers 0.10 to 0.26 ns earlier on the extraction; no wire setting mends it
+   * - ``top-clock-cal``
+     - arrivals of the first gated top's flow layout, estimate against extraction
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0.6 ohm a micron: -0.256 ns mean; 2.0 ohm: -0.051 ns mean, 0.145 ns standard deviation
+   * - ``bank-gated``
+     - partition rebuilt for the standby change, sign-off (``SIGNOFF PASS``)
+     - +0.081 (sign-off)
+     - 0
+     - +0.192 / +0.008 (sign-off)
+     - 0
+     - 0 markers, LVS clean
+     - 2,613,291 um2 die, 311,130 um2 cells, 52.9%, IR 0.006%
+   * - ``top-gated``
+     - standby gates, 12.68 mm2 floorplan, closure round on the extraction, sign-off (``SIGNOFF PASS``)
+     - +0.083 (sign-off)
+     - 0
+     - +0.010 fast (sign-off); flat -0.038 in shift mode
+     - 0
+     - 0 markers, LVS clean
+     - 12,676,848 um2 die, 541,061 um2 cells, IR 0.114%, idle ratio 12.7%, core_clk insertion 5.595 ns

@@ -7,80 +7,80 @@ in SRAM. The image is streamed to the display controller in raster order, four p
 in IHP SG13G2 for a 100 MHz core clock as one top level, `ppi_top`, and four placements of one hardened
 partition, `ppi_bank`, with 18 SRAM macros.
 
-<img src="runs/top-repeat/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
+<img src="runs/top-gated/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
 
 ## Status
 
-The design is **not signed off**. The sign-off command gives `SIGNOFF PASS` at both levels: the partition
-`ppi_bank` on its own layout (run `bank-signoff`, commit `73f0e41`) and the top `ppi_top` on its layout after
-the closure round (run `top-repeat`, commit `eab710e`), with the partition's views and GDS. The project's
-own scripts still miss three targets, listed in the table and in `signoff/pending`: core_clk skew through
-the hierarchy and the scheduled groups (own clock script), the idle power ratio (own idle-power script), and
-the die outline goal (13,881,800 um2 against 12,800,000 um2). `make signoff` from a clean checkout (run
-`clean-signoff`) gave the same results at `eab710e`, rebuilding the partition and the top's final layout
-byte-identical to the working build. The RTL is frozen at commit `a471a46` (the plan's Partition outline
-section gives the partition's final figures). Figures come from the run and commit that the table names;
-`runs/README.rst` has the run table and each run's record.
+The design is **not signed off**. Release 1.0 is not built, since the release bars of the sign-off command
+fail on every open item. What the last full build gives (partition run `bank-gated`, top run `top-gated`,
+both built by `make` stage by stage in a clean clone of this repository from the RTL frozen at `3eb566b`):
+
+- `ppi_bank`: `SIGNOFF PASS`, 29 checks, at commit `f01a0bb`.
+- `ppi_top`: `SIGNOFF PASS`, 30 checks, at commit `2f0f5d4`, on the layout of the closure round of `83a9a34`.
+- The project's own scripts, on the same layouts: 6 of 8 pass (idle power 12.7% against 15%, hold
+  buffers, scan shift, TopMetal2 spacing, floorplan, four-state reset). The clock script fails (core_clk
+  insertion 5.595 ns against 5.1 ns, spread 1.056 ns, three groups off their offsets), and so does flat
+  timing (hold -0.038 ns on one tester input in shift mode).
+
+This build carries the standby change (a clock gate at the core root for each partition and for the
+readout's core side, with enables from `ppi_bank_wake`), the smaller top floorplan (12,676,848 um2 against
+the 12,800,000 um2 goal), clock padding in 50 ps steps sized on the sign-off extraction at both levels, the
+write-back bound asserted in the RTL, the macro chip enables held off in shift, and the vid reset fix.
+`signoff/pending` lists what is still open, each with its figure and cause. Figures come from the run and
+commit that the table names; `runs/README.rst` has the run table and each run's record.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `bank-signoff`, `top-repeat` | met |
-| bench at both levels | 12 runs pass | 12 of 12, with the partition's pin testbench too | `bank-signoff`, `top-repeat` | met |
-| coverage (top) | 90% lines and branches | 97.8% lines, 94.6% branches | `top-repeat` | met |
-| mutants (top draw) | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `top-repeat` | met |
-| mutants (partition draw) | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `bank-signoff` | met |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `bank-signoff` | met |
-| partition setup and hold | no negative slack | +0.255 ns setup, +0.062 ns hold (fast) | `bank-signoff` | met |
-| partition utilization | 53% | 52.8% (308,909 um2 cells, 1,055,785 um2 macros, 2,585,716 um2 core) | `bank-signoff`, `top-repeat` (own scripts) | met |
-| static IR drop, partition | 1.5% | 0.077% | `bank-signoff` | met |
-| top cells | estimate 15,000 | 23,125 logic cells | `top-synthesis` | 54% over the estimate, no function cut |
-| channels between partitions | at most 30 um | 20 um | `top-repeat` (own scripts) | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings among them) | `top-repeat` | met |
-| top setup and hold | no negative slack | +0.726 ns setup, +0.064 ns hold (output hold of `vid_tready`, shift mode, fast) | `top-repeat` | met |
-| top port register skew, clock slew | 0.5 ns, 150 ps | 0.134 ns (core_clk, slow); 130.1 ps worst of 3,852 clock pins | `top-repeat` | met |
-| static IR drop, top | 1.5% | 0.150% | `top-repeat` | met |
-| core_clk insertion through the hierarchy | at most 5.1 ns | 4.429 ns | `top-repeat` (own scripts) | met |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.42 ns in the partition alone, 0.874 ns through the top | `bank-signoff`, `top-repeat` (own scripts) | open at the top |
-| scheduled groups within 150 ps of plan | 0.15 ns | partition alone within 0.14 ns after its clock step; through the top 0.29 to 0.61 ns off | `top-repeat` (own scripts) | open |
-| flat timing, both modes and corners | no negative slack | +0.255 ns setup, +0.053 ns hold (shift mode, fast) | `top-repeat` (own scripts) | met |
-| hold buffers | under 10% of cell area | 0.94% of the chip (partition 0.62%, top 1.69%) | `top-repeat` (own scripts) | met |
-| idle standard-cell power | at most 15% of full load | 55.9% (33.42 of 59.83 mW) | `top-repeat` (own scripts) | open |
-| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-repeat` (own scripts) | met |
-| four-state reset simulation | no unknown control output | none | `make reset-x`, `top-repeat` (own scripts) | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-repeat` (own scripts) | met |
+| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `bank-gated`, `top-gated` | met |
+| bench at both levels | every run passes | 12 entries of 16 runs at the top (19 items), 12 at the partition, with the partition's pin testbench | `bank-gated`, `top-gated` | met |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `bank-gated` | met |
+| partition setup and hold | no negative slack | +0.081 ns setup (slow), +0.008 ns hold (fast) | `bank-gated` | met |
+| partition outline | at most 2,640,000 um2, 53% | 2,613,291 um2, 52.9% (311,130 um2 cells, 1,055,785 um2 macros) | `bank-gated` | met |
+| static IR drop, partition | 1.5% | 0.006% | `bank-gated` | met |
+| mutants, partition draw | the sign-off's bars | 90% of the draw, 90% of control mutants | `bank-gated` | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, IR, power, equiv, rtl, gatesim, crossings, mutants among them) | `top-gated` | met |
+| top setup and hold | no negative slack | +0.083 ns setup (slow), +0.010 ns hold (fast) | `top-gated` | met |
+| die outline, top | at most 12,800,000 um2 | 12,676,848 um2 | `top-floorplan`, `top-gated` | met |
+| static IR drop, top | 1.5% | 0.114% | `top-gated` | met |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 5.595 ns (latest `u_sweep_ctrl/state[3]`); partitions' registers from pins at 1.91 to 1.98 ns plus 3.0 to 3.13 ns inside | `top-gated` (own scripts) | missed |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 1.056 ns (4.538 to 5.595 ns, slow); 0.582 ns at the fast corner | `top-gated` (own scripts) | missed |
+| scheduled groups within 150 ps of plan | 0.15 ns | spoke_ram_read 0.114 ns; bank_ram 0.353, combine_entries 0.235, walker_acc 0.678 ns off | `top-gated` (own scripts) | 1 of 4 met |
+| partition pins aligned | within about 50 ps at both corners | 1.91 to 1.98 ns at the slow corner (extraction of the first ECO); up to 0.13 ns apart at the fast corner on estimates | `top-gated` | missed |
+| flat timing, both modes and corners | no negative slack | +0.081 ns setup; hold -0.038 ns (shift, slow) at `vid_tdata[4]` | `top-gated` (own scripts) | missed |
+| hold buffers | under 10% of cell area | 1.25% of the chip (partition 0.94%, top 1.96%) | `top-gated` (own scripts) | met |
+| idle standard-cell power | at most 15% of full load | 12.7% (5.270 of 41.471 mW, each weighed over a frame of the display pattern) | `top-gated` (own scripts) | met |
+| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-gated` (own scripts) | met |
+| four-state reset simulation | no unknown control output | none | `top-gated` (own scripts) | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-gated` (own scripts) | met |
+| floorplan checks | every check of the own floorplan script | 38 partition and 61 top checks, none failed | `top-gated` (own scripts) | met |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
 above 10,000 cells; on an earlier partition layout their latch-up rules ran over two hours without an end,
-and the others found nothing. DRC density is not checked.
+and the others found nothing. DRC density is not checked, nor the stricter antenna deck of the tool notes.
 
 Weaknesses found and not yet fixed:
 
-- Standby keeps about half of full-load power: the clock tree ahead of the gates at both levels, the readout
-  (running by design) and the partitions' ungated input FIFOs. Meeting 15% needs the partitions' gates at
-  their clock pins, where the top's already are, and gated FIFO write sides, which is an RTL change after
-  freeze and so an ECO.
-- Through the hierarchy the core_clk registers spread 0.87 ns against 0.6 ns, and the scheduled groups sit
-  0.29 to 0.61 ns off their offsets: the partition's own registers span 0.42 ns, the top aligns the
-  partitions' pins only to 0.25 ns and pads its registers in steps of 0.25 ns. The sign-off's port
-  register skew (0.134 ns) and clock slew pass. Closing the 0.6 ns needs finer padding steps and the
-  partition's spread inside its budget.
-- Flat timing reads the tester's input paths 0.05 ns tighter than the sign-off on the partitions' views,
-  since flat the mean scan_clk arrival takes in the partitions' registers; the closure round repairs those
-  inputs with 0.08 ns more margin for it.
-- The closure round repeats the first ECO's RAM output buffering (the same loop in both scripts), and the
-  shared clock procedures sample cells with an unseeded rand(): the top seeds it, the partition's tree
-  step does not move a cell with it.
-- The core_clk insertion through the hierarchy (4.43 ns) leaves 0.67 ns of its 5.1 ns budget, because the
-  upper partitions' pins are 2.8 mm from the root on Metal2 to Metal5 and each partition adds up to 2.8 ns
-  of its own.
-- A video reset that catches a walk in progress lets the walk finish; if the receiver refills that buffer
-  and overtakes a stalled walk, that spoke's pixels are not bounded (it is counted as dropped).
-- A shift in scan mode writes the RAMs at random; a core reset after a scan test clears the image.
-- The partition's write-back rule is checked by its unit and pin testbenches, not by an assertion in the
-  RTL, and the top-level testbench cannot see it from the chip's ports.
+- The partition's registers now sit 3.0 ns (mean) to 3.13 ns (latest) behind its clock pin at the slow
+  corner, 0.2 ns over the plan's 2.8 ns share, because the partition brings every register up to its
+  latest branch; with the gate at the root and 1.9 ns to the far pins, the hierarchy's insertion passes
+  5.1 ns. Bringing the partition's registers to its mean branch instead, or a faster trunk on the upper
+  layers, would recover it; both need another build of each level.
+- The top's clock trees come out 0.05 ns later than the tree step's estimate on average but spread
+  0.145 ns around it (`top-clock-cal`), so padding on estimates leaves registers late that the closure
+  round, which can only add delay, cannot bring back. A trial that swapped late padding cells for buffers
+  in the routed round made the latest registers later and is not used.
+- The partition pins are aligned at the slow corner only; the far trunks (buffers and wire) and the near
+  trunks' delay cells scale differently, so the pins part by up to 0.13 ns at the fast corner.
+- The standby ratio is defined with DECAY.interval at 0: a non-zero interval keeps the conversion clock
+  running through standby, since the decay timer counts inside it (design review row G5).
+- The sign-off bench cannot look inside the design, so the gate, partition-pin and macro-enable checks of
+  the new runs live in the probed build (`BENCH_PROBED=1 tests/bench/run_bench.sh`), which passes all 12
+  entries but is not part of the sign-off.
+- `tests/power/run.sh` now runs four netlist simulations (two windows a workload); its window logic was
+  exercised in RTL and in the own-script run of `top-gated`, not separately.
 - After a pixel-side reset the core side finishes the interrupted frame and discards its beats, so the
   first new frame starts one frame later than the earliest possible.
-- Mutants 11 and 27 of the top draw and 8 and 9 of the partition draw change no output that the
+- Mutants 11 and 27 of the earlier top draw and 8 and 9 of the partition draw change no output that the
   specification fixes; `runs/bench-mutants` and `runs/bench-write-back` give the reasons.
 
 ## Documents
@@ -89,7 +89,7 @@ Weaknesses found and not yet fixed:
 |---|---|
 | `doc/plan.rst` | the specification's structure: data flow, floorplan, clocking, power and the derived budgets |
 | `doc/interface.rst` | ports, registers, arithmetic, credits, clears, recentering, resets: what you verify against |
-| `doc/design_review.rst` | the plan's review table and the protocol-model findings |
+| `doc/design_review.rst` | the plan's review table, the standby gating review and the protocol-model findings |
 | `doc/integration.rst` | what the chip top must provide and what it receives |
 | `runs/` | the run table (`runs/README.rst`) and a record of each run that decided something |
 
@@ -121,6 +121,8 @@ with a line `ci: N passed, M failed`.
 | `make ppi_bank-final`, `make ppi_top-final` | a level through routing and GDS, restarting from the first stage whose inputs changed |
 | `make signoff` | every level from a clean checkout to GDS with each level's routed ECO, the top's closure round and the partition's views, then `signoff run` at both levels and the project's own scripts |
 | `make ppi_top-picture VARIANT=closure STAGE=6_final CLOCK=1` | a layout picture by unit, with the clock nets' flight lines, in `build/pictures` |
-| `make handoff` | the hand-off views after `make signoff`: both levels' GDS, netlists, sign-off SPEF and constraints, and the partition's LEF and Liberty |
+| `make handoff` | the hand-off views after `make signoff`, only from passing sign-off runs: GDS, netlists (and the top with the partition as a black box), SPEF and Liberty at three corners, LEF, both modes' SDC, and the skew schedule report at both corners, each Liberty view checked against its level's timing |
+| `BENCH_PROBED=1 tests/bench/run_bench.sh` | the top bench built to also watch the clock gates, the partitions' clock pins and the macros' chip enables from inside |
+| `tests/bench/wake_mutants.sh` | nine mutants of the gate enables against the bench; each must be caught |
 
 Link `build/` to a folder with room (for example under `/var/cache`) before a full run.
