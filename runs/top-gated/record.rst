@@ -113,3 +113,20 @@ flat mean scan_clk arrival, which takes in the partitions' registers, lies more 
 Mutants: the sign-off's draw passed its bars with two survivors: ``u_bank_wake.sweep_owed`` stuck at 1
 keeps a partition's gate open, which no port shows (the probed build's ``standby_wake`` fails on a gate
 that never stops), and a stuck last stage of a pixel FIFO write-pointer synchronizer.
+
+Hand-off
+--------
+
+``make handoff`` on the two signed-off layouts (clean clone at ``9e8e640``, 73 s) wrote 36 views:
+
+.. code-block:: text
+
+   PASS port_arcs ppi_bank slow: 280 figures of 141 ports, worst difference 0.000 ns at rd_resp_data[7] clock_to_output_max core_clk, 0 over 0.050 ns or unmatched
+   PASS port_arcs ppi_top slow: 151 figures of 81 ports, worst difference 0.006 ns at scan_out[10] clock_to_output_min core_clk, 0 over 0.050 ns or unmatched
+   PASS port_arcs ppi_top fast: 151 figures of 81 ports, worst difference 0.003 ns at scan_out[6] clock_to_output_max core_clk, 0 over 0.050 ns or unmatched
+   PASS blackbox: 22 ports, 4 placements in the top's netlist
+   PASS check_gds: ppi_top holds 4 placements of the drawn ppi_bank
+   PASS handoff: 36 views in build/handoff
+
+The release runs (``signoff run ... --release``) were not made: their bars fail on every open item, and
+three rows stay in ``signoff/pending``.

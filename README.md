@@ -22,6 +22,9 @@ both built by `make` stage by stage in a clean clone of this repository from the
   insertion 5.595 ns against 5.1 ns, spread 1.056 ns, three groups off their offsets), and so does flat
   timing (hold -0.038 ns on one tester input in shift mode).
 
+`make handoff` wrote the 36 hand-off views from these two sign-off runs, each Liberty view within 0.006 ns
+of its level's timing at the same corner (`top-gated` record).
+
 This build carries the standby change (a clock gate at the core root for each partition and for the
 readout's core side, with enables from `ppi_bank_wake`), the smaller top floorplan (12,676,848 um2 against
 the 12,800,000 um2 goal), clock padding in 50 ps steps sized on the sign-off extraction at both levels, the
