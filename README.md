@@ -81,6 +81,15 @@ Weaknesses found and not yet fixed:
   entries but is not part of the sign-off.
 - `tests/power/run.sh` now runs four netlist simulations (two windows a workload); its window logic was
   exercised in RTL and in the own-script run of `top-gated`, not separately.
+- The closure round redefines the padding cell table (`pad_cells`) with figures for heavier loads instead
+  of taking a table argument in the shared clock procedures; changing the shared file would rebuild both
+  levels' trees, which this round did not.
+- The top's sign-off draw of mutants (90%, bars met) left two survivors: `u_bank_wake.sweep_owed` stuck at 1,
+  which only keeps a partition's gate open (the probed build's `standby_wake` fails on it, the sign-off
+  bench cannot see it), and a stuck last stage of a pixel FIFO write-pointer synchronizer.
+- The own scripts of `top-gated` started on the first sign-off run of its layout; the second run, made to
+  pass with the met outline row removed, exported the same layout's netlist and parasitics again while they
+  ran.
 - After a pixel-side reset the core side finishes the interrupted frame and discards its beats, so the
   first new frame starts one frame later than the earliest possible.
 - Mutants 11 and 27 of the earlier top draw and 8 and 9 of the partition draw change no output that the
