@@ -34,7 +34,18 @@ dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
 set target [tcl::mathfunc::max {*}[dict values [dict map {root times} $branches {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }]]]
-puts [format "clock: registers brought to %.3f ns, the latest branch mean" $target]
+# A macro group with an early offset needs the registers at least its own arrival less the offset away, since
+# its driver can only be delayed.
+source constraints/skew_schedule.tcl
+dict for {group placed} $::skew_groups {
+  set entry [dict get $skew_schedule $group]
+  set floor [expr {[group_arrival [lindex $placed 0] [dict get $entry clock]] - [dict get $entry offset_ns]}]
+  if {$floor > $target} {
+    puts [format "clock: target raised from %.3f to %.3f ns for the %s group" $target $floor $group]
+    set target $floor
+  }
+}
+puts [format "clock: registers brought to %.3f ns, the latest branch mean or a macro group's floor" $target]
 pad_registers core_clk $target {}
 if {[info exists ::env(PARTITION_CLOCK_PINS)]} {
   trim_partition_pins
@@ -43,5 +54,4 @@ trim_macro_groups
 repair_on_tree
 
 # report the schedule as built
-source constraints/skew_schedule.tcl
 source $::env(FLOW_LIB)/skew_report.tcl

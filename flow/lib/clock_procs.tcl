@@ -66,8 +66,8 @@ proc join_held_pins {} {
 }
 
 # strong drivers at the roots
-# At the top the root muxes and the clock gates are small cells whose subtrees start millimetres away. Each
-# gets a buf_16 right at its output, and each core gate's clock input moves from its leaf of the tree to the
+# The root muxes and the clock gates are small cells whose subtrees start far away (millimetres at the top, a
+# macro gate's 0.1 pF net in the partition). Each gets a buf_16 right at its output, and each core gate's clock input moves from its leaf of the tree to the
 # root driver, so that a gated branch spanning the die does not start a whole tree's depth late. The tree
 # builder's own latency balancing for the gates then only delays the free registers, and is taken out.
 proc drive_roots {} {

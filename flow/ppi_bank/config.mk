@@ -54,8 +54,15 @@ export CAP_MARGIN = 30
 export SLEW_MARGIN = 20
 
 # clock tree
+# The three clock gates each get a buf_16 at their output and the tree builder's latency balancing ahead of
+# them is taken out (CLOCK_ROOT_DRIVERS): the macro gate alone drove its 0.1 pF net at a 0.66 ns slew, and
+# the ports' registers behind it came 0.75 ns after the rest, which every other register was padded up to
+# (partition mean 2.99 ns in bank-gated). Stations every 200 um rather than 100 um halve the repeaters of
+# the tree's upper levels. A trial of both on the bank-gated placement brought the registers to 1.81 ns and
+# the setup slack after the tree from +0.01 to +0.23 ns (runs/bank-root-drivers).
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CLOCK_ROOT_DRIVERS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_detach.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
