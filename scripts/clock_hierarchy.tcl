@@ -6,12 +6,11 @@ set flat_check clock_hierarchy
 set flat_only_load 1
 set ::env(MODE) func
 source scripts/flat_timing.tcl
-set judged [expr {$corner eq "slow"}]
 set failures 0
 
 # measure every register and macro clock pin of each clock
 # An arrival lies midway between the early and the late arrival, as the skew schedule counts it. The limits bind
-# at the slow corner, and the fast corner is reported. The empty list keeps the macros among the sinks.
+# at both corners. The empty list keeps the macros among the sinks.
 set insertion_limits {core_clk 5.1}
 set other_limit 3.0
 set sinks [::clock_arrival::latencies {}]
@@ -38,9 +37,9 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
       set latest [get_full_name $pin]
     }
   }
-  set verdict [expr {!$judged ? "INFO" : $high <= $limit ? "PASS" : "FAIL"}]
+  set verdict [expr {$high <= $limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} { incr failures }
-  puts [format "%s insertion %s %s: %d sinks from %.3f to %.3f ns, mean %.3f, latest %s (limit %.1f at slow)" \
+  puts [format "%s insertion %s %s: %d sinks from %.3f to %.3f ns, mean %.3f, latest %s (limit %.1f)" \
     $verdict $corner $clock $count $low $high [expr {$total / $count}] $latest $limit]
   lappend headline [format "%s %.3f ns" $clock $high]
 }

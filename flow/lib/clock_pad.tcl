@@ -32,6 +32,23 @@ proc paddable_input {inst} {
   return $input
 }
 
+# tree cells above macro and partition clock pins, as a dict of names
+proc macro_tree_cells {} {
+  set mixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A_CLK B_CLK core_clk}} continue
+      for {set cell [clock_driver $iterm]} {$cell ne ""} {set cell [clock_driver $input]} {
+        set input [paddable_input $cell]
+        if {$input eq ""} break
+        dict set mixed [$cell getName] 1
+      }
+    }
+  }
+  return $mixed
+}
+
 # groups of pins whose places lie at most span microns apart along the longer side of their box, each as
 # {pins x y} with the group's middle in microns
 proc spatial_groups {pins span} {
@@ -123,19 +140,7 @@ proc pad_registers {clock target offsets} {
     if {![dict size $arrivals]} return
     set goal [expr {$target eq "" ? [tcl::mathfunc::max {*}[dict values $arrivals]] : $target}]
 
-    # mark the cells above macro and partition clock pins
-    set mixed {}
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} continue
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A_CLK B_CLK core_clk}} continue
-        for {set cell [clock_driver $iterm]} {$cell ne ""} {set cell [clock_driver $input]} {
-          set input [paddable_input $cell]
-          if {$input eq ""} break
-          dict set mixed [$cell getName] 1
-        }
-      }
-    }
+    set mixed [macro_tree_cells]
 
     # find what each tree cell wants
     set wants {}

@@ -1,8 +1,9 @@
 # Skew schedule report
 
 # Run in openroad with SKEW_DB, SKEW_SDC and SKEW_LEVEL on a database with a built tree, or source it at the
-# end of the clock step. Each group of the schedule is measured at both corners against the mean arrival of
-# its clock's ordinary registers, and the ordinary registers' own spread is given.
+# end of the clock step. Each group of the schedule is measured and judged at both corners against the mean
+# arrival of its clock's ordinary registers and its offset at that corner, and so is the ordinary registers'
+# own spread.
 if {![info exists skew_schedule]} {
   set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
   set corners {slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
@@ -54,9 +55,9 @@ dict for {corner mean} $means {
     set high [expr {max($high, $arrival)}]
   }
   set spread [expr {$high - $low}]
-  set verdict [expr {$corner ne "slow" ? "INFO" : $spread <= 0.6 ? "PASS" : "FAIL"}]
+  set verdict [expr {$spread <= 0.6 ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} { incr failures }
-  puts [format "%s skew %s: registers from %.3f to %.3f ns, mean %.3f, spread %.3f ns (limit 0.6 at slow)" \
+  puts [format "%s skew %s: registers from %.3f to %.3f ns, mean %.3f, spread %.3f ns (limit 0.6)" \
     $verdict $corner $low $high [expr {$mean * 1e9}] $spread]
 }
 
@@ -64,13 +65,13 @@ dict for {corner mean} $means {
 dict for {group entry} $skew_schedule {
   if {[dict get $entry level] ne $level} continue
   set pins [get_pins -quiet [dict get $entry sinks]]
-  set planned [dict get $entry offset_ns]
   if {![llength $pins]} {
     puts "FAIL skew $group: no clock pin matches [dict get $entry sinks]"
     incr failures
     continue
   }
   dict for {corner mean} $means {
+    set planned [dict get $entry [expr {$corner eq "fast" ? "offset_fast_ns" : "offset_ns"}]]
     set total 0.0
     set low 1e9
     set high -1e9
@@ -82,9 +83,9 @@ dict for {group entry} $skew_schedule {
     }
     set offset [expr {$total / [llength $pins] - $mean * 1e9}]
     set worst [expr {max(abs($low - $mean * 1e9 - $planned), abs($high - $mean * 1e9 - $planned))}]
-    set verdict [expr {$corner ne "slow" ? "INFO" : $worst <= 0.15 ? "PASS" : "FAIL"}]
+    set verdict [expr {$worst <= 0.15 ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr failures }
-    puts [format "%s skew %s %s: %d sinks, offset %.3f ns, planned %.3f, worst sink %.3f ns from plan (limit 0.15 at slow)" \
+    puts [format "%s skew %s %s: %d sinks, offset %.3f ns, planned %.3f, worst sink %.3f ns from plan (limit 0.15)" \
       $verdict $corner $group [llength $pins] $offset $planned $worst]
   }
 }

@@ -124,9 +124,9 @@ puts "eco: $upsized new repair buffers made buf_4"
 # The tree step pads on placement estimates. On the sign-off extraction of the first ECO's layout, the
 # partition pins are brought within a padding step of the latest, then the top's registers to the partitions'
 # mean register arrival (pin plus the partition's mean insertion) with their group's offset, and each spoke
-# RAM's clock to its offset. A RAM clock that comes late loses delay cells of the tree step ahead of its
-# driver. Late registers are only reported: delaying the partitions instead would take the latest partition
-# register past the 5.1 ns insertion limit.
+# RAM's clock to its offset. Registers and RAM clocks that come late first lose delay of the tree step's
+# padding ahead of them, since delaying the partitions instead would take their registers past the 5.1 ns
+# insertion limit.
 set ::pad_prefix closure_skew
 set ::pad_estimate {estimate_cells closure_skew_*}
 
@@ -198,6 +198,82 @@ proc pad_cells {delay} {
   concat [lrepeat $long sg13g2_dlygate4sd3_1] $best
 }
 
+# take padding out ahead of late registers
+# Padding sized on estimates can leave registers late once the layout is extracted, and delay only goes in.
+# Each register that arrives a padding step or more after the target plus its offset is late by that much;
+# a padding cell can lose at most the least lateness of the registers below it, and none where a macro or
+# partition clock pin hangs below it. The highest such cell on each register's path becomes a faster cell,
+# the largest swap that saves no more than that lateness, and the rounds repeat until no swap is left.
+# pad_registers then brings back any register that a swap left early.
+proc unpad_registers {clock target offsets} {
+  set block [ord::get_db_block]
+  # savings at the slow corner of each swap, counted short against the padding tables above
+  set swaps {
+    sg13g2_dlygate4sd3_1 {sg13g2_buf_2 0.44 sg13g2_dlygate4sd1_1 0.33 sg13g2_dlygate4sd2_1 0.26}
+    sg13g2_dlygate4sd2_1 {sg13g2_buf_2 0.17}
+    sg13g2_dlygate4sd1_1 {sg13g2_buf_2 0.10}
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set mixed [macro_tree_cells]
+
+    # least lateness below each padding cell, and each register's path of padding cells from the top
+    set lateness {}
+    set paths {}
+    set late 0
+    dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+      if {![dict exists $corners slow]} continue
+      set name [get_full_name $pin]
+      set over [expr {[dict get $corners slow] * 1e9 - $target - ([dict exists $offsets $name] ? [dict get $offsets $name] : 0.0)}]
+      if {$over >= $::pad_step} { incr late }
+      set path {}
+      for {set cell [clock_driver [sta::sta_to_db_pin $pin]]} {$cell ne ""} {set cell [clock_driver $input]} {
+        set input [paddable_input $cell]
+        if {$input eq ""} break
+        set cell_name [$cell getName]
+        if {[string match *skew_* $cell_name] && [dict exists $swaps [[$cell getMaster] getName]]} {
+          if {![dict exists $lateness $cell_name] || $over < [dict get $lateness $cell_name]} {
+            dict set lateness $cell_name $over
+          }
+          set path [linsert $path 0 $cell_name]
+        }
+      }
+      lappend paths $path
+    }
+
+    # the largest swap of each cell that saves no more than its lateness allows
+    set best {}
+    dict for {cell_name over} $lateness {
+      if {[dict exists $mixed $cell_name]} continue
+      set best_saving 0.0
+      foreach {faster saving} [dict get $swaps [[[$block findInst $cell_name] getMaster] getName]] {
+        if {$saving <= $over + 0.02 && $saving > $best_saving} {
+          dict set best $cell_name $faster
+          set best_saving $saving
+        }
+      }
+    }
+
+    # swap the highest such cell on each path
+    # The swap keeps the cell's pins and wires, so the nets keep their parasitics.
+    set chosen {}
+    foreach path $paths {
+      foreach cell_name $path {
+        if {![dict exists $best $cell_name]} continue
+        dict set chosen $cell_name [dict get $best $cell_name]
+        break
+      }
+    }
+    dict for {cell_name faster} $chosen {
+      replace_cell [get_cells $cell_name] $faster
+    }
+    set swapped [dict size $chosen]
+    puts [format "clock: %s unpad round %d, target %.3f ns, %d registers late by %.2f ns or more, %d padding cells made faster" \
+      $clock $round $target $late $::pad_step $swapped]
+    if {!$swapped} return
+    sta::worst_slack_cmd max
+  }
+}
+
 for {set round 0} {$round < 4} {incr round} {
   set pins {}
   foreach pin $partition_pins { dict set pins [get_full_name $pin] [slow_arrival $pin] }
@@ -224,6 +300,7 @@ dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
   set late [expr {max($late, [dict get $corners slow] * 1e9 - $target - $offset)}]
 }
 puts [format "eco: partitions' mean register arrival %.3f ns, latest top register %.3f ns after its place" $target $late]
+unpad_registers core_clk $target $register_offsets
 pad_registers core_clk $target $register_offsets
 dict for {name offset} $ram_offsets {
   unpad_macro_pins [get_pins $name] $target $offset
@@ -293,8 +370,10 @@ set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {vid_t* pix_tready ri
 # Flat timing counts the tester's budget from a mean scan_clk arrival that takes in the partitions'
 # registers, about 0.05 ns later than the sign-off's on the partitions' views, and the flow's mean is not
 # shift mode's either: scan_in[1] into the walker, repaired to 0.08 ns here, kept 0.021 ns at sign-off and
-# -0.032 ns flat. The tester's inputs are therefore repaired as if they came 0.08 ns earlier.
-set_input_delay {*}$outside -min -0.08 -add_delay [get_ports {scan_in* vid_t* pix_tready ring_rx_*}]
+# -0.032 ns flat. With 0.08 ns here, vid_tdata[4] into the video receiver still missed by 0.038 ns flat
+# (top-gated), so the tester's inputs are repaired as if they came 0.15 ns earlier; a shift-mode input has
+# a 40 ns period to give it.
+set_input_delay {*}$outside -min -0.15 -add_delay [get_ports {scan_in* vid_t* pix_tready ring_rx_*}]
 
 # repair setup and hold
 # Hold is repaired to 0.08 ns, since the nets that these edits and the repair add are still estimates.

@@ -41,7 +41,7 @@ set spread [expr {$high - $low}]
 set rows {}
 set missed 0
 dict for {group entry} $skew_schedule {
-  set planned [dict get $entry offset_ns]
+  set planned [dict get $entry [expr {$corner eq "fast" ? "offset_fast_ns" : "offset_ns"}]]
   set pins [get_pins -quiet [dict get $entry sinks]]
   if {![llength $pins]} {
     puts "FAIL skew_schedule $corner: $group matches no clock pin"
