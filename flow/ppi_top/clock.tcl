@@ -194,11 +194,41 @@ for {set round 0} {$round < 8} {incr round} {
 }
 set core_target $latest
 
+# keep the top's latest register within reach
+# Padding only delays, so a top register whose tree alone arrives after the partitions' registers stays
+# late. Where the latest ordinary register of the top arrives more than 0.2 ns after them, every partition pin
+# takes the difference, so that the top's spread stays centred on the partitions.
+source constraints/skew_schedule.tcl
+set grouped {}
+dict for {group entry} $skew_schedule {
+  if {[dict get $entry level] ne $::env(DESIGN_NAME)} continue
+  foreach pin [get_pins -quiet [dict get $entry sinks]] { dict set grouped [get_full_name $pin] 1 }
+}
+set top_latest 0.0
+dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+  if {[dict exists $grouped [get_full_name $pin]]} continue
+  set top_latest [expr {max($top_latest, [dict get $corners slow] * 1e9)}]
+}
+set lag [expr {$top_latest - 0.2 - $core_target}]
+puts [format "skew: top registers up to %.3f ns before padding, partitions at %.3f" $top_latest $core_target]
+if {$lag >= $::pad_step} {
+  dict for {cell entry} $drivers {
+    pad_ahead [lindex $entry 1] $lag skew_$cell
+  }
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {cell entry} $drivers {
+    dict set arrivals $cell [expr {[group_arrival [list [lindex $entry 0]] core_clk] + $insertion}]
+  }
+  set core_target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts [format "skew: partition pins delayed %.3f ns, partition registers at %.3f to %.3f ns" $lag \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] $core_target]
+}
+
 # bring the registers to their arrival
 # Every core_clk register of the top is brought to the partitions' arrival, less its group's offset, and the
 # other clocks' registers to their own latest arrival. Delay goes ahead of the highest buffer whose
 # registers all need it.
-source constraints/skew_schedule.tcl
 set offsets {}
 dict for {group entry} $skew_schedule {
   if {[dict get $entry level] ne $::env(DESIGN_NAME) || [dict get $entry clock] ne "core_clk"} continue

@@ -198,6 +198,48 @@ proc pad_cells {delay} {
   concat [lrepeat $long sg13g2_dlygate4sd3_1] $best
 }
 
+# lateness of the tree cells
+# Returns the least lateness of the registers below each tree cell (only padding cells of the given masters,
+# where any are given), each register's path of those cells from the top, and the count of registers late
+# by a padding step or more.
+proc late_paths {clock target offsets masters} {
+  set lateness {}
+  set paths {}
+  set late 0
+  dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+    if {![dict exists $corners slow]} continue
+    set name [get_full_name $pin]
+    set over [expr {[dict get $corners slow] * 1e9 - $target - ([dict exists $offsets $name] ? [dict get $offsets $name] : 0.0)}]
+    if {$over >= $::pad_step} { incr late }
+    set path {}
+    for {set cell [clock_driver [sta::sta_to_db_pin $pin]]} {$cell ne ""} {set cell [clock_driver $input]} {
+      set input [paddable_input $cell]
+      if {$input eq ""} break
+      set cell_name [$cell getName]
+      if {[llength $masters] && !([string match *skew_* $cell_name] && [[$cell getMaster] getName] in $masters)} continue
+      if {![dict exists $lateness $cell_name] || $over < [dict get $lateness $cell_name]} {
+        dict set lateness $cell_name $over
+      }
+      set path [linsert $path 0 $cell_name]
+    }
+    lappend paths $path
+  }
+  list $lateness $paths $late
+}
+
+# the highest cell of each path that a dict holds, with its value
+proc highest_on_paths {paths found} {
+  set chosen {}
+  foreach path $paths {
+    foreach cell_name $path {
+      if {![dict exists $found $cell_name]} continue
+      dict set chosen $cell_name [dict get $found $cell_name]
+      break
+    }
+  }
+  return $chosen
+}
+
 # take padding out ahead of late registers
 # Padding sized on estimates can leave registers late once the layout is extracted, and delay only goes in.
 # Each register that arrives a padding step or more after the target plus its offset is late by that much;
@@ -216,29 +258,7 @@ proc unpad_registers {clock target offsets} {
   for {set round 0} {$round < 8} {incr round} {
     set mixed [macro_tree_cells]
 
-    # least lateness below each padding cell, and each register's path of padding cells from the top
-    set lateness {}
-    set paths {}
-    set late 0
-    dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
-      if {![dict exists $corners slow]} continue
-      set name [get_full_name $pin]
-      set over [expr {[dict get $corners slow] * 1e9 - $target - ([dict exists $offsets $name] ? [dict get $offsets $name] : 0.0)}]
-      if {$over >= $::pad_step} { incr late }
-      set path {}
-      for {set cell [clock_driver [sta::sta_to_db_pin $pin]]} {$cell ne ""} {set cell [clock_driver $input]} {
-        set input [paddable_input $cell]
-        if {$input eq ""} break
-        set cell_name [$cell getName]
-        if {[string match *skew_* $cell_name] && [dict exists $swaps [[$cell getMaster] getName]]} {
-          if {![dict exists $lateness $cell_name] || $over < [dict get $lateness $cell_name]} {
-            dict set lateness $cell_name $over
-          }
-          set path [linsert $path 0 $cell_name]
-        }
-      }
-      lappend paths $path
-    }
+    lassign [late_paths $clock $target $offsets [dict keys $swaps]] lateness paths late
 
     # the largest swap of each cell that saves no more than its lateness allows
     set best {}
@@ -255,14 +275,7 @@ proc unpad_registers {clock target offsets} {
 
     # swap the highest such cell on each path
     # The swap keeps the cell's pins and wires, so the nets keep their parasitics.
-    set chosen {}
-    foreach path $paths {
-      foreach cell_name $path {
-        if {![dict exists $best $cell_name]} continue
-        dict set chosen $cell_name [dict get $best $cell_name]
-        break
-      }
-    }
+    set chosen [highest_on_paths $paths $best]
     dict for {cell_name faster} $chosen {
       replace_cell [get_cells $cell_name] $faster
     }
@@ -270,6 +283,79 @@ proc unpad_registers {clock target offsets} {
     puts [format "clock: %s unpad round %d, target %.3f ns, %d registers late by %.2f ns or more, %d padding cells made faster" \
       $clock $round $target $late $::pad_step $swapped]
     if {!$swapped} return
+    sta::worst_slack_cmd max
+  }
+}
+
+# lift late branches over padding
+# Where a branch is late but shares its padding with registers that are not, its top tree cell moves from
+# the padding chain's output to the chain's input, skipping as many padding cells as its least lateness
+# allows (their delay measured on the extraction) and the fanout limit of 8 leaves room, counting a chain
+# that drove only this cell as gone. The net it joins is estimated again, and padding that is left driving
+# nothing is removed.
+proc bypass_padding {clock target offsets} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 6} {incr round} {
+    set mixed [macro_tree_cells]
+    lassign [late_paths $clock $target $offsets {}] lateness paths late
+
+    # the padding chain above each late cell that its lateness allows to skip
+    set skips {}
+    dict for {cell_name over} $lateness {
+      if {$over < $::pad_step || [dict exists $mixed $cell_name] || [string match *skew_* $cell_name]} continue
+      set input [paddable_input [$block findInst $cell_name]]
+      set here [slow_arrival [get_pins $cell_name/[[$input getMTerm] getName]]]
+      set skip ""
+      set alone 1
+      for {set pad [clock_driver $input]} {$pad ne "" && [string match *skew_* [$pad getName]]} {set pad [clock_driver $pad_input]} {
+        if {![string match sg13g2_dlygate* [[$pad getMaster] getName]] && [[$pad getMaster] getName] ne "sg13g2_buf_2"} break
+        set pad_input [$pad findITerm A]
+        set saving [expr {$here - [slow_arrival [get_pins [$pad getName]/A]]}]
+        set alone [expr {$alone && [llength [[[$pad findITerm X] getNet] getITerms]] == 2}]
+        set loads [expr {[llength [[$pad_input getNet] getITerms]] - ($alone ? 1 : 0)}]
+        if {$saving > $over + 0.02 || $loads > 8} break
+        set skip [list $pad_input $saving]
+      }
+      if {$skip ne ""} { dict set skips $cell_name $skip }
+    }
+
+    # move the highest such cell on each path
+    set moved [highest_on_paths $paths $skips]
+    set joined {}
+    dict for {cell_name skip} $moved {
+      lassign $skip pad_input saving
+      set input [paddable_input [$block findInst $cell_name]]
+      set net [$pad_input getNet]
+      $input disconnect
+      $input connect $net
+      dict set joined [$net getName] 1
+    }
+
+    # remove padding that drives nothing
+    set removed 0
+    for {set found 1} {$found} {} {
+      set found 0
+      foreach inst [$block getInsts] {
+        if {![string match *skew_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        if {$above ne "NULL"} { dict set joined [$above getName] 1 }
+        incr removed
+        set found 1
+      }
+    }
+    foreach name [dict keys $joined] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} { est::estimate_parasitic_net [get_nets $name] }
+    }
+    puts [format "clock: %s bypass round %d, target %.3f ns, %d branches lifted over padding, %d padding cells removed" \
+      $clock $round $target [dict size $moved] $removed]
+    if {![dict size $moved]} return
     sta::worst_slack_cmd max
   }
 }
@@ -301,6 +387,7 @@ dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
 }
 puts [format "eco: partitions' mean register arrival %.3f ns, latest top register %.3f ns after its place" $target $late]
 unpad_registers core_clk $target $register_offsets
+bypass_padding core_clk $target $register_offsets
 pad_registers core_clk $target $register_offsets
 dict for {name offset} $ram_offsets {
   unpad_macro_pins [get_pins $name] $target $offset

@@ -91,8 +91,8 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_pre.tcl
 export CLOCK_ROOT_DRIVERS = 1
 export PARTITION_CLOCK_PINS = u_bank*/core_clk
 # mean register arrival behind a partition's clock pin at the slow corner, from the partition's routed ECO
-# on its sign-off extraction (eco: core_clk registers from 2.926 to 3.126 ns, mean 3.031)
-export PARTITION_INSERTION_NS = 3.03
+# on its sign-off extraction (run bank-rooted, eco: core_clk registers from 2.121 to 2.279 ns, mean 2.205)
+export PARTITION_INSERTION_NS = 2.21
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
