@@ -125,3 +125,41 @@ proc buffer_ram_outputs {prefix limit shift} {
   puts "eco: $buffered RAM outputs buffered"
   return $buffered
 }
+
+# split the clock buffers over the fanout limit
+# A tree buffer that drives more than the Liberty's eight loads gets a buf_16 for each group of up to eight
+# loads, taken in order along the longer side of their box, at the group's middle. Loads whose pin matches
+# the pattern stay on the buffer. Returns the count.
+proc split_clock_fanout {kept} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr count }
+    }
+    if {$count <= 8} continue
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      if {[string match $kept [get_full_name $pin]]} continue
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend loads [list $x $y $pin]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lrange $loads $first [expr {$first + 7}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($units)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($units)}]
+      insert_buffer -load_pins [lmap load $group {lindex $load 2}] -buffer_cell sg13g2_buf_16 \
+        -buffer_name clock_split_$split -net_name clock_split_$split -location [list $x $y]
+      incr split
+    }
+  }
+  puts "eco: $split clock load groups buffered"
+  return $split
+}

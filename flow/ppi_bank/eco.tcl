@@ -59,6 +59,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $buffered RAM inputs buffered"
 
+# split the clock buffers over the fanout limit
+# Taking out the tree builder's latency balancing left the readout branch's first buffer with 16 loads.
+split_clock_fanout {}
+
 # split the slow clock leaves
 # The branch balancing put a delay cell at the end of some leaves, and a delay cell cannot drive eight
 # registers within the 150 ps clock slew limit. Each such leaf gets a buffer behind its delay cell. The delay
@@ -100,7 +104,7 @@ puts "eco: $buffered scan ports buffered"
 # The sign-off parasitics stay on every net that was not touched. Nets at the new buffers get placement
 # estimates, and so do the nets that the repairs below change.
 est::set_parasitics_src placement
-estimate_cells {*ram_output_buffer_* *ram_input_buffer_* *clock_leaf_buffer_* *scan_port_buffer_*}
+estimate_cells {*ram_output_buffer_* *ram_input_buffer_* *clock_split_* *clock_leaf_buffer_* *scan_port_buffer_*}
 
 # bring the early registers to the mean on the extraction
 # The tree step pads on placement estimates, which put the macro ports' registers 0.1 to 0.26 ns later than
