@@ -216,6 +216,7 @@ if {$lag >= $::pad_step} {
     pad_ahead [lindex $entry 1] $lag skew_$cell
   }
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set arrivals {}
   dict for {cell entry} $drivers {
     dict set arrivals $cell [expr {[group_arrival [list [lindex $entry 0]] core_clk] + $insertion}]
