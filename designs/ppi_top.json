@@ -108,9 +108,9 @@
       "+test=resets_alone",
       "+test=resets_together +seed=1",
       "+test=reset_toggle_order,macro_after_reset",
-      "+test=recenter_midframe",
+      "+test=recenter_midframe,fast_display",
       "+test=commit_in_setup",
-      "+test=clear_after_queue",
+      "+test=clear_after_queue,clear_held_words",
       "+test=exhaust",
       "+test=standby_wake,standby_resets",
       "+test=video_reset_stalled,shift_macros"

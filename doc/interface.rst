@@ -126,7 +126,8 @@ the last beat of each row and ``pix_tuser`` on the first beat of each frame.
 Frames follow each other. Once ``pix_tvalid`` is high, the beat is held until
 ``pix_tready`` takes it. Cycles with ``pix_tvalid`` low may fall between any
 two beats. With ``pix_tready`` held high, none falls inside a frame and at
-most one falls between frames.
+most one falls between frames. A pix_clk faster than core_clk is allowed, and
+the stream then only pauses.
 
 The display controller of the 1024 x 768 panel takes the window once a frame.
 Its pix_clk runs at 65 MHz with 1,344 x 806 clocks a frame (60 Hz), and
@@ -554,6 +555,9 @@ whose zero write is still queued, follow these rules:
   read and no write-back of that word reaches the macro between the
   acceptance of the clear and the zero write, so every later operation on the
   word starts from zero.
+* A CLEAR_WORDS that hits a held word queues no zero write. The word is
+  zeroed in the buffer and reaches its macro by its write-back, so a clear
+  writes each of its words exactly once.
 * A CLEAR_WORDS that hits a word in FILL makes it open, zero and dirty in the
   same cycle. The updates already merged into it are discarded, because they
   are older than the clear, and the read data is dropped when it returns. The

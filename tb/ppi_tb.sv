@@ -27,6 +27,11 @@ package ppi_tb_probes;
   longint shift_edges [string];
   longint shift_enables [string];
 
+  // writes of an all-zero word into the bank macros, by macro and address, while counted
+  bit count_zero_writes = 1'b0;
+  string word_macros [$];
+  int zero_writes [string];
+
   // Name of a probe's host below the design, such as u_bank0.u_ram1.u_macro
   function automatic string host_name(string path);
     int start;
@@ -1879,6 +1884,58 @@ module ppi_tb;
                          ppi_tb_probes::KIND_NAMES[kind]));
   endfunction
 
+  // Start counting the all-zero words written into the bank macros
+  function automatic void count_zero_words();
+    ppi_tb_probes::zero_writes.delete();
+    ppi_tb_probes::count_zero_writes = 1'b1;
+  endfunction
+
+  // A clear writes zeros into each word of its memory rows exactly once, either as the zero write of a word that
+  // the combining buffer does not hold or as the write-back of a held word that it zeroed, and into no other word.
+  function automatic void expect_words_zeroed(string label, int first_row, int last_row);
+    int wrong;
+    int words;
+    int bank;
+    int row;
+    int count;
+    string key;
+    ppi_tb_probes::count_zero_writes = 1'b0;
+    if (!probes_watched())
+      return;
+    if (ppi_tb_probes::word_macros.size() != BANKS * BANK_MACROS) begin
+      fail($sformatf("%s: %0d bank macros watched, expected %0d", label, ppi_tb_probes::word_macros.size(),
+                     BANKS * BANK_MACROS));
+      return;
+    end
+    wrong = 0;
+    words = 0;
+    foreach (ppi_tb_probes::word_macros[i]) begin
+      bank = -1;
+      for (int c = 0; c + 6 < ppi_tb_probes::word_macros[i].len(); c++)
+        if (ppi_tb_probes::word_macros[i].substr(c, c + 5) == "u_bank") begin
+          bank = int'(ppi_tb_probes::word_macros[i][c + 6]) - 48;
+          break;
+        end
+      for (int address = 0; address < 1024; address++) begin
+        row = 2 * (address >> 2) + bank / 2;
+        key = $sformatf("%s %0d", ppi_tb_probes::word_macros[i], address);
+        count = ppi_tb_probes::zero_writes.exists(key) ? ppi_tb_probes::zero_writes[key] : 0;
+        words += count;
+        if (count != int'(row >= first_row && row <= last_row)) begin
+          wrong++;
+          if (wrong <= 8)
+            fail($sformatf("%s: partition %0d, %s, address %0d (memory row %0d) written with zeros %0d times", label,
+                           bank, ppi_tb_probes::word_macros[i], address, row, count));
+        end
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("%s: %0d words zeroed other than once in rows %0d to %0d and never elsewhere", label, wrong,
+                     first_row, last_row));
+    else
+      note($sformatf("%s: %0d words zeroed, each once", label, words));
+  endfunction
+
   // display pattern
 
   // Shorten the panel's lines and vertical blank to keep runs short. The pixel stream takes any pattern of pix_tready.
@@ -2400,17 +2457,130 @@ module ppi_tb;
     check_frame("spoke after the scan test");
   endtask
 
+  // run: a display clocked faster than the readout writes
+
+  // The core side writes at most a beat a core cycle, so with pix_clk at 137 MHz the pixel FIFO runs empty at every
+  // pointer value and wraps about 2,000 times a frame.
+  localparam realtime FAST_DISPLAY_RATIO = 0.73;
+  localparam int FAST_DISPLAY_STALLS = 20;
+
+  task automatic run_fast_display();
+    bit captured;
+    int target;
+    longint frames_before;
+    realtime first_start;
+    realtime frame_period;
+    start_up();
+
+    // draw echoes on four bearings, so that every row and column holds pixels
+    for (int i = 0; i < 4; i++) begin
+      noise(12, 60 + i);
+      samples[0] = 8'd0;
+      echo(1, SPOKE_SAMPLES - 1, 40 + 24 * i, 200);
+      send_spoke(3000 + 16384 * i, 0, 2);
+    end
+    wait_idle();
+
+    // time the frame in progress, which started after the full clear with pix_tready held high
+    model.frame_boundary();
+    target = pixels.captures + 1;
+    pixels.armed = 1;
+    first_start = pixels.last_frame_time;
+    frames_before = pixels.frames;
+    while (pixels.frames == frames_before)
+      @(posedge pix_clk);
+    frame_period = pixels.last_frame_time - first_start;
+
+    // capture the next frame, its lower half with random stalls that fill the FIFO between bursts
+    note($sformatf("pix_clk %0.3f ns, pix_tready low in %0d%% of cycles from row 256", pix_period,
+                   FAST_DISPLAY_STALLS));
+    wait_row(256);
+    pixels.stall_percent = FAST_DISPLAY_STALLS;
+    wait_captures(target, captured);
+    pixels.stall_percent = 0;
+    if (captured)
+      void'(compare_model(buffer_of(target - 1), "frame at the fast pixel clock"));
+
+    // The readout keeps a 65 MHz display fed without a pause, so no frame may take longer than that display would.
+    note($sformatf("frame with pix_tready held high took %0.1f us, %0.3f ns a beat", frame_period / 1000.0,
+                   frame_period / FRAME_BEATS));
+    if (frame_period > (FRAME_BEATS + 1) * PANEL_PIX_PERIOD)
+      fail($sformatf("frame took %0.1f us, longer than %0d beats at %0.3f ns", frame_period / 1000.0, FRAME_BEATS,
+                     PANEL_PIX_PERIOD));
+    check_counts(4, 0);
+  endtask
+
+  // run: clears of words that the combining buffers hold
+
+  // Light screen rows 401 down to 384 of one column, from a spoke origin a quarter pixel inside row 401
+  task automatic draw_rows(int column, int samples_per_row, int random_seed);
+    write_register(REG_OFFSET, {16'((401 - 256) * 16 + 12), 16'((column - 256) * 16 + 8)});
+    commit();
+    noise(0, random_seed);
+    for (int n = 0; n < 18 * samples_per_row; n++)
+      samples[n] = 8'(40 + 11 * (n / samples_per_row));
+    send_spoke(0, 0, 2);
+  endtask
+
+  // Columns 300 and 301 share word column 9, so rows 401 to 384 give each partition nine words, v = 200 down to
+  // 192, missed in that order. The ninth lands in entry 8 and in macro 1, (9 + 192) mod 4.
+  task automatic run_clear_held_words();
+    bit captured;
+    start_up();
+
+    // stop the readout, so that the recenter applies at once
+    write_register(REG_CONTROL, 32'd1);
+
+    // fill each partition's buffer with nine open words
+    note("nine words held in every partition at 1 pixel a sample");
+    write_register(REG_RANGE_STEP, 32'h0000_FFFF);
+    draw_rows(301, 1, 70);
+    draw_rows(300, 1, 71);
+    wait_idle();
+
+    // Halve the range step: the full clear before the next spoke meets every held word.
+    note("full clear with the words still held");
+    write_register(REG_RANGE_STEP, 32'h0000_8000);
+    count_zero_words();
+    draw_rows(303, 2, 72);
+    draw_rows(302, 2, 73);
+    wait_idle();
+    expect_words_zeroed("full clear", 0, 511);
+
+    // move the origin 119 rows up, so that the band clear takes rows 393 to 511 and the held words of rows 393 to 401
+    note("band clear of rows 393 to 511 with the words held");
+    count_zero_words();
+    write_register(REG_ORIGIN, {16'd393, 16'd0});
+    commit();
+    wait_idle();
+    model.frame_boundary();
+    expect_words_zeroed("band clear", 393, 511);
+
+    // rows 384 to 392 of columns 302 and 303 stay, at screen rows 503 to 511
+    capture_on_demand(captured);
+    if (captured)
+      void'(compare_model(buffer_of(pixels.captures - 1), "frame after both clears"));
+    check_counts(4, 0);
+  endtask
+
   // run selection
 
   // Frames dominate these runs, so pix_clk runs at the readout's full core-side rate of a beat a core cycle.
   function automatic bit fast_pixels(string name);
     return name == "cases" || name == "resets_together" || name == "commit_in_setup" || name == "clear_after_queue" ||
-           name == "video_reset_stalled";
+           name == "video_reset_stalled" || name == "clear_held_words";
+  endfunction
+
+  function automatic realtime pixel_period(string name);
+    if (name == "fast_display")
+      return core_period * FAST_DISPLAY_RATIO;
+    return fast_pixels(name) ? core_period : PANEL_PIX_PERIOD;
   endfunction
 
   task automatic run_one(string name);
     test_name = name;
-    pix_period = fast_pixels(name) ? core_period : PANEL_PIX_PERIOD;
+    pix_period = pixel_period(name);
+    pixels.pause_limit = pix_period < core_period ? int'($ceil(PAUSE_LIMIT * core_period / pix_period)) : PAUSE_LIMIT;
     pixels.line_clocks = 0;
     pixels.stall_percent = 0;
     clear_probe_counts();
@@ -2432,6 +2602,8 @@ module ppi_tb;
       "standby_resets": run_standby_resets();
       "video_reset_stalled": run_video_reset_stalled();
       "shift_macros": run_shift_macros();
+      "fast_display": run_fast_display();
+      "clear_held_words": run_clear_held_words();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2460,7 +2632,7 @@ module ppi_tb;
     pixels.pause_limit = PAUSE_LIMIT;
     void'($value$plusargs("period_ns=%f", core_period));
     test_name = names[0];
-    pix_period = fast_pixels(names[0]) ? core_period : pix_period;
+    pix_period = pixel_period(names[0]);
 
     // first reset at 1 ns, so every reset sees an edge
     #1;

@@ -18,6 +18,15 @@ module ppi_tb_probed;
     .enable (A_MEN)
   );
 
+  bind RM_IHPSG13_1P_1024x64_c2_bm_bist ppi_tb_zero_probe zero_probe (
+    .clock   (A_CLK),
+    .enable  (A_MEN),
+    .write   (A_WEN),
+    .address (A_ADDR),
+    .data    (A_DIN),
+    .mask    (A_BM)
+  );
+
   bind RM_IHPSG13_2P_512x32_c2_bm_bist ppi_tb_macro_probe #(.PORT("A")) probe_a (
     .clock  (A_CLK),
     .enable (A_MEN)
@@ -154,6 +163,33 @@ module ppi_tb_macro_probe #(
           $display("error: %0.3f us: probe: %s chip enable %b at a scan_clk edge in shift", $realtime / 1000.0, name,
                    enable);
       end
+    end
+endmodule
+
+// All-zero words written into a bank macro, counted by address while the bench asks
+module ppi_tb_zero_probe (
+  input logic        clock,
+  input logic        enable,
+  input logic        write,
+  input logic [9:0]  address,
+  input logic [63:0] data,
+  input logic [63:0] mask
+);
+  string name;
+  string key;
+
+  initial begin
+    name = ppi_tb_probes::host_name($sformatf("%m"));
+    ppi_tb_probes::word_macros.push_back(name);
+  end
+
+  always @(posedge clock)
+    if (ppi_tb_probes::count_zero_writes && enable === 1'b1 && write === 1'b1 && (data & mask) === 64'd0) begin
+      key = $sformatf("%s %0d", name, address);
+      if (ppi_tb_probes::zero_writes.exists(key))
+        ppi_tb_probes::zero_writes[key]++;
+      else
+        ppi_tb_probes::zero_writes[key] = 1;
     end
 endmodule
 

@@ -2,13 +2,16 @@
 # Mutants of the partition and readout clock enables against the top-level testbench
 
 # Usage: tests/bench/wake_mutants.sh [run ...]   e.g. "test=cases +set=1" (the default runs are below)
-# WAKE_BUILD sets the work folder, WAKE_JOBS the number of mutants built and run at once (each build uses two threads).
+# WAKE_BUILD sets the work folder, WAKE_JOBS the number of mutants built and run at once (each build uses two threads),
+# WAKE_ONLY a list of mutant names to build instead of all.
 set -u
 cd "$(dirname "$0")/../.."
 build=${WAKE_BUILD:-build/wake_mutants}
 jobs=${WAKE_JOBS:-2}
 limit=${WAKE_TIMEOUT:-900}
+only=${WAKE_ONLY:-}
 [ $# -gt 0 ] || set -- "test=cases +set=1" "test=standby_resets"
+probed_runs=("test=standby_wake")
 mkdir -p "$build"
 
 # Compile without C++ optimization, as the builds take most of the time and the runs are short.
@@ -32,10 +35,21 @@ mutants=(
   "readout_no_requests_no_tail@ppi_readout_fetch.sv@s/(draining \& drained) | issue |/(draining \& drained) |/@$no_tail"
 )
 
-# build and run one mutant on its own copy of the RTL
+# A gate held open changes no port, so these mutants run in the probed build, which watches the gates, under
+# probed_runs, against their own unmutated build probed_none. Bit 4 of sweep_owed is bit 1 of partition 1's count;
+# the three expressions give every reader a view of the register with that bit stuck high.
+owed_view="ppi_bank_wake.sv@s/^  logic \[BANKS-1:0\]\[PORT_BITS-1:0\]   sweep_owed;/  logic [BANKS-1:0][PORT_BITS-1:0]   sweep_owed_register;\n  logic [BANKS-1:0][PORT_BITS-1:0]   sweep_owed;\n  assign sweep_owed = sweep_owed_register | 12'h010;/"
+owed_reset="ppi_bank_wake.sv@s/sweep_owed <= '0;/sweep_owed_register <= '0;/"
+owed_count="ppi_bank_wake.sv@s/sweep_owed\[b\] <= sweep_owed\[b\]/sweep_owed_register[b] <= sweep_owed[b]/"
+probed_mutants=(
+  "probed_none"
+  "sweep_owed_bit4_high@$owed_view@$owed_reset@$owed_count"
+)
+
+# build and run one mutant on its own copy of the RTL, in the probed build when asked
 run_mutant() {
-  local name=$1 changes=${2#@}
-  shift 2
+  local name=$1 changes=${2#@} probed=$3
+  shift 3
   local folder=$build/$name
   local fields file expression
   rm -rf "$folder"
@@ -53,8 +67,8 @@ run_mutant() {
       return
     fi
   done
-  if BENCH_RTL="$folder/rtl" BENCH_BUILD="$folder/bench" timeout "$limit" tests/bench/run_bench.sh "$@" \
-       > "$folder/bench.out" 2>&1; then
+  if BENCH_PROBED=$probed BENCH_RTL="$folder/rtl" BENCH_BUILD="$folder/bench" timeout "$limit" \
+       tests/bench/run_bench.sh "$@" > "$folder/bench.out" 2>&1; then
     echo "passed" > "$folder/verdict"
   elif [ -x "$folder/bench/obj/ppi_tb" ]; then
     echo "failed" > "$folder/verdict"
@@ -64,30 +78,50 @@ run_mutant() {
   echo "done $name: $(cat "$folder/verdict")"
 }
 
-# run the mutants, a few at a time
-echo "wake mutants: ${#mutants[@]} builds in $build, $jobs at a time, runs: $*"
-for mutant in "${mutants[@]}"; do
-  name=${mutant%%@*}
+# keep the mutants named in WAKE_ONLY
+selected() {
+  [ -z "$only" ] || [[ " $only " == *" $1 "* ]]
+}
+
+# wait for a free job slot
+wait_slot() {
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
+}
+
+# run the mutants, a few at a time
+echo "wake mutants: ${#mutants[@]} + ${#probed_mutants[@]} probed builds in $build, $jobs at a time, runs: $*," \
+  "probed runs: ${probed_runs[*]}"
+for mutant in "${mutants[@]}"; do
+  name=${mutant%%@*}
+  selected "$name" || continue
+  wait_slot
   echo "start $name"
-  run_mutant "$name" "${mutant#"$name"}" "$@" &
+  run_mutant "$name" "${mutant#"$name"}" 0 "$@" &
+done
+for mutant in "${probed_mutants[@]}"; do
+  name=${mutant%%@*}
+  selected "$name" || continue
+  wait_slot
+  echo "start $name (probed)"
+  run_mutant "$name" "${mutant#"$name"}" 1 "${probed_runs[@]}" &
 done
 wait
 
 # report each verdict with the first error of its logs
 survivors=0
-for mutant in "${mutants[@]}"; do
+for mutant in "${mutants[@]}" "${probed_mutants[@]}"; do
   name=${mutant%%@*}
+  selected "$name" || continue
   folder=$build/$name
   verdict=$(cat "$folder/verdict" 2>/dev/null || echo "no verdict")
   first=$(grep -h -m1 -E '%Error: .*Assertion failed|^error' "$folder"/bench/test*.log 2>/dev/null | head -1)
-  if [ "$name" = "none" ]; then
+  if [ "$name" = "none" ] || [ "$name" = "probed_none" ]; then
     if [ "$verdict" = "passed" ]; then
-      echo "unmutated: passed"
+      echo "$name: unmutated, passed"
     else
-      echo "unmutated: FAILED, so no verdict on the mutants holds, see $folder/bench.out"
+      echo "$name: unmutated, FAILED, so no verdict on its mutants holds, see $folder/bench.out"
       survivors=$((survivors + 1))
     fi
   elif [ "$verdict" = "failed" ]; then
