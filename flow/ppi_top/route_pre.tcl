@@ -16,5 +16,7 @@ proc detailed_placement {args} {
 
 # open Metal2 a little more at the top
 # The junction of the strip and the spine runs a track short of vertical capacity once the repairs after
-# global routing add their buffers, and the incremental routing after each repair stops on it.
-set_global_routing_layer_adjustment Metal2 0.55
+# global routing add their buffers, and the incremental routing after each repair stops on it. On the
+# placement of the rooted partition views the spine's crossing at y = 1,110 um was a track short on Metal2 and
+# Metal4 (overflow 7), so Metal2, at 32% use, gives up less.
+set_global_routing_layer_adjustment Metal2 0.45
