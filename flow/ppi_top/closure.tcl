@@ -376,8 +376,30 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$delayed} break
   {*}$::pad_estimate
 }
+
+# lift the partitions to the top's registers
+# Delay only goes in, and the top's trees carry estimate errors both ways, so the partitions follow the
+# median of the top's ordinary registers where that lies a padding step or more after them. On the
+# extraction of top-rooted's closure layout the partitions' registers averaged 4.00 ns and the top's units
+# 4.18 to 4.26 ns.
 set pins {}
 foreach pin $partition_pins { dict set pins [get_full_name $pin] [slow_arrival $pin] }
+set times {}
+dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+  if {[dict exists $register_offsets [get_full_name $pin]]} continue
+  lappend times [expr {[dict get $corners slow] * 1e9}]
+}
+set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
+set lift [expr {$median - [tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] - $insertion}]
+puts [format "eco: top registers' median %.3f ns, partitions %.3f ns" $median [expr {$median - $lift}]]
+if {$lift >= $::pad_step} {
+  dict for {name arrival} $pins {
+    pad_ahead [get_pins [driver_of [get_pins $name]]/A] $lift ${::pad_prefix}_lift
+  }
+  {*}$::pad_estimate
+  set pins {}
+  foreach pin $partition_pins { dict set pins [get_full_name $pin] [slow_arrival $pin] }
+}
 set target [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + $insertion}]
 set late 0.0
 dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
@@ -463,10 +485,12 @@ set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {vid_t* pix_tready ri
 set_input_delay {*}$outside -min -0.15 -add_delay [get_ports {scan_in* vid_t* pix_tready ring_rx_*}]
 
 # repair setup and hold
-# Hold is repaired to 0.08 ns, since the nets that these edits and the repair add are still estimates.
+# Hold is repaired to 0.08 ns, since the nets that these edits and the repair add are still estimates. Setup
+# keeps 0.2 ns: the clock nets that this round edits are rerouted, and the register file's path from
+# recenter_request to range_step, repaired to +0.077 ns here, came out at -0.089 ns at sign-off (top-rooted).
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 repair_timing -hold -hold_margin 0.08
 report_worst_slack -max
 report_worst_slack -min
