@@ -6,6 +6,8 @@ BANK_SIGNOFF ?= build/signoff/ppi_bank
 TOP_SIGNOFF ?= build/signoff/ppi_top
 OWN_BUILD ?= build/own
 OWN_THREADS ?= 4
+# scripts run side by side, each session with OWN_THREADS threads
+OWN_JOBS ?= 3
 own_views = BANK_DIR=$(BANK_SIGNOFF) TOP_DIR=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME)
 own_sta = sta -no_splash -threads $(OWN_THREADS) -exit
 
@@ -117,9 +119,10 @@ own-reset-x:
 # all of them, each to its verdict
 own-checks:
 	@mkdir -p $(OWN_BUILD)
+	@printf '%s\n' $(OWN_CHECKS) | xargs -P $(OWN_JOBS) -I CHECK sh -c \
+	  '$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK > $(OWN_BUILD)/CHECK.out 2>&1; echo "done CHECK"'
 	@failed=0; for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check 2>&1 | tee $(OWN_BUILD)/$$check.out; \
+	  echo "== $$check"; cat $(OWN_BUILD)/$$check.out; \
 	  grep -qE "^PASS $$check:" $(OWN_BUILD)/$$check.out || failed=$$((failed + 1)); \
 	done; \
 	echo "== summary"; for check in $(OWN_CHECKS); do grep -E "^(PASS|FAIL) $$check:" $(OWN_BUILD)/$$check.out | tail -1; done; \
