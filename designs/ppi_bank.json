@@ -68,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=standby",
-      "+test=cases +set=1",
-      "+test=cases +set=2",
+      "+test=cases",
       "+test=resets_alone",
       "+test=resets_together +seed=1",
-      "+test=reset_toggle_order",
-      "+test=macro_after_reset",
+      "+test=reset_toggle_order,macro_after_reset",
       "+test=recenter_midframe,fast_display",
       "+test=commit_in_setup",
       "+test=clear_after_queue,clear_held_words",
-      "+test=exhaust"
+      "+test=exhaust",
+      "+test=standby_wake,standby_resets",
+      "+test=video_reset_stalled,shift_macros"
     ]
   },
   "spec": "doc/interface.rst",

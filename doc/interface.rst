@@ -544,6 +544,12 @@ A readout read that has lost its macro port twice at the head of its FIFO
 blocks new misses, zero writes and write-backs on its macro, which gives the
 bound in the table.
 
+Readout responses come in the order of the reads, at most one a cycle, and
+never sooner than 6 cycles after ``rd_valid``. The next read reaches the head
+of the FIFO in the cycle after the one ahead of it is granted, so a response
+comes at most 3 cycles after the later of 6 cycles from its read and the
+cycle after the previous response.
+
 Words being read or cleared
 ---------------------------
 

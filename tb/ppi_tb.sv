@@ -190,6 +190,36 @@ module ppi_tb;
 
   ppi_tb_model model ();
 
+  // monitors on the pins of each partition
+`define PPI_TB_BANK_MONITOR(b) \
+  ppi_tb_bank_monitor #(.BANK(b)) bank_monitor``b ( \
+    .core_clk      (dut.u_bank``b.core_clk), \
+    .core_rst_n    (dut.u_bank``b.core_rst_n), \
+    .test_mode     (dut.u_bank``b.test_mode), \
+    .scan_en       (dut.u_bank``b.scan_en), \
+    .upd_valid     (dut.u_bank``b.upd_valid), \
+    .upd_word      (dut.u_bank``b.upd_word), \
+    .upd_nibble    (dut.u_bank``b.upd_nibble), \
+    .upd_value     (dut.u_bank``b.upd_value), \
+    .upd_credit    (dut.u_bank``b.upd_credit), \
+    .swp_valid     (dut.u_bank``b.swp_valid), \
+    .swp_op        (dut.u_bank``b.swp_op), \
+    .swp_word      (dut.u_bank``b.swp_word), \
+    .swp_arg       (dut.u_bank``b.swp_arg), \
+    .swp_credit    (dut.u_bank``b.swp_credit), \
+    .rd_valid      (dut.u_bank``b.rd_valid), \
+    .rd_word       (dut.u_bank``b.rd_word), \
+    .rd_credit     (dut.u_bank``b.rd_credit), \
+    .rd_resp_valid (dut.u_bank``b.rd_resp_valid), \
+    .rd_resp_data  (dut.u_bank``b.rd_resp_data), \
+    .bank_idle     (dut.u_bank``b.bank_idle) \
+  );
+
+  `PPI_TB_BANK_MONITOR(0)
+  `PPI_TB_BANK_MONITOR(1)
+  `PPI_TB_BANK_MONITOR(2)
+  `PPI_TB_BANK_MONITOR(3)
+
   int errors = 0;
   string test_name;
   int seed = 1;
@@ -215,7 +245,8 @@ module ppi_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + video.errors + ring.errors + pixels.errors + ppi_tb_probes::errors;
+    return errors + video.errors + ring.errors + pixels.errors + ppi_tb_probes::errors + bank_monitor0.errors +
+           bank_monitor1.errors + bank_monitor2.errors + bank_monitor3.errors;
   endfunction
 
   task automatic finish_run();
@@ -225,6 +256,10 @@ module ppi_tb;
       note($sformatf("%0d frame captures were cut by a reset", pixels.broken_captures));
     note($sformatf("longest pixel stream pause since the last count: %0d cycles inside a frame, %0d between frames",
                    pixels.longest_inside, pixels.longest_between));
+    note($sformatf("partition pins: %0d reads timed on idle partitions, %0d responses of settled words compared",
+                   bank_monitor0.reads_timed + bank_monitor1.reads_timed + bank_monitor2.reads_timed +
+                   bank_monitor3.reads_timed, bank_monitor0.reads_compared + bank_monitor1.reads_compared +
+                   bank_monitor2.reads_compared + bank_monitor3.reads_compared));
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2639,6 +2674,249 @@ module ppi_tb;
     foreach (names[i])
       run_one(names[i]);
     finish_run();
+  end
+
+endmodule
+
+// Partition pin monitor
+
+// Watches one partition at its own ports, so it runs the same on RTL and on a partition netlist. Cycles are
+// counted in edges of the partition's own clock, which the top stops while the partition has no work.
+module ppi_tb_bank_monitor
+  import ppi_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input logic                  core_clk,
+  input logic                  core_rst_n,
+  input logic                  test_mode,
+  input logic                  scan_en,
+  input logic                  upd_valid,
+  input logic [TAG_BITS-1:0]   upd_word,
+  input logic [3:0]            upd_nibble,
+  input logic [PIXEL_BITS-1:0] upd_value,
+  input logic                  upd_credit,
+  input logic                  swp_valid,
+  input logic [1:0]            swp_op,
+  input logic [TAG_BITS-1:0]   swp_word,
+  input logic [15:0]           swp_arg,
+  input logic                  swp_credit,
+  input logic                  rd_valid,
+  input logic [TAG_BITS-1:0]   rd_word,
+  input logic                  rd_credit,
+  input logic                  rd_resp_valid,
+  input logic [WORD_BITS-1:0]  rd_resp_data,
+  input logic                  bank_idle
+);
+
+  localparam int WORDS = 1 << TAG_BITS;
+  localparam int READ_LATENCY = 6;
+  localparam int READ_WAIT = 3;
+
+  typedef struct {
+    bit                    sweep;
+    logic [1:0]            op;
+    logic [TAG_BITS-1:0]   word;
+    logic [15:0]           argument;
+  } operation_t;
+
+  typedef struct {
+    longint               sent;
+    logic [TAG_BITS-1:0]  word;
+    bit                   settled;
+    longint               operations;
+    logic [WORD_BITS-1:0] data;
+  } read_t;
+
+  int errors = 0;
+  longint reads_timed = 0;
+  longint reads_compared = 0;
+
+  bit started = 1'b0;
+  bit in_reset = 1'b0;
+  longint cycle = 0;
+  longint last_idle = -1;
+  longint last_response = -1;
+  logic [63:0] idle_history = '0;
+  int update_credits;
+  int sweep_credits;
+  int read_credits;
+  operation_t updates [$];
+  operation_t sweeps [$];
+  read_t reads [$];
+
+  // the flat image in acceptance order, and when each word last took an operation
+  logic [WORD_BITS-1:0] image [WORDS];
+  bit known [WORDS];
+  longint merged [WORDS];
+  longint operations [WORDS];
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("error: %0.3f us: partition %0d pins: %s", $realtime / 1000.0, BANK, text);
+  endfunction
+
+  // Forget every word that may not have reached its macro, as a core reset loses dirty words
+  function automatic void forget_unsettled();
+    for (int w = 0; w < WORDS; w++)
+      if (merged[w] >= last_idle)
+        known[w] = 1'b0;
+  endfunction
+
+  function automatic void restart();
+    update_credits = UPDATE_CREDITS;
+    sweep_credits = PORT_CREDITS;
+    read_credits = PORT_CREDITS;
+    updates.delete();
+    sweeps.delete();
+    reads.delete();
+    last_response = -1;
+  endfunction
+
+  initial begin
+    for (int w = 0; w < WORDS; w++) begin
+      image[w] = '0;
+      known[w] = 1'b0;
+      merged[w] = -1;
+      operations[w] = 0;
+    end
+    restart();
+  end
+
+  function automatic void touch(logic [TAG_BITS-1:0] word);
+    merged[word] = cycle;
+    operations[word]++;
+  endfunction
+
+  // Apply one accepted operation to its words
+  function automatic void accept(operation_t operation);
+    logic [TAG_BITS-1:0] word;
+    logic [PIXEL_BITS-1:0] nibble;
+    word = operation.word;
+    if (!operation.sweep) begin
+      nibble = image[word][4 * operation.argument[7:4] +: 4];
+      if (operation.argument[3:0] > nibble)
+        image[word][4 * operation.argument[7:4] +: 4] = operation.argument[3:0];
+      touch(word);
+      return;
+    end
+    case (operation.op)
+      SWP_DECAY: begin
+        for (int n = 0; n < WORD_NIBBLES; n++) begin
+          nibble = image[word][4 * n +: 4];
+          image[word][4 * n +: 4] = nibble > operation.argument[3:0] ? nibble - operation.argument[3:0] : '0;
+        end
+        touch(word);
+      end
+      SWP_CLEAR_NIBBLES: begin
+        for (int n = 0; n < WORD_NIBBLES; n++)
+          if (operation.argument[n])
+            image[word][4 * n +: 4] = '0;
+        touch(word);
+      end
+      SWP_CLEAR_WORDS: begin
+        for (int m = 0; m < BANK_MACROS; m++)
+          if (operation.argument[m]) begin
+            word = {2'(m), operation.word[MACRO_ADDR_BITS-1:0]};
+            image[word] = '0;
+            known[word] = 1'b1;
+            touch(word);
+          end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Time and compare one response against the oldest read
+  function automatic void respond();
+    read_t read;
+    longint due;
+    longint window;
+    logic [63:0] mask;
+    if (reads.size() == 0) begin
+      fail("read response without a read");
+      return;
+    end
+    read = reads.pop_front();
+
+    // A read is answered 6 cycles after it when its macro port is free, in request order and one a cycle at most,
+    // and waits at most 3 cycles for the port once at the head of the FIFO.
+    due = read.sent + READ_LATENCY;
+    if (last_response >= 0 && last_response + 1 > due)
+      due = last_response + 1;
+    if (cycle < due || cycle > due + READ_WAIT)
+      fail($sformatf("read of %03h sent in cycle %0d answered in cycle %0d, expected %0d to %0d", read.word,
+                     read.sent, cycle, due, due + READ_WAIT));
+
+    // An idle partition has no fill, zero write or write-back, so the read takes the free port at once.
+    window = due - read.sent;
+    mask = (64'd1 << window) - 1;
+    if (cycle >= due && cycle - read.sent < 64 && ((idle_history >> (cycle - due + 1)) & mask) == mask) begin
+      reads_timed++;
+      if (cycle != due)
+        fail($sformatf("read of %03h on the idle partition answered after %0d cycles, expected %0d", read.word,
+                       cycle - read.sent, due - read.sent));
+    end
+    last_response = cycle;
+
+    // A word that no operation has touched since the partition was last idle shows the flat image.
+    if (read.settled && operations[read.word] == read.operations) begin
+      reads_compared++;
+      if (rd_resp_data !== read.data)
+        fail($sformatf("read of settled word %03h sent in cycle %0d shows %016h, expected %016h", read.word,
+                       read.sent, rd_resp_data, read.data));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (test_mode !== 1'b0 || scan_en !== 1'b0) begin
+      // Shift scrambles every register, so the monitor waits for the next core reset.
+      started = 1'b0;
+      for (int w = 0; w < WORDS; w++)
+        known[w] = 1'b0;
+    end else if (core_rst_n !== 1'b1) begin
+      if (!in_reset)
+        forget_unsettled();
+      in_reset = 1'b1;
+      restart();
+      started = 1'b1;
+    end else if (started) begin
+      in_reset = 1'b0;
+
+      // return credits and count sends
+      update_credits += int'(upd_credit) - int'(upd_valid);
+      sweep_credits += int'(swp_credit) - int'(swp_valid);
+      read_credits += int'(rd_credit) - int'(rd_valid);
+      if (update_credits < 0 || sweep_credits < 0 || read_credits < 0)
+        fail($sformatf("send without a credit: %0d update, %0d sweep and %0d read credits", update_credits,
+                       sweep_credits, read_credits));
+      if (update_credits > UPDATE_CREDITS || sweep_credits > PORT_CREDITS || read_credits > PORT_CREDITS)
+        fail($sformatf("credit with nothing to return: %0d update, %0d sweep and %0d read credits", update_credits,
+                       sweep_credits, read_credits));
+
+      // An operation is accepted in the cycle before its credit, and merges in the credit's own cycle.
+      if (upd_credit && updates.size() != 0)
+        accept(updates.pop_front());
+      if (swp_credit && sweeps.size() != 0)
+        accept(sweeps.pop_front());
+      if (upd_valid)
+        updates.push_back('{1'b0, 2'd0, upd_word, {8'd0, upd_nibble, upd_value}});
+      if (swp_valid)
+        sweeps.push_back('{1'b1, swp_op, swp_word, swp_arg});
+
+      // bank_idle high means that every operation merged before this cycle has reached its macro
+      idle_history = {idle_history[62:0], bank_idle === 1'b1};
+      if (bank_idle === 1'b1)
+        last_idle = cycle;
+
+      if (rd_resp_valid)
+        respond();
+      if (rd_valid)
+        reads.push_back('{cycle, rd_word, known[rd_word] && merged[rd_word] < last_idle, operations[rd_word],
+                          image[rd_word]});
+    end
   end
 
 endmodule
