@@ -523,7 +523,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # repair antennas with a margin
 # The router's own check passed a rerouted Metal4 net that sign-off's deck put at a ratio of 237 against 200
-# (top-rooted), so the routed round repairs every net with a 30% margin.
+# (top-rooted), so the routed round repairs every net with a 30% margin. One repair with that margin still
+# left two readout nets at 211 and 226, so up to two more rounds follow, each after a detailed route.
 rename check_antennas ::stock_check_antennas
 proc check_antennas {args} {
   ::stock_check_antennas {*}$args
@@ -531,7 +532,13 @@ proc check_antennas {args} {
 }
 rename repair_antennas ::stock_repair_antennas
 proc repair_antennas {args} {
-  ::stock_repair_antennas -ratio_margin 30 {*}$args
+  set repaired [::stock_repair_antennas -ratio_margin 30 -iterations 3 {*}$args]
+  for {set round 0} {$round < 2 && $repaired} {incr round} {
+    detailed_route -droute_end_iter 64 -verbose 1
+    if {![::stock_check_antennas]} break
+    set repaired [::stock_repair_antennas -ratio_margin 30 -iterations 3 {*}$args]
+  }
+  return 1
 }
 
 eco_finish $work_home $base $variant
