@@ -377,6 +377,17 @@ for {set round 0} {$round < 4} {incr round} {
   {*}$::pad_estimate
 }
 
+# delay every partition pin by the same lift, and return the pins' arrivals
+proc lift_partitions {partition_pins lift suffix} {
+  foreach pin $partition_pins {
+    pad_ahead [get_pins [driver_of $pin]/A] $lift ${::pad_prefix}_$suffix
+  }
+  {*}$::pad_estimate
+  set pins {}
+  foreach pin $partition_pins { dict set pins [get_full_name $pin] [slow_arrival $pin] }
+  return $pins
+}
+
 # lift the partitions to the top's registers
 # Delay only goes in, and the top's trees carry estimate errors both ways, so the partitions follow the
 # median of the top's ordinary registers where that lies a padding step or more after them. On the
@@ -393,12 +404,7 @@ set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
 set lift [expr {$median - [tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] - $insertion}]
 puts [format "eco: top registers' median %.3f ns, partitions %.3f ns" $median [expr {$median - $lift}]]
 if {$lift >= $::pad_step} {
-  dict for {name arrival} $pins {
-    pad_ahead [get_pins [driver_of [get_pins $name]]/A] $lift ${::pad_prefix}_lift
-  }
-  {*}$::pad_estimate
-  set pins {}
-  foreach pin $partition_pins { dict set pins [get_full_name $pin] [slow_arrival $pin] }
+  set pins [lift_partitions $partition_pins $lift lift]
 }
 set target [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + $insertion}]
 set late 0.0
@@ -410,6 +416,25 @@ dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
 puts [format "eco: partitions' mean register arrival %.3f ns, latest top register %.3f ns after its place" $target $late]
 unpad_registers core_clk $target $register_offsets
 bypass_padding core_clk $target $register_offsets
+
+# centre the target under the latest register
+# What the two steps above leave late cannot move, so the partitions and the padding of the top's early
+# registers aim 0.3 ns before the latest ordinary register where that is later than the target. On the
+# third rooted closure layout the spread was 0.609 ns, from a partition register at 4.039 ns to the sweep
+# control's setup_hold at 4.648 ns, which has no padding to lose.
+sta::worst_slack_cmd max
+set latest 0.0
+dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+  if {[dict exists $register_offsets [get_full_name $pin]]} continue
+  set latest [expr {max($latest, [dict get $corners slow] * 1e9)}]
+}
+set lift [expr {$latest - 0.3 - $target}]
+puts [format "eco: latest ordinary register %.3f ns, target %.3f ns" $latest $target]
+if {$lift >= $::pad_step} {
+  set pins [lift_partitions $partition_pins $lift centre]
+  set target [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + $insertion}]
+  puts [format "eco: partitions lifted %.3f ns, target %.3f ns" $lift $target]
+}
 pad_registers core_clk $target $register_offsets
 dict for {name offset} $ram_offsets {
   unpad_macro_pins [get_pins $name] $target $offset
