@@ -419,16 +419,18 @@ bypass_padding core_clk $target $register_offsets
 
 # centre the target under the latest register
 # What the two steps above leave late cannot move, so the partitions and the padding of the top's early
-# registers aim 0.3 ns before the latest ordinary register where that is later than the target. On the
+# registers aim 0.25 ns before the latest ordinary register where that is later than the target. On the
 # third rooted closure layout the spread was 0.609 ns, from a partition register at 4.039 ns to the sweep
-# control's setup_hold at 4.648 ns, which has no padding to lose.
+# control's setup_hold at 4.648 ns, which has no padding to lose. The aim sits 0.05 ns past the middle of
+# the 0.6 ns window, since the partition pins' padding came out about 0.1 ns faster on the sign-off
+# extraction than on this round's estimates.
 sta::worst_slack_cmd max
 set latest 0.0
 dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
   if {[dict exists $register_offsets [get_full_name $pin]]} continue
   set latest [expr {max($latest, [dict get $corners slow] * 1e9)}]
 }
-set lift [expr {$latest - 0.3 - $target}]
+set lift [expr {$latest - 0.25 - $target}]
 puts [format "eco: latest ordinary register %.3f ns, target %.3f ns" $latest $target]
 if {$lift >= $::pad_step} {
   set pins [lift_partitions $partition_pins $lift centre]
