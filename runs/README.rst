@@ -281,3 +281,19 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 markers, LVS clean
      - 12,676,848 um2 die, 541,061 um2 cells, IR 0.114%, idle ratio 12.7%, core_clk insertion 5.595 ns
+   * - ``bank-root-drivers``
+     - partition tree step run again on ``bank-gated``'s placement, three settings
+     - +0.01 to +0.23 (after the tree)
+     - \-
+     - \-
+     - \-
+     - \-
+     - registers brought to 2.197 ns instead of 2.950 ns (estimates)
+   * - ``bank-rooted``
+     - partition rebuilt from its placement with root drivers, sign-off (``SIGNOFF PASS``)
+     - +0.180 (sign-off)
+     - 0
+     - +0.089 / +0.054 (sign-off)
+     - 0
+     - 0 markers, LVS clean
+     - mean core_clk arrival 2.203 ns (was 2.994), 306,456 um2 cells, IR 0.006%

@@ -2410,6 +2410,10 @@ module ppi_tb;
         note($sformatf("shift for %0d scan_clk cycles", SHIFT_CYCLES));
         pixels.quiet = 1'b1;
         ring.quiet = 1'b1;
+
+        // Turn the design's assertions off for the shift. In a gate-level partition the scan chains drive
+        // its credit outputs, which the top's wake checks would count as protocol errors.
+        $assertoff;
         test_mode = 1'b1;
         scan_en = 1'b1;
         start_scan_clock();
@@ -2441,6 +2445,7 @@ module ppi_tb;
       end
     join
     core_reset_done();
+    $asserton;
     repeat (4)
       @(negedge ring_clk);
     wait_idle();

@@ -134,7 +134,7 @@ with a line `ci: N passed, M failed`.
 | `make signoff` | every level from a clean checkout to GDS with each level's routed ECO, the top's closure round and the partition's views, then `signoff run` at both levels and the project's own scripts |
 | `make ppi_top-picture VARIANT=closure STAGE=6_final CLOCK=1` | a layout picture by unit, with the clock nets' flight lines, in `build/pictures` |
 | `make handoff` | the hand-off views after `make signoff`, only from passing sign-off runs: GDS, netlists (and the top with the partition as a black box), SPEF and Liberty at three corners, LEF, both modes' SDC, and the skew schedule report at both corners, each Liberty view checked against its level's timing |
-| `BENCH_PROBED=1 tests/bench/run_bench.sh` | the top bench built to also watch the clock gates, the partitions' clock pins and the macros' chip enables from inside |
-| `tests/bench/wake_mutants.sh` | nine mutants of the gate enables against the bench; each must be caught |
+| `BENCH_PROBED=1 tests/bench/run_bench.sh` | the top bench built to also watch the clock gates, the partitions' clock pins and the macros' chip enables from inside, and to count the zero writes of each bank macro word in a clear |
+| `tests/bench/wake_mutants.sh` | ten mutants of the gate enables against the bench, one of them (a gate held open) in the probed build; each must be caught. `WAKE_ONLY` picks mutants by name |
 
 Link `build/` to a folder with room (for example under `/var/cache`) before a full run.
