@@ -15,9 +15,9 @@ gives what you receive, what your chip must provide at the block's pins, and
 what is still open.
 
 The sign-off command gives ``SIGNOFF PASS`` at both levels on the layouts
-handed over: the partition in run ``bank-gated`` and the top in run
-``top-gated``. The design is not signed off, because the project's own
-scripts still miss the targets listed under Known limits. Figures on this page
+handed over: the partition in run ``bank-rooted`` and the top in run
+``top-rooted``. The design is not signed off, because the project's own
+clock script still misses one scheduled group, listed under Known limits. Figures on this page
 come from those two runs and from the project's own scripts on their layouts.
 
 Hand-off views
@@ -91,7 +91,7 @@ Outline and pins
 Edges are named for the block placed R0. Every signal pin lies on the south,
 west or east edge, on Metal2 (south) or Metal3 (west, east). The positions
 are the pin centres in um from the block's lower left corner, along the edge,
-as ``ppi_top.lef`` gives them for the layout of ``top-gated``.
+as ``ppi_top.lef`` gives them for the layout of ``top-rooted``.
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +159,16 @@ other clocks.
 ============  =========  =====  ======================  ===========================
 clock         period     edge   insertion limit         latest sink, slow corner
 ============  =========  =====  ======================  ===========================
-``core_clk``  10.0 ns    south  5.1 ns                  5.595 ns (limit missed)
-``vid_clk``   20.0 ns    west   3.0 ns                  1.843 ns
-``pix_clk``   15.384 ns  east   3.0 ns                  0.850 ns
-``ring_clk``  100.0 ns   south  3.0 ns                  1.017 ns
+``core_clk``  10.0 ns    south  5.1 ns                  4.615 ns
+``vid_clk``   20.0 ns    west   3.0 ns                  1.747 ns
+``pix_clk``   15.384 ns  east   3.0 ns                  0.970 ns
+``ring_clk``  100.0 ns   south  3.0 ns                  0.968 ns
 ``scan_clk``  40.0 ns    south  rides each root's tree  shift mode only
 ============  =========  =====  ======================  ===========================
 
 The insertion figures come from the project's clock script on the layouts of
-``bank-gated`` and ``top-gated``. At the fast corner the latest core_clk
-sink is at 2.507 ns. The top's Liberty views carry the insertion of each clock
+``bank-rooted`` and ``top-rooted``. At the fast corner the latest core_clk
+sink is at 2.059 ns. The top's Liberty views carry the insertion of each clock
 as its minimum and maximum clock tree path, and their setup, hold and
 clock-to-output figures include it.
 
@@ -257,15 +257,15 @@ Scan
 The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. The
 chains are stitched by location and ordered by clock tree, with a lockup
 latch where a chain passes from one clock root to the next. The lengths below
-were traced on the netlists of ``bank-gated`` and ``top-gated`` by the
+were traced on the netlists of ``bank-rooted`` and ``top-rooted`` by the
 project's scan shift simulation, which shifts every chain cleanly.
 
 =============  ===============================  ===========  ==============
 index          chain                            flip-flops   lockup latches
 =============  ===============================  ===========  ==============
-0              top level                        962          3
-1, 2           top level                        962 each     0
-3              top level                        963          0
+0              top level                        980          3
+1, 2           top level                        980 each     0
+3              top level                        981          0
 4 + 2b         chain 0 of ``u_bank<b>``         1,033        0
 5 + 2b         chain 1 of ``u_bank<b>``         1,034        0
 =============  ===============================  ===========  ==============
@@ -277,8 +277,8 @@ mode both ``test_mode`` and ``scan_en`` are high, every root mux selects
 Note that only the functional and shift modes are constrained and signed off.
 Capture with ``test_mode`` high and ``scan_en`` low has no timing sign-off.
 
-Shifting writes the bank and spoke RAMs at random, because their launch
-registers are on the chains and the macro clocks run. Assert every reset
+Every macro's chip enable is held low in shift, so shifting writes no RAM,
+but the registers hold random values after a scan test. Assert every reset
 after a scan test, and the full clear that follows the core reset restores a
 blank image.
 
@@ -305,8 +305,8 @@ partition from its pins to its cells and macros.
 =========================  ===============  ===================
 level                      worst rail       run
 =========================  ===============  ===================
-``ppi_top``                0.114%           ``top-gated``
-``ppi_bank``               0.006%           ``bank-gated``
+``ppi_top``                0.103%           ``top-rooted``
+``ppi_bank``               0.006%           ``bank-rooted``
 =========================  ===============  ===================
 
 Both figures count from the level's own supply pins. Budget the drop of your
@@ -330,9 +330,9 @@ readout port below that. ``u_convert_gate`` closes 2^17 core cycles (1.31 ms)
 after the last spoke, drop, register write, clear or reset, and never while
 ``DECAY.interval`` is not 0. Budget your chip's standby state with that delay.
 With your display taking the window as the specification's display pattern
-describes, the block's standard cells draw 12.7% of their full-load power in
-standby (5.270 of 41.471 mW, each weighed over a frame; own scripts of
-``top-gated``), against the specification's 15%. The gates change no port's
+describes, the block's standard cells draw 12.9% of their full-load power in
+standby (5.221 of 40.549 mW, each weighed over a frame; own scripts of
+``top-rooted``), against the specification's 15%. The gates change no port's
 function:
 
 * Each partition's ``core_clk`` pin is fed through a gate of its own at the
@@ -382,7 +382,7 @@ The following are not covered by the sign-off or stand open:
 * Capture in scan mode is not constrained (section Scan).
 
 The pending list of the sign-off (``signoff/pending``) names what is still
-missed. Its current content is three rows:
+missed. Its current content is two rows:
 
 .. list-table::
    :header-rows: 1
@@ -391,18 +391,14 @@ missed. Its current content is three rows:
    * - row
      - open item
    * - ``clock_hierarchy``
-     - core_clk insertion is 5.595 ns through the hierarchy against 5.1 ns,
-       the registers spread 1.056 ns against 0.6 ns, and bank_ram and
-       walker_acc lie 0.353 and 0.678 ns from their offsets at the slow
-       corner.
-   * - ``combine_entries_offset``
-     - The combining-buffer entries lie up to 0.235 ns from their planned
-       0.0 ns offset through the hierarchy against 0.15 ns.
-   * - ``flat_timing_hold``
-     - Flat timing in shift mode misses hold by 0.038 ns on the tester's
-       input ``vid_tdata[4]``; the sign-off on the partitions' views passes
-       it. Give the tester's inputs 0.04 ns more hold margin in shift mode.
+     - The walker's accumulators (``walker_acc``, planned -0.3 ns) lie up to
+       0.256 ns from their offset at the slow corner against 0.15 ns. Every
+       other clock target is met at both corners.
+   * - ``release_partition_mutants``
+     - At a release only the partition's own bench counts, and it catches 24
+       of the partition's 30 drawn mutants against 26. This concerns the
+       verification record, not the views.
 
 ``skew_schedule.rst`` reports every scheduled group against its achieved
-arrival at the slow and the fast corner. Until the clock rows are closed, the
-views describe a block that meets its timing but not its skew schedule.
+arrival at the slow and the fast corner. Until the walker's row is closed, the
+views describe a block that meets its timing but not all of its skew schedule.

@@ -297,3 +297,27 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 markers, LVS clean
      - mean core_clk arrival 2.203 ns (was 2.994), 306,456 um2 cells, IR 0.006%
+   * - ``top-rooted``
+     - top rebuilt on the rooted partition views, five closure rounds on the extraction, sign-off (``SIGNOFF PASS``, recorded)
+     - +0.917 (sign-off)
+     - 0
+     - +0.077 / +0.049 (sign-off)
+     - 0
+     - 0 markers, LVS clean
+     - 12,676,848 um2 die, 545,242 um2 cells, IR 0.103%, core_clk insertion 4.615 ns, spread 0.512 ns
+   * - ``clean-signoff-rooted``
+     - ``make signoff`` from a clean clone at ``10cd683``
+     - +0.180 partition, +0.917 top
+     - 0
+     - +0.054; +0.049 (sign-off, worst of each)
+     - 0
+     - 0 markers, LVS clean
+     - partition ``SIGNOFF PASS``; top 30 checks passed, record check failed against a stale record; own scripts 7 of 8 (walker_acc)
+   * - ``release-1.0``
+     - ``signoff run --release`` at both levels on the same layouts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - partition failed its mutant bar (80% by its own bench, 85% needed); release not built

@@ -13,18 +13,18 @@ ppi_bank,bench_standby_blank_start_ns,1.50937e+06
 ppi_bank,bench_standby_end_ns,2.85332e+06
 ppi_bank,bench_standby_ns,165409
 ppi_bank,bench_standby_start_ns,1.50937e+06
-ppi_bank,cell_area_um2,311130
+ppi_bank,cell_area_um2,306456
 ppi_bank,core_area_um2,2.58572e+06
 ppi_bank,die_area_um2,2.61329e+06
 ppi_bank,excepted_endpoints,0
 ppi_bank,exceptions,4
-ppi_bank,hold_slack_ns,0.007893
+ppi_bank,hold_slack_ns,0.053546
 ppi_bank,period_ns,10
-ppi_bank,power_mw,0.480555
-ppi_bank,setup_slack_ns,0.081057
+ppi_bank,power_mw,0.442669
+ppi_bank,setup_slack_ns,0.179807
 ppi_bank,synth_cells,16314
 ppi_bank,timed_endpoints,8918
-ppi_bank,wire_length_um,1.39419e+06
+ppi_bank,wire_length_um,1.38985e+06
 ppi_top,bench_load_active_end_ns,413537
 ppi_top,bench_load_active_start_ns,330833
 ppi_top,bench_load_blank_end_ns,124072
@@ -39,16 +39,16 @@ ppi_top,bench_standby_blank_start_ns,1.50937e+06
 ppi_top,bench_standby_end_ns,2.85332e+06
 ppi_top,bench_standby_ns,165409
 ppi_top,bench_standby_start_ns,1.50937e+06
-ppi_top,cell_area_um2,541061
+ppi_top,cell_area_um2,545242
 ppi_top,core_area_um2,1.22866e+07
 ppi_top,die_area_um2,1.26768e+07
 ppi_top,excepted_endpoints,1090
 ppi_top,exceptions,22
-ppi_top,hold_slack_ns,0.010419
+ppi_top,hold_slack_ns,0.049481
 ppi_top,max_delays_ns,185.384
 ppi_top,period_ns,10
-ppi_top,power_mw,10.7608
-ppi_top,setup_slack_ns,0.082746
+ppi_top,power_mw,10.6165
+ppi_top,setup_slack_ns,0.917066
 ppi_top,synth_cells,24857
 ppi_top,timed_endpoints,17800
-ppi_top,wire_length_um,2.05227e+06
+ppi_top,wire_length_um,2.01956e+06
