@@ -25,6 +25,148 @@ join_held_pins
 estimate_parasitics -placement
 drive_roots
 
+# give early register groups a tree of their own
+# The tree builder hangs a group with a negative offset on the same leaves as its gate's other registers,
+# and padding only delays, so the group stays as late as its neighbours (walker_acc 0.256 ns off its
+# -0.3 ns in run top-rooted). Its registers move to a tree of their own under the gate's root driver, with
+# leaves of at most eight registers and branches of at most eight leaves, placed among them by the step
+# below, and padding then brings them to the offset. Tree buffers left without loads are removed.
+proc split_groups {places limit} {
+  if {[llength $places] <= $limit} { return [list $places] }
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $places]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 $half-1] $limit] [split_groups [lrange $sorted $half end] $limit]
+}
+
+proc group_centre {places} {
+  list [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}] \
+    [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 2}]] / [llength $places]}]
+}
+
+proc real_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc prune_branch {net} {
+  set removed 0
+  while {$net ne "NULL" && ![llength [real_loads $net]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || \
+        [string match clock_root_* [$driver getName]] || [string match clock_trunk_* [$driver getName]]} break
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+    }
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+  return $removed
+}
+
+proc own_subtree {group pins} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set by_root {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set root [clock_driver_above [branch_root $iterm]]
+    dict lappend by_root $root $pin
+  }
+  dict for {root members} $by_root {
+    if {$root eq ""} {
+      puts "clock: $group, [llength $members] registers without a root driver keep their leaves"
+      continue
+    }
+    set root_net [[[$block findInst $root] findITerm X] getNet]
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal] && [string match clkload* [[$iterm getInst] getName]]} { odb::dbInst_destroy [$iterm getInst] }
+    }
+    if {[llength [real_loads $root_net]] >= 8} {
+      puts "clock: $group, root $root already drives eight loads, so its registers keep their leaves"
+      continue
+    }
+
+    # move the registers to a net of their own
+    set places {}
+    set old_nets {}
+    set net [odb::dbNet_create $block clock_group_${group}_$::skew_inserted]
+    $net setSigType CLOCK
+    foreach pin $members {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set old_nets [[$iterm getNet] getName] 1
+      $iterm disconnect
+      $iterm connect $net
+      lassign [$iterm getAvgXY] found x y
+      lappend places [list $pin [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    }
+    lassign [group_centre $places] x y
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_group_$::skew_inserted]
+    incr ::skew_inserted
+    [$driver findITerm A] connect $root_net
+    [$driver findITerm X] connect $net
+    $driver setLocation [expr {int($x * $units)}] [expr {int($y * $units)}]
+    $driver setPlacementStatus PLACED
+
+    # leaves, then branches, until the driver has eight loads or fewer
+    set level 0
+    while {[llength $places] > 8} {
+      set next {}
+      foreach chunk [split_groups $places 8] {
+        lassign [group_centre $chunk] x y
+        set loads [lmap place $chunk {lindex $place 0}]
+        insert_ahead sg13g2_buf_8 [$net getName] $loads clock_group_$::skew_inserted [list $x $y]
+        [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+        lappend next [list [get_pins [driver_of [lindex $loads 0]]/A] $x $y]
+      }
+      set places $next
+      incr level
+    }
+
+    set removed 0
+    foreach name [dict keys $old_nets] {
+      set old [$block findNet $name]
+      if {$old ne "NULL"} { incr removed [prune_branch $old] }
+    }
+    puts "clock: $group, [llength $members] registers moved under $root in $level levels, $removed emptied tree buffers removed"
+  }
+}
+
+# root driver that a gate or root mux feeds, or "" where there is none
+proc clock_driver_above {root} {
+  if {$root eq "" || $root eq "port"} { return "" }
+  set cell [[ord::get_db_block] findInst $root]
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [string match clock_root_* [[$load getInst] getName]]} { return [[$load getInst] getName] }
+    }
+  }
+  return ""
+}
+
+source constraints/skew_schedule.tcl
+dict for {group entry} $skew_schedule {
+  if {[dict get $entry level] ne $::env(DESIGN_NAME) || [dict get $entry offset_ns] >= 0} continue
+  set registers [lmap pin [get_pins -quiet [dict get $entry sinks]] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set pin
+  }]
+  if {[llength $registers]} { own_subtree $group $registers }
+}
+estimate_parasitics -placement
+
 # run a trunk from each partition's gate to its pin
 # Each partition pin hangs on its own gate at the core root, at the foot of the spine, and faces the spine
 # 1.0 mm or 2.6 mm above the root. A chain of buf_16 on the spine's centre line carries each gate's clock to
