@@ -111,7 +111,7 @@
       "+test=recenter_midframe,fast_display",
       "+test=commit_in_setup",
       "+test=clear_after_queue,clear_held_words",
-      "+test=exhaust",
+      "+test=exhaust,frames_beside_fills,decay_beside_stream",
       "+test=standby_wake,standby_resets",
       "+test=video_reset_stalled,shift_macros"
     ]

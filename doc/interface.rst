@@ -587,7 +587,8 @@ cycles. The timer runs only while the interval is not 0, starts at the commit
 that sets a new interval, and restarts at each expiry. A sweep sends
 SWP_DECAY with the DECAY.step that is committed when the sweep starts, for
 each of the 4,096 words of every partition. Each pixel p becomes
-max(0, p - step).
+max(0, p - step). Every partition is swept in tag order, from tag 0 to tag
+4,095, so a sweep begins with address 0 of macro 0.
 
 Clears
 ------

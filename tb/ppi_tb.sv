@@ -616,14 +616,15 @@ module ppi_tb;
     join
   endtask
 
-  // Compare a frame read across a load: rows before a given row lie in the load's range, the rest are exact
-  function automatic int compare_after(int buffer, int exact_row, string label);
+  // Compare a frame read across a load: rows before a given row lie in the load's range, the rest are exact.
+  // A frame captured only in part is compared up to the given number of rows.
+  function automatic int compare_after(int buffer, int exact_row, string label, int rows = 512);
     int mismatches;
     logic [3:0] seen;
     logic [3:0] low;
     logic [3:0] high;
     mismatches = 0;
-    for (int row = 0; row < 512; row++)
+    for (int row = 0; row < rows; row++)
       for (int column = 0; column < 512; column++) begin
         seen = pixels.frame[buffer][row][column];
         high = model.screen_pixel(row, column);
@@ -637,6 +638,8 @@ module ppi_tb;
       end
     if (mismatches != 0)
       fail($sformatf("%s: %0d pixels differ", label, mismatches));
+    else if (rows < 512)
+      note($sformatf("%s: rows 0 to %0d ok", label, rows - 1));
     else
       note($sformatf("%s: frame ok, exact from row %0d", label, exact_row));
     return mismatches;
@@ -2568,12 +2571,144 @@ module ppi_tb;
     check_counts(4, 0);
   endtask
 
+  // run: frames streaming beside near-range spokes
+
+  // The diagonal fan of exhaust, drawn while the readout streams at a beat a core cycle. Fills of words drawn by
+  // the earlier spokes then meet readout reads on every macro port.
+  task automatic run_frames_beside_fills();
+    localparam int SPOKES = 8;
+    int target;
+    int exact_row;
+    target = pixels.captures + 1;
+    pixels.armed = 1;
+    start_up();
+
+    // draw the fan while the first frame after the clear is read
+    write_register(REG_RANGE_STEP, 32'h0000_FFFF);
+    write_register(REG_OFFSET, {16'(255 * 16 + 8), 16'(-255 * 16 - 8)});
+    write_register(REG_GAP, 32'd0);
+    commit();
+    model.save();
+    note($sformatf("%0d diagonal spokes from beat %0d of the frame", SPOKES, pixels.beat));
+    for (int i = 0; i < SPOKES; i++) begin
+      noise(0, 80 + i);
+      echo(0, SPOKE_SAMPLES - 1, 32, 224);
+      send_spoke(8192 - 112 + 32 * i, 0, 2);
+    end
+    wait_idle();
+    exact_row = pixels.beat / 128 + 2;
+    check_counts(SPOKES, 0);
+
+    // Beats read beside the fills show each pixel between its value before and after the spokes. Only the rows up
+    // to the end of the spokes are compared, and the rest of the frame runs out uncaptured.
+    if (!pixels.capturing || pixels.captures != target - 1) begin
+      fail("the frame read beside the fills ended before the spokes");
+      return;
+    end
+    wait_row(exact_row);
+    void'(compare_after(pixels.buffer, exact_row, "rows read beside the fills", exact_row));
+    pixels.drop_capture();
+  endtask
+
+  // run: a decay sweep beside a stream of updates to one word
+
+  // Light one pixel with a spoke whose first sample alone passes the threshold
+  task automatic draw_pixel(int column, int row, int level);
+    write_register(REG_OFFSET, {16'((row - 256) * 16 + 8), 16'((column - 256) * 16 + 8)});
+    commit();
+    noise(0, column + row);
+    samples[0] = 8'(level);
+    send_spoke(0, 0, 2);
+  endtask
+
+  // A word that waits for the write-back slot lets no other word take it more than twice. Pixel (0, 0) lies in
+  // the word at tag 0 of partition 0, which a decay sweep reaches first. It is drawn and then pushed out of the
+  // combining buffer by nine other words, and a one-pixel spoke streams updates beside the sweep. A frame
+  // started on demand reads row 0 a few microseconds after the sweep, long after the decayed word is due at its
+  // macro, while the stream still runs.
+  task automatic run_decay_beside_stream();
+    localparam realtime WRITE_BACK_DUE = 1000.0;
+    realtime sweep_from;
+    realtime sweep_to;
+    realtime stream_start;
+    realtime enable_from;
+    int mismatches;
+    start_up();
+    write_register(REG_CONTROL, 32'd1);
+
+    // draw pixel (0, 0), nine words of row 400 and the stream's word, all in partition 0
+    note("pixel (0, 0), nine pixels of row 400 and pixel (200, 300) drawn in turn at range step 0");
+    write_register(REG_RANGE_STEP, 32'd0);
+    draw_pixel(0, 0, 144);
+
+    // The interval starts at the commit, which the bench knows only to within the ring access that carries it.
+    write_register(REG_DECAY, 32'h0001_0001);
+    sweep_from = $realtime + 65536 * core_period;
+    commit();
+    sweep_to = $realtime + 65536 * core_period;
+    note($sformatf("decay sweep due from %0.3f to %0.3f us", sweep_from / 1000.0, sweep_to / 1000.0));
+    for (int i = 0; i < 9; i++)
+      draw_pixel(40 + 32 * i, 400, 64);
+    draw_pixel(200, 300, 96);
+    wait_idle();
+    check_counts(11, 0);
+
+    // stream on (200, 300) from about 2 us before the sweep, and start a frame 2 us after it
+    stream_start = (sweep_from + sweep_to) / 2.0 - 2000.0 - (HEADER_BEATS + SPOKE_SAMPLES) * vid_period;
+    if (stream_start < $realtime) begin
+      fail("the pixels took too long to leave time for the stream before the decay sweep");
+      return;
+    end
+    noise(0, 6);
+    echo(0, SPOKE_SAMPLES - 1, 48);
+    fork
+      begin
+        #(stream_start - $realtime);
+        send_spoke(0, 0, 2);
+      end
+      begin
+        #(sweep_to + 2000.0 - $realtime);
+        pixels.armed = 1;
+        enable_from = $realtime;
+        write_register(REG_CONTROL, 32'd3);
+        while (!pixels.capturing)
+          @(posedge pix_clk);
+        write_register(REG_CONTROL, 32'd1);
+      end
+    join
+    if (enable_from < sweep_to + WRITE_BACK_DUE)
+      fail("the frame was started too near the decay sweep to judge row 0");
+    model.decay(1);
+
+    // Compare the first two rows, then leave the frame to run out uncaptured.
+    wait_row(2);
+    mismatches = 0;
+    for (int row = 0; row < 2; row++)
+      for (int column = 0; column < 512; column++)
+        if (pixels.frame[pixels.buffer][row][column] !== model.screen_pixel(row, column)) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("row read beside the stream: screen pixel (%0d, %0d) is %0d, expected %0d", column, row,
+                           pixels.frame[pixels.buffer][row][column], model.screen_pixel(row, column)));
+        end
+    if (mismatches == 0)
+      note("rows 0 and 1 read beside the stream show the decay sweep");
+    pixels.drop_capture();
+
+    // stop the timer before its second expiry
+    write_register(REG_DECAY, 32'd0);
+    commit();
+    wait_idle();
+    check_counts(12, 0);
+  endtask
+
   // run selection
 
   // Frames dominate these runs, so pix_clk runs at the readout's full core-side rate of a beat a core cycle.
   function automatic bit fast_pixels(string name);
     return name == "cases" || name == "resets_together" || name == "commit_in_setup" || name == "clear_after_queue" ||
-           name == "video_reset_stalled" || name == "clear_held_words";
+           name == "video_reset_stalled" || name == "clear_held_words" || name == "frames_beside_fills" ||
+           name == "decay_beside_stream";
   endfunction
 
   function automatic realtime pixel_period(string name);
@@ -2609,6 +2744,8 @@ module ppi_tb;
       "shift_macros": run_shift_macros();
       "fast_display": run_fast_display();
       "clear_held_words": run_clear_held_words();
+      "frames_beside_fills": run_frames_beside_fills();
+      "decay_beside_stream": run_decay_beside_stream();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -107,6 +107,12 @@ module ppi_tb_pixels
     return line_clocks > 0 && panel_line < active_lines && panel_clock >= ready_clocks;
   endfunction
 
+  // Give up the capture in progress without counting it, for a run that needs only its first rows
+  function automatic void drop_capture();
+    capturing = 1'b0;
+    armed = 0;
+  endfunction
+
   // Drop a capture that a reset cut short
   function automatic void break_capture();
     if (capturing)

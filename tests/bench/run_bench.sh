@@ -47,7 +47,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 if [ $# -eq 0 ]; then
   set -- "test=workload" "test=standby" "test=cases" "test=resets_alone" "test=resets_together +seed=1" \
     "test=reset_toggle_order,macro_after_reset" "test=recenter_midframe,fast_display" "test=commit_in_setup" \
-    "test=clear_after_queue,clear_held_words" "test=exhaust" "test=standby_wake,standby_resets" "test=video_reset_stalled,shift_macros"
+    "test=clear_after_queue,clear_held_words" "test=exhaust,frames_beside_fills,decay_beside_stream" \
+    "test=standby_wake,standby_resets" "test=video_reset_stalled,shift_macros"
 fi
 failed=0
 for run in "$@"; do
