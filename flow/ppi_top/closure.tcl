@@ -437,11 +437,32 @@ if {$lift >= $::pad_step} {
   set target [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + $insertion}]
   puts [format "eco: partitions lifted %.3f ns, target %.3f ns" $lift $target]
 }
-pad_registers core_clk $target $register_offsets
+
+# count the group offsets from the hierarchy's mean
+# The schedule counts each offset from the mean of the ordinary core_clk registers of the whole hierarchy, not
+# from the target. On the sign-off extraction of the walker subtree's layout (run top-subtree), the 1,267
+# ordinary registers of each partition sat 2.063 ns behind its pin, 0.147 ns short of PARTITION_INSERTION_NS,
+# and the top's 3,454 ordinary registers averaged 0.23 ns after them, so groups aimed at the target came out
+# 0.175 ns (walker_acc) and 0.2 ns (spoke_ram_read) late. The groups now aim at the mean that the partition
+# pins and the top's registers give, less 0.05 ns for the swaps, which came out slower than estimated.
+set ordinary_insertion 2.063
+set partition_registers [expr {1267 * [llength $partition_pins]}]
+set total [expr {$partition_registers * ([tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + $ordinary_insertion)}]
+set count $partition_registers
+dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+  if {[dict exists $register_offsets [get_full_name $pin]]} continue
+  set total [expr {$total + max($target, [dict get $corners slow] * 1e9)}]
+  incr count
+}
+set shift [expr {$total / $count - $target - 0.05}]
+puts [format "eco: hierarchy mean %.3f ns, group offsets shifted %.3f ns from the target" [expr {$total / $count}] $shift]
+set group_offsets [dict map {name offset} $register_offsets {expr {$offset + $shift}}]
+unpad_registers core_clk $target $group_offsets
+pad_registers core_clk $target $group_offsets
 dict for {name offset} $ram_offsets {
-  unpad_macro_pins [get_pins $name] $target $offset
+  unpad_macro_pins [get_pins $name] $target [expr {$offset + $shift}]
   sta::worst_slack_cmd max
-  pad_macro_pins [get_pins $name] $target $offset
+  pad_macro_pins [get_pins $name] $target [expr {$offset + $shift}]
 }
 {*}$::pad_estimate
 
