@@ -201,8 +201,8 @@ proc pad_cells {delay} {
 # lateness of the tree cells
 # Returns the least lateness of the registers below each tree cell (only padding cells of the given masters,
 # where any are given), each register's path of those cells from the top, and the count of registers late
-# by a padding step or more.
-proc late_paths {clock target offsets masters} {
+# by a padding step or more. Where a dict of register names is given, only their paths are returned.
+proc late_paths {clock target offsets masters {only {}}} {
   set lateness {}
   set paths {}
   set late 0
@@ -222,7 +222,7 @@ proc late_paths {clock target offsets masters} {
       }
       set path [linsert $path 0 $cell_name]
     }
-    lappend paths $path
+    if {![dict size $only] || [dict exists $only $name]} { lappend paths $path }
   }
   list $lateness $paths $late
 }
@@ -247,7 +247,7 @@ proc highest_on_paths {paths found} {
 # partition clock pin hangs below it. The highest such cell on each register's path becomes a faster cell,
 # the largest swap that saves no more than that lateness, and the rounds repeat until no swap is left.
 # pad_registers then brings back any register that a swap left early.
-proc unpad_registers {clock target offsets} {
+proc unpad_registers {clock target offsets {allowance 0.02} {only {}}} {
   set block [ord::get_db_block]
   # savings at the slow corner of each swap, counted short against the padding tables above
   set swaps {
@@ -258,15 +258,15 @@ proc unpad_registers {clock target offsets} {
   for {set round 0} {$round < 8} {incr round} {
     set mixed [macro_tree_cells]
 
-    lassign [late_paths $clock $target $offsets [dict keys $swaps]] lateness paths late
+    lassign [late_paths $clock $target $offsets [dict keys $swaps] $only] lateness paths late
 
     # the largest swap of each cell that saves no more than its lateness allows
     set best {}
     dict for {cell_name over} $lateness {
-      if {[dict exists $mixed $cell_name]} continue
+      if {[dict exists $mixed $cell_name] || ($allowance > 0.02 && $over < $::pad_step)} continue
       set best_saving 0.0
       foreach {faster saving} [dict get $swaps [[[$block findInst $cell_name] getMaster] getName]] {
-        if {$saving <= $over + 0.02 && $saving > $best_saving} {
+        if {$saving <= $over + $allowance && $saving > $best_saving} {
           dict set best $cell_name $faster
           set best_saving $saving
         }
@@ -419,18 +419,19 @@ bypass_padding core_clk $target $register_offsets
 
 # centre the target under the latest register
 # What the two steps above leave late cannot move, so the partitions and the padding of the top's early
-# registers aim 0.25 ns before the latest ordinary register where that is later than the target. On the
-# third rooted closure layout the spread was 0.609 ns, from a partition register at 4.039 ns to the sweep
-# control's setup_hold at 4.648 ns, which has no padding to lose. The aim sits 0.05 ns past the middle of
-# the 0.6 ns window, since the partition pins' padding came out about 0.1 ns faster on the sign-off
-# extraction than on this round's estimates.
+# registers aim 0.12 ns before the latest ordinary register where that is later than the target. On the
+# walker subtree's layout (top-subtree), with the aim at 0.25 ns, the spread was 0.602 ns, from partition 0's
+# port registers at 4.061 ns to the readout fetch unit at 4.664 ns, which has no padding to lose. The target
+# counts the partitions at pin plus 2.21 ns, 0.147 ns above their ordinary registers' mean, their own spread
+# reaches 0.13 ns below that mean, and the latest register came out 0.06 ns later than this round's estimate,
+# so the aim leaves about 0.1 ns of the 0.6 ns window.
 sta::worst_slack_cmd max
 set latest 0.0
 dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
   if {[dict exists $register_offsets [get_full_name $pin]]} continue
   set latest [expr {max($latest, [dict get $corners slow] * 1e9)}]
 }
-set lift [expr {$latest - 0.25 - $target}]
+set lift [expr {$latest - 0.12 - $target}]
 puts [format "eco: latest ordinary register %.3f ns, target %.3f ns" $latest $target]
 if {$lift >= $::pad_step} {
   set pins [lift_partitions $partition_pins $lift centre]
@@ -457,7 +458,12 @@ dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
 set shift [expr {$total / $count - $target - 0.05}]
 puts [format "eco: hierarchy mean %.3f ns, group offsets shifted %.3f ns from the target" [expr {$total / $count}] $shift]
 set group_offsets [dict map {name offset} $register_offsets {expr {$offset + $shift}}]
-unpad_registers core_clk $target $group_offsets
+
+# take padding out ahead of late groups
+# A group's padding is mostly dlygate4sd3_1 cells, whose smallest swap saves 0.26 ns, so a group late by less
+# (walker_acc by 0.14 ns on this round's estimates of top-subtree) kept all of it. Ahead of the groups a swap
+# may save up to 0.15 ns more than the lateness, and padding brings the registers back to their offset.
+unpad_registers core_clk $target $group_offsets 0.15 $group_offsets
 pad_registers core_clk $target $group_offsets
 dict for {name offset} $ram_offsets {
   unpad_macro_pins [get_pins $name] $target [expr {$offset + $shift}]
