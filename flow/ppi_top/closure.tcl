@@ -563,6 +563,30 @@ foreach inst [$block getInsts] {
 estimate_cells slow_edge_*
 puts "eco: $slow_edges slow edges buffered"
 
+# buffer spoke RAM inputs near their slew limit
+# The RAM's Liberty holds its inputs to 0.6 ns. A_DIN[18] of u_spoke_ram0 came out at 0.5958 ns at the slow
+# corner on the extraction of one closure layout (top-subtree), over the sign-off's 0.5952 ns, though this
+# round measured it under. Every spoke RAM input over 0.5 ns at the slow corner gets a buf_4 beside its pin.
+set ram_inputs 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set vertex [lindex [$pin vertices] 0]
+    set slew 0.0
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $slow_scene] max 0 6])}]
+    }
+    if {$slew <= 0.5} continue
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+      -buffer_name ram_input_$ram_inputs -net_name ram_input_$ram_inputs -location [pin_place $pin]
+    incr ram_inputs
+  }
+}
+estimate_cells ram_input_*
+puts "eco: $ram_inputs spoke RAM inputs buffered"
+
 # repair setup and hold
 # Hold is repaired to 0.08 ns, since the nets that these edits and the repair add are still estimates. Setup
 # keeps 0.2 ns: the clock nets that this round edits are rerouted, and the register file's path from
