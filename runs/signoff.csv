@@ -39,16 +39,16 @@ ppi_top,bench_standby_blank_start_ns,1.50937e+06
 ppi_top,bench_standby_end_ns,2.85332e+06
 ppi_top,bench_standby_ns,165409
 ppi_top,bench_standby_start_ns,1.50937e+06
-ppi_top,cell_area_um2,545242
+ppi_top,cell_area_um2,544307
 ppi_top,core_area_um2,1.22866e+07
 ppi_top,die_area_um2,1.26768e+07
 ppi_top,excepted_endpoints,1090
 ppi_top,exceptions,22
-ppi_top,hold_slack_ns,0.049481
+ppi_top,hold_slack_ns,0.050018
 ppi_top,max_delays_ns,185.384
 ppi_top,period_ns,10
-ppi_top,power_mw,10.6165
-ppi_top,setup_slack_ns,0.917066
+ppi_top,power_mw,10.515
+ppi_top,setup_slack_ns,0.533207
 ppi_top,synth_cells,24857
 ppi_top,timed_endpoints,17800
-ppi_top,wire_length_um,2.01956e+06
+ppi_top,wire_length_um,2.0098e+06
