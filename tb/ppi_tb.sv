@@ -2626,12 +2626,16 @@ module ppi_tb;
   // combining buffer by nine other words, and a one-pixel spoke streams updates beside the sweep. A frame
   // started on demand reads row 0 a few microseconds after the sweep, long after the decayed word is due at its
   // macro, while the stream still runs.
+  // Module-level, since Verilator's -O1 build fails on a task's local written inside a fork
+  realtime decay_stream_wait;
+  realtime decay_frame_wait;
+  realtime decay_frame_from;
+
   task automatic run_decay_beside_stream();
     localparam realtime WRITE_BACK_DUE = 1000.0;
     realtime sweep_from;
     realtime sweep_to;
     realtime stream_start;
-    realtime enable_from;
     int mismatches;
     start_up();
     write_register(REG_CONTROL, 32'd1);
@@ -2661,22 +2665,24 @@ module ppi_tb;
     end
     noise(0, 6);
     echo(0, SPOKE_SAMPLES - 1, 48);
+    decay_stream_wait = stream_start - $realtime;
+    decay_frame_wait = sweep_to + 2000.0 - $realtime;
     fork
       begin
-        #(stream_start - $realtime);
+        #(decay_stream_wait);
         send_spoke(0, 0, 2);
       end
       begin
-        #(sweep_to + 2000.0 - $realtime);
+        #(decay_frame_wait);
         pixels.armed = 1;
-        enable_from = $realtime;
+        decay_frame_from = $realtime;
         write_register(REG_CONTROL, 32'd3);
         while (!pixels.capturing)
           @(posedge pix_clk);
         write_register(REG_CONTROL, 32'd1);
       end
     join
-    if (enable_from < sweep_to + WRITE_BACK_DUE)
+    if (decay_frame_from < sweep_to + WRITE_BACK_DUE)
       fail("the frame was started too near the decay sweep to judge row 0");
     model.decay(1);
 
