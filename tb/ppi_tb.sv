@@ -2626,10 +2626,26 @@ module ppi_tb;
   // combining buffer by nine other words, and a one-pixel spoke streams updates beside the sweep. A frame
   // started on demand reads row 0 a few microseconds after the sweep, long after the decayed word is due at its
   // macro, while the stream still runs.
-  // Module-level, since Verilator's -O1 build fails on a task's local written inside a fork
+  // The branches of the decay run's fork are module-level tasks with module-level values, since Verilator's
+  // -O1 netlist build with tracing stops with an internal error on them inside the run's task.
   realtime decay_stream_wait;
   realtime decay_frame_wait;
   realtime decay_frame_from;
+
+  task decay_stream_branch();
+    #(decay_stream_wait);
+    send_spoke(0, 0, 2);
+  endtask
+
+  task decay_frame_branch();
+    #(decay_frame_wait);
+    pixels.armed = 1;
+    decay_frame_from = $realtime;
+    write_register(REG_CONTROL, 32'd3);
+    while (!pixels.capturing)
+      @(posedge pix_clk);
+    write_register(REG_CONTROL, 32'd1);
+  endtask
 
   task automatic run_decay_beside_stream();
     localparam realtime WRITE_BACK_DUE = 1000.0;
@@ -2668,19 +2684,8 @@ module ppi_tb;
     decay_stream_wait = stream_start - $realtime;
     decay_frame_wait = sweep_to + 2000.0 - $realtime;
     fork
-      begin
-        #(decay_stream_wait);
-        send_spoke(0, 0, 2);
-      end
-      begin
-        #(decay_frame_wait);
-        pixels.armed = 1;
-        decay_frame_from = $realtime;
-        write_register(REG_CONTROL, 32'd3);
-        while (!pixels.capturing)
-          @(posedge pix_clk);
-        write_register(REG_CONTROL, 32'd1);
-      end
+      decay_stream_branch();
+      decay_frame_branch();
     join
     if (decay_frame_from < sweep_to + WRITE_BACK_DUE)
       fail("the frame was started too near the decay sweep to judge row 0");
