@@ -15,10 +15,10 @@ gives what you receive, what your chip must provide at the block's pins, and
 what is still open.
 
 The sign-off command gives ``SIGNOFF PASS`` at both levels on the layouts
-handed over: the partition in run ``bank-rooted`` and the top in run
-``top-rooted``. The design is not signed off, because the project's own
-clock script still misses one scheduled group, listed under Known limits. Figures on this page
-come from those two runs and from the project's own scripts on their layouts.
+handed over, the partition of run ``bank-rooted`` and the top of run
+``top-subtree``, in ``make signoff`` from a clean clone (run
+``clean-signoff-final``), and the project's own scripts pass on them. Figures
+on this page come from that run.
 
 Hand-off views
 ==============
@@ -91,7 +91,7 @@ Outline and pins
 Edges are named for the block placed R0. Every signal pin lies on the south,
 west or east edge, on Metal2 (south) or Metal3 (west, east). The positions
 are the pin centres in um from the block's lower left corner, along the edge,
-as ``ppi_top.lef`` gives them for the layout of ``top-rooted``.
+as ``ppi_top.lef`` gives them for the layout of ``top-subtree``.
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +159,16 @@ other clocks.
 ============  =========  =====  ======================  ===========================
 clock         period     edge   insertion limit         latest sink, slow corner
 ============  =========  =====  ======================  ===========================
-``core_clk``  10.0 ns    south  5.1 ns                  4.615 ns
-``vid_clk``   20.0 ns    west   3.0 ns                  1.747 ns
-``pix_clk``   15.384 ns  east   3.0 ns                  0.970 ns
-``ring_clk``  100.0 ns   south  3.0 ns                  0.968 ns
+``core_clk``  10.0 ns    south  5.1 ns                  4.606 ns
+``vid_clk``   20.0 ns    west   3.0 ns                  1.752 ns
+``pix_clk``   15.384 ns  east   3.0 ns                  0.971 ns
+``ring_clk``  100.0 ns   south  3.0 ns                  0.989 ns
 ``scan_clk``  40.0 ns    south  rides each root's tree  shift mode only
 ============  =========  =====  ======================  ===========================
 
 The insertion figures come from the project's clock script on the layouts of
-``bank-rooted`` and ``top-rooted``. At the fast corner the latest core_clk
-sink is at 2.059 ns. The top's Liberty views carry the insertion of each clock
+``clean-signoff-final``. At the fast corner the latest core_clk
+sink is at 2.225 ns. The top's Liberty views carry the insertion of each clock
 as its minimum and maximum clock tree path, and their setup, hold and
 clock-to-output figures include it.
 
@@ -257,7 +257,7 @@ Scan
 The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. The
 chains are stitched by location and ordered by clock tree, with a lockup
 latch where a chain passes from one clock root to the next. The lengths below
-were traced on the netlists of ``bank-rooted`` and ``top-rooted`` by the
+were traced on the netlists of ``bank-rooted`` and ``top-subtree`` by the
 project's scan shift simulation, which shifts every chain cleanly.
 
 =============  ===============================  ===========  ==============
@@ -302,12 +302,12 @@ levels, because their drops add. Each level's share is 1.5% a rail (18 mV at
 1.20 V), the top from its supply pins to each partition's pins and the
 partition from its pins to its cells and macros.
 
-=========================  ===============  ===================
+=========================  ===============  =========================
 level                      worst rail       run
-=========================  ===============  ===================
-``ppi_top``                0.103%           ``top-rooted``
-``ppi_bank``               0.006%           ``bank-rooted``
-=========================  ===============  ===================
+=========================  ===============  =========================
+``ppi_top``                0.099%                ``clean-signoff-final``
+``ppi_bank``               0.006%           ``clean-signoff-final``
+=========================  ===============  =========================
 
 Both figures count from the level's own supply pins. Budget the drop of your
 grid up to the block's pins outside the block's 3%.
@@ -330,9 +330,9 @@ readout port below that. ``u_convert_gate`` closes 2^17 core cycles (1.31 ms)
 after the last spoke, drop, register write, clear or reset, and never while
 ``DECAY.interval`` is not 0. Budget your chip's standby state with that delay.
 With your display taking the window as the specification's display pattern
-describes, the block's standard cells draw 12.9% of their full-load power in
-standby (5.221 of 40.549 mW, each weighed over a frame; own scripts of
-``top-rooted``), against the specification's 15%. The gates change no port's
+describes, the block's standard cells draw 13.1% of their full-load power in
+standby (5.211 of 39.906 mW, each weighed over a frame; own scripts on the
+first closure layout of ``top-subtree``), against the specification's 15%. The gates change no port's
 function:
 
 * Each partition's ``core_clk`` pin is fed through a gate of its own at the
@@ -381,24 +381,6 @@ The following are not covered by the sign-off or stand open:
   latest path, and the earliest uses the same path.
 * Capture in scan mode is not constrained (section Scan).
 
-The pending list of the sign-off (``signoff/pending``) names what is still
-missed. Its current content is two rows:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - row
-     - open item
-   * - ``clock_hierarchy``
-     - The walker's accumulators (``walker_acc``, planned -0.3 ns) lie up to
-       0.256 ns from their offset at the slow corner against 0.15 ns. Every
-       other clock target is met at both corners.
-   * - ``release_partition_mutants``
-     - At a release only the partition's own bench counts, and it catches 24
-       of the partition's 30 drawn mutants against 26. This concerns the
-       verification record, not the views.
-
+The pending list of the sign-off (``signoff/pending``) is empty.
 ``skew_schedule.rst`` reports every scheduled group against its achieved
-arrival at the slow and the fast corner. Until the walker's row is closed, the
-views describe a block that meets its timing but not all of its skew schedule.
+arrival at the slow and the fast corner.

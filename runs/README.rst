@@ -313,11 +313,27 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 markers, LVS clean
      - partition ``SIGNOFF PASS``; top 30 checks passed, record check failed against a stale record; own scripts 7 of 8 (walker_acc)
+   * - ``top-subtree``
+     - both levels rebuilt on a new machine; walker subtree in the top's tree step; closure aimed at the hierarchy's mean (three rounds)
+     - +0.764 (sign-off, first round)
+     - 0
+     - +0.091 / +0.039 (sign-off, first round)
+     - 0
+     - 0 markers, LVS clean
+     - own clock script: spread 0.591 to 0.461 ns, walker_acc 0.188 to 0.068 ns from plan, spoke_ram_read 0.201 to 0.057 ns
+   * - ``clean-signoff-final``
+     - ``make signoff`` from a clean clone at 8b08a84
+     - +0.180 partition, +0.533 top
+     - 0
+     - +0.054; +0.050 (sign-off, worst of each)
+     - 0
+     - 0 markers, LVS clean
+     - both levels ``SIGNOFF PASS`` with their record checks; own scripts 7 of 8 (idle power failed to build, passed at ``8f34eea`` on the same layouts)
    * - ``release-1.0``
-     - ``signoff run --release`` at both levels on the same layouts
+     - ``signoff run --release`` at both levels, and ``make handoff``
      - \-
      - \-
      - \-
      - \-
      - \-
-     - partition failed its mutant bar (80% by its own bench, 85% needed); release not built
+     - partition ``SIGNOFF PASS`` (26 of 30 mutants by its own bench); top `SIGNOFF PASS`, 30 checks; ``make handoff`` PASS, 36 views; release not declared

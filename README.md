@@ -7,63 +7,62 @@ in SRAM. The image is streamed to the display controller in raster order, four p
 in IHP SG13G2 for a 100 MHz core clock as one top level, `ppi_top`, and four placements of one hardened
 partition, `ppi_bank`, with 18 SRAM macros.
 
-<img src="runs/top-rooted/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
+<img src="runs/clean-signoff-final/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not built. The last `make signoff`, from a clean clone
-at commit `10cd683`, gave `SIGNOFF PASS` for `ppi_bank` and, for `ppi_top`, every check but the record
-comparison, which compared its figures with a record of an earlier closure round's failed run (setup slack
--0.089 ns recorded, +0.917 ns now); a recorded run of the same layout, `signoff run
-signoff/ppi_top.toml --record` at the same commit, gave `SIGNOFF PASS` (30 checks), and its record is
-committed. Seven of the eight project scripts pass.
-The clock script still finds the walker's accumulators 0.256 ns from their -0.3 ns offset at the slow corner,
-against 0.15 ns. `signoff/pending` holds that row and one more: at a release only the partition's own bench
-counts, and it catches 24 of the partition's 30 drawn mutants against the bar of 26.
+The design is **not signed off**, and release 1.0 is not declared. `make signoff` from a clean clone at
+commit `8b08a84` gave `SIGNOFF PASS` at both levels, record checks included, and seven of the eight project
+scripts passed: every clock, skew-schedule, timing, hold-buffer, scan, spacing, floorplan and reset target
+is met on the final layouts. The idle power script failed there before measuring, because Verilator's
+optimized netlist build of the testbench stopped with an internal error on a new bench run. Commits
+`8f34eea` and `a2acd88` rewrite that run so that the netlist simulation builds, and the bench passed at
+both levels at `8f34eea` (`signoff run --only design,bench`); the idle power script has not been run to its
+end on the final layouts, so that target is open. The one `make signoff` run that the
+requirements ask for, with every script passing, has not been repeated at `8f34eea`, so that is the one
+open item. `signoff/pending` is empty.
 
-- `ppi_bank` (run `bank-rooted`): `SIGNOFF PASS`, 30 checks, in `make signoff` at `10cd683`.
-- `ppi_top` (run `top-rooted`): 30 checks passed and the record check failed in `make signoff` at
-  `10cd683`, on the layout of the closure round of `8abeac5`.
-- Own scripts in the same `make signoff`: clock fails (walker_acc only); flat timing, hold buffers, idle
-  power (12.9%), scan shift, TopMetal2 spacing, floorplan and four-state reset pass.
+- `ppi_bank` (run `bank-rooted`, rebuilt unchanged in `top-subtree`): `SIGNOFF PASS`, 29 checks, in
+  `make signoff` at `8b08a84`, and `SIGNOFF PASS` in its `--release` run.
+- `ppi_top` (run `top-subtree`, closure round of `63d118a`): `SIGNOFF PASS`, 30 checks with the record
+  check, in `make signoff` at `8b08a84`; its `--release` run: `SIGNOFF PASS`, 30 checks.
+- Own scripts in the same `make signoff`: clock, flat timing, hold buffers, scan shift, TopMetal2 spacing, floorplan and four-state reset pass; idle power failed to build its netlist simulation (the bench is fixed at `a2acd88`; not measured on the final layouts).
 
-`make handoff` wrote the 36 hand-off views from the partition's run and the top's recorded run (each
-Liberty view within 0.004 ns of its level's timing at the same corner). The release runs are in
-`runs/release-1.0.rst`: the partition's failed its mutant bar, as the pending row says.
+`make handoff` wrote the hand-off views from the two sign-off runs of that `make signoff` (36 views; each Liberty view within 0.005 ns of its level's timing at the same corner).
+The release runs and the hand-off are recorded in `runs/release-1.0.rst`, and the full run in
+`runs/clean-signoff-final`.
 
-This build carries, beyond the standby gates, the smaller floorplan and the vid reset fix of the previous
-one: a buf_16 at every clock gate's output in the partition, whose registers now sit 2.12 to 2.27 ns
-behind its pin instead of 2.93 to 3.13 ns; a closure round at the top that takes padding out of late
-registers, lifts late branches over padding they share, centres the core_clk target under the latest
-register that padding cannot move, buffers every output edge slower than 1.0 ns at the slow corner, and
-repairs antennas with a 30% margin; and a skew schedule judged at both corners, with the fast corner's
-offsets scaled by 0.45. Figures come from the run and commit that the table names; `runs/README.rst` has
-the run table and each run's record.
+This build gives the walker's accumulators a clock subtree of their own in the top's tree step, and its
+closure round aims the scheduled groups at the mean arrival of the whole hierarchy's ordinary registers,
+with the partitions 0.12 ns below the latest register. Figures come from the run and commit that the table
+names; `runs/README.rst` has the run table and each run's record. The lock check has nothing to compare in
+a clean clone, which holds no copy of the locked limits beside it; `signoff lock` in the working checkout
+passes.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `bank-rooted`, `top-rooted` | met |
-| bench at both levels | every run passes | 12 entries of 18 runs at the top (19 items), the same 12 at the partition with the partition's pin testbench | `bank-rooted`, `top-rooted` | met |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks | `bank-rooted` | met |
-| partition setup and hold | no negative slack | +0.180 ns setup (slow), +0.054 ns hold (fast) | `bank-rooted` | met |
-| partition outline | at most 2,640,000 um2, 53% | 2,613,291 um2, 52.7% (306,456 um2 cells, 1,055,785 um2 macros) | `bank-rooted` | met |
-| static IR drop, partition | 1.5% | 0.006% | `bank-rooted` | met |
-| mutants, partition draw | the sign-off's bars | 90% of the draw, 90% of control mutants; 80% by the partition's own bench alone, which a release counts | `bank-rooted` | met; release bar missed |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, antenna, IR, power, equiv, rtl, gatesim, crossings, mutants among them) in the recorded run; in `make signoff` the same 30 passed and the record check failed against a stale record | `top-rooted`, `clean-signoff-rooted` | met |
-| top setup and hold | no negative slack | +0.917 ns setup (slow), +0.049 ns hold (fast, shift mode) | `top-rooted` | met |
-| die outline, top | at most 12,800,000 um2 | 12,676,848 um2 | `top-floorplan`, `top-rooted` | met |
-| static IR drop, top | 1.5% | 0.103% | `top-rooted` | met |
-| mutants, top draw | the sign-off's bars | 93.3% of the draw, 100% of control mutants | `top-rooted` | met |
-| core_clk insertion through the hierarchy | at most 5.1 ns | 4.615 ns slow, 2.059 ns fast | `top-rooted` (own scripts) | met |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.512 ns slow (4.103 to 4.615 ns), 0.292 ns fast | `top-rooted` (own scripts) | met |
-| scheduled groups within 150 ps of plan, both corners | 0.15 ns | bank_ram 0.078 / 0.071, spoke_ram_read 0.142 / 0.017, combine_entries 0.119 / 0.073, walker_acc 0.256 / 0.134 ns (slow / fast) | `top-rooted` (own scripts) | 3 of 4 met; walker_acc missed at slow |
-| flat timing, both modes and corners | no negative slack | +0.180 ns setup, +0.049 ns hold | `top-rooted` (own scripts) | met |
-| hold buffers | under 10% of cell area | 1.08% of the chip (partition 0.57%, top 2.23%) | `top-rooted` (own scripts) | met |
-| idle standard-cell power | at most 15% of full load | 12.9% (5.221 of 40.549 mW, each weighed over a frame of the display pattern) | `top-rooted` (own scripts) | met |
-| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-rooted` (own scripts) | met |
-| four-state reset simulation | no unknown control output | none | `top-rooted` (own scripts) | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-rooted` (own scripts) | met |
-| floorplan checks | every check of the own floorplan script | 38 partition and 61 top checks, none failed | `top-rooted` (own scripts) | met |
+| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `clean-signoff-final` | met |
+| bench at both levels | every run passes | 12 entries of 20 runs at the top, the same 12 at the partition with the partition's pin testbench | `clean-signoff-final` | met |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; release run `SIGNOFF PASS` | `clean-signoff-final`, `release-1.0` | met |
+| partition setup and hold | no negative slack | +0.180 ns setup (slow), +0.054 ns hold (fast) | `clean-signoff-final` | met |
+| partition outline | at most 2,640,000 um2, 53% | 2,613,291 um2, 52.7% (306,456 um2 cells, 1,055,785 um2 macros) | `clean-signoff-final` | met |
+| static IR drop, partition | 1.5% | 0.006% | `clean-signoff-final` | met |
+| mutants, partition draw | the sign-off's bars | 93.3% of the draw, 90% of control mutants with the pin testbench; 86.7% of the draw and 85% of control mutants by the partition's own bench alone, which a release counts | `clean-signoff-final`, `release-1.0` | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, antenna, IR, power, equiv, rtl, gatesim, crossings, mutants and record among them) | `clean-signoff-final` | met |
+| top setup and hold | no negative slack | +0.533 ns setup (slow), +0.050 ns hold (fast) | `clean-signoff-final` | met |
+| die outline, top | at most 12,800,000 um2 | 12,676,848 um2 | `clean-signoff-final` | met |
+| static IR drop, top | 1.5% | 0.099% | `clean-signoff-final` | met |
+| mutants, top draw | the sign-off's bars | 93.3% of the draw, 100% of control mutants | `clean-signoff-final` | met |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 4.606 ns slow, 2.225 ns fast | `clean-signoff-final` (own scripts) | met |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.415 ns slow (4.191 to 4.606 ns), 0.426 ns fast | `clean-signoff-final` (own scripts) | met |
+| scheduled groups within 150 ps of plan, both corners | 0.15 ns | bank_ram 0.023 / 0.040, spoke_ram_read 0.068 / 0.038, combine_entries 0.077 / 0.063, walker_acc 0.075 / 0.035 ns (slow / fast) | `clean-signoff-final` (own scripts) | met |
+| flat timing, both modes and corners | no negative slack | +0.180 ns setup, +0.050 ns hold | `clean-signoff-final` (own scripts) | met |
+| hold buffers | under 10% of cell area | 1.14% of the chip (partition 0.57%, top 2.45%) | `clean-signoff-final` (own scripts) | met |
+| idle standard-cell power | at most 15% of full load | not measured on the final layouts; 13.1% (5.211 of 39.906 mW) on the first closure layout of `top-subtree` | `top-subtree` | open |
+| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `clean-signoff-final` (own scripts) | met |
+| four-state reset simulation | no unknown control output | none | `clean-signoff-final` (own scripts) | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `clean-signoff-final` (own scripts) | met |
+| floorplan checks | every check of the own floorplan script | 38 partition and 61 top checks, none failed | `clean-signoff-final` (own scripts) | met |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
 above 10,000 cells; on an earlier partition layout their latch-up rules ran over two hours without an end,
@@ -71,17 +70,21 @@ and the others found nothing. DRC density is not checked, nor the stricter anten
 
 Weaknesses found and not yet fixed:
 
-- The walker's accumulators share the convert gate's leaves and padding with registers that are on time,
-  and those leaves are at the fanout limit, so the closure round can neither take their padding out nor
-  lift them; their -0.3 ns offset needs a subtree of their own in the tree step, which means another top
-  build. Four attempts are listed with the pending row.
-- The closure round's view of its own clock edits is off the extraction by about 0.1 ns (pin padding
-  faster, swapped padding slower than estimated); its target sits 0.05 ns past the middle of the window
-  to allow for it. The ordinary registers' spread of 0.512 ns leaves 0.088 ns.
-- At a release only the partition's own bench counts, and it catches 24 of 30 partition mutants: three
-  write-back-order mutants are caught only by the partition's pin testbench, and a port monitor in the
-  top-level testbench that caught two more reaches inside the design, which the sign-off's design check
-  fails. Survivors 8 and 9 change nothing at the ports.
+- The closure round's figures are calibrated on one layout: the partition's ordinary registers 2.063 ns
+  behind its pin (against the tree step's 2.21 ns), the partitions 0.12 ns below the latest register, and a
+  0.05 ns allowance for padding swaps. A new partition layout needs them measured again. Its own estimates
+  of the accumulators' arrival were 0.14 ns early against the extraction in run `top-subtree`, and the
+  cause was not found.
+- The readout fetch unit's registers are the top's latest (4.66 ns at the slow corner) and have no padding
+  to lose, so they set the window for every other register.
+- The interface specification says that with `pix_tready` held high at most one idle cycle falls between
+  frames. With pix_clk at the core rate and update traffic, a bench probe saw 11 to 14, and no bench run
+  checks that figure.
+- Partition mutants 19 (a clean write-back candidate taken as dirty) and 28 (the write-back pointer's upper
+  half) are caught only by the partition's pin testbench: 19 rewrites identical data inside the read grant
+  bound, and 28 leaves a decayed word stale for about 1.5 us, less than the bench's uncertainty on the
+  decay timer. Mutants 8 and 9 change no port, and mutants 11 and 27 of an earlier top draw change no
+  output that the specification fixes; `runs/bench-mutants` and `runs/bench-write-back` give the reasons.
 - The partition wake check in the RTL (`ppi_bank_wake`) does not stand down in test mode; with a
   gate-level partition its scan chains drive the credit outputs in shift, so the bench turns assertions
   off over the shift of `shift_macros` and on again after the resets that follow.
@@ -91,20 +94,18 @@ Weaknesses found and not yet fixed:
   in `clear_held_words` catches it).
 - The fast-corner offsets of the schedule are the slow ones scaled by 0.45, the partition's fast-to-slow
   insertion ratio; the tree step's own report of the fast corner rests on wire estimates that do not
-  change with the corner and reads the top's fast spread at 0.824 ns, against 0.292 ns on the extraction.
+  change with the corner and reads the top's fast spread at 0.830 ns, against 0.426 ns on the extraction.
 - The standby ratio is defined with DECAY.interval at 0: a non-zero interval keeps the conversion clock
   running through standby, since the decay timer counts inside it (design review row G5).
 - The sign-off bench cannot look inside the design, so the gate, partition-pin, macro-enable and zero-write
   checks live in the probed build (`BENCH_PROBED=1 tests/bench/run_bench.sh`), which is not part of the
-  sign-off. The bench's runs take about 54 s together, over the 40 s that the sign-off advises.
+  sign-off. The bench's runs take about 85 s together, over the 40 s that the sign-off advises.
 - `fast_display` runs pix_clk at 137 MHz, outside the 65 MHz of the display pattern, so that the pixel FIFO
   runs empty at every pointer value; the specification sets no upper bound on pix_clk.
 - The closure round redefines the padding cell table (`pad_cells`) with figures for heavier loads instead
   of taking a table argument in the shared clock procedures.
 - After a pixel-side reset the core side finishes the interrupted frame and discards its beats, so the
   first new frame starts one frame later than the earliest possible.
-- Mutants 11 and 27 of an earlier top draw and 8 and 9 of the partition draw change no output that the
-  specification fixes; `runs/bench-mutants` and `runs/bench-write-back` give the reasons.
 
 ## Documents
 
