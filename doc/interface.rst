@@ -125,9 +125,15 @@ rows in raster order, row 0 at the top of the screen. ``pix_tlast`` is high on
 the last beat of each row and ``pix_tuser`` on the first beat of each frame.
 Frames follow each other. Once ``pix_tvalid`` is high, the beat is held until
 ``pix_tready`` takes it. Cycles with ``pix_tvalid`` low may fall between any
-two beats. With ``pix_tready`` held high, none falls inside a frame and at
-most one falls between frames. A pix_clk faster than core_clk is allowed, and
-the stream then only pauses.
+two beats. With ``pix_tready`` held high and pix_clk no faster than core_clk,
+none falls inside a frame. Between frames the stream pauses while the last
+reads of the frame return and the first words of the next frame cross the
+pixel FIFO, since a frame starts only when the previous frame's reads have all
+returned (below). This pause is not bounded here: at the display rate the
+readout's I/O unit bench saw none, and a probe of the whole design with pix_clk
+at the core rate and update traffic saw 11 to 14 cycles; no bench run checks a
+figure. A pix_clk faster than core_clk is allowed, and the stream then also
+pauses inside a frame.
 
 The display controller of the 1024 x 768 panel takes the window once a frame.
 Its pix_clk runs at 65 MHz with 1,344 x 806 clocks a frame (60 Hz), and

@@ -77,9 +77,10 @@ Weaknesses found and not yet fixed:
   cause was not found.
 - The readout fetch unit's registers are the top's latest (4.66 ns at the slow corner) and have no padding
   to lose, so they set the window for every other register.
-- The interface specification says that with `pix_tready` held high at most one idle cycle falls between
-  frames. With pix_clk at the core rate and update traffic, a bench probe saw 11 to 14, and no bench run
-  checks that figure.
+- The interface specification gives no bound on the pause between frames with `pix_tready` held high. An
+  earlier text promised at most one idle cycle; with pix_clk at the core rate and update traffic, a bench
+  probe saw 11 to 14, since a frame starts only when the previous frame's reads have all returned. No bench
+  run checks a figure.
 - Partition mutants 19 (a clean write-back candidate taken as dirty) and 28 (the write-back pointer's upper
   half) are caught only by the partition's pin testbench: 19 rewrites identical data inside the read grant
   bound, and 28 leaves a decayed word stale for about 1.5 us, less than the bench's uncertainty on the
