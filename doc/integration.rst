@@ -16,9 +16,11 @@ what is still open.
 
 The sign-off command gives ``SIGNOFF PASS`` at both levels on the layouts
 handed over, the partition of run ``bank-rooted`` and the top of run
-``top-subtree``, in ``make signoff`` from a clean clone (run
-``clean-signoff-final``), and the project's own scripts pass on them. Figures
-on this page come from that run.
+``top-subtree``, in ``make signoff`` from a clean clone at commit ``1958150``
+(run ``clean-signoff-release``, release 1.0), and all eight of the project's
+own scripts pass on them. Figures on this page come from that run; its
+layouts and figures are the same as those of the earlier run
+``clean-signoff-final``.
 
 Hand-off views
 ==============
@@ -167,7 +169,7 @@ clock         period     edge   insertion limit         latest sink, slow corner
 ============  =========  =====  ======================  ===========================
 
 The insertion figures come from the project's clock script on the layouts of
-``clean-signoff-final``. At the fast corner the latest core_clk
+``clean-signoff-release``. At the fast corner the latest core_clk
 sink is at 2.225 ns. The top's Liberty views carry the insertion of each clock
 as its minimum and maximum clock tree path, and their setup, hold and
 clock-to-output figures include it.
@@ -305,8 +307,8 @@ partition from its pins to its cells and macros.
 =========================  ===============  =========================
 level                      worst rail       run
 =========================  ===============  =========================
-``ppi_top``                0.099%                ``clean-signoff-final``
-``ppi_bank``               0.006%           ``clean-signoff-final``
+``ppi_top``                0.099%           ``clean-signoff-release``
+``ppi_bank``               0.006%           ``clean-signoff-release``
 =========================  ===============  =========================
 
 Both figures count from the level's own supply pins. Budget the drop of your
@@ -331,8 +333,9 @@ after the last spoke, drop, register write, clear or reset, and never while
 ``DECAY.interval`` is not 0. Budget your chip's standby state with that delay.
 With your display taking the window as the specification's display pattern
 describes, the block's standard cells draw 13.1% of their full-load power in
-standby (5.211 of 39.906 mW, each weighed over a frame; own scripts on the
-first closure layout of ``top-subtree``), against the specification's 15%. The gates change no port's
+standby (5.220 of 40.003 mW, each weighed over a frame; the project's idle
+power script in run ``clean-signoff-release``), against the specification's
+15%. The gates change no port's
 function:
 
 * Each partition's ``core_clk`` pin is fed through a gate of its own at the

@@ -328,12 +328,20 @@ signed off. A dash means the run did not reach that stage.
      - +0.054; +0.050 (sign-off, worst of each)
      - 0
      - 0 markers, LVS clean
-     - both levels ``SIGNOFF PASS`` with their record checks; own scripts 7 of 8 (idle power failed to build, passed at ``8f34eea`` on the same layouts)
+     - both levels ``SIGNOFF PASS`` with their record checks; own scripts 7 of 8 (idle power failed to build its netlist simulation; the bench is fixed at ``a2acd88``)
+   * - ``clean-signoff-release``
+     - ``make signoff`` from a clean clone at 1958150, layouts unchanged
+     - +0.180 partition, +0.533 top
+     - 0
+     - +0.054; +0.050 (sign-off, worst of each)
+     - 0
+     - 0 markers, LVS clean
+     - both levels ``SIGNOFF PASS`` with their record checks; own scripts 8 of 8, standby 13.0% of full load
    * - ``release-1.0``
-     - ``signoff run --release`` at both levels, and ``make handoff``
+     - ``signoff run --release`` at both levels, and ``make handoff``, at 1958150
      - \-
      - \-
      - \-
      - \-
      - \-
-     - partition ``SIGNOFF PASS`` (26 of 30 mutants by its own bench); top `SIGNOFF PASS`, 30 checks; ``make handoff`` PASS, 36 views; release not declared
+     - partition ``SIGNOFF PASS`` (26 of 30 mutants by its own bench); top ``SIGNOFF PASS``, 30 checks; ``make handoff`` PASS, 36 views; release 1.0 declared

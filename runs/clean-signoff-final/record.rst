@@ -79,7 +79,7 @@ The clock script at both corners:
      - 0.075 / 0.035 ns
    * - own scripts passing
      - 7 of 8
-     - 7 of 8 (idle power passed after the bench fix of ``8f34eea``)
+     - 7 of 8 (idle power did not build its netlist simulation)
 
 The top's setup slack is lower than in ``clean-signoff-rooted`` because the partitions sit 0.079 ns later
 under the latest register. The layout picture shows the top's cells by unit (``layout.png``) and its clock

@@ -11,26 +11,23 @@ partition, `ppi_bank`, with 18 SRAM macros.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. `make signoff` from a clean clone at
-commit `8b08a84` gave `SIGNOFF PASS` at both levels, record checks included, and seven of the eight project
-scripts passed: every clock, skew-schedule, timing, hold-buffer, scan, spacing, floorplan and reset target
-is met on the final layouts. The idle power script failed there before measuring, because Verilator's
-optimized netlist build of the testbench stopped with an internal error on a new bench run. Commits
-`8f34eea` and `a2acd88` rewrite that run so that the netlist simulation builds, and the bench passed at
-both levels at `8f34eea` (`signoff run --only design,bench`); the idle power script has not been run to its
-end on the final layouts, so that target is open. The one `make signoff` run that the
-requirements ask for, with every script passing, has not been repeated at `8f34eea`, so that is the one
-open item. `signoff/pending` is empty.
+**Release 1.0, commit `1958150`: signed off.** `make signoff` from a clean clone at `1958150` (run
+`clean-signoff-release`) gave `SIGNOFF PASS` at both levels, record checks included, and all eight of the
+project's own scripts passed: flat timing, clock and skew schedule, hold buffers, idle power, scan shift,
+TopMetal2 spacing, floorplan and four-state reset. `signoff/pending` is empty. At the same commit, the
+`--release` runs gave `SIGNOFF PASS` at both levels and `make handoff` wrote all 36 hand-off views
+(`runs/release-1.0.rst`).
 
-- `ppi_bank` (run `bank-rooted`, rebuilt unchanged in `top-subtree`): `SIGNOFF PASS`, 29 checks, in
-  `make signoff` at `8b08a84`, and `SIGNOFF PASS` in its `--release` run.
-- `ppi_top` (run `top-subtree`, closure round of `63d118a`): `SIGNOFF PASS`, 30 checks with the record
-  check, in `make signoff` at `8b08a84`; its `--release` run: `SIGNOFF PASS`, 30 checks.
-- Own scripts in the same `make signoff`: clock, flat timing, hold buffers, scan shift, TopMetal2 spacing, floorplan and four-state reset pass; idle power failed to build its netlist simulation (the bench is fixed at `a2acd88`; not measured on the final layouts).
+- `ppi_bank` (run `bank-rooted`, rebuilt unchanged in `top-subtree`): `SIGNOFF PASS`, 29 checks, and
+  `SIGNOFF PASS` in its `--release` run (86.7% of the mutant draw by its own bench).
+- `ppi_top` (run `top-subtree`, closure round of `63d118a`): `SIGNOFF PASS`, 30 checks, and `SIGNOFF PASS`
+  in its `--release` run.
+- Own scripts: all eight pass; standby takes 13.0% of full-load standard-cell power (5.220 of 40.003 mW).
 
-`make handoff` wrote the hand-off views from the two sign-off runs of that `make signoff` (36 views; each Liberty view within 0.005 ns of its level's timing at the same corner).
-The release runs and the hand-off are recorded in `runs/release-1.0.rst`, and the full run in
-`runs/clean-signoff-final`.
+Every layout stage was unchanged against its key from the earlier full run `clean-signoff-final` at
+`8b08a84`, whose idle power script had failed to build its netlist simulation; the testbench fix of
+`a2acd88` made it build. What is still open is listed under the weaknesses below and in
+`doc/integration.rst` (known limits); none of it is a missed target.
 
 This build gives the walker's accumulators a clock subtree of their own in the top's tree step, and its
 closure round aims the scheduled groups at the mean arrival of the whole hierarchy's ordinary registers,
@@ -41,28 +38,28 @@ passes.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `clean-signoff-final` | met |
-| bench at both levels | every run passes | 12 entries of 20 runs at the top, the same 12 at the partition with the partition's pin testbench | `clean-signoff-final` | met |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; release run `SIGNOFF PASS` | `clean-signoff-final`, `release-1.0` | met |
-| partition setup and hold | no negative slack | +0.180 ns setup (slow), +0.054 ns hold (fast) | `clean-signoff-final` | met |
-| partition outline | at most 2,640,000 um2, 53% | 2,613,291 um2, 52.7% (306,456 um2 cells, 1,055,785 um2 macros) | `clean-signoff-final` | met |
-| static IR drop, partition | 1.5% | 0.006% | `clean-signoff-final` | met |
-| mutants, partition draw | the sign-off's bars | 93.3% of the draw, 90% of control mutants with the pin testbench; 86.7% of the draw and 85% of control mutants by the partition's own bench alone, which a release counts | `clean-signoff-final`, `release-1.0` | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, antenna, IR, power, equiv, rtl, gatesim, crossings, mutants and record among them) | `clean-signoff-final` | met |
-| top setup and hold | no negative slack | +0.533 ns setup (slow), +0.050 ns hold (fast) | `clean-signoff-final` | met |
-| die outline, top | at most 12,800,000 um2 | 12,676,848 um2 | `clean-signoff-final` | met |
-| static IR drop, top | 1.5% | 0.099% | `clean-signoff-final` | met |
-| mutants, top draw | the sign-off's bars | 93.3% of the draw, 100% of control mutants | `clean-signoff-final` | met |
-| core_clk insertion through the hierarchy | at most 5.1 ns | 4.606 ns slow, 2.225 ns fast | `clean-signoff-final` (own scripts) | met |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.415 ns slow (4.191 to 4.606 ns), 0.426 ns fast | `clean-signoff-final` (own scripts) | met |
-| scheduled groups within 150 ps of plan, both corners | 0.15 ns | bank_ram 0.023 / 0.040, spoke_ram_read 0.068 / 0.038, combine_entries 0.077 / 0.063, walker_acc 0.075 / 0.035 ns (slow / fast) | `clean-signoff-final` (own scripts) | met |
-| flat timing, both modes and corners | no negative slack | +0.180 ns setup, +0.050 ns hold | `clean-signoff-final` (own scripts) | met |
-| hold buffers | under 10% of cell area | 1.14% of the chip (partition 0.57%, top 2.45%) | `clean-signoff-final` (own scripts) | met |
-| idle standard-cell power | at most 15% of full load | not measured on the final layouts; 13.1% (5.211 of 39.906 mW) on the first closure layout of `top-subtree` | `top-subtree` | open |
-| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `clean-signoff-final` (own scripts) | met |
-| four-state reset simulation | no unknown control output | none | `clean-signoff-final` (own scripts) | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `clean-signoff-final` (own scripts) | met |
-| floorplan checks | every check of the own floorplan script | 38 partition and 61 top checks, none failed | `clean-signoff-final` (own scripts) | met |
+| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `clean-signoff-release` | met |
+| bench at both levels | every run passes | 12 entries of 20 runs at the top, the same 12 at the partition with the partition's pin testbench | `clean-signoff-release` | met |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; release run `SIGNOFF PASS` | `clean-signoff-release`, `release-1.0` | met |
+| partition setup and hold | no negative slack | +0.180 ns setup (slow), +0.054 ns hold (fast) | `clean-signoff-release` | met |
+| partition outline | at most 2,640,000 um2, 53% | 2,613,291 um2, 52.7% (306,456 um2 cells, 1,055,785 um2 macros) | `clean-signoff-release` | met |
+| static IR drop, partition | 1.5% | 0.006% | `clean-signoff-release` | met |
+| mutants, partition draw | the sign-off's bars | 93.3% of the draw, 90% of control mutants with the pin testbench; 86.7% of the draw and 85% of control mutants by the partition's own bench alone, which a release counts | `clean-signoff-release`, `release-1.0` | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, antenna, IR, power, equiv, rtl, gatesim, crossings, mutants and record among them) | `clean-signoff-release` | met |
+| top setup and hold | no negative slack | +0.533 ns setup (slow), +0.050 ns hold (fast) | `clean-signoff-release` | met |
+| die outline, top | at most 12,800,000 um2 | 12,676,848 um2 | `clean-signoff-release` | met |
+| static IR drop, top | 1.5% | 0.099% | `clean-signoff-release` | met |
+| mutants, top draw | the sign-off's bars | 93.3% of the draw, 100% of control mutants | `clean-signoff-release` | met |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 4.606 ns slow, 2.225 ns fast | `clean-signoff-release` (own scripts) | met |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.415 ns slow (4.191 to 4.606 ns), 0.426 ns fast | `clean-signoff-release` (own scripts) | met |
+| scheduled groups within 150 ps of plan, both corners | 0.15 ns | bank_ram 0.023 / 0.040, spoke_ram_read 0.068 / 0.038, combine_entries 0.077 / 0.063, walker_acc 0.075 / 0.035 ns (slow / fast) | `clean-signoff-release` (own scripts) | met |
+| flat timing, both modes and corners | no negative slack | +0.180 ns setup, +0.050 ns hold | `clean-signoff-release` (own scripts) | met |
+| hold buffers | under 10% of cell area | 1.14% of the chip (partition 0.57%, top 2.45%) | `clean-signoff-release` (own scripts) | met |
+| idle standard-cell power | at most 15% of full load | 13.0% (5.220 of 40.003 mW) | `clean-signoff-release` (own scripts) | met |
+| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `clean-signoff-release` (own scripts) | met |
+| four-state reset simulation | no unknown control output | none | `clean-signoff-release` (own scripts) | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `clean-signoff-release` (own scripts) | met |
+| floorplan checks | every check of the own floorplan script | 38 partition and 61 top checks, none failed | `clean-signoff-release` (own scripts) | met |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
 above 10,000 cells; on an earlier partition layout their latch-up rules ran over two hours without an end,
