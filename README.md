@@ -102,6 +102,11 @@ Weaknesses found and not yet fixed:
   runs empty at every pointer value; the specification sets no upper bound on pix_clk.
 - The closure round redefines the padding cell table (`pad_cells`) with figures for heavier loads instead
   of taking a table argument in the shared clock procedures.
+- The top's final stage is keyed on the partition's GDS as a file, and a GDS carries the date of writing
+  in its library and cell headers. A partition rebuilt with identical geometry therefore changes the key:
+  a fresh clone at `8599d2e` matched the clean clone's keys up to the top's route stage and then differed,
+  although the two partition GDS files differ only in those 204 date records. Where the top's earlier
+  stages are kept, that reruns it from its final stage, about 40 minutes; the results are not affected.
 - After a pixel-side reset the core side finishes the interrupted frame and discards its beats, so the
   first new frame starts one frame later than the earliest possible.
 
