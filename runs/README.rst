@@ -345,3 +345,11 @@ signed off. A dash means the run did not reach that stage.
      - \-
      - \-
      - partition ``SIGNOFF PASS`` (26 of 30 mutants by its own bench); top ``SIGNOFF PASS``, 30 checks; ``make handoff`` PASS, 36 views; release 1.0 declared
+   * - ``fresh-clone``
+     - a new clone at 8599d2e with an empty build folder: ``make signoff``, then ``make handoff``
+     - +0.180 partition, +0.533 top
+     - 0
+     - +0.054; +0.050 (sign-off, worst of each)
+     - 0
+     - 0 markers, LVS clean
+     - both levels ``SIGNOFF PASS``, own scripts 8 of 8, ``make handoff`` PASS; top DEF and both netlists byte for byte those of ``clean-signoff-release``

@@ -24,6 +24,10 @@ TopMetal2 spacing, floorplan and four-state reset. `signoff/pending` is empty. A
   in its `--release` run.
 - Own scripts: all eight pass; standby takes 13.0% of full-load standard-cell power (5.220 of 40.003 mW).
 
+A new clone at `8599d2e` (documents only after `1958150`) with an empty build folder, running `make
+signoff` and `make handoff` in that order, rebuilt the same layouts byte for byte and gave the same verdicts
+and figures in 243 minutes (`runs/fresh-clone`).
+
 Every layout stage was unchanged against its key from the earlier full run `clean-signoff-final` at
 `8b08a84`, whose idle power script had failed to build its netlist simulation; the testbench fix of
 `a2acd88` made it build. What is still open is listed under the weaknesses below and in
