@@ -10,7 +10,7 @@ Every stage key of the partition and the top's stages up to routing equalled the
 final stage key differed, because it hashes the partition's GDS, whose library and cell headers carry the
 date of writing: of 4,445,057 records in the two partition GDS files, only those 204 date records differ.
 The layouts came out the same: the top's routed DEF and netlist after the closure round, and the
-partition's netlist, are byte for byte those of the clean clone (``cmp``).
+partition's routed DEF and netlist, are byte for byte those of the clean clone (``cmp``).
 
 .. code-block:: text
 
