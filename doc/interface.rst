@@ -590,7 +590,12 @@ Decay
 
 When DECAY.interval is N > 0, a decay sweep starts every N x 65,536 core
 cycles. The timer runs only while the interval is not 0, starts at the commit
-that sets a new interval, and restarts at each expiry. A sweep sends
+that sets a new interval, and restarts at each expiry. A commit that leaves
+the interval as it was does not restart it. The timer counts every core
+cycle, also in standby while the conversion clock is stopped, and core reset
+sets the interval to 0 and clears the timer. An expiry that comes while a
+sweep or a clear is still running starts its sweep when they have ended, and
+expiries that wait together start one sweep. A sweep sends
 SWP_DECAY with the DECAY.step that is committed when the sweep starts, for
 each of the 4,096 words of every partition. Each pixel p becomes
 max(0, p - step). Every partition is swept in tag order, from tag 0 to tag
