@@ -267,6 +267,78 @@ findings.
        figure from the pattern.
      - ``own-idle-power`` (breakdown by unit for both workloads).
 
+Decay timer review
+==================
+
+The release 1.1 change, which moves the decay timer onto the free core root
+clock and opens ``u_convert_gate`` only while a decay sweep is owed or
+running, was reviewed the same way before its RTL was written. The reviewer
+had only the requirements, the plan and the interface specification, and
+worked commits, expiries, clears, recenters, resets and the first cycles
+after the gate opens. Rows D1 to D4 are its findings. The cases that it
+worked and found to close include a commit of a new, equal or zero interval
+with every gate closed, an expiry during a spoke, a full clear, a band clear
+and a recenter waiting for its spokes, each domain's reset with the gates
+closed, the first SWP_DECAY at a stopped partition, back-to-back expiries,
+the loss of a credit or a valid at the gate's closing, scan shift across the
+free and gated branches, and the weighting of a sweep's energy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - A recenter committed in standby waits for the end of the frame, up to
+       16.7 ms at the panel's pace. The plan's list of conversion activity
+       had no pending recenter, so the keep-alive would end first, sweep
+       control would never see the readout stop and no frame would follow.
+     - high
+     - None in the RTL, which already counts a pending recenter as
+       conversion activity. The plan now lists it, so the gate stays open
+       until the band clear has run.
+     - ``test=recenter_standby`` of the decay testbench (a recenter
+       committed early in a frame longer than the keep-alive; the next
+       frame shows the new origin and the cleared band).
+   * - D2
+     - The gate closes when the sweep's last credit is home, before any
+       partition's ``bank_idle`` rises. A sample of ``bank_idle`` below the
+       gate would then stay low through standby, in STATUS and in the
+       partition gate enables.
+     - medium
+     - None in the RTL: STATUS reads ``bank_idle`` at the partition pins on
+       the register clock and ``ppi_bank_wake`` on the free clock. Sweep
+       control's own sample counts only in a clear's steps, which refresh
+       it. The plan now says which branch reads it.
+     - ``test=decay_standby`` reads STATUS after a sweep in standby; the
+       probed decay build checks that every partition gate closes again
+       after the sweep.
+   * - D3
+     - A commit that sets the interval to 0, or changes it, while an expiry
+       waits for a clear had no stated outcome, and the image differs by one
+       decay step between the two readings.
+     - low
+     - The interface specification now states the design's behaviour: the
+       waiting expiry stays and its sweep runs, a started sweep runs to its
+       end, and an expiry inside the commit's ring access may fall on
+       either side.
+     - ``test=decay_interval_change`` of the decay testbench (a commit of
+       interval 0 after an expiry that waits behind a clear).
+   * - D4
+     - A standby workload at interval 1 cannot place every sweep in the
+       vertical blank, so its between-sweep windows would overlap sweeps and
+       misstate the power between them.
+     - low
+     - The standby workload commits interval 16, places its first sweep in
+       the middle of a vertical blank and takes its between-sweep windows
+       after the keep-alive has ended and before that expiry.
+     - ``own-idle-power`` with the decay testbench's ``standby_decay``
+       run.
+
 Protocol model findings
 =======================
 

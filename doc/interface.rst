@@ -595,7 +595,11 @@ the interval as it was does not restart it. The timer counts every core
 cycle, also in standby while the conversion clock is stopped, and core reset
 sets the interval to 0 and clears the timer. An expiry that comes while a
 sweep or a clear is still running starts its sweep when they have ended, and
-expiries that wait together start one sweep. A sweep sends
+expiries that wait together start one sweep. A commit that changes the
+interval, or sets it to 0, restarts or stops the timer but leaves an expiry
+that is already waiting in place, so its sweep still runs, and a sweep that
+has started always runs to its end. An expiry inside the ring access of such
+a commit may fall on either side of it. A sweep sends
 SWP_DECAY with the DECAY.step that is committed when the sweep starts, for
 each of the 4,096 words of every partition. Each pixel p becomes
 max(0, p - step). Every partition is swept in tag order, from tag 0 to tag
