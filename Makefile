@@ -10,6 +10,7 @@ include mk/flow.mk
 include mk/model.mk
 include mk/eco.mk
 include mk/eco_top.mk
+include mk/eco_decay.mk
 include mk/own.mk
 
 .PHONY: help ci cases lock function unit reset-x early signoff clean-signoff
@@ -32,17 +33,28 @@ lock:
 
 # The top's bench covers the partitions where they stand, so mutants and coverage are drawn there over all
 # RTL, partition included.
-function:
+# The release 1.1 configuration's bench runs on the patched RTL beside the 1.0 top's mutants.
+function: eco-rtl
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/ppi_bank
-	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-ci/ppi_top
+	@mkdir -p build/signoff-ci
+	@{ signoff run signoff/ppi_top_eco.toml -j 4 --only lock,design,bench --out build/signoff-ci/ppi_top_eco \
+	  > build/signoff-ci/ppi_top_eco.log 2>&1; echo $$? > build/signoff-ci/ppi_top_eco.status; } & \
+	status=0; \
+	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-ci/ppi_top \
+	  || status=1; \
+	wait; cat build/signoff-ci/ppi_top_eco.log; \
+	[ "$$(cat build/signoff-ci/ppi_top_eco.status)" = 0 ] || status=1; \
+	exit $$status
 
-# unit benches of the partition, the conversion path and the I/O units, and the write-back assertion against
-# a partition that delays its write-backs
-unit:
+# unit benches of the partition, the conversion path and the I/O units, the write-back assertion against
+# a partition that delays its write-backs, and the decay testbench on the patched RTL
+unit: eco-rtl
 	tests/bank/run.sh
 	tests/bank/write_back_mutant.sh
+	tests/bank/decay_run.sh
 	tests/conversion/run.sh
 	tests/io/run.sh
+	tests/decay/run.sh
 
 # four-state reset simulation in Icarus
 reset-x:
@@ -53,9 +65,23 @@ ci:
 
 # every level to GDS, the sign-off command at each level, then the project's own scripts
 # The partition is signed off first, since the top's check of levels reads its verdict. Its ECO and views,
-# and the top's ECO and closure round, are stages of the flow (mk/flow.mk). The own scripts run even when a
-# level is open, and the target fails if any of them fails.
-signoff: ppi_bank-abstract ppi_top-closure
+# the top's ECO and closure round and the release 1.1 decay ECO on the closure layout are stages of the
+# flow (mk/flow.mk, mk/eco_decay.mk). The top is signed off in the decay ECO's configuration, and the own
+# scripts judge its layout and the patched RTL. They run even when a level is open, and the target fails if
+# any of them fails. signoff-1.0 repeats the release 1.0 sign-off of the closure layout.
+ECO_OWN = TOP_SIGNOFF=build/signoff/ppi_top_eco TOP_FINAL_DB=build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.odb \
+  OWN_GDS=build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.gds RESET_X_RTL=build/eco/rtl \
+  POWER_RTL=build/eco/rtl POWER_DESIGN=designs/ppi_top_eco.json
+
+signoff: ppi_bank-abstract ppi_top-decay
+	@failed=0; \
+	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) || failed=1; \
+	signoff run signoff/ppi_top_eco.toml -j $(SIGNOFF_CORES) || failed=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN) || failed=1; \
+	exit $$failed
+
+.PHONY: signoff-1.0
+signoff-1.0: ppi_bank-abstract ppi_top-closure
 	@failed=0; \
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) || failed=1; \
 	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) || failed=1; \

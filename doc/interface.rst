@@ -599,7 +599,9 @@ expiries that wait together start one sweep. A commit that changes the
 interval, or sets it to 0, restarts or stops the timer but leaves an expiry
 that is already waiting in place, so its sweep still runs, and a sweep that
 has started always runs to its end. An expiry inside the ring access of such
-a commit may fall on either side of it. A sweep sends
+a commit may fall on either side of it. With no other traffic a sweep takes
+about two core cycles a word, about 8,200 core cycles in all, and shows at
+the ports only as STATUS bit 2 low while bits 0 and 1 are low. A sweep sends
 SWP_DECAY with the DECAY.step that is committed when the sweep starts, for
 each of the 4,096 words of every partition. Each pixel p becomes
 max(0, p - step). Every partition is swept in tag order, from tag 0 to tag
@@ -714,6 +716,13 @@ Where requests meet
      - the beat shows the value before or after the update
    * - readout and a full clear for a range or orientation change
      - each pixel of the frame shows its value before or after the clear
+   * - readout and a decay sweep
+     - each word of a frame shows its value before or after its decay, so a
+       frame that starts while a sweep runs, or less than a frame's reads
+       ahead of it, can show both. A frame that starts after the sweep's
+       last write-back shows every pixel decayed.
+   * - commit that changes DECAY.interval and a waiting expiry
+     - the expiry stays and its sweep runs, see Decay
    * - ring write to a shadow register during a spoke
      - no effect until COMMIT
    * - CONTROL.convert_enable cleared during a spoke

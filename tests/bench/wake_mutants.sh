@@ -1,18 +1,23 @@
 #!/usr/bin/env bash
-# Mutants of the partition and readout clock enables against the top-level testbench
+# Mutants of the clock gate enables and of the decay timer against the testbenches
 
 # Usage: tests/bench/wake_mutants.sh [run ...]   e.g. "test=cases +set=1" (the default runs are below)
 # WAKE_BUILD sets the work folder, WAKE_JOBS the number of mutants built and run at once (each build uses two threads),
-# WAKE_ONLY a list of mutant names to build instead of all.
+# WAKE_ONLY a list of mutant names to build instead of all. WAKE_SETS chooses the sets: wake (the 1.0 RTL under the
+# top-level bench), decay (the patched RTL of build/eco/rtl, or DECAY_RTL, under the decay bench, in
+# DECAY_MUTANT_BUILD) or both.
 set -u
 cd "$(dirname "$0")/../.."
 build=${WAKE_BUILD:-build/wake_mutants}
+decay_build=${DECAY_MUTANT_BUILD:-build/decay-mutants}
+decay_rtl=${DECAY_RTL:-build/eco/rtl}
 jobs=${WAKE_JOBS:-2}
 limit=${WAKE_TIMEOUT:-900}
 only=${WAKE_ONLY:-}
+sets=${WAKE_SETS:-wake decay}
 [ $# -gt 0 ] || set -- "test=cases +set=1" "test=standby_resets"
 probed_runs=("test=standby_wake")
-mkdir -p "$build"
+mkdir -p "$build" "$decay_build"
 
 # Compile without C++ optimization, as the builds take most of the time and the runs are short.
 export MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
@@ -46,15 +51,50 @@ probed_mutants=(
   "sweep_owed_bit4_high@$owed_view@$owed_reset@$owed_count"
 )
 
+# Mutants of the patched decay timer and conversion gate enable, each run under the decay bench's runs named for
+# it. Without a decay sweep in standby the frames show no decay, so the port-level runs catch a timer that stops
+# or a gate that never opens. A term whose loss only changes gate edges is judged in the probed build.
+# The timer block is the only one on free_clk. No expression may hold an @, which separates the fields.
+timer_block="ppi_sweep_ctrl.sv@s/(posedge free_clk or negedge core_rst_n)/(posedge core_clk or negedge core_rst_n)/"
+active_line='/assign decay_active =/'
+# The RTL's own assertions on the conversion gate and on the partitions' sweep credits stop a run at once, so two
+# of the term mutants also run without them to show that the bench's checks catch them.
+no_gate_assertion="ppi_top.sv@s/assert ((swp_valid == '0)/assert (1'b1 || (swp_valid == '0)/"
+no_credit_assertion="ppi_bank_wake.sv@s/assert (!swp_credit\[b\] ||/assert (1'b1 || !swp_credit[b] ||/"
+standby_runs="test=decay_standby"
+decay_mutants=(
+  "decay_none@test=decay_standby test=decay_interval_change test=decay_core_reset test=decay_beside_traffic"
+  "timer_on_gated_clock@$standby_runs@$timer_block"
+  "active_no_start@$standby_runs@ppi_sweep_ctrl.sv@${active_line}s/decay_pending | decay_start | /decay_pending | /"
+  "active_no_running@$standby_runs@ppi_sweep_ctrl.sv@${active_line}s/ | (decay_running != '0)//"
+  "active_no_credits@$standby_runs@ppi_sweep_ctrl.sv@${active_line}s/ | (credits_home != '1)//"
+  "active_no_running_unasserted@$standby_runs@ppi_sweep_ctrl.sv@${active_line}s/ | (decay_running != '0)//@$no_gate_assertion"
+  "active_no_credits_unasserted@$standby_runs@ppi_sweep_ctrl.sv@${active_line}s/ | (credits_home != '1)//@$no_gate_assertion@$no_credit_assertion"
+  "enable_no_decay_active@$standby_runs@ppi_regs.sv@s/= (keep_alive != '0) | decay_active;/= (keep_alive != '0);/"
+  "no_restart_on_change@test=decay_interval_change@ppi_sweep_ctrl.sv@s/if ((decay_interval == '0) || (decay_interval != interval_seen)) begin/if (decay_interval == '0) begin/"
+)
+# Sweep control takes an owed sweep on the free clock, so the gated logic never needs the edge that decay_pending
+# opens. Without that term every port-level run passed, and only the probed build's check of the enable terms
+# sees the missing edge.
+decay_probed_mutants=(
+  "decay_probed_none@test=decay_standby test=decay_interval_change"
+  "probed_active_no_pending@test=decay_standby@ppi_sweep_ctrl.sv@${active_line}s/= decay_pending | /= /"
+)
+
 # build and run one mutant on its own copy of the RTL, in the probed build when asked
+# The kind is wake (the top-level bench on rtl/) or decay (the decay bench on the patched RTL).
 run_mutant() {
-  local name=$1 changes=${2#@} probed=$3
-  shift 3
-  local folder=$build/$name
+  local kind=$1 name=$2 changes=${3#@} probed=$4
+  shift 4
+  local folder=$build/$name source=rtl
   local fields file expression
+  if [ "$kind" = decay ]; then
+    folder=$decay_build/$name
+    source=$decay_rtl
+  fi
   rm -rf "$folder"
   mkdir -p "$folder"
-  cp -r rtl "$folder/rtl"
+  cp -r "$source" "$folder/rtl"
   IFS='@' read -r -a fields <<< "$changes"
   for ((i = 0; i + 1 < ${#fields[@]}; i += 2)); do
     file=${fields[i]}
@@ -67,10 +107,13 @@ run_mutant() {
       return
     fi
   done
-  if BENCH_PROBED=$probed BENCH_RTL="$folder/rtl" BENCH_BUILD="$folder/bench" timeout "$limit" \
-       tests/bench/run_bench.sh "$@" > "$folder/bench.out" 2>&1; then
+  local runner=tests/bench/run_bench.sh binary=$folder/bench/obj/ppi_tb
+  [ "$kind" = decay ] && runner=tests/decay/run.sh binary=$folder/bench/obj/ppi_decay_tb
+  if BENCH_PROBED=$probed BENCH_RTL="$folder/rtl" BENCH_BUILD="$folder/bench" DECAY_PROBED=$probed \
+       DECAY_RTL="$folder/rtl" DECAY_BUILD="$folder/bench" DECAY_JOBS=2 timeout "$limit" \
+       "$runner" "$@" > "$folder/bench.out" 2>&1; then
     echo "passed" > "$folder/verdict"
-  elif [ -x "$folder/bench/obj/ppi_tb" ]; then
+  elif [ -x "$binary" ]; then
     echo "failed" > "$folder/verdict"
   else
     echo "not built" > "$folder/verdict"
@@ -90,34 +133,76 @@ wait_slot() {
   done
 }
 
+# keep the sets named in WAKE_SETS
+in_set() {
+  [[ " $sets " == *" $1 "* ]]
+}
+
 # run the mutants, a few at a time
-echo "wake mutants: ${#mutants[@]} + ${#probed_mutants[@]} probed builds in $build, $jobs at a time, runs: $*," \
-  "probed runs: ${probed_runs[*]}"
-for mutant in "${mutants[@]}"; do
-  name=${mutant%%@*}
-  selected "$name" || continue
+if in_set wake; then
+  echo "wake mutants: ${#mutants[@]} + ${#probed_mutants[@]} probed builds in $build, $jobs at a time, runs: $*," \
+    "probed runs: ${probed_runs[*]}"
+  for mutant in "${mutants[@]}"; do
+    name=${mutant%%@*}
+    selected "$name" || continue
+    wait_slot
+    echo "start $name"
+    run_mutant wake "$name" "${mutant#"$name"}" 0 "$@" &
+  done
+  for mutant in "${probed_mutants[@]}"; do
+    name=${mutant%%@*}
+    selected "$name" || continue
+    wait_slot
+    echo "start $name (probed)"
+    run_mutant wake "$name" "${mutant#"$name"}" 1 "${probed_runs[@]}" &
+  done
+fi
+
+# Each decay mutant carries its runs after its name, so the changes follow the second @.
+start_decay() {
+  local entry=$1 probed=$2 name runs changes
+  name=${entry%%@*}
+  selected "$name" || return 0
+  changes=${entry#"$name"@}
+  runs=${changes%%@*}
+  changes=${changes#"$runs"}
   wait_slot
-  echo "start $name"
-  run_mutant "$name" "${mutant#"$name"}" 0 "$@" &
-done
-for mutant in "${probed_mutants[@]}"; do
-  name=${mutant%%@*}
-  selected "$name" || continue
-  wait_slot
-  echo "start $name (probed)"
-  run_mutant "$name" "${mutant#"$name"}" 1 "${probed_runs[@]}" &
-done
+  echo "start $name${probed:+ (probed)}, runs: $runs"
+  # shellcheck disable=SC2086
+  run_mutant decay "$name" "$changes" "${probed:-0}" $runs &
+}
+if in_set decay; then
+  if [ ! -f "$decay_rtl/ppi_pkg.sv" ]; then
+    echo "decay mutants: no patched RTL in $decay_rtl, so none can run"
+    decay_missing=1
+  else
+    decay_missing=0
+    echo "decay mutants: ${#decay_mutants[@]} + ${#decay_probed_mutants[@]} probed builds in $decay_build from $decay_rtl"
+    for mutant in "${decay_mutants[@]}"; do
+      start_decay "$mutant" ""
+    done
+    for mutant in "${decay_probed_mutants[@]}"; do
+      start_decay "$mutant" 1
+    done
+  fi
+fi
 wait
 
 # report each verdict with the first error of its logs
 survivors=0
-for mutant in "${mutants[@]}" "${probed_mutants[@]}"; do
-  name=${mutant%%@*}
+reported=()
+in_set wake && reported+=("${mutants[@]/#/$build/}" "${probed_mutants[@]/#/$build/}")
+if in_set decay; then
+  reported+=("${decay_mutants[@]/#/$decay_build/}" "${decay_probed_mutants[@]/#/$decay_build/}")
+  [ "$decay_missing" -eq 0 ] || survivors=$((survivors + 1))
+fi
+for mutant in "${reported[@]}"; do
+  folder=${mutant%%@*}
+  name=${folder##*/}
   selected "$name" || continue
-  folder=$build/$name
   verdict=$(cat "$folder/verdict" 2>/dev/null || echo "no verdict")
   first=$(grep -h -m1 -E '%Error: .*Assertion failed|^error' "$folder"/bench/test*.log 2>/dev/null | head -1)
-  if [ "$name" = "none" ] || [ "$name" = "probed_none" ]; then
+  if [[ "$name" == *none ]]; then
     if [ "$verdict" = "passed" ]; then
       echo "$name: unmutated, passed"
     else
