@@ -1,0 +1,113 @@
+# Decay timer ECO of the top level
+
+ECO_PATCHES ?= eco
+ECO_RTL = build/eco/rtl
+DECAY_WORK_HOME = build/ppi_top_eco
+DECAY_NETLIST = $(DECAY_WORK_HOME)/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v
+DECAY_CONE = $(DECAY_WORK_HOME)/decay_cone.tcl
+DECAY_SIGNOFF = build/signoff-closure/ppi_top
+DECAY_PARASITICS = $(DECAY_SIGNOFF)/parasitics
+DECAY_BASE = build/ppi_top/results/ihp-sg13g2/ppi_top/closure
+DECAY_ENDPOINT = u_convert_gate/u_cell/GATE
+
+# patched copy of the RTL
+# The key hashes every file of rtl/ and eco/ by content. The copy is patched aside and moved in only when
+# every patch applies, so a failed patch leaves no half-patched tree behind a valid key.
+.PHONY: eco-rtl
+eco-rtl:
+	@mkdir -p build/eco/keys
+	@key=$$( { find rtl $(ECO_PATCHES) -type f 2>/dev/null | LC_ALL=C sort | xargs -r sha256sum; } | sha256sum | cut -c1-16 ); \
+	if [ -d $(ECO_RTL) ] && [ -f build/eco/keys/rtl ] && [ "$$(cat build/eco/keys/rtl)" = "$$key" ]; then \
+	  echo "eco-rtl: unchanged ($$key)"; \
+	else \
+	  echo "eco-rtl: patching ($$key)"; \
+	  rm -f build/eco/keys/rtl; \
+	  rm -rf build/eco/patching; \
+	  mkdir -p build/eco/patching; \
+	  cp -r rtl build/eco/patching/rtl; \
+	  patches=$$(find $(ECO_PATCHES) -maxdepth 1 -name '*.patch' 2>/dev/null | LC_ALL=C sort); \
+	  [ -n "$$patches" ] || echo "eco-rtl: no patch in $(ECO_PATCHES), the copy equals rtl/"; \
+	  for patch in $$patches; do \
+	    echo "eco-rtl: applying $$patch"; \
+	    patch -d build/eco/patching -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i "$$(readlink -f $$patch)" \
+	      || { echo "eco-rtl: FAIL, $$patch does not apply"; exit 1; }; \
+	  done; \
+	  if find build/eco/patching -name '*.rej' | grep -q .; then echo "eco-rtl: FAIL, rejected hunks"; exit 1; fi; \
+	  rm -rf $(ECO_RTL); \
+	  mv build/eco/patching/rtl $(ECO_RTL); \
+	  rm -rf build/eco/patching; \
+	  echo $$key > build/eco/keys/rtl; \
+	fi
+
+# synthesis of the patched RTL
+# The top's own settings, with the patched copy as RTL_DIR and a work folder of its own, so that the 1.0
+# build is never written. The key follows the flow's synthesis stage: the patched sources, the
+# constraints, the black-box script and the common and synthesis sections of the top's config.mk.
+decay_synth_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/ppi_top/config.mk WORK_HOME=$(CURDIR)/$(DECAY_WORK_HOME) RTL_DIR=$(ECO_RTL) \
+  BANK_VIEWS=$(BANK_VIEWS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+
+.PHONY: ppi_top_eco-synth
+ppi_top_eco-synth: eco-rtl
+	@mkdir -p $(DECAY_WORK_HOME)/keys
+	@key=$$( { cat build/eco/keys/rtl; echo "RTL_DIR=$(ECO_RTL)"; \
+	    awk 'BEGIN { cur = "common" } \
+	      /^# (synthesis|floorplan|placement|clock tree|routing|finishing)$$/ { cur = substr($$0, 3); next } \
+	      cur == "common" || cur == "synthesis"' flow/ppi_top/config.mk; \
+	    sha256sum $(ECO_RTL)/*.sv constraints/ppi_top*.sdc flow/lib/blackbox_params.tcl /dev/null; } | sha256sum | cut -c1-16 ); \
+	if [ -f $(DECAY_WORK_HOME)/keys/synth ] && [ "$$(cat $(DECAY_WORK_HOME)/keys/synth)" = "$$key" ] && [ -f $(DECAY_NETLIST) ]; then \
+	  echo "ppi_top_eco synth: unchanged ($$key)"; \
+	else \
+	  echo "ppi_top_eco synth: running ($$key)"; \
+	  rm -f $(DECAY_WORK_HOME)/keys/synth; \
+	  { $(decay_synth_orfs) $(orfs_synth); } > $(DECAY_WORK_HOME)/synth.log 2>&1 || { tail -40 $(DECAY_WORK_HOME)/synth.log; exit 1; }; \
+	  ls $(DECAY_NETLIST); \
+	  echo $$key > $(DECAY_WORK_HOME)/keys/synth; \
+	fi
+
+# sign-off parasitics of the 1.0 closure layout
+section_decay_extract = finishing
+flow_inputs_decay_extract = $(wildcard signoff/ppi_top.toml signoff/ppi_top.limits.toml constraints/ppi_top*.sdc)
+flow_run_decay_extract = signoff run signoff/ppi_top.toml --only parasitics -j $(NUM_CORES) --out $(DECAY_SIGNOFF) && \
+  ls $(DECAY_SIGNOFF)/layout/final.v $(DECAY_PARASITICS)/slow_1p08V_125C.spef $(DECAY_PARASITICS)/fast_1p32V_m40C.spef \
+  $(DECAY_PARASITICS)/typ_1p20V_25C.spef
+$(eval $(call flow_stage,ppi_top,decay_extract,closure))
+
+# the ECO on the closure layout
+# The patched netlist is written earlier in the same make run, so it is named outright.
+section_decay = finishing
+flow_inputs_decay = $(DECAY_NETLIST) $(wildcard flow/ppi_top/eco_decay.tcl flow/lib/eco_cone.tcl flow/lib/eco_procs.tcl \
+  flow/lib/clock_procs.tcl flow/lib/clock_pad.tcl constraints/skew_schedule.tcl mk/eco_decay.mk)
+flow_run_decay = $(MAKE) --no-print-directory ppi_top-decay-run
+$(eval $(call flow_stage,ppi_top,decay,decay_extract))
+ppi_top-decay: ppi_top_eco-synth
+
+decay_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/ppi_top/config.mk WORK_HOME=$(CURDIR)/build/ppi_top \
+  FLOW_VARIANT=decay NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+
+# make ppi_top-decay-run copies the new enable cone into the closure layout, moves the timer to the free
+# root clock, and writes the final report and the GDS of the flow variant decay.
+.PHONY: ppi_top-decay-run
+ppi_top-decay-run:
+	@test -f $(DECAY_PARASITICS)/slow_1p08V_125C.spef || { echo "ppi_top decay: no parasitics in $(DECAY_PARASITICS)"; exit 1; }
+	@test -f $(DECAY_BASE)/6_final.odb || { echo "ppi_top decay: no closure layout in $(DECAY_BASE)"; exit 1; }
+	@test -f $(DECAY_NETLIST) || { echo "ppi_top decay: no patched netlist $(DECAY_NETLIST)"; exit 1; }
+	@mkdir -p $(foreach dir,results logs reports objects,build/ppi_top/$(dir)/ihp-sg13g2/ppi_top/decay)
+	@echo "ppi_top decay: cone of $(DECAY_ENDPOINT) in $(DECAY_NETLIST)"
+	@CONE_NETLIST=$(DECAY_NETLIST) CONE_ENDPOINT=$(DECAY_ENDPOINT) CONE_FILE=$(DECAY_CONE) CONE_DB=$(DECAY_BASE)/6_final.odb \
+	  BANK_VIEWS=$(abspath $(BANK_VIEWS)) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -no_splash -exit flow/lib/eco_cone.tcl > build/ppi_top/decay_cone.log 2>&1 \
+	  || { tail -40 build/ppi_top/decay_cone.log; exit 1; }
+	@grep "^cone:" build/ppi_top/decay_cone.log
+	@echo "ppi_top decay: editing variant closure into variant decay"
+	@WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=decay ECO_PARASITICS=$(abspath $(DECAY_PARASITICS)) \
+	  DECAY_CONE=$(abspath $(DECAY_CONE)) BANK_VIEWS=$(abspath $(BANK_VIEWS)) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  openroad -no_splash -exit flow/ppi_top/eco_decay.tcl > build/ppi_top/decay_edit.log 2>&1 \
+	  || { tail -40 build/ppi_top/decay_edit.log; exit 1; }
+	@grep "^eco:" build/ppi_top/decay_edit.log
+	@echo "ppi_top decay: final report and GDS"
+	@$(decay_orfs) do-6_report do-gds > build/ppi_top/decay_final.log 2>&1 \
+	  || { tail -40 build/ppi_top/decay_final.log; exit 1; }
+	@ls build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.odb build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.gds
