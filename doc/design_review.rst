@@ -302,8 +302,9 @@ free and gated branches, and the weighting of a sweep's energy.
        conversion activity. The plan now lists it, so the gate stays open
        until the band clear has run.
      - ``test=recenter_standby`` of the decay testbench (a recenter
-       committed early in a frame longer than the keep-alive; the next
-       frame shows the new origin and the cleared band).
+       committed early in a frame longer than the keep-alive, with decay
+       off and with an expiry after the keep-alive; the next frame shows the
+       new origin and the cleared band).
    * - D2
      - The gate closes when the sweep's last credit is home, before any
        partition's ``bank_idle`` rises. A sample of ``bank_idle`` below the
@@ -326,8 +327,10 @@ free and gated branches, and the weighting of a sweep's energy.
        waiting expiry stays and its sweep runs, a started sweep runs to its
        end, and an expiry inside the commit's ring access may fall on
        either side.
-     - ``test=decay_interval_change`` of the decay testbench (a commit of
-       interval 0 after an expiry that waits behind a clear).
+     - ``test=decay_waiting_commit`` of the decay testbench (a commit of
+       interval 0, and one of interval 2, while an expiry waits behind a
+       band clear; one sweep after the clear, then none or the new
+       schedule).
    * - D4
      - A standby workload at interval 1 cannot place every sweep in the
        vertical blank, so its between-sweep windows would overlap sweeps and

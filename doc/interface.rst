@@ -630,8 +630,8 @@ a full clear instead. Otherwise the band is
 In each partition, sweep control sends CLEAR_NIBBLES with a nibble mask for
 every row of each word column that the column band touches, then
 CLEAR_WORDS with macro mask 4'hF for addresses 4v to 4v + 3 of each local
-row v in the row band. A shift of 255 on both axes takes 2,816 operations a
-partition.
+row v in the row band. A shift of 255 on both axes takes up to 2,816
+operations a partition.
 
 A clear never overtakes an update that was queued before it. Every clear runs
 this sequence:

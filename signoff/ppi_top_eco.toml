@@ -34,7 +34,8 @@ max = 250
 [[extra_bench]]
 top = "ppi_decay_tb"
 files = ["tb/ppi_tb_model.sv", "tb/ppi_tb_video.sv", "tb/ppi_tb_ring.sv", "tb/ppi_tb_pixels.sv", "tests/decay/ppi_decay_tb.sv"]
-plusargs = ["+test=decay_standby", "+test=decay_interval_change", "+test=decay_core_reset", "+test=decay_beside_traffic"]
+plusargs = ["+test=decay_standby", "+test=decay_interval_change", "+test=decay_core_reset", "+test=decay_beside_traffic",
+            "+test=recenter_standby", "+test=decay_waiting_commit"]
 
 # The kit's extra rules are left out, as a release run does above 10,000 cells.
 [decks]

@@ -180,6 +180,8 @@ module ppi_decay_tb;
       "decay_core_reset": return 7.0e6;
       "decay_beside_traffic": return 6.0e6;
       "standby_decay": return 42.0e6;
+      "recenter_standby": return 12.0e6;
+      "decay_waiting_commit": return 9.0e6;
       default: return 1.0e6;
     endcase
   endfunction
@@ -641,10 +643,10 @@ module ppi_decay_tb;
 
   // Match the sweeps that STATUS showed against the expiry windows, and start afresh
   // A sweep starts one cycle after its expiry, and STATUS shows the partitions busy a few cycles later.
-  function automatic void check_sweeps(string label);
+  function automatic void check_sweeps(string label, logic [3:0] mask = 4'b1111);
     bit used [$];
     int found;
-    find_runs(4'b1111, 4'b0000, 15000.0);
+    find_runs(mask, 4'b0000, 15000.0);
     foreach (runs[i])
       used.push_back(1'b0);
     foreach (due_from[d]) begin
@@ -1065,6 +1067,327 @@ module ppi_decay_tb;
       compare_bounds("frame after the sweeps beside the walk and the band clear");
   endtask
 
+  // run: recenter_standby
+
+  // Frames here last longer than the conversion gate's keep-alive, with pix_clk at the core rate and long panel
+  // lines. Each panel frame has 528 lines, and the line length is set at line 0 of each frame, so that only the
+  // frames in which a recenter waits are long.
+  localparam int RECENTER_LINES = 528;
+  localparam int FIRST_LINE_CLOCKS = 300;
+  localparam int WAIT_LINE_CLOCKS = 300;
+  localparam int QUIET_LINE_CLOCKS = 270;
+  localparam int DECAY_LINE_CLOCKS = 440;
+  localparam int LAST_LINE_CLOCKS = 140;
+
+  // The pixel FIFO runs ahead of the panel, so the readout may end its frame before the last panel lines. A
+  // band clear before panel line 496 (16 window rows ahead) counts as early.
+  localparam int LATEST_LINES = 496;
+
+  // Set the line length of the next panel frame at its line 0, and check that a frame of the stream starts there
+  task automatic next_frame(int line_clocks, output realtime start);
+    longint frames;
+    frames = pixels.frames;
+    wait_line(0);
+    pixels.line_clocks = line_clocks;
+    start = $realtime;
+    repeat (4)
+      @(posedge pix_clk);
+    if (pixels.frames != frames + 1)
+      fail($sformatf("%0d frames started by panel line 0 at %0.3f us, expected 1", pixels.frames - frames,
+                     start / 1000.0));
+  endtask
+
+  function automatic int lit_pixels();
+    int count;
+    count = 0;
+    for (int y = 0; y < 512; y++)
+      for (int x = 0; x < 512; x++)
+        if (model.image[y][x] != 4'd0)
+          count++;
+    return count;
+  endfunction
+
+  // Apply the pending origin in the predictor and check that its band holds lit pixels and leaves some
+  function automatic void apply_band(string label);
+    int lit_then;
+    int lit_now;
+    lit_then = lit_pixels();
+    model.frame_boundary();
+    lit_now = lit_pixels();
+    if (lit_then - lit_now < 50 || lit_now < 50)
+      fail($sformatf("%s: band clears %0d of %0d lit pixels, too few to judge", label, lit_then - lit_now, lit_then));
+    else
+      note($sformatf("%s: band clears %0d of %0d lit pixels", label, lit_then - lit_now, lit_then));
+  endfunction
+
+  // The conversion gate must still pass edges, in the probed build only
+  function automatic void expect_open(int gate, string label);
+    if (!probed())
+      return;
+    if (ppi_decay_probes::stopped[gates[gate]] > 2)
+      fail($sformatf("%s: %s has passed no edge for %0d root edges", label, gates[gate],
+                     ppi_decay_probes::stopped[gates[gate]]));
+    else
+      note($sformatf("%s: %s open", label, gates[gate]));
+  endfunction
+
+  // Check the polls from a recenter commit to the start of the next frame. STATUS bit 3 stays high and no band
+  // clear shows until the last lines of the frame, the clear shows at bit 1, and bit 3 has fallen for good
+  // before the next frame starts.
+  function automatic void check_recenter_polls(realtime committed, realtime last_lines, realtime next_start,
+                                               string label);
+    int clear_polls;
+    int polls;
+    realtime fell;
+    clear_polls = 0;
+    polls = 0;
+    fell = -1.0;
+    foreach (poll_status[i]) begin
+      if (poll_from[i] < committed || poll_to[i] > next_start)
+        continue;
+      polls++;
+      if (poll_status[i][1]) begin
+        clear_polls++;
+        if (poll_to[i] < last_lines)
+          fail($sformatf("%s: band clear shows at %0.3f us, before the frame's last lines at %0.3f us", label,
+                         poll_to[i] / 1000.0, last_lines / 1000.0));
+      end
+      if (!poll_status[i][3]) begin
+        if (fell < 0.0)
+          fell = poll_from[i];
+        if (poll_to[i] < last_lines)
+          fail($sformatf("%s: STATUS bit 3 low at %0.3f us, before the frame's last lines", label,
+                         poll_to[i] / 1000.0));
+      end else if (fell >= 0.0) begin
+        fail($sformatf("%s: STATUS bit 3 high again at %0.3f us", label, poll_to[i] / 1000.0));
+      end
+    end
+    if (clear_polls == 0)
+      fail($sformatf("%s: no poll of %0d shows the band clear", label, polls));
+    if (fell < 0.0)
+      fail($sformatf("%s: STATUS bit 3 still high when the next frame starts at %0.3f us", label,
+                     next_start / 1000.0));
+    else
+      note($sformatf("%s: %0d polls, band clear in %0d, bit 3 low from %0.3f us, next frame at %0.3f us", label,
+                     polls, clear_polls, fell / 1000.0, next_start / 1000.0));
+  endfunction
+
+  task automatic run_recenter_standby();
+    localparam int STEP = 1;
+    localparam int INTERVAL = 3;
+    realtime frame_start;
+    realtime next_start;
+    realtime from;
+    realtime to;
+    bit captured;
+    int target;
+
+    // The panel starts at its vertical blank, so that the first frame after the full clear starts on line 0.
+    display_pattern(FIRST_LINE_CLOCKS, RECENTER_LINES, 512);
+    start_up();
+    draw_image(8);
+    set_register(REG_ORIGIN, {7'd0, 9'd60, 7'd0, 9'd200});
+
+    // recenter committed in standby at the start of a frame
+    next_frame(WAIT_LINE_CLOCKS, frame_start);
+    if ($realtime < last_activity + KEEP_ALIVE * core_period + 20000.0)
+      fail("the first recenter is not committed in standby");
+    note("origin (200, 60) committed in standby");
+    commit(from, to);
+    start_watch();
+    target = pixels.captures + 1;
+    pixels.armed = 1;
+    if (frame_start + LATEST_LINES * WAIT_LINE_CLOCKS * pix_period < to + KEEP_ALIVE * core_period + 80000.0)
+      fail("the frame does not outlast the keep-alive");
+
+    // The recenter keeps the conversion clock running after the keep-alive has run out.
+    wait_until(to + KEEP_ALIVE * core_period + 50000.0);
+    expect_open(0, "recenter waiting past the keep-alive");
+
+    // the next frame, with the new origin
+    next_frame(QUIET_LINE_CLOCKS, next_start);
+    stop_watch();
+    check_recenter_polls(to, frame_start + LATEST_LINES * WAIT_LINE_CLOCKS * pix_period, next_start,
+                         "recenter in standby");
+    check_sweeps("recenter in standby", 4'b0111);
+
+    // shadow set of the second recenter: origin (300, 160) and decay at interval 3
+    set_register(REG_DECAY, decay_value(STEP, INTERVAL));
+    set_register(REG_ORIGIN, {7'd0, 9'd160, 7'd0, 9'd300});
+    wait_captures(target, captured);
+    apply_band("first recenter");
+    if (captured)
+      compare_model("frame after the recenter in standby");
+
+    // Commit the second recenter in standby with decay. Its first expiry falls 1.97 ms later, after the
+    // keep-alive has run out and before the frame's last lines.
+    next_frame(DECAY_LINE_CLOCKS, frame_start);
+    if ($realtime < last_activity + KEEP_ALIVE * core_period + 20000.0 ||
+        $realtime < next_start + KEEP_ALIVE * core_period + 20000.0)
+      fail("the second recenter is not committed in standby");
+    note("origin (300, 160) and interval 3 committed in standby");
+    commit(from, to);
+    start_watch();
+    expect_sweep(from + interval_ns(INTERVAL), to + interval_ns(INTERVAL), "expiry while the recenter waits");
+    target = pixels.captures + 1;
+    pixels.armed = 1;
+    if (frame_start + LATEST_LINES * DECAY_LINE_CLOCKS * pix_period < to + interval_ns(INTERVAL) + 120000.0)
+      fail("the frame does not outlast the expiry and its sweep");
+    wait_until(to + KEEP_ALIVE * core_period + 50000.0);
+    expect_open(0, "recenter with decay waiting past the keep-alive");
+
+    // The sweep runs while the recenter waits, and the band clear follows at the frame's end.
+    next_frame(LAST_LINE_CLOCKS, next_start);
+    stop_watch();
+    check_recenter_polls(to, frame_start + LATEST_LINES * DECAY_LINE_CLOCKS * pix_period, next_start,
+                         "recenter in standby with decay");
+    check_sweeps("recenter in standby with decay", 4'b0111);
+
+    // stop the timer before its second expiry
+    set_register(REG_DECAY, 32'd0);
+    commit(from, to);
+    model.decay(STEP);
+    wait_captures(target, captured);
+    apply_band("second recenter");
+    if (captured)
+      compare_model("frame after the recenter with decay");
+    wait_idle();
+  endtask
+
+  // run: decay_waiting_commit
+
+  // The first recenter moves the origin by 200 columns and 60 rows. In each partition its band clear sends
+  // CLEAR_NIBBLES for 7 word columns of 256 rows and CLEAR_WORDS for 30 local rows of 4 addresses, one
+  // operation a cycle at most, so it lasts at least 19.12 us from its commit. The second moves it by 255 on
+  // both axes from column 200, which touches 9 word columns and 128 local rows, at least 28.16 us.
+  localparam int NARROW_OPERATIONS = 7 * 256 + 30 * 4;
+  localparam int WIDE_OPERATIONS = 9 * 256 + 128 * 4;
+
+  // Commit a recenter with the readout stopped just before an expiry, so that the expiry waits behind the band
+  // clear, and commit a new interval while it waits. The margins are checked from the access times: the clear
+  // starts within a few cycles of the recenter's access, 1.5 us ahead of the earliest expiry at least, and the
+  // commit of the new interval ends 3 us before the earliest end of the clear at least.
+  task automatic commit_behind_clear(logic [31:0] origin, int operations, realtime delay, int step, int interval,
+                                     realtime expiry_from, realtime expiry_to, output realtime recenter_to,
+                                     output realtime from, output realtime to);
+    realtime recenter_from;
+    realtime status_from;
+    realtime status_to;
+    logic [7:0] status;
+    logic [31:0] value;
+    set_register(REG_ORIGIN, origin);
+    wait_until(expiry_from - 5000.0);
+    if (pixels.beat != 0 || $realtime - pixels.last_frame_time < frame_time() + 10000.0)
+      fail("the readout has not stopped before the recenter");
+    commit(recenter_from, recenter_to);
+    set_register(REG_DECAY, decay_value(step, interval));
+    wait_until(expiry_to + delay);
+    commit(from, to);
+    if (expiry_from < recenter_to + 1500.0)
+      fail($sformatf("recenter ends %0.3f us before the earliest expiry, under 1.5 us",
+                     (expiry_from - recenter_to) / 1000.0));
+    if (to > recenter_from + operations * core_period - 3000.0)
+      fail($sformatf("commit of interval %0d ends %0.3f us after the recenter began, too near the clear's end",
+                     interval, (to - recenter_from) / 1000.0));
+    note($sformatf("recenter from %0.3f us, expiry from %0.3f to %0.3f us, interval %0d committed by %0.3f us",
+                   recenter_from / 1000.0, expiry_from / 1000.0, expiry_to / 1000.0, interval, to / 1000.0));
+
+    // the clear still runs
+    ring_access(1'b0, REG_STATUS, 32'd0, status, value, status_from, status_to);
+    if (status !== RING_STATUS_OK || value[3] !== 1'b1 || value[1] !== 1'b1 || value[0] !== 1'b0)
+      fail($sformatf("STATUS %04b after the commit of interval %0d, expected the recenter and its clear",
+                     value[3:0], interval));
+  endtask
+
+  // The sweep of the waiting expiry starts after the last poll that shows the clear
+  function automatic void expect_sweep_after_clear(string label);
+    realtime clear_seen;
+    clear_seen = -1.0;
+    foreach (poll_status[i])
+      if (poll_status[i][1])
+        clear_seen = poll_from[i];
+    find_runs(4'b1111, 4'b0000, 15000.0);
+    if (runs.size() == 0)
+      fail($sformatf("%s: no sweep after the clear", label));
+    else if (clear_seen >= 0.0 && runs[0].start_low < clear_seen)
+      fail($sformatf("%s: sweep seen from %0.3f us, while the clear showed at %0.3f us", label,
+                     runs[0].start_high / 1000.0, clear_seen / 1000.0));
+    else
+      note($sformatf("%s: clear last seen at %0.3f us, sweep from %0.3f us", label, clear_seen / 1000.0,
+                     runs[0].start_high / 1000.0));
+  endfunction
+
+  // Draw two spokes, east and west-south-west of the centre, whatever the origin
+  task automatic draw_spokes(int random_seed);
+    int azimuths [2];
+    azimuths = '{16384, 43690};
+    for (int i = 0; i < 2; i++) begin
+      noise(12, 5 * random_seed + i);
+      echo(60, 880, 16, 240);
+      send_spoke(azimuths[i]);
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_decay_waiting_commit();
+    localparam int STEP = 2;
+    realtime from;
+    realtime to;
+    realtime recenter_to;
+    realtime new_from;
+    realtime new_to;
+    bit captured;
+    start_up();
+    set_register(REG_CONTROL, 32'd1);
+    draw_image(9);
+
+    // interval 0 committed while the expiry waits behind a band clear
+    note("interval 1 committed");
+    set_register(REG_DECAY, decay_value(STEP, 1));
+    commit(from, to);
+    commit_behind_clear({7'd0, 9'd60, 7'd0, 9'd200}, NARROW_OPERATIONS, 500.0, STEP, 0, from + interval_ns(1),
+                        to + interval_ns(1), recenter_to, new_from, new_to);
+    start_watch();
+    expect_sweep(from + interval_ns(1), recenter_to + 60000.0, "expiry waiting behind the clear, interval 0");
+
+    // no sweep where interval 1 would expire again, from the old start or from the commit
+    wait_until(new_to + interval_ns(1) + 100000.0);
+    stop_watch();
+    expect_sweep_after_clear("interval 0");
+    check_sweeps("interval 0 committed behind the clear");
+    apply_band("recenter with interval 0");
+    model.decay(STEP);
+    capture_on_demand(captured);
+    if (captured)
+      compare_model("frame after the sweep behind the clear, interval 0");
+
+    // Commit interval 2 8 us after the latest expiry, so that a timer restarted at the expiry or at the end of
+    // the clear would miss the window of the commit.
+    draw_spokes(10);
+    note("interval 1 committed again");
+    set_register(REG_DECAY, decay_value(STEP, 1));
+    commit(from, to);
+    commit_behind_clear({7'd0, 9'd315, 7'd0, 9'd455}, WIDE_OPERATIONS, 8000.0, STEP, 2, from + interval_ns(1),
+                        to + interval_ns(1), recenter_to, new_from, new_to);
+    start_watch();
+    expect_sweep(from + interval_ns(1), recenter_to + 60000.0, "expiry waiting behind the clear, interval 2");
+    expect_sweep(new_from + interval_ns(2), new_to + interval_ns(2), "interval 2 from its commit");
+
+    // Watch past the restarted expiry, which also covers the old schedule's next expiry.
+    wait_until(new_to + interval_ns(2) + 100000.0);
+    stop_watch();
+    expect_sweep_after_clear("interval 2");
+    check_sweeps("interval 2 committed behind the clear");
+    set_register(REG_DECAY, 32'd0);
+    commit(from, to);
+    apply_band("recenter with interval 2");
+    model.decay(STEP);
+    model.decay(STEP);
+    capture_on_demand(captured);
+    if (captured)
+      compare_model("frame after the sweeps, interval 2");
+  endtask
+
   // run: standby_decay
 
   // The standby power workload: the full display pattern, an image, decay at interval 16 and step 1, and the
@@ -1167,6 +1490,8 @@ module ppi_decay_tb;
       "decay_interval_change": run_decay_interval_change();
       "decay_core_reset": run_decay_core_reset();
       "decay_beside_traffic": run_decay_beside_traffic();
+      "recenter_standby": run_recenter_standby();
+      "decay_waiting_commit": run_decay_waiting_commit();
       "standby_decay": run_standby_decay();
       default: fail($sformatf("unknown test %s", name));
     endcase

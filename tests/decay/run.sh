@@ -52,7 +52,8 @@ echo "decay bench: built in $(( $(date +%s) - started )) s"
 
 # run each selected run and report its verdict and wall time
 if [ $# -eq 0 ]; then
-  set -- "test=decay_standby" "test=decay_interval_change" "test=decay_core_reset" "test=decay_beside_traffic"
+  set -- "test=decay_standby" "test=decay_interval_change" "test=decay_core_reset" "test=decay_beside_traffic" \
+    "test=recenter_standby" "test=decay_waiting_commit"
 fi
 failed=0
 total=0
