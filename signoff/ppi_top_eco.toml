@@ -17,8 +17,16 @@ gds = "build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.gds"
 [frozen]
 start = "build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.odb"
 keep = ["placement", "pins", "outline"]
-except = []
-reason = "removed cells of the old u_convert_gate enable cone, which read DECAY.interval; the patched enable reads decay_active instead"
+except = [
+  # old enable cone of u_convert_gate, which reduced DECAY.interval to one bit
+  "u_convert_gate/place9809", "u_regs/_2018_", "u_regs/_2019_", "u_regs/_2022_", "u_regs/_2023_", "u_regs/_2024_",
+  "u_regs/_2025_", "u_regs/_2026_",
+  # leaves of the gated conversion tree that drove only timer registers, with their dummy loads
+  "clkbuf_leaf_91_convert_gated_clk", "clkbuf_leaf_92_convert_gated_clk", "clkbuf_leaf_93_convert_gated_clk",
+  "clkbuf_leaf_94_convert_gated_clk", "clkbuf_leaf_96_convert_gated_clk", "clkbuf_leaf_97_convert_gated_clk",
+  "u_sweep_ctrl/skew_split_34312874", "clkload246", "clkload248", "clkload249",
+]
+reason = "The old enable cone of u_convert_gate read DECAY.interval, and the patched enable reads decay_active instead; the removed tree cells drove only the timer registers, which now hang on leaves of the free root branch."
 
 # size of the ECO
 # The new enable cone, the timer's leaf clock buffers and their hold repair; every net that an edit touched.

@@ -75,10 +75,12 @@ decay_mutants=(
 )
 # Sweep control takes an owed sweep on the free clock, so the gated logic never needs the edge that decay_pending
 # opens. Without that term every port-level run passed, and only the probed build's check of the enable terms
-# sees the missing edge.
+# sees the missing edge. An enable held high changes no port either: it is sign-off's survivor of the ECO
+# configuration's draw, and the probed build sees the gate open in standby.
 decay_probed_mutants=(
   "decay_probed_none@test=decay_standby test=decay_interval_change"
   "probed_active_no_pending@test=decay_standby@ppi_sweep_ctrl.sv@${active_line}s/= decay_pending | /= /"
+  "probed_active_held@test=decay_standby@ppi_sweep_ctrl.sv@${active_line}s/= decay_pending | decay_start | /= 1'b1 | /"
 )
 
 # build and run one mutant on its own copy of the RTL, in the probed build when asked
