@@ -54,9 +54,15 @@ own-hold-buffers:
 	else echo "FAIL own-hold-buffers: $${figure:-no figure}"; exit 1; fi
 
 # standby over full load, standard cells only
+# Standby is judged with decay on (run standby_decay) and reported with decay off (run standby). POWER_RTL and
+# POWER_DESIGN name the RTL in which the windows are found, for example build/eco/rtl and
+# designs/ppi_top_eco.json for the patched design.
+POWER_RTL ?= rtl
+POWER_DESIGN ?= designs/ppi_top.json
 own-idle-power:
 	@mkdir -p $(OWN_BUILD)/power
-	@$(own_views) POWER_BUILD=$(OWN_BUILD)/power THREADS=$(OWN_THREADS) tests/power/run.sh workload standby \
+	@$(own_views) POWER_BUILD=$(OWN_BUILD)/power POWER_RTL=$(POWER_RTL) POWER_DESIGN=$(POWER_DESIGN) \
+	  THREADS=$(OWN_THREADS) tests/power/run.sh workload standby standby_decay \
 	  || { echo "FAIL own-idle-power: no activity"; exit 1; }
 	@log=$(OWN_BUILD)/power/idle_power.log; echo "own-idle-power: log $$log"; \
 	$(own_views) POWER_BUILD=$(OWN_BUILD)/power $(own_sta) scripts/idle_power.tcl > $$log 2>&1; status=$$?; \

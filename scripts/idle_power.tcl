@@ -12,9 +12,44 @@ source scripts/flat_timing.tcl
 # find the RAM instances, whose power is left out
 set limit 0.15
 set activity [setting POWER_BUILD build/own/power]
-set scope [setting POWER_SCOPE ppi_power_tb/bench/dut]
 set memories [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
 puts "idle_power: [llength $memories] RAM instances left out"
+
+# check every window before reading any
+# The decay run must have committed the interval at which standby is defined.
+set runs {
+  workload {active blank}
+  standby {active blank}
+  standby_decay {idle_active idle_blank sweep}
+}
+set scopes [dict create \
+  workload [setting POWER_SCOPE ppi_power_tb/bench/dut] \
+  standby [setting POWER_SCOPE ppi_power_tb/bench/dut] \
+  standby_decay [setting POWER_DECAY_SCOPE ppi_power_decay_tb/bench/dut]]
+set spans {}
+dict for {run windows} $runs {
+  foreach window $windows {
+    set vcd $activity/$run.$window.vcd.gz
+    set span $activity/$run.$window.window
+    if {![file readable $vcd] || ![file readable $span]} { fail_input "no recorded $run $window activity in $activity" }
+    set file [open $span]
+    lassign [split [string trim [read $file]]] from to
+    close $file
+    if {![string is double -strict $from] || ![string is double -strict $to] || $to <= $from} {
+      fail_input "no $run $window window in $span"
+    }
+    dict set spans $run $window [list $from $to]
+  }
+}
+set interval_file $activity/standby_decay.interval
+if {![file readable $interval_file]} { fail_input "no decay interval recorded in $activity" }
+set file [open $interval_file]
+set committed [string trim [read $file]]
+close $file
+set interval 16
+if {$committed ne $interval} {
+  fail_input "the decay run committed DECAY.interval '$committed', and standby is defined at $interval"
+}
 
 # count the pins that a run annotated
 proc annotation {file} {
@@ -55,74 +90,122 @@ proc unit_power {} {
   return $units
 }
 
-# Each workload is weighted by the display pattern's lines: 512 active and 294 blank in a frame of 806.
-set weights {active 512 blank 294}
-set frame_lines 806
-
+# read each window and sum its standard cells
 set failed 0
-set figures {}
-set breakdown {}
-foreach run {workload standby} {
-  set run_power 0.0
-  set run_units {}
-  foreach {window lines} $weights {
+set power {}
+set units {}
+dict for {run windows} $runs {
+  foreach window $windows {
+    lassign [dict get $spans $run $window] from to
     set vcd $activity/$run.$window.vcd.gz
-    set span $activity/$run.$window.window
-    if {![file readable $vcd] || ![file readable $span]} { fail_input "no recorded $run $window activity in $activity" }
-    set file [open $span]
-    lassign [split [string trim [read $file]]] from to
-    close $file
-    if {![string is double -strict $from] || ![string is double -strict $to] || $to <= $from} {
-      fail_input "no $run $window window in $span"
-    }
-
-    # annotate the window
     puts "idle_power: reading $vcd, window $from to $to ns"
-    read_vcd -scope $scope $vcd
+    read_vcd -scope [dict get $scopes $run] $vcd
     lassign [annotation $activity/$run.$window.annotation] annotated missing
-    puts "idle_power: $annotated pins annotated, $missing not"
     set share [expr {$annotated + $missing > 0 ? 100.0 * $annotated / ($annotated + $missing) : 0.0}]
+    puts "idle_power: $annotated pins annotated, $missing not"
     if {$share < 95.0} {
       puts [format "FAIL idle_power %s %s: %.1f%% of the pins have activity (at least 95%%)" $run $window $share]
       set failed 1
     }
 
-    # sum the standard cells
     report_power -digits 4
     set total [lindex [sta::design_power [sta::cmd_scene]] 3]
     set macro 0.0
     foreach memory $memories {
       set macro [expr {$macro + [lindex [sta::instance_power $memory [sta::cmd_scene]] 3]}]
     }
-    set weight [expr {double($lines) / $frame_lines}]
-    set run_power [expr {$run_power + $weight * ($total - $macro)}]
-    dict for {unit value} [unit_power] {
-      dict set run_units $unit [expr {([dict exists $run_units $unit] ? [dict get $run_units $unit] : 0.0) + \
-        $weight * $value}]
-    }
-    puts [format "idle_power %s %s: standard cells %.3f mW, RAMs %.3f mW, %.2f%% of the pins annotated" \
-      $run $window [expr {($total - $macro) * 1e3}] [expr {$macro * 1e3}] $share]
+    dict set power $run $window [expr {$total - $macro}]
+    dict set units $run $window [unit_power]
+    puts [format "idle_power %s %s: standard cells %.3f mW, RAMs %.3f mW, %.2f%% of the pins annotated, %.0f ns" \
+      $run $window [expr {($total - $macro) * 1e3}] [expr {$macro * 1e3}] $share [expr {$to - $from}]]
   }
-  dict set figures $run $run_power
-  dict set breakdown $run $run_units
-  puts [format "idle_power %s: standard cells %.3f mW over a frame, (512 x active + 294 x blank) / 806" \
-    $run [expr {$run_power * 1e3}]]
 }
+
+# weight a pair of figures by the display pattern's lines
+# A frame has 512 active and 294 blank lines of 806.
+proc frame {active blank} {
+  return [expr {(512.0 * $active + 294.0 * $blank) / 806.0}]
+}
+
+# take the value of a unit in one window
+proc unit_in {run window unit} {
+  if {[dict exists $::units $run $window $unit]} { return [dict get $::units $run $window $unit] }
+  return 0.0
+}
+
+# give a figure as a share of full load
+proc of_load {value} {
+  if {$::load <= 0.0} { return 100.0 }
+  return [expr {100.0 * $value / $::load}]
+}
+
+# form the frame figures of each run
+set load [frame [dict get $power workload active] [dict get $power workload blank]]
+set decay_off [frame [dict get $power standby active] [dict get $power standby blank]]
+set between [frame [dict get $power standby_decay idle_active] [dict get $power standby_decay idle_blank]]
+puts [format "idle_power workload: standard cells %.3f mW over a frame, (512 x active + 294 x blank) / 806" \
+  [expr {$load * 1e3}]]
+puts [format "idle_power standby: standard cells %.3f mW over a frame at DECAY.interval 0" [expr {$decay_off * 1e3}]]
+puts [format "idle_power standby_decay: standard cells %.3f mW over a frame between sweeps, %s" \
+  [expr {$between * 1e3}] "(512 x idle_active + 294 x idle_blank) / 806"]
+
+# weigh the sweep
+# A sweep comes once an interval of N x 65,536 core cycles, so its energy above the blank's power is spread
+# over that interval and added to the power between sweeps. W times ns gives nJ.
+lassign [dict get $spans standby_decay sweep] sweep_from sweep_to
+set sweep_ns [expr {$sweep_to - $sweep_from}]
+set sweep_power [dict get $power standby_decay sweep]
+set blank_power [dict get $power standby_decay idle_blank]
+set energy [expr {($sweep_power - $blank_power) * $sweep_ns}]
+puts [format "idle_power sweep: %.0f ns at %.3f mW against the blank's %.3f mW, %.3f nJ above the blank" \
+  $sweep_ns [expr {$sweep_power * 1e3}] [expr {$blank_power * 1e3}] $energy]
+if {$energy < 0.0} {
+  puts [format "FAIL idle_power sweep: the sweep window takes %.3f nJ less than the blank" [expr {-$energy}]]
+  set failed 1
+}
+set core_period 10.0
+set standby {}
+foreach count [list $interval 1] {
+  set spread_ns [expr {$count * 65536 * $core_period}]
+  dict set standby $count [expr {$between + $energy / $spread_ns}]
+  puts [format "idle_power standby at interval %d: %.3f mW, %.3f mW between sweeps and %.3f nJ over %.3f ms, %.1f%% of full load" \
+    $count [expr {[dict get $standby $count] * 1e3}] [expr {$between * 1e3}] $energy [expr {$spread_ns * 1e-6}] \
+    [of_load [dict get $standby $count]]]
+}
+dict set standby 0 $decay_off
+puts [format "idle_power standby at interval 0: %.3f mW, %.1f%% of full load" [expr {$decay_off * 1e3}] \
+  [of_load $decay_off]]
 
 # report the units by their full-load power over a frame
-puts [format "idle_power: %-40s %10s %10s" unit "load mW" "standby mW"]
-set rows [lmap {unit value} [dict get $breakdown workload] {list $unit $value}]
-foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 24] {
-  lassign $row unit value
-  set idle [expr {[dict exists $breakdown standby $unit] ? [dict get $breakdown standby $unit] : 0.0}]
-  puts [format "idle_power: %-40s %10.3f %10.3f" $unit [expr {$value * 1e3}] [expr {$idle * 1e3}]]
+# The sweep column is the unit's energy in the sweep window above its power in the blank.
+puts [format "idle_power: %-40s %9s %13s %13s %9s %9s" unit "load mW" "interval 0 mW" "between mW" "sweep mW" \
+  "sweep nJ"]
+set names {}
+dict for {run windows} $units {
+  dict for {window values} $windows { lappend names {*}[dict keys $values] }
+}
+set rows {}
+foreach unit [lsort -unique $names] {
+  lappend rows [list $unit [frame [unit_in workload active $unit] [unit_in workload blank $unit]]]
+}
+foreach row [lsort -real -decreasing -index 1 $rows] {
+  lassign $row unit unit_load
+  set unit_off [frame [unit_in standby active $unit] [unit_in standby blank $unit]]
+  set unit_between [frame [unit_in standby_decay idle_active $unit] [unit_in standby_decay idle_blank $unit]]
+  set unit_sweep [unit_in standby_decay sweep $unit]
+  set unit_energy [expr {($unit_sweep - [unit_in standby_decay idle_blank $unit]) * $sweep_ns}]
+  if {max($unit_load, $unit_off, $unit_between, $unit_sweep) < 5e-6} continue
+  puts [format "idle_power: %-40s %9.3f %13.3f %13.3f %9.3f %9.3f" $unit [expr {$unit_load * 1e3}] \
+    [expr {$unit_off * 1e3}] [expr {$unit_between * 1e3}] [expr {$unit_sweep * 1e3}] $unit_energy]
 }
 
-# judge the ratio
-set ratio [expr {[dict get $figures workload] > 0.0 ? [dict get $figures standby] / [dict get $figures workload] : 1.0}]
-if {$ratio > $limit || $estimate ne ""} { set failed 1 }
-puts [format "%s idle_power: standby %.3f mW over full load %.3f mW is %.1f%% (limit %.0f%%)%s" \
-  [expr {$failed ? "FAIL" : "PASS"}] [expr {[dict get $figures standby] * 1e3}] \
-  [expr {[dict get $figures workload] * 1e3}] [expr {100.0 * $ratio}] [expr {100.0 * $limit}] \
+# judge standby at interval 16, and report the other two beside it
+set ratio [of_load [dict get $standby $interval]]
+if {$ratio > 100.0 * $limit || $estimate ne ""} { set failed 1 }
+puts [format "%s idle_power: standby %.3f mW at interval %d over full load %.3f mW is %.1f%% (limit %.0f%%), %s%s" \
+  [expr {$failed ? "FAIL" : "PASS"}] [expr {[dict get $standby $interval] * 1e3}] $interval [expr {$load * 1e3}] \
+  $ratio [expr {100.0 * $limit}] \
+  [format "interval 1 gives %.1f%% and interval 0 %.1f%%, a sweep takes %.3f nJ" [of_load [dict get $standby 1]] \
+    [of_load $decay_off] $energy] \
   [expr {$estimate ne "" ? ", estimate: $estimate" : ""}]]
 exit $failed
