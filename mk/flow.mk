@@ -53,7 +53,9 @@ flow_inputs_cts = $(wildcard flow/lib/clock*.tcl flow/lib/skew_report.tcl flow/$
   constraints/skew_schedule.tcl constraints/$(1)*.sdc)
 flow_inputs_route = $(wildcard $(if $(filter ppi_top,$(1)),flow/lib/partition_antennas.tcl) flow/$(1)/route*.tcl flow/$(1)/legalize.tcl)
 flow_inputs_final = $(wildcard flow/lib/final*.tcl flow/$(1)/final.tcl) $(if $(filter ppi_top,$(1)),$(BANK_GDS))
-flow_inputs_parasitics = $(wildcard signoff/$(1)*.toml constraints/$(1)*.sdc)
+# The level's own sign-off files, named one by one, so that another configuration of the same level (the
+# release 1.1 decay ECO's) does not rerun the level's layout stages.
+flow_inputs_parasitics = $(wildcard signoff/$(1).limits.toml signoff/$(1).toml constraints/$(1)*.sdc)
 flow_inputs_eco = $(wildcard flow/$(1)/eco.tcl flow/lib/eco_procs.tcl $(if $(filter ppi_top,$(1)),mk/eco_top.mk,mk/eco.mk))
 flow_inputs_abstract = $(wildcard flow/lib/abstract.tcl)
 flow_inputs_extract = $(flow_inputs_parasitics)
