@@ -68,16 +68,17 @@ ci:
 # the top's ECO and closure round and the release 1.1 decay ECO on the closure layout are stages of the
 # flow (mk/flow.mk, mk/eco_decay.mk). The top is signed off in the decay ECO's configuration, and the own
 # scripts judge its layout and the patched RTL. They run even when a level is open, and the target fails if
-# any of them fails. signoff-1.0 repeats the release 1.0 sign-off of the closure layout.
-ECO_OWN = TOP_SIGNOFF=build/signoff/ppi_top_eco TOP_FINAL_DB=build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.odb \
-  OWN_GDS=build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.gds RESET_X_RTL=build/eco/rtl \
-  POWER_RTL=build/eco/rtl POWER_DESIGN=designs/ppi_top_eco.json
+# any of them fails. signoff-1.0 repeats the release 1.0 sign-off of the closure layout, and make handoff
+# TOP_SIGNOFF_NAME=ppi_top with the 1.0 folders hands off release 1.0.
+RELEASE_10_OWN = TOP_SIGNOFF=build/signoff/ppi_top TOP_FINAL_DB=build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.odb \
+  OWN_GDS=build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.gds RESET_X_RTL=rtl POWER_RTL=rtl \
+  POWER_DESIGN=designs/ppi_top.json
 
 signoff: ppi_bank-abstract ppi_top-decay
 	@failed=0; \
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) || failed=1; \
 	signoff run signoff/ppi_top_eco.toml -j $(SIGNOFF_CORES) || failed=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_OWN) || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
 
 .PHONY: signoff-1.0
@@ -85,7 +86,7 @@ signoff-1.0: ppi_bank-abstract ppi_top-closure
 	@failed=0; \
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) || failed=1; \
 	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) || failed=1; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory own-checks $(RELEASE_10_OWN) || failed=1; \
 	exit $$failed
 
 clean-signoff:

@@ -6,9 +6,10 @@
 HANDOFF ?= build/handoff
 HANDOFF_JOBS ?= 4
 BANK_SIGNOFF ?= build/signoff/ppi_bank
-TOP_SIGNOFF ?= build/signoff/ppi_top
-TOP_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.gds
-TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.odb
+TOP_SIGNOFF ?= build/signoff/ppi_top_eco
+TOP_SIGNOFF_NAME ?= ppi_top_eco
+TOP_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.gds
+TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.odb
 BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb
 
 handoff_corners = slow typ fast
@@ -42,7 +43,7 @@ handoff:
 handoff-state:
 	@$(PYTHON) scripts/handoff/signoff_state.py ppi_bank $(BANK_SIGNOFF) \
 	  $(addprefix --expect ,$(BANK_FINAL_DB) $(BANK_GDS) $(foreach mode,$(handoff_modes),constraints/ppi_bank_$(mode).sdc))
-	@$(PYTHON) scripts/handoff/signoff_state.py ppi_top $(TOP_SIGNOFF) \
+	@$(PYTHON) scripts/handoff/signoff_state.py $(TOP_SIGNOFF_NAME) $(TOP_SIGNOFF) \
 	  $(addprefix --expect ,$(TOP_FINAL_DB) $(TOP_GDS) $(BANK_GDS) $(BANK_VIEW_FILES) \
 	  $(foreach mode,$(handoff_modes),constraints/ppi_top_$(mode).sdc))
 

@@ -3,7 +3,9 @@
 # Every script reads the levels' sign-off folders. BANK_NETLIST, TOP_NETLIST, BANK_SPEF and TOP_SPEF on the
 # command line name other views, for example the flow's results before a sign-off run exists.
 BANK_SIGNOFF ?= build/signoff/ppi_bank
-TOP_SIGNOFF ?= build/signoff/ppi_top
+# The top is judged as release 1.1 left it: the decay ECO's sign-off folder, layout and patched RTL. make
+# signoff-1.0 names the closure layout's instead.
+TOP_SIGNOFF ?= build/signoff/ppi_top_eco
 OWN_BUILD ?= build/own
 OWN_THREADS ?= 4
 # scripts run side by side, each session with OWN_THREADS threads
@@ -55,10 +57,9 @@ own-hold-buffers:
 
 # standby over full load, standard cells only
 # Standby is judged with decay on (run standby_decay) and reported with decay off (run standby). POWER_RTL and
-# POWER_DESIGN name the RTL in which the windows are found, for example build/eco/rtl and
-# designs/ppi_top_eco.json for the patched design.
-POWER_RTL ?= rtl
-POWER_DESIGN ?= designs/ppi_top.json
+# POWER_DESIGN name the RTL in which the windows are found, rtl and designs/ppi_top.json for release 1.0.
+POWER_RTL ?= build/eco/rtl
+POWER_DESIGN ?= designs/ppi_top_eco.json
 own-idle-power:
 	@mkdir -p $(OWN_BUILD)/power
 	@$(own_views) POWER_BUILD=$(OWN_BUILD)/power POWER_RTL=$(POWER_RTL) POWER_DESIGN=$(POWER_DESIGN) \
@@ -86,7 +87,7 @@ own-scan-shift:
 
 # TopMetal2 spacing of the top's GDS
 # The partitions draw nothing on TopMetal2, and the top's GDS holds their layouts too.
-OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.gds
+OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.gds
 own-tm2-spacing:
 	@mkdir -p $(OWN_BUILD)
 	@failed=0; for gds in $(OWN_GDS); do \
@@ -99,7 +100,7 @@ own-tm2-spacing:
 
 # utilization, channels, keep-outs, pins, grid and scan chains of each level's final layout
 BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb
-TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.odb
+TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.odb
 own-floorplan:
 	@mkdir -p $(OWN_BUILD)
 	@failed=0; figure=""; for level in ppi_bank ppi_top; do \
@@ -114,10 +115,11 @@ own-floorplan:
 	if [ $$failed -eq 0 ]; then echo "PASS own-floorplan: $$figure"; else echo "FAIL own-floorplan: $$figure"; exit 1; fi
 
 # four-state reset simulation of the RTL in Icarus
+RESET_X_RTL ?= build/eco/rtl
 own-reset-x:
 	@mkdir -p $(OWN_BUILD)
 	@log=$(OWN_BUILD)/reset_x.log; echo "own-reset-x: log $$log"; \
-	RESET_X_OUT=$(OWN_BUILD)/reset_x tests/reset_x/run.sh > $$log 2>&1; status=$$?; \
+	RESET_X_OUT=$(OWN_BUILD)/reset_x RESET_X_RTL=$(RESET_X_RTL) tests/reset_x/run.sh > $$log 2>&1; status=$$?; \
 	grep -E "^reset_x: (PASS|FAIL)" $$log | sed 's/^/  /'; \
 	if [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $$log; then echo "PASS own-reset-x: $$(sed -n 's/^reset_x: PASS:* *//p' $$log | tail -1)"; \
 	else echo "FAIL own-reset-x: see $$log"; exit 1; fi
