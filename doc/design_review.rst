@@ -235,12 +235,16 @@ findings.
        standby, because the decay timer counts core cycles inside it, and
        standby would then exceed 15%.
      - medium
-     - None in this change: standby is defined with the interval at 0, and
-       the plan says so. Moving the decay timer onto the free clock is left
-       for a later change.
-     - ``test=standby_wake`` checks that a decay interval expiring in standby
-       reaches each partition; the power figure is not measured with decay
-       on.
+     - None in that change, which defined standby with the interval at 0.
+       Release 1.1 moves the decay timer onto the free root clock and opens
+       the conversion gate only while a sweep is owed or running (rows D1 to
+       D4 below). With decay on at interval 16 standby fell from 63.9% of
+       full load on the 1.0 layouts (run ``standby-decay-10``) to 16.2% on
+       the ECO layout (run ``top-decay-eco``), still over 15%, so the row
+       stays open.
+     - ``own-idle-power`` with the decay testbench's ``standby_decay`` run;
+       ``test=decay_standby`` checks that an expiry in standby with every
+       gate closed reaches each partition and decays the image by the step.
    * - G6
      - When readout_enable falls during a frame and the last response is
        captured while the FIFO is full, assembled beats wait with no enable

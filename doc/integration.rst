@@ -14,13 +14,17 @@ floorplan, clocking and budgets are derived in the design plan. This guide
 gives what you receive, what your chip must provide at the block's pins, and
 what is still open.
 
-The sign-off command gives ``SIGNOFF PASS`` at both levels on the layouts
-handed over, the partition of run ``bank-rooted`` and the top of run
-``top-subtree``, in ``make signoff`` from a clean clone at commit ``1958150``
-(run ``clean-signoff-release``, release 1.0), and all eight of the project's
-own scripts pass on them. Figures on this page come from that run; its
-layouts and figures are the same as those of the earlier run
-``clean-signoff-final``.
+Release 1.1 hands over the top as the decay ECO left it: the 1.0 closure
+layout with the decay timer moved onto the free root clock, every 1.0 cell in
+its place and the pins and outline unchanged. The partition is release 1.0's.
+The sign-off command gives ``SIGNOFF PASS`` for the partition and for the
+decay ECO's configuration (``signoff/ppi_top_eco.toml``), and seven of the
+project's eight own scripts pass. Standby power with decay on misses the
+specification's 15% (see Standby), so release 1.1 is not signed off.
+Figures on this page come from the runs ``top-decay-eco`` and
+``release-1.1`` unless they name another. Release 1.0 (commit ``1958150``,
+run ``clean-signoff-release``) remains signed off with standby defined with
+decay off, and ``make signoff-1.0`` repeats it.
 
 Hand-off views
 ==============
@@ -161,7 +165,7 @@ other clocks.
 ============  =========  =====  ======================  ===========================
 clock         period     edge   insertion limit         latest sink, slow corner
 ============  =========  =====  ======================  ===========================
-``core_clk``  10.0 ns    south  5.1 ns                  4.606 ns
+``core_clk``  10.0 ns    south  5.1 ns                  4.643 ns
 ``vid_clk``   20.0 ns    west   3.0 ns                  1.752 ns
 ``pix_clk``   15.384 ns  east   3.0 ns                  0.971 ns
 ``ring_clk``  100.0 ns   south  3.0 ns                  0.989 ns
@@ -169,8 +173,9 @@ clock         period     edge   insertion limit         latest sink, slow corner
 ============  =========  =====  ======================  ===========================
 
 The insertion figures come from the project's clock script on the layouts of
-``clean-signoff-release``. At the fast corner the latest core_clk
-sink is at 2.225 ns. The top's Liberty views carry the insertion of each clock
+``top-decay-eco`` (the core_clk figure was 4.606 ns before the ECO). At the
+fast corner the latest core_clk sink is at 2.246 ns. The other clocks' trees
+were not touched. The top's Liberty views carry the insertion of each clock
 as its minimum and maximum clock tree path, and their setup, hold and
 clock-to-output figures include it.
 
@@ -318,10 +323,11 @@ Standby
 =======
 
 Standby is the radar on standby with the display running: ``vid_clk`` running
-with no video, the readout serving your display, the ring idle and
-``DECAY.interval`` at 0. The block enters it by itself. Keep every clock
-running, because the gate enables and the synchronizers that reopen the gates
-run on the free root clocks.
+with no video, the readout serving your display, the ring idle, and decay on
+at ``DECAY.interval`` 16 and ``DECAY.step`` 1, which bounds the persistence
+settings a console uses. The block enters it by itself. Keep every clock
+running, because the gate enables, the decay timer and the synchronizers that
+reopen the gates run on the free root clocks.
 
 The top gates the conversion logic (``u_convert_gate``), the video receiver
 (``u_video_gate``), the settings registers (``u_regs_gate``), the readout's
@@ -329,13 +335,17 @@ core side (``u_readout_gate``) and each partition's clock pin
 (``u_bank0_gate`` to ``u_bank3_gate``), all at the core root, and each
 partition gates its combining buffer and sweep logic, its macros and its
 readout port below that. ``u_convert_gate`` closes 2^17 core cycles (1.31 ms)
-after the last spoke, drop, register write, clear or reset, and never while
-``DECAY.interval`` is not 0. Budget your chip's standby state with that delay.
-With your display taking the window as the specification's display pattern
-describes, the block's standard cells draw 13.1% of their full-load power in
-standby (5.220 of 40.003 mW, each weighed over a frame; the project's idle
-power script in run ``clean-signoff-release``), against the specification's
-15%. The gates change no port's
+after the last spoke, drop, register write, clear, pending recenter or reset,
+and opens again for each decay sweep, about 8,200 core cycles, while the
+timer counts on the free clock. Budget your chip's standby state with that
+delay. With your display taking the window as the specification's display
+pattern describes, the block's standard cells draw 16.2% of their full-load
+power in standby at interval 16 (6.478 of 40.017 mW), 45.7% at interval 1
+and 14.0% with decay off, each weighed over a frame with a sweep's energy
+spread over its interval (the project's idle power script, run
+``top-decay-eco``). The specification's limit is 15%, so standby with decay
+on is not met in release 1.1. Release 1.0 gave 13.0% with decay off and 63.9%
+at interval 16. The gates change no port's
 function:
 
 * Each partition's ``core_clk`` pin is fed through a gate of its own at the

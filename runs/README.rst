@@ -353,3 +353,27 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 markers, LVS clean
      - both levels ``SIGNOFF PASS``, own scripts 8 of 8, ``make handoff`` PASS; top DEF and both netlists byte for byte those of ``clean-signoff-release``
+   * - ``standby-decay-10``
+     - idle power script on the release 1.0 layouts with decay on
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - standby 63.9% of full load at DECAY.interval 16, 87.8% at 1, 13.0% with decay off
+   * - ``top-decay-eco``
+     - the release 1.1 decay ECO on the closure layout, first attempt, and the own scripts on it
+     - +0.533 top
+     - 0
+     - +0.238; +0.081 (top, sign-off extraction)
+     - 0
+     - 0 router violations, 0 antennas
+     - 87 cells added and 18 removed by the sign-off's count, 250 nets rerouted; own scripts 7 of 8, standby 16.2% of full load at interval 16 (missed)
+   * - ``release-1.1``
+     - ``signoff run`` of the partition and of the ECO configuration, release runs, ``make handoff``
+     - +0.180 partition, +0.533 top
+     - 0
+     - +0.054; +0.081 (sign-off, worst of each)
+     - 0
+     - 0 markers, LVS clean
+     - see the record

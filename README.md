@@ -7,77 +7,89 @@ in SRAM. The image is streamed to the display controller in raster order, four p
 in IHP SG13G2 for a 100 MHz core clock as one top level, `ppi_top`, and four placements of one hardened
 partition, `ppi_bank`, with 18 SRAM macros.
 
-<img src="runs/clean-signoff-final/layout.png" alt="ppi_top routed, cells coloured by unit" width="360">
+<img src="runs/top-decay-eco/layout.png" alt="ppi_top routed after the release 1.1 decay ECO, cells coloured by unit" width="360">
 
 ## Status
 
-**Release 1.0, commit `1958150`: signed off.** `make signoff` from a clean clone at `1958150` (run
-`clean-signoff-release`) gave `SIGNOFF PASS` at both levels, record checks included, and all eight of the
-project's own scripts passed: flat timing, clock and skew schedule, hold buffers, idle power, scan shift,
-TopMetal2 spacing, floorplan and four-state reset. `signoff/pending` is empty. At the same commit, the
-`--release` runs gave `SIGNOFF PASS` at both levels and `make handoff` wrote all 36 hand-off views
-(`runs/release-1.0.rst`).
+**Release 1.1: not signed off.** One target is missed: standby standard-cell power with decay on at
+DECAY.interval 16 is 16.2% of full load (6.478 of 40.017 mW) against the specification's 15%, after one ECO
+attempt (run `top-decay-eco`). It stands in `signoff/pending`. Every other check passes: `ppi_bank` gives
+`SIGNOFF PASS`, the decay ECO's configuration `signoff/ppi_top_eco.toml` gives `SIGNOFF PASS` with its
+`frozen` check, and seven of the eight own scripts pass on the ECO layout. Release 1.0 (commit `1958150`,
+`runs/release-1.0.rst`) stays signed off as it was, with standby defined with decay off.
 
-- `ppi_bank` (run `bank-rooted`, rebuilt unchanged in `top-subtree`): `SIGNOFF PASS`, 29 checks, and
-  `SIGNOFF PASS` in its `--release` run (86.7% of the mutant draw by its own bench).
-- `ppi_top` (run `top-subtree`, closure round of `63d118a`): `SIGNOFF PASS`, 30 checks, and `SIGNOFF PASS`
-  in its `--release` run.
-- Own scripts: all eight pass; standby takes 13.0% of full-load standard-cell power (5.220 of 40.003 mW).
+Release 1.1 is a late functional change built as an ECO on the routed 1.0 top. In 1.0 the decay timer
+counted inside the conversion clock gate, so any DECAY.interval kept the conversion logic clocked through
+standby (63.9% of full load at interval 16, run `standby-decay-10`). The patch in `eco/` moves the timer
+onto the free core root clock and opens `u_convert_gate` only while a sweep is owed or running. No event at
+the ports or registers moves. The routed ECO on the 1.0 closure layout added 91 cells, removed 18 and
+rerouted 167 nets, kept every other 1.0 cell in place and the pins and outline unchanged, and closed timing
+in its first attempt. The partition is untouched: its RTL, flow inputs and stage keys are release 1.0's, and
+the top's ECO configuration reads the same partition GDS and views.
 
-A new clone at `8599d2e` (documents only after `1958150`) with an empty build folder, running `make
-signoff` and `make handoff` in that order, rebuilt the same layouts byte for byte and gave the same verdicts
-and figures in 243 minutes (`runs/fresh-clone`).
+Standby with decay on is not met because a sweep is dear and the timer is not free. Between sweeps the
+timer's 54 registers on the free clock add 0.39 mW (1.0 point), and each sweep costs 8.26 uJ of standard-cell
+energy (0.79 mW at interval 16, 2.0 points), of which 6.67 uJ is the four partitions sweeping all their
+words, two cycles a word, and 1.56 uJ the whole conversion domain woken for the sweep. Measures that the
+record weighs for the next attempt: a gate for the timer's registers other than the prescaler, a gate of
+its own for sweep control so that the walker, setup and switch stay stopped during a sweep, and a sweep
+order that keeps all four macros busy. The first two are estimated at 0.35 mW together, which would
+leave the figure near 15.3%, and the third at another 0.3 mW; `runs/top-decay-eco` gives the breakdown.
 
-Every layout stage was unchanged against its key from the earlier full run `clean-signoff-final` at
-`8b08a84`, whose idle power script had failed to build its netlist simulation; the testbench fix of
-`a2acd88` made it build. What is still open is listed under the weaknesses below and in
-`doc/integration.rst` (known limits); none of it is a missed target.
-
-This build gives the walker's accumulators a clock subtree of their own in the top's tree step, and its
-closure round aims the scheduled groups at the mean arrival of the whole hierarchy's ordinary registers,
-with the partitions 0.12 ns below the latest register. Figures come from the run and commit that the table
-names; `runs/README.rst` has the run table and each run's record. The lock check has nothing to compare in
-a clean clone, which holds no copy of the locked limits beside it; `signoff lock` in the working checkout
-passes.
+Figures come from the runs that the table names, made in this checkout between commits `1efc945` and
+`b3c38aa` from an empty build folder; `runs/release-1.1.rst` lists each run and its commit. `make signoff`
+was not run end to end from a clean clone for release 1.1: its steps (the layout stages, the partition's
+sign-off, the ECO configuration's sign-off and the own scripts) ran separately, the own scripts on a
+parasitics-only sign-off run of the same ECO layout.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `clean-signoff-release` | met |
-| bench at both levels | every run passes | 12 entries of 20 runs at the top, the same 12 at the partition with the partition's pin testbench | `clean-signoff-release` | met |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; release run `SIGNOFF PASS` | `clean-signoff-release`, `release-1.0` | met |
-| partition setup and hold | no negative slack | +0.180 ns setup (slow), +0.054 ns hold (fast) | `clean-signoff-release` | met |
-| partition outline | at most 2,640,000 um2, 53% | 2,613,291 um2, 52.7% (306,456 um2 cells, 1,055,785 um2 macros) | `clean-signoff-release` | met |
-| static IR drop, partition | 1.5% | 0.006% | `clean-signoff-release` | met |
-| mutants, partition draw | the sign-off's bars | 93.3% of the draw, 90% of control mutants with the pin testbench; 86.7% of the draw and 85% of control mutants by the partition's own bench alone, which a release counts | `clean-signoff-release`, `release-1.0` | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (DRC, LVS, antenna, IR, power, equiv, rtl, gatesim, crossings, mutants and record among them) | `clean-signoff-release` | met |
-| top setup and hold | no negative slack | +0.533 ns setup (slow), +0.050 ns hold (fast) | `clean-signoff-release` | met |
-| die outline, top | at most 12,800,000 um2 | 12,676,848 um2 | `clean-signoff-release` | met |
-| static IR drop, top | 1.5% | 0.099% | `clean-signoff-release` | met |
-| mutants, top draw | the sign-off's bars | 93.3% of the draw, 100% of control mutants | `clean-signoff-release` | met |
-| core_clk insertion through the hierarchy | at most 5.1 ns | 4.606 ns slow, 2.225 ns fast | `clean-signoff-release` (own scripts) | met |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.415 ns slow (4.191 to 4.606 ns), 0.426 ns fast | `clean-signoff-release` (own scripts) | met |
-| scheduled groups within 150 ps of plan, both corners | 0.15 ns | bank_ram 0.023 / 0.040, spoke_ram_read 0.068 / 0.038, combine_entries 0.077 / 0.063, walker_acc 0.075 / 0.035 ns (slow / fast) | `clean-signoff-release` (own scripts) | met |
-| flat timing, both modes and corners | no negative slack | +0.180 ns setup, +0.050 ns hold | `clean-signoff-release` (own scripts) | met |
-| hold buffers | under 10% of cell area | 1.14% of the chip (partition 0.57%, top 2.45%) | `clean-signoff-release` (own scripts) | met |
-| idle standard-cell power | at most 15% of full load | 13.0% (5.220 of 40.003 mW) | `clean-signoff-release` (own scripts) | met |
-| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `clean-signoff-release` (own scripts) | met |
-| four-state reset simulation | no unknown control output | none | `clean-signoff-release` (own scripts) | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `clean-signoff-release` (own scripts) | met |
-| floorplan checks | every check of the own floorplan script | 38 partition and 61 top checks, none failed | `clean-signoff-release` (own scripts) | met |
+| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `release-1.1` (ECO sign-off) | met |
+| bench on the patched RTL and netlists | every run passes | the locked bench's 12 entries at RTL, gate level and under mutants, and the decay testbench's 6 runs | `release-1.1` (ECO sign-off) | met |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; partition untouched since 1.0 | `release-1.1` | met |
+| ECO sign-off, `frozen` included | `SIGNOFF PASS` | see `release-1.1` | `release-1.1` | see record |
+| ECO size | at most 150 cells added, 250 nets rerouted | 87 cells added (the sign-off's count), 18 removed, 250 nets rerouted (the sign-off's count, 167 by the ECO) | `top-decay-eco` | met |
+| top setup and hold | no negative slack | +0.533 ns setup (slow), +0.081 ns hold (fast) | `top-decay-eco` | met |
+| die outline, top | at most 12,800,000 um2, unchanged | 12,676,848 um2 | `top-decay-eco` | met |
+| mutants, ECO draw | the sign-off's bars | 93.3% of the draw, 95% of control mutants, by the top's own bench | `top-decay-eco` | met |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 4.643 ns slow (4.606 in 1.0) | `top-decay-eco` (own scripts) | met |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.453 ns slow, 0.447 ns fast | `top-decay-eco` (own scripts) | met |
+| scheduled groups within 150 ps of plan, both corners | 0.15 ns | bank_ram 0.031 / 0.041, spoke_ram_read 0.058 / 0.042, combine_entries 0.086 / 0.067, walker_acc 0.070 / 0.038 ns (slow / fast) | `top-decay-eco` (own scripts) | met |
+| flat timing, both modes and corners | no negative slack | +0.180 ns setup, +0.054 ns hold | `top-decay-eco` (own scripts) | met |
+| hold buffers | under 10% of cell area | 1.16% of the chip (partition 0.57%, top 2.51%) | `top-decay-eco` (own scripts) | met |
+| standby power, decay on at interval 16, step 1 | at most 15% of full load | 16.2% (6.478 of 40.017 mW) | `top-decay-eco` (own scripts) | missed, pending |
+| standby power at interval 1, and decay off | reported | 45.7% at interval 1, 14.0% decay off (13.0% in 1.0) | `top-decay-eco` (own scripts) | reported |
+| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-decay-eco` (own scripts) | met |
+| four-state reset simulation, patched RTL | no unknown control output | none | `top-decay-eco` (own scripts) | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-decay-eco` (own scripts) | met |
+| floorplan checks | every check of the own floorplan script | 38 partition and 61 top checks, none failed | `top-decay-eco` (own scripts) | met |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
-above 10,000 cells; on an earlier partition layout their latch-up rules ran over two hours without an end,
-and the others found nothing. DRC density is not checked, nor the stricter antenna deck of the tool notes.
+above 10,000 cells, and DRC density is not checked, nor the stricter antenna deck of the tool notes.
 
 Weaknesses found and not yet fixed:
 
+- Standby with decay on misses its target, as above.
+- With decay off, standby rose from 13.0% to 14.0%, because the timer's registers now run on the free clock
+  whether or not an interval is set.
+- `make signoff` and the hand-off were not repeated from a clean clone for release 1.1.
+- The partition's `--release` run failed its mutant bar twice in this session under a machine load near
+  20 on 15 cores (83.3%, 25 of 30, against 85%): each time one mutant that release 1.0's run set aside by
+  rule (mutant 15, then mutant 1, each of which changes only a RAM's idle pins) stayed a survivor instead.
+  The RTL, bench and draw are release 1.0's, whose run passed at 86.7%. `runs/release-1.1.rst` gives the
+  third run.
+- `decay_pending` in the gate enable changes no port: sweep control forms its start on the free clock. A
+  mutant without it, and one that holds the enable high (the ECO draw's control survivor 109), are caught
+  only by the probed decay build (`tests/bench/wake_mutants.sh`).
+- The readout fetch registers, the top's latest, arrive 0.037 ns later after the ECO (4.643 against 4.606 ns)
+  under an untouched gate; the likely cause, coupling to the ECO's new wires at the foot of the spine, was
+  not confirmed.
+- The decay testbench shares its clock, reset and port set-up with the locked bench, which it cannot call.
 - The closure round's figures are calibrated on one layout: the partition's ordinary registers 2.063 ns
   behind its pin (against the tree step's 2.21 ns), the partitions 0.12 ns below the latest register, and a
   0.05 ns allowance for padding swaps. A new partition layout needs them measured again. Its own estimates
   of the accumulators' arrival were 0.14 ns early against the extraction in run `top-subtree`, and the
   cause was not found.
-- The readout fetch unit's registers are the top's latest (4.66 ns at the slow corner) and have no padding
-  to lose, so they set the window for every other register.
 - The interface specification gives no bound on the pause between frames with `pix_tready` held high. An
   earlier text promised at most one idle cycle; with pix_clk at the core rate and update traffic, a bench
   probe saw 11 to 14, since a frame starts only when the previous frame's reads have all returned. No bench
@@ -90,27 +102,24 @@ Weaknesses found and not yet fixed:
 - The partition wake check in the RTL (`ppi_bank_wake`) does not stand down in test mode; with a
   gate-level partition its scan chains drive the credit outputs in shift, so the bench turns assertions
   off over the shift of `shift_macros` and on again after the resets that follow.
-- The top's two mutant survivors change no port: `u_bank_wake.sweep_owed` stuck at 1 keeps a partition's
-  gate open (the probed build's `standby_wake` catches it, `tests/bench/wake_mutants.sh`), and a
-  `word_clear_miss` term of partition 3 adds a redundant zero write (the probed build's zero-write count
+- The top's two survivors of the full draw change no port: `u_bank_wake.sweep_owed` stuck at 1 keeps a
+  partition's gate open (the probed build's `standby_wake` catches it, `tests/bench/wake_mutants.sh`), and
+  a `word_clear_miss` term of partition 3 adds a redundant zero write (the probed build's zero-write count
   in `clear_held_words` catches it).
 - The fast-corner offsets of the schedule are the slow ones scaled by 0.45, the partition's fast-to-slow
   insertion ratio; the tree step's own report of the fast corner rests on wire estimates that do not
-  change with the corner and reads the top's fast spread at 0.830 ns, against 0.426 ns on the extraction.
-- The standby ratio is defined with DECAY.interval at 0: a non-zero interval keeps the conversion clock
-  running through standby, since the decay timer counts inside it (design review row G5).
+  change with the corner.
 - The sign-off bench cannot look inside the design, so the gate, partition-pin, macro-enable and zero-write
-  checks live in the probed build (`BENCH_PROBED=1 tests/bench/run_bench.sh`), which is not part of the
-  sign-off. The bench's runs take about 85 s together, over the 40 s that the sign-off advises.
+  checks live in the probed builds (`BENCH_PROBED=1 tests/bench/run_bench.sh`, `DECAY_PROBED=1
+  tests/decay/run.sh`), which are not part of the sign-off. The locked bench's runs take about 100 s
+  together, over the 40 s that the sign-off advises.
 - `fast_display` runs pix_clk at 137 MHz, outside the 65 MHz of the display pattern, so that the pixel FIFO
   runs empty at every pointer value; the specification sets no upper bound on pix_clk.
 - The closure round redefines the padding cell table (`pad_cells`) with figures for heavier loads instead
   of taking a table argument in the shared clock procedures.
 - The top's final stage is keyed on the partition's GDS as a file, and a GDS carries the date of writing
-  in its library and cell headers. A partition rebuilt with identical geometry therefore changes the key:
-  a fresh clone at `8599d2e` matched the clean clone's keys up to the top's route stage and then differed,
-  although the two partition GDS files differ only in those 204 date records. Where the top's earlier
-  stages are kept, that reruns it from its final stage, about 40 minutes; the results are not affected.
+  in its library and cell headers, so a partition rebuilt with identical geometry reruns the top from its
+  final stage; the results are not affected.
 - After a pixel-side reset the core side finishes the interrupted frame and discards its beats, so the
   first new frame starts one frame later than the earliest possible.
 
@@ -139,8 +148,10 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It regenerates the reference model's cases and checks the sine/cosine bound, runs `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the four-state reset simulation, the flow through global
+It regenerates the reference model's cases and checks the sine/cosine bound, runs the unit benches (the
+decay testbench on the patched RTL among them), `signoff run --only lock,design,bench` of the partition,
+`--only lock,design,bench,coverage,mutants` of the 1.0 top and, beside it, `--only lock,design,bench` of
+the decay ECO's configuration on the patched RTL, the four-state reset simulation, the flow through global
 placement of the partition with its floorplan check, and `signoff run --early` at both levels. It ends
 with a line `ci: N passed, M failed`.
 
@@ -150,10 +161,13 @@ with a line `ci: N passed, M failed`.
 | `make cases` | the reference model's case files and the recursion error check |
 | `make model` | the combining buffer's Murphi models (rumur), outside CI |
 | `make ppi_bank-final`, `make ppi_top-final` | a level through routing and GDS, restarting from the first stage whose inputs changed |
-| `make signoff` | every level from a clean checkout to GDS with each level's routed ECO, the top's closure round and the partition's views, then `signoff run` at both levels and the project's own scripts |
-| `make ppi_top-picture VARIANT=closure STAGE=6_final CLOCK=1` | a layout picture by unit, with the clock nets' flight lines, in `build/pictures` |
-| `make handoff` | the hand-off views after `make signoff`, only from passing sign-off runs: GDS, netlists (and the top with the partition as a black box), SPEF and Liberty at three corners, LEF, both modes' SDC, and the skew schedule report at both corners, each Liberty view checked against its level's timing |
+| `make signoff` | every level from a clean checkout to GDS with each level's routed ECO, the top's closure round, the partition's views and the release 1.1 decay ECO on the closure layout, then `signoff run` of the partition and of the decay ECO's configuration and the project's own scripts on the ECO layout |
+| `make signoff-1.0` | the same for release 1.0: the top's closure layout in `signoff/ppi_top.toml`, and the own scripts on it |
+| `make eco-rtl`, `make ppi_top-decay` | the patched RTL in `build/eco/rtl`, and the decay ECO with its synthesis and the closure layout's extraction, each stage keyed on its inputs |
+| `make ppi_top-picture VARIANT=decay STAGE=6_final CLOCK=1` | a layout picture by unit, with the clock nets' flight lines, in `build/pictures` |
+| `make handoff` | the hand-off views of release 1.1 after `make signoff`, only from passing sign-off runs: GDS, netlists (and the top with the partition as a black box), SPEF and Liberty at three corners, LEF, both modes' SDC, and the skew schedule report at both corners, each Liberty view checked against its level's timing |
 | `BENCH_PROBED=1 tests/bench/run_bench.sh` | the top bench built to also watch the clock gates, the partitions' clock pins and the macros' chip enables from inside, and to count the zero writes of each bank macro word in a clear |
-| `tests/bench/wake_mutants.sh` | ten mutants of the gate enables against the bench, one of them (a gate held open) in the probed build; each must be caught. `WAKE_ONLY` picks mutants by name |
+| `tests/decay/run.sh` | the decay testbench on the patched RTL (`DECAY_RTL=rtl` for 1.0); `DECAY_PROBED=1` builds it to watch the gates from inside, and the run `test=standby_decay` is the standby power workload |
+| `tests/bench/wake_mutants.sh` | mutants of the gate enables against the locked bench and of the decay timer and its gate terms against the decay testbench, some in the probed builds; each must be caught. `WAKE_SETS` and `WAKE_ONLY` pick them |
 
 Link `build/` to a folder with room (for example under `/var/cache`) before a full run.
