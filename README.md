@@ -73,6 +73,10 @@ Weaknesses found and not yet fixed:
 - With decay off, standby rose from 13.0% to 14.0%, because the timer's registers now run on the free clock
   whether or not an interval is set.
 - `make signoff` and the hand-off were not repeated from a clean clone for release 1.1.
+- `make ci` gained the decay testbench, the partition's decay bench and the ECO configuration's bench. In
+  a clean clone at `b3c38aa`, with an empty home folder, `SIGNOFF_CORES=4 NUM_CORES=4` and three sign-off
+  runs beside it, it gave `ci: 5 passed, 0 failed` in 34 minutes; CI's own run of release 1.0 took 21. The
+  20 minutes that CI aims at is likely exceeded.
 - The partition's `--release` run failed its mutant bar twice in this session under a machine load near
   20 on 15 cores (83.3%, 25 of 30, against 85%): each time one mutant that release 1.0's run set aside by
   rule (mutant 15, then mutant 1, each of which changes only a RAM's idle pins) stayed a survivor instead.
