@@ -52,3 +52,30 @@ ppi_top,setup_slack_ns,0.533207
 ppi_top,synth_cells,24857
 ppi_top,timed_endpoints,17800
 ppi_top,wire_length_um,2.0098e+06
+ppi_top_eco,bench_load_active_end_ns,413537
+ppi_top_eco,bench_load_active_start_ns,330833
+ppi_top_eco,bench_load_blank_end_ns,124072
+ppi_top_eco,bench_load_blank_start_ns,41368
+ppi_top_eco,bench_load_end_ns,707300
+ppi_top_eco,bench_load_start_ns,25500
+ppi_top_eco,bench_spoke_cycles,2052
+ppi_top_eco,bench_standby_active_end_ns,2.85332e+06
+ppi_top_eco,bench_standby_active_start_ns,2.77061e+06
+ppi_top_eco,bench_standby_blank_end_ns,1.59208e+06
+ppi_top_eco,bench_standby_blank_start_ns,1.50937e+06
+ppi_top_eco,bench_standby_end_ns,2.85332e+06
+ppi_top_eco,bench_standby_ns,165409
+ppi_top_eco,bench_standby_start_ns,1.50937e+06
+ppi_top_eco,cell_area_um2,545234
+ppi_top_eco,core_area_um2,1.22866e+07
+ppi_top_eco,die_area_um2,1.26768e+07
+ppi_top_eco,excepted_endpoints,1090
+ppi_top_eco,exceptions,22
+ppi_top_eco,hold_slack_ns,0.080723
+ppi_top_eco,max_delays_ns,185.384
+ppi_top_eco,period_ns,10
+ppi_top_eco,power_mw,10.8405
+ppi_top_eco,setup_slack_ns,0.532798
+ppi_top_eco,synth_cells,24920
+ppi_top_eco,timed_endpoints,17800
+ppi_top_eco,wire_length_um,2.0239e+06
