@@ -47,3 +47,69 @@ own scripts on the ECO layout (``top-decay-eco``)       ``cb7f3aa``     7 of 8 p
 ======================================================  ==============  ==========================================
 
 The partition's inputs are release 1.0's in every run, so the commit of its runs does not matter to them.
+
+No file under ``rtl/``, ``constraints/`` or the 1.0 sign-off configurations changed, and ``flow/`` only
+gained the two scripts that the decay stage reads. ``mk/flow.mk`` now names each level's two sign-off files
+in its parasitics stage instead of a pattern that the ECO configuration would have matched. At the release
+commit every stage key of both levels, computed from the committed files, equals the key that its stage was
+built with, from the partition's synthesis to the top's decay ECO, so ``make signoff`` reruns no layout
+stage.
+
+The partition is untouched. Its RTL, flow inputs and sign-off configuration are those of ``1958150``, the
+top's ECO configuration reads the same partition GDS, LEF and Liberty views as the 1.0 configuration, and
+the ECO script wrote nothing under ``build/ppi_bank``. Its GDS carries the date of writing in its headers, so
+it is not byte for byte the one that release 1.0's run read; the geometry was not compared with that file,
+which is not kept here.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS ppi_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       4 of 4 items passed, 405 s
+           note: placement: frozen.except allows 18 changes
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ppi_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+================================  ==========================  ==========================
+figure                            ``ppi_top``, release 1.0    ``ppi_top_eco``, release 1.1
+================================  ==========================  ==========================
+setup slack, slow                 +0.533 ns                   +0.533 ns
+hold slack, fast                  +0.050 ns                   +0.081 ns
+die area                          12,676,848 um2              12,676,848 um2
+cell area                         544,344 um2                 545,234 um2
+static IR drop, worst rail        0.099%                      0.103%
+cells added, removed, moved       \-                          87, 18, 0
+nets rerouted                     \-                          250
+mutants, all and control          93.3%, 100%                 93.3%, 95%
+================================  ==========================  ==========================
+
+The partition's figures equal release 1.0's (+0.180 ns setup, +0.054 ns hold, 52.7% utilization). The ECO
+configuration's control survivor, ``decay_pending | decay_start`` stuck at 1 in ``decay_active``, holds the
+conversion gate open and changes no port; the probed decay build catches it
+(``probed_active_held`` in ``tests/bench/wake_mutants.sh``).
+
+The own scripts ran on a parasitics-only sign-off run of the same ECO layout, before this full run existed
+(record ``top-decay-eco``): seven pass, and idle power fails at 16.2% with decay on at interval 16.
+
+Hand-off
+--------
+
+``make handoff`` on the two sign-off runs above (156 s), now judging the ECO configuration's folder and the
+decay layout by default:
+
+.. code-block:: text
+
+   PASS port_arcs ppi_top slow: 151 figures of 81 ports, worst difference 0.005 ns at scan_out[11] clock_to_output_min core_clk, 0 over 0.050 ns or unmatched
+   PASS port_arcs ppi_top typ: 151 figures of 81 ports, worst difference 0.003 ns at scan_out[2] clock_to_output_min core_clk, 0 over 0.050 ns or unmatched
+   PASS port_arcs ppi_top fast: 151 figures of 81 ports, worst difference 0.003 ns at scan_out[7] clock_to_output_max core_clk, 0 over 0.050 ns or unmatched
+   PASS sdc_replay ppi_top func: 335 lines as sign-off read them
+   PASS sdc_replay ppi_top shift: 250 lines as sign-off read them
+     PASS check_gds: ppi_top holds 4 placements of the drawn ppi_bank
+   PASS handoff: 36 views in build/handoff
+
+The top's views are new: GDS, netlist, SPEF at three corners, LEF, Liberty at three corners and the skew
+schedule report of the decay layout. The partition's views are release 1.0's layouts, rewritten from this
+session's build.

@@ -15,7 +15,8 @@ partition, `ppi_bank`, with 18 SRAM macros.
 DECAY.interval 16 is 16.2% of full load (6.478 of 40.017 mW) against the specification's 15%, after one ECO
 attempt (run `top-decay-eco`). It stands in `signoff/pending`. Every other check passes: `ppi_bank` gives
 `SIGNOFF PASS`, the decay ECO's configuration `signoff/ppi_top_eco.toml` gives `SIGNOFF PASS` with its
-`frozen` check, and seven of the eight own scripts pass on the ECO layout. Release 1.0 (commit `1958150`,
+`frozen` check, seven of the eight own scripts pass on the ECO layout, and `make handoff` writes all 36
+views with the top's new ones. Release 1.0 (commit `1958150`,
 `runs/release-1.0.rst`) stays signed off as it was, with standby defined with decay off.
 
 Release 1.1 is a late functional change built as an ECO on the routed 1.0 top. In 1.0 the decay timer
@@ -47,11 +48,12 @@ parasitics-only sign-off run of the same ECO layout.
 | conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `release-1.1` (ECO sign-off) | met |
 | bench on the patched RTL and netlists | every run passes | the locked bench's 12 entries at RTL, gate level and under mutants, and the decay testbench's 6 runs | `release-1.1` (ECO sign-off) | met |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; partition untouched since 1.0 | `release-1.1` | met |
-| ECO sign-off, `frozen` included | `SIGNOFF PASS` | see `release-1.1` | `release-1.1` | see record |
-| ECO size | at most 150 cells added, 250 nets rerouted | 87 cells added (the sign-off's count), 18 removed, 250 nets rerouted (the sign-off's count, 167 by the ECO) | `top-decay-eco` | met |
+| ECO sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks; no 1.0 cell moved, 18 removed under `except`, pins and outline unchanged | `release-1.1` | met |
+| static IR drop, top | 1.5% | 0.103% | `release-1.1` | met |
+| ECO size | at most 150 cells added, 250 nets rerouted | 87 cells added, 18 removed, 250 nets rerouted (the sign-off's counts; the ECO released 167 nets and the router rewired neighbours) | `release-1.1` | met |
 | top setup and hold | no negative slack | +0.533 ns setup (slow), +0.081 ns hold (fast) | `top-decay-eco` | met |
 | die outline, top | at most 12,800,000 um2, unchanged | 12,676,848 um2 | `top-decay-eco` | met |
-| mutants, ECO draw | the sign-off's bars | 93.3% of the draw, 95% of control mutants, by the top's own bench | `top-decay-eco` | met |
+| mutants, ECO draw | the sign-off's bars | 93.3% of the draw, 95% of control mutants, by the top's own bench | `release-1.1` | met |
 | core_clk insertion through the hierarchy | at most 5.1 ns | 4.643 ns slow (4.606 in 1.0) | `top-decay-eco` (own scripts) | met |
 | core_clk skew outside scheduled groups | at most 0.6 ns | 0.453 ns slow, 0.447 ns fast | `top-decay-eco` (own scripts) | met |
 | scheduled groups within 150 ps of plan, both corners | 0.15 ns | bank_ram 0.031 / 0.041, spoke_ram_read 0.058 / 0.042, combine_entries 0.086 / 0.067, walker_acc 0.070 / 0.038 ns (slow / fast) | `top-decay-eco` (own scripts) | met |
