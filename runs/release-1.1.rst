@@ -113,3 +113,44 @@ decay layout by default:
 The top's views are new: GDS, netlist, SPEF at three corners, LEF, Liberty at three corners and the skew
 schedule report of the decay layout. The partition's views are release 1.0's layouts, rewritten from this
 session's build.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on the same layouts, each with its own ``--out``. At a release
+only the design's own bench counts for the mutant bars.
+
+The partition's first two release runs failed their mutant bar, at machine loads near 20 on 15 cores,
+with the same RTL, bench and draw as release 1.0's passing run. Release 1.0's run set aside two mutants
+by rule (each changes only a RAM's idle pins); here the rule's analysis finished for only one of them each
+time, so the other stayed a survivor. The third run, with the machine at about 15, set both aside and
+passed:
+
+.. code-block:: text
+
+   # ppi_bank, first run (647899d, build/signoff-release)
+   FAIL  mutants      1 of 2 items passed, 3881 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+           note: survivor 15 (all): rtl/ppi_bank_port.sv:42: gen_port[0].u_port.enable_next stuck at 1
+   # ppi_bank, second run (79814a0, build/signoff-release2)
+   FAIL  mutants      1 of 2 items passed, 3734 s
+           note: survivor 1 (all): rtl/ppi_bank_port.sv:73: gen_port[0].u_port.macro_write stuck at 0 in '~macro_write', in the logic of gen_port[0].u_port.read_pending
+   # ppi_bank, third run (b3c38aa, build/signoff-release3)
+   PASS  mutants      2 of 2 items passed, 4330 s
+           note: all: set aside by rule, without proof, and redrawn: 1, 15. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS ppi_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO configuration's first release run was stopped once it was clear that its record check would find
+no row. Its second (``b3c38aa``, ``build/signoff-release``) passed every check but ``levels``, which read
+the partition's first, failed release report beside it:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3987 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ppi_bank: /var/cache/leuser-ppi/build/signoff-release/ppi_bank/report.json says FAIL
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF FAIL ppi_top_eco (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
+
+Its third run goes into ``build/signoff-release3``, beside the partition's passing run.
