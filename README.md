@@ -79,11 +79,10 @@ Weaknesses found and not yet fixed:
   a clean clone at `b3c38aa`, with an empty home folder, `SIGNOFF_CORES=4 NUM_CORES=4` and three sign-off
   runs beside it, it gave `ci: 5 passed, 0 failed` in 34 minutes; CI's own run of release 1.0 took 21. The
   20 minutes that CI aims at is likely exceeded.
-- The partition's `--release` run failed its mutant bar twice in this session under a machine load near
-  20 on 15 cores (83.3%, 25 of 30, against 85%): each time one mutant that release 1.0's run set aside by
-  rule (mutant 15, then mutant 1, each of which changes only a RAM's idle pins) stayed a survivor instead.
-  The RTL, bench and draw are release 1.0's, whose run passed at 86.7%. `runs/release-1.1.rst` gives the
-  third run.
+- The partition's `--release` verdict depends on the machine's load: two runs at a load near 20 on 15
+  cores failed the mutant bar (83.3%, 25 of 30, against 85%), because the rule that sets aside a mutant
+  changing only a RAM's idle pins did not finish for one of release 1.0's two such mutants; the third run,
+  at about 15, set both aside and gave `SIGNOFF PASS`. The RTL, bench and draw are release 1.0's.
 - `decay_pending` in the gate enable changes no port: sweep control forms its start on the free clock. A
   mutant without it, and one that holds the enable high (the ECO draw's control survivor 109), are caught
   only by the probed decay build (`tests/bench/wake_mutants.sh`).
