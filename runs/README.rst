@@ -376,4 +376,4 @@ signed off. A dash means the run did not reach that stage.
      - +0.054; +0.081 (sign-off, worst of each)
      - 0
      - 0 markers, LVS clean
-     - see the record
+     - partition and ECO configuration ``SIGNOFF PASS`` (30 and 31 checks, ``frozen`` included); partition release run PASS at the third run; ``make handoff`` PASS, 36 views; not signed off, standby with decay on missed
