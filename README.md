@@ -37,7 +37,7 @@ its own for sweep control so that the walker, setup and switch stay stopped duri
 order that keeps all four macros busy. The first two are estimated at 0.35 mW together, which would
 leave the figure near 15.3%, and the third at another 0.3 mW; `runs/top-decay-eco` gives the breakdown.
 
-Figures come from the runs that the table names, made in this checkout between commits `1efc945` and
+Figures come from the runs that the table names, made in this checkout between commits `647899d` and
 `b3c38aa` from an empty build folder; `runs/release-1.1.rst` lists each run and its commit. `make signoff`
 was not run end to end from a clean clone for release 1.1: its steps (the layout stages, the partition's
 sign-off, the ECO configuration's sign-off and the own scripts) ran separately, the own scripts on a
@@ -46,7 +46,7 @@ parasitics-only sign-off run of the same ECO layout.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `release-1.1` (ECO sign-off) | met |
-| bench on the patched RTL and netlists | every run passes | the locked bench's 12 entries at RTL, gate level and under mutants, and the decay testbench's 6 runs | `release-1.1` (ECO sign-off) | met |
+| bench on the patched RTL and netlists | every run passes | the locked bench's 12 entries at RTL, on both netlists and under mutants; the decay testbench's 6 runs at RTL, for coverage, mutants and CI | `release-1.1` (ECO sign-off) | met |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; partition untouched since 1.0 | `release-1.1` | met |
 | ECO sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks; no 1.0 cell moved, 18 removed under `except`, pins and outline unchanged | `release-1.1` | met |
 | static IR drop, top | 1.5% | 0.103% | `release-1.1` | met |
