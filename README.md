@@ -28,7 +28,8 @@ rerouted 167 nets, kept every other 1.0 cell in place and the pins and outline u
 in its first attempt. The partition is untouched: its RTL, flow inputs and stage keys are release 1.0's, and
 the top's ECO configuration reads the same partition GDS and views.
 
-Standby with decay on is not met because a sweep is dear and the timer is not free. Between sweeps the
+Standby with decay on is missed because a sweep takes much energy and the timer's registers see every
+edge. Between sweeps the
 timer's 54 registers on the free clock add 0.39 mW (1.0 point), and each sweep costs 8.26 uJ of standard-cell
 energy (0.79 mW at interval 16, 2.0 points), of which 6.67 uJ is the four partitions sweeping all their
 words, two cycles a word, and 1.56 uJ the whole conversion domain woken for the sweep. Measures that the
