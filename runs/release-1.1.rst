@@ -153,4 +153,44 @@ the partition's first, failed release report beside it:
    PASS  record       29 of 29 items passed, 0 s
    SIGNOFF FAIL ppi_top_eco (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
 
-Its third run goes into ``build/signoff-release3``, beside the partition's passing run.
+Its third run (``b3c38aa``, ``build/signoff-release3``, 12 threads), beside the partition's passing
+run, passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2224 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS ppi_top_eco: 32 passed; not applicable: rebuilt, faults
+
+Own scripts on the sign-off folder
+----------------------------------
+
+``make own-checks OWN_JOBS=2 OWN_THREADS=2`` at ``d311105`` (whose scripts are those of ``b3c38aa``), on the
+partition's and the ECO configuration's sign-off folders, which are now its defaults, gave the same
+figures as the earlier run on the parasitics-only extraction:
+
+.. code-block:: text
+
+   PASS own-flat-timing: setup WNS 0.180 ns, hold WNS 0.054 ns over 4 sessions
+   PASS own-clock: insertion core_clk 4.643 ns, pix_clk 0.971 ns, ring_clk 0.989 ns, vid_clk 1.752 ns; 0 insertion and 0 skew checks failed
+   PASS own-hold-buffers: ppi_bank 0.57%, ppi_top 2.51%, chip 1.16%
+   FAIL own-idle-power: standby 6.478 mW at interval 16 over full load 40.017 mW is 16.2% (limit 15%), interval 1 gives 45.7% and interval 0 14.0%, a sweep takes 8259.913 nJ
+   PASS own-scan-shift: ppi_bank 2 chains, ppi_top 12 chains shift cleanly
+   PASS own-tm2-spacing: no violation in 1 layouts
+   PASS own-floorplan: ppi_bank 38 checks, 0 failed, ppi_top 61 checks, 0 failed
+   PASS own-reset-x: no control output unknown after reset
+   FAIL own-checks: 1 of 8 scripts fail
+
+With the partition's sign-off, the ECO configuration's ``--record`` sign-off and these scripts, every step
+of ``make signoff`` ran once on the release 1.1 inputs, though not as one ``make signoff`` from a clean
+clone.
+
+What the release leaves open
+----------------------------
+
+Standby with decay on at interval 16 misses 15% (16.2%, ``signoff/pending``), after one ECO attempt; the
+measures weighed for the next attempts are in ``runs/top-decay-eco``. ``make signoff`` was not run end to
+end from a clean clone. Not run: the kit's extra DRC rules and density at both levels, and the stricter
+antenna deck of the tool notes. The weaknesses that the README lists stand.

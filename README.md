@@ -15,8 +15,8 @@ partition, `ppi_bank`, with 18 SRAM macros.
 DECAY.interval 16 is 16.2% of full load (6.478 of 40.017 mW) against the specification's 15%, after one ECO
 attempt (run `top-decay-eco`). It stands in `signoff/pending`. Every other check passes: `ppi_bank` gives
 `SIGNOFF PASS`, the decay ECO's configuration `signoff/ppi_top_eco.toml` gives `SIGNOFF PASS` with its
-`frozen` check, seven of the eight own scripts pass on the ECO layout, and `make handoff` writes all 36
-views with the top's new ones. Release 1.0 (commit `1958150`,
+`frozen` check, seven of the eight own scripts pass on the ECO layout, both `--release` runs give
+`SIGNOFF PASS`, and `make handoff` writes all 36 views with the top's new ones. Release 1.0 (commit `1958150`,
 `runs/release-1.0.rst`) stays signed off as it was, with standby defined with decay off.
 
 Release 1.1 is a late functional change built as an ECO on the routed 1.0 top. In 1.0 the decay timer
@@ -41,31 +41,31 @@ leave the figure near 15.3%, and the third at another 0.3 mW; `runs/top-decay-ec
 Figures come from the runs that the table names, made in this checkout between commits `647899d` and
 `b3c38aa` from an empty build folder; `runs/release-1.1.rst` lists each run and its commit. `make signoff`
 was not run end to end from a clean clone for release 1.1: its steps (the layout stages, the partition's
-sign-off, the ECO configuration's sign-off and the own scripts) ran separately, the own scripts on a
-parasitics-only sign-off run of the same ECO layout.
+sign-off, the ECO configuration's sign-off and the own scripts) each ran once, separately, and at the last
+commit every layout stage's key equals the one it was built with.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `release-1.1` (ECO sign-off) | met |
 | bench on the patched RTL and netlists | every run passes | the locked bench's 12 entries at RTL, on both netlists and under mutants; the decay testbench's 6 runs at RTL, for coverage, mutants and CI | `release-1.1` (ECO sign-off) | met |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; partition untouched since 1.0 | `release-1.1` | met |
-| ECO sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks; no 1.0 cell moved, 18 removed under `except`, pins and outline unchanged | `release-1.1` | met |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, and in its `--release` run; partition untouched since 1.0 | `release-1.1` | met |
+| ECO sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, and 32 in its `--release` run; no 1.0 cell moved, 18 removed under `except`, pins and outline unchanged | `release-1.1` | met |
 | static IR drop, top | 1.5% | 0.103% | `release-1.1` | met |
 | ECO size | at most 150 cells added, 250 nets rerouted | 87 cells added, 18 removed, 250 nets rerouted (the sign-off's counts; the ECO released 167 nets and the router rewired neighbours) | `release-1.1` | met |
 | top setup and hold | no negative slack | +0.533 ns setup (slow), +0.081 ns hold (fast) | `top-decay-eco` | met |
 | die outline, top | at most 12,800,000 um2, unchanged | 12,676,848 um2 | `top-decay-eco` | met |
 | mutants, ECO draw | the sign-off's bars | 93.3% of the draw, 95% of control mutants, by the top's own bench | `release-1.1` | met |
-| core_clk insertion through the hierarchy | at most 5.1 ns | 4.643 ns slow (4.606 in 1.0) | `top-decay-eco` (own scripts) | met |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.453 ns slow, 0.447 ns fast | `top-decay-eco` (own scripts) | met |
-| scheduled groups within 150 ps of plan, both corners | 0.15 ns | bank_ram 0.031 / 0.041, spoke_ram_read 0.058 / 0.042, combine_entries 0.086 / 0.067, walker_acc 0.070 / 0.038 ns (slow / fast) | `top-decay-eco` (own scripts) | met |
-| flat timing, both modes and corners | no negative slack | +0.180 ns setup, +0.054 ns hold | `top-decay-eco` (own scripts) | met |
-| hold buffers | under 10% of cell area | 1.16% of the chip (partition 0.57%, top 2.51%) | `top-decay-eco` (own scripts) | met |
-| standby power, decay on at interval 16, step 1 | at most 15% of full load | 16.2% (6.478 of 40.017 mW) | `top-decay-eco` (own scripts) | missed, pending |
-| standby power at interval 1, and decay off | reported | 45.7% at interval 1, 14.0% decay off (13.0% in 1.0) | `top-decay-eco` (own scripts) | reported |
-| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-decay-eco` (own scripts) | met |
-| four-state reset simulation, patched RTL | no unknown control output | none | `top-decay-eco` (own scripts) | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-decay-eco` (own scripts) | met |
-| floorplan checks | every check of the own floorplan script | 38 partition and 61 top checks, none failed | `top-decay-eco` (own scripts) | met |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 4.643 ns slow (4.606 in 1.0) | `release-1.1` (own scripts) | met |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.453 ns slow, 0.447 ns fast | `release-1.1` (own scripts) | met |
+| scheduled groups within 150 ps of plan, both corners | 0.15 ns | bank_ram 0.031 / 0.041, spoke_ram_read 0.058 / 0.042, combine_entries 0.086 / 0.067, walker_acc 0.070 / 0.038 ns (slow / fast) | `release-1.1` (own scripts) | met |
+| flat timing, both modes and corners | no negative slack | +0.180 ns setup, +0.054 ns hold | `release-1.1` (own scripts) | met |
+| hold buffers | under 10% of cell area | 1.16% of the chip (partition 0.57%, top 2.51%) | `release-1.1` (own scripts) | met |
+| standby power, decay on at interval 16, step 1 | at most 15% of full load | 16.2% (6.478 of 40.017 mW) | `release-1.1` (own scripts) | missed, pending |
+| standby power at interval 1, and decay off | reported | 45.7% at interval 1, 14.0% decay off (13.0% in 1.0) | `release-1.1` (own scripts) | reported |
+| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `release-1.1` (own scripts) | met |
+| four-state reset simulation, patched RTL | no unknown control output | none | `release-1.1` (own scripts) | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `release-1.1` (own scripts) | met |
+| floorplan checks | every check of the own floorplan script | 38 partition and 61 top checks, none failed | `release-1.1` (own scripts) | met |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
 above 10,000 cells, and DRC density is not checked, nor the stricter antenna deck of the tool notes.
