@@ -39,7 +39,7 @@ order that keeps all four macros busy. The first two are estimated at 0.35 mW to
 leave the figure near 15.3%, and the third at another 0.3 mW; `runs/top-decay-eco` gives the breakdown.
 
 Figures come from the runs that the table names, made in this checkout between commits `647899d` and
-`b3c38aa` from an empty build folder; `runs/release-1.1.rst` lists each run and its commit. `make signoff`
+`d311105` from an empty build folder (after `b3c38aa` only documents and records changed); `runs/release-1.1.rst` lists each run and its commit. `make signoff`
 was not run end to end from a clean clone for release 1.1: its steps (the layout stages, the partition's
 sign-off, the ECO configuration's sign-off and the own scripts) each ran once, separately, and at the last
 commit every layout stage's key equals the one it was built with.
