@@ -60,8 +60,10 @@ unit: eco-rtl
 reset-x:
 	tests/reset_x/run.sh
 
-ci:
-	scripts/run_steps.sh cases unit function reset-x ci-flow
+# The sign-off checks run in one lane and the unit benches with the partition's placement in the other,
+# with 7 sign-off threads and 4 flow threads, so that the two lanes fit the machine's 15 cores.
+ci: eco-rtl
+	NUM_CORES=4 SIGNOFF_CORES=7 scripts/run_lanes.sh "cases function" "unit reset-x ci-flow"
 
 # every level to GDS, the sign-off command at each level, then the project's own scripts
 # The partition is signed off first, since the top's check of levels reads its verdict. Its ECO and views,

@@ -276,7 +276,10 @@ Decay timer review
 
 The release 1.1 change, which moves the decay timer onto the free core root
 clock and opens ``u_convert_gate`` only while a decay sweep is owed or
-running, was reviewed the same way before its RTL was written. The reviewer
+running, was reviewed the same way before its RTL was written. Rows D5 to D8
+come from a second fresh review of the timer's own gates and of the removal
+of dead clock buffers, given the same documents after the second attempt's
+RTL was written. The reviewer
 had only the requirements, the plan and the interface specification, and
 worked commits, expiries, clears, recenters, resets and the first cycles
 after the gate opens. Rows D1 to D4 are its findings. The cases that it
@@ -345,6 +348,49 @@ free and gated branches, and the weighting of a sweep's energy.
        after the keep-alive has ended and before that expiry.
      - ``own-idle-power`` with the decay testbench's ``standby_decay``
        run.
+   * - D5
+     - The second attempt removes clock buffers that reach no sink. Judged
+       on the functional timing graph, that rule would also take the delay
+       cells ahead of the root muxes' scan inputs, which only shift mode
+       passes, and move shift-mode arrivals.
+     - medium
+     - The ECO judges by connectivity in the database, not by timing: it
+       removes a buffer or delay cell on a clock net only when its output net
+       holds no pin besides its own, and then the cell above it once that is
+       left without loads. It prints each removed cell with its input net,
+       and the sign-off's ``frozen`` check names every one of them under its
+       exceptions.
+     - The ECO's log (20 cells, run ``top-decay-gates``), and the sign-off's
+       shift-mode timing and ``own-scan-shift`` on the ECO layout.
+   * - D6
+     - The plan said an interval of 0 holds the whole prescaler at 0 and that
+       every timer register sits on the free clock, which the timer gates no
+       longer match: the low nibble keeps its count while the interval is 0.
+     - low
+     - The plan now says which registers stay at 0 and why no register reads
+       the low nibble then.
+     - ``test=decay_interval_change`` (commits of a new interval, of 0 and
+       of the same value), and the probed decay build's check of each timer
+       gate against its enable terms.
+   * - D7
+     - With the timer gates closed, a timer register with a synchronous reset
+       would see no edge during a core reset and keep its count.
+     - low
+     - None in the RTL: every timer register is reset asynchronously. The
+       plan now says so.
+     - ``test=decay_core_reset`` (core reset while the timer runs, then the
+       next expiry from the commit after reset).
+   * - D8
+     - A timer gate whose enable is held open, or whose term misses a rare
+       prescaler phase, changes nothing at the ports within a short run.
+     - low
+     - The probed decay build judges each timer gate cycle by cycle against
+       its enable terms as the plan states them, and the decay mutants
+       include each enable held open and each term removed. A formal
+       comparison of the gated timer with a free-running copy was proposed
+       and not built.
+     - The probed decay build and ``tests/bench/wake_mutants.sh`` (decay
+       set).
 
 Protocol model findings
 =======================

@@ -8,7 +8,9 @@ DECAY_CONE = $(DECAY_WORK_HOME)/decay_cone.tcl
 DECAY_SIGNOFF = build/signoff-closure/ppi_top
 DECAY_PARASITICS = $(DECAY_SIGNOFF)/parasitics
 DECAY_BASE = build/ppi_top/results/ihp-sg13g2/ppi_top/closure
-DECAY_ENDPOINT = u_convert_gate/u_cell/GATE
+# the enables of the conversion gate and of the timer's three gates
+DECAY_ENDPOINT = u_convert_gate/u_cell/GATE u_sweep_ctrl/u_prescale_low_gate/u_cell/GATE \
+  u_sweep_ctrl/u_prescale_high_gate/u_cell/GATE u_sweep_ctrl/u_timer_gate/u_cell/GATE
 
 # patched copy of the RTL
 # The key hashes every file of rtl/ and eco/ by content. The copy is patched aside and moved in only when
@@ -86,16 +88,16 @@ decay_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ppi_top/config.mk WORK_HOME=$(CURDIR)/build/ppi_top \
   FLOW_VARIANT=decay NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
-# make ppi_top-decay-run copies the new enable cone into the closure layout, moves the timer to the free
-# root clock, and writes the final report and the GDS of the flow variant decay.
+# make ppi_top-decay-run copies the new enable cones into the closure layout, moves the timer below its three
+# gates on the free root clock, and writes the final report and the GDS of the flow variant decay.
 .PHONY: ppi_top-decay-run
 ppi_top-decay-run:
 	@test -f $(DECAY_PARASITICS)/slow_1p08V_125C.spef || { echo "ppi_top decay: no parasitics in $(DECAY_PARASITICS)"; exit 1; }
 	@test -f $(DECAY_BASE)/6_final.odb || { echo "ppi_top decay: no closure layout in $(DECAY_BASE)"; exit 1; }
 	@test -f $(DECAY_NETLIST) || { echo "ppi_top decay: no patched netlist $(DECAY_NETLIST)"; exit 1; }
 	@mkdir -p $(foreach dir,results logs reports objects,build/ppi_top/$(dir)/ihp-sg13g2/ppi_top/decay)
-	@echo "ppi_top decay: cone of $(DECAY_ENDPOINT) in $(DECAY_NETLIST)"
-	@CONE_NETLIST=$(DECAY_NETLIST) CONE_ENDPOINT=$(DECAY_ENDPOINT) CONE_FILE=$(DECAY_CONE) CONE_DB=$(DECAY_BASE)/6_final.odb \
+	@echo "ppi_top decay: cones of $(DECAY_ENDPOINT) in $(DECAY_NETLIST)"
+	@CONE_NETLIST=$(DECAY_NETLIST) CONE_ENDPOINT="$(DECAY_ENDPOINT)" CONE_FILE=$(DECAY_CONE) CONE_DB=$(DECAY_BASE)/6_final.odb \
 	  BANK_VIEWS=$(abspath $(BANK_VIEWS)) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  openroad -no_splash -exit flow/lib/eco_cone.tcl > build/ppi_top/decay_cone.log 2>&1 \
 	  || { tail -40 build/ppi_top/decay_cone.log; exit 1; }

@@ -1,9 +1,12 @@
-# Fan-in cone of a netlist pin
+# Fan-in cone of some netlist pins
+
+# CONE_ENDPOINT names one pin or several, separated by spaces. Their cones are walked together, so that a cell
+# that two of them share is listed once.
 
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set bank_views $::env(BANK_VIEWS)
-set endpoint $::env(CONE_ENDPOINT)
+set endpoints $::env(CONE_ENDPOINT)
 file delete -force $::env(CONE_FILE)
 
 # read the synthesized netlist
@@ -22,20 +25,24 @@ set block [ord::get_db_block]
 set registers {}
 foreach cell [all_registers -cells] { dict set registers [[sta::sta_to_db_inst $cell] getName] 1 }
 
-# find the endpoint
-set split [string last / $endpoint]
-set endpoint_inst [$block findInst [string range $endpoint 0 $split-1]]
-if {$endpoint_inst eq "NULL"} { error "cone: no instance for $endpoint" }
-set endpoint_iterm [$endpoint_inst findITerm [string range $endpoint $split+1 end]]
-if {$endpoint_iterm eq "NULL" || [$endpoint_iterm getNet] eq "NULL"} { error "cone: $endpoint is not connected" }
-set output [[$endpoint_iterm getNet] getName]
+# find the endpoints
+set outputs {}
+set queue {}
+foreach endpoint $endpoints {
+  set split [string last / $endpoint]
+  set endpoint_inst [$block findInst [string range $endpoint 0 $split-1]]
+  if {$endpoint_inst eq "NULL"} { error "cone: no instance for $endpoint" }
+  set endpoint_iterm [$endpoint_inst findITerm [string range $endpoint $split+1 end]]
+  if {$endpoint_iterm eq "NULL" || [$endpoint_iterm getNet] eq "NULL"} { error "cone: $endpoint is not connected" }
+  dict set outputs $endpoint [[$endpoint_iterm getNet] getName]
+  lappend queue [$endpoint_iterm getNet]
+}
 
 # walk back to registers, macros and ports
 # Every net met on the way is either driven by a cone cell or becomes a boundary net, named by what drives it
 # there, since only registers, macros and ports keep their names from one synthesis to the next.
 set cells {}
 set boundary {}
-set queue [list [$endpoint_iterm getNet]]
 set seen {}
 while {[llength $queue]} {
   set queue [lassign $queue net]
@@ -92,7 +99,7 @@ dict for {name flag} $cells {
 }
 set kinds {}
 dict for {net source} $boundary { dict incr kinds [lindex $source 0] }
-puts "cone: $endpoint has [llength $listed] cells and [dict size $boundary] boundary nets ($kinds)"
+puts "cone: [join $endpoints {, }] [expr {[llength $endpoints] > 1 ? "have" : "has"}] [llength $listed] cells and [dict size $boundary] boundary nets ($kinds)"
 
 # match the boundary in the routed database
 # Every register, macro and port must be found there by name with the same pin, since the copy joins the cone
@@ -121,9 +128,8 @@ if {$missing} { error "cone: $missing boundary drivers have no match in the rout
 # write the cone
 file mkdir [file dirname $::env(CONE_FILE)]
 set out [open $::env(CONE_FILE) w]
-puts $out "# Fan-in cone of $endpoint"
-puts $out [list set cone_endpoint $endpoint]
-puts $out [list set cone_output $output]
+puts $out "# Fan-in cone of [join $endpoints {, }], written by flow/lib/eco_cone.tcl"
+puts $out [list set cone_outputs $outputs]
 puts $out [list set cone_cells {}]
 foreach cell [lsort -index 0 $listed] {
   puts $out [list lappend cone_cells $cell]

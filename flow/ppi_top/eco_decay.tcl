@@ -1,5 +1,9 @@
 # Decay timer ECO of the top level
 
+# Run by make ppi_top-decay-run on the closure layout. It removes the clock buffers that reach no sink, replaces
+# the enable cone of u_convert_gate, adds the decay timer's three clock gates with their enable cones below
+# the free core root, moves the timer's 54 registers below them, repairs and routes the edits.
+
 set work_home $::env(WORK_HOME)
 set base $work_home/results/ihp-sg13g2/ppi_top/closure
 set variant $work_home/results/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)
@@ -97,6 +101,40 @@ if {[llength [get_cells -quiet -hierarchical eco_decay_*]]} { error "eco: $base/
 
 report_slack before
 report_groups before
+
+# the timer registers
+# Every one of the decay timer's 54 registers must sit below u_convert_gate in the closure layout. Each goes
+# below one of the timer's three gates: the prescaler's low nibble, its upper twelve bits, and the rest. Their
+# mean arrival before any edit is the target of the gated branches.
+set registers {}
+foreach cell [all_registers -cells] { dict set registers [[sta::sta_to_db_inst $cell] getName] 1 }
+set timer {}
+set timer_groups {}
+foreach base_name {interval_seen prescale interval_count decay_pending decay_start decay_amount} {
+  foreach cell [get_cells -quiet u_sweep_ctrl/${base_name}*] {
+    if {![dict exists $registers [[sta::sta_to_db_inst $cell] getName]]} continue
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set root [branch_root [sta::sta_to_db_pin $pin]]
+    if {$root ne "u_convert_gate/u_cell"} { error "eco: [get_full_name $pin] is clocked from $root, not u_convert_gate" }
+    lappend timer $pin
+    set gate u_sweep_ctrl/u_timer_gate/u_cell
+    if {$base_name eq "prescale" && [regexp {prescale\[([0-9]+)\]} [get_full_name $cell] -> bit]} {
+      set gate [expr {$bit < 4 ? "u_sweep_ctrl/u_prescale_low_gate/u_cell" : "u_sweep_ctrl/u_prescale_high_gate/u_cell"}]
+    }
+    dict lappend timer_groups $gate $pin
+  }
+}
+if {[llength $timer] != 54} { error "eco: [llength $timer] timer registers found, 54 expected" }
+foreach {gate count} {u_sweep_ctrl/u_prescale_low_gate/u_cell 4 u_sweep_ctrl/u_prescale_high_gate/u_cell 12
+    u_sweep_ctrl/u_timer_gate/u_cell 38} {
+  if {[llength [dict get $timer_groups $gate]] != $count} { error "eco: [llength [dict get $timer_groups $gate]] registers for $gate, $count expected" }
+}
+sta::worst_slack_cmd max
+set before {}
+foreach pin $timer { dict set before [get_full_name $pin] [pin_arrival $pin] }
+set target [expr {[tcl::mathop::+ {*}[lmap times [dict values $before] { dict get $times slow }]] / [llength $timer]}]
+puts [format "eco: %d timer registers below u_convert_gate, mean arrival %.3f ns at the slow corner" [llength $timer] $target]
+
 eco_begin
 
 # estimate every net that the edits touched
@@ -113,6 +151,37 @@ proc estimate_touched {} {
   sta::worst_slack_cmd max
   return $touched
 }
+
+# remove the clock buffers that reach no sink
+# The closure layout holds tree buffers whose outputs drive a net without loads: a chain of 17 buf_16 ahead of
+# u_regs_gate, which the tree builder put there to balance the gate and which was left behind when the gate's
+# clock input moved to the root driver, and one buffer of the video root. Each toggles with its clock and
+# serves nothing. A buffer or delay cell on a clock net whose output net has no other pin goes, and then the
+# cell above it once that is left without loads too. Dummy loads of the tree (clkload*), whose outputs are
+# not connected at all, stay.
+set dead_removed {}
+for {set found 1} {$found} {} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$input getNet] getSigType] ne "CLOCK"} continue
+    set net [$output getNet]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+    lappend dead_removed [list [$inst getName] $master [[$input getNet] getName]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set found 1
+  }
+}
+foreach cell $dead_removed {
+  puts "eco: removed [lindex $cell 0] ([lindex $cell 1]), a clock buffer on [lindex $cell 2] that reaches no sink"
+}
+puts "eco: [llength $dead_removed] clock buffers that reach no sink removed"
+if {[llength [get_cells -quiet u_regs_gate/delaybuf_*]]} { error "eco: the dead chain ahead of u_regs_gate is still there" }
 
 # remove the old enable cone
 # The cone of the gate's enable is walked back to registers, macros and ports. Once the enable pin is off
@@ -167,9 +236,30 @@ foreach cell $removed {
 }
 puts "eco: [llength $removed] cells of the old cone removed, [expr {[dict size $old_cone] - [llength $removed]}] kept for other loads"
 
-# copy the new enable cone
-# Each cell of the patched netlist's cone becomes a cell named eco_decay_N on nets of its own, and the boundary
-# joins the nets that the same registers and ports drive in this database.
+# place the timer's three gates
+# Each gate stands at the middle of the largest group of its registers that lie within 300 um of each other,
+# takes scan_en from the net at its first register's scan enable, and waits for its clock until the tree is
+# built below it.
+foreach gate [dict keys $timer_groups] {
+  set pins [dict get $timer_groups $gate]
+  set largest {}
+  foreach group [spatial_groups $pins 300.0] {
+    if {[llength [lindex $group 0]] > [llength [lindex $largest 0]]} { set largest $group }
+  }
+  lassign $largest members x y
+  set inst [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] $gate]
+  $inst setLocation [expr {int($x * $units)}] [expr {int($y * $units)}]
+  $inst setPlacementStatus PLACED
+  set scan_net [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] findITerm SCE] getNet]
+  [$inst findITerm SCE] connect $scan_net
+  puts [format "eco: %s placed at (%.0f, %.0f) by %d of its %d registers, test enable from %s" $gate $x $y \
+    [llength $members] [llength $pins] [$scan_net getName]]
+}
+
+# copy the new enable cones
+# Each cell of the patched netlist's cones becomes a cell named eco_decay_N on nets of its own, and the
+# boundary joins the nets that the same registers and ports drive in this database. The cones end at the
+# enables of u_convert_gate and of the timer's three gates.
 source $::env(DECAY_CONE)
 set nets {}
 set net_count 0
@@ -203,14 +293,20 @@ foreach cell $cone_cells {
   }
   lappend added $inst
 }
-$gate_iterm connect [dict get $nets $cone_output]
-puts "eco: new enable cone of [llength $added] cells from [dict size $cone_boundary] boundary nets"
+set endpoints {}
+dict for {endpoint net_name} $cone_outputs {
+  set split [string last / $endpoint]
+  set iterm [[$block findInst [string range $endpoint 0 $split-1]] findITerm [string range $endpoint $split+1 end]]
+  $iterm connect [dict get $nets $net_name]
+  dict set endpoints [[$iterm getInst] getName] $iterm
+}
+puts "eco: new enable cones of [llength $added] cells from [dict size $cone_boundary] boundary nets to [dict size $cone_outputs] gates"
 
-# place the new cone
+# place the new cones
 # A boundary net counts at its driver's pin, since its other loads lie elsewhere, and a cone net at the pins
-# of the cells on it. Every cell starts at the middle of the boundary drivers and the gate, then moves to the
+# of the cells on it. Every cell starts at the middle of the boundary drivers and the gates, then moves to the
 # middle of the points on its nets, round after round, so that each chain runs evenly from its registers to
-# the gate.
+# its gate.
 set fixed {}
 dict for {name source} $cone_boundary {
   lassign $source kind driver pin
@@ -223,8 +319,12 @@ dict for {name source} $cone_boundary {
   }
   dict set fixed [[dict get $nets $name] getName] $place
 }
-lassign [$gate_iterm getAvgXY] found gate_x gate_y
-set points [concat [dict values $fixed] [list [list $gate_x $gate_y]]]
+set gate_points {}
+dict for {name iterm} $endpoints {
+  lassign [$iterm getAvgXY] found x y
+  dict set gate_points $name [list $x $y]
+}
+set points [concat [dict values $fixed] [dict values $gate_points]]
 set start_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
 set start_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
 foreach inst $added {
@@ -243,8 +343,8 @@ for {set round 0} {$round < 200} {incr round} {
       }
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst} continue
-        if {[$other getInst] eq [$gate_iterm getInst]} {
-          lappend points [list $gate_x $gate_y]
+        if {[dict exists $gate_points [[$other getInst] getName]]} {
+          lappend points [dict get $gate_points [[$other getInst] getName]]
         } else {
           lappend points [[$other getInst] getLocation]
         }
@@ -282,32 +382,51 @@ foreach net [dict values $nets] {
 }
 puts "eco: $driven long cone nets driven by a buf_8"
 
+# keep the boundary drivers within the fanout limit
+# The copied cones read registers that already drive other logic, so a register such as
+# u_regs/decay_interval[12] would drive more than the Liberty's eight loads. The cone's loads on such a net
+# move behind a buf_2 at their middle, with the net's loads nearest to that point where the driver would
+# still exceed eight. Antenna diodes count as capacitance, not as loads.
+set fanout_buffers 0
+dict for {name source} $cone_boundary {
+  set net [dict get $nets $name]
+  set loads {}
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend loads $iterm
+    if {[string match eco_decay_* [[$iterm getInst] getName]]} { lappend moved $iterm }
+  }
+  set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+  if {$count <= 8 || ![llength $moved]} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $moved { lindex [$iterm getAvgXY] 1 }]] / [llength $moved]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $moved { lindex [$iterm getAvgXY] 2 }]] / [llength $moved]}]
+  set others {}
+  foreach iterm $loads {
+    if {$iterm in $moved} continue
+    lassign [$iterm getAvgXY] found other_x other_y
+    lappend others [list $iterm [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+  }
+  foreach entry [lsort -real -index 1 $others] {
+    if {$count - [llength $moved] + 1 <= 8} break
+    lappend moved [lindex $entry 0]
+  }
+  set sta_pins {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] { dict set sta_pins [sta::sta_to_db_pin $pin] $pin }
+  insert_buffer -net [$net getName] -load_pins [lmap iterm $moved { dict get $sta_pins $iterm }] \
+    -buffer_cell sg13g2_buf_2 -buffer_name eco_decay_fanout_$fanout_buffers -net_name eco_decay_fanout_$fanout_buffers \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  puts "eco: [$net getName] drove $count loads, [llength $moved] of them now behind eco_decay_fanout_$fanout_buffers"
+  incr fanout_buffers
+}
+puts "eco: $fanout_buffers boundary nets buffered for fanout"
+
 # estimate the edited nets from here on
 # The estimator starts with the first insert_buffer of the session, so the nets are estimated only from
 # here: called earlier, est::estimate_parasitic_net crashes. Clock nets take the tree step's figures.
 est::set_parasitics_src placement
 set_wire_rc -clock -resistance 2.0e-3 -capacitance 1.5e-4
 estimate_touched
-
-# the timer registers
-# The decay timer of sweep control moves to the free core root clock. Every one of its registers must sit
-# below u_convert_gate now.
-set timer {}
-foreach base_name {interval_seen prescale interval_count decay_pending decay_start decay_amount} {
-  foreach cell [get_cells -quiet u_sweep_ctrl/${base_name}*] {
-    if {![dict exists $registers [[sta::sta_to_db_inst $cell] getName]]} continue
-    set pin [get_pins -of_objects $cell -filter "name == CLK"]
-    set root [branch_root [sta::sta_to_db_pin $pin]]
-    if {$root ne "u_convert_gate/u_cell"} { error "eco: [get_full_name $pin] is clocked from $root, not u_convert_gate" }
-    lappend timer $pin
-  }
-}
-if {[llength $timer] != 54} { error "eco: [llength $timer] timer registers found, 54 expected" }
-sta::worst_slack_cmd max
-set before {}
-foreach pin $timer { dict set before [get_full_name $pin] [pin_arrival $pin] }
-set target [expr {[tcl::mathop::+ {*}[lmap times [dict values $before] { dict get $times slow }]] / [llength $timer]}]
-puts [format "eco: %d timer registers below u_convert_gate, mean arrival %.3f ns at the slow corner" [llength $timer] $target]
 
 # clusters of at most eight pins, halved along the longer side of their box, each as {pins x y} in microns
 proc clusters {places} {
@@ -352,38 +471,69 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $candidates] tree cells of the free core root can take a timer branch"
 
-# move the timer registers to leaves of their own
-# The registers leave their leaves below the gate in clusters of at most eight, each with a buf_8 at its
-# middle. Leaves within 300 um of each other share a buf_16 at their middle, so that a far cluster is not
-# driven through the long wire of a common branch.
-set places {}
+# move the timer registers below their gates
+# Each gate's registers leave their leaves below u_convert_gate in clusters of at most eight within 300 um,
+# each with a buf_8 at its middle, on the gate's own clock net. Where a gate's leaves lie in several groups more than
+# 300 um apart, each group gets a buf_16 branch at its middle, and a buf_16 beside the gate drives the
+# branches, since the gate cell itself is too weak for a long wire.
 set old_nets {}
-set timer_net [odb::dbNet_create $block eco_decay_clock]
-$timer_net setSigType CLOCK
-foreach pin $timer {
-  set iterm [sta::sta_to_db_pin $pin]
-  dict set old_nets [[$iterm getNet] getName] 1
-  $iterm disconnect
-  $iterm connect $timer_net
-  lassign [$iterm getAvgXY] found x y
-  lappend places [list $pin [expr {$x / double($units)}] [expr {$y / double($units)}]]
-}
-estimate_touched
 set leaves {}
-foreach cluster [clusters $places] {
-  lassign $cluster members x y
-  insert_ahead sg13g2_buf_8 eco_decay_clock $members eco_decay_clock_leaf_$::skew_inserted [list $x $y]
-  [[sta::sta_to_db_pin [lindex $members 0]] getNet] setSigType CLOCK
-  dict set leaves [driver_of [lindex $members 0]] $members
+set leaf_gate {}
+set gate_branches {}
+set gate_clock_nets {
+  u_sweep_ctrl/u_prescale_low_gate/u_cell eco_decay_prescale_low_clk
+  u_sweep_ctrl/u_prescale_high_gate/u_cell eco_decay_prescale_high_clk
+  u_sweep_ctrl/u_timer_gate/u_cell eco_decay_timer_clk
 }
-set branches {}
-foreach group [spatial_groups [lmap name [dict keys $leaves] { get_pins $name/A }] 300.0] {
-  lassign $group members x y
-  insert_ahead sg13g2_buf_16 eco_decay_clock $members eco_decay_clock_branch_$::skew_inserted [list $x $y]
-  [[sta::sta_to_db_pin [lindex $members 0]] getNet] setSigType CLOCK
-  dict set branches [driver_of [lindex $members 0]] [list [lmap pin $members { get_full_name [get_cells -of_objects $pin] }] $x $y]
+dict for {gate pins} $timer_groups {
+  set gate_inst [$block findInst $gate]
+  set gated [odb::dbNet_create $block [dict get $gate_clock_nets $gate]]
+  $gated setSigType CLOCK
+  [$gate_inst findITerm GCLK] connect $gated
+  set register_groups [spatial_groups $pins 300.0]
+  set cluster_list {}
+  foreach group $register_groups {
+    set places {}
+    foreach pin [lindex $group 0] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend places [list $pin [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    }
+    lappend cluster_list {*}[clusters $places]
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set old_nets [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  estimate_touched
+  set gate_leaves {}
+  foreach cluster $cluster_list {
+    lassign $cluster members x y
+    insert_ahead sg13g2_buf_8 [$gated getName] $members eco_decay_clock_leaf_$::skew_inserted [list $x $y]
+    [[sta::sta_to_db_pin [lindex $members 0]] getNet] setSigType CLOCK
+    set leaf [driver_of [lindex $members 0]]
+    dict set leaves $leaf $members
+    dict set leaf_gate $leaf $gate
+    lappend gate_leaves $leaf
+  }
+  set groups [spatial_groups [lmap name $gate_leaves { get_pins $name/A }] 300.0]
+  set branches {}
+  if {[llength $groups] > 1} {
+    foreach group $groups {
+      lassign $group members x y
+      insert_ahead sg13g2_buf_16 [$gated getName] $members eco_decay_clock_branch_$::skew_inserted [list $x $y]
+      [[sta::sta_to_db_pin [lindex $members 0]] getNet] setSigType CLOCK
+      dict set branches [driver_of [lindex $members 0]] [lmap pin $members { get_full_name [get_cells -of_objects $pin] }]
+    }
+    lassign [$gate_inst getLocation] x y
+    insert_ahead sg13g2_buf_16 [$gated getName] [lmap name [dict keys $branches] { get_pins $name/A }] \
+      eco_decay_clock_drive_$::skew_inserted [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    [[sta::sta_to_db_pin [get_pins [lindex [dict keys $branches] 0]/A]] getNet] setSigType CLOCK
+  }
+  dict set gate_branches $gate $branches
+  puts "eco: $gate clocks [llength $pins] timer registers in [llength $gate_leaves] leaves under [dict size $branches] branches"
 }
-puts "eco: [llength $timer] timer registers in [dict size $leaves] leaves under [dict size $branches] branches"
 
 # remove the tree buffers that the move left without loads
 # A leaf whose registers were all timer registers drives nothing now, and so may the cells above it. Each
@@ -415,17 +565,17 @@ foreach name [dict keys $old_nets] {
   }
 }
 
-# the free root tree cell for a branch
-# A branch and its leaf add about 0.3 ns to the arrival at the tree cell's output, plus 0.15 ns a
-# millimetre of wire to the branch. The candidate that is latest without passing the given arrival is taken,
-# among those within 300 um of the branch, or 600 um or more where none is near, and its load is counted.
-proc free_root_source {x y latest} {
+# the free root tree cell for a gate
+# A gate, with the cells below it, adds about add ns to the arrival at the tree cell's output, plus 0.15 ns a
+# millimetre of wire to the gate. The candidate that is latest without passing the given arrival is taken,
+# among those within 300 um of the gate, or 600 um or more where none is near, and its load is counted.
+proc free_root_source {x y latest add} {
   set chosen ""
   foreach reach {300.0 600.0 1200.0 2400.0 10000.0} {
     dict for {name entry} $::candidates {
       lassign $entry arrival source_x source_y loads
       set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
-      set estimate [expr {$arrival + 0.3 + 0.15e-3 * $distance}]
+      set estimate [expr {$arrival + $add + 0.15e-3 * $distance}]
       if {$loads >= 8 || $distance > $reach || $estimate > $latest} continue
       if {$chosen eq "" || $estimate > [lindex $chosen 1]} { set chosen [list $name $estimate $distance] }
     }
@@ -444,18 +594,24 @@ proc mean_arrival {pins} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# hang each branch on the free root
-set eco_clock_net [$block findNet eco_decay_clock]
-dict for {name entry} $branches {
-  lassign $entry members x y
-  lassign [free_root_source $x $y $target] source estimate distance
-  set input [[$block findInst $name] findITerm A]
-  $input disconnect
-  $input connect [[[$block findInst $source] findITerm X] getNet]
-  dict set branches $name [list $members $x $y $source]
-  puts [format "eco: %s hung on %s, %.0f um away, estimated at %.3f ns against %.3f" $name $source $distance $estimate $target]
+# delay from a gate's clock input to its registers, in ns, as first estimated
+# The gate cell takes about 0.25 ns, a leaf 0.15 ns, and a drive buffer with its branch 0.3 ns more.
+proc gate_add {gate} {
+  expr {0.4 + ([dict size [dict get $::gate_branches $gate]] ? 0.3 : 0.0)}
 }
-odb::dbNet_destroy $eco_clock_net
+
+# hang each gate on the free root
+set gate_sources {}
+dict for {gate branches} $gate_branches {
+  set inst [$block findInst $gate]
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  set x [expr {$x / double($units)}]
+  set y [expr {$y / double($units)}]
+  lassign [free_root_source $x $y $target [gate_add $gate]] source estimate distance
+  [$inst findITerm CLK] connect [[[$block findInst $source] findITerm X] getNet]
+  dict set gate_sources $gate $source
+  puts [format "eco: %s hung on %s, %.0f um away, estimated at %.3f ns against %.3f" $gate $source $distance $estimate $target]
+}
 
 estimate_touched
 
@@ -480,35 +636,54 @@ proc pad_cells {delay} {
   concat [lrepeat $long sg13g2_dlygate4sd3_1] $best
 }
 
-# bring each branch to the timer's old arrival
-# A branch whose latest leaf comes late by a padding step or more moves to an earlier tree cell. Delay then
-# goes ahead of each branch for the lag of its earliest leaf, and ahead of each leaf for what it still lacks.
+# leaves of one gate
+proc gate_leaves {gate} {
+  set found {}
+  dict for {leaf owner} $::leaf_gate {
+    if {$owner eq $gate} { lappend found $leaf }
+  }
+  return $found
+}
+
+# bring each gate's registers to the timer's old arrival
+# A gate whose latest leaf comes late by a padding step or more moves to an earlier tree cell. Delay then
+# goes ahead of each gate's clock input for the lag of its earliest leaf, ahead of each branch for the lag
+# of its earliest leaf, and ahead of each leaf for what it still lacks.
 set ::pad_prefix eco_decay_pad
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
-  dict for {name entry} $branches {
-    lassign $entry members x y source
-    set late [tcl::mathfunc::max {*}[lmap leaf $members { expr {[mean_arrival [dict get $leaves $leaf]] - $target} }]]
+  dict for {gate source} $gate_sources {
+    set late [tcl::mathfunc::max {*}[lmap leaf [gate_leaves $gate] { expr {[mean_arrival [dict get $leaves $leaf]] - $target} }]]
     if {$late < $::pad_step} continue
     set arrival [dict get [pin_arrival [get_pins $source/X]] slow]
     set entry [dict get $candidates $source]
     dict set candidates $source [lreplace $entry 3 3 [expr {[lindex $entry 3] - 1}]]
-    lassign [free_root_source $x $y [expr {$arrival + 0.3 - $late}]] source estimate distance
-    set input [[$block findInst $name] findITerm A]
+    set inst [$block findInst $gate]
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    lassign [free_root_source [expr {$x / double($units)}] [expr {$y / double($units)}] \
+      [expr {$arrival + [gate_add $gate] - $late}] [gate_add $gate]] source estimate distance
+    set input [$inst findITerm CLK]
     $input disconnect
     $input connect [[[$block findInst $source] findITerm X] getNet]
-    dict set branches $name [list $members $x $y $source]
-    puts [format "eco: round %d, %s late by %.3f ns, moved to %s, %.0f um away" $round $name $late $source $distance]
+    dict set gate_sources $gate $source
+    puts [format "eco: round %d, %s late by %.3f ns, moved to %s, %.0f um away" $round $gate $late $source $distance]
     incr moved
   }
   if {!$moved} break
   estimate_touched
 }
-dict for {name entry} $branches {
-  lassign $entry members
-  set lag [tcl::mathfunc::min {*}[lmap leaf $members { expr {$target - [mean_arrival [dict get $leaves $leaf]]} }]]
+dict for {gate source} $gate_sources {
+  set lag [tcl::mathfunc::min {*}[lmap leaf [gate_leaves $gate] { expr {$target - [mean_arrival [dict get $leaves $leaf]]} }]]
   if {$lag < $::pad_step} continue
-  puts [format "eco: %s early by %.3f ns, %d delay cells ahead" $name $lag [pad_ahead [get_pins $name/A] $lag $::pad_prefix]]
+  puts [format "eco: %s early by %.3f ns, %d delay cells ahead" $gate $lag [pad_ahead [get_pins $gate/CLK] $lag $::pad_prefix]]
+}
+estimate_touched
+dict for {gate branches} $gate_branches {
+  dict for {branch members} $branches {
+    set lag [tcl::mathfunc::min {*}[lmap leaf $members { expr {$target - [mean_arrival [dict get $leaves $leaf]]} }]]
+    if {$lag < $::pad_step} continue
+    puts [format "eco: %s early by %.3f ns, %d delay cells ahead" $branch $lag [pad_ahead [get_pins $branch/A] $lag $::pad_prefix]]
+  }
 }
 estimate_touched
 dict for {name members} $leaves {
@@ -519,20 +694,26 @@ dict for {name members} $leaves {
 estimate_touched
 dict for {name members} $leaves {
   set arrivals [lmap pin $members { dict get [pin_arrival $pin] slow }]
-  puts [format "eco: %s, %d registers at %.3f to %.3f ns against %.3f" $name [llength $members] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+  puts [format "eco: %s below %s, %d registers at %.3f to %.3f ns against %.3f" $name [dict get $leaf_gate $name] \
+    [llength $members] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 }
 
 # report the move
-# Every timer register must hang below the core root mux now, with no gate between.
+# Every timer register must hang below its gate now, and every gate below the core root mux with no other
+# gate between.
 sta::worst_slack_cmd max
-foreach pin $timer {
-  set root [branch_root [sta::sta_to_db_pin $pin]]
-  if {$root ne $root_mux} { error "eco: [get_full_name $pin] is still clocked from $root" }
-  set was [dict get $before [get_full_name $pin]]
-  set now [pin_arrival $pin]
-  puts [format "eco: timer register %s, slow %.3f -> %.3f ns, fast %.3f -> %.3f ns" [get_full_name [get_cells -of_objects $pin]] \
-    [dict get $was slow] [dict get $now slow] [dict get $was fast] [dict get $now fast]]
+dict for {gate pins} $timer_groups {
+  set root [branch_root [[$block findInst $gate] findITerm CLK]]
+  if {$root ne $root_mux} { error "eco: $gate is clocked from $root, not $root_mux" }
+  foreach pin $pins {
+    set root [branch_root [sta::sta_to_db_pin $pin]]
+    if {$root ne $gate} { error "eco: [get_full_name $pin] is clocked from $root, not $gate" }
+    set was [dict get $before [get_full_name $pin]]
+    set now [pin_arrival $pin]
+    puts [format "eco: timer register %s below %s, slow %.3f -> %.3f ns, fast %.3f -> %.3f ns" \
+      [get_full_name [get_cells -of_objects $pin]] $gate [dict get $was slow] [dict get $now slow] \
+      [dict get $was fast] [dict get $now fast]]
+  }
 }
 
 puts "eco: [estimate_touched] touched nets estimated"

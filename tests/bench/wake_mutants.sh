@@ -51,12 +51,16 @@ probed_mutants=(
   "sweep_owed_bit4_high@$owed_view@$owed_reset@$owed_count"
 )
 
-# Mutants of the patched decay timer and conversion gate enable, each run under the decay bench's runs named for
-# it. Without a decay sweep in standby the frames show no decay, so the port-level runs catch a timer that stops
-# or a gate that never opens. A term whose loss only changes gate edges is judged in the probed build.
-# The timer block is the only one on free_clk. No expression may hold an @, which separates the fields.
-timer_block="ppi_sweep_ctrl.sv@s/(posedge free_clk or negedge core_rst_n)/(posedge core_clk or negedge core_rst_n)/"
+# Mutants of the patched decay timer, its three gate enables and the conversion gate enable, each run under the
+# decay bench's runs named for it. Without a decay sweep in standby the frames show no decay, so the port-level
+# runs catch a timer that stops or a gate that never opens. A term whose loss only changes gate edges is judged
+# in the probed build. The three timer gates are the only cells on free_clk. No expression may hold an @, which
+# separates the fields.
+timer_gates="ppi_sweep_ctrl.sv@s/(free_clk),/(core_clk),/"
 active_line='/assign decay_active =/'
+low_line='/assign prescale_low_enable =/'
+high_line='/assign prescale_high_enable =/'
+timer_line='/assign timer_enable =/'
 # The RTL's own assertions on the conversion gate and on the partitions' sweep credits stop a run at once, so two
 # of the term mutants also run without them to show that the bench's checks catch them.
 no_gate_assertion="ppi_top.sv@s/assert ((swp_valid == '0)/assert (1'b1 || (swp_valid == '0)/"
@@ -64,7 +68,7 @@ no_credit_assertion="ppi_bank_wake.sv@s/assert (!swp_credit\[b\] ||/assert (1'b1
 standby_runs="test=decay_standby"
 decay_mutants=(
   "decay_none@test=decay_standby test=decay_interval_change test=decay_core_reset test=decay_beside_traffic"
-  "timer_on_gated_clock@$standby_runs@$timer_block"
+  "timer_on_gated_clock@$standby_runs@$timer_gates"
   "active_no_start@$standby_runs@ppi_sweep_ctrl.sv@${active_line}s/decay_pending | decay_start | /decay_pending | /"
   "active_no_running@$standby_runs@ppi_sweep_ctrl.sv@${active_line}s/ | (decay_running != '0)//"
   "active_no_credits@$standby_runs@ppi_sweep_ctrl.sv@${active_line}s/ | (credits_home != '1)//"
@@ -72,15 +76,26 @@ decay_mutants=(
   "active_no_credits_unasserted@$standby_runs@ppi_sweep_ctrl.sv@${active_line}s/ | (credits_home != '1)//@$no_gate_assertion@$no_credit_assertion"
   "enable_no_decay_active@$standby_runs@ppi_regs.sv@s/= (keep_alive != '0) | decay_active;/= (keep_alive != '0);/"
   "no_restart_on_change@test=decay_interval_change@ppi_sweep_ctrl.sv@s/if ((decay_interval == '0) || (decay_interval != interval_seen)) begin/if (decay_interval == '0) begin/"
+  "high_no_nibble_wrap@$standby_runs@ppi_sweep_ctrl.sv@${high_line}s/ | (timer_on & (prescale\[3:0\] == 4'hF))//"
+  "high_no_change@test=decay_interval_change@ppi_sweep_ctrl.sv@${high_line}s/= interval_change | /= /"
+  "timer_no_change@$standby_runs@ppi_sweep_ctrl.sv@${timer_line}s/= interval_change | /= /"
+  "timer_no_wrap@$standby_runs@ppi_sweep_ctrl.sv@${timer_line}s/ | (timer_on & (prescale == 16'hFFFF))//"
+  "timer_no_pending@$standby_runs@ppi_sweep_ctrl.sv@${timer_line}s/ | decay_pending//"
+  "timer_no_start@$standby_runs@ppi_sweep_ctrl.sv@${timer_line}s/ | decay_start;/;/"
 )
 # Sweep control takes an owed sweep on the free clock, so the gated logic never needs the edge that decay_pending
 # opens. Without that term every port-level run passed, and only the probed build's check of the enable terms
 # sees the missing edge. An enable held high changes no port either: it is sign-off's survivor of the ECO
-# configuration's draw, and the probed build sees the gate open in standby.
+# configuration's draw, and the probed build sees the gate open in standby. A timer gate held open changes no port
+# either, because each extra edge gives its registers the value that they hold, or clears the low nibble while the
+# interval is 0, when no register reads it. Only the probe of the timer enables sees those edges.
 decay_probed_mutants=(
   "decay_probed_none@test=decay_standby test=decay_interval_change"
   "probed_active_no_pending@test=decay_standby@ppi_sweep_ctrl.sv@${active_line}s/= decay_pending | /= /"
   "probed_active_held@test=decay_standby@ppi_sweep_ctrl.sv@${active_line}s/= decay_pending | decay_start | /= 1'b1 | /"
+  "probed_low_held@test=decay_standby@ppi_sweep_ctrl.sv@${low_line}s/= timer_on;/= 1'b1;/"
+  "probed_high_held@test=decay_standby@ppi_sweep_ctrl.sv@${high_line}s/= .*;/= 1'b1;/"
+  "probed_timer_held@test=decay_standby@ppi_sweep_ctrl.sv@${timer_line}s/= .*;/= 1'b1;/"
 )
 
 # build and run one mutant on its own copy of the RTL, in the probed build when asked
