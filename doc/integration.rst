@@ -15,16 +15,16 @@ gives what you receive, what your chip must provide at the block's pins, and
 what is still open.
 
 Release 1.1 hands over the top as the decay ECO left it: the 1.0 closure
-layout with the decay timer moved onto the free root clock, every 1.0 cell in
-its place and the pins and outline unchanged. The partition is release 1.0's.
-The sign-off command gives ``SIGNOFF PASS`` for the partition and for the
-decay ECO's configuration (``signoff/ppi_top_eco.toml``), and seven of the
-project's eight own scripts pass. Standby power with decay on misses the
-specification's 15% (see Standby), so release 1.1 is not signed off.
-Figures on this page come from the runs ``top-decay-eco`` and
-``release-1.1`` unless they name another. Release 1.0 (commit ``1958150``,
-run ``clean-signoff-release``) remains signed off with standby defined with
-decay off, and ``make signoff-1.0`` repeats it.
+layout with the decay timer moved onto the free root clock behind gates of
+its own, every 1.0 cell in its place and the pins and outline unchanged. The
+partition is release 1.0's. The sign-off command gives ``SIGNOFF PASS`` for
+the partition and for the decay ECO's configuration
+(``signoff/ppi_top_eco.toml``), and the project's eight own scripts pass,
+standby with decay on included (see Standby). Figures on this page come from
+the runs ``top-decay-gates`` and ``release-1.1`` unless they name another.
+Release 1.0 (commit ``1958150``, run ``clean-signoff-release``) remains
+signed off with standby defined with decay off, and ``make signoff-1.0``
+repeats it.
 
 Hand-off views
 ==============
@@ -165,17 +165,18 @@ other clocks.
 ============  =========  =====  ======================  ===========================
 clock         period     edge   insertion limit         latest sink, slow corner
 ============  =========  =====  ======================  ===========================
-``core_clk``  10.0 ns    south  5.1 ns                  4.643 ns
-``vid_clk``   20.0 ns    west   3.0 ns                  1.752 ns
+``core_clk``  10.0 ns    south  5.1 ns                  4.667 ns
+``vid_clk``   20.0 ns    west   3.0 ns                  1.738 ns
 ``pix_clk``   15.384 ns  east   3.0 ns                  0.971 ns
 ``ring_clk``  100.0 ns   south  3.0 ns                  0.989 ns
 ``scan_clk``  40.0 ns    south  rides each root's tree  shift mode only
 ============  =========  =====  ======================  ===========================
 
 The insertion figures come from the project's clock script on the layouts of
-``top-decay-eco`` (the core_clk figure was 4.606 ns before the ECO). At the
-fast corner the latest core_clk sink is at 2.246 ns. The other clocks' trees
-were not touched. The top's Liberty views carry the insertion of each clock
+``top-decay-gates`` (the core_clk figure was 4.606 ns before the ECO). At the
+fast corner the latest core_clk sink is at 2.261 ns. Of the other clocks'
+trees the ECO only removed a dead end of the video root, two buffers that
+drove nothing. The top's Liberty views carry the insertion of each clock
 as its minimum and maximum clock tree path, and their setup, hold and
 clock-to-output figures include it.
 
@@ -337,14 +338,14 @@ partition gates its combining buffer and sweep logic, its macros and its
 readout port below that. ``u_convert_gate`` closes 2^17 core cycles (1.31 ms)
 after the last spoke, drop, register write, clear, pending recenter or reset,
 and opens again for each decay sweep, about 8,200 core cycles, while the
-timer counts on the free clock. Budget your chip's standby state with that
-delay. With your display taking the window as the specification's display
-pattern describes, the block's standard cells draw 16.2% of their full-load
-power in standby at interval 16 (6.478 of 40.017 mW), 45.7% at interval 1
-and 14.0% with decay off, each weighed over a frame with a sweep's energy
-spread over its interval (the project's idle power script, run
-``top-decay-eco``). The specification's limit is 15%, so standby with decay
-on is not met in release 1.1. Release 1.0 gave 13.0% with decay off and 63.9%
+timer counts on the free clock through gates of its own. Budget your chip's
+standby state with that delay. With your display taking the window as the
+specification's display pattern describes, the block's standard cells draw
+14.9% of their full-load power in standby at interval 16 (5.858 of 39.354
+mW), 44.9% at interval 1 and 12.6% with decay off, each weighed over a frame
+with a sweep's energy spread over its interval (the project's idle power
+script, run ``top-decay-gates``). The specification's limit is 15%. Release
+1.0 gave 13.0% with decay off and 63.9%
 at interval 16. The gates change no port's
 function:
 

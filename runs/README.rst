@@ -369,11 +369,20 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 router violations, 0 antennas
      - 87 cells added and 18 removed by the sign-off's count, 250 nets rerouted; own scripts 7 of 8, standby 16.2% of full load at interval 16 (missed)
-   * - ``release-1.1``
-     - ``signoff run`` of the partition and of the ECO configuration, release runs, ``make handoff``
-     - +0.180 partition, +0.533 top
+   * - ``top-decay-gates``
+     - the release 1.1 decay ECO on the closure layout, second attempt: the timer behind three gates, the
+       dead clock buffers removed; its sign-off and the own scripts on it
+     - +0.524 top
      - 0
-     - +0.054; +0.081 (sign-off, worst of each)
+     - +0.238; +0.047 (top, sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - ``SIGNOFF PASS`` (31 checks, ``frozen`` included), 183 cells added and 38 removed, 414 nets rerouted; own scripts 8 of 8, standby 14.9% of full load at interval 16
+   * - ``release-1.1``
+     - ``signoff run`` of the partition and of the ECO configuration, release runs, own scripts, ``make handoff``
+     - +0.180 partition, +0.524 top
+     - 0
+     - +0.054; +0.047 (sign-off, worst of each)
      - 0
      - 0 markers, LVS clean
-     - partition and ECO configuration ``SIGNOFF PASS`` (30 and 31 checks, ``frozen`` included); partition release run PASS at the third run; ``make handoff`` PASS, 36 views; not signed off, standby with decay on missed
+     - partition and ECO configuration ``SIGNOFF PASS`` (30 and 31 checks, ``frozen`` included) and in their release runs; own scripts 8 of 8, standby 14.9% at interval 16; ``make handoff`` PASS, 36 views; ``make signoff`` not run from a clean clone

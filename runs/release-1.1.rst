@@ -1,59 +1,60 @@
 Release 1.1
 ===========
 
-Release 1.1 moves the decay timer onto the free core root clock as a routed ECO on the release 1.0 top, so
-that standby with decay on stays within the console's budget. It is not signed off: standby with decay on
-at DECAY.interval 16 is 16.2% of full load against the specification's 15% (``signoff/pending``). The
-partition and the decay ECO's configuration give ``SIGNOFF PASS``, and seven of the eight own scripts pass.
+Release 1.1 moves the decay timer onto the free core root clock, behind gates of its own, as a routed ECO
+on the release 1.0 top, so that standby with decay on stays within the console's budget. With the second
+ECO attempt every target is met: standby with decay on at DECAY.interval 16 is 14.9% of full load against
+the specification's 15%, the partition and the decay ECO's configuration give ``SIGNOFF PASS``, all eight
+own scripts pass, the release runs pass and ``make handoff`` writes every view. ``make signoff`` was not run
+end to end from a clean clone; its steps ran one by one, as listed.
 
-Every run below was made in this checkout with ``build/`` linked to a folder under ``/var/cache`` that was
-empty when the session began, with the sign-off command at version 1.6d. The layouts come from make
-targets keyed on content: ``make ppi_bank-abstract ppi_top-closure NUM_CORES=8`` (release 1.0's flow
-inputs) and ``make ppi_top-decay NUM_CORES=8`` (scripts of ``1efc945``). ``make signoff`` was not run end to
-end from a clean clone; its steps ran one by one, as listed.
+The layouts of both attempts come from make targets keyed on content, built in a build folder that was
+empty at the start of the previous session: ``make ppi_bank-abstract ppi_top-closure NUM_CORES=8``
+(release 1.0's flow inputs), then ``make ppi_top-decay`` once for each attempt. The sign-off command was
+at version 1.6d throughout.
 
 What changed since 1.0
 ----------------------
 
-* ``eco/decay_timer.patch``: the decay timer block of sweep control clocked by ``free_clk`` (the free core
-  root clock), ``decay_active`` in the conversion gate enable in place of ``decay_interval != 0``, and an
-  RTL assertion that the conversion gate passes every edge that a sweep word or credit needs. ``rtl/``,
-  ``flow/``, ``constraints/`` and the 1.0 sign-off configurations are unchanged.
+* ``eco/decay_timer.patch`` (first attempt): the decay timer block of sweep control clocked by
+  ``free_clk``, ``decay_active`` in the conversion gate enable in place of ``decay_interval != 0``, and an
+  RTL assertion that the conversion gate passes every edge that a sweep word or credit needs.
+* ``eco/timer_gates.patch`` (second attempt): three gates below ``free_clk`` for the prescaler's low
+  nibble, its upper twelve bits and the rest of the timer, each enabled in the cycles in which its
+  registers can change. ``rtl/``, ``constraints/`` and the 1.0 sign-off configurations are unchanged.
 * The plan's clocking and power sections and the interface specification's Decay section describe the
-  timer, its gate terms and the standby condition with decay on at interval 16. The design review has rows
-  D1 to D4 for the change, each with its test.
-* The decay testbench (``tests/decay``), its probed build, the partition decay bench
-  (``tests/bank/decay_run.sh``) and the decay mutants of ``tests/bench/wake_mutants.sh``.
+  timer, its gates, its side of the conversion gate enable and the standby condition with decay on at
+  interval 16. The design review has rows D1 to D4 for the first change and D5 to D8 for the second, each
+  with its test.
+* The decay testbench (``tests/decay``), its probed build with a cycle-by-cycle check of the conversion
+  gate and of each timer gate, the partition decay bench (``tests/bank/decay_run.sh``) and 19 decay
+  mutants in ``tests/bench/wake_mutants.sh``.
 * The ECO stages (``mk/eco_decay.mk``, ``flow/lib/eco_cone.tcl``, ``flow/ppi_top/eco_decay.tcl``) and the
-  ECO's sign-off configuration ``signoff/ppi_top_eco.toml`` with its ``[frozen]`` table and goals.
+  ECO's sign-off configuration ``signoff/ppi_top_eco.toml`` with its ``[frozen]`` table and goals. The
+  second attempt also removes 20 clock buffers of the 1.0 layout that drive nets without loads.
 * The idle power script judges standby with decay on at interval 16 and reports interval 1 and decay off.
+* ``make ci`` runs its steps in two lanes side by side.
 
 Runs
 ----
 
-======================================================  ==============  ==========================================
-run                                                     commit          verdict
-======================================================  ==============  ==========================================
-``signoff run signoff/ppi_bank.toml -j 5``              ``647899d``     SIGNOFF PASS, 30 checks
-idle power on the 1.0 layouts (``standby-decay-10``)    ``cb7f3aa``     63.9% at interval 16, FAIL as expected
-decay ECO stages (``top-decay-eco``)                    ``1efc945``     closed in the first attempt
-``signoff run signoff/ppi_top_eco.toml -j 8``           ``43e4231``     31 passed, record had no row yet
-own scripts on the ECO layout (``top-decay-eco``)       ``cb7f3aa``     7 of 8 pass, idle power fails
-``signoff run signoff/ppi_top_eco.toml -j 6 --record``  ``b3c38aa``     see Sign-off
-``signoff run signoff/ppi_bank.toml --release``         ``647899d``,    see Release runs
-                                                        ``79814a0``,
-                                                        ``b3c38aa``
-``signoff run signoff/ppi_top_eco.toml --release``      ``b3c38aa``     see Release runs
-======================================================  ==============  ==========================================
+==========================================================  ==============  ================================
+run                                                         commit          verdict
+==========================================================  ==============  ================================
+``signoff run signoff/ppi_bank.toml``                       ``647899d``     SIGNOFF PASS, 30 checks
+``signoff run signoff/ppi_bank.toml --release``             ``b3c38aa``     SIGNOFF PASS (third run)
+first attempt (``top-decay-eco``) and its sign-off          ``b3c38aa``     SIGNOFF PASS, own scripts 7 of 8
+second attempt, ``make ppi_top-decay`` (``top-decay-gates``)  ``d26ff57``     closed
+``signoff run signoff/ppi_top_eco.toml -j 8 --record``      ``d26ff57``     SIGNOFF PASS, 31 checks
+``make own-checks``                                         ``d26ff57``     8 of 8 pass
+``make handoff``                                            ``d26ff57``     PASS, 36 views
+``signoff run signoff/ppi_top_eco.toml --release``          ``d26ff57``     see Release runs
+==========================================================  ==============  ================================
 
 The partition's inputs are release 1.0's in every run, so the commit of its runs does not matter to them.
-
-No file under ``rtl/``, ``constraints/`` or the 1.0 sign-off configurations changed, and ``flow/`` only
-gained the two scripts that the decay stage reads. ``mk/flow.mk`` now names each level's two sign-off files
-in its parasitics stage instead of a pattern that the ECO configuration would have matched. At the release
-commit every stage key of both levels, computed from the committed files, equals the key that its stage was
-built with, from the partition's synthesis to the top's decay ECO, so ``make signoff`` reruns no layout
-stage.
+At the release commit every stage key of both levels, computed from the committed files, equals the key
+that its stage was built with, from the partition's synthesis to the top's decay ECO, so ``make signoff``
+reruns no layout stage.
 
 The partition is untouched. Its RTL, flow inputs and sign-off configuration are those of ``1958150``, the
 top's ECO configuration reads the same partition GDS, LEF and Liberty views as the 1.0 configuration, and
@@ -67,42 +68,58 @@ Sign-off
 .. code-block:: text
 
    SIGNOFF PASS ppi_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   PASS  frozen       4 of 4 items passed, 405 s
-           note: placement: frozen.except allows 18 changes
+   PASS  frozen       4 of 4 items passed, 463 s
+           note: placement: frozen.except allows 38 changes
    PASS  goals        4 of 4 items passed, 0 s
    N/A   record       27 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ppi_top_eco: 31 passed; not applicable: rebuilt, faults, record
 
-================================  ==========================  ==========================
-figure                            ``ppi_top``, release 1.0    ``ppi_top_eco``, release 1.1
-================================  ==========================  ==========================
-setup slack, slow                 +0.533 ns                   +0.533 ns
-hold slack, fast                  +0.050 ns                   +0.081 ns
-die area                          12,676,848 um2              12,676,848 um2
-cell area                         544,344 um2                 545,234 um2
-static IR drop, worst rail        0.099%                      0.103%
-cells added, removed, moved       \-                          87, 18, 0
-nets rerouted                     \-                          250
-mutants, all and control          93.3%, 100%                 93.3%, 95%
-================================  ==========================  ==========================
+================================  ====================  ====================  ====================
+figure                            ``ppi_top``, 1.0      first attempt         second attempt
+================================  ====================  ====================  ====================
+setup slack, slow                 +0.533 ns             +0.533 ns             +0.524 ns
+hold slack, fast                  +0.050 ns             +0.081 ns             +0.047 ns
+die area                          12,676,848 um2        12,676,848 um2        12,676,848 um2
+cell area                         544,344 um2           545,234 um2           545,534 um2
+static IR drop, worst rail        0.099%                0.103%                0.098%
+cells added, removed, moved       \-                    87, 18, 0             183, 38, 0
+nets rerouted                     \-                    250                   414
+mutants, all                      93.3%                 93.3%                 93.3%
+standby at interval 16            63.9%                 16.2%                 14.9%
+================================  ====================  ====================  ====================
 
-The partition's figures equal release 1.0's (+0.180 ns setup, +0.054 ns hold, 52.7% utilization). The ECO
-configuration's control survivor, ``decay_pending | decay_start`` stuck at 1 in ``decay_active``, holds the
-conversion gate open and changes no port; the probed decay build catches it
-(``probed_active_held`` in ``tests/bench/wake_mutants.sh``).
+The partition's figures equal release 1.0's (+0.180 ns setup, +0.054 ns hold, 52.7% utilization). The
+ECO configuration's survivors of its draw are 7 (``u_bank_wake.sweep_owed[4]`` stuck at 1, which holds a
+partition gate open) and 28 (a redundant zero write), both release 1.0's, each caught by a probed build.
+``runs/top-decay-gates`` gives the ECO's own lines, the timer registers' arrivals and the skew schedule's
+groups before and after.
 
-The own scripts ran on a parasitics-only sign-off run of the same ECO layout, before this full run existed
-(record ``top-decay-eco``): seven pass, and idle power fails at 16.2% with decay on at interval 16.
+Own scripts
+-----------
+
+``make own-checks OWN_JOBS=2 OWN_THREADS=3`` on the two sign-off folders:
+
+.. code-block:: text
+
+   PASS own-flat-timing: setup WNS 0.180 ns, hold WNS 0.047 ns over 4 sessions
+   PASS own-clock: insertion core_clk 4.667 ns, pix_clk 0.971 ns, ring_clk 0.989 ns, vid_clk 1.738 ns; 0 insertion and 0 skew checks failed
+   PASS own-hold-buffers: ppi_bank 0.57%, ppi_top 2.52%, chip 1.16%
+   PASS own-idle-power: standby 5.858 mW at interval 16 over full load 39.354 mW is 14.9% (limit 15%), interval 1 gives 44.9% and interval 0 12.6%, a sweep takes 8260.396 nJ
+   PASS own-scan-shift: ppi_bank 2 chains, ppi_top 12 chains shift cleanly
+   PASS own-tm2-spacing: no violation in 1 layouts
+   PASS own-floorplan: ppi_bank 38 checks, 0 failed, ppi_top 64 checks, 0 failed
+   PASS own-reset-x: no control output unknown after reset
+   PASS own-checks: all 8 scripts pass
 
 Hand-off
 --------
 
-``make handoff`` on the two sign-off runs above (156 s), now judging the ECO configuration's folder and the
-decay layout by default:
+``make handoff`` on the two sign-off folders:
 
 .. code-block:: text
 
-   PASS port_arcs ppi_top slow: 151 figures of 81 ports, worst difference 0.005 ns at scan_out[11] clock_to_output_min core_clk, 0 over 0.050 ns or unmatched
+   handoff: ppi_top_eco sign-off in build/signoff/ppi_top_eco: SIGNOFF PASS
+   PASS port_arcs ppi_top slow: 151 figures of 81 ports, worst difference 0.005 ns at scan_out[2] clock_to_output_min core_clk, 0 over 0.050 ns or unmatched
    PASS port_arcs ppi_top typ: 151 figures of 81 ports, worst difference 0.003 ns at scan_out[2] clock_to_output_min core_clk, 0 over 0.050 ns or unmatched
    PASS port_arcs ppi_top fast: 151 figures of 81 ports, worst difference 0.003 ns at scan_out[7] clock_to_output_max core_clk, 0 over 0.050 ns or unmatched
    PASS sdc_replay ppi_top func: 335 lines as sign-off read them
@@ -110,15 +127,15 @@ decay layout by default:
      PASS check_gds: ppi_top holds 4 placements of the drawn ppi_bank
    PASS handoff: 36 views in build/handoff
 
-The top's views are new: GDS, netlist, SPEF at three corners, LEF, Liberty at three corners and the skew
-schedule report of the decay layout. The partition's views are release 1.0's layouts, rewritten from this
-session's build.
+The top's views are those of the second attempt's layout. The partition's views are release 1.0's
+layouts, rewritten from the previous session's build.
 
 Release runs
 ------------
 
 ``signoff run signoff/NAME.toml --release`` on the same layouts, each with its own ``--out``. At a release
-only the design's own bench counts for the mutant bars.
+only the design's own bench counts for the mutant bars. The partition's release runs were made in the
+previous session:
 
 The partition's first two release runs failed their mutant bar, at machine loads near 20 on 15 cores,
 with the same RTL, bench and draw as release 1.0's passing run. Release 1.0's run set aside two mutants
@@ -141,56 +158,25 @@ passed:
    PASS  record       28 of 28 items passed, 0 s
    SIGNOFF PASS ppi_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The ECO configuration's first release run was stopped once it was clear that its record check would find
-no row. Its second (``b3c38aa``, ``build/signoff-release``) passed every check but ``levels``, which read
-the partition's first, failed release report beside it:
+The ECO configuration's release run on the second attempt's layout (``d26ff57``,
+``build/signoff-release3/ppi_top_eco``, 8 threads), beside the partition's passing release run, passed:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 3987 s
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail ppi_bank: /var/cache/leuser-ppi/build/signoff-release/ppi_bank/report.json says FAIL
-   PASS  record       29 of 29 items passed, 0 s
-   SIGNOFF FAIL ppi_top_eco (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
-
-Its third run (``b3c38aa``, ``build/signoff-release3``, 12 threads), beside the partition's passing
-run, passed:
-
-.. code-block:: text
-
-   PASS  mutants      2 of 2 items passed, 2224 s
+   PASS  frozen       4 of 4 items passed, 522 s
+           note: placement: frozen.except allows 38 changes
+   PASS  mutants      2 of 2 items passed, 3511 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        4 of 4 items passed, 0 s
    PASS  record       29 of 29 items passed, 0 s
    SIGNOFF PASS ppi_top_eco: 32 passed; not applicable: rebuilt, faults
 
-Own scripts on the sign-off folder
-----------------------------------
-
-``make own-checks OWN_JOBS=2 OWN_THREADS=2`` at ``d311105`` (whose scripts are those of ``b3c38aa``), on the
-partition's and the ECO configuration's sign-off folders, which are now its defaults, gave the same
-figures as the earlier run on the parasitics-only extraction:
-
-.. code-block:: text
-
-   PASS own-flat-timing: setup WNS 0.180 ns, hold WNS 0.054 ns over 4 sessions
-   PASS own-clock: insertion core_clk 4.643 ns, pix_clk 0.971 ns, ring_clk 0.989 ns, vid_clk 1.752 ns; 0 insertion and 0 skew checks failed
-   PASS own-hold-buffers: ppi_bank 0.57%, ppi_top 2.51%, chip 1.16%
-   FAIL own-idle-power: standby 6.478 mW at interval 16 over full load 40.017 mW is 16.2% (limit 15%), interval 1 gives 45.7% and interval 0 14.0%, a sweep takes 8259.913 nJ
-   PASS own-scan-shift: ppi_bank 2 chains, ppi_top 12 chains shift cleanly
-   PASS own-tm2-spacing: no violation in 1 layouts
-   PASS own-floorplan: ppi_bank 38 checks, 0 failed, ppi_top 61 checks, 0 failed
-   PASS own-reset-x: no control output unknown after reset
-   FAIL own-checks: 1 of 8 scripts fail
-
-With the partition's sign-off, the ECO configuration's ``--record`` sign-off and these scripts, every step
-of ``make signoff`` ran once on the release 1.1 inputs, though not as one ``make signoff`` from a clean
-clone.
+The first attempt's release runs of the previous session (one stopped, one failing ``levels`` against the
+partition's failed report, one passing) are superseded by this one.
 
 What the release leaves open
 ----------------------------
 
-Standby with decay on at interval 16 misses 15% (16.2%, ``signoff/pending``), after one ECO attempt; the
-measures weighed for the next attempts are in ``runs/top-decay-eco``. ``make signoff`` was not run end to
-end from a clean clone. Not run: the kit's extra DRC rules and density at both levels, and the stricter
-antenna deck of the tool notes. The weaknesses that the README lists stand.
+``make signoff`` was not run end to end from a clean clone. Standby with decay on meets its limit by
+0.045 mW. Not run: the kit's extra DRC rules and density at both levels, and the stricter antenna deck of
+the tool notes. The weaknesses that the README lists stand.

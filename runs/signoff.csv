@@ -66,16 +66,16 @@ ppi_top_eco,bench_standby_blank_start_ns,1.50937e+06
 ppi_top_eco,bench_standby_end_ns,2.85332e+06
 ppi_top_eco,bench_standby_ns,165409
 ppi_top_eco,bench_standby_start_ns,1.50937e+06
-ppi_top_eco,cell_area_um2,545234
+ppi_top_eco,cell_area_um2,545534
 ppi_top_eco,core_area_um2,1.22866e+07
 ppi_top_eco,die_area_um2,1.26768e+07
 ppi_top_eco,excepted_endpoints,1090
 ppi_top_eco,exceptions,22
-ppi_top_eco,hold_slack_ns,0.080723
+ppi_top_eco,hold_slack_ns,0.046765
 ppi_top_eco,max_delays_ns,185.384
 ppi_top_eco,period_ns,10
-ppi_top_eco,power_mw,10.8405
-ppi_top_eco,setup_slack_ns,0.532798
-ppi_top_eco,synth_cells,24920
-ppi_top_eco,timed_endpoints,17800
-ppi_top_eco,wire_length_um,2.0239e+06
+ppi_top_eco,power_mw,10.1733
+ppi_top_eco,setup_slack_ns,0.523579
+ppi_top_eco,synth_cells,24937
+ppi_top_eco,timed_endpoints,17806
+ppi_top_eco,wire_length_um,2.03242e+06

@@ -161,3 +161,7 @@ spoke RAM port B stopped (about 0.1 mW); and a sweep order that keeps the four m
 together, which would halve the time the partitions are clocked (about 0.3 mW) but changes which words a
 frame read during a sweep shows decayed, against the interface specification's tag order. None of them
 was tried in this session.
+
+The second attempt (``runs/top-decay-gates``) took the first measure, gating the timer itself, and found
+and removed a dead chain of clock buffers on the free root that the breakdown above had counted under
+``u_regs_gate``. It gave 14.9%.
