@@ -174,6 +174,21 @@ The ECO configuration's release run on the second attempt's layout (``d26ff57``,
 The first attempt's release runs of the previous session (one stopped, one failing ``levels`` against the
 partition's failed report, one passing) are superseded by this one.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of ``fff00ba`` with an empty home folder, with nothing else running on the
+machine, took 910 s:
+
+.. code-block:: text
+
+   == step cases passed in 28 s
+   == step function passed in 799 s
+   == step unit passed in 500 s
+   == step reset-x passed in 3 s
+   == step ci-flow passed in 407 s
+   ci: 5 passed, 0 failed
+
 What the release leaves open
 ----------------------------
 

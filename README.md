@@ -77,9 +77,11 @@ Weaknesses found and not yet fixed:
   839 um wire, which see every edge and take about 0.035 mW; `runs/top-decay-gates` says how to move that
   delay below the gate. A sweep's 8.26 uJ is left as it was.
 - `make signoff` and the hand-off were not repeated from a clean clone for release 1.1.
-- CI's run of the last submission took 31 minutes against the 20 it aims at. `make ci` now runs its steps
-  in two lanes side by side (the sign-off checks in one, the unit benches and the partition's placement in
-  the other), which was not yet timed on CI; see `runs/release-1.1.rst` for the run in a clean clone.
+- CI's run of the previous submission took 31 minutes against the 20 it aims at. `make ci` now runs its
+  steps in two lanes side by side, and in a clean clone at `fff00ba`, with an empty home folder and nothing
+  else on the machine, it gave `ci: 5 passed, 0 failed` in 15 minutes (910 s; lane 1: `cases` 28 s,
+  `function` 799 s; lane 2: `unit` 500 s, `reset-x` 3 s, `ci-flow` 407 s). CI's own machine has not run it
+  yet.
 - The timer gate's registers arrive up to 0.2 ns after the ordinary registers' mean at the fast corner,
   because its delay cells scale differently from the tree buffers they stand in for; hold repair added 24
   buffers on paths into them.
