@@ -240,8 +240,10 @@ findings.
        the conversion gate only while a sweep is owed or running (rows D1 to
        D4 below). With decay on at interval 16 standby fell from 63.9% of
        full load on the 1.0 layouts (run ``standby-decay-10``) to 16.2% on
-       the ECO layout (run ``top-decay-eco``), still over 15%, so the row
-       stays open.
+       the first ECO layout (run ``top-decay-eco``). The second attempt puts
+       the timer behind gates of its own and removes dead clock buffers
+       (rows D5 to D8), which gives 14.9% (run ``top-decay-gates``). The row
+       is closed.
      - ``own-idle-power`` with the decay testbench's ``standby_decay`` run;
        ``test=decay_standby`` checks that an expiry in standby with every
        gate closed reaches each partition and decays the image by the step.
