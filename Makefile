@@ -47,7 +47,8 @@ function: eco-rtl
 	exit $$status
 
 # unit benches of the partition, the conversion path and the I/O units, the write-back assertion against
-# a partition that delays its write-backs, and the decay testbench on the patched RTL
+# a partition that delays its write-backs, the decay testbench on the patched RTL, the formal comparison of
+# the gated decay timer with a free-running copy, and the strict antenna script on known reports
 unit: eco-rtl
 	tests/bank/run.sh
 	tests/bank/write_back_mutant.sh
@@ -55,6 +56,9 @@ unit: eco-rtl
 	tests/conversion/run.sh
 	tests/io/run.sh
 	tests/decay/run.sh
+	tests/decay/formal/run.sh
+	tests/decay/formal/run.sh mutant
+	tests/antenna/run.sh
 
 # four-state reset simulation in Icarus
 reset-x:

@@ -386,13 +386,16 @@ free and gated branches, and the weighting of a sweep's energy.
      - A timer gate whose enable is held open, or whose term misses a rare
        prescaler phase, changes nothing at the ports within a short run.
      - low
-     - The probed decay build judges each timer gate cycle by cycle against
-       its enable terms as the plan states them, and the decay mutants
-       include each enable held open and each term removed. A formal
-       comparison of the gated timer with a free-running copy was proposed
-       and not built.
-     - The probed decay build and ``tests/bench/wake_mutants.sh`` (decay
-       set).
+     - A formal comparison proves that the gated timer drives the same
+       ``decay_pending``, ``decay_start`` and ``decay_amount`` as a
+       free-running copy, from reset and for all time, so no term can miss a
+       prescaler phase. An enable held open changes only power, which the
+       comparison cannot see: the probed decay build judges each timer gate
+       cycle by cycle against its enable terms, and the decay mutants
+       include each enable held open and each term removed.
+     - ``tests/decay/formal/run.sh`` (k-induction, and its mutant mode,
+       which must fail), the probed decay build and
+       ``tests/bench/wake_mutants.sh`` (decay set).
 
 Protocol model findings
 =======================

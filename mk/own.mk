@@ -13,7 +13,8 @@ OWN_JOBS ?= 3
 own_views = BANK_DIR=$(BANK_SIGNOFF) TOP_DIR=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME)
 own_sta = sta -no_splash -threads $(OWN_THREADS) -exit
 
-OWN_CHECKS = own-flat-timing own-clock own-hold-buffers own-idle-power own-scan-shift own-tm2-spacing own-floorplan own-reset-x
+OWN_CHECKS = own-flat-timing own-clock own-hold-buffers own-idle-power own-scan-shift own-tm2-spacing own-antenna own-floorplan \
+  own-reset-x
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -97,6 +98,17 @@ own-tm2-spacing:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS own-tm2-spacing: no violation in $(words $(OWN_GDS)) layouts"; \
 	else echo "FAIL own-tm2-spacing: see the lines above"; exit 1; fi
+
+# strict antenna deck on the top's GDS
+own-antenna:
+	@mkdir -p $(OWN_BUILD)
+	@log=$(OWN_BUILD)/antenna.log; echo "own-antenna: $(firstword $(OWN_GDS)), log $$log"; \
+	$(PYTHON) scripts/strict_antenna.py $(firstword $(OWN_GDS)) --top ppi_top --work $(OWN_BUILD)/antenna \
+	  --threads $(OWN_THREADS) > $$log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL) |^strict_antenna: " $$log | sed 's/^/  /'; \
+	figure=$$(sed -n 's/^\(PASS\|FAIL\) strict_antenna: //p' $$log | tail -1); \
+	if [ $$status -eq 0 ] && [ -n "$$figure" ]; then echo "PASS own-antenna: $$figure"; \
+	else echo "FAIL own-antenna: $${figure:-no verdict}"; exit 1; fi
 
 # utilization, channels, keep-outs, pins, grid and scan chains of each level's final layout
 BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb

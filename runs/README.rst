@@ -386,3 +386,11 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 markers, LVS clean
      - partition and ECO configuration ``SIGNOFF PASS`` (30 and 31 checks, ``frozen`` included) and in their release runs; own scripts 8 of 8, standby 14.9% at interval 16; ``make handoff`` PASS, 36 views; ``make signoff`` not run from a clean clone
+   * - ``strict-antenna``
+     - strict antenna deck on the top's GDS, 1.0 closure and 1.1 decay ECO layouts
+     - \-
+     - \-
+     - \-
+     - \-
+     - one net over 200: 212.9, within 220
+     - the same 10 items in both layouts, a net into spoke RAM 1; the ECO added none
