@@ -68,7 +68,10 @@ separately, and at the last commit every layout stage's key equals the one it wa
 | `make signoff` from a clean clone | `SIGNOFF PASS` at both levels, every own script | not run; its steps ran one by one in this checkout | \- | open |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
-above 10,000 cells, and DRC density is not checked, nor the stricter antenna deck of the tool notes.
+above 10,000 cells, and DRC density is not checked. The sign-off does not see antennas on nets whose
+driver only a higher metal joins, so the own script `own-antenna` runs a strict copy of the kit's antenna
+deck on the top's GDS (run `strict-antenna`, at commit `75ae098`): one net into spoke RAM 1 reaches 212.9
+against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 layouts alike.
 
 Weaknesses found and not yet fixed:
 
@@ -85,8 +88,15 @@ Weaknesses found and not yet fixed:
 - The timer gate's registers arrive up to 0.2 ns after the ordinary registers' mean at the fast corner,
   because its delay cells scale differently from the tree buffers they stand in for; hold repair added 24
   buffers on paths into them.
-- A formal comparison of the gated timer with a free-running copy, proposed by review row D8, was not
-  built; the probed decay build checks each timer gate cycle by cycle over the six decay runs instead.
+- The formal comparison of the gated decay timer with a free-running copy (`tests/decay/formal/run.sh`,
+  review row D8) compares the timer's three outputs into sweep control, not every port of
+  `ppi_sweep_ctrl`: the whole module stayed undecided after 1,200 s with `abc pdr`. The rest of the module
+  is the same text in both copies, which the script checks. The proof closes by k-induction only with
+  lemmas that tie the two copies' timer registers, so its mutant is refuted by a lemma rather than at an
+  output, and an enable held open is invisible to it (that costs power only, and the probed decay build
+  catches it).
+- One net into spoke RAM 1, most likely `A_DIN[22]`, has an antenna ratio of 212.9 under the strict deck
+  against 200, within the 220 that may stand; no diode was added to the released layouts.
 - The partition's `--release` verdict depends on the machine's load: two runs at a load near 20 on 15
   cores failed the mutant bar (83.3%, 25 of 30, against 85%), because the rule that sets aside a mutant
   changing only a RAM's idle pins did not finish for one of release 1.0's two such mutants; the third run,
@@ -150,7 +160,7 @@ Weaknesses found and not yet fixed:
 ## Tools
 
 You need the installed `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off),
-Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 platform
+Yosys with `read_slang`, SymbiYosys with Yices 2 (`sby`, `yices-smt2`), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 platform
 (`$PDK_ROOT`), Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. `make model` also needs Debian's
 `rumur`, which it does not install.
 
@@ -163,7 +173,7 @@ make ci
 ```
 
 It regenerates the reference model's cases and checks the sine/cosine bound, runs the unit benches (the
-decay testbench on the patched RTL among them), `signoff run --only lock,design,bench` of the partition,
+decay testbench on the patched RTL and the formal comparison of its timer among them), `signoff run --only lock,design,bench` of the partition,
 `--only lock,design,bench,coverage,mutants` of the 1.0 top and, beside it, `--only lock,design,bench` of
 the decay ECO's configuration on the patched RTL, the four-state reset simulation, the flow through global
 placement of the partition with its floorplan check, and `signoff run --early` at both levels. The
