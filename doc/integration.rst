@@ -19,8 +19,9 @@ layout with the decay timer moved onto the free root clock behind gates of
 its own, every 1.0 cell in its place and the pins and outline unchanged. The
 partition is release 1.0's. The sign-off command gives ``SIGNOFF PASS`` for
 the partition and for the decay ECO's configuration
-(``signoff/ppi_top_eco.toml``), and the project's eight own scripts pass,
-standby with decay on included (see Standby). Figures on this page come from
+(``signoff/ppi_top_eco.toml``), and the project's own scripts pass,
+standby with decay on included (see Standby), also in one ``make signoff``
+from a clean clone (run ``clean-signoff-1.1``). Figures on this page come from
 the runs ``top-decay-gates`` and ``release-1.1`` unless they name another.
 Release 1.0 (commit ``1958150``, run ``clean-signoff-release``) remains
 signed off with standby defined with decay off, and ``make signoff-1.0``

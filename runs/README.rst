@@ -385,7 +385,7 @@ signed off. A dash means the run did not reach that stage.
      - +0.054; +0.047 (sign-off, worst of each)
      - 0
      - 0 markers, LVS clean
-     - partition and ECO configuration ``SIGNOFF PASS`` (30 and 31 checks, ``frozen`` included) and in their release runs; own scripts 8 of 8, standby 14.9% at interval 16; ``make handoff`` PASS, 36 views; ``make signoff`` not run from a clean clone
+     - partition and ECO configuration ``SIGNOFF PASS`` (30 and 31 checks, ``frozen`` included) and in their release runs; own scripts 8 of 8, standby 14.9% at interval 16; ``make handoff`` PASS, 36 views; see ``clean-signoff-1.1`` for the clean-clone run
    * - ``strict-antenna``
      - strict antenna deck on the top's GDS, 1.0 closure and 1.1 decay ECO layouts
      - \-
@@ -394,3 +394,11 @@ signed off. A dash means the run did not reach that stage.
      - \-
      - one net over 200: 212.9, within 220
      - the same 10 items in both layouts, a net into spoke RAM 1; the ECO added none
+   * - ``clean-signoff-1.1``
+     - ``make signoff`` in a clean clone of ``75ae098``, every level from RTL, then ``make handoff``
+     - +0.180 partition, +0.524 top
+     - 0
+     - +0.054; +0.047 (sign-off, worst of each)
+     - 0
+     - 0 markers, LVS clean
+     - every layout byte for byte the release 1.1 one; ``SIGNOFF PASS`` at both levels (29 and 31 checks, ``record`` equal), own scripts 8 of 8, ``make handoff`` PASS; 4 h 41 min

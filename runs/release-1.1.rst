@@ -5,8 +5,9 @@ Release 1.1 moves the decay timer onto the free core root clock, behind gates of
 on the release 1.0 top, so that standby with decay on stays within the console's budget. With the second
 ECO attempt every target is met: standby with decay on at DECAY.interval 16 is 14.9% of full load against
 the specification's 15%, the partition and the decay ECO's configuration give ``SIGNOFF PASS``, all eight
-own scripts pass, the release runs pass and ``make handoff`` writes every view. ``make signoff`` was not run
-end to end from a clean clone; its steps ran one by one, as listed.
+own scripts pass, the release runs pass and ``make handoff`` writes every view. One ``make signoff`` from a
+clean clone of ``75ae098`` rebuilt every layout byte for byte and gave the same verdicts and figures, and
+``make handoff`` passed after it (run ``clean-signoff-1.1``).
 
 The layouts of both attempts come from make targets keyed on content, built in a build folder that was
 empty at the start of the previous session: ``make ppi_bank-abstract ppi_top-closure NUM_CORES=8``
@@ -38,18 +39,21 @@ What changed since 1.0
 Runs
 ----
 
-==========================================================  ==============  ================================
-run                                                         commit          verdict
-==========================================================  ==============  ================================
-``signoff run signoff/ppi_bank.toml``                       ``647899d``     SIGNOFF PASS, 30 checks
-``signoff run signoff/ppi_bank.toml --release``             ``b3c38aa``     SIGNOFF PASS (third run)
-first attempt (``top-decay-eco``) and its sign-off          ``b3c38aa``     SIGNOFF PASS, own scripts 7 of 8
-second attempt, ``make ppi_top-decay`` (``top-decay-gates``)  ``d26ff57``     closed
-``signoff run signoff/ppi_top_eco.toml -j 8 --record``      ``d26ff57``     SIGNOFF PASS, 31 checks
-``make own-checks``                                         ``d26ff57``     8 of 8 pass
-``make handoff``                                            ``d26ff57``     PASS, 36 views
-``signoff run signoff/ppi_top_eco.toml --release``          ``d26ff57``     see Release runs
-==========================================================  ==============  ================================
+============================================================  ===========  =====================================
+run                                                           commit       verdict
+============================================================  ===========  =====================================
+``signoff run signoff/ppi_bank.toml``                         ``647899d``  SIGNOFF PASS, 30 checks
+``signoff run signoff/ppi_bank.toml --release``               ``b3c38aa``  SIGNOFF PASS (third run)
+first attempt (``top-decay-eco``) and its sign-off            ``b3c38aa``  SIGNOFF PASS, own scripts 7 of 8
+second attempt, ``make ppi_top-decay`` (``top-decay-gates``)  ``d26ff57``  closed
+``signoff run signoff/ppi_top_eco.toml -j 8 --record``        ``d26ff57``  SIGNOFF PASS, 31 checks
+``make own-checks``                                           ``d26ff57``  8 of 8 pass
+``make handoff``                                              ``d26ff57``  PASS, 36 views
+``signoff run signoff/ppi_top_eco.toml --release``            ``d26ff57``  see Release runs
+``make signoff``, clean clone (``clean-signoff-1.1``)         ``75ae098``  both SIGNOFF PASS, own scripts 8 of 8
+``make handoff``, clean clone                                 ``75ae098``  PASS, 36 views
+strict antenna deck (``strict-antenna``)                      ``d13221c``  PASS, one net at 212.9, within 220
+============================================================  ===========  =====================================
 
 The partition's inputs are release 1.0's in every run, so the commit of its runs does not matter to them.
 At the release commit every stage key of both levels, computed from the committed files, equals the key
@@ -192,6 +196,6 @@ machine, took 910 s:
 What the release leaves open
 ----------------------------
 
-``make signoff`` was not run end to end from a clean clone. Standby with decay on meets its limit by
-0.045 mW. Not run: the kit's extra DRC rules and density at both levels, and the stricter antenna deck of
-the tool notes. The weaknesses that the README lists stand.
+Standby with decay on meets its limit by 0.045 mW. Not run: the kit's extra DRC rules and density at both
+levels. The stricter antenna deck of the tool notes, run since as the own script ``own-antenna``, finds one
+net into spoke RAM 1 at 212.9 against 200, within the allowance of 220 and the same in release 1.0. The weaknesses that the README lists stand.

@@ -15,9 +15,11 @@ partition, `ppi_bank`, with 18 SRAM macros.
 Standby standard-cell power with decay on at DECAY.interval 16 is 14.9% of full load (5.858 of 39.354 mW)
 against the specification's 15%, after the second ECO attempt (run `top-decay-gates`). `ppi_bank` gives
 `SIGNOFF PASS`, the decay ECO's configuration `signoff/ppi_top_eco.toml` gives `SIGNOFF PASS` with its
-`frozen` check (31 checks, 32 in its `--release` run), all eight own scripts pass on the ECO layout, and
-`make handoff` writes all 36 views with the top's new ones. `make signoff` was not run
-end to end from a clean clone, and stays open (see below). Release 1.0
+`frozen` check (31 checks, 32 in its `--release` run), every own script passes on the ECO layout, and
+`make handoff` writes all 36 views with the top's new ones. One `make signoff` from a clean clone of
+`75ae098` rebuilt every layout byte for byte in 4 h 41 min and gave `SIGNOFF PASS` at both levels with
+all eight own scripts of that commit passing, and `make handoff` passed after it (run
+`clean-signoff-1.1`). Release 1.0
 (commit `1958150`, `runs/release-1.0.rst`) stays signed off as it was, with standby defined with decay off.
 
 Release 1.1 is a late functional change built as an ECO on the routed 1.0 top. In 1.0 the decay timer
@@ -38,10 +40,10 @@ attempt removed both. A sweep still costs 8.26 uJ (0.79 mW at interval 16), most
 clocked for the 8,170 cycles of a sweep in tag order, and the margin to the limit is 0.045 mW.
 
 Figures come from the runs that the table names, made in this checkout at commit `d26ff57` on layouts
-built from an empty build folder in the previous session (`runs/release-1.1.rst` lists each run and its
-commit). `make signoff` was not run end to end from a clean clone for release 1.1: its steps (the layout
-stages, the partition's sign-off, the ECO configuration's sign-off and the own scripts) each ran
-separately, and at the last commit every layout stage's key equals the one it was built with.
+built from an empty build folder (`runs/release-1.1.rst` lists each run and its commit). The clean-clone
+run at `75ae098` reproduced each of them, and its `record` checks found every sign-off figure equal to
+`runs/signoff.csv`. Since `75ae098` only checks and documents changed: the strict antenna script
+(`own-antenna`, run `strict-antenna`) and the formal comparison of the decay timer, both at `d13221c`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -65,7 +67,9 @@ separately, and at the last commit every layout stage's key equals the one it wa
 | four-state reset simulation, patched RTL | no unknown control output | none | `top-decay-gates` (own scripts) | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-decay-gates` (own scripts) | met |
 | floorplan checks | every check of the own floorplan script | 38 partition and 64 top checks, none failed | `top-decay-gates` (own scripts) | met |
-| `make signoff` from a clean clone | `SIGNOFF PASS` at both levels, every own script | not run; its steps ran one by one in this checkout | \- | open |
+| `make signoff` from a clean clone | `SIGNOFF PASS` at both levels, every own script | `SIGNOFF PASS` for `ppi_bank` (29 checks) and `ppi_top_eco` (31, `frozen` included), own scripts 8 of 8, every layout byte for byte the same | `clean-signoff-1.1` (`75ae098`) | met |
+| strict antenna deck, top GDS | kit ratio 200, up to 220 may stand | one net at 212.9, the same in 1.0 | `strict-antenna` (own script) | met |
+| gated decay timer against a free-running copy | proved from reset | proved by k-induction at the timer's outputs; its mutant fails | `make unit` (`tests/decay/formal`) | met |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
 above 10,000 cells, and DRC density is not checked. The sign-off does not see antennas on nets whose
@@ -79,7 +83,9 @@ Weaknesses found and not yet fixed:
   full load allows. The timer gate hangs on the core root's first buffer behind five delay cells and an
   839 um wire, which see every edge and take about 0.035 mW; `runs/top-decay-gates` says how to move that
   delay below the gate. A sweep's 8.26 uJ is left as it was.
-- `make signoff` and the hand-off were not repeated from a clean clone for release 1.1.
+- The clean-clone run ran the eight own scripts of `75ae098`; the ninth, `own-antenna`, ran on that clone's
+  GDS beside it with the script of `d13221c`. The `--release` runs were not repeated in the clone, and the
+  clone's `lock` check was not applicable, since the locked copy is not beside a clone made elsewhere.
 - CI's run of the previous submission took 31 minutes against the 20 it aims at. `make ci` now runs its
   steps in two lanes side by side, and in a clean clone at `fff00ba`, with an empty home folder and nothing
   else on the machine, it gave `ci: 5 passed, 0 failed` in 15 minutes (910 s; lane 1: `cases` 28 s,
@@ -102,7 +108,7 @@ Weaknesses found and not yet fixed:
   changing only a RAM's idle pins did not finish for one of release 1.0's two such mutants; the third run,
   at about 15, set both aside and gave `SIGNOFF PASS`. The RTL, bench and draw are release 1.0's.
 - `decay_pending` in the gate enable changes no port: sweep control forms its start in the timer. A mutant
-  without it, one that holds the enable high (the ECO draw's control survivor 109 in the first attempt),
+  without it, one that holds the enable high (the ECO draw's control survivor 109, in both attempts),
   and each of the three timer gate enables held high are caught only by the probed decay build
   (`tests/bench/wake_mutants.sh`).
 - The readout fetch registers, the top's latest, arrive 0.061 ns later after the ECO (4.667 against 4.606 ns)
