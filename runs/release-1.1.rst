@@ -182,15 +182,16 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` in a clean clone of ``fff00ba`` with an empty home folder, with nothing else running on the
-machine, took 910 s:
+machine, took 910 s, and CI's own machine then passed it in 887 s. At ``552e773``, with the formal timer
+comparison and the antenna script's test added to ``make unit``, a clean clone took 909 s:
 
 .. code-block:: text
 
-   == step cases passed in 28 s
-   == step function passed in 799 s
-   == step unit passed in 500 s
-   == step reset-x passed in 3 s
-   == step ci-flow passed in 407 s
+   == step cases passed in 27 s
+   == step function passed in 810 s
+   == step unit passed in 482 s
+   == step reset-x passed in 6 s
+   == step ci-flow passed in 420 s
    ci: 5 passed, 0 failed
 
 What the release leaves open

@@ -86,11 +86,6 @@ Weaknesses found and not yet fixed:
 - The clean-clone run ran the eight own scripts of `75ae098`; the ninth, `own-antenna`, ran on that clone's
   GDS beside it with the script of `d13221c`. The `--release` runs were not repeated in the clone, and the
   clone's `lock` check was not applicable, since the locked copy is not beside a clone made elsewhere.
-- CI's run of the previous submission took 31 minutes against the 20 it aims at. `make ci` now runs its
-  steps in two lanes side by side, and in a clean clone at `fff00ba`, with an empty home folder and nothing
-  else on the machine, it gave `ci: 5 passed, 0 failed` in 15 minutes (910 s; lane 1: `cases` 28 s,
-  `function` 799 s; lane 2: `unit` 500 s, `reset-x` 3 s, `ci-flow` 407 s). CI's own machine has not run it
-  yet.
 - The timer gate's registers arrive up to 0.2 ns after the ordinary registers' mean at the fast corner,
   because its delay cells scale differently from the tree buffers they stand in for; hold repair added 24
   buffers on paths into them.
@@ -185,7 +180,8 @@ the decay ECO's configuration on the patched RTL, the four-state reset simulatio
 placement of the partition with its floorplan check, and `signoff run --early` at both levels. The
 sign-off checks run in one lane and the rest in another, side by side, with 7 sign-off and 4 flow threads;
 each lane's log is printed when both have ended (`build/ci/lane_1.log`, `lane_2.log`). It ends with a line
-`ci: N passed, M failed`.
+`ci: N passed, M failed`. In a clean clone of `552e773` with an empty home folder, `.ci/run` took 15 minutes
+(909 s, `ci: 5 passed, 0 failed`); CI's own machine passed the previous submission's in 887 s.
 
 | target | what it does |
 |---|---|
