@@ -28,7 +28,7 @@ def main():
     top = layout.create_cell("picture")
     order = ["die"] + sorted(name for name in groups if name.startswith("cell:")) \
         + sorted(name for name in groups if name.startswith("macro:")) \
-        + sorted(name for name in groups if name.startswith("strap:")) + ["pin", "clock"]
+        + sorted(name for name in groups if name.startswith("strap:")) + ["spare", "pin", "clock"]
     layers = {}
     for index, name in enumerate(name for name in order if name in groups):
         layers[name] = layout.layer(index + 1, 0, name)
@@ -74,6 +74,9 @@ def main():
         elif name.startswith("strap:"):
             color = 0xc04000 if "TopMetal" in name else 0x4060c0
             props.dither_pattern = 1
+        elif name == "spare":
+            color = 0xff00ff
+            props.dither_pattern = 0
         elif name == "clock":
             color = 0x000000
             props.dither_pattern = 0

@@ -1,7 +1,8 @@
 # Layout picture, geometry dump
 
 # Run in openroad with PICTURE_DB and PICTURE_BOXES. Writes one line a shape: the group, then the box in um.
-# Cells are grouped by their top-level instance, macros and partitions by name, and supply straps above the rails by layer.
+# Cells are grouped by their top-level instance, spare cells apart, macros and partitions by name, and supply straps above the
+# rails by layer.
 # With PICTURE_CLOCK set, each clock net adds a flight line from its driver to each load, as two thin boxes.
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
@@ -21,6 +22,10 @@ foreach inst [$block getInsts] {
   }
   if {[$master getType] eq "CORE_SPACER"} continue
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    puts $out [box_line spare [$inst getBBox]]
+    continue
+  }
   set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}]
   puts $out [box_line "cell:$unit" [$inst getBBox]]
 }
