@@ -11,7 +11,9 @@ include mk/model.mk
 include mk/eco.mk
 include mk/eco_top.mk
 include mk/eco_decay.mk
+include mk/spare.mk
 include mk/own.mk
+include mk/spare_check.mk
 
 .PHONY: help ci cases lock function unit reset-x early signoff clean-signoff
 
@@ -70,21 +72,42 @@ ci: eco-rtl
 	NUM_CORES=4 SIGNOFF_CORES=7 scripts/run_lanes.sh "cases function" "unit reset-x ci-flow"
 
 # every level to GDS, the sign-off command at each level, then the project's own scripts
-# The partition is signed off first, since the top's check of levels reads its verdict. Its ECO and views,
-# the top's ECO and closure round and the release 1.1 decay ECO on the closure layout are stages of the
-# flow (mk/flow.mk, mk/eco_decay.mk). The top is signed off in the decay ECO's configuration, and the own
-# scripts judge its layout and the patched RTL. They run even when a level is open, and the target fails if
-# any of them fails. signoff-1.0 repeats the release 1.0 sign-off of the closure layout, and make handoff
-# TOP_SIGNOFF_NAME=ppi_top with the 1.0 folders hands off release 1.0.
-RELEASE_10_OWN = TOP_SIGNOFF=build/signoff/ppi_top TOP_FINAL_DB=build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.odb \
+# Release 1.2 is signed off: the spare ECO of each level on its released layout. The partition is built to
+# its release 1.0 views first. The top's flow through the release 1.1 decay ECO then runs beside the
+# partition's spare ECO, its views and its sign-off, which the top's check of levels reads. The top's spare
+# ECO follows, then its sign-off and the own scripts on the release 1.2 layouts. Every branch runs to its
+# end even when another fails, and the target fails if any of them does. signoff-1.1 and signoff-1.0 repeat
+# the earlier releases' sign-offs.
+TOP_FLOW_CORES ?= 8
+BANK_BRANCH_CORES ?= 6
+RELEASE_10_OWN = BANK_SIGNOFF=build/signoff/ppi_bank BANK_FINAL_DB=build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb \
+  CHECK_SPARES= TOP_SIGNOFF=build/signoff/ppi_top TOP_FINAL_DB=build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.odb \
   OWN_GDS=build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.gds RESET_X_RTL=rtl POWER_RTL=rtl \
   POWER_DESIGN=designs/ppi_top.json
+RELEASE_11_OWN = BANK_SIGNOFF=build/signoff/ppi_bank TOP_SIGNOFF=build/signoff/ppi_top_eco \
+  BANK_FINAL_DB=build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb \
+  TOP_FINAL_DB=build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.odb \
+  OWN_GDS=build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.gds CHECK_SPARES=
 
-signoff: ppi_bank-abstract ppi_top-decay
+signoff: ppi_bank-abstract
+	@mkdir -p build/signoff-logs; failed=0; \
+	{ $(MAKE) --no-print-directory ppi_top-decay NUM_CORES=$(TOP_FLOW_CORES) > build/signoff-logs/top_flow.log 2>&1; \
+	  echo $$? > build/signoff-logs/top_flow.status; } & \
+	$(MAKE) --no-print-directory ppi_bank-spare_views NUM_CORES=$(BANK_BRANCH_CORES) \
+	  && signoff run signoff/ppi_bank_spare.toml -j $(BANK_BRANCH_CORES) || failed=1; \
+	wait; cat build/signoff-logs/top_flow.log; \
+	if [ "$$(cat build/signoff-logs/top_flow.status)" != 0 ]; then echo "signoff: the top's flow failed"; exit 1; fi; \
+	$(MAKE) --no-print-directory ppi_top-spare || exit 1; \
+	signoff run signoff/ppi_top_spare.toml -j $(SIGNOFF_CORES) || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
+
+.PHONY: signoff-1.1
+signoff-1.1: ppi_bank-abstract ppi_top-decay
 	@failed=0; \
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) || failed=1; \
 	signoff run signoff/ppi_top_eco.toml -j $(SIGNOFF_CORES) || failed=1; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory own-checks $(RELEASE_11_OWN) || failed=1; \
 	exit $$failed
 
 .PHONY: signoff-1.0

@@ -377,6 +377,121 @@ request to this node outstanding and send no other frame until the response
 has passed, because the node neither forwards nor answers bytes that arrive
 while it sends a response.
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a functional fix found after the base
+layers are frozen can be made as a change of the metal layers alone. The
+spares were placed on the released, routed and signed-off layouts without
+moving any logic cell, the pins or the outline. They stand in clusters, each a
+fixed mix of cells on the free sites of one small box, and the clusters are
+spread so that every register of a level lies within the reach of a
+cluster's centre. A cluster's centre is the middle of its cells' extent.
+
+=====================  =========  ======
+cell                   partition  top
+=====================  =========  ======
+``sg13g2_sdfrbpq_1``   2          4
+``sg13g2_slgcp_1``     1          1
+``sg13g2_nand2_1``     2          2
+``sg13g2_nand3_1``     1          1
+``sg13g2_nor2_1``      2          2
+``sg13g2_a21oi_1``     1          1
+``sg13g2_o21ai_1``     1          1
+``sg13g2_a22oi_1``     1          2
+``sg13g2_xnor2_1``     1          0
+``sg13g2_xor2_1``      0          1
+``sg13g2_mux2_1``      1          2
+``sg13g2_inv_1``       2          2
+``sg13g2_buf_4``       1          1
+``sg13g2_buf_8``       0          1
+``sg13g2_tielo``       6          8
+cells a cluster        22         29
+clusters               52         33
+reach                  100 um     150 um
+=====================  =========  ======
+
+A partition cluster holds a two-bit state or pipeline fix with its
+next-state logic, and a top cluster one four-bit register field with its
+write strobe, address decode and read mux. Each of the four placements holds
+the same partition, so the chip has 4 x 52 + 33 = 241 clusters.
+
+Tie-off
+-------
+
+Every signal input of a spare is tied low through an ``sg13g2_tielo`` of its
+own cluster, and a tie drives at most 8 inputs, the fanout limit of its
+Liberty model. Outputs are left open. A spare register has its clock, reset,
+data and scan inputs tied low, so it never toggles and is held in reset, and
+a spare clock gate has its clock tied low as well. No spare is on a clock
+net. Standby power therefore gains only the spares' leakage, the clock trees
+and their timing are unchanged, and no unconstrained endpoint is added in
+either mode. The spares are marked dont_touch in the database, so that a
+repair step cannot remove cells that drive nothing.
+
+Finding a cluster
+-----------------
+
+Every spare is named for its cluster: ``spare_cNN_`` with the cluster's index,
+then the cell's name without ``sg13g2_`` and its number in the cluster (for
+example ``spare_c07_sdfrbpq_1_1`` and ``spare_c07_nand2_1_0``). The ties are
+``spare_cNN_tie_<i>`` and each drives the net ``spare_cNN_tie_<i>_lo``. The
+clusters are numbered from the south-west in bands of 200 um from south to
+north. You can list a cluster in openroad by its name:
+
+.. code-block:: tcl
+
+   foreach inst [[ord::get_db_block] getInsts] {
+     if {[string match spare_c07_* [$inst getName]]} {
+       puts "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+     }
+   }
+
+The tables below give every cluster's centre and extent in um from the lower
+left corner of its level, the partition in its own frame. They are generated
+from the layouts.
+
+.. include:: spare_clusters.rst
+
+Metal-only change
+-----------------
+
+A fix uses the spares nearest the logic that it changes. Make the change in
+openroad on the level's final database:
+
+#. Read the database, set the flow's routing layers (Metal2 to Metal5) and
+   open the global routing with ``global_route -start_incremental``.
+#. Clear the dont_touch mark of each spare that you use
+   (``$inst setDoNotTouch 0``). Odb refuses to connect or disconnect a pin of
+   a dont_touch instance (ODB-0369, ODB-0370).
+#. Disconnect the inputs that the fix uses from their tie nets and connect
+   them to the fix's nets, then connect the spare's output to the net that it
+   drives. Inputs that the fix leaves unused stay tied low.
+#. For a spare register, connect CLK to the nearest clock leaf net of its
+   domain and RESET_B to the domain's synchronized reset. Its SCD and SCE stay
+   tied low, so it stays out of the scan chains.
+#. Destroy the wires of every net that you touched, the tie nets included,
+   with ``odb::dbWire_destroy``.
+#. Route with ``global_route -end_incremental`` and ``detailed_route``, place
+   fill and write the database. Leave the filler cells where they are,
+   because the base layers include them. Fill finds no new gap, since no cell
+   has moved. For the same reason an antenna on a new wire must be fixed in
+   the routing and not with a diode.
+#. Extract the parasitics again and run the sign-off with a ``[frozen]``
+   table that starts from the spare layout and keeps the base layers:
+
+   .. code-block:: toml
+
+      [frozen]
+      start = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/spare/6_final.odb"
+      keep = ["base_layers", "pins", "outline"]
+      reason = "metal-only fix on the release 1.2 spares"
+
+Note that a tie left with no load can stay, because removing it would change
+the base layers. The project's floorplan check with ``CHECK_SPARES=1`` holds
+a layout to its spares as delivered, so after a change it reports the pins
+of every spare that the fix used.
+
 Known limits
 ============
 

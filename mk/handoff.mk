@@ -5,12 +5,19 @@
 # constraints that the hand-off takes. Each session runs on one thread, HANDOFF_JOBS at a time.
 HANDOFF ?= build/handoff
 HANDOFF_JOBS ?= 4
-BANK_SIGNOFF ?= build/signoff/ppi_bank
-TOP_SIGNOFF ?= build/signoff/ppi_top_eco
-TOP_SIGNOFF_NAME ?= ppi_top_eco
-TOP_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.gds
-TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.odb
-BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb
+# The defaults hand off release 1.2. Release 1.1 takes BANK_SIGNOFF=build/signoff/ppi_bank
+# TOP_SIGNOFF=build/signoff/ppi_top_eco TOP_SIGNOFF_NAME=ppi_top_eco, the eco and decay layouts,
+# HANDOFF_BANK_VIEWS=build/ppi_bank/abstract, its partition GDS and HANDOFF_SPARES=.
+BANK_SIGNOFF ?= build/signoff/ppi_bank_spare
+TOP_SIGNOFF ?= build/signoff/ppi_top_spare
+TOP_SIGNOFF_NAME ?= ppi_top_spare
+TOP_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare/6_final.gds
+TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare/6_final.odb
+BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/spare/6_final.odb
+HANDOFF_BANK_VIEWS ?= $(BANK_SPARE_VIEWS)
+HANDOFF_BANK_GDS ?= $(BANK_SPARE_GDS)
+HANDOFF_SPARES ?= 1
+handoff_bank_view_files = $(addprefix $(HANDOFF_BANK_VIEWS)/,ppi_bank.lef ppi_bank_fast.lib ppi_bank_slow.lib ppi_bank_typ.lib)
 
 handoff_corners = slow typ fast
 handoff_modes = func shift
@@ -20,14 +27,15 @@ handoff_extraction_fast = fast_1p32V_m40C
 handoff_signoff_ppi_bank = $(BANK_SIGNOFF)
 handoff_signoff_ppi_top = $(TOP_SIGNOFF)
 handoff_work = $(HANDOFF)/work
-handoff_env = BANK_DIR=$(BANK_SIGNOFF) TOP_DIR=$(TOP_SIGNOFF) BANK_VIEWS=$(BANK_VIEWS) FLOW_HOME=$(FLOW_HOME)
+handoff_env = BANK_DIR=$(BANK_SIGNOFF) TOP_DIR=$(TOP_SIGNOFF) BANK_VIEWS=$(HANDOFF_BANK_VIEWS) FLOW_HOME=$(FLOW_HOME)
 
 # views of each level
 handoff_level_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).v $(1).lef \
   $(foreach corner,$(handoff_corners),$(1)_$(corner).lib $(1)_$(corner).spef port_arcs_$(corner).rst) \
   $(foreach mode,$(handoff_modes),constraints/$(1)_$(mode).sdc $(1)_$(mode)_effective.sdc) constraints/$(1).sdc)
 HANDOFF_VIEWS = $(call handoff_level_views,ppi_bank) $(call handoff_level_views,ppi_top) \
-  $(HANDOFF)/ppi_top/ppi_bank_blackbox.v $(HANDOFF)/ppi_top/skew_schedule.rst
+  $(HANDOFF)/ppi_top/ppi_bank_blackbox.v $(HANDOFF)/ppi_top/skew_schedule.rst \
+  $(if $(HANDOFF_SPARES),$(HANDOFF)/ppi_bank/spare_clusters.rst $(HANDOFF)/ppi_top/spare_clusters.rst)
 handoff_stamps = $(foreach level,ppi_bank ppi_top,$(foreach mode,$(handoff_modes),$(handoff_work)/$(level)_$(mode).replayed.ok))
 
 .PHONY: handoff handoff-state handoff-views handoff-check
@@ -42,9 +50,9 @@ handoff:
 # sign-off verdicts and the files that the runs read
 handoff-state:
 	@$(PYTHON) scripts/handoff/signoff_state.py ppi_bank $(BANK_SIGNOFF) \
-	  $(addprefix --expect ,$(BANK_FINAL_DB) $(BANK_GDS) $(foreach mode,$(handoff_modes),constraints/ppi_bank_$(mode).sdc))
+	  $(addprefix --expect ,$(BANK_FINAL_DB) $(HANDOFF_BANK_GDS) $(foreach mode,$(handoff_modes),constraints/ppi_bank_$(mode).sdc))
 	@$(PYTHON) scripts/handoff/signoff_state.py $(TOP_SIGNOFF_NAME) $(TOP_SIGNOFF) \
-	  $(addprefix --expect ,$(TOP_FINAL_DB) $(TOP_GDS) $(BANK_GDS) $(BANK_VIEW_FILES) \
+	  $(addprefix --expect ,$(TOP_FINAL_DB) $(TOP_GDS) $(HANDOFF_BANK_GDS) $(handoff_bank_view_files) \
 	  $(foreach mode,$(handoff_modes),constraints/ppi_top_$(mode).sdc))
 
 # The long sessions are named first so that they start first.
@@ -52,7 +60,7 @@ handoff-views: $(handoff_work)/skew_slow.rst $(handoff_work)/skew_fast.rst \
   $(foreach corner,$(handoff_corners),$(HANDOFF)/ppi_top/ppi_top_$(corner).lib) $(HANDOFF_VIEWS) $(handoff_stamps)
 
 # layouts
-$(HANDOFF)/ppi_bank/ppi_bank.gds: $(BANK_GDS)
+$(HANDOFF)/ppi_bank/ppi_bank.gds: $(HANDOFF_BANK_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -110,11 +118,11 @@ endef
 $(foreach level,ppi_bank ppi_top,$(foreach mode,$(handoff_modes),$(eval $(call handoff_effective,$(level),$(mode)))))
 
 # partition abstract, as the top was signed off with it
-$(HANDOFF)/ppi_bank/ppi_bank.lef: $(BANK_VIEWS)/ppi_bank.lef
+$(HANDOFF)/ppi_bank/ppi_bank.lef: $(HANDOFF_BANK_VIEWS)/ppi_bank.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/ppi_bank/ppi_bank_%.lib: $(BANK_VIEWS)/ppi_bank_%.lib
+$(HANDOFF)/ppi_bank/ppi_bank_%.lib: $(HANDOFF_BANK_VIEWS)/ppi_bank_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -129,7 +137,7 @@ $(HANDOFF)/ppi_top/ppi_top.lef: $(top_abstract_inputs)
 	  scripts/handoff/top_abstract.tcl > $(handoff_work)/top_abstract_lef.log 2>&1 || \
 	  { tail -20 $(handoff_work)/top_abstract_lef.log; rm -f $@; exit 1; }
 
-$(HANDOFF)/ppi_top/ppi_top_%.lib: $(top_abstract_inputs) $(BANK_VIEWS)/ppi_bank_%.lib
+$(HANDOFF)/ppi_top/ppi_top_%.lib: $(top_abstract_inputs) $(HANDOFF_BANK_VIEWS)/ppi_bank_%.lib
 	@mkdir -p $(@D) $(handoff_work)
 	@echo "handoff: ppi_top $* Liberty"
 	@$(handoff_env) ABSTRACT_VIEW=liberty ABSTRACT_CORNER=$* ABSTRACT_DIR=$(@D) openroad -no_splash -threads 1 -exit \
@@ -174,6 +182,15 @@ $(HANDOFF)/ppi_top/skew_schedule.rst: $(handoff_work)/skew_slow.rst $(handoff_wo
 	  echo "($(BANK_SIGNOFF), $(TOP_SIGNOFF)), with each partition group taken over all four placements."; \
 	  echo "The 150 ps limit binds at the slow corner, and the fast corner is reported."; echo; \
 	  cat $^; } > $@
+
+# spare clusters of each level, from its signed-off layout
+$(HANDOFF)/ppi_bank/spare_clusters.rst: $(BANK_FINAL_DB) scripts/spare_table.tcl flow/ppi_bank/spare_plan.tcl
+$(HANDOFF)/ppi_top/spare_clusters.rst: $(TOP_FINAL_DB) scripts/spare_table.tcl flow/ppi_top/spare_plan.tcl
+$(HANDOFF)/ppi_bank/spare_clusters.rst $(HANDOFF)/ppi_top/spare_clusters.rst: $(HANDOFF)/%/spare_clusters.rst:
+	@mkdir -p $(@D) $(handoff_work)
+	@echo "handoff: $* spare clusters"
+	@TABLE_LEVEL=$* TABLE_DB=$< TABLE_OUT=$@ openroad -no_splash -threads 1 -exit scripts/spare_table.tcl \
+	  > $(handoff_work)/spare_table_$*.log 2>&1 || { tail -5 $(handoff_work)/spare_table_$*.log; rm -f $@; exit 1; }
 
 # every view present and not empty, and the partition drawn in the top's GDS
 handoff-check:

@@ -2,10 +2,10 @@
 
 # Every script reads the levels' sign-off folders. BANK_NETLIST, TOP_NETLIST, BANK_SPEF and TOP_SPEF on the
 # command line name other views, for example the flow's results before a sign-off run exists.
-BANK_SIGNOFF ?= build/signoff/ppi_bank
-# The top is judged as release 1.1 left it: the decay ECO's sign-off folder, layout and patched RTL. make
-# signoff-1.0 names the closure layout's instead.
-TOP_SIGNOFF ?= build/signoff/ppi_top_eco
+# Both levels are judged as release 1.2 left them: the spare ECOs' sign-off folders and layouts, with the
+# patched RTL. make signoff-1.1 and signoff-1.0 name the earlier releases' instead.
+BANK_SIGNOFF ?= build/signoff/ppi_bank_spare
+TOP_SIGNOFF ?= build/signoff/ppi_top_spare
 OWN_BUILD ?= build/own
 OWN_THREADS ?= 4
 # scripts run side by side, each session with OWN_THREADS threads
@@ -88,7 +88,7 @@ own-scan-shift:
 
 # TopMetal2 spacing of the top's GDS
 # The partitions draw nothing on TopMetal2, and the top's GDS holds their layouts too.
-OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.gds
+OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare/6_final.gds
 own-tm2-spacing:
 	@mkdir -p $(OWN_BUILD)
 	@failed=0; for gds in $(OWN_GDS); do \
@@ -111,14 +111,17 @@ own-antenna:
 	else echo "FAIL own-antenna: $${figure:-no verdict}"; exit 1; fi
 
 # utilization, channels, keep-outs, pins, grid and scan chains of each level's final layout
-BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb
-TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.odb
+BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/spare/6_final.odb
+TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare/6_final.odb
+# CHECK_SPARES=1 holds the layouts to their spare plans, and left empty it fails on any spare cell.
+CHECK_SPARES ?= 1
 own-floorplan:
 	@mkdir -p $(OWN_BUILD)
 	@failed=0; figure=""; for level in ppi_bank ppi_top; do \
 	  db=$(BANK_FINAL_DB); [ $$level = ppi_top ] && db=$(TOP_FINAL_DB); \
 	  log=$(OWN_BUILD)/floorplan_$$level.log; echo "own-floorplan: $$level, $$db, log $$log"; \
-	  CHECK_LEVEL=$$level CHECK_DB=$$db openroad -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1 || failed=1; \
+	  CHECK_SPARES=$(CHECK_SPARES) CHECK_LEVEL=$$level CHECK_DB=$$db openroad -no_splash -exit scripts/check_floorplan.tcl \
+	    > $$log 2>&1 || failed=1; \
 	  grep -E "^FAIL|utilization|channel .* um|check_floorplan: [0-9]+ checks" $$log | sed 's/^/  /'; \
 	  count=$$(sed -n 's/^check_floorplan: \([0-9]* checks, [0-9]* failed\)$$/\1/p' $$log); \
 	  [ -n "$$count" ] || { echo "  no verdict"; failed=1; }; \

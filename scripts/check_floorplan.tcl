@@ -1,7 +1,8 @@
 # Floorplan and scan check
 
 # Run in openroad with CHECK_LEVEL (ppi_bank or ppi_top) and CHECK_DB (a placed database). The flow's
-# settings are read from flow/LEVEL/config.mk. Every rule prints PASS or FAIL, and any FAIL ends with exit 1.
+# settings are read from flow/LEVEL/config.mk. With CHECK_SPARES=1 the spare cells are held to the level's
+# spare plan (flow/LEVEL/spare_plan.tcl). Every rule prints PASS or FAIL, and any FAIL ends with exit 1.
 
 set level $::env(CHECK_LEVEL)
 set failures 0
@@ -254,12 +255,176 @@ foreach inst $cells {
 }
 result [expr {$clock_cells > 0}] "$clock_cells clock gates found"
 
+# spare cells
+# The 1.0 and 1.1 layouts hold no spare, so a spare found without CHECK_SPARES=1 fails.
+source flow/lib/spare_procs.tcl
+source flow/$level/spare_plan.tcl
+set prefix [dict get $spare_plan prefix]
+set spare_switch [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
+if {$spare_switch ni {"" 0 1}} {
+  result 0 "CHECK_SPARES is $spare_switch, not 1, 0 or empty"
+}
+set spares {}
+foreach inst $cells {
+  if {[string match ${prefix}* [$inst getName]]} { lappend spares $inst }
+}
+if {$spare_switch ne "1"} {
+  result [expr {[llength $spares] == 0}] "no spare cells without CHECK_SPARES ([llength $spares] found)"
+} else {
+  puts "check_floorplan: [llength $spares] spare cells"
+
+  # group the spares by cluster
+  set clusters [dict create]
+  set unnamed {}
+  foreach inst $spares {
+    if {[regexp "^${prefix}c(\\d+)_" [$inst getName] -> index]} {
+      dict lappend clusters [scan $index %d] $inst
+    } else {
+      lappend unnamed [$inst getName]
+    }
+  }
+  result [expr {[llength $unnamed] == 0}] "every spare named by its cluster ([llength $unnamed] not: [lrange $unnamed 0 3])"
+  set unplaced 0
+  foreach inst $spares {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced }
+  }
+  result [expr {$unplaced == 0}] "every spare placed ($unplaced not)"
+
+  # count the spares by master against the plan
+  set planned [dict get $spare_plan clusters]
+  set expected [dict create]
+  foreach cell [spare_cluster_cells $spare_plan 0] {
+    dict incr expected [lindex $cell 1] $planned
+  }
+  set found [dict create]
+  foreach inst $spares {
+    dict incr found [[$inst getMaster] getName]
+  }
+  set masters [dict keys $expected]
+  foreach master [dict keys $found] {
+    if {$master ni $masters} { lappend masters $master }
+  }
+  foreach master $masters {
+    set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
+    set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+    result [expr {$have == $want}] "spare $master $have, planned $want"
+  }
+
+  # check the clusters and their mix
+  set numbers {}
+  for {set index 0} {$index < $planned} {incr index} { lappend numbers $index }
+  set indices [lsort -integer [dict keys $clusters]]
+  result [expr {$indices eq $numbers}] "$planned spare clusters, numbered 0 to [expr {$planned - 1}] ([llength $indices] found)"
+  set short {}
+  set size [llength [spare_cluster_cells $spare_plan 0]]
+  dict for {index insts} $clusters {
+    set want [lsort [lmap cell [spare_cluster_cells $spare_plan $index] {join $cell " "}]]
+    set have [lsort [lmap inst $insts {join [list [$inst getName] [[$inst getMaster] getName]] " "}]]
+    if {$want ne $have} { lappend short [format c%02d $index] }
+  }
+  result [expr {[dict size $clusters] > 0 && [llength $short] == 0}] \
+    "every spare cluster holds its mix of $size cells ([llength $short] not: [lrange $short 0 5])"
+
+  # check the tie-off of every signal pin
+  # An input is tied when its net is driven by the tie pin of a tie of the same cluster. The ties' own loads
+  # are counted from their nets, so that a tie net also reaching other cells is found.
+  set tie [dict get $spare_plan tie]
+  set tie_pin [dict get $spare_plan tie_pin]
+  set tie_fanout [dict get $spare_plan tie_fanout]
+  set inputs 0
+  set open 0
+  set elsewhere 0
+  set driving 0
+  set largest 0
+  set over 0
+  set foreign 0
+  dict for {index insts} $clusters {
+    set tag [format "%sc%02d_" $prefix $index]
+    foreach inst $insts {
+      if {[[$inst getMaster] getName] eq $tie} {
+        set net [[$inst findITerm $tie_pin] getNet]
+        if {$net eq "NULL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] eq $inst} continue
+          incr loads
+          if {![string match ${tag}* [[$iterm getInst] getName]] || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+            incr foreign
+          }
+        }
+        incr foreign [llength [$net getBTerms]]
+        set largest [expr {max($largest, $loads)}]
+        if {$loads > $tie_fanout} { incr over }
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$mterm getIoType] ne "INPUT"} {
+          if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { incr driving }
+          continue
+        }
+        incr inputs
+        if {$net eq "NULL"} {
+          incr open
+          continue
+        }
+        set drivers 0
+        foreach pin [$net getITerms] {
+          if {[[$pin getMTerm] getName] eq $tie_pin && [[[$pin getInst] getMaster] getName] eq $tie \
+            && [string match ${tag}* [[$pin getInst] getName]]} {
+            incr drivers
+          }
+        }
+        if {$drivers != 1} { incr elsewhere }
+      }
+    }
+  }
+  set tied [expr {$inputs - $open - $elsewhere}]
+  result [expr {$inputs > 0 && $tied == $inputs}] \
+    "spare inputs tied low by their own cluster's ties ($tied of $inputs, $open open, $elsewhere on other nets)"
+  result [expr {$over == 0}] "spare ties drive at most $tie_fanout inputs each (largest $largest, $over over)"
+  result [expr {$foreign == 0}] "spare tie nets reach only their own cluster's inputs ($foreign other pins)"
+  result [expr {$driving == 0}] "spare outputs drive nothing ($driving drive a pin)"
+
+  # reach from every register to the centre of its nearest cluster
+  set centres {}
+  dict for {index insts} $clusters {
+    set box [[lindex $insts 0] getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  set registers [spare_registers $block $prefix]
+  set reach_limit [dict get $spare_plan reach_um]
+  if {[llength $centres] && [llength $registers]} {
+    lassign [spare_reach $registers $centres] worst worst_name
+    result [expr {$worst <= $reach_limit * [$block getDbUnitsPerMicron]}] \
+      [format "spare reach %.2f um (%s), at most %.0f" [um $worst] $worst_name $reach_limit]
+  } else {
+    result 0 "spare reach over [llength $registers] registers and [llength $centres] clusters"
+  }
+}
+
 # scan chains
 # Walk each chain from its scan_in port through SCD and Q to its scan_out port.
+# Spare flops stand outside the chains with their scan pins tied low, so they are counted apart.
 set scan_flops 0
+set spare_flops 0
 set loose 0
 foreach inst $cells {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match ${prefix}* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   incr scan_flops
   if {[[$inst findITerm SCD] getNet] eq "NULL" || [[$inst findITerm SCE] getNet] eq "NULL"} { incr loose }
 }
@@ -292,6 +457,7 @@ proc next_in_chain {net port} {
   return [list none ""]
 }
 set chained 0
+set chained_spares 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -305,7 +471,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set net NULL
       break
     }
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match ${prefix}* [$inst getName]]} {
+      incr chained_spares
+    } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       incr length
       set last [$inst getName]
     }
@@ -316,7 +484,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   result $reached "chain $chain from scan_in to scan_out, $length flops"
   result [expr {![regexp {(sync|release)_stage\\?\[0\\?\]} $last]}] "chain $chain does not end on a first synchronizer stage ($last)"
 }
-result [expr {$chained == $scan_flops}] "chains hold every scan flop ($chained of $scan_flops)"
+result [expr {$chained == $scan_flops}] "chains hold every scan flop ($chained of $scan_flops, $spare_flops spare flops left out)"
+result [expr {$chained_spares == 0}] "no spare flop in a chain ($chained_spares found)"
 
 puts "check_floorplan: $checks checks, $failures failed"
 if {$failures} {

@@ -18,17 +18,19 @@ start = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb"
 keep = ["placement", "pins", "outline"]
 reason = "Release 1.2 adds spare clusters on free sites of the released layout and ties their inputs; nothing else may move."
 # size of the ECO
-# 48 clusters of 16 spares and 6 ties, and four antenna diodes that the repair put on one rerouted net in the
-# stage's own run. The 288 tie nets and the neighbours that the router rewires are rerouted.
+# 52 clusters of 16 spares and 6 ties, with the eight antenna diodes that the stage's repair put on two
+# rerouted nets (its edit log, read before the sign-off run), and the 312 tie nets with the neighbours that
+# the router rewires. The development run of the top's ECO rerouted 2.6 nets for each tie net, which bounds
+# the rerouted nets here.
 [[goal]]
 figure = "cells_added"
-max = 1060
+max = 1152
 [[goal]]
 figure = "cells_removed"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 850
 
 # The kit's extra rules are left out, as a release run does above 10,000 cells. Their latch-up rules ran
 # for over two hours on the partition without an end.

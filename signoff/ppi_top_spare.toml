@@ -17,12 +17,12 @@ start = "build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.odb"
 keep = ["placement", "pins", "outline"]
 reason = "Release 1.2 adds spare clusters on free sites of the release 1.1 layout and ties their inputs; nothing else may move."
 # size of the ECO
-# 36 clusters of 21 spares and 8 ties, and the 288 tie nets with the neighbours that the router rewires. The
-# bound on rerouted nets was set from a development run of the same ECO script, which rerouted 759, before
-# the stage's sign-off run.
+# 33 clusters of 21 spares and 8 ties, and the 264 tie nets with the neighbours that the router rewires. The
+# bound on rerouted nets was set before the stage's sign-off run from a development run of the same ECO
+# script with 36 clusters, which rerouted 759.
 [[goal]]
 figure = "cells_added"
-max = 1044
+max = 957
 [[goal]]
 figure = "cells_removed"
 max = 0

@@ -104,13 +104,18 @@ proc spare_cover {registers candidates radius} {
 }
 
 # row segments by their lower edge: y -> list of {x0 x1 orient site_width}
+# Segments stop two sites short of the core's side edges. A cell on the edge site draws metal 0.145 um
+# outside the core, which widens the partition's abstract over the strip that the top was routed against.
 proc spare_rows {block} {
+  set core [$block getCoreArea]
   set rows [dict create]
   foreach row [$block getRows] {
     lassign [$row getOrigin] x y
     set site [[$row getSite] getWidth]
     set x1 [expr {$x + [$row getSiteCount] * [$row getSpacing]}]
-    dict lappend rows $y [list $x $x1 [$row getOrient] $site]
+    set x [expr {max($x, [$core xMin] + 2 * $site)}]
+    set x1 [expr {min($x1, [$core xMax] - 2 * $site)}]
+    if {$x < $x1} { dict lappend rows $y [list $x $x1 [$row getOrient] $site] }
   }
   return $rows
 }

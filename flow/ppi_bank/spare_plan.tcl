@@ -9,7 +9,7 @@ set spare_plan {
   box_rows 6
   box_um 40.32
   box_scales {1 1 2 1.5 3 2}
-  clusters 48
+  clusters 52
   tie sg13g2_tielo
   tie_pin L_LO
   tie_fanout 8

@@ -10,7 +10,7 @@ set spare_plan {
   box_rows 8
   box_um 48.0
   box_scales {1 1 2 1.5 3 2}
-  clusters 36
+  clusters 33
   tie sg13g2_tielo
   tie_pin L_LO
   tie_fanout 8
