@@ -25,6 +25,32 @@ ppi_bank,setup_slack_ns,0.179807
 ppi_bank,synth_cells,16314
 ppi_bank,timed_endpoints,8918
 ppi_bank,wire_length_um,1.38985e+06
+ppi_bank_spare,bench_load_active_end_ns,413537
+ppi_bank_spare,bench_load_active_start_ns,330833
+ppi_bank_spare,bench_load_blank_end_ns,124072
+ppi_bank_spare,bench_load_blank_start_ns,41368
+ppi_bank_spare,bench_load_end_ns,707300
+ppi_bank_spare,bench_load_start_ns,25500
+ppi_bank_spare,bench_spoke_cycles,2052
+ppi_bank_spare,bench_standby_active_end_ns,2.85332e+06
+ppi_bank_spare,bench_standby_active_start_ns,2.77061e+06
+ppi_bank_spare,bench_standby_blank_end_ns,1.59208e+06
+ppi_bank_spare,bench_standby_blank_start_ns,1.50937e+06
+ppi_bank_spare,bench_standby_end_ns,2.85332e+06
+ppi_bank_spare,bench_standby_ns,165409
+ppi_bank_spare,bench_standby_start_ns,1.50937e+06
+ppi_bank_spare,cell_area_um2,323482
+ppi_bank_spare,core_area_um2,2.58572e+06
+ppi_bank_spare,die_area_um2,2.61329e+06
+ppi_bank_spare,excepted_endpoints,0
+ppi_bank_spare,exceptions,4
+ppi_bank_spare,hold_slack_ns,0.05334
+ppi_bank_spare,period_ns,10
+ppi_bank_spare,power_mw,0.442971
+ppi_bank_spare,setup_slack_ns,0.172506
+ppi_bank_spare,synth_cells,16314
+ppi_bank_spare,timed_endpoints,8918
+ppi_bank_spare,wire_length_um,1.40259e+06
 ppi_top,bench_load_active_end_ns,413537
 ppi_top,bench_load_active_start_ns,330833
 ppi_top,bench_load_blank_end_ns,124072
