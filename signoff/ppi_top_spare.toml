@@ -57,6 +57,8 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # hardened partition, four placements
 [[macro]]
 name = "ppi_bank"
+# Its sign-off run is the spare configuration's, which does not write build/signoff/ppi_bank.
+report = "build/signoff/ppi_bank_spare/report.json"
 lef = "build/ppi_bank/abstract_spare/ppi_bank.lef"
 gds = "build/ppi_bank/results/ihp-sg13g2/ppi_bank/spare/6_final.gds"
 lib = { slow = "build/ppi_bank/abstract_spare/ppi_bank_slow.lib", typical = "build/ppi_bank/abstract_spare/ppi_bank_typ.lib", fast = "build/ppi_bank/abstract_spare/ppi_bank_fast.lib" }
