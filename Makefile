@@ -12,6 +12,7 @@ include mk/eco.mk
 include mk/eco_top.mk
 include mk/eco_decay.mk
 include mk/spare.mk
+include mk/spare_fix.mk
 include mk/own.mk
 include mk/spare_check.mk
 
@@ -97,7 +98,7 @@ signoff: ppi_bank-abstract
 	  && signoff run signoff/ppi_bank_spare.toml -j $(BANK_BRANCH_CORES) || failed=1; \
 	wait; cat build/signoff-logs/top_flow.log; \
 	if [ "$$(cat build/signoff-logs/top_flow.status)" != 0 ]; then echo "signoff: the top's flow failed"; exit 1; fi; \
-	$(MAKE) --no-print-directory ppi_top-spare || exit 1; \
+	$(MAKE) --no-print-directory ppi_top-spare_fix || exit 1; \
 	signoff run signoff/ppi_top_spare.toml -j $(SIGNOFF_CORES) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed

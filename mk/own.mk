@@ -88,7 +88,7 @@ own-scan-shift:
 
 # TopMetal2 spacing of the top's GDS
 # The partitions draw nothing on TopMetal2, and the top's GDS holds their layouts too.
-OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare/6_final.gds
+OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.gds
 own-tm2-spacing:
 	@mkdir -p $(OWN_BUILD)
 	@failed=0; for gds in $(OWN_GDS); do \
@@ -112,7 +112,7 @@ own-antenna:
 
 # utilization, channels, keep-outs, pins, grid and scan chains of each level's final layout
 BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/spare/6_final.odb
-TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare/6_final.odb
+TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.odb
 # CHECK_SPARES=1 holds the layouts to their spare plans, and left empty it fails on any spare cell.
 CHECK_SPARES ?= 1
 own-floorplan:

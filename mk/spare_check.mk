@@ -1,7 +1,7 @@
 # Spare cell check test and cluster tables
 
 BANK_SPARE_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/spare/6_final.odb
-TOP_SPARE_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare/6_final.odb
+TOP_SPARE_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.odb
 
 .PHONY: spare-check-test spare-tables
 

@@ -3,12 +3,13 @@ include = "signoff/ppi_top.limits.toml"
 design = "designs/ppi_top_eco.json"
 patience = 4
 
-# The layout is the release 1.1 decay layout with the spare clusters placed and tied, and the partition's
-# spare layout in each placement; the reference netlist is the synthesis of the patched RTL.
+# The layout is the release 1.1 decay layout with the spare clusters placed and tied, one tie net rerouted
+# for the kit's Metal2 spacing rule, and the partition's spare layout in each placement; the reference
+# netlist is the synthesis of the patched RTL.
 [files]
 synth = "build/ppi_top_eco/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v"
-odb = "build/ppi_top/results/ihp-sg13g2/ppi_top/spare/6_final.odb"
-gds = "build/ppi_top/results/ihp-sg13g2/ppi_top/spare/6_final.gds"
+odb = "build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.odb"
+gds = "build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.gds"
 
 # changes against the released layout
 # Every release 1.1 cell keeps its place and master, and the pins and the outline stay.
