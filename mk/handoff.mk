@@ -6,11 +6,12 @@
 HANDOFF ?= build/handoff
 HANDOFF_JOBS ?= 4
 # The defaults hand off release 1.2. Release 1.1 takes BANK_SIGNOFF=build/signoff/ppi_bank
-# TOP_SIGNOFF=build/signoff/ppi_top_eco TOP_SIGNOFF_NAME=ppi_top_eco, the eco and decay layouts,
+# TOP_SIGNOFF=build/signoff/ppi_top_eco TOP_SIGNOFF_NAME=ppi_top_eco BANK_SIGNOFF_NAME=ppi_bank, the eco and decay layouts,
 # HANDOFF_BANK_VIEWS=build/ppi_bank/abstract, its partition GDS and HANDOFF_SPARES=.
 BANK_SIGNOFF ?= build/signoff/ppi_bank_spare
 TOP_SIGNOFF ?= build/signoff/ppi_top_spare
 TOP_SIGNOFF_NAME ?= ppi_top_spare
+BANK_SIGNOFF_NAME ?= ppi_bank_spare
 TOP_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.gds
 TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.odb
 BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/spare/6_final.odb
@@ -49,7 +50,7 @@ handoff:
 
 # sign-off verdicts and the files that the runs read
 handoff-state:
-	@$(PYTHON) scripts/handoff/signoff_state.py ppi_bank $(BANK_SIGNOFF) \
+	@$(PYTHON) scripts/handoff/signoff_state.py $(BANK_SIGNOFF_NAME) $(BANK_SIGNOFF) \
 	  $(addprefix --expect ,$(BANK_FINAL_DB) $(HANDOFF_BANK_GDS) $(foreach mode,$(handoff_modes),constraints/ppi_bank_$(mode).sdc))
 	@$(PYTHON) scripts/handoff/signoff_state.py $(TOP_SIGNOFF_NAME) $(TOP_SIGNOFF) \
 	  $(addprefix --expect ,$(TOP_FINAL_DB) $(TOP_GDS) $(HANDOFF_BANK_GDS) $(handoff_bank_view_files) \

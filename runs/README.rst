@@ -402,3 +402,19 @@ signed off. A dash means the run did not reach that stage.
      - 0
      - 0 markers, LVS clean
      - every layout byte for byte the release 1.1 one; ``SIGNOFF PASS`` at both levels (29 and 31 checks, ``record`` equal), own scripts 8 of 8, ``make handoff`` PASS; 4 h 41 min
+   * - ``spare-cells``
+     - spare ECO of both levels on the released layouts, sign-off, own scripts
+     - +0.173 partition, +0.490 top
+     - 0
+     - +0.053; +0.047 (sign-off, worst of each)
+     - 0
+     - one M2.b marker on the first top layout, fixed by ``ppi_top-spare_fix``; then DRC and LVS clean
+     - 52 and 33 clusters, 1,144 and 957 cells added, none moved; ``SIGNOFF PASS`` at both levels; own scripts 9 of 9
+   * - ``release-1.2``
+     - release runs and the clean clone of release 1.2
+     - as ``spare-cells``
+     - 0
+     - as ``spare-cells``
+     - 0
+     - as ``spare-cells``
+     - top ``--release`` ``SIGNOFF PASS``; partition ``--release`` FAIL, mutants 24 of 30 under load; clean clone partition PASS, layouts equal

@@ -105,3 +105,30 @@ ppi_top_eco,setup_slack_ns,0.523579
 ppi_top_eco,synth_cells,24937
 ppi_top_eco,timed_endpoints,17806
 ppi_top_eco,wire_length_um,2.03242e+06
+ppi_top_spare,bench_load_active_end_ns,413537
+ppi_top_spare,bench_load_active_start_ns,330833
+ppi_top_spare,bench_load_blank_end_ns,124072
+ppi_top_spare,bench_load_blank_start_ns,41368
+ppi_top_spare,bench_load_end_ns,707300
+ppi_top_spare,bench_load_start_ns,25500
+ppi_top_spare,bench_spoke_cycles,2052
+ppi_top_spare,bench_standby_active_end_ns,2.85332e+06
+ppi_top_spare,bench_standby_active_start_ns,2.77061e+06
+ppi_top_spare,bench_standby_blank_end_ns,1.59208e+06
+ppi_top_spare,bench_standby_blank_start_ns,1.50937e+06
+ppi_top_spare,bench_standby_end_ns,2.85332e+06
+ppi_top_spare,bench_standby_ns,165409
+ppi_top_spare,bench_standby_start_ns,1.50937e+06
+ppi_top_spare,cell_area_um2,562718
+ppi_top_spare,core_area_um2,1.22866e+07
+ppi_top_spare,die_area_um2,1.26768e+07
+ppi_top_spare,excepted_endpoints,1090
+ppi_top_spare,exceptions,22
+ppi_top_spare,hold_slack_ns,0.046935
+ppi_top_spare,max_delays_ns,185.384
+ppi_top_spare,period_ns,10
+ppi_top_spare,power_mw,10.1799
+ppi_top_spare,setup_slack_ns,0.490046
+ppi_top_spare,synth_cells,24937
+ppi_top_spare,timed_endpoints,17806
+ppi_top_spare,wire_length_um,2.04774e+06

@@ -11,16 +11,30 @@ partition, `ppi_bank`, with 18 SRAM macros.
 
 ## Status
 
-**Release 1.1: every target is met, and both `--release` runs give `SIGNOFF PASS` (`runs/release-1.1.rst`).**
-Standby standard-cell power with decay on at DECAY.interval 16 is 14.9% of full load (5.858 of 39.354 mW)
-against the specification's 15%, after the second ECO attempt (run `top-decay-gates`). `ppi_bank` gives
-`SIGNOFF PASS`, the decay ECO's configuration `signoff/ppi_top_eco.toml` gives `SIGNOFF PASS` with its
-`frozen` check (31 checks, 32 in its `--release` run), every own script passes on the ECO layout, and
-`make handoff` writes all 36 views with the top's new ones. One `make signoff` from a clean clone of
-`75ae098` rebuilt every layout byte for byte in 4 h 41 min and gave `SIGNOFF PASS` at both levels with
-all eight own scripts of that commit passing, and `make handoff` passed after it (run
-`clean-signoff-1.1`). Release 1.0
-(commit `1958150`, `runs/release-1.0.rst`) stays signed off as it was, with standby defined with decay off.
+**Release 1.2: spare cells in both levels for later metal-only changes (`runs/release-1.2.rst`).** The
+spares are placed as an ECO on the signed-off layouts of release 1.1, keeping every placed cell, the
+pins, the outline and the closure: 52 clusters in each placement of `ppi_bank` and 33 in `ppi_top`, 241
+on the chip, so that every register lies within 100 um (partition) or 150 um (top) of a cluster's centre.
+`signoff/ppi_bank_spare.toml` gives `SIGNOFF PASS` (30 checks, `frozen` included) in this checkout and
+in a clean clone (31 checks, `record` equal). `signoff/ppi_top_spare.toml` gives `SIGNOFF PASS` (31
+checks, `frozen` and `levels` included) and `SIGNOFF PASS` in its `--release` run (32 checks), after the
+stage `ppi_top-spare_fix` rerouted one tie net in which the kit's deck had found a Metal2 corner spacing
+on the first spare layout. All nine own scripts pass on the release 1.2 layouts: standby with decay on at
+interval 16 stays at 14.9% of full load (5.863 of 39.371 mW). Open: the partition's `--release` run failed
+its mutant bar at a machine load near 20 (24 of 30), as at release 1.1, because `patience` does not reach
+the analysis that sets aside the RAM idle-pin mutants; and one `make signoff` from a clean clone was not
+completed in one run (see below).
+
+Each level's spare ECO takes out only the filler cells under its new cells, ties every spare input low
+through tie cells of its own cluster (at most 8 inputs a tie) and leaves the outputs open. Spare
+registers and clock gates have their clocks tied too, so nothing new toggles and no endpoint is added.
+The partition's abstract is byte for byte release 1.0's, and its Liberty views differ only in their area.
+At the top, 957 cells were added and 721 nets rerouted; in the partition, 1,144 cells and 664 nets (the
+sign-off's counts). The largest timing move is the top's worst setup path in the walker, 34 ps lower at
++0.490 ns, because nets of `u_update_switch` beside spare clusters in the spine were rerouted longer
+(`runs/spare-cells`).
+
+### Release 1.1
 
 Release 1.1 is a late functional change built as an ECO on the routed 1.0 top. In 1.0 the decay timer
 counted inside the conversion clock gate, so any DECAY.interval kept the conversion logic clocked through
@@ -39,37 +53,30 @@ timer's registers on every edge (0.39 mW between sweeps) and the dead chain (0.2
 attempt removed both. A sweep still costs 8.26 uJ (0.79 mW at interval 16), most of it the four partitions
 clocked for the 8,170 cycles of a sweep in tag order, and the margin to the limit is 0.045 mW.
 
-Figures come from the runs that the table names, made in this checkout at commit `d26ff57` on layouts
-built from an empty build folder (`runs/release-1.1.rst` lists each run and its commit). The clean-clone
-run at `75ae098` reproduced each of them, and its `record` checks found every sign-off figure equal to
-`runs/signoff.csv`. Since `75ae098` only checks and documents changed: the strict antenna script
-(`own-antenna`, run `strict-antenna`) and the formal comparison of the decay timer, both at `d13221c`.
+Figures come from the runs named in the table, made in this checkout at commits `83059f8` (partition)
+and `dde862f` (top, own scripts) on layouts that the stages of `mk/spare.mk` and `mk/spare_fix.mk`
+built from the release 1.1 layouts (`runs/release-1.2.rst`, `runs/spare-cells`). Release 1.1's figures
+stay in `runs/release-1.1.rst`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| conversion time, sustained workload | at most 2,100 core cycles a spoke | 2,052 | `top-decay-gates` (ECO sign-off) | met |
-| bench on the patched RTL and netlists | every run passes | the locked bench's 12 entries at RTL, on both netlists and under mutants; the decay testbench's 6 runs at RTL, for coverage, mutants and CI | `top-decay-gates` (ECO sign-off) | met |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, and in its `--release` run; partition untouched since 1.0 | `release-1.1` | met |
-| ECO sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks; no 1.0 cell moved, 38 removed under `except`, pins and outline unchanged | `top-decay-gates` | met |
-| static IR drop, top | 1.5% | 0.098% | `top-decay-gates` | met |
-| ECO size | at most 200 cells added, 450 nets rerouted | 183 cells added, 38 removed, 414 nets rerouted (the sign-off's counts) | `top-decay-gates` | met |
-| top setup and hold | no negative slack | +0.524 ns setup (slow), +0.047 ns hold (fast) | `top-decay-gates` | met |
-| die outline, top | at most 12,800,000 um2, unchanged | 12,676,848 um2 | `top-decay-gates` | met |
-| mutants, ECO draw | the sign-off's bars | 93.3% of the draw by the top's own bench | `top-decay-gates` | met |
-| core_clk insertion through the hierarchy | at most 5.1 ns | 4.667 ns slow (4.606 in 1.0) | `top-decay-gates` (own scripts) | met |
-| core_clk skew outside scheduled groups | at most 0.6 ns | 0.478 ns slow, 0.462 ns fast | `top-decay-gates` (own scripts) | met |
-| scheduled groups within 150 ps of plan, both corners | 0.15 ns | bank_ram 0.030 / 0.038, spoke_ram_read 0.060 / 0.041, combine_entries 0.085 / 0.066, walker_acc 0.072 / 0.036 ns (slow / fast) | `top-decay-gates` (own scripts) | met |
-| flat timing, both modes and corners | no negative slack | +0.180 ns setup, +0.047 ns hold | `top-decay-gates` (own scripts) | met |
-| hold buffers | under 10% of cell area | 1.16% of the chip (partition 0.57%, top 2.52%) | `top-decay-gates` (own scripts) | met |
-| standby power, decay on at interval 16, step 1 | at most 15% of full load | 14.9% (5.858 of 39.354 mW) | `top-decay-gates` (own scripts) | met |
-| standby power at interval 1, and decay off | reported | 44.9% at interval 1, 12.6% decay off (13.0% in 1.0) | `top-decay-gates` (own scripts) | reported |
-| scan shift through every chain | no mismatch | 2 partition and 12 top chains clean | `top-decay-gates` (own scripts) | met |
-| four-state reset simulation, patched RTL | no unknown control output | none | `top-decay-gates` (own scripts) | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | no violation | `top-decay-gates` (own scripts) | met |
-| floorplan checks | every check of the own floorplan script | 38 partition and 64 top checks, none failed | `top-decay-gates` (own scripts) | met |
-| `make signoff` from a clean clone | `SIGNOFF PASS` at both levels, every own script | `SIGNOFF PASS` for `ppi_bank` (29 checks) and `ppi_top_eco` (31, `frozen` included), own scripts 8 of 8, every layout byte for byte the same | `clean-signoff-1.1` (`75ae098`) | met |
-| strict antenna deck, top GDS | kit ratio 200, up to 220 may stand | one net at 212.9, the same in 1.0 | `strict-antenna` (own script) | met |
-| gated decay timer against a free-running copy | proved from reset | proved by k-induction at the timer's outputs; its mutant fails | `make unit` (`tests/decay/formal`) | met |
+| partition sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; no released cell moved or removed | `spare-cells` | met |
+| top sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, and 32 in its `--release` run | `spare-cells` | met |
+| partition `--release` under load | `SIGNOFF PASS` | `SIGNOFF FAIL`, mutants 80% (24 of 30) at a mean load of 19.6 | `release-1.2` | open (tool limit, see weaknesses) |
+| spare clusters and reach | plan: 52 partition, 33 top; 100 and 150 um | 52 and 33; 99.57 and 149.42 um | `spare-cells` (own floorplan) | met |
+| ECO size, partition | at most 1,152 cells added, 850 nets rerouted | 1,144 added, 0 removed, 664 rerouted | `spare-cells` | met |
+| ECO size, top | at most 957 cells added, 800 nets rerouted | 957 added, 0 removed, 721 rerouted | `spare-cells` | met |
+| partition utilization | 53% +- 3 | 53.3% (52.7% at 1.1) | `spare-cells` | met |
+| setup and hold | no negative slack | partition +0.173 / +0.053 ns, top +0.490 / +0.047 ns | `spare-cells` | met |
+| static IR drop | 1.5% a level | partition 0.006%, top 0.098% | `spare-cells` | met |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 4.683 ns slow (4.667 at 1.1) | own scripts | met |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.491 ns slow, 0.468 ns fast | own scripts | met |
+| scheduled groups within 150 ps of plan, both corners | 0.15 ns | worst 0.087 ns (combine_entries, slow) | own scripts | met |
+| flat timing, both modes and corners | no negative slack | +0.173 ns setup, +0.047 ns hold | own scripts | met |
+| hold buffers | under 10% of cell area | 1.11% of the chip | own scripts | met |
+| standby power, decay on at interval 16 | at most 15% of full load | 14.9% (5.863 of 39.371 mW) | own scripts | met |
+| scan shift, reset, TopMetal2, strict antenna | every own script | pass; antenna one net at 212.9, within 220, as at 1.1 | own scripts | met |
+| `make signoff` from a clean clone | `SIGNOFF PASS` at both levels, every own script | partition `SIGNOFF PASS` (31 checks, `record` equal) and both levels' spare layouts equal to these; top sign-off and own scripts not run in the clone | `clean-signoff-1.2` | open |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
 above 10,000 cells, and DRC density is not checked. The sign-off does not see antennas on nets whose
@@ -79,6 +86,24 @@ against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 la
 
 Weaknesses found and not yet fixed:
 
+- The partition's `--release` verdict still depends on the machine's load. The analysis that sets aside
+  mutants 1 and 15 (each changes only a RAM's idle pins) runs under a fixed CPU limit of 10 s that
+  `patience = 4` does not raise; at a mean load of 19.6 both stayed survivors (80% against 85%). This is
+  the sign-off command's limit (tool), and no release run at a lower load was made for 1.2.
+- One `make signoff` from a clean clone was not completed in one run. In a clone beside the locked copy,
+  whose 1.0 and 1.1 stages came by key from the clean 1.1 build, the partition's stages and sign-off
+  passed (31 checks, `lock` and `record` included). The run was then stopped, because the top's sign-off
+  of that commit would fail the M2.b marker; after the fix the clone's `make ppi_top-spare_fix` gave a
+  layout equal to this checkout's, but the clone's top sign-off and own scripts were not run. The main
+  checkout's 1.1 partition sign-off folder was overwritten by an interrupted run; the clean 1.1 build
+  keeps it.
+- The top's worst setup path in the walker lost 34 ps (+0.490 ns), and core_clk insertion grew 16 ps,
+  because nets beside spare clusters in the spine were rerouted with more load; the partition's abstract
+  and port timing are unchanged.
+- The spare cover's reach has almost no margin (99.57 of 100 um, 149.42 of 150 um), and a greedy cover on
+  a slightly different set of rows gave other counts (48 and 36), so the counts are fixed by the query on
+  these layouts.
+- `make handoff` at release 1.2 is recorded in `runs/release-1.2.rst` with its state.
 - Standby with decay on meets its target with little margin: 5.858 mW against the 5.903 mW that 15% of
   full load allows. The timer gate hangs on the core root's first buffer behind five delay cells and an
   839 um wire, which see every edge and take about 0.035 mW; `runs/top-decay-gates` says how to move that
