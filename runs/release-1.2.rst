@@ -45,6 +45,7 @@ clean clone, partition and top stages and partition run     ``43f7aec``  layouts
 ``signoff run signoff/ppi_top_spare.toml --release``        ``dde862f``  SIGNOFF PASS, 32 checks
 ``make own-checks`` on the release 1.2 layouts              ``dde862f``  9 of 9 pass
 clean clone, ``make ppi_top-spare_fix``                     ``dde862f``  layout equal to this checkout's
+``make handoff`` from an empty hand-off folder              ``54b2128``  PASS, 38 views, 160 s
 ==========================================================  ===========  ==========================================
 
 The sign-off command was at version 1.6d throughout.
@@ -57,6 +58,29 @@ The sign-off command was at version 1.6d throughout.
    PASS own-idle-power: standby 5.863 mW at interval 16 over full load 39.371 mW is 14.9% (limit 15%), interval 1 gives 44.9% and interval 0 12.6%, a sweep takes 8262.930 nJ
    PASS own-floorplan: ppi_bank 61 checks, 0 failed, ppi_top 88 checks, 0 failed
    PASS own-checks: all 9 scripts pass
+
+Hand-off
+--------
+
+``make handoff`` ran at ``54b2128`` from an empty ``build/handoff`` on the sign-off folders of the two runs
+above, whose layouts, views and constraints it compares with the files that it hands off. It wrote 38
+views, the cluster tables of both levels among them, in 160 s:
+
+.. code-block:: text
+
+   handoff: ppi_bank_spare sign-off in build/signoff/ppi_bank_spare: SIGNOFF PASS
+   handoff: ppi_bank_spare: 4 layout, view and constraint files match the sign-off run
+   handoff: ppi_top_spare sign-off in build/signoff/ppi_top_spare: SIGNOFF PASS
+   handoff: ppi_top_spare: 9 layout, view and constraint files match the sign-off run
+   PASS port_arcs ppi_bank fast: 280 figures of 141 ports, worst difference 0.000 ns at rd_resp_data[4] clock_to_output_max core_clk, 0 over 0.050 ns or unmatched
+   PASS blackbox: 22 ports, 4 placements in the top's netlist
+   PASS sdc_replay ppi_top func: 335 lines as sign-off read them
+   PASS port_arcs ppi_top fast: 151 figures of 81 ports, worst difference 0.003 ns at scan_out[7] clock_to_output_max core_clk, 0 over 0.050 ns or unmatched
+   PASS handoff: 38 views in build/handoff
+
+The partition's timing views are written one corner a session (``make ppi_bank-spare_views``), so that
+the fast view does not take the slow corner's delays: the first clock-to-output arc of the fast view reads
+1.31 ns against 1.92 ns in the typical and 3.05 ns in the slow view.
 
 Clean clone
 -----------

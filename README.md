@@ -76,6 +76,7 @@ stay in `runs/release-1.1.rst`.
 | hold buffers | under 10% of cell area | 1.11% of the chip | own scripts | met |
 | standby power, decay on at interval 16 | at most 15% of full load | 14.9% (5.863 of 39.371 mW) | own scripts | met |
 | scan shift, reset, TopMetal2, strict antenna | every own script | pass; antenna one net at 212.9, within 220, as at 1.1 | own scripts | met |
+| `make handoff` | PASS from passing sign-off runs only | PASS, 38 views, the cluster tables among them, at `54b2128` | `release-1.2` | met |
 | `make signoff` from a clean clone | `SIGNOFF PASS` at both levels, every own script | partition `SIGNOFF PASS` (31 checks, `record` equal) and both levels' spare layouts equal to these; top sign-off and own scripts not run in the clone | `clean-signoff-1.2` | open |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
@@ -103,7 +104,6 @@ Weaknesses found and not yet fixed:
 - The spare cover's reach has almost no margin (99.57 of 100 um, 149.42 of 150 um), and a greedy cover on
   a slightly different set of rows gave other counts (48 and 36), so the counts are fixed by the query on
   these layouts.
-- `make handoff` at release 1.2 is recorded in `runs/release-1.2.rst` with its state.
 - Standby with decay on meets its target with little margin: 5.858 mW against the 5.903 mW that 15% of
   full load allows. The timer gate hangs on the core root's first buffer behind five delay cells and an
   839 um wire, which see every edge and take about 0.035 mW; `runs/top-decay-gates` says how to move that
@@ -218,7 +218,7 @@ each lane's log is printed when both have ended (`build/ci/lane_1.log`, `lane_2.
 | `make signoff-1.0` | the same for release 1.0: the top's closure layout in `signoff/ppi_top.toml`, and the own scripts on it |
 | `make eco-rtl`, `make ppi_top-decay` | the patched RTL in `build/eco/rtl`, and the decay ECO with its synthesis and the closure layout's extraction, each stage keyed on its inputs |
 | `make ppi_top-picture VARIANT=decay STAGE=6_final CLOCK=1` | a layout picture by unit, with the clock nets' flight lines, in `build/pictures` |
-| `make handoff` | the hand-off views of release 1.1 after `make signoff`, only from passing sign-off runs: GDS, netlists (and the top with the partition as a black box), SPEF and Liberty at three corners, LEF, both modes' SDC, and the skew schedule report at both corners, each Liberty view checked against its level's timing |
+| `make handoff` | the hand-off views of release 1.2 after `make signoff`, only from passing sign-off runs: GDS, netlists (and the top with the partition as a black box), SPEF and Liberty at three corners, LEF, both modes' SDC, and the skew schedule report at both corners, each Liberty view checked against its level's timing |
 | `BENCH_PROBED=1 tests/bench/run_bench.sh` | the top bench built to also watch the clock gates, the partitions' clock pins and the macros' chip enables from inside, and to count the zero writes of each bank macro word in a clear |
 | `tests/decay/run.sh` | the decay testbench on the patched RTL (`DECAY_RTL=rtl` for 1.0); `DECAY_PROBED=1` builds it to watch the gates from inside, and the run `test=standby_decay` is the standby power workload |
 | `tests/bench/wake_mutants.sh` | mutants of the gate enables against the locked bench and of the decay timer and its gate terms against the decay testbench, some in the probed builds; each must be caught. `WAKE_SETS` and `WAKE_ONLY` pick them |
