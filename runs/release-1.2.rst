@@ -45,6 +45,7 @@ clean clone, partition and top stages and partition run     ``43f7aec``  layouts
 ``signoff run signoff/ppi_top_spare.toml --release``        ``dde862f``  SIGNOFF PASS, 32 checks
 ``make own-checks`` on the release 1.2 layouts              ``dde862f``  9 of 9 pass
 clean clone, ``make ppi_top-spare_fix``                     ``dde862f``  layout equal to this checkout's
+``signoff run signoff/ppi_bank_spare.toml --release -j 6``  ``bf3e6dc``  SIGNOFF FAIL, mutants 25 of 30 (see below)
 ``make handoff`` from an empty hand-off folder              ``54b2128``  PASS, 38 views, 160 s
 ==========================================================  ===========  ==========================================
 
@@ -99,27 +100,46 @@ every release 1.2 step from a clean clone in this session.
 The partition's release verdict
 -------------------------------
 
-The partition's release runs at 1.1 failed the mutant bar at machine loads near 20 because the rule
-that sets aside a mutant changing only a RAM's idle pins did not finish for mutants 1 and 15. The spare
-configuration sets ``patience = 4`` for it. Its release run, made while the machine carried the other
-sign-off runs and the clean clone's flow, failed the same way:
+At a release the mutant bar binds the locked testbench alone (26 of 30). It catches 24 of the partition's
+30 drawn mutants, and four survivors (8, 9, 19 and 28) are real, so the release passes only when the
+command's own analysis sets aside both mutants 1 and 15, each of which changes only a RAM's pins while it
+is idle. That analysis runs ABC's ``pdr`` under ``prlimit --cpu=10`` (the command lines stand in each
+run's ``mutants/proofs`` folder), and the spare configuration's ``patience = 4`` does not raise it. The
+ordinary run passes the bar with 26 of 30, since the partition's pin testbench also catches 19 and 28.
+
+Five release runs of the partition, with the same RTL, testbench and draw, give these CPU times for the
+two analyses (ABC's own figure; "stopped" is an empty log, which is what a process stopped at its CPU
+limit leaves):
+
+===============================================  ===========  ==========  ============  ===========
+run                                              mean load    mutant 1    mutant 15     verdict
+===============================================  ===========  ==========  ============  ===========
+``ppi_bank.toml --release``, 1.1, first          near 20      6.15 s      stopped       25 of 30
+``ppi_bank.toml --release``, 1.1, second         near 20      stopped     8.25 s        25 of 30
+``ppi_bank.toml --release``, 1.1, third          about 15     6.90 s      7.34 s        PASS
+``ppi_bank_spare.toml --release``, 1.2, first    19.6         stopped     stopped       24 of 30
+``ppi_bank_spare.toml --release``, 1.2, second   10.3         7.64 s      stopped       25 of 30
+===============================================  ===========  ==========  ============  ===========
+
+The second 1.2 run was made at ``bf3e6dc`` with ``-j 6`` beside the clean clone's flow; its one-minute
+load averaged 10.3 over the run and 9.9 (5.9 to 13.1) over its mutant phase, against 15 cores, so the
+machine was not oversubscribed:
 
 .. code-block:: text
 
-   FAIL  mutants      1 of 2 items passed, 5167 s
-           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see .../mutants/mutants.csv
-           note: survivor 1 (all): rtl/ppi_bank_port.sv:73: gen_port[0].u_port.macro_write stuck at 0 in '~macro_write', in the logic of gen_port[0].u_port.read_pending
+   FAIL  mutants      1 of 2 items passed, 3286 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside); see .../mutants/mutants.csv
+           note: all: set aside by rule, without proof, and redrawn: 1. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 15 (all): rtl/ppi_bank_port.sv:42: gen_port[0].u_port.enable_next stuck at 1
+   SIGNOFF FAIL ppi_bank_spare (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
-The one-minute load over the run averaged 19.6 (11.6 to 29.1) and 16.7 over its mutant phase, against
-15 cores. The analysis that sets such a mutant aside runs ABC's ``pdr`` under ``prlimit --cpu=10``, and
-every proof under ``prlimit --cpu=20``. The command lines in the runs' ``mutants/proofs`` folders show
-the same limits with ``patience = 4`` as in the 1.1 runs without it, so patience does not reach this
-analysis. In 1.1's passing third run, at a load of about 15, both proved in 6.9 and 7.3 s of CPU time.
-In the failing runs and in the spare configuration's ordinary run, the logs of the mutants left as
-survivors are empty, which is what a process stopped at its CPU limit leaves. The likely cause is that
-CPU time per proof grows on a loaded machine whose cores share their caches, which was not measured, so
-the verdict still depends on the load. The ordinary run passes the bar
-because it also counts the partition's pin testbench. The cause is the command's fixed limit, which no
-setting of the configuration reaches, and the partition's release verdict is open on it. No release run
-at a lower load was made in this session.
+Each analysis takes 6 to 8.3 s of CPU when it finishes and runs past 10 s in the other runs, at loads from
+10 to 20. The verdict therefore does not follow the load alone: both analyses sit close to a fixed CPU
+limit, and the time that one takes varies from run to run by more than the margin. Why it varies (shared
+caches, the host's other work) was not measured. No setting of the configuration reaches the limit, the
+locked testbench may not change and the design may not change to remove a mutant, so the partition's
+release verdict stays open as a limit of the command. ``signoff/pending`` carries the item under the
+project's own key ``release/ppi_bank_spare:mutants`` with a ``tool:`` reason; a row under the
+configuration's own name would fail the ordinary run, in which nothing fails under it. What stands in
+is the command's own analysis: each of the two mutants was set aside by it in at least two of the five
+runs (mutant 1 in three, mutant 15 in two), and the ordinary run passes the bar.

@@ -20,10 +20,11 @@ in a clean clone (31 checks, `record` equal). `signoff/ppi_top_spare.toml` gives
 checks, `frozen` and `levels` included) and `SIGNOFF PASS` in its `--release` run (32 checks), after the
 stage `ppi_top-spare_fix` rerouted one tie net in which the kit's deck had found a Metal2 corner spacing
 on the first spare layout. All nine own scripts pass on the release 1.2 layouts: standby with decay on at
-interval 16 stays at 14.9% of full load (5.863 of 39.371 mW). Open: the partition's `--release` run failed
-its mutant bar at a machine load near 20 (24 of 30), as at release 1.1, because `patience` does not reach
-the analysis that sets aside the RAM idle-pin mutants; and one `make signoff` from a clean clone was not
-completed in one run (see below).
+interval 16 stays at 14.9% of full load (5.863 of 39.371 mW). `make handoff` passes with the views of
+both levels. Open: the partition's `--release` runs fail the mutant bar (24 and 25 of 30, against 26),
+because the command's analysis that sets aside its two RAM idle-pin mutants runs under a fixed CPU limit
+that `patience` does not raise (a `tool:` row in `signoff/pending`); and one `make signoff` from a clean
+clone was not completed in one run (see below).
 
 Each level's spare ECO takes out only the filler cells under its new cells, ties every spare input low
 through tie cells of its own cluster (at most 8 inputs a tie) and leaves the outputs open. Spare
@@ -62,7 +63,7 @@ stay in `runs/release-1.1.rst`.
 |---|---|---|---|---|
 | partition sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; no released cell moved or removed | `spare-cells` | met |
 | top sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, and 32 in its `--release` run | `spare-cells` | met |
-| partition `--release` under load | `SIGNOFF PASS` | `SIGNOFF FAIL`, mutants 80% (24 of 30) at a mean load of 19.6 | `release-1.2` | open (tool limit, see weaknesses) |
+| partition `--release` under load | `SIGNOFF PASS` | `SIGNOFF FAIL`, mutants 80% (24 of 30) at a mean load of 19.6, 83.3% (25 of 30) at 10.3 | `release-1.2` | open (`tool:` row, see weaknesses) |
 | spare clusters and reach | plan: 52 partition, 33 top; 100 and 150 um | 52 and 33; 99.57 and 149.42 um | `spare-cells` (own floorplan) | met |
 | ECO size, partition | at most 1,152 cells added, 850 nets rerouted | 1,144 added, 0 removed, 664 rerouted | `spare-cells` | met |
 | ECO size, top | at most 957 cells added, 800 nets rerouted | 957 added, 0 removed, 721 rerouted | `spare-cells` | met |
@@ -87,10 +88,14 @@ against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 la
 
 Weaknesses found and not yet fixed:
 
-- The partition's `--release` verdict still depends on the machine's load. The analysis that sets aside
-  mutants 1 and 15 (each changes only a RAM's idle pins) runs under a fixed CPU limit of 10 s that
-  `patience = 4` does not raise; at a mean load of 19.6 both stayed survivors (80% against 85%). This is
-  the sign-off command's limit (tool), and no release run at a lower load was made for 1.2.
+- The partition's `--release` verdict is open on a limit of the sign-off command. The bar counts the
+  locked testbench alone and needs mutants 1 and 15 (each changes only a RAM's idle pins) set aside. The
+  analysis that does so runs under a fixed CPU limit of 10 s that `patience = 4` does not raise, and takes
+  6 to 8.3 s when it finishes; in the five release runs of 1.1 and 1.2 each analysis either finished or
+  was stopped, at loads from 10 to 20, so the verdict varies from run to run. At 1.2 the runs gave 24 of
+  30 (mean load 19.6) and 25 of 30 (10.3). `signoff/pending` lists it under the project's own key
+  `release/ppi_bank_spare:mutants`, since a row under the configuration's name fails the ordinary run,
+  which passes the bar with the pin testbench (26 of 30). The figures are in `runs/release-1.2.rst`.
 - One `make signoff` from a clean clone was not completed in one run. In a clone beside the locked copy,
   whose 1.0 and 1.1 stages came by key from the clean 1.1 build, the partition's stages and sign-off
   passed (31 checks, `lock` and `record` included). The run was then stopped, because the top's sign-off
@@ -98,9 +103,11 @@ Weaknesses found and not yet fixed:
   layout equal to this checkout's, but the clone's top sign-off and own scripts were not run. The main
   checkout's 1.1 partition sign-off folder was overwritten by an interrupted run; the clean 1.1 build
   keeps it.
-- The top's worst setup path in the walker lost 34 ps (+0.490 ns), and core_clk insertion grew 16 ps,
-  because nets beside spare clusters in the spine were rerouted with more load; the partition's abstract
-  and port timing are unchanged.
+- The top's worst setup path in the walker lost 34 ps (+0.490 ns), because nets of `u_update_switch`
+  beside spare clusters in the spine were rerouted with more load, and core_clk insertion grew 16 ps
+  (4.683 ns), because the router rerouted clock nets of the readout gate's branch beside clusters (a flat
+  trace at both releases, `runs/spare-cells/record.rst`); the partition's abstract and port timing are
+  unchanged.
 - The spare cover's reach has almost no margin (99.57 of 100 um, 149.42 of 150 um), and a greedy cover on
   a slightly different set of rows gave other counts (48 and 36), so the counts are fixed by the query on
   these layouts.
@@ -123,10 +130,6 @@ Weaknesses found and not yet fixed:
   catches it).
 - One net into spoke RAM 1, most likely `A_DIN[22]`, has an antenna ratio of 212.9 under the strict deck
   against 200, within the 220 that may stand; no diode was added to the released layouts.
-- The partition's `--release` verdict depends on the machine's load: two runs at a load near 20 on 15
-  cores failed the mutant bar (83.3%, 25 of 30, against 85%), because the rule that sets aside a mutant
-  changing only a RAM's idle pins did not finish for one of release 1.0's two such mutants; the third run,
-  at about 15, set both aside and gave `SIGNOFF PASS`. The RTL, bench and draw are release 1.0's.
 - `decay_pending` in the gate enable changes no port: sweep control forms its start in the timer. A mutant
   without it, one that holds the enable high (the ECO draw's control survivor 109, in both attempts),
   and each of the three timer gate enables held high are caught only by the probed decay build
