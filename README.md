@@ -108,6 +108,11 @@ Weaknesses found and not yet fixed:
   (4.683 ns), because the router rerouted clock nets of the readout gate's branch beside clusters (a flat
   trace at both releases, `runs/spare-cells/record.rst`); the partition's abstract and port timing are
   unchanged.
+- The top's `final` stage hashes the partition's GDS into its key, and that GDS carries its write time in
+  its library and structure headers. A partition rebuilt from the same inputs in the clean clone of
+  release 1.2 differs from this checkout's only in those 204 header records, yet gave the top's `final`
+  stage a new key, so every top stage from `final` on reruns after any partition rebuild. The key was not
+  changed, since that would rerun every released top stage here.
 - The spare cover's reach has almost no margin (99.57 of 100 um, 149.42 of 150 um), and a greedy cover on
   a slightly different set of rows gave other counts (48 and 36), so the counts are fixed by the query on
   these layouts.
