@@ -46,6 +46,7 @@ clean clone, partition and top stages and partition run     ``43f7aec``  layouts
 ``make own-checks`` on the release 1.2 layouts              ``dde862f``  9 of 9 pass
 clean clone, ``make ppi_top-spare_fix``                     ``dde862f``  layout equal to this checkout's
 ``signoff run signoff/ppi_bank_spare.toml --release -j 6``  ``bf3e6dc``  SIGNOFF FAIL, mutants 25 of 30 (see below)
+``signoff run signoff/ppi_bank_spare.toml --release -j 4``  ``26cfa40``  SIGNOFF PASS, 31 checks (see below)
 ``make handoff`` from an empty hand-off folder              ``54b2128``  PASS, 38 views, 160 s
 ==========================================================  ===========  ==========================================
 
@@ -107,7 +108,7 @@ is idle. That analysis runs ABC's ``pdr`` under ``prlimit --cpu=10`` (the comman
 run's ``mutants/proofs`` folder), and the spare configuration's ``patience = 4`` does not raise it. The
 ordinary run passes the bar with 26 of 30, since the partition's pin testbench also catches 19 and 28.
 
-Five release runs of the partition, with the same RTL, testbench and draw, give these CPU times for the
+Six release runs of the partition, with the same RTL, testbench and draw, give these CPU times for the
 two analyses (ABC's own figure; "stopped" is an empty log, which is what a process stopped at its CPU
 limit leaves):
 
@@ -119,6 +120,7 @@ run                                              mean load    mutant 1    mutant
 ``ppi_bank.toml --release``, 1.1, third          about 15     6.90 s      7.34 s        PASS
 ``ppi_bank_spare.toml --release``, 1.2, first    19.6         stopped     stopped       24 of 30
 ``ppi_bank_spare.toml --release``, 1.2, second   10.3         7.64 s      stopped       25 of 30
+``ppi_bank_spare.toml --release``, 1.2, third    8.3          hung        8.20 s        PASS, 27 of 30
 ===============================================  ===========  ==========  ============  ===========
 
 The second 1.2 run was made at ``bf3e6dc`` with ``-j 6`` beside the clean clone's flow; its one-minute
@@ -133,13 +135,36 @@ machine was not oversubscribed:
            note: survivor 15 (all): rtl/ppi_bank_port.sv:42: gen_port[0].u_port.enable_next stuck at 1
    SIGNOFF FAIL ppi_bank_spare (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
+The third 1.2 run, at ``26cfa40`` with ``-j 4`` so that fewer of its own simulations share the machine
+with the analysis, gave ``SIGNOFF PASS`` with 31 checks (load 8.3 over the run, 9.0 over its mutant
+phase). It set aside mutant 15 (8.20 s), but the bar was met in another way: mutants 1 and 9 were
+counted as caught because their ``test=standby`` runs were stopped as hung, after 96 s and 179 s, and
+only 8, 19 and 28 survived:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4266 s
+           note: all: set aside by rule, without proof, and redrawn: 15. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 8 (all): rtl/ppi_bank_combine.sv:199: ...
+           note: survivor 19 (all): rtl/ppi_bank_combine.sv:327: ...
+           note: survivor 28 (all): rtl/ppi_bank_combine.sv:329: ...
+   SIGNOFF PASS ppi_bank_spare: 31 passed; not applicable: rebuilt, levels, faults
+
+Neither is a hang. The command's own replay lines (``mutants/runs/1.log.cmd`` and ``9.log.cmd``), run
+once each by hand at a load of about 8, finished with ``BENCH PASS`` in 56.5 s and 52.3 s of CPU, against
+11.9 s for the test without a mutant; both mutants slow the simulation about 4.5 times without changing
+its result, and in the earlier runs both reached the end of the test (mutant 9 survived in all five, and
+mutant 1 survived or was set aside). The third run's pass therefore rests on two time-outs, which are as
+load-dependent as the set-aside analysis, and not on both idle-pin mutants being set aside, which is what
+the release needs.
+
 Each analysis takes 6 to 8.3 s of CPU when it finishes and runs past 10 s in the other runs, at loads from
-10 to 20. The verdict therefore does not follow the load alone: both analyses sit close to a fixed CPU
+8 to 20. The verdict therefore does not follow the load alone: both analyses sit close to a fixed CPU
 limit, and the time that one takes varies from run to run by more than the margin. Why it varies (shared
 caches, the host's other work) was not measured. No setting of the configuration reaches the limit, the
 locked testbench may not change and the design may not change to remove a mutant, so the partition's
-release verdict stays open as a limit of the command. ``signoff/pending`` carries the item under the
+release verdict stays open as a limit of the command, although its third run passed. ``signoff/pending`` carries the item under the
 project's own key ``release/ppi_bank_spare:mutants`` with a ``tool:`` reason; a row under the
 configuration's own name would fail the ordinary run, in which nothing fails under it. What stands in
-is the command's own analysis: each of the two mutants was set aside by it in at least two of the five
-runs (mutant 1 in three, mutant 15 in two), and the ordinary run passes the bar.
+is the command's own analysis: each of the two mutants was set aside by it in at least two of the six
+runs (mutant 1 in three, mutant 15 in three), and the ordinary run passes the bar.

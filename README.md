@@ -21,9 +21,10 @@ checks, `frozen` and `levels` included) and `SIGNOFF PASS` in its `--release` ru
 stage `ppi_top-spare_fix` rerouted one tie net in which the kit's deck had found a Metal2 corner spacing
 on the first spare layout. All nine own scripts pass on the release 1.2 layouts: standby with decay on at
 interval 16 stays at 14.9% of full load (5.863 of 39.371 mW). `make handoff` passes with the views of
-both levels. Open: the partition's `--release` runs fail the mutant bar (24 and 25 of 30, against 26),
-because the command's analysis that sets aside its two RAM idle-pin mutants runs under a fixed CPU limit
-that `patience` does not raise (a `tool:` row in `signoff/pending`); and one `make signoff` from a clean
+both levels. Open: the partition's `--release` verdict varies by run (24 and 25 of 30 against 26 in two runs,
+`SIGNOFF PASS` in a third that rests on two time-outs), because the command's analysis that sets aside its
+two RAM idle-pin mutants runs under a fixed CPU limit that `patience` does not raise (a `tool:` row in
+`signoff/pending`); and one `make signoff` from a clean
 clone was not completed in one run (see below).
 
 Each level's spare ECO takes out only the filler cells under its new cells, ties every spare input low
@@ -63,7 +64,7 @@ stay in `runs/release-1.1.rst`.
 |---|---|---|---|---|
 | partition sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; no released cell moved or removed | `spare-cells` | met |
 | top sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, and 32 in its `--release` run | `spare-cells` | met |
-| partition `--release` under load | `SIGNOFF PASS` | `SIGNOFF FAIL`, mutants 80% (24 of 30) at a mean load of 19.6, 83.3% (25 of 30) at 10.3 | `release-1.2` | open (`tool:` row, see weaknesses) |
+| partition `--release` under load | `SIGNOFF PASS` with both idle-pin mutants set aside | `SIGNOFF FAIL` at mean loads of 19.6 (24 of 30) and 10.3 (25 of 30); `SIGNOFF PASS` at 8.3 (27 of 30), by two time-outs and one set-aside | `release-1.2` | open (`tool:` row, see weaknesses) |
 | spare clusters and reach | plan: 52 partition, 33 top; 100 and 150 um | 52 and 33; 99.57 and 149.42 um | `spare-cells` (own floorplan) | met |
 | ECO size, partition | at most 1,152 cells added, 850 nets rerouted | 1,144 added, 0 removed, 664 rerouted | `spare-cells` | met |
 | ECO size, top | at most 957 cells added, 800 nets rerouted | 957 added, 0 removed, 721 rerouted | `spare-cells` | met |
@@ -91,11 +92,14 @@ Weaknesses found and not yet fixed:
 - The partition's `--release` verdict is open on a limit of the sign-off command. The bar counts the
   locked testbench alone and needs mutants 1 and 15 (each changes only a RAM's idle pins) set aside. The
   analysis that does so runs under a fixed CPU limit of 10 s that `patience = 4` does not raise, and takes
-  6 to 8.3 s when it finishes; in the five release runs of 1.1 and 1.2 each analysis either finished or
-  was stopped, at loads from 10 to 20, so the verdict varies from run to run. At 1.2 the runs gave 24 of
-  30 (mean load 19.6) and 25 of 30 (10.3). `signoff/pending` lists it under the project's own key
-  `release/ppi_bank_spare:mutants`, since a row under the configuration's name fails the ordinary run,
-  which passes the bar with the pin testbench (26 of 30). The figures are in `runs/release-1.2.rst`.
+  6 to 8.3 s when it finishes; in the six release runs of 1.1 and 1.2 each analysis either finished or
+  was stopped, at loads from 8 to 20, so the verdict varies from run to run. At 1.2 the runs gave 24 of
+  30 (mean load 19.6), 25 of 30 (10.3) and `SIGNOFF PASS` (8.3). That pass set aside mutant 15 only; it
+  met the bar because mutants 1 and 9 were stopped as hung in `test=standby`, although the command's own
+  replay lines finish that test with `BENCH PASS` in 56 and 52 s, so it rests on time-outs. `signoff/pending`
+  lists the item under the project's own key `release/ppi_bank_spare:mutants`, since a row under the
+  configuration's name fails the ordinary run, which passes the bar with the pin testbench (26 of 30).
+  The figures are in `runs/release-1.2.rst`.
 - One `make signoff` from a clean clone was not completed in one run. In a clone beside the locked copy,
   whose 1.0 and 1.1 stages came by key from the clean 1.1 build, the partition's stages and sign-off
   passed (31 checks, `lock` and `record` included). The run was then stopped, because the top's sign-off
