@@ -417,4 +417,12 @@ signed off. A dash means the run did not reach that stage.
      - as ``spare-cells``
      - 0
      - as ``spare-cells``
-     - top ``--release`` ``SIGNOFF PASS``; partition ``--release`` FAIL, mutants 24 of 30 under load; clean clone partition PASS, layouts equal
+     - top ``--release`` ``SIGNOFF PASS``; partition ``--release`` FAIL twice (24 and 25 of 30), then PASS on two time-outs, open with a ``tool:`` row; ``make handoff`` PASS, 38 views; see ``clean-signoff-1.2``
+   * - ``clean-signoff-1.2``
+     - ``make signoff`` in a clean clone of ``bf3e6dc``, every level from RTL, with ``lock``
+     - +0.173 partition, +0.490 top
+     - 0
+     - +0.053; +0.047 (sign-off, worst of each)
+     - 0
+     - 0 markers, LVS clean
+     - layouts equal to ``spare-cells``; ``SIGNOFF PASS`` at both levels (31 and 32 checks, ``record`` equal), own scripts 9 of 9; 5 h 21 min

@@ -47,6 +47,7 @@ clean clone, partition and top stages and partition run     ``43f7aec``  layouts
 clean clone, ``make ppi_top-spare_fix``                     ``dde862f``  layout equal to this checkout's
 ``signoff run signoff/ppi_bank_spare.toml --release -j 6``  ``bf3e6dc``  SIGNOFF FAIL, mutants 25 of 30 (see below)
 ``signoff run signoff/ppi_bank_spare.toml --release -j 4``  ``26cfa40``  SIGNOFF PASS, 31 checks (see below)
+clean clone, ``make signoff`` (``clean-signoff-1.2``)       ``bf3e6dc``  both SIGNOFF PASS, own 9 of 9, 5 h 21 min
 ``make handoff`` from an empty hand-off folder              ``54b2128``  PASS, 38 views, 160 s
 ==========================================================  ===========  ==========================================
 
@@ -87,16 +88,38 @@ the fast view does not take the slow corner's delays: the first clock-to-output 
 Clean clone
 -----------
 
-A clone of the repository beside the locked copy, so that ``lock`` runs, took the build folder of the
-clean 1.1 run (``clean-signoff-1.1``) for its 1.0 and 1.1 stages, whose keys match. ``make signoff`` there
-built the partition's spare stages and views and ran the partition's sign-off, ``SIGNOFF PASS`` with 31
-checks (``lock`` and ``record`` included, 28 figures equal), and built the top's spare stage. Its first
-attempt was stopped at 08:43 by a stray kill of its recipe shell and was started again. The second was
-stopped once the top's M2.b marker was known, since the top's sign-off of that commit would fail it.
-After the fix, ``make ppi_top-spare_fix`` in the clone gave the same layout: the partition's and the top's
-DEF files, the partition's LEF and three Liberty views, and the top's fixed DEF all equal this
-checkout's. The clone's top sign-off and own scripts were not run, and no single ``make signoff`` ran
-every release 1.2 step from a clean clone in this session.
+``clean-signoff-1.2``: a clone of ``bf3e6dc`` beside the locked copy, so that ``lock`` runs, with an empty
+build folder and an empty home folder, ran ``make signoff`` once from 15:24 to 20:45, 5 h 21 min, exit 0.
+It built release 1.0's partition and views (52 min), then the top's flow through the 1.1 decay ECO
+beside the partition's spare ECO, views and sign-off, then the top's spare ECO and fix, the top's
+sign-off and the nine own scripts:
+
+.. code-block:: text
+
+   SIGNOFF PASS ppi_bank_spare: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ppi_top_spare: 32 passed; not applicable: rebuilt, faults
+   PASS own-flat-timing: setup WNS 0.173 ns, hold WNS 0.047 ns over 4 sessions
+   PASS own-clock: insertion core_clk 4.683 ns, pix_clk 0.971 ns, ring_clk 0.989 ns, vid_clk 1.738 ns; 0 insertion and 0 skew checks failed
+   PASS own-hold-buffers: ppi_bank 0.54%, ppi_top 2.44%, chip 1.11%
+   PASS own-idle-power: standby 5.863 mW at interval 16 over full load 39.371 mW is 14.9% (limit 15%), interval 1 gives 44.9% and interval 0 12.6%, a sweep takes 8262.930 nJ
+   PASS own-scan-shift: ppi_bank 2 chains, ppi_top 12 chains shift cleanly
+   PASS own-tm2-spacing: no violation in 1 layouts
+   PASS own-antenna: 10 items, 10 within a tenth over the ratio, none further
+   PASS own-floorplan: ppi_bank 61 checks, 0 failed, ppi_top 88 checks, 0 failed
+   PASS own-reset-x: no control output unknown after reset
+   PASS own-checks: all 9 scripts pass
+
+Both runs include ``lock``, ``frozen`` and ``record`` (28 and 29 figures equal); the top's includes
+``levels``. Every figure of the clone's top report equals this checkout's; of the partition's, only the
+mutant scores differ (90.0% against 86.7%), since the set-aside analysis finished in one run and not the
+other. The layouts equal this checkout's byte for byte: the DEF files of the partition's spare layout and
+of the top's decay, spare and fixed spare layouts, and the partition's LEF and three Liberty views. The
+partition's release 1.0 GDS differs only in the write time of its 204 library and structure headers.
+
+The run took 21 minutes more than the five hours aimed at. Its long branch is the top's flow through
+release 1.0 and 1.1 (2 h 34 min, 8 threads), which can start only after the partition's views; the
+partition's spare branch (6 threads) ended 1 h 12 min before it. The top's sign-off then took 55 min and
+the own scripts 60 min, the idle-power script the longest of them.
 
 The partition's release verdict
 -------------------------------

@@ -15,12 +15,13 @@ partition, `ppi_bank`, with 18 SRAM macros.
 spares are placed as an ECO on the signed-off layouts of release 1.1, keeping every placed cell, the
 pins, the outline and the closure: 52 clusters in each placement of `ppi_bank` and 33 in `ppi_top`, 241
 on the chip, so that every register lies within 100 um (partition) or 150 um (top) of a cluster's centre.
-`signoff/ppi_bank_spare.toml` gives `SIGNOFF PASS` (30 checks, `frozen` included) in this checkout and
-in a clean clone (31 checks, `record` equal). `signoff/ppi_top_spare.toml` gives `SIGNOFF PASS` (31
-checks, `frozen` and `levels` included) and `SIGNOFF PASS` in its `--release` run (32 checks), after the
-stage `ppi_top-spare_fix` rerouted one tie net in which the kit's deck had found a Metal2 corner spacing
-on the first spare layout. All nine own scripts pass on the release 1.2 layouts: standby with decay on at
-interval 16 stays at 14.9% of full load (5.863 of 39.371 mW). `make handoff` passes with the views of
+One `make signoff` in a clean clone of `bf3e6dc` beside the locked copy, from an empty build folder,
+built releases 1.0, 1.1 and 1.2 in 5 h 21 min and gave `SIGNOFF PASS` for `signoff/ppi_bank_spare.toml`
+(31 checks, `lock`, `frozen` and `record` included) and `signoff/ppi_top_spare.toml` (32 checks, `levels`
+too), with all nine own scripts passing and layouts equal to this checkout's (run `clean-signoff-1.2`).
+The top's `--release` run gives `SIGNOFF PASS` (32 checks). The stage `ppi_top-spare_fix` reroutes one tie
+net in which the kit's deck had found a Metal2 corner spacing on the first spare layout. Standby with
+decay on at interval 16 stays at 14.9% of full load (5.863 of 39.371 mW). `make handoff` passes with the views of
 both levels. Open: the partition's `--release` verdict varies by run (24 and 25 of 30 against 26 in two runs,
 `SIGNOFF PASS` in a third that rests on two time-outs), because the command's analysis that sets aside its
 two RAM idle-pin mutants runs under a fixed CPU limit that `patience` does not raise (a `tool:` row in
@@ -57,8 +58,9 @@ clocked for the 8,170 cycles of a sweep in tag order, and the margin to the limi
 
 Figures come from the runs named in the table, made in this checkout at commits `83059f8` (partition)
 and `dde862f` (top, own scripts) on layouts that the stages of `mk/spare.mk` and `mk/spare_fix.mk`
-built from the release 1.1 layouts (`runs/release-1.2.rst`, `runs/spare-cells`). Release 1.1's figures
-stay in `runs/release-1.1.rst`.
+built from the release 1.1 layouts (`runs/release-1.2.rst`, `runs/spare-cells`), and from the clean clone
+of `bf3e6dc` (`clean-signoff-1.2`), the hand-off at `54b2128` and the partition's third release run at
+`26cfa40`. Release 1.1's figures stay in `runs/release-1.1.rst`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -79,7 +81,7 @@ stay in `runs/release-1.1.rst`.
 | standby power, decay on at interval 16 | at most 15% of full load | 14.9% (5.863 of 39.371 mW) | own scripts | met |
 | scan shift, reset, TopMetal2, strict antenna | every own script | pass; antenna one net at 212.9, within 220, as at 1.1 | own scripts | met |
 | `make handoff` | PASS from passing sign-off runs only | PASS, 38 views, the cluster tables among them, at `54b2128` | `release-1.2` | met |
-| `make signoff` from a clean clone | `SIGNOFF PASS` at both levels, every own script | partition `SIGNOFF PASS` (31 checks, `record` equal) and both levels' spare layouts equal to these; top sign-off and own scripts not run in the clone | `clean-signoff-1.2` | open |
+| `make signoff` from a clean clone, about five hours | `SIGNOFF PASS` at both levels, every own script | both `SIGNOFF PASS` (31 and 32 checks), 9 of 9 own scripts, layouts equal to these, in 5 h 21 min at `bf3e6dc` | `clean-signoff-1.2` | met, 21 min over the time aimed at |
 
 The kit's extra DRC rules are left out at both levels (`decks.extra_rules = false`), as a release run does
 above 10,000 cells, and DRC density is not checked. The sign-off does not see antennas on nets whose
@@ -100,13 +102,10 @@ Weaknesses found and not yet fixed:
   lists the item under the project's own key `release/ppi_bank_spare:mutants`, since a row under the
   configuration's name fails the ordinary run, which passes the bar with the pin testbench (26 of 30).
   The figures are in `runs/release-1.2.rst`.
-- One `make signoff` from a clean clone was not completed in one run. In a clone beside the locked copy,
-  whose 1.0 and 1.1 stages came by key from the clean 1.1 build, the partition's stages and sign-off
-  passed (31 checks, `lock` and `record` included). The run was then stopped, because the top's sign-off
-  of that commit would fail the M2.b marker; after the fix the clone's `make ppi_top-spare_fix` gave a
-  layout equal to this checkout's, but the clone's top sign-off and own scripts were not run. The main
-  checkout's 1.1 partition sign-off folder was overwritten by an interrupted run; the clean 1.1 build
-  keeps it.
+- The clean clone's `make signoff` took 5 h 21 min, 21 min over the five hours aimed at. Its long branch
+  is the top's flow through releases 1.0 and 1.1 (2 h 34 min), which waits for the partition's views; the
+  top's sign-off (55 min) and the own scripts (60 min) follow it. The main checkout's 1.1 partition
+  sign-off folder was overwritten by an interrupted run; the clean 1.1 build keeps it.
 - The top's worst setup path in the walker lost 34 ps (+0.490 ns), because nets of `u_update_switch`
   beside spare clusters in the spine were rerouted with more load, and core_clk insertion grew 16 ps
   (4.683 ns), because the router rerouted clock nets of the readout gate's branch beside clusters (a flat
