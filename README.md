@@ -21,12 +21,11 @@ built releases 1.0, 1.1 and 1.2 in 5 h 21 min and gave `SIGNOFF PASS` for `signo
 too), with all nine own scripts passing and layouts equal to this checkout's (run `clean-signoff-1.2`).
 The top's `--release` run gives `SIGNOFF PASS` (32 checks). The stage `ppi_top-spare_fix` reroutes one tie
 net in which the kit's deck had found a Metal2 corner spacing on the first spare layout. Standby with
-decay on at interval 16 stays at 14.9% of full load (5.863 of 39.371 mW). `make handoff` passes with the views of
-both levels. Open: the partition's `--release` verdict varies by run (24 and 25 of 30 against 26 in two runs,
-`SIGNOFF PASS` in a third that rests on two time-outs), because the command's analysis that sets aside its
-two RAM idle-pin mutants runs under a fixed CPU limit that `patience` does not raise (a `tool:` row in
-`signoff/pending`); and one `make signoff` from a clean
-clone was not completed in one run (see below).
+decay on at interval 16 stays at 14.9% of full load (5.863 of 39.371 mW). `make handoff` passes with the
+views of both levels. Open: the partition's `--release` verdict varies by run (24 and 25 of 30 against 26
+in two runs, `SIGNOFF PASS` in a third that rests on two time-outs), because the command's analysis that
+sets aside its two RAM idle-pin mutants runs under a fixed CPU limit that `patience` does not raise (a
+`tool:` row in `signoff/pending`); and the clean clone's run took 21 minutes over the five hours aimed at.
 
 Each level's spare ECO takes out only the filler cells under its new cells, ties every spare input low
 through tie cells of its own cluster (at most 8 inputs a tie) and leaves the outputs open. Spare
