@@ -110,6 +110,7 @@ vid reset, for each spoke the core holds whose last word the walker has     +1 e
 not read
 spoke partly received when ``vid_rst_n`` asserts                            not counted
 spoke begun while the receiver sees the core in reset                       not counted
+framing drops still held by the receiver when ``vid_rst_n`` asserts         not counted
 ==========================================================================  ============
 
 The receiver passes at most one drop every 8 vid_clk cycles to the core and
@@ -125,15 +126,15 @@ rows in raster order, row 0 at the top of the screen. ``pix_tlast`` is high on
 the last beat of each row and ``pix_tuser`` on the first beat of each frame.
 Frames follow each other. Once ``pix_tvalid`` is high, the beat is held until
 ``pix_tready`` takes it. Cycles with ``pix_tvalid`` low may fall between any
-two beats. With ``pix_tready`` held high and pix_clk no faster than core_clk,
+two beats. With ``pix_tready`` held high and pix_clk at most 98% of core_clk,
 none falls inside a frame. Between frames the stream pauses while the last
 reads of the frame return and the first words of the next frame cross the
 pixel FIFO, since a frame starts only when the previous frame's reads have all
 returned (below). This pause is not bounded here: at the display rate the
 readout's I/O unit bench saw none, and a probe of the whole design with pix_clk
 at the core rate and update traffic saw 11 to 14 cycles; no bench run checks a
-figure. A pix_clk faster than core_clk is allowed, and the stream then also
-pauses inside a frame.
+figure. A faster pix_clk is allowed, and the stream then also pauses inside a
+frame.
 
 The display controller of the 1024 x 768 panel takes the window once a frame.
 Its pix_clk runs at 65 MHz with 1,344 x 806 clocks a frame (60 Hz), and
@@ -293,8 +294,9 @@ seeds (c, s) for a spoke when one of these holds:
 
 * its number mod 64 is 0, which includes the first spoke after a core or vid
   reset,
-* the core has held no spoke for 65,536 consecutive core cycles before it
-  arrives (standby),
+* the core has held no spoke for 65,536 consecutive core cycles since the
+  walker took the previous spoke (standby), so a spoke dropped at its setup
+  does not end standby,
 * \|d\| > 32.
 
 The core holds a spoke from about 10 core cycles after its last beat until
@@ -611,10 +613,11 @@ Clears
 ------
 
 A full clear sets every pixel to 0, as SWP_CLEAR_WORDS with macro mask 4'hF
-for addresses 0 to 1023 in every partition. It runs after core reset before
-the first spoke and the first frame, before a spoke that requires it (see
-Settings commit), and at a recenter that shifts an axis by 256. A full clear
-before a spoke does not hold the readout.
+for addresses 0 to 1023 in every partition. At the top a full clear takes
+about 1,600 core cycles, set by the ``swp_`` credits. It runs after core reset
+before the first spoke and the first frame, before a spoke that requires it
+(see Settings commit), and at a recenter that shifts an axis by 256. A full
+clear before a spoke does not hold the readout.
 
 A band clear sets to 0 the memory pixels that a recenter brings into the
 window, and nothing else. With the applied origin (ox, oy) and the new one
@@ -780,7 +783,8 @@ vid_rst_n
 
 ``vid_tready`` is low and beats are ignored. The spoke being received is lost.
 The core drops every spoke it holds whose last word the walker has not read,
-counting each. A walk in progress runs to its end on its own samples, so all
+counting each. A full clear that such a spoke's set requires runs whole or not
+at all. A walk in progress runs to its end on its own samples, so all
 its updates reach the image, but it is counted as dropped and not as
 converted. The walk is in progress if the walker took its spoke by the third
 core_clk edge after ``vid_rst_n`` falls.
