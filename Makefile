@@ -13,6 +13,7 @@ include mk/eco_top.mk
 include mk/eco_decay.mk
 include mk/spare.mk
 include mk/spare_fix.mk
+include mk/fix.mk
 include mk/own.mk
 include mk/spare_check.mk
 
@@ -35,56 +36,54 @@ lock:
 	signoff lock
 
 # The top's bench covers the partitions where they stand, so mutants and coverage are drawn there over all
-# RTL, partition included.
-# The release 1.1 configuration's bench runs on the patched RTL beside the 1.0 top's mutants.
-function: eco-rtl
+# RTL, partition included. The top runs on the RTL of release 1.3, the patched copy in build/fix/rtl.
+function: fix-rtl
 	signoff run signoff/ppi_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/ppi_bank
-	@mkdir -p build/signoff-ci
-	@{ signoff run signoff/ppi_top_eco.toml -j 4 --only lock,design,bench --out build/signoff-ci/ppi_top_eco \
-	  > build/signoff-ci/ppi_top_eco.log 2>&1; echo $$? > build/signoff-ci/ppi_top_eco.status; } & \
-	status=0; \
-	signoff run signoff/ppi_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-ci/ppi_top \
-	  || status=1; \
-	wait; cat build/signoff-ci/ppi_top_eco.log; \
-	[ "$$(cat build/signoff-ci/ppi_top_eco.status)" = 0 ] || status=1; \
-	exit $$status
+	signoff run signoff/ppi_top_fix.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-ci/ppi_top_fix
 
-# unit benches of the partition, the conversion path and the I/O units, the write-back assertion against
-# a partition that delays its write-backs, the decay testbench on the patched RTL, the formal comparison of
-# the gated decay timer with a free-running copy, and the strict antenna script on known reports
-unit: eco-rtl
+# unit benches of the partition, the conversion path and the I/O units on the release 1.3 RTL, the check that
+# no reset clears the held data of a qualified crossing, the write-back assertion against a partition that
+# delays its write-backs, the decay testbench, the formal comparison of the gated decay timer with a
+# free-running copy, and the strict antenna script on known reports
+unit: eco-rtl fix-rtl
 	tests/bank/run.sh
 	tests/bank/write_back_mutant.sh
 	tests/bank/decay_run.sh
 	tests/conversion/run.sh
 	tests/io/run.sh
+	tests/io/crossing_reset.py
 	tests/decay/run.sh
 	tests/decay/formal/run.sh
 	tests/decay/formal/run.sh mutant
 	tests/antenna/run.sh
 
 # four-state reset simulation in Icarus
-reset-x:
-	tests/reset_x/run.sh
+reset-x: fix-rtl
+	RESET_X_RTL=build/fix/rtl tests/reset_x/run.sh
 
 # The sign-off checks run in one lane and the unit benches with the partition's placement in the other,
 # with 7 sign-off threads and 4 flow threads, so that the two lanes fit the machine's 15 cores.
-ci: eco-rtl
+ci: eco-rtl fix-rtl
 	NUM_CORES=4 SIGNOFF_CORES=7 scripts/run_lanes.sh "cases function" "unit reset-x ci-flow"
 
 # every level to GDS, the sign-off command at each level, then the project's own scripts
-# Release 1.2 is signed off: the spare ECO of each level on its released layout. The partition is built to
-# its release 1.0 views first. The top's flow through the release 1.1 decay ECO then runs beside the
-# partition's spare ECO, its views and its sign-off, which the top's check of levels reads. The top's spare
-# ECO follows, then its sign-off and the own scripts on the release 1.2 layouts. Every branch runs to its
-# end even when another fails, and the target fails if any of them does. signoff-1.1 and signoff-1.0 repeat
-# the earlier releases' sign-offs.
+# Release 1.3 is signed off: the functional ECO of the top on the release 1.2 layout, with the partition as
+# release 1.2 left it. The partition is built to its release 1.0 views first. The top's flow through the
+# release 1.1 decay ECO then runs beside the partition's spare ECO, its views and its sign-off, which the top's
+# check of levels reads. The top's spare ECO and the release 1.3 ECO follow, then the top's sign-off and the
+# own scripts. Every branch runs to its end even when another fails, and the target fails if any of them
+# does. signoff-1.2, signoff-1.1 and signoff-1.0 repeat the earlier releases' sign-offs.
 TOP_FLOW_CORES ?= 8
 BANK_BRANCH_CORES ?= 6
 RELEASE_10_OWN = BANK_SIGNOFF=build/signoff/ppi_bank BANK_FINAL_DB=build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb \
   CHECK_SPARES= TOP_SIGNOFF=build/signoff/ppi_top TOP_FINAL_DB=build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.odb \
   OWN_GDS=build/ppi_top/results/ihp-sg13g2/ppi_top/closure/6_final.gds RESET_X_RTL=rtl POWER_RTL=rtl \
   POWER_DESIGN=designs/ppi_top.json
+RELEASE_12_OWN = TOP_SIGNOFF=build/signoff/ppi_top_spare \
+  TOP_FINAL_DB=build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.odb \
+  OWN_GDS=build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.gds RESET_X_RTL=build/eco/rtl \
+  POWER_RTL=build/eco/rtl POWER_DESIGN=designs/ppi_top_eco.json
 RELEASE_11_OWN = BANK_SIGNOFF=build/signoff/ppi_bank TOP_SIGNOFF=build/signoff/ppi_top_eco \
   BANK_FINAL_DB=build/ppi_bank/results/ihp-sg13g2/ppi_bank/eco/6_final.odb \
   TOP_FINAL_DB=build/ppi_top/results/ihp-sg13g2/ppi_top/decay/6_final.odb \
@@ -98,10 +97,19 @@ signoff: ppi_bank-abstract
 	  && signoff run signoff/ppi_bank_spare.toml -j $(BANK_BRANCH_CORES) || failed=1; \
 	wait; cat build/signoff-logs/top_flow.log; \
 	if [ "$$(cat build/signoff-logs/top_flow.status)" != 0 ]; then echo "signoff: the top's flow failed"; exit 1; fi; \
-	$(MAKE) --no-print-directory ppi_top-spare_fix || exit 1; \
-	signoff run signoff/ppi_top_spare.toml -j $(SIGNOFF_CORES) || failed=1; \
+	$(MAKE) --no-print-directory ppi_top-fix || exit 1; \
+	signoff run signoff/ppi_top_fix.toml -j $(SIGNOFF_CORES) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
+
+.PHONY: signoff-1.2
+signoff-1.2: ppi_bank-spare_views ppi_top-spare_fix
+	@failed=0; \
+	signoff run signoff/ppi_bank_spare.toml -j $(SIGNOFF_CORES) || failed=1; \
+	signoff run signoff/ppi_top_spare.toml -j $(SIGNOFF_CORES) || failed=1; \
+	$(MAKE) --no-print-directory own-checks $(RELEASE_12_OWN) || failed=1; \
+	exit $$failed
+
 
 .PHONY: signoff-1.1
 signoff-1.1: ppi_bank-abstract ppi_top-decay

@@ -1,7 +1,6 @@
 # Decay timer ECO of the top level
 
 ECO_PATCHES ?= eco
-ECO_RTL = build/eco/rtl
 DECAY_WORK_HOME = build/ppi_top_eco
 DECAY_NETLIST = $(DECAY_WORK_HOME)/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v
 DECAY_CONE = $(DECAY_WORK_HOME)/decay_cone.tcl
@@ -13,58 +12,68 @@ DECAY_ENDPOINT = u_convert_gate/u_cell/GATE u_sweep_ctrl/u_prescale_low_gate/u_c
   u_sweep_ctrl/u_prescale_high_gate/u_cell/GATE u_sweep_ctrl/u_timer_gate/u_cell/GATE
 
 # patched copy of the RTL
-# The key hashes every file of rtl/ and eco/ by content. The copy is patched aside and moved in only when
-# every patch applies, so a failed patch leaves no half-patched tree behind a valid key.
-.PHONY: eco-rtl
-eco-rtl:
-	@mkdir -p build/eco/keys
-	@key=$$( { find rtl $(ECO_PATCHES) -type f 2>/dev/null | LC_ALL=C sort | xargs -r sha256sum; } | sha256sum | cut -c1-16 ); \
-	if [ -d $(ECO_RTL) ] && [ -f build/eco/keys/rtl ] && [ "$$(cat build/eco/keys/rtl)" = "$$key" ]; then \
-	  echo "eco-rtl: unchanged ($$key)"; \
+# make LEVEL-rtl copies rtl/ into build/LEVEL/rtl and applies the patches of each folder in its list, in
+# order. The key hashes every file of rtl/ and of those folders by content. The copy is patched aside and
+# moved in only when every patch applies, so a failed patch leaves no half-patched tree behind a valid key.
+ECO_RTL = build/eco/rtl
+FIX_RTL = build/fix/rtl
+patch_dirs_eco = $(ECO_PATCHES)
+patch_dirs_fix = $(ECO_PATCHES) fixes
+
+.PHONY: eco-rtl fix-rtl
+eco-rtl fix-rtl: %-rtl:
+	@mkdir -p build/$*/keys
+	@key=$$( { find rtl $(patch_dirs_$*) -type f 2>/dev/null | LC_ALL=C sort | xargs -r sha256sum; } | sha256sum | cut -c1-16 ); \
+	if [ -d build/$*/rtl ] && [ -f build/$*/keys/rtl ] && [ "$$(cat build/$*/keys/rtl)" = "$$key" ]; then \
+	  echo "$*-rtl: unchanged ($$key)"; \
 	else \
-	  echo "eco-rtl: patching ($$key)"; \
-	  rm -f build/eco/keys/rtl; \
-	  rm -rf build/eco/patching; \
-	  mkdir -p build/eco/patching; \
-	  cp -r rtl build/eco/patching/rtl; \
-	  patches=$$(find $(ECO_PATCHES) -maxdepth 1 -name '*.patch' 2>/dev/null | LC_ALL=C sort); \
-	  [ -n "$$patches" ] || echo "eco-rtl: no patch in $(ECO_PATCHES), the copy equals rtl/"; \
-	  for patch in $$patches; do \
-	    echo "eco-rtl: applying $$patch"; \
-	    patch -d build/eco/patching -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i "$$(readlink -f $$patch)" \
-	      || { echo "eco-rtl: FAIL, $$patch does not apply"; exit 1; }; \
+	  echo "$*-rtl: patching ($$key)"; \
+	  rm -f build/$*/keys/rtl; \
+	  rm -rf build/$*/patching; \
+	  mkdir -p build/$*/patching; \
+	  cp -r rtl build/$*/patching/rtl; \
+	  for folder in $(patch_dirs_$*); do \
+	    patches=$$(find $$folder -maxdepth 1 -name '*.patch' 2>/dev/null | LC_ALL=C sort); \
+	    [ -n "$$patches" ] || echo "$*-rtl: no patch in $$folder"; \
+	    for patch in $$patches; do \
+	      echo "$*-rtl: applying $$patch"; \
+	      patch -d build/$*/patching -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i "$$(readlink -f $$patch)" \
+	        || { echo "$*-rtl: FAIL, $$patch does not apply"; exit 1; }; \
+	    done; \
 	  done; \
-	  if find build/eco/patching -name '*.rej' | grep -q .; then echo "eco-rtl: FAIL, rejected hunks"; exit 1; fi; \
-	  rm -rf $(ECO_RTL); \
-	  mv build/eco/patching/rtl $(ECO_RTL); \
-	  rm -rf build/eco/patching; \
-	  echo $$key > build/eco/keys/rtl; \
+	  if find build/$*/patching -name '*.rej' | grep -q .; then echo "$*-rtl: FAIL, rejected hunks"; exit 1; fi; \
+	  rm -rf build/$*/rtl; \
+	  mv build/$*/patching/rtl build/$*/rtl; \
+	  rm -rf build/$*/patching; \
+	  echo $$key > build/$*/keys/rtl; \
 	fi
 
 # synthesis of the patched RTL
-# The top's own settings, with the patched copy as RTL_DIR and a work folder of its own, so that the 1.0
-# build is never written. The key follows the flow's synthesis stage: the patched sources, the
-# constraints, the black-box script and the common and synthesis sections of the top's config.mk.
-decay_synth_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/ppi_top/config.mk WORK_HOME=$(CURDIR)/$(DECAY_WORK_HOME) RTL_DIR=$(ECO_RTL) \
+# The top's own settings, with a patched copy as RTL_DIR and a work folder of its own (build/ppi_top_eco for
+# the decay ECO, build/ppi_top_fix for release 1.3), so that the 1.0 build is never written. The key follows
+# the flow's synthesis stage: the patched sources, the constraints, the black-box script and the common and
+# synthesis sections of the top's config.mk.
+patched_synth_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/ppi_top/config.mk WORK_HOME=$(CURDIR)/build/ppi_top_$(1) RTL_DIR=build/$(1)/rtl \
   BANK_VIEWS=$(BANK_VIEWS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
-.PHONY: ppi_top_eco-synth
-ppi_top_eco-synth: eco-rtl
-	@mkdir -p $(DECAY_WORK_HOME)/keys
-	@key=$$( { cat build/eco/keys/rtl; echo "RTL_DIR=$(ECO_RTL)"; \
+.PHONY: ppi_top_eco-synth ppi_top_fix-synth
+ppi_top_eco-synth ppi_top_fix-synth: ppi_top_%-synth: %-rtl
+	@mkdir -p build/ppi_top_$*/keys
+	@key=$$( { cat build/$*/keys/rtl; echo "RTL_DIR=build/$*/rtl"; \
 	    awk 'BEGIN { cur = "common" } \
 	      /^# (synthesis|floorplan|placement|clock tree|routing|finishing)$$/ { cur = substr($$0, 3); next } \
 	      cur == "common" || cur == "synthesis"' flow/ppi_top/config.mk; \
-	    sha256sum $(ECO_RTL)/*.sv constraints/ppi_top*.sdc flow/lib/blackbox_params.tcl /dev/null; } | sha256sum | cut -c1-16 ); \
-	if [ -f $(DECAY_WORK_HOME)/keys/synth ] && [ "$$(cat $(DECAY_WORK_HOME)/keys/synth)" = "$$key" ] && [ -f $(DECAY_NETLIST) ]; then \
-	  echo "ppi_top_eco synth: unchanged ($$key)"; \
+	    sha256sum build/$*/rtl/*.sv constraints/ppi_top*.sdc flow/lib/blackbox_params.tcl /dev/null; } | sha256sum | cut -c1-16 ); \
+	netlist=build/ppi_top_$*/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v; \
+	if [ -f build/ppi_top_$*/keys/synth ] && [ "$$(cat build/ppi_top_$*/keys/synth)" = "$$key" ] && [ -f $$netlist ]; then \
+	  echo "ppi_top_$* synth: unchanged ($$key)"; \
 	else \
-	  echo "ppi_top_eco synth: running ($$key)"; \
-	  rm -f $(DECAY_WORK_HOME)/keys/synth; \
-	  { $(decay_synth_orfs) $(orfs_synth); } > $(DECAY_WORK_HOME)/synth.log 2>&1 || { tail -40 $(DECAY_WORK_HOME)/synth.log; exit 1; }; \
-	  ls $(DECAY_NETLIST); \
-	  echo $$key > $(DECAY_WORK_HOME)/keys/synth; \
+	  echo "ppi_top_$* synth: running ($$key)"; \
+	  rm -f build/ppi_top_$*/keys/synth; \
+	  { $(call patched_synth_orfs,$*) $(orfs_synth); } > build/ppi_top_$*/synth.log 2>&1 || { tail -40 build/ppi_top_$*/synth.log; exit 1; }; \
+	  ls $$netlist; \
+	  echo $$key > build/ppi_top_$*/keys/synth; \
 	fi
 
 # sign-off parasitics of the 1.0 closure layout

@@ -2,10 +2,11 @@
 
 # Every script reads the levels' sign-off folders. BANK_NETLIST, TOP_NETLIST, BANK_SPEF and TOP_SPEF on the
 # command line name other views, for example the flow's results before a sign-off run exists.
-# Both levels are judged as release 1.2 left them: the spare ECOs' sign-off folders and layouts, with the
-# patched RTL. make signoff-1.1 and signoff-1.0 name the earlier releases' instead.
+# Both levels are judged as release 1.3 left them: the partition's spare ECO and the top's functional ECO,
+# with their sign-off folders and the RTL of build/fix/rtl. make signoff-1.2, signoff-1.1 and signoff-1.0 name
+# the earlier releases' instead.
 BANK_SIGNOFF ?= build/signoff/ppi_bank_spare
-TOP_SIGNOFF ?= build/signoff/ppi_top_spare
+TOP_SIGNOFF ?= build/signoff/ppi_top_fix
 OWN_BUILD ?= build/own
 OWN_THREADS ?= 4
 # scripts run side by side, each session with OWN_THREADS threads
@@ -59,8 +60,8 @@ own-hold-buffers:
 # standby over full load, standard cells only
 # Standby is judged with decay on (run standby_decay) and reported with decay off (run standby). POWER_RTL and
 # POWER_DESIGN name the RTL in which the windows are found, rtl and designs/ppi_top.json for release 1.0.
-POWER_RTL ?= build/eco/rtl
-POWER_DESIGN ?= designs/ppi_top_eco.json
+POWER_RTL ?= build/fix/rtl
+POWER_DESIGN ?= designs/ppi_top_fix.json
 own-idle-power:
 	@mkdir -p $(OWN_BUILD)/power
 	@$(own_views) POWER_BUILD=$(OWN_BUILD)/power POWER_RTL=$(POWER_RTL) POWER_DESIGN=$(POWER_DESIGN) \
@@ -88,7 +89,7 @@ own-scan-shift:
 
 # TopMetal2 spacing of the top's GDS
 # The partitions draw nothing on TopMetal2, and the top's GDS holds their layouts too.
-OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.gds
+OWN_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/fix/6_final.gds
 own-tm2-spacing:
 	@mkdir -p $(OWN_BUILD)
 	@failed=0; for gds in $(OWN_GDS); do \
@@ -112,7 +113,7 @@ own-antenna:
 
 # utilization, channels, keep-outs, pins, grid and scan chains of each level's final layout
 BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/spare/6_final.odb
-TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.odb
+TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/fix/6_final.odb
 # CHECK_SPARES=1 holds the layouts to their spare plans, and left empty it fails on any spare cell.
 CHECK_SPARES ?= 1
 own-floorplan:
@@ -130,7 +131,7 @@ own-floorplan:
 	if [ $$failed -eq 0 ]; then echo "PASS own-floorplan: $$figure"; else echo "FAIL own-floorplan: $$figure"; exit 1; fi
 
 # four-state reset simulation of the RTL in Icarus
-RESET_X_RTL ?= build/eco/rtl
+RESET_X_RTL ?= build/fix/rtl
 own-reset-x:
 	@mkdir -p $(OWN_BUILD)
 	@log=$(OWN_BUILD)/reset_x.log; echo "own-reset-x: log $$log"; \

@@ -138,12 +138,12 @@ reason = "The spoke's azimuth and heading are held in the video domain from the 
 scheme = "qualified"
 from = ["u_regs.acknowledge_data", "u_regs.acknowledge_error"]
 to = ["u_ring_node.response_data", "u_ring_node.response_error"]
-reason = "The register file holds the read data and error from its acknowledge toggle until the next request; the ring node loads them when the toggle leaves its synchronizer."
+reason = "The register file holds the read data and error from its acknowledge toggle until the next request, or until a core reset clears them, which can come while the toggle is still in the ring node's synchronizer and then gives an OK response with data 0 (mended in release 1.3); the ring node loads them when the toggle leaves its synchronizer."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_data", "u_ring_node.request_register", "u_ring_node.request_write"]
-reason = "The ring node holds a request's address, data and direction from its request toggle until the acknowledge returns; the register file decodes them only in the cycle after the toggle leaves its synchronizer."
+reason = "The ring node holds a request's address, data and direction from its request toggle until the acknowledge returns, or until a ring reset clears them, which can reach the register file inside the cycle that decodes them (mended in release 1.3); the register file decodes them only in the cycle after the toggle leaves its synchronizer."
 
 [[crossing]]
 scheme = "qualified"

@@ -4,7 +4,9 @@ module tb_sweep_ctrl;
   import ppi_pkg::*;
 
   logic core_clk = 1'b0;
+  logic free_clk;
   logic core_rst_n = 1'b0;
+  logic test_enable = 1'b0;
   logic recenter_request = 1'b0;
   logic [8:0] staged_origin_x = '0;
   logic [8:0] staged_origin_y = '0;
@@ -31,6 +33,7 @@ module tb_sweep_ctrl;
   logic [3:0] bank_idle = '1;
   logic clear_busy;
   logic recenter_pending;
+  logic decay_active;
 
   logic [3:0] image [4][4096][16];
   logic [29:0] bank_fifo [4][$];
@@ -54,11 +57,13 @@ module tb_sweep_ctrl;
   int decay_starts = 0;
   longint decay_start_time = 0;
   int empty_delay = 0;
-  int stop_delay = 0;
   int service_percent = 70;
   bit corrupt = $test$plusargs("corrupt");
 
   always #5 core_clk = ~core_clk;
+
+  // The conversion gate stays open here, so the free root clock is the core clock.
+  assign free_clk = core_clk;
 
   ppi_sweep_ctrl dut (.*);
 
@@ -88,6 +93,10 @@ module tb_sweep_ctrl;
         if (swp_op[p] != SWP_DECAY) clear_operations[p]++;
         if (swp_op[p] != SWP_DECAY && (walker_busy || walker_running)) begin
           $display("FAIL clear sent to partition %0d while the walker runs", p);
+          errors++;
+        end
+        if (swp_op[p] == SWP_DECAY && !decay_active) begin
+          $display("FAIL decay operation to partition %0d with decay_active low", p);
           errors++;
         end
       end
@@ -203,16 +212,36 @@ module tb_sweep_ctrl;
     end
   end
 
-  // readout: stops at a frame end some time after the hold
+  // Readout: frames of random length back to back, stopping at a frame end while held or disabled. A stopped
+  // readout sits behind a clock gate whose enable is registered start_delay - 1 times from the start condition,
+  // so it takes a frame at the first edge that it sees only if the condition still holds then.
+  int start_delay = 1;
+  bit readout_enable = 1'b1;
+  logic [2:0] start_seen = '0;
+  int frame_left = 0;
+  int frames_started = 0;
+  logic [17:0] frame_origin;
+
   always @(posedge core_clk) begin
-    if (!readout_hold) begin
-      readout_stopped <= 1'b0;
-      stop_delay = $urandom_range(20, 300);
-    end else if (stop_delay > 0) begin
-      stop_delay--;
-    end else begin
+    bit start;
+    start = readout_stopped && readout_enable && !readout_hold;
+    if (readout_stopped) begin
+      if (start && (start_delay == 1 || start_seen[start_delay - 2])) begin
+        readout_stopped <= 1'b0;
+        frame_left = $urandom_range(20, 300);
+        frame_origin = {applied_x, applied_y};
+        frames_started++;
+      end
+    end else if (frame_left > 0) begin
+      frame_left--;
+    end else if (readout_hold || !readout_enable) begin
       readout_stopped <= 1'b1;
+    end else begin
+      frame_left = $urandom_range(20, 300);
+      frame_origin = {applied_x, applied_y};
+      frames_started++;
     end
+    start_seen <= {start_seen[1:0], start};
   end
 
   // check the order of holds and origin changes
@@ -221,6 +250,7 @@ module tb_sweep_ctrl;
   logic clear_done_before = 1'b0;
   logic held_before = 1'b0;
   bit loaded = 1'b0;
+  int hold_reports = 0;
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
@@ -237,7 +267,8 @@ module tb_sweep_ctrl;
         end
       end
       if (walker_hold && !readout_stopped && recenter_pending && dut.state != 3'd0 && !dut.job_reset) begin
-        $display("FAIL walker held for a recenter before the readout stopped");
+        if (hold_reports < 5) $display("FAIL walker held for a recenter before the readout stopped");
+        hold_reports++;
         errors++;
       end
       if (clear_done && clear_done_before) begin
@@ -387,6 +418,128 @@ module tb_sweep_ctrl;
     y = applied_y - 9'($urandom_range(200, 1));
     return {x, y};
   endfunction
+
+  task automatic wait_frame_start();
+    int started;
+    int cycles;
+    started = frames_started;
+    cycles = 0;
+    while (frames_started == started && cycles < 2000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (frames_started == started) begin
+      $display("FAIL no frame started within 2000 cycles");
+      errors++;
+    end
+  endtask
+
+  // wait for a load, sampled mid-cycle, and return the cycles waited
+  task automatic wait_load(output int cycles);
+    cycles = 0;
+    while (!settings_load && cycles < 100000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (!settings_load) begin
+      $display("FAIL no load within 100000 cycles");
+      errors++;
+    end
+  endtask
+
+  function automatic bit clear_sent();
+    for (int p = 0; p < 4; p++) begin
+      if (swp_valid[p] && swp_op[p] != SWP_DECAY) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Commit recenter A by (255, 255) in a running frame, then B by (65, 65) more offset cycles after A's load,
+  // and follow both until B's origin is applied. Each trial moves the origin by 320 on both axes, a whole
+  // number of words, so that A's band clear takes the same cycles in every trial. Cycles count from A's
+  // load, and A's finish is the cycle before A's origin shows.
+  task automatic commit_during_clear(input int offset, output int finish, output bit frame_between);
+    logic [17:0] first;
+    logic [17:0] second;
+    int cycle;
+    int waited;
+    int frame_after;
+    bit frame_open;
+    bit reported;
+    string what;
+
+    wait_frame_start();
+    first = {applied_x + 9'd255, applied_y + 9'd255};
+    second = {first[17:9] + 9'd65, first[8:0] + 9'd65};
+    stage(first[17:9], first[8:0]);
+    @(negedge core_clk);
+    wait_load(waited);
+
+    // commit B and follow A's finish, the frame after it and B
+    cycle = 0;
+    finish = -1;
+    frame_open = 1'b0;
+    frame_between = 1'b0;
+    reported = 1'b0;
+    while ({applied_x, applied_y} != second && cycle < offset + 20000) begin
+      @(negedge core_clk);
+      cycle++;
+      if (cycle == offset) begin
+        staged_origin_x = second[17:9];
+        staged_origin_y = second[8:0];
+        recenter_request = 1'b1;
+      end
+      if (finish < 0 && {applied_x, applied_y} == first) finish = cycle - 1;
+      if (cycle > offset && {applied_x, applied_y} != second && !recenter_pending && !reported) begin
+        $display("FAIL STATUS bit 3 low %0d cycles after A's load, before B's origin is applied", cycle);
+        errors++;
+        reported = 1'b1;
+      end
+      if (finish >= 0) begin
+        if (readout_stopped) begin
+          frame_open = 1'b0;
+        end else if (!frame_open) begin
+          frame_open = 1'b1;
+          frame_between = 1'b1;
+          frame_after = frames_started - 1;
+          if (frame_origin != first) begin
+            $display("FAIL frame after A took origin (%0d, %0d)", frame_origin[17:9], frame_origin[8:0]);
+            errors++;
+          end
+        end
+        what = "";
+        if ({applied_x, applied_y} == second) what = "applied";
+        if (clear_sent()) what = "cleared";
+        if (settings_load) what = "loaded";
+        if (frame_open && what != "") begin
+          if (!reported) begin
+            $display("FAIL B %s in the frame after A, %0d cycles after A's finish", what, cycle - finish);
+          end
+          errors++;
+          reported = 1'b1;
+        end
+      end
+    end
+    if ({applied_x, applied_y} != second) begin
+      $display("FAIL B's origin (%0d, %0d) not applied", second[17:9], second[8:0]);
+      errors++;
+    end
+
+    // STATUS bit 3 must not fall inside the frame after A
+    waited = -1;
+    cycle = 0;
+    while (frame_open && !readout_stopped && frames_started == frame_after + 1 && cycle < 250000) begin
+      if (!recenter_pending && waited < 0) waited = cycle;
+      @(negedge core_clk);
+      cycle++;
+    end
+    if (waited >= 0) begin
+      $display("FAIL STATUS bit 3 fell %0d cycles before the end of the frame after A", cycle - waited);
+      errors++;
+    end
+
+    wait_idle(100000);
+  endtask
 
   initial begin
     fill(4'hF);
@@ -549,6 +702,95 @@ module tb_sweep_ctrl;
     end
     walks_enabled = 1'b0;
     $display("sweep: %0d spokes walked, %0d loads", spokes_walked, loads);
+
+    begin
+      logic [17:0] target;
+      int starts_before;
+      int errors_before;
+      int waited;
+      int finish;
+
+      // recenter with the readout disabled
+      errors_before = errors;
+      service_percent = 100;
+      readout_enable = 1'b0;
+      while (!readout_stopped) @(negedge core_clk);
+      starts_before = frames_started;
+      target = other_origin();
+      stage(target[17:9], target[8:0]);
+      wait_origin(target[17:9], target[8:0], 20000);
+      wait_idle(1000);
+      if (frames_started != starts_before) begin
+        $display("FAIL frame started with the readout disabled");
+        errors++;
+      end
+      $display("%s sweep: recenter with the readout disabled", (errors == errors_before) ? "PASS" : "FAIL");
+      readout_enable = 1'b1;
+
+      // recenter with the readout running, which also measures A's band clear
+      errors_before = errors;
+      wait_frame_start();
+      target = {applied_x + 9'd255, applied_y + 9'd255};
+      stage(target[17:9], target[8:0]);
+      @(negedge core_clk);
+      wait_load(waited);
+      finish = 0;
+      while ({applied_x, applied_y} != target && finish < 20000) begin
+        @(negedge core_clk);
+        finish++;
+      end
+      finish--;
+      wait_idle(100000);
+      $display("%s sweep: recenter with the readout running, load %0d cycles after the commit, band clear finished %0d cycles after the load",
+               (errors == errors_before) ? "PASS" : "FAIL", waited, finish);
+
+      // move on by (65, 65) as a trial does
+      target = {applied_x + 9'd65, applied_y + 9'd65};
+      stage(target[17:9], target[8:0]);
+      wait_origin(target[17:9], target[8:0], 20000);
+      wait_idle(100000);
+
+      // sweep B's commit over A's band clear and the cycles after its finish
+      for (int delay = 1; delay <= 3; delay++) begin
+        int offsets [$];
+        int frames;
+        int first_offset;
+        int last_offset;
+        bit [5:0] window;
+        errors_before = errors;
+        start_delay = delay;
+        offsets = {1, 2, finish / 4, finish / 2, 3 * finish / 4};
+        for (int k = finish - 4; k <= finish + 3; k++) offsets.push_back(k);
+        frames = 0;
+        window = '0;
+        foreach (offsets[i]) begin
+          int trial_finish;
+          int position;
+          bit frame_between;
+          commit_during_clear(offsets[i], trial_finish, frame_between);
+          position = offsets[i] - trial_finish;
+          if (frame_between) frames++;
+          if (i == 0) first_offset = position;
+          last_offset = position;
+          if (position >= -4 && position <= 1) window[position + 4] = 1'b1;
+
+          // The gated fetch takes its frame at the end of A's finish + 2, so it must get one after A.
+          if (delay <= 2 && position <= 0 && !frame_between) begin
+            $display("FAIL no frame between A and B committed %0d cycles after A's finish, start delay %0d",
+                     position, delay);
+            errors++;
+          end
+        end
+        if (window != '1) begin
+          $display("FAIL commits missed cycles of A's finish - 4 to + 1: %b", window);
+          errors++;
+        end
+        $display("%s sweep: commit during a band clear, start delay %0d, %0d commits from A's finish %0d to %0d, %0d frames between",
+                 (errors == errors_before) ? "PASS" : "FAIL", delay, offsets.size(), first_offset, last_offset, frames);
+      end
+      start_delay = 1;
+      service_percent = 70;
+    end
 
     $display("sweep: clear on request");
     walks_enabled = 1'b0;

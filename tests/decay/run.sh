@@ -2,15 +2,15 @@
 # Build the decay testbench with Verilator and run it
 
 # Usage: tests/decay/run.sh [run ...]   e.g. "test=decay_standby" (the default is every sign-off run)
-# DECAY_RTL names the RTL folder (default build/eco/rtl, the patched RTL), DECAY_BUILD the work folder
+# DECAY_RTL names the RTL folder (default build/fix/rtl, the release 1.3 RTL), DECAY_BUILD the work folder
 # (default build/decay-bench), DECAY_PROBED=1 builds the probed top that also watches the clock gates.
 set -e
 cd "$(dirname "$0")/../.."
-source_dir=${DECAY_RTL:-build/eco/rtl}
+source_dir=${DECAY_RTL:-build/fix/rtl}
 build=${DECAY_BUILD:-build/decay-bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 if [ ! -f "$source_dir/ppi_pkg.sv" ]; then
-  echo "FAIL decay bench: no RTL in $source_dir (the patched RTL comes from make eco-rtl, or set DECAY_RTL)"
+  echo "FAIL decay bench: no RTL in $source_dir (make fix-rtl writes it, or set DECAY_RTL)"
   exit 1
 fi
 mkdir -p "$build"

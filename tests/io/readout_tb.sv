@@ -10,9 +10,11 @@ module readout_tb;
 
   always #5ns core_clk = ~core_clk;
 
+  realtime pix_half_period = 7.692ns;
+
   initial begin
     #(2.3ns);
-    forever #(7.692ns) pix_clk = ~pix_clk;
+    forever #(pix_half_period) pix_clk = ~pix_clk;
   end
 
   logic                               readout_enable = 1'b1;
@@ -79,39 +81,48 @@ module readout_tb;
     return 4'(h ^ (h >> 4) ^ (x * y));
   endfunction
 
-  // partition read ports: four-entry input FIFO, in-order answers after a random delay
-  int slow_percent = 10;
+  // partition read ports
+  // A read reaches the head of the four-entry FIFO in the cycle after it arrives or after the read ahead of it is
+  // granted, and waits there for its macro port. The credit follows the grant by one cycle and the response by four,
+  // so a free port returns the credit 3 cycles and the word 6 cycles after rd_valid.
+  int     slow_percent = 10;
+  bit     fixed_waits = 1'b0;
+  int     later_wait = 0;
+  int     frame_pairs = 0;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [TAG_BITS-1:0] queue [$];
-    int                  wait_cycles = 0;
-    logic                registered_valid = 1'b0;
-    logic [TAG_BITS-1:0] registered_word;
+    longint              grant_times [$];
+    longint              credit_times [$];
+    longint              response_times [$];
+    logic [TAG_BITS-1:0] response_tags [$];
+    longint              last_grant = 0;
+    longint              cycle = 0;
 
     always @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        queue = {};
-        registered_valid <= 1'b0;
+        grant_times = {};
+        credit_times = {};
+        response_times = {};
+        response_tags = {};
+        last_grant = 0;
         rd_resp_valid[b] <= 1'b0;
         rd_credit[b] <= 1'b0;
-        wait_cycles = 0;
       end else begin
-        registered_valid <= rd_valid[b];
-        registered_word <= rd_word[b];
-        if (registered_valid) begin
-          queue.push_back(registered_word);
-          check(queue.size() <= PORT_CREDITS, $sformatf("partition %0d read FIFO overflow", b));
-        end
-        rd_resp_valid[b] <= 1'b0;
+        cycle++;
         rd_credit[b] <= 1'b0;
-        if (wait_cycles > 0) begin
-          wait_cycles--;
-        end else if (queue.size() != 0) begin
+        if (credit_times.size() != 0 && credit_times[0] == cycle) begin
+          void'(credit_times.pop_front());
+          rd_credit[b] <= 1'b1;
+        end
+
+        rd_resp_valid[b] <= 1'b0;
+        if (response_times.size() != 0 && response_times[0] == cycle) begin
           logic [TAG_BITS-1:0] tag;
           logic [WORD_BITS-1:0] word;
           int v;
           int k;
-          tag = queue.pop_front();
+          void'(response_times.pop_front());
+          tag = response_tags.pop_front();
           v = tag[9:2];
           k = {tag[1:0], 2'(tag[11:10] - tag[3:2])};
           for (int n = 0; n < WORD_NIBBLES; n++) begin
@@ -119,10 +130,40 @@ module readout_tb;
           end
           rd_resp_valid[b] <= 1'b1;
           rd_resp_data[b] <= word;
-          rd_credit[b] <= 1'b1;
-          wait_cycles = ($urandom_range(99) < slow_percent) ? $urandom_range(24, 4) : $urandom_range(3, 1);
+        end
+
+        while (grant_times.size() != 0 && grant_times[0] <= cycle) begin
+          void'(grant_times.pop_front());
+        end
+
+        if (rd_valid[b]) begin
+          int     port_wait;
+          longint grant;
+          if (fixed_waits) begin
+            port_wait = (frame_pairs == 0) ? 0 : later_wait;
+          end else if ($urandom_range(99) < slow_percent) begin
+            port_wait = $urandom_range(24, 4);
+          end else begin
+            port_wait = $urandom_range(3, 0);
+          end
+          grant = ((cycle > last_grant) ? cycle : last_grant) + 1 + port_wait;
+          last_grant = grant;
+          grant_times.push_back(grant);
+          credit_times.push_back(grant + 1);
+          response_times.push_back(grant + 4);
+          response_tags.push_back(rd_word[b]);
+          check(grant_times.size() <= PORT_CREDITS, $sformatf("partition %0d read FIFO overflow", b));
         end
       end
+    end
+  end
+
+  // count the word pairs of each frame
+  always @(posedge core_clk) begin
+    if (dut.u_fetch.frame_start) begin
+      frame_pairs <= 0;
+    end else if (rd_valid != '0) begin
+      frame_pairs <= frame_pairs + 1;
     end
   end
 
@@ -160,6 +201,11 @@ module readout_tb;
   bit  expect_frame_start = 1'b1;
   int  beats = 0;
 
+  bit  continuity_check = 1'b0;
+  int  idle_cycles = 0;
+  int  idle_row = 0;
+  int  idle_column = 0;
+
   longint pix_cycle = 0;
   longint last_beat_at = 0;
   int     frame_gap_max = 0;
@@ -172,6 +218,13 @@ module readout_tb;
       if (!pix_tvalid) begin
         frame_gaps++;
       end
+    end
+    if (continuity_check && in_frame && pix_rst_n && core_rst_n && !pix_tvalid) begin
+      if (idle_cycles == 0) begin
+        idle_row = row;
+        idle_column = column;
+      end
+      idle_cycles++;
     end
     if (!pix_rst_n || !core_rst_n) begin
       in_frame = 1'b0;
@@ -255,9 +308,156 @@ module readout_tb;
     end
   endtask
 
+  // frame starts from an empty pixel FIFO
+  localparam int START_CORE = 0;
+  localparam int START_PIXEL = 1;
+  localparam int START_ENABLE = 2;
+  localparam int START_HOLD = 3;
+
+  string   start_names [4] = '{"core reset", "pixel reset", "readout enable", "readout hold"};
+  realtime half_periods [3] = '{7.692ns, 5.747ns, 5.495ns};
+  int      clock_rates [3] = '{65, 87, 91};
+  int      clock_index = 0;
+
+  // Beat 0 of these origins is the last slice of the first word pair, so beat 1 needs the second pair.
+  int      pair_end_origins [4] = '{508, 505, 506, 251};
+
+  int starts_checked = 0;
+  int starts_failed = 0;
+
+  function automatic string start_setting(input int kind);
+    return $sformatf("origin (%0d, %0d), pix_clk %0d MHz, read wait %0d, start after %s",
+                     origin_x, origin_y, clock_rates[clock_index], later_wait, start_names[kind]);
+  endfunction
+
+  task automatic check_continuity(input string setting);
+    starts_checked++;
+    if (idle_cycles != 0) begin
+      starts_failed++;
+    end
+    check(idle_cycles == 0, $sformatf("%s: %0d idle cycles inside the frame, the first before beat %0d of row %0d",
+                                      setting, idle_cycles, idle_column, idle_row));
+    idle_cycles = 0;
+  endtask
+
+  task automatic wait_rows(input int count, input string setting);
+    int cycles;
+    cycles = 0;
+    while (!(in_frame && row >= count) && cycles < 200 * count + 20000) begin
+      @(posedge pix_clk);
+      cycles++;
+    end
+    check(in_frame && row >= count, $sformatf("%s: no frame within %0d pixel cycles", setting, cycles));
+  endtask
+
+  // Assert both resets to empty the FIFO, then let the start wait for the side or setting of its kind.
+  task automatic start_from_empty(input int kind, input int x, input int y);
+    pix_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    pix_half_period = half_periods[clock_index];
+    origin_x = x;
+    origin_y = y;
+    readout_enable = (kind != START_ENABLE);
+    readout_hold = (kind == START_HOLD);
+    idle_cycles = 0;
+    #(800ns);
+    @(negedge core_clk);
+    #($urandom_range(4000, 100) * 1ps);
+
+    case (kind)
+      START_CORE: begin
+        pix_rst_n = 1'b1;
+        #(200ns);
+        core_rst_n = 1'b1;
+      end
+      START_PIXEL: begin
+        core_rst_n = 1'b1;
+        #(300ns);
+        pix_rst_n = 1'b1;
+      end
+      default: begin
+        core_rst_n = 1'b1;
+        pix_rst_n = 1'b1;
+        #(500ns);
+        @(negedge core_clk);
+        readout_enable = 1'b1;
+        readout_hold = 1'b0;
+      end
+    endcase
+  endtask
+
+  task automatic sweep_frame_starts(input int rows);
+    string setting;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          for (int port_wait = 0; port_wait <= 3; port_wait++) begin
+            int x;
+            x = 32 * $urandom_range(15) + 4 * slice + phase;
+            if (x % 32 == pair_end_origins[phase] % 32) begin
+              x = pair_end_origins[phase];
+            end
+            later_wait = port_wait;
+            start_from_empty(kind, x, $urandom_range(511));
+            setting = start_setting(kind);
+            wait_rows(rows, setting);
+            check_continuity(setting);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Run whole frames, each started from an empty FIFO once the previous frame has left the port.
+  task automatic run_frame_boundaries();
+    string setting;
+    later_wait = 3;
+
+    start_from_empty(START_ENABLE, pair_end_origins[$urandom_range(3)], $urandom_range(511));
+    setting = start_setting(START_ENABLE);
+    wait_rows(1, setting);
+    @(negedge core_clk);
+    readout_hold = 1'b1;
+    wait_frames(1);
+    check_continuity(setting);
+    check(readout_stopped, "readout running while held");
+
+    @(negedge core_clk);
+    origin_x = pair_end_origins[$urandom_range(3)];
+    origin_y = $urandom_range(511);
+    readout_hold = 1'b0;
+    setting = start_setting(START_HOLD);
+    wait_rows(1, setting);
+    @(negedge core_clk);
+    readout_enable = 1'b0;
+    wait_frames(1);
+    check_continuity(setting);
+    check(readout_stopped, "readout running while disabled");
+
+    @(negedge core_clk);
+    origin_x = pair_end_origins[$urandom_range(3)];
+    origin_y = $urandom_range(511);
+    readout_enable = 1'b1;
+    setting = start_setting(START_ENABLE);
+    wait_rows(500, setting);
+    check_continuity(setting);
+
+    // Reset the pixel side alone near the frame's end, so that the next frame starts from an empty FIFO.
+    @(negedge core_clk);
+    origin_x = pair_end_origins[$urandom_range(3)];
+    origin_y = $urandom_range(511);
+    pix_rst_n = 1'b0;
+    #(200ns);
+    pix_rst_n = 1'b1;
+    setting = start_setting(START_PIXEL);
+    wait_rows(4, setting);
+    check_continuity(setting);
+  endtask
+
   int seed;
   int started_at_stop;
   int slow_gaps;
+  int errors_before;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -318,6 +518,25 @@ module readout_tb;
     core_rst_n = 1'b1;
     wait_frames(1);
 
+    $display("step: frame starts from an empty FIFO with read waits of 0 to 3 cycles");
+    errors_before = errors;
+    move_origin = 1'b0;
+    slow_percent = 0;
+    fixed_waits = 1'b1;
+    continuity_check = 1'b1;
+    for (clock_index = 0; clock_index < 3; clock_index++) begin
+      $display("step: frame starts at pix_clk %0d MHz", clock_rates[clock_index]);
+      sweep_frame_starts(2);
+      run_frame_boundaries();
+    end
+    continuity_check = 1'b0;
+    if (starts_failed == 0 && errors == errors_before) begin
+      $display("PASS frame start without idle cycles: %0d starts", starts_checked);
+    end else begin
+      $display("FAIL frame start without idle cycles: %0d of %0d starts with idle cycles, %0d errors",
+               starts_failed, starts_checked, errors - errors_before);
+    end
+
     $display("readout_tb: %0d frames, %0d beats, %0d checks, %0d errors", frames_done, beats, checks, errors);
     $display("readout_tb: at full display rate, at most %0d idle pixel cycles between frames, %0d inside a frame with slow partitions",
              frame_gap_max, slow_gaps);
@@ -330,7 +549,7 @@ module readout_tb;
   end
 
   initial begin
-    #(20ms);
+    #(60ms);
     $display("ERROR: watchdog");
     $display("0 passed, 1 failed");
     $finish;

@@ -82,6 +82,7 @@ module ring_tb;
   logic [IMAGE_BITS-1:0]        staged_origin_x;
   logic [IMAGE_BITS-1:0]        staged_origin_y;
   logic                         settings_load = 1'b0;
+  logic                         decay_active = 1'b0;
   logic [15:0]                  offset_x;
   logic [15:0]                  offset_y;
   logic [15:0]                  translation_x;
@@ -113,6 +114,7 @@ module ring_tb;
     .core_rst_n            (core_sync_rst_n),
     .regs_clock_enable     (regs_clock_enable),
     .convert_clock_enable  (convert_clock_enable),
+    .decay_active          (decay_active),
     .core_in_reset         (regs_in_reset),
     .request_toggle        (request_toggle),
     .request_register      (request_register),
@@ -362,6 +364,65 @@ module ring_tb;
     end
   endtask
 
+  // one request with a core reset of minimum length falling a set time after its first byte
+  int cut_requests = 0;
+  int cut_ok = 0;
+  int cut_error = 0;
+  int cut_broken = 0;
+
+  task automatic request_cut_by_reset(input bit write, input logic [6:0] register, input logic [31:0] data,
+                                      input logic [31:0] expected, input time fall_after);
+    logic [7:0] bytes [7];
+    time        first_byte_at;
+    int         errors_before;
+    bytes = '{RING_NODE, {write, register}, RING_STATUS_REQUEST, data[31:24], data[23:16], data[15:8], data[7:0]};
+    errors_before = errors;
+    repeat (2) @(posedge ring_clk);
+    tx_frames = {};
+    tx_first_at = {};
+    fork
+      send_frame(bytes);
+      begin
+        @(negedge ring_clk);
+        first_byte_at = $time;
+        #(fall_after);
+        core_rst_n = 1'b0;
+        #(800ns);
+        core_rst_n = 1'b1;
+      end
+    join
+
+    // wait out the response and the 4 ring cycles after release
+    repeat (20) @(posedge ring_clk);
+    cut_requests++;
+    check(tx_frames.size() == 1, $sformatf("%0d responses to a request with a core reset %.1f ns after its first byte",
+                                           tx_frames.size(), real'(fall_after) / 1ns));
+    if (tx_frames.size() == 1) begin
+      frame_t      response;
+      logic [31:0] value;
+      longint      latency;
+      string       shown;
+      response = tx_frames[0];
+      shown = "";
+      foreach (response[i]) shown = {shown, $sformatf(" %h", response[i])};
+      value = {response[3], response[4], response[5], response[6]};
+      latency = (tx_first_at[0] - (first_byte_at + 650ns)) / 100ns;
+      check(response.size() == RING_FRAME_BYTES && response[0] == (RING_NODE | RING_RESPONSE) &&
+            response[1] == {write, register}, $sformatf("response framing:%s", shown));
+      check(latency <= 12, $sformatf("response starts %0d ring cycles after the last request byte", latency));
+      if (response[2] == RING_STATUS_OK && value == expected) begin
+        cut_ok++;
+      end else if (response[2] == RING_STATUS_ERROR && value == 0) begin
+        cut_error++;
+      end else begin
+        check(1'b0, $sformatf("%s %0h with a core reset %.1f ns after the first byte answered%s, expected OK with %h or ERROR with 0",
+                              write ? "write" : "read", register, real'(fall_after) / 1ns, shown, expected));
+      end
+    end
+    if (errors != errors_before) cut_broken++;
+    model_reset();
+  endtask
+
   // pulse a counter input for one core cycle
   task automatic pulse(ref logic signal_to_pulse);
     @(negedge core_clk);
@@ -374,6 +435,7 @@ module ring_tb;
   logic [31:0] value;
   bit          answered;
   int          seed;
+  time         cut_shift [4] = '{0ns, 1.2ns, 1.3ns, 1.4ns};
   int          spokes;
   int          drops;
   logic [15:0] cycles_max;
@@ -576,6 +638,31 @@ module ring_tb;
       expect_access(1'b0, REG_GAP, 0);
     end
 
+    // Sweep a core reset across the acknowledge's crossing. The toggle leaves the core about 0.8 us
+    // after the first request byte and the node takes the data 4 or 5 ring cycles later. The shifts
+    // put every fourth fall just before, on and just after a core_clk edge, and a read ahead of
+    // every other request flips the toggle's starting level.
+    $display("step: core reset at the acknowledge");
+    foreach (cut_shift[shift]) begin
+      for (int step = 0; step <= 72; step++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          time fall_after;
+          fall_after = 700ns + step * 12.5ns + cut_shift[shift];
+          if (parity == 1) expect_access(1'b0, REG_INTENSITY, 0);
+          request_cut_by_reset(1'b0, REG_ID, 0, ID_VALUE, fall_after);
+          if (parity == 1) expect_access(1'b0, REG_INTENSITY, 0);
+          request_cut_by_reset(1'b1, REG_INTENSITY, 32'h0000_0025, 32'h0000_0025, fall_after);
+        end
+      end
+    end
+    if (cut_broken == 0) begin
+      $display("PASS core reset at the acknowledge: %0d requests, %0d OK, %0d ERROR",
+               cut_requests, cut_ok, cut_error);
+    end else begin
+      $display("FAIL core reset at the acknowledge: %0d of %0d requests broke the rule (%0d OK, %0d ERROR)",
+               cut_broken, cut_requests, cut_ok, cut_error);
+    end
+
     // a ring reset alone while a request is pending
     $display("step: ring reset");
     for (int n = 0; n < 8; n++) begin
@@ -630,10 +717,22 @@ module ring_tb;
     spoke_toggle = 1'b1;
     #(60ns);
     check(convert_clock_enable, "conversion clock did not wake on a spoke");
+
+    // a decay interval alone leaves it asleep, a decay sweep opens it
     expect_access(1'b1, REG_DECAY, 32'h0003_0001);
     expect_access(1'b1, REG_COMMIT, 0);
     #(1320us);
+    check(!convert_clock_enable, "conversion clock on with a decay interval but no sweep owed");
+    @(negedge core_clk);
+    decay_active = 1'b1;
+    #(1ns);
+    check(convert_clock_enable, "conversion clock off when a decay sweep is owed");
+    #(82us);
     check(convert_clock_enable, "conversion clock off while decay runs");
+    @(negedge core_clk);
+    decay_active = 1'b0;
+    #(1ns);
+    check(!convert_clock_enable, "conversion clock still on after the decay sweep");
 
     $display("ring_tb: OK responses start %0d to %0d ring cycles after the last request byte", latency_min, latency_max);
     $display("ring_tb: %0d checks, %0d errors", checks, errors);
@@ -647,7 +746,7 @@ module ring_tb;
 
   // watchdog
   initial begin
-    #(10ms);
+    #(20ms);
     $display("ERROR: watchdog");
     $display("0 passed, 1 failed");
     $finish;

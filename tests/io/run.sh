@@ -5,22 +5,24 @@ cd "$(dirname "$0")/../.."
 
 threads=${THREADS:-2}
 seeds=${SEEDS:-"1 2 3"}
-out=build/io
+out=${IO_BUILD:-build/io}
+rtl=${UNIT_RTL:-build/fix/rtl}
+[ -f "$rtl/ppi_pkg.sv" ] || { echo "FAIL io benches: no RTL in $rtl (make fix-rtl writes it, or set UNIT_RTL)"; exit 1; }
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 flags=(--binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -j "$threads")
-common=(rtl/ppi_pkg.sv tests/io/sync_model.sv tests/io/kit_cells.v)
+common=($rtl/ppi_pkg.sv tests/io/sync_model.sv tests/io/kit_cells.v)
 
 declare -A sources
-sources[readout_fifo_tb]="rtl/ppi_readout_fifo.sv"
-sources[ring_tb]="rtl/ppi_clock_gate.sv rtl/ppi_reset_sync.sv rtl/ppi_ring_node.sv rtl/ppi_regs.sv"
-sources[readout_tb]="rtl/ppi_readout_fetch.sv rtl/ppi_readout_fifo.sv rtl/ppi_readout_stream.sv rtl/ppi_readout.sv"
+sources[readout_fifo_tb]="$rtl/ppi_readout_fifo.sv"
+sources[ring_tb]="$rtl/ppi_clock_gate.sv $rtl/ppi_reset_sync.sv $rtl/ppi_ring_node.sv $rtl/ppi_regs.sv"
+sources[readout_tb]="$rtl/ppi_readout_fetch.sv $rtl/ppi_readout_fifo.sv $rtl/ppi_readout_stream.sv $rtl/ppi_readout.sv"
 sources[video_rx_tb]="$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-  rtl/ppi_clock_gate.sv rtl/ppi_reset_sync.sv rtl/ppi_spoke_ram.sv rtl/ppi_video_rx.sv"
+  $rtl/ppi_clock_gate.sv $rtl/ppi_reset_sync.sv $rtl/ppi_spoke_ram.sv $rtl/ppi_video_rx.sv"
 
 passed=0
 failed=0
-for bench in readout_fifo_tb ring_tb video_rx_tb readout_tb; do
+for bench in ${IO_BENCHES:-readout_fifo_tb ring_tb video_rx_tb readout_tb}; do
   echo "build $bench"
   # shellcheck disable=SC2086
   if ! verilator "${flags[@]}" --Mdir "$out/$bench" -o "$bench" --top-module "$bench" \

@@ -1,0 +1,354 @@
+# Release 1.3 functional ECO of the top level
+
+# Run by make ppi_top-fix-run on the release 1.2 layout. flow/lib/eco_plan.py compares the layout's netlist
+# with the synthesis of the patched RTL and lists what changes. This script removes the old logic at each
+# changed register input, copies the new logic in, moves the inputs of layout cells that it names, and
+# repairs and routes the edits.
+
+set work_home $::env(WORK_HOME)
+set base $::env(FIX_BASE)
+set variant $work_home/results/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)
+set parasitics $::env(ECO_PARASITICS)
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set bank_views $::env(BANK_VIEWS)
+set work $::env(FIX_WORK)
+set_thread_count $::env(NUM_CORES)
+file mkdir $variant $work
+
+# the sign-off corners
+define_corners slow fast typ
+foreach {corner std sram} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+  typ typ_1p20V_25C typ_1p20V_25C
+} {
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$std.lib
+  read_liberty -corner $corner $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram.lib
+  read_liberty -corner $corner $bank_views/ppi_bank_$corner.lib
+}
+read_db $base/6_final.odb
+foreach {corner spef} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} {
+  read_spef -corner $corner $parasitics/$spef.spef
+}
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+set ::ppi_mode flow
+source constraints/ppi_top.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+source flow/lib/eco_procs.tcl
+
+# worst setup and hold at the slow and fast corners
+proc report_slack {when} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: worst slack %s, %s corner: setup %+.3f ns, hold %+.3f ns" $when $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+}
+
+if {[llength [get_cells -quiet eco_fix_*]]} { error "eco: $base/6_final.odb already holds eco_fix cells" }
+report_slack before
+
+# plan the edits
+write_verilog $work/layout.v
+exec $::env(PYTHON) flow/lib/eco_plan.py $work/layout.v $::env(FIX_NETLIST) $work/plan.tcl \
+  --lib $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib --lib $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  --lib $bank_views/ppi_bank_typ.lib --work $work/plan >@ stdout 2>@ stderr
+source $work/plan.tcl
+
+eco_begin
+
+# find a layout pin by the plan's names
+proc plan_iterm {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { error "eco: no instance $inst_name in the layout" }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco: no pin $pin on $inst_name" }
+  return $iterm
+}
+
+# collect the old logic behind every pin that changes
+# The walk stops at registers, latches, clock gates, macros and ports. Cells met on the way are removed
+# later if the edits leave their outputs without loads.
+set registers {}
+foreach cell [all_registers -cells] { dict set registers [[sta::sta_to_db_inst $cell] getName] 1 }
+set changed_pins {}
+foreach endpoint $plan_endpoints {
+  lassign $endpoint inst_name pin bit
+  if {$inst_name eq "port"} {
+    lappend changed_pins [list port $pin $bit]
+  } else {
+    lappend changed_pins [list [plan_iterm $inst_name $pin] $pin $bit]
+  }
+}
+foreach patch $plan_patches {
+  lassign $patch inst_name pin bit
+  lappend changed_pins [list [plan_iterm $inst_name $pin] $pin $bit]
+}
+set old_cone {}
+set queue {}
+foreach entry $changed_pins {
+  lassign $entry iterm pin bit
+  set net [expr {$iterm eq "port" ? [[$block findBTerm $pin] getNet] : [$iterm getNet]}]
+  if {$net ne "NULL"} { lappend queue $net }
+}
+set seen {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[dict exists $registers [$inst getName]] || [$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} continue
+    if {[dict exists $old_cone [$inst getName]]} continue
+    dict set old_cone [$inst getName] 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+    }
+  }
+}
+puts "eco: [dict size $old_cone] cells in the old logic behind [llength $changed_pins] changed pins"
+
+# make the nets of the plan
+# A boundary net is the layout net at the named pin or port. Every other bit gets a net of its own, and each
+# constant a tie cell beside the pin that it feeds.
+set nets {}
+set net_count 0
+proc plan_net {bit} {
+  if {[dict exists $::nets $bit]} { return [dict get $::nets $bit] }
+  set block [ord::get_db_block]
+  if {[dict exists $::plan_boundary $bit] && [lindex [dict get $::plan_boundary $bit] 0] ne "constant"} {
+    lassign [dict get $::plan_boundary $bit] kind name pin
+    if {$kind eq "port"} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set iterm [plan_iterm $name $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_fix_net_$::net_count]
+        incr ::net_count
+        $iterm connect $net
+      }
+    }
+  } else {
+    set net [odb::dbNet_create $block eco_fix_net_$::net_count]
+    incr ::net_count
+  }
+  dict set ::nets $bit $net
+  return $net
+}
+
+set ties {}
+proc plan_connect {iterm bit} {
+  set block [ord::get_db_block]
+  if {[string match const* $bit] || ([dict exists $::plan_boundary $bit] && [lindex [dict get $::plan_boundary $bit] 0] eq "constant")} {
+    set value [expr {[string match const* $bit] ? [string index $bit end] : [lindex [dict get $::plan_boundary $bit] 1]}]
+    set master [expr {$value eq "1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    set tie [odb::dbInst_create $block [$::db findMaster $master] eco_fix_tie_[llength $::ties]]
+    set net [odb::dbNet_create $block eco_fix_tie_net_[llength $::ties]]
+    [$tie findITerm [expr {$value eq "1" ? "L_HI" : "L_LO"}]] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    lappend ::ties $tie
+    $iterm disconnect
+    $iterm connect $net
+    return
+  }
+  set net [plan_net $bit]
+  if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq [$net getName]} return
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# copy the new cells
+set added {}
+foreach cell $plan_cells {
+  lassign $cell name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] eco_fix_[llength $added]]
+  foreach {pin bit} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm isOutputSignal]} {
+      $iterm connect [plan_net $bit]
+    }
+  }
+  lappend added [list $inst $pins]
+}
+foreach entry $added {
+  lassign $entry inst pins
+  foreach {pin bit} $pins {
+    set iterm [$inst findITerm $pin]
+    if {![$iterm isOutputSignal]} { plan_connect $iterm $bit }
+  }
+}
+puts "eco: [llength $added] cells copied from $::env(FIX_NETLIST)"
+
+# move the changed pins
+set moved 0
+foreach entry $changed_pins {
+  lassign $entry iterm pin bit
+  if {$iterm eq "port"} {
+    set bterm [$block findBTerm $pin]
+    set old [$bterm getNet]
+    set net [plan_net $bit]
+    if {[$old getName] ne [$net getName]} {
+      error "eco: output port $pin needs a new driver, which the script does not do"
+    }
+    continue
+  }
+  set before [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+  plan_connect $iterm $bit
+  if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $before} { incr moved }
+}
+puts "eco: $moved pins moved to new nets, [llength $ties] tie cells added"
+
+# remove the old logic that drives nothing now
+# Antenna diodes do not count as loads and go with their net.
+proc drives_nothing {net} {
+  if {[llength [$net getBTerms]]} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match *antenna* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+set removed {}
+for {set found 1} {$found} {} {
+  set found 0
+  foreach name [dict keys $old_cone] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set outputs {}
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      lappend outputs [$iterm getNet]
+      if {![drives_nothing [$iterm getNet]]} { set used 1 }
+    }
+    if {$used} continue
+    lappend removed [list $name [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      foreach iterm [$net getITerms] {
+        set diode [$iterm getInst]
+        if {[string match *antenna* [[$diode getMaster] getName]]} {
+          lappend removed [list [$diode getName] [[$diode getMaster] getName]]
+          odb::dbInst_destroy $diode
+        }
+      }
+      odb::dbNet_destroy $net
+    }
+    set found 1
+  }
+}
+foreach cell $removed {
+  puts "eco: removed [lindex $cell 0] ([lindex $cell 1])"
+}
+puts "eco: [llength $removed] cells of the old logic removed"
+
+# place the copied cells
+# Each cell starts at the middle of the layout pins on its nets, then moves to the middle of every pin on its
+# nets, the copied cells' included, round after round. Legalization follows in eco_finish.
+set copied [lmap entry $added {lindex $entry 0}]
+proc net_points {inst copied_names skip_copied} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      if {[dict exists $copied_names [$other_inst getName]]} {
+        if {!$skip_copied} { lappend points [$other_inst getLocation] }
+      } else {
+        lassign [$other getAvgXY] found x y
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+proc middle {points} {
+  return [list [expr {int([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}] \
+    [expr {int([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]]
+}
+set copied_names {}
+foreach inst $copied { dict set copied_names [$inst getName] 1 }
+set all_points {}
+foreach inst $copied { lappend all_points {*}[net_points $inst $copied_names 1] }
+if {[llength $copied] && ![llength $all_points]} { error "eco: the copied cells have no placed neighbour" }
+foreach inst $copied {
+  set points [net_points $inst $copied_names 1]
+  if {![llength $points]} { set points $all_points }
+  $inst setLocation {*}[middle $points]
+  $inst setPlacementStatus PLACED
+}
+for {set round 0} {$round < 100} {incr round} {
+  foreach inst $copied {
+    $inst setLocation {*}[middle [net_points $inst $copied_names 0]]
+  }
+}
+
+# estimate the edited nets
+# The sign-off parasitics stay on every other net.
+est::set_parasitics_src placement
+set_wire_rc -clock -resistance 2.0e-3 -capacitance 1.5e-4
+set touched 0
+dict for {name pins} [net_signatures $block] {
+  if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $pins} continue
+  est::estimate_parasitic_net [get_nets $name]
+  incr touched
+}
+puts "eco: $touched touched nets estimated"
+
+# repair setup and hold on the edits
+# Every layout cell is kept as it is, so that the repair only adds buffers.
+report_slack "after the edits"
+set kept [lmap inst [$block getInsts] {
+  if {[string match eco_fix_* [$inst getName]]} continue
+  set inst
+}]
+foreach inst $kept { $inst setDoNotTouch 1 }
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 0.08
+foreach inst $kept { $inst setDoNotTouch 0 }
+report_slack after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+eco_finish $work_home $base $variant
+
+# take the new netlist's register names
+# Synthesis names a flop by its kind, so a register that lost its reset has a new name. The renames come
+# after routing, which they do not change, and the fill stage is written again.
+foreach rename $plan_renames {
+  lassign $rename old new
+  set inst [$block findInst $old]
+  if {$inst eq "NULL"} { error "eco: no register $old to rename" }
+  $inst rename $new
+  puts "eco: renamed $old to $new"
+}
+
+write_db $variant/6_1_fill.odb
+
+# count the edits
+set fill {sg13g2_fill_1 sg13g2_fill_2}
+set added_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill || [dict exists $::eco_placed [$inst getName]]} continue
+  incr added_cells
+}
+set removed_cells 0
+dict for {name entry} $::eco_placed {
+  if {[lindex $entry 1] in $fill || [$block findInst $name] ne "NULL"} continue
+  incr removed_cells
+}
+puts "eco: $added_cells cells added, $removed_cells cells removed"

@@ -1,0 +1,46 @@
+# Release 1.3 functional ECO of the top level
+
+FIX_NETLIST = build/ppi_top_fix/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v
+FIX_SIGNOFF = build/signoff-spare-extract/ppi_top
+FIX_PARASITICS = $(FIX_SIGNOFF)/parasitics
+TOP_FIX_RESULTS = build/ppi_top/results/ihp-sg13g2/ppi_top/fix
+
+# sign-off parasitics of the release 1.2 layout
+section_fix_extract = finishing
+flow_inputs_fix_extract = $(wildcard signoff/ppi_top_spare.toml signoff/ppi_top.limits.toml constraints/ppi_top*.sdc)
+flow_run_fix_extract = signoff run signoff/ppi_top_spare.toml --only parasitics -j $(NUM_CORES) --out $(FIX_SIGNOFF) && \
+  ls $(FIX_SIGNOFF)/layout/final.v $(FIX_PARASITICS)/slow_1p08V_125C.spef $(FIX_PARASITICS)/fast_1p32V_m40C.spef \
+  $(FIX_PARASITICS)/typ_1p20V_25C.spef
+$(eval $(call flow_stage,ppi_top,fix_extract,spare_fix))
+
+# the ECO on the release 1.2 layout
+# The patched netlist is written earlier in the same make run, so it is named outright.
+section_fix = finishing
+flow_inputs_fix = $(FIX_NETLIST) $(wildcard flow/ppi_top/eco_fix.tcl flow/lib/eco_plan.py flow/lib/eco_procs.tcl mk/fix.mk)
+flow_run_fix = $(MAKE) --no-print-directory ppi_top-fix-run
+$(eval $(call flow_stage,ppi_top,fix,fix_extract))
+ppi_top-fix: ppi_top_fix-synth
+
+# make ppi_top-fix-run edits the release 1.2 layout into the flow variant fix and writes its final report and
+# GDS.
+.PHONY: ppi_top-fix-run
+ppi_top-fix-run:
+	@test -f $(FIX_PARASITICS)/slow_1p08V_125C.spef || { echo "ppi_top fix: no parasitics in $(FIX_PARASITICS)"; exit 1; }
+	@test -f $(TOP_SPARE_FIX_RESULTS)/6_final.odb || { echo "ppi_top fix: no release 1.2 layout in $(TOP_SPARE_FIX_RESULTS)"; exit 1; }
+	@test -f $(FIX_NETLIST) || { echo "ppi_top fix: no patched netlist $(FIX_NETLIST)"; exit 1; }
+	@mkdir -p $(foreach dir,results logs reports objects,build/ppi_top/$(dir)/ihp-sg13g2/ppi_top/fix)
+	@echo "ppi_top fix: editing variant spare_fix into variant fix"
+	@WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix FIX_BASE=$(abspath $(TOP_SPARE_FIX_RESULTS)) \
+	  FIX_NETLIST=$(abspath $(FIX_NETLIST)) FIX_WORK=$(CURDIR)/build/ppi_top/fix_work PYTHON=$(PYTHON) \
+	  ECO_PARASITICS=$(abspath $(FIX_PARASITICS)) BANK_VIEWS=$(abspath $(BANK_SPARE_VIEWS)) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  openroad -no_splash -exit flow/ppi_top/eco_fix.tcl > build/ppi_top/fix_edit.log 2>&1 \
+	  || { tail -40 build/ppi_top/fix_edit.log; exit 1; }
+	@grep -E "^eco(:| plan: [0-9])" build/ppi_top/fix_edit.log | grep -v -E "^eco: (removed|renamed) "
+	@echo "ppi_top fix: final report and GDS"
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/ppi_top/config.mk WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS) \
+	  BANK_VIEWS=$(BANK_SPARE_VIEWS) BANK_GDS=$(CURDIR)/$(BANK_SPARE_GDS) do-6_report do-gds \
+	  > build/ppi_top/fix_final.log 2>&1 || { tail -40 build/ppi_top/fix_final.log; exit 1; }
+	@ls $(TOP_FIX_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/6_final.gds
