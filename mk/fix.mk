@@ -16,13 +16,14 @@ $(eval $(call flow_stage,ppi_top,fix_extract,spare_fix))
 # the ECO on the release 1.2 layout
 # The patched netlist is written earlier in the same make run, so it is named outright.
 section_fix = finishing
-flow_inputs_fix = $(FIX_NETLIST) $(wildcard flow/ppi_top/eco_fix.tcl flow/lib/eco_plan.py flow/lib/eco_procs.tcl mk/fix.mk)
+flow_inputs_fix = $(FIX_NETLIST) $(wildcard flow/ppi_top/eco_fix.tcl flow/ppi_top/eco_fix_finish.tcl flow/lib/eco_plan.py \
+  flow/lib/eco_procs.tcl mk/fix.mk)
 flow_run_fix = $(MAKE) --no-print-directory ppi_top-fix-run
 $(eval $(call flow_stage,ppi_top,fix,fix_extract))
 ppi_top-fix: ppi_top_fix-synth
 
-# make ppi_top-fix-run edits the release 1.2 layout into the flow variant fix and writes its final report and
-# GDS.
+# make ppi_top-fix-run edits and routes the release 1.2 layout, repairs antennas and fills it in a second
+# session, and writes the final report and GDS of the flow variant fix.
 .PHONY: ppi_top-fix-run
 ppi_top-fix-run:
 	@test -f $(FIX_PARASITICS)/slow_1p08V_125C.spef || { echo "ppi_top fix: no parasitics in $(FIX_PARASITICS)"; exit 1; }
@@ -37,6 +38,12 @@ ppi_top-fix-run:
 	  openroad -no_splash -exit flow/ppi_top/eco_fix.tcl > build/ppi_top/fix_edit.log 2>&1 \
 	  || { tail -40 build/ppi_top/fix_edit.log; exit 1; }
 	@grep -E "^eco(:| plan: [0-9])" build/ppi_top/fix_edit.log | grep -v -E "^eco: (removed|renamed) "
+	@echo "ppi_top fix: antennas, fill and names"
+	@WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix FIX_BASE=$(abspath $(TOP_SPARE_FIX_RESULTS)) \
+	  FIX_WORK=$(CURDIR)/build/ppi_top/fix_work NUM_CORES=$(NUM_CORES) \
+	  openroad -no_splash -exit flow/ppi_top/eco_fix_finish.tcl > build/ppi_top/fix_finish.log 2>&1 \
+	  || { tail -40 build/ppi_top/fix_finish.log; exit 1; }
+	@grep -E "^eco: (wrote|[0-9])" build/ppi_top/fix_finish.log
 	@echo "ppi_top fix: final report and GDS"
 	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/ppi_top/config.mk WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix \

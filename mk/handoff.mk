@@ -5,15 +5,16 @@
 # constraints that the hand-off takes. Each session runs on one thread, HANDOFF_JOBS at a time.
 HANDOFF ?= build/handoff
 HANDOFF_JOBS ?= 4
-# The defaults hand off release 1.2. Release 1.1 takes BANK_SIGNOFF=build/signoff/ppi_bank
+# The defaults hand off release 1.3. Release 1.2 takes TOP_SIGNOFF=build/signoff/ppi_top_spare
+# TOP_SIGNOFF_NAME=ppi_top_spare and the spare_fix layout. Release 1.1 takes BANK_SIGNOFF=build/signoff/ppi_bank
 # TOP_SIGNOFF=build/signoff/ppi_top_eco TOP_SIGNOFF_NAME=ppi_top_eco BANK_SIGNOFF_NAME=ppi_bank, the eco and decay layouts,
 # HANDOFF_BANK_VIEWS=build/ppi_bank/abstract, its partition GDS and HANDOFF_SPARES=.
 BANK_SIGNOFF ?= build/signoff/ppi_bank_spare
-TOP_SIGNOFF ?= build/signoff/ppi_top_spare
-TOP_SIGNOFF_NAME ?= ppi_top_spare
+TOP_SIGNOFF ?= build/signoff/ppi_top_fix
+TOP_SIGNOFF_NAME ?= ppi_top_fix
 BANK_SIGNOFF_NAME ?= ppi_bank_spare
-TOP_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.gds
-TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/spare_fix/6_final.odb
+TOP_GDS ?= build/ppi_top/results/ihp-sg13g2/ppi_top/fix/6_final.gds
+TOP_FINAL_DB ?= build/ppi_top/results/ihp-sg13g2/ppi_top/fix/6_final.odb
 BANK_FINAL_DB ?= build/ppi_bank/results/ihp-sg13g2/ppi_bank/spare/6_final.odb
 HANDOFF_BANK_VIEWS ?= $(BANK_SPARE_VIEWS)
 HANDOFF_BANK_GDS ?= $(BANK_SPARE_GDS)

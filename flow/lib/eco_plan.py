@@ -91,7 +91,7 @@ def flatten(netlist, libraries, work, tag):
                       f"read_verilog -noblackbox {netlist}\n"
                       "hierarchy -top ppi_top\n"
                       "setattr -mod -unset keep_hierarchy *\n"
-                      "flatten -separator /\n"
+                      "flatten -noscopeinfo -separator /\n"
                       f"write_json {out}\n")
     log = work / f"{tag}.log"
     result = subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(script)], capture_output=True, text=True)
@@ -219,6 +219,8 @@ def main():
     parser.add_argument("plan")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--work", default=None)
+    parser.add_argument("--skip-unmatched", action="store_true",
+                        help="leave out new registers and gates that the layout lacks (for trials on older layouts)")
     args = parser.parse_args()
     plan_path = Path(args.plan)
     work = Path(args.work) if args.work else plan_path.parent / "eco_plan"
@@ -248,6 +250,9 @@ def main():
             missing.append(name)
             continue
         matched[name] = found[0]
+    if missing and args.skip_unmatched:
+        print(f"eco plan: {len(missing)} registers, gates or macros of the new netlist left out, as asked")
+        missing = []
     if missing:
         for name in missing[:40]:
             print(f"eco plan: no single layout cell for {name} ({new.kind(name)})")
@@ -261,12 +266,18 @@ def main():
             continue
         scope = name.rsplit("/", 1)[0] if "/" in name else ""
         layout_outputs.setdefault((scope, evaluate(layout, bit)), []).append((name, pin))
+    # A buffer's output comes after the net that it buffers, so that new loads join a tree at its root.
+    def buffered(entry):
+        kind = layout.kind(entry[0])
+        return library[kind]["functions"].get(entry[1]) in layout.cells[entry[0]][1]
+
     for entries in layout_outputs.values():
-        entries.sort()
+        entries.sort(key=lambda entry: (buffered(entry), entry))
 
     # find where the layout already has each new-netlist net
-    # A new cell of the same kind whose inputs come from the same layout pins is a layout cell, whatever its
-    # name. Otherwise a layout net of the same name and values, or of the same hierarchy and values, is taken.
+    # A net with the values of a register, latch, gate or macro output is that output, buffers aside. A new cell
+    # of the same kind whose inputs come from the same layout pins is a layout cell, whatever its name.
+    # Otherwise a layout net of the same name and values, or of the same hierarchy and values, is taken.
     def layout_driver(bit):
         driver = layout.drivers.get(bit)
         if driver is None:
@@ -287,6 +298,10 @@ def main():
         for pin in connections:
             if directions.get(pin) == "output":
                 structure.setdefault((family(kind), pin, inputs), (name, pin))
+    held = {}
+    for bit, (name, pin, index) in layout.drivers.items():
+        if name != "port" and not layout.combinational(name):
+            held.setdefault(evaluate(layout, bit), ("pin", name, pin))
     sources = {}
 
     def source(bit):
@@ -318,9 +333,16 @@ def main():
                 continue
             stack.pop()
             sources[current] = None
+            text = library[kind]["functions"].get(pin)
+            if text in inputs and isinstance(inputs[text], int):
+                sources[current] = sources[inputs[text]]
+                continue
             value = evaluate(new, current)
             if value in (0, MASK):
                 sources[current] = ("constant", "1" if value else "0")
+                continue
+            if value in held:
+                sources[current] = held[value]
                 continue
             resolved = [(input_pin, sources[input_bit] if isinstance(input_bit, int) else ("constant", input_bit))
                         for input_pin, input_bit in inputs.items()]
@@ -377,7 +399,7 @@ def main():
     print(f"eco plan: {len(endpoints)} endpoints change ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
 
     # find the stable hierarchies
-    # Where nearly every cell keeps its name and kind, synthesis kept the hierarchy's structure, and a layout
+    # Where four cells in five or more keep their name and kind, synthesis kept the hierarchy's structure, and a layout
     # cell of the same name is the new cell. Elsewhere names say nothing.
     kept = {}
     for bit, (name, pin, index) in new.drivers.items():
@@ -386,14 +408,41 @@ def main():
         scope = name.rsplit("/", 1)[0] if "/" in name else ""
         total, same = kept.get(scope, (0, 0))
         kept[scope] = (total + 1, same + (name in layout.cells and family(layout.kind(name)) == family(new.kind(name))))
-    stable = {scope for scope, (total, same) in kept.items() if same >= 0.95 * total}
+    stable = {scope for scope, (total, same) in kept.items() if same >= 0.8 * total}
     print(f"eco plan: {len(stable)} of {len(kept)} hierarchies keep their structure")
     for scope, (total, same) in sorted(kept.items()):
         print(f"eco plan: hierarchy {scope or '(top)'}: {same} of {total} cells kept by name and kind")
 
     # decide how each net is made
     # A net is taken from the layout, made by a layout cell of a stable hierarchy edited in place (only the
-    # inputs whose drivers change move), or made by a copied cell.
+    # inputs whose values change move), or made by a copied cell. A cell is edited in place only where its
+    # output reaches the same pins in both netlists, buffers aside, so that no other load sees the change.
+    # the pins that a net reaches, through buffers
+    def loads(design, bit):
+        found = set()
+        queue = [bit]
+        while queue:
+            current = queue.pop()
+            for name, pin, index in design.inputs.get(current, []):
+                kind, connections = design.cells[name]
+                outputs = [output for output, text in library.get(kind, {}).get("functions", {}).items() if text == pin]
+                if design.combinational(name) and outputs:
+                    queue.extend(connections[outputs[0]])
+                else:
+                    found.add((design.key(name), pin))
+        return found
+
+    # the net ahead of the buffers that drive a layout net
+    def through_buffers(bit):
+        while isinstance(bit, int) and bit in layout.drivers and layout.drivers[bit][0] != "port":
+            name, pin, index = layout.drivers[bit]
+            kind, connections = layout.cells[name]
+            text = library.get(kind, {}).get("functions", {}).get(pin)
+            if not layout.combinational(name) or text not in connections:
+                break
+            bit = connections[text][0]
+        return bit
+
     made = {}
     sys.setrecursionlimit(100000)
 
@@ -407,8 +456,13 @@ def main():
             return made[bit]
         name, pin, index = new.drivers[bit]
         kind, connections = new.cells[name]
+        text = library[kind]["functions"].get(pin)
+        if text in connections:
+            made[bit] = make(connections[text][0])
+            return made[bit]
         scope = name.rsplit("/", 1)[0] if "/" in name else ""
-        if scope in stable and name in layout.cells and family(layout.kind(name)) == family(kind):
+        if (scope in stable and name in layout.cells and family(layout.kind(name)) == family(kind)
+                and pin in layout.cells[name][1] and loads(layout, layout.cells[name][1][pin][0]) == loads(new, bit)):
             made[bit] = ("pin", name, pin)
         else:
             made[bit] = ("copy", name, pin)
@@ -431,7 +485,7 @@ def main():
         kind, connections = new.cells[name]
         if how[0] == "pin":
             boundary[bit] = how
-            if name in edited:
+            if how[1] != name or name in edited:
                 continue
             edited.add(name)
             layout_connections = layout.cells[name][1]
@@ -439,8 +493,11 @@ def main():
                 if library[kind]["directions"].get(input_pin) == "output":
                     continue
                 wanted = make(bits[0])
-                if wanted != layout_driver(layout_connections[input_pin][0]):
-                    patches.append((name, input_pin, bits[0]))
+                if wanted == layout_driver(through_buffers(layout_connections[input_pin][0])):
+                    continue
+                if evaluate(new, bits[0]) == evaluate(layout, layout_connections[input_pin][0]):
+                    continue
+                patches.append((name, input_pin, bits[0]))
         else:
             cells[name] = (kind, connections)
     constants = sorted({bit for _, connections in cells.values() for bits in connections.values() for bit in bits

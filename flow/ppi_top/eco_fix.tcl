@@ -60,15 +60,23 @@ report_slack before
 write_verilog $work/layout.v
 exec $::env(PYTHON) flow/lib/eco_plan.py $work/layout.v $::env(FIX_NETLIST) $work/plan.tcl \
   --lib $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib --lib $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
-  --lib $bank_views/ppi_bank_typ.lib --work $work/plan >@ stdout 2>@ stderr
+  --lib $bank_views/ppi_bank_typ.lib --work $work/plan {*}[expr {[info exists ::env(FIX_PLAN_OPTIONS)] ? $::env(FIX_PLAN_OPTIONS) : ""}] \
+  >@ stdout 2>@ stderr
 source $work/plan.tcl
 
 eco_begin
 
-# find a layout pin by the plan's names
-proc plan_iterm {inst_name pin} {
-  set inst [[ord::get_db_block] findInst $inst_name]
+# find a layout instance and pin by the plan's names
+# The database keeps the brackets of a name inside the hierarchy escaped.
+proc plan_inst {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
   if {$inst eq "NULL"} { error "eco: no instance $inst_name in the layout" }
+  return $inst
+}
+proc plan_iterm {inst_name pin} {
+  set inst [plan_inst $inst_name]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { error "eco: no pin $pin on $inst_name" }
   return $iterm
@@ -221,7 +229,10 @@ proc drives_nothing {net} {
   }
   return 1
 }
+# The nets that they drove lose their wires now and go after routing, since the incremental global router
+# keeps the nets that an edit touched until it ends.
 set removed {}
+set dead_nets {}
 for {set found 1} {$found} {} {
   set found 0
   foreach name [dict keys $old_cone] {
@@ -245,7 +256,8 @@ for {set found 1} {$found} {} {
           odb::dbInst_destroy $diode
         }
       }
-      odb::dbNet_destroy $net
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend dead_nets [$net getName]
     }
     set found 1
   }
@@ -257,7 +269,7 @@ puts "eco: [llength $removed] cells of the old logic removed"
 
 # place the copied cells
 # Each cell starts at the middle of the layout pins on its nets, then moves to the middle of every pin on its
-# nets, the copied cells' included, round after round. Legalization follows in eco_finish.
+# nets, the copied cells' included, round after round. Legalization follows below.
 set copied [lmap entry $added {lindex $entry 0}]
 proc net_points {inst copied_names skip_copied} {
   set points {}
@@ -299,9 +311,14 @@ for {set round 0} {$round < 100} {incr round} {
 }
 
 # estimate the edited nets
-# The sign-off parasitics stay on every other net.
-est::set_parasitics_src placement
+# The sign-off parasitics stay on every other net. est::estimate_parasitic_net crashes until the estimator
+# has run once, so every net is estimated and the sign-off parasitics are read again first.
 set_wire_rc -clock -resistance 2.0e-3 -capacitance 1.5e-4
+estimate_parasitics -placement
+foreach {corner spef} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} {
+  read_spef -corner $corner $parasitics/$spef.spef
+}
+est::set_parasitics_src placement
 set touched 0
 dict for {name pins} [net_signatures $block] {
   if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $pins} continue
@@ -311,44 +328,73 @@ dict for {name pins} [net_signatures $block] {
 puts "eco: $touched touched nets estimated"
 
 # repair setup and hold on the edits
-# Every layout cell is kept as it is, so that the repair only adds buffers.
+# The copied cells carry synthesis sizes, so the repair sizes and buffers them. It may resize layout cells on
+# their paths too, which the log lists below. Pins are not swapped and gates not cloned.
 report_slack "after the edits"
-set kept [lmap inst [$block getInsts] {
-  if {[string match eco_fix_* [$inst getName]]} continue
-  set inst
-}]
-foreach inst $kept { $inst setDoNotTouch 1 }
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 0.08
-foreach inst $kept { $inst setDoNotTouch 0 }
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+repair_design
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0.08 -skip_pin_swap -skip_gate_cloning
 report_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-eco_finish $work_home $base $variant
-
-# take the new netlist's register names
-# Synthesis names a flop by its kind, so a register that lost its reset has a new name. The renames come
-# after routing, which they do not change, and the fill stage is written again.
-foreach rename $plan_renames {
-  lassign $rename old new
-  set inst [$block findInst $old]
-  if {$inst eq "NULL"} { error "eco: no register $old to rename" }
-  $inst rename $new
-  puts "eco: renamed $old to $new"
+# list the release 1.2 cells that the repair resized
+dict for {name entry} $::eco_placed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] eq [lindex $entry 1]} continue
+  puts "eco: resized $name from [lindex $entry 1] to [[$inst getMaster] getName]"
 }
 
-write_db $variant/6_1_fill.odb
+# legalize, route and save the edits
+# As eco_finish in flow/lib/eco_procs.tcl up to detailed routing. Antennas, fill and the renames follow in
+# flow/ppi_top/eco_fix_finish.tcl, in a session of its own: in this one, after the incremental global route,
+# repair_antennas crashed in dbInst::getBBox.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::eco_placed $name]} continue
+  if {[dict get $::eco_placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set destroyed 0
+dict for {name pins} [net_signatures $block] {
+  if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr destroyed
+}
+puts "eco: $destroyed nets to route again"
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $work_home/reports/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)/5_route_drc.rpt
+
+# remove the nets left without pins
+foreach name $dead_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+}
 
 # count the edits
-set fill {sg13g2_fill_1 sg13g2_fill_2}
 set added_cells 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill || [dict exists $::eco_placed [$inst getName]]} continue
+  if {[dict exists $::eco_placed [$inst getName]]} continue
   incr added_cells
 }
 set removed_cells 0
 dict for {name entry} $::eco_placed {
-  if {[lindex $entry 1] in $fill || [$block findInst $name] ne "NULL"} continue
+  if {[string match sg13g2_fill_* [lindex $entry 1]] || [$block findInst $name] ne "NULL"} continue
   incr removed_cells
 }
-puts "eco: $added_cells cells added, $removed_cells cells removed"
+puts "eco: $added_cells cells added, $removed_cells cells removed before fill"
+write_db $work/routed.odb
+set out [open $work/renames.tcl w]
+puts $out [list set plan_renames $plan_renames]
+close $out
+puts "eco: wrote $work/routed.odb"
