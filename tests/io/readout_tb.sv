@@ -454,6 +454,135 @@ module readout_tb;
     check_continuity(setting);
   endtask
 
+  // beats taken since the last reset
+  bit          collect_beats = 1'b0;
+  logic [17:0] taken_beats [$];
+
+  always @(posedge pix_clk) begin
+    if (!collect_beats || !core_rst_n || !pix_rst_n) begin
+      taken_beats = {};
+    end else if (pix_tvalid && pix_tready) begin
+      taken_beats.push_back({pix_tuser, pix_tlast, pix_tdata});
+    end
+  end
+
+  int staged_resets = 0;
+  int staged_hits = 0;
+  int staged_failed = 0;
+
+  function automatic logic [15:0] beat_pixels(input int x, input int y, input int beat);
+    logic [15:0] data;
+    for (int i = 0; i < 4; i++) begin
+      data[4*i +: 4] = pixel((x + 4 * (beat % 128) + i) % 512, (y + beat / 128) % 512);
+    end
+    return data;
+  endfunction
+
+  // Compare the first two rows taken after the reset with the new frame, which alone may carry pix_tuser.
+  task automatic check_rows_after_reset(input int x, input int y, input logic [15:0] stale, input string setting);
+    int cycles;
+    int bad;
+    cycles = 0;
+    while (taken_beats.size() < 256 && cycles < 20000) begin
+      @(posedge pix_clk);
+      cycles++;
+    end
+    bad = 0;
+    if (taken_beats.size() < 256) begin
+      bad++;
+      check(1'b0, $sformatf("%s: %0d beats within %0d pixel cycles after the reset",
+                            setting, taken_beats.size(), cycles));
+    end
+    for (int n = 0; n < taken_beats.size() && n < 256 && bad == 0; n++) begin
+      logic [17:0] beat;
+      beat = taken_beats[n];
+      if (beat[17] != (n == 0) || beat[16] != (n % 128 == 127) || beat[15:0] != beat_pixels(x, y, n)) begin
+        bad++;
+        check(1'b0, $sformatf("%s: beat %0d after the reset has tuser %0d, tlast %0d, pixels %h, expected %0d, %0d, %h%s",
+                              setting, n, beat[17], beat[16], beat[15:0], n == 0, n % 128 == 127,
+                              beat_pixels(x, y, n),
+                              (beat[15:0] == stale) ? " (the first beat of the frame before the reset)" : ""));
+      end
+    end
+    if (bad != 0) begin
+      staged_failed++;
+    end
+  endtask
+
+  // Place a core reset a number of quarter pixel cycles after a frame's first beat enters the empty FIFO.
+  task automatic reset_near_first_beat(input int x, input int y, input int quarters);
+    int      next_x;
+    int      next_y;
+    realtime reset_at;
+    string   setting;
+
+    pix_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    origin_x = x;
+    origin_y = y;
+    #(800ns);
+    @(negedge core_clk);
+    #($urandom_range(4000, 100) * 1ps);
+    core_rst_n = 1'b1;
+    pix_rst_n = 1'b1;
+
+    @(posedge core_clk iff dut.u_fifo.write_take);
+    repeat (quarters / 4) @(posedge pix_clk);
+    #((quarters % 4) * pix_half_period / 2 + $urandom_range(90, 5) * pix_half_period / 200);
+    core_rst_n = 1'b0;
+    reset_at = $realtime;
+
+    // pick a new origin whose first beat differs, so that a stale beat shows
+    do begin
+      next_x = $urandom_range(511);
+      next_y = $urandom_range(511);
+    end while (beat_pixels(next_x, next_y, 0) == beat_pixels(x, y, 0));
+    origin_x = next_x;
+    origin_y = next_y;
+    setting = $sformatf("origin (%0d, %0d) then (%0d, %0d), read wait %0d, core reset %0.2f pixel cycles after the first write",
+                        x, y, next_x, next_y, later_wait, quarters / 4.0);
+
+    // note whether the restart met a staged first beat
+    @(posedge pix_clk iff dut.u_fifo.read_restart);
+    staged_resets++;
+    if (!pix_tvalid && pix_tuser) begin
+      staged_hits++;
+    end
+
+    #(800ns - ($realtime - reset_at));
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    check_rows_after_reset(next_x, next_y, beat_pixels(x, y, 0), setting);
+  endtask
+
+  task automatic sweep_resets_near_first_beat();
+    int origins [5];
+    int waits [2] = '{0, 3};
+    int hits_before;
+    for (int phase = 0; phase < 4; phase++) begin
+      origins[phase] = pair_end_origins[phase];
+    end
+    origins[4] = 32 * $urandom_range(15);
+    clock_index = 0;
+    pix_half_period = half_periods[clock_index];
+    readout_enable = 1'b1;
+    readout_hold = 1'b0;
+    collect_beats = 1'b1;
+    for (int o = 0; o < 5; o++) begin
+      for (int w = 0; w < 2; w++) begin
+        hits_before = staged_hits;
+        later_wait = waits[w];
+        for (int quarters = 4; quarters < 24; quarters++) begin
+          reset_near_first_beat(origins[o], $urandom_range(511), quarters);
+        end
+        $display("origin x %0d, read wait %0d: %0d of 20 core resets met a staged first beat",
+                 origins[o], later_wait, staged_hits - hits_before);
+      end
+    end
+    collect_beats = 1'b0;
+    check(staged_hits != 0, "no core reset met a staged first beat");
+  endtask
+
   int seed;
   int started_at_stop;
   int slow_gaps;
@@ -535,6 +664,17 @@ module readout_tb;
     end else begin
       $display("FAIL frame start without idle cycles: %0d of %0d starts with idle cycles, %0d errors",
                starts_failed, starts_checked, errors - errors_before);
+    end
+
+    $display("step: core reset near a frame's first beat at pix_clk 65 MHz");
+    errors_before = errors;
+    sweep_resets_near_first_beat();
+    if (staged_failed == 0 && errors == errors_before) begin
+      $display("PASS core reset while a first beat is staged: %0d resets, %0d of them with the beat staged",
+               staged_resets, staged_hits);
+    end else begin
+      $display("FAIL core reset while a first beat is staged: %0d of %0d resets with a wrong stream after, %0d with the beat staged, %0d errors",
+               staged_failed, staged_resets, staged_hits, errors - errors_before);
     end
 
     $display("readout_tb: %0d frames, %0d beats, %0d checks, %0d errors", frames_done, beats, checks, errors);
