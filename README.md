@@ -11,7 +11,55 @@ partition, `ppi_bank`, with 18 SRAM macros.
 
 ## Status
 
-**Release 1.2: spare cells in both levels for later metal-only changes (`runs/release-1.2.rst`).** The
+**Release 1.3: four functional faults mended as an ECO on the release 1.2 layout (`runs/release-1.3.rst`).**
+The RTL of releases 1.0 to 1.2 shared four faults, each now with a unit test that fails on the released
+RTL and passes on the mended one:
+
+| fault | mend (`fixes/`) | test |
+|---|---|---|
+| a recenter committed during another's band clear cleared its band inside the frame read between them | sweep control takes the readout as stopped only in a cycle in which it also holds it, since the gated fetch takes a frame start up to two cycles after the hold falls | `tests/conversion/tb_sweep_ctrl.sv`, `tb_recenter_frame.sv` |
+| a core reset in the last ring cycles of an access answered `RING_STATUS_OK` with data 0 | the register file's answer (acknowledge data and error) has no reset | `tests/io/ring_tb.sv`, `tests/io/crossing_reset.py` |
+| a ring reset could clear the request fields inside the core cycle that decodes them | the ring node's request direction, register and data have no reset | `tests/io/crossing_reset.py` (structural) |
+| a frame that started from an empty pixel FIFO paused after its first beat | the fetch holds a frame's first beat until both lanes hold two word pairs, and the stream shows it once the next beat has crossed | `tests/io/readout_tb.sv` |
+
+`rtl/` stays release 1.0's; `make fix-rtl` applies the release 1.1 patches of `eco/` and then `fixes/` into
+`build/fix/rtl`, which the unit benches, CI and the release 1.3 configuration read. The partition is not
+touched: its RTL, layout, views and sign-off are release 1.2's. At the top, `flow/lib/eco_plan.py` compares
+the routed netlist of release 1.2 with the synthesis of the mended RTL on random vectors, lists every
+register input whose function changes, and finds where the layout already holds each net that the new logic
+needs; `flow/ppi_top/eco_fix.tcl` removes the old logic behind those inputs, copies the new cells in, ties
+the 73 registers that lost their reset high, repairs timing on the edits and routes them
+(stage `ppi_top-fix`, `mk/fix.mk`). The sign-off's `equiv` proof of the routed netlist against the new
+synthesis is the check that the plan missed nothing.
+
+**Release 1.3 is not signed off yet: its top layout is still being routed.** What stands:
+
+- Each test fails on the released RTL and passes on the mended one (`runs/release-1.3.rst`). The unit
+  benches, the four-state reset simulation and the decay testbench pass on `build/fix/rtl`.
+- The locked testbench passes on the mended RTL (`signoff run signoff/ppi_top_fix.toml --only
+  lock,design,bench`, 19 of 19 runs). In CI, coverage is 98.0% of lines and 95.1% of branches, and 28 of 30
+  mutants (93.3%) and 19 of 20 control mutants are caught.
+- `.ci/run` in a clean clone of `e60a471` with an empty home folder passed in 585 s (`ci: 5 passed, 0
+  failed`).
+- The partition's `--release` run of `signoff/ppi_bank_spare.toml` gave `SIGNOFF PASS` (31 checks) at a mean
+  load of about 7. Both idle-pin mutants were set aside, and 26 of 30 mutants were caught with no time-out.
+  Its `tool:` row is gone from `signoff/pending`.
+
+The first routed attempt of the top ECO reached detailed routing with no violation. Antenna repair in the
+same session then crashed, and the routed database had not been saved, so the routing is now saved before
+antennas, which are repaired in a session of their own. That attempt's repair had left -0.324 ns (estimated,
+one register input). In the second attempt, which joins new logic at the roots of buffer trees and lets
+setup repair take its last pass, the estimate after repair was +0.102 ns setup and +0.082 ns hold (fast).
+Its detailed route had 13,373 violations left after four iterations of about 20 minutes each when the
+machine it ran on was replaced and the run was lost; every level is being rebuilt from the committed files
+and the ECO run again. Open for release 1.3: the routed top ECO, the sign-off of `signoff/ppi_top_fix.toml`
+(with its `[frozen]` exceptions and ECO-size goals, which are placeholders until the routed ECO's counts
+exist), the own scripts on that layout, `make handoff`, and a clean-clone `make signoff`. Until then the
+signed-off layouts are release 1.2's, and they carry the four faults.
+
+### Release 1.2
+
+Release 1.2 adds spare cells in both levels for later metal-only changes (`runs/release-1.2.rst`). The
 spares are placed as an ECO on the signed-off layouts of release 1.1, keeping every placed cell, the
 pins, the outline and the closure: 52 clusters in each placement of `ppi_bank` and 33 in `ppi_top`, 241
 on the chip, so that every register lies within 100 um (partition) or 150 um (top) of a cluster's centre.
@@ -22,10 +70,9 @@ too), with all nine own scripts passing and layouts equal to this checkout's (ru
 The top's `--release` run gives `SIGNOFF PASS` (32 checks). The stage `ppi_top-spare_fix` reroutes one tie
 net in which the kit's deck had found a Metal2 corner spacing on the first spare layout. Standby with
 decay on at interval 16 stays at 14.9% of full load (5.863 of 39.371 mW). `make handoff` passes with the
-views of both levels. Open: the partition's `--release` verdict varies by run (24 and 25 of 30 against 26
-in two runs, `SIGNOFF PASS` in a third that rests on two time-outs), because the command's analysis that
-sets aside its two RAM idle-pin mutants runs under a fixed CPU limit that `patience` does not raise (a
-`tool:` row in `signoff/pending`); and the clean clone's run took 21 minutes over the five hours aimed at.
+views of both levels. At release 1.2 the partition's `--release` verdict varied by run (24 and 25 of 30
+against 26 in two runs, `SIGNOFF PASS` in a third that rested on two time-outs); the release 1.3 session's
+run passed cleanly (above). The clean clone's run took 21 minutes over the five hours aimed at.
 
 Each level's spare ECO takes out only the filler cells under its new cells, ties every spare input low
 through tie cells of its own cluster (at most 8 inputs a tie) and leaves the outputs open. Spare
@@ -55,7 +102,7 @@ timer's registers on every edge (0.39 mW between sweeps) and the dead chain (0.2
 attempt removed both. A sweep still costs 8.26 uJ (0.79 mW at interval 16), most of it the four partitions
 clocked for the 8,170 cycles of a sweep in tag order, and the margin to the limit is 0.045 mW.
 
-Figures come from the runs named in the table, made in this checkout at commits `83059f8` (partition)
+The table below is release 1.2's. Its figures come from the runs named in it, made at commits `83059f8` (partition)
 and `dde862f` (top, own scripts) on layouts that the stages of `mk/spare.mk` and `mk/spare_fix.mk`
 built from the release 1.1 layouts (`runs/release-1.2.rst`, `runs/spare-cells`), and from the clean clone
 of `bf3e6dc` (`clean-signoff-1.2`), the hand-off at `54b2128` and the partition's third release run at
@@ -65,7 +112,7 @@ of `bf3e6dc` (`clean-signoff-1.2`), the hand-off at `54b2128` and the partition'
 |---|---|---|---|---|
 | partition sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; no released cell moved or removed | `spare-cells` | met |
 | top sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks, and 32 in its `--release` run | `spare-cells` | met |
-| partition `--release` under load | `SIGNOFF PASS` with both idle-pin mutants set aside | `SIGNOFF FAIL` at mean loads of 19.6 (24 of 30) and 10.3 (25 of 30); `SIGNOFF PASS` at 8.3 (27 of 30), by two time-outs and one set-aside | `release-1.2` | open (`tool:` row, see weaknesses) |
+| partition `--release` under load | `SIGNOFF PASS` with both idle-pin mutants set aside | release 1.2: `SIGNOFF FAIL` at mean loads of 19.6 (24 of 30) and 10.3 (25 of 30), `SIGNOFF PASS` at 8.3 on two time-outs; release 1.3 session: `SIGNOFF PASS`, 31 checks, both set aside, 26 of 30 | `release-1.2`, `release-1.3` | met at the last run |
 | spare clusters and reach | plan: 52 partition, 33 top; 100 and 150 um | 52 and 33; 99.57 and 149.42 um | `spare-cells` (own floorplan) | met |
 | ECO size, partition | at most 1,152 cells added, 850 nets rerouted | 1,144 added, 0 removed, 664 rerouted | `spare-cells` | met |
 | ECO size, top | at most 957 cells added, 800 nets rerouted | 957 added, 0 removed, 721 rerouted | `spare-cells` | met |
@@ -90,17 +137,29 @@ against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 la
 
 Weaknesses found and not yet fixed:
 
-- The partition's `--release` verdict is open on a limit of the sign-off command. The bar counts the
-  locked testbench alone and needs mutants 1 and 15 (each changes only a RAM's idle pins) set aside. The
-  analysis that does so runs under a fixed CPU limit of 10 s that `patience = 4` does not raise, and takes
-  6 to 8.3 s when it finishes; in the six release runs of 1.1 and 1.2 each analysis either finished or
-  was stopped, at loads from 8 to 20, so the verdict varies from run to run. At 1.2 the runs gave 24 of
-  30 (mean load 19.6), 25 of 30 (10.3) and `SIGNOFF PASS` (8.3). That pass set aside mutant 15 only; it
-  met the bar because mutants 1 and 9 were stopped as hung in `test=standby`, although the command's own
-  replay lines finish that test with `BENCH PASS` in 56 and 52 s, so it rests on time-outs. `signoff/pending`
-  lists the item under the project's own key `release/ppi_bank_spare:mutants`, since a row under the
-  configuration's name fails the ordinary run, which passes the bar with the pin testbench (26 of 30).
-  The figures are in `runs/release-1.2.rst`.
+- The four faults of release 1.3 are still in the signed-off layouts, which are release 1.2's: the top's
+  functional ECO was being routed when this README was written (see Status), and its sign-off, own scripts,
+  hand-off and clean-clone run have not been run.
+- `flow/lib/eco_plan.py` finds the register inputs whose function changes, and the layout nets that the new
+  logic may take, by comparing both netlists on 49,152 random vectors (a third of them biased to ones and a
+  third to zeros). A difference that only rare inputs show could be missed, so the sign-off's `equiv` proof
+  of the routed netlist against the new synthesis is the check, and it has not run yet. The plan copies 615
+  cells, most of the fetch's beat assembly, since synthesis renumbered that module's cells.
+- The fault of a ring reset at a request decode is covered by the structural check alone
+  (`tests/io/crossing_reset.py`); no simulation models the reset reaching each flop at its own time.
+- The I/O benches' synchronizer model takes a change at once when it is older than 10 ns, the crossings'
+  max delay. The in-reset flags that a raw reset sets are bounded by their domain's period instead, so for
+  them the model is tighter than the constraints.
+- `tests/conversion/tb_recenter_frame.sv` runs no walker, updates or decay, its partitions run on an
+  ungated clock, and CONTROL.readout_enable rising in the cycle of a commit is not tested. The readout
+  bench's staged first beat lasts about one pix_clk cycle, so only about a fifth of its swept resets meet it.
+- While the stream holds a frame's first beat back, `pix_tuser` is high with `pix_tvalid` low for about a
+  cycle, which the stream protocol allows. The first beat of a frame now also waits for two word pairs in
+  each lane, so the pause between frames, which the specification does not bound, grows by a few cycles.
+- The partition's `--release` bar needs mutants 1 and 15 (each changes only a RAM's idle pins) set aside, by
+  an analysis that runs under a fixed CPU limit of 10 s that `patience = 4` does not raise. The last run
+  (release 1.3 session, mean load about 7) set both aside and passed; at release 1.2 two of three runs failed
+  at higher loads, so a loaded machine can still fail it (`runs/release-1.2.rst`).
 - The clean clone's `make signoff` took 5 h 21 min, 21 min over the five hours aimed at. Its long branch
   is the top's flow through releases 1.0 and 1.1 (2 h 34 min), which waits for the partition's views; the
   top's sign-off (55 min) and the own scripts (60 min) follow it. The main checkout's 1.1 partition
