@@ -232,6 +232,7 @@ proc drives_nothing {net} {
 # The nets that they drove lose their wires now and go after routing, since the incremental global router
 # keeps the nets that an edit touched until it ends.
 set removed {}
+set removed_sites {}
 set dead_nets {}
 for {set found 1} {$found} {} {
   set found 0
@@ -247,6 +248,7 @@ for {set found 1} {$found} {} {
     }
     if {$used} continue
     lappend removed [list $name [[$inst getMaster] getName]]
+    lappend removed_sites [$inst getLocation]
     odb::dbInst_destroy $inst
     foreach net $outputs {
       foreach iterm [$net getITerms] {
@@ -309,6 +311,31 @@ for {set round 0} {$round < 100} {incr round} {
     $inst setLocation {*}[middle [net_points $inst $copied_names 0]]
   }
 }
+# Pulled only by their nets, cells that join other copied cells gather on a few points, and legalizing them
+# there packs them into the filler gaps round those points, which crowds the detailed route. Each copied cell
+# therefore takes the free site of a removed cell nearest to its point, if one lies within 60 um, cells with
+# more layout pins choosing first. The old logic stood where the new logic's layout neighbours are.
+set reach [expr {60 * $units}]
+set order [lsort -integer -decreasing -index 1 [lmap inst $copied {list $inst [llength [net_points $inst $copied_names 1]]}]]
+set free $removed_sites
+set on_sites 0
+foreach entry $order {
+  set inst [lindex $entry 0]
+  lassign [$inst getLocation] x y
+  set best -1
+  set best_distance $reach
+  set index 0
+  foreach site $free {
+    set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+    if {$distance < $best_distance} { set best $index; set best_distance $distance }
+    incr index
+  }
+  if {$best < 0} continue
+  $inst setLocation {*}[lindex $free $best]
+  set free [lreplace $free $best $best]
+  incr on_sites
+}
+puts "eco: $on_sites of [llength $copied] copied cells placed on sites of removed cells"
 
 # estimate the edited nets
 # The sign-off parasitics stay on every other net. est::estimate_parasitic_net crashes until the estimator
@@ -372,6 +399,7 @@ dict for {name pins} [net_signatures $block] {
 }
 puts "eco: $destroyed nets to route again"
 global_route -end_incremental
+write_db $work/edited.odb
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $work_home/reports/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)/5_route_drc.rpt
 
