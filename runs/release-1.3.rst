@@ -1,0 +1,87 @@
+Release 1.3
+===========
+
+Release 1.3 mends four functional faults that the RTL of releases 1.0 to 1.2 shared, as a functional ECO
+of the top level on the release 1.2 layout. The partition ``ppi_bank`` is not touched: its RTL, layout,
+views and sign-off are release 1.2's. ``rtl/`` stays release 1.0's; ``make fix-rtl`` applies the release
+1.1 patches of ``eco/`` and then the three patches of ``fixes/`` into ``build/fix/rtl``.
+
+What changed since 1.2
+----------------------
+
+* ``fixes/recenter_start.patch``: sweep control takes the readout as stopped only in a cycle in which it
+  also holds it. The fetch is clocked through the readout's clock gate, whose enable is registered from
+  the frame start, so it takes a frame start up to two cycles after the hold falls; sweep control read
+  the readout as stopped in those cycles and started a second recenter inside the frame.
+* ``fixes/ring_reset_hold.patch``: the register file's acknowledge data and error, and the ring node's
+  request direction, register and data, have no reset. Each is held data of a qualified crossing, read
+  only after its toggle, so a reset of its source domain no longer changes it while the toggle is in
+  flight or being taken. The qualified-crossing reasons of every sign-off configuration now say what the
+  RTL does.
+* ``fixes/first_beat.patch``: the fetch holds a frame's first beat until both lanes hold two word pairs,
+  and the stream loads the first beat with ``pix_tvalid`` low and shows it once the next beat has crossed.
+  This covers every frame that starts from an empty FIFO: readout re-enabled, the first frame after a
+  recenter, and the first frames after a pixel or core reset.
+* The interface specification bounds the pixel-stream rule at 98% of core_clk, counts standby from the
+  walker's last spoke, gives the top's full-clear time and two vid-reset behaviours.
+* ``flow/lib/eco_plan.py`` and ``flow/ppi_top/eco_fix.tcl`` plan and make the ECO on the release 1.2
+  layout, and ``flow/ppi_top/eco_fix_finish.tcl`` repairs antennas, fills and renames in a session of its
+  own (stages ``ppi_top-fix_extract`` and ``ppi_top-fix``, ``mk/fix.mk``). ``signoff/ppi_top_fix.toml``
+  signs off the result; ``make signoff`` ends with it, and ``make signoff-1.2`` repeats release 1.2.
+
+Tests, before and after the mend
+--------------------------------
+
+Each test was run on the release 1.1 RTL (``build/eco/rtl``, which releases 1.1 and 1.2 carry) and on
+``build/fix/rtl``, at commit ``0077588`` or, for the readout bench's staged-beat test, ``e41ee23``.
+
+==========================================  ==========================================  ====================
+test                                        released RTL                                mended RTL
+==========================================  ==========================================  ====================
+``tests/conversion/tb_sweep_ctrl.sv``       fails (second commit over the band clear)   passes
+``tests/conversion/tb_recenter_frame.sv``   fails 9 of 10 cases                         passes 10 of 10
+``tests/io/ring_tb.sv``, core-reset sweep   256 of 1,168 requests break the rule        none
+``tests/io/crossing_reset.py``              fails: 5 registers reset                    passes: 8 clean
+``tests/io/readout_tb.sv``, frame starts    453, 440 and 465 starts with idle cycles    none
+                                            (65, 87, 91 MHz)
+``tests/io/readout_tb.sv``, staged beat     fails on the stream mutant that drops       passes
+                                            ``~waiting``
+==========================================  ==========================================  ====================
+
+The decay bench (6 of 6) and the four-state reset simulation pass on ``build/fix/rtl``. The locked
+testbench passes on it (``signoff run signoff/ppi_top_fix.toml --only lock,design,bench``, 19 of 19 runs).
+
+Runs
+----
+
+=============================================================  ===========  ==========================================
+run                                                            commit       verdict
+=============================================================  ===========  ==========================================
+unit benches and the locked testbench on ``build/fix/rtl``     ``0077588``  all pass (above)
+clean clone, ``.ci/run``, empty home folder                    ``e60a471``  ``ci: 5 passed, 0 failed``, 585 s
+``signoff run signoff/ppi_bank_spare.toml --release``          ``e60a471``  SIGNOFF PASS, 31 checks, 26 of 30 mutants
+``make ppi_top-fix``, first attempt                            ``0077588``  routed with no violation; antenna
+                                                                            repair crashed, database not saved
+``make ppi_top-fix``, second attempt                           ``e60a471``  stopped in detailed routing (machine
+                                                                            replaced), 13,373 violations left
+=============================================================  ===========  ==========================================
+
+In the clean clone's CI run, coverage of ``ppi_top_fix`` was 98.0% of lines and 95.1% of branches, and 28
+of 30 mutants (93.3%) and 19 of 20 control mutants were caught. The survivors were mutant 7 (the bank
+wake's owed sweep), mutant 28 (the combining buffer) and control mutant 94 (the stream's ``~waiting``),
+which the readout bench's staged-beat test added at ``e41ee23`` now catches.
+
+The ECO
+-------
+
+The plan compares the routed netlist of release 1.2 with the synthesis of ``build/fix/rtl`` on 49,152
+random vectors, lists every register input whose function changes, and finds where the layout already
+holds each net that the new logic needs, taking a buffer tree at its root. In the first attempt it copied
+615 cells, moved 4 inputs in place, tied 73 registers that lost their reset high through 73 tie cells, and
+removed 706 old cells; the estimate after repair was -0.324 ns setup at one register input. In the second
+attempt, which joins new logic at the roots of buffer trees and lets setup repair take its last pass, the
+estimate after repair was +0.102 ns setup, +0.240 ns hold (slow) and +0.082 ns hold (fast), with 89
+buffers from repair_design. Its detailed route went from 30,573 violations to 13,373 in four iterations of
+about 20 minutes, mostly on one thread at each iteration's end. The copied cells had been pulled to the
+centres of their nets and then legalized into the filler gaps round those points; from ``28b9437`` each
+copied cell takes the nearest site of a removed cell first.
