@@ -98,6 +98,7 @@ signoff: ppi_bank-abstract
 	wait; cat build/signoff-logs/top_flow.log; \
 	if [ "$$(cat build/signoff-logs/top_flow.status)" != 0 ]; then echo "signoff: the top's flow failed"; exit 1; fi; \
 	$(MAKE) --no-print-directory ppi_top-fix || exit 1; \
+	$(MAKE) --no-print-directory fix-frozen-check || failed=1; \
 	signoff run signoff/ppi_top_fix.toml -j $(SIGNOFF_CORES) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed

@@ -51,3 +51,10 @@ ppi_top-fix-run:
 	  BANK_VIEWS=$(BANK_SPARE_VIEWS) BANK_GDS=$(CURDIR)/$(BANK_SPARE_GDS) do-6_report do-gds \
 	  > build/ppi_top/fix_final.log 2>&1 || { tail -40 build/ppi_top/fix_final.log; exit 1; }
 	@ls $(TOP_FIX_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/6_final.gds
+
+# the [frozen] exceptions and ECO-size goals of signoff/ppi_top_fix.toml, from the stage's logs
+# make fix-frozen writes them; make signoff checks that the committed configuration agrees.
+.PHONY: fix-frozen fix-frozen-check
+fix-frozen fix-frozen-check:
+	$(PYTHON) flow/lib/fix_frozen.py build/ppi_top/fix_edit.log build/ppi_top/fix_finish.log signoff/ppi_top_fix.toml \
+	  $(if $(filter fix-frozen-check,$@),--check)
