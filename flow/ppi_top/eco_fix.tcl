@@ -232,7 +232,6 @@ proc drives_nothing {net} {
 # The nets that they drove lose their wires now and go after routing, since the incremental global router
 # keeps the nets that an edit touched until it ends.
 set removed {}
-set removed_sites {}
 set dead_nets {}
 for {set found 1} {$found} {} {
   set found 0
@@ -248,7 +247,6 @@ for {set found 1} {$found} {} {
     }
     if {$used} continue
     lappend removed [list $name [[$inst getMaster] getName]]
-    lappend removed_sites [$inst getLocation]
     odb::dbInst_destroy $inst
     foreach net $outputs {
       foreach iterm [$net getITerms] {
@@ -311,31 +309,72 @@ for {set round 0} {$round < 100} {incr round} {
     $inst setLocation {*}[middle [net_points $inst $copied_names 0]]
   }
 }
-# Pulled only by their nets, cells that join other copied cells gather on a few points, and legalizing them
-# there packs them into the filler gaps round those points, which crowds the detailed route. Each copied cell
-# therefore takes the free site of a removed cell nearest to its point, if one lies within 60 um, cells with
-# more layout pins choosing first. The old logic stood where the new logic's layout neighbours are.
-set reach [expr {60 * $units}]
+# Pulled only by their nets, the copied cells land where the old logic stood, in the top's spine, and
+# legalizing them there packed bins of 50 um to 82% of their rows; the incremental global route then tore up
+# the wires of about 2,500 neighbouring nets and the detailed route did not converge. So each copied cell,
+# cells with more layout pins first, moves from its point to the centre of the nearest bin of 20 um whose
+# rows stay at or below 70% full with it. Legalization follows below.
+set bin [expr {20 * $units}]
+set fill_limit 0.70
+proc bin_add {dict_name key value} {
+  upvar $dict_name bins
+  dict set bins $key [expr {([dict exists $bins $key] ? [dict get $bins $key] : 0.0) + $value}]
+}
+# add the overlap of a box with each bin
+proc bin_cover {dict_name x0 y0 x1 y1} {
+  upvar $dict_name bins
+  set size $::bin
+  for {set i [expr {$x0 / $size}]} {$i * $size < $x1} {incr i} {
+    for {set j [expr {$y0 / $size}]} {$j * $size < $y1} {incr j} {
+      set w [expr {min($x1, ($i + 1) * $size) - max($x0, $i * $size)}]
+      set h [expr {min($y1, ($j + 1) * $size) - max($y0, $j * $size)}]
+      if {$w > 0 && $h > 0} { bin_add bins $i,$j [expr {double($w) * $h}] }
+    }
+  }
+}
+set bin_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  bin_cover bin_rows [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set bin_used {}
+foreach inst [$block getInsts] {
+  if {[dict exists $copied_names [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  bin_cover bin_used [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 set order [lsort -integer -decreasing -index 1 [lmap inst $copied {list $inst [llength [net_points $inst $copied_names 1]]}]]
-set free $removed_sites
-set on_sites 0
+set spread 0
+set unplaced 0
 foreach entry $order {
   set inst [lindex $entry 0]
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
   lassign [$inst getLocation] x y
-  set best -1
-  set best_distance $reach
-  set index 0
-  foreach site $free {
-    set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
-    if {$distance < $best_distance} { set best $index; set best_distance $distance }
-    incr index
+  set x [expr {$x + [$master getWidth] / 2}]
+  set y [expr {$y + [$master getHeight] / 2}]
+  set i0 [expr {$x / $bin}]
+  set j0 [expr {$y / $bin}]
+  set best ""
+  for {set ring 0} {$ring <= 15 && $best eq ""} {incr ring} {
+    set best_distance {}
+    for {set i [expr {$i0 - $ring}]} {$i <= $i0 + $ring} {incr i} {
+      for {set j [expr {$j0 - $ring}]} {$j <= $j0 + $ring} {incr j} {
+        if {max(abs($i - $i0), abs($j - $j0)) != $ring || ![dict exists $bin_rows $i,$j]} continue
+        set used [expr {([dict exists $bin_used $i,$j] ? [dict get $bin_used $i,$j] : 0.0) + $area}]
+        if {$used > $fill_limit * [dict get $bin_rows $i,$j]} continue
+        set distance [expr {hypot(($i + 0.5) * $bin - $x, ($j + 0.5) * $bin - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} { set best [list $i $j]; set best_distance $distance }
+      }
+    }
   }
-  if {$best < 0} continue
-  $inst setLocation {*}[lindex $free $best]
-  set free [lreplace $free $best $best]
-  incr on_sites
+  if {$best eq ""} { incr unplaced; continue }
+  lassign $best i j
+  bin_add bin_used $i,$j $area
+  if {$i != $i0 || $j != $j0} { incr spread }
+  $inst setLocation [expr {int(($i + 0.5) * $bin) - [$master getWidth] / 2}] [expr {int(($j + 0.5) * $bin) - [$master getHeight] / 2}]
 }
-puts "eco: $on_sites of [llength $copied] copied cells placed on sites of removed cells"
+puts "eco: $spread of [llength $copied] copied cells moved to a bin at most [expr {int($fill_limit * 100)}]% full, $unplaced found none within 300 um"
 
 # estimate the edited nets
 # The sign-off parasitics stay on every other net. est::estimate_parasitic_net crashes until the estimator
