@@ -86,9 +86,10 @@ about 20 minutes, mostly on one thread at each iteration's end. The third attemp
 copied cell on the nearest site of a removed cell first (290 of 615 within 60 um), and its estimate after
 repair was +0.116 ns setup, +0.240 ns hold (slow) and +0.082 ns hold (fast). Its detailed route began with
 29,401 violations, as the second's had, and 2,105 nets to route. Read from its database saved before
-detailed routing, 4,394 nets had no wires: 1,203 at copied cells, about 870 at repair buffers and 2,533
-others, which were routed in the release 1.2 layout and whose pins and cells had not changed, such as
-``desc_dy[14]`` between the spoke set-up and the walker. The incremental global route had torn them up.
+detailed routing, 4,394 nets with two pins or more had no wires: the nets that the script had cleared
+(2,105 with their pins changed, 1,203 of them at copied cells) and about 2,300 more, which were routed in
+the release 1.2 layout and whose pins and cells had not changed, such as ``desc_dy[14]`` between the spoke
+set-up and the walker. The incremental global route had torn them up.
 The pins of the unrouted nets crowd the top's spine between the partitions (x from 1,750 to 1,850 um),
 where the two 50 um bins with the most copied cells (88 and 67) were 82% full of cells. That attempt was
 stopped in its second iteration (23,009 violations at 70%). From ``988a6e7`` each copied cell moves, cells
