@@ -82,14 +82,17 @@ removed 706 old cells; the estimate after repair was -0.324 ns setup at one regi
 attempt, which joins new logic at the roots of buffer trees and lets setup repair take its last pass, the
 estimate after repair was +0.102 ns setup, +0.240 ns hold (slow) and +0.082 ns hold (fast), with 89
 buffers from repair_design. Its detailed route went from 30,573 violations to 13,373 in four iterations of
-about 20 minutes, mostly on one thread at each iteration's end. The third attempt (``28b9437``, every level rebuilt from the committed files on a new machine) put each
+about 20 minutes, mostly on one thread at each iteration's end.
+
+The third attempt (``28b9437``, every level rebuilt from the committed files on a new machine) put each
 copied cell on the nearest site of a removed cell first (290 of 615 within 60 um), and its estimate after
 repair was +0.116 ns setup, +0.240 ns hold (slow) and +0.082 ns hold (fast). Its detailed route began with
 29,401 violations, as the second's had, and 2,105 nets to route. Read from its database saved before
 detailed routing, 4,394 nets with two pins or more had no wires: the nets that the script had cleared
 (2,105 with their pins changed, 1,203 of them at copied cells) and about 2,300 more, which were routed in
 the release 1.2 layout and whose pins and cells had not changed, such as ``desc_dy[14]`` between the spoke
-set-up and the walker. The incremental global route had torn them up.
+set-up and the walker. The script clears only nets whose pins changed, so the incremental global route most
+likely tore them up; that was not traced in the router.
 The pins of the unrouted nets crowd the top's spine between the partitions (x from 1,750 to 1,850 um),
 where the two 50 um bins with the most copied cells (88 and 67) were 82% full of cells. That attempt was
 stopped in its second iteration (23,009 violations at 70%). From ``988a6e7`` each copied cell moves, cells
