@@ -45,17 +45,15 @@ synthesis is the check that the plan missed nothing.
   load of about 7. Both idle-pin mutants were set aside, and 26 of 30 mutants were caught with no time-out.
   Its `tool:` row is gone from `signoff/pending`.
 
-The first routed attempt of the top ECO reached detailed routing with no violation. Antenna repair in the
-same session then crashed, and the routed database had not been saved, so the routing is now saved before
-antennas, which are repaired in a session of their own. That attempt's repair had left -0.324 ns (estimated,
-one register input). In the second attempt, which joins new logic at the roots of buffer trees and lets
-setup repair take its last pass, the estimate after repair was +0.102 ns setup and +0.082 ns hold (fast).
-Its detailed route had 13,373 violations left after four iterations of about 20 minutes each when the
-machine it ran on was replaced and the run was lost; every level is being rebuilt from the committed files
-and the ECO run again. Open for release 1.3: the routed top ECO, the sign-off of `signoff/ppi_top_fix.toml`
-(with its `[frozen]` exceptions and ECO-size goals, which are placeholders until the routed ECO's counts
-exist), the own scripts on that layout, `make handoff`, and a clean-clone `make signoff`. Until then the
-signed-off layouts are release 1.2's, and they carry the four faults.
+The top ECO has not yet routed to a saved, clean database. The first attempt routed with no violation
+but lost its database to a crash in antenna repair. The second and third began detailed routing with
+about 30,000 violations and converged slowly: the copied cells crowded the top's spine, and about 2,300
+neighbouring nets lost their wires before detailed routing, most likely in the incremental global route
+(`runs/release-1.3.rst`, The ECO). A fourth attempt, which spreads the copied cells to bins at most 70%
+full, is running. Open for release 1.3: the routed top ECO, the sign-off of `signoff/ppi_top_fix.toml`
+(its `[frozen]` exceptions and ECO-size goals are placeholders until `make fix-frozen` writes them from
+the routed ECO's logs), the own scripts on that layout, `make handoff`, and a clean-clone `make signoff`.
+Until then the signed-off layouts are release 1.2's, and they carry the four faults.
 
 ### Release 1.2
 
