@@ -401,6 +401,8 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
 repair_design
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.08 -skip_pin_swap -skip_gate_cloning
+# The hold repair's buffers left one copied driver over the fanout limit (10 of 8) in an earlier attempt.
+repair_design
 report_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -436,8 +438,26 @@ dict for {name pins} [net_signatures $block] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr destroyed
 }
-puts "eco: $destroyed nets to route again"
+puts "eco: $destroyed nets with changed pins"
 global_route -end_incremental
+
+# route every signal net again
+# Routed among the release 1.2 wires, the edits began detailed routing with 26,000 to 30,000 violations and
+# took four iterations to reach 13,000: before it, about 2,500 nets that kept their pins had lost their wires
+# too, most of them in the crowded spine. Every signal wire is therefore cleared and the whole top routed
+# again from a new global route with the flow's settings, as the flow's own route converged in five
+# iterations. The placement, pins and outline stay as the ECO left them.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr cleared
+}
+puts "eco: $cleared nets to route again"
+set_global_routing_layer_adjustment Metal2 0.45
+global_route -congestion_iterations 30 -allow_congestion -verbose
 write_db $work/edited.odb
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $work_home/reports/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)/5_route_drc.rpt
