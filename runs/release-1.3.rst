@@ -64,6 +64,13 @@ clean clone, ``.ci/run``, empty home folder                    ``e60a471``  ``ci
                                                                             repair crashed, database not saved
 ``make ppi_top-fix``, second attempt                           ``e60a471``  stopped in detailed routing (machine
                                                                             replaced), 13,373 violations left
+every level rebuilt from an empty build folder                 ``a9678ea``  layouts to release 1.2 written
+``make ppi_top-fix``, third attempt                            ``28b9437``  stopped in detailed routing, 23,009
+                                                                            violations in its second iteration
+clean clone, ``.ci/run``, empty home folder                    ``0813d03``  ``ci: 5 passed, 0 failed``, 927 s
+                                                                            beside the fourth attempt
+``make ppi_top-fix``, fourth attempt                           ``988a6e7``  stopped in detailed routing, 13,351
+                                                                            violations after two iterations
 =============================================================  ===========  ==========================================
 
 In the clean clone's CI run, coverage of ``ppi_top_fix`` was 98.0% of lines and 95.1% of branches, and 28
@@ -97,3 +104,13 @@ The pins of the unrouted nets crowd the top's spine between the partitions (x fr
 where the two 50 um bins with the most copied cells (88 and 67) were 82% full of cells. That attempt was
 stopped in its second iteration (23,009 violations at 70%). From ``988a6e7`` each copied cell moves, cells
 with more layout pins first, to the centre of the nearest 20 um bin whose rows stay at or below 70% full.
+
+The fourth attempt (``988a6e7``) moved 421 of the 615 copied cells to such bins; the largest legalizing
+move fell from 222 to 108 um, and the estimate after repair was +0.182 ns setup, +0.240 ns hold (slow)
+and +0.082 ns hold (fast). Its database before detailed routing still had about 2,500 unrouted nets that
+kept their pins, so spreading did not remove the tear-up. Detailed routing went from 26,555 violations to
+14,184 and 13,351 in two iterations, as slowly as before, and the attempt was stopped. Its repair also
+left one copied driver at fanout 10 against the limit of 8. From ``620bd7c`` the script runs repair_design
+again after the hold repair, clears every signal wire once the edits are legal, and routes the whole top
+again from a new global route with the flow's settings; the flow's own route of the top went from 11,042
+violations to none in five iterations.
