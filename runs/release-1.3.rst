@@ -64,7 +64,7 @@ clean clone, ``.ci/run``, empty home folder                    ``e60a471``  ``ci
                                                                             repair crashed, database not saved
 ``make ppi_top-fix``, second attempt                           ``e60a471``  stopped in detailed routing (machine
                                                                             replaced), 13,373 violations left
-every level rebuilt from an empty build folder                 ``a9678ea``  layouts to release 1.2 written
+every level rebuilt from an empty build folder                 ``e41ee23``  layouts to release 1.2 written
 ``make ppi_top-fix``, third attempt                            ``28b9437``  stopped in detailed routing, 23,009
                                                                             violations in its second iteration
 clean clone, ``.ci/run``, empty home folder                    ``0813d03``  ``ci: 5 passed, 0 failed``, 927 s
