@@ -39,18 +39,19 @@ synthesis is the check that the plan missed nothing.
 - The locked testbench passes on the mended RTL (`signoff run signoff/ppi_top_fix.toml --only
   lock,design,bench`, 19 of 19 runs). In CI, coverage is 98.0% of lines and 95.1% of branches, and 28 of 30
   mutants (93.3%) and 19 of 20 control mutants are caught.
-- `.ci/run` in a clean clone of `e60a471` with an empty home folder passed in 585 s (`ci: 5 passed, 0
-  failed`).
+- `.ci/run` in a clean clone with an empty home folder passed at `e60a471` in 585 s and at `0813d03` in
+  927 s beside an ECO run (`ci: 5 passed, 0 failed`).
 - The partition's `--release` run of `signoff/ppi_bank_spare.toml` gave `SIGNOFF PASS` (31 checks) at a mean
   load of about 7. Both idle-pin mutants were set aside, and 26 of 30 mutants were caught with no time-out.
   Its `tool:` row is gone from `signoff/pending`.
 
 The top ECO has not yet routed to a saved, clean database. The first attempt routed with no violation
-but lost its database to a crash in antenna repair. The second and third began detailed routing with
-about 30,000 violations and converged slowly: the copied cells crowded the top's spine, and about 2,300
-neighbouring nets lost their wires before detailed routing, most likely in the incremental global route
-(`runs/release-1.3.rst`, The ECO). A fourth attempt, which spreads the copied cells to bins at most 70%
-full, is running. Open for release 1.3: the routed top ECO, the sign-off of `signoff/ppi_top_fix.toml`
+but lost its database to a crash in antenna repair. The second to fourth began detailed routing among the
+release 1.2 wires with 26,000 to 30,000 violations and stood above 13,000 after two to four iterations:
+about 2,500 nets that kept their pins had lost their wires before detailed routing, most likely in the
+incremental global route, and spreading the copied cells in the fourth did not change that
+(`runs/release-1.3.rst`, The ECO). A fifth attempt, which keeps the edited placement and routes the whole
+top again from a new global route, is running. Open for release 1.3: the routed top ECO, the sign-off of `signoff/ppi_top_fix.toml`
 (its `[frozen]` exceptions and ECO-size goals are placeholders until `make fix-frozen` writes them from
 the routed ECO's logs), the own scripts on that layout, `make handoff`, and a clean-clone `make signoff`.
 Until then the signed-off layouts are release 1.2's, and they carry the four faults.
