@@ -269,29 +269,34 @@ puts "eco: [llength $removed] cells of the old logic removed"
 
 # place the copied cells
 # Each cell starts at the middle of the layout pins on its nets, then moves to the middle of every pin on its
-# nets, the copied cells' included, round after round. Legalization follows below.
+# nets, the copied cells' included, round after round. Legalization follows below. A middle is the median in
+# each axis, and each net gives one point, the median of its other pins: with means, a copied net that joins a
+# buffer tree at its root far away pulled whole groups of copied cells 900 um from the fetch that they serve.
 set copied [lmap entry $added {lindex $entry 0}]
 proc net_points {inst copied_names skip_copied} {
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set net_points {}
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst} continue
       if {[dict exists $copied_names [$other_inst getName]]} {
-        if {!$skip_copied} { lappend points [$other_inst getLocation] }
+        if {!$skip_copied} { lappend net_points [$other_inst getLocation] }
       } else {
         lassign [$other getAvgXY] found x y
-        lappend points [list $x $y]
+        lappend net_points [list $x $y]
       }
     }
+    if {[llength $net_points]} { lappend points [middle $net_points] }
   }
   return $points
 }
 proc middle {points} {
-  return [list [expr {int([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}] \
-    [expr {int([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]]
+  set half [expr {[llength $points] / 2}]
+  return [list [lindex [lsort -integer [lmap point $points {lindex $point 0}]] $half] \
+    [lindex [lsort -integer [lmap point $points {lindex $point 1}]] $half]]
 }
 set copied_names {}
 foreach inst $copied { dict set copied_names [$inst getName] 1 }
