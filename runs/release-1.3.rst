@@ -71,6 +71,9 @@ clean clone, ``.ci/run``, empty home folder                    ``0813d03``  ``ci
                                                                             beside the fourth attempt
 ``make ppi_top-fix``, fourth attempt                           ``988a6e7``  stopped in detailed routing, 13,351
                                                                             violations after two iterations
+``make ppi_top-fix``, fifth attempt                            ``620bd7c``  stopped in detailed routing; global
+                                                                            route overflow 4,613
+``make ppi_top-fix``, sixth attempt                            ``80399ab``  running when this record was written
 =============================================================  ===========  ==========================================
 
 In the clean clone's CI run, coverage of ``ppi_top_fix`` was 98.0% of lines and 95.1% of branches, and 28
@@ -114,3 +117,18 @@ left one copied driver at fanout 10 against the limit of 8. From ``620bd7c`` the
 again after the hold repair, clears every signal wire once the edits are legal, and routes the whole top
 again from a new global route with the flow's settings; the flow's own route of the top went from 11,042
 violations to none in five iterations.
+
+The fifth attempt (``620bd7c``) reached the same estimates after repair (+0.182 ns setup, +0.082 ns hold
+at the fast corner). Its new global route of all 32,848 signal nets needed all 30 extra iterations and
+ended with 4,613 overflow and 4,854,988 um of wire, against 4 iterations, no overflow and 2,583,115 um in
+the flow's own global route of the top (31,613 nets). The placement explains it. Read from the databases,
+the half-perimeter wirelength of all signal nets rose from 1,862,409 um in release 1.2 to 2,063,496 um
+after the edits: 433 layout nets that gained copied loads grew by 112 mm, and nets of the fetch such as
+``u_readout/u_fetch/_2540_`` went from 6 to 956 um. The copied cells had been placed at the mean of their
+nets' pins, and nets that join buffer trees at their roots, far from the fetch, pulled whole groups of
+them about 900 um away. Its detailed route stood at 2,700 violations at 40% of its first iteration
+(1,404 in the flow's route) when it was stopped. From ``80399ab`` each copied cell stands at the median,
+in each axis, of one point for each of its nets, the median of that net's other pins. Applied offline to
+that attempt's database, this took the half-perimeter wirelength of the copied cells' nets from 258,903
+to 152,295 um before legalizing; 166 of their 1,130 nets still span more than 300 um, most of them joins
+at the roots of buffer trees or at the far logic of the sweep control, the register file and the ring node.

@@ -46,12 +46,11 @@ synthesis is the check that the plan missed nothing.
   Its `tool:` row is gone from `signoff/pending`.
 
 The top ECO has not yet routed to a saved, clean database. The first attempt routed with no violation
-but lost its database to a crash in antenna repair. The second to fourth began detailed routing among the
-release 1.2 wires with 26,000 to 30,000 violations and stood above 13,000 after two to four iterations:
-about 2,500 nets that kept their pins had lost their wires before detailed routing, most likely in the
-incremental global route, and spreading the copied cells in the fourth did not change that
-(`runs/release-1.3.rst`, The ECO). A fifth attempt, which keeps the edited placement and routes the whole
-top again from a new global route, is running. Open for release 1.3: the routed top ECO, the sign-off of `signoff/ppi_top_fix.toml`
+but lost its database to a crash in antenna repair. The second to fifth converged slowly or not at all:
+the copied cells were placed at the mean of their nets' pins, and nets that join buffer trees at their
+roots pulled groups of them about 900 um from the fetch, which nearly doubled the global route's wire
+(`runs/release-1.3.rst`, The ECO). A sixth attempt, which places each copied cell at a median of its
+nets, spreads them to bins at most 70% full and routes the whole top again, is running. Open for release 1.3: the routed top ECO, the sign-off of `signoff/ppi_top_fix.toml`
 (its `[frozen]` exceptions and ECO-size goals are placeholders until `make fix-frozen` writes them from
 the routed ECO's logs), the own scripts on that layout, `make handoff`, and a clean-clone `make signoff`.
 Until then the signed-off layouts are release 1.2's, and they carry the four faults.
