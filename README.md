@@ -142,7 +142,10 @@ Weaknesses found and not yet fixed:
   logic may take, by comparing both netlists on 49,152 random vectors (a third of them biased to ones and a
   third to zeros). A difference that only rare inputs show could be missed, so the sign-off's `equiv` proof
   of the routed netlist against the new synthesis is the check, and it has not run yet. The plan copies 615
-  cells, most of the fetch's beat assembly, since synthesis renumbered that module's cells.
+  cells, most of the fetch's beat assembly, since synthesis renumbered that module's cells. It chooses
+  among layout nets of equal value without their places: a new load joins a buffer tree at its root, which
+  may stand a millimetre away, and the placement of the copied cells can only soften that (166 of their
+  1,130 nets spanned more than 300 um in the offline trial of `80399ab`).
 - The fault of a ring reset at a request decode is covered by the structural check alone
   (`tests/io/crossing_reset.py`); no simulation models the reset reaching each flop at its own time.
 - The I/O benches' synchronizer model takes a change at once when it is older than 10 ns, the crossings'
