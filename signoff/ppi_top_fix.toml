@@ -19,6 +19,9 @@ keep = ["placement", "pins", "outline"]
 except = []
 reason = "Release 1.3 replaces the logic at the register inputs whose function the RTL fixes change and removes the old logic that then drives nothing; the registers whose reset was removed keep their place under the new netlist's names."
 # size of the ECO
+# flow/lib/fix_frozen.py sets each bound to the count that the stage logged before this run: the cells it
+# added and removed, and the signal nets it routed, which are all of them, since the ECO routes the whole
+# top again.
 [[goal]]
 figure = "cells_added"
 max = 1500
