@@ -4,7 +4,8 @@
 Reads the logs of the stage ppi_top-fix (flow/ppi_top/eco_fix.tcl and flow/ppi_top/eco_fix_finish.tcl) and
 rewrites, in the configuration, the `except` list of [frozen] and the `max` of the goals cells_added,
 cells_removed and nets_rerouted. The exceptions are every release 1.2 cell that the ECO removed, resized or
-renamed. The goals are the counts that the stage logged. Fails when a log lacks one of the lines it needs.
+renamed. The goals are the counts that the stage logged, with the clones of split drivers and the antenna
+diodes of the finishing session added. Fails when a log lacks one of the lines it needs.
 
     fix_frozen.py EDIT_LOG FINISH_LOG CONFIG [--check]
 
@@ -29,6 +30,14 @@ def read_logs(edit_log, finish_log):
         if m := re.match(r"eco: (\d+) nets to route again$", line):
             counts["nets_rerouted"] = int(m.group(1))
     missing = [name for name in ("cells_added", "cells_removed", "nets_rerouted") if name not in counts]
+    # the finishing session adds a clone and a net for each split driver, and the antenna repair's diodes
+    splits = sum(1 for line in finish if re.match(r"eco: split \S+ ", line))
+    diodes = sum(int(m.group(1)) for line in finish if (m := re.search(r"GRT-0015\] Inserted (\d+) diodes", line)))
+    if not any(re.match(r"eco: \d+ copied drivers split for fanout$", line) for line in finish):
+        sys.exit(f"fix_frozen: {finish_log} has no count of split drivers")
+    if "cells_added" in counts:
+        counts["cells_added"] += splits + diodes
+        counts["nets_rerouted"] = counts.get("nets_rerouted", 0) + splits
     if missing:
         sys.exit(f"fix_frozen: {edit_log} has no count of {', '.join(missing)}")
     if not removed or not renamed:
