@@ -16,7 +16,7 @@ $(eval $(call flow_stage,ppi_top,fix_extract,spare_fix))
 # the ECO on the release 1.2 layout
 # The patched netlist is written earlier in the same make run, so it is named outright.
 section_fix = finishing
-flow_inputs_fix = $(FIX_NETLIST) $(wildcard flow/ppi_top/eco_fix.tcl flow/ppi_top/eco_fix_finish.tcl flow/lib/eco_plan.py \
+flow_inputs_fix = $(FIX_NETLIST) $(wildcard flow/ppi_top/eco_fix.tcl flow/ppi_top/eco_fix_split.tcl flow/ppi_top/eco_fix_finish.tcl flow/lib/eco_plan.py \
   flow/lib/eco_procs.tcl mk/fix.mk)
 flow_run_fix = $(MAKE) --no-print-directory ppi_top-fix-run
 $(eval $(call flow_stage,ppi_top,fix,fix_extract))
@@ -38,6 +38,11 @@ ppi_top-fix-run:
 	  openroad -no_splash -exit flow/ppi_top/eco_fix.tcl > build/ppi_top/fix_edit.log 2>&1 \
 	  || { tail -40 build/ppi_top/fix_edit.log; exit 1; }
 	@grep -E "^eco(:| plan: [0-9])" build/ppi_top/fix_edit.log | grep -v -E "^eco: (removed|renamed) "
+	@echo "ppi_top fix: fanout"
+	@WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix FIX_WORK=$(CURDIR)/build/ppi_top/fix_work NUM_CORES=$(NUM_CORES) \
+	  openroad -no_splash -exit flow/ppi_top/eco_fix_split.tcl > build/ppi_top/fix_split.log 2>&1 \
+	  || { tail -40 build/ppi_top/fix_split.log; exit 1; }
+	@grep -E "^eco: (split|wrote|[0-9])" build/ppi_top/fix_split.log
 	@echo "ppi_top fix: antennas, fill and names"
 	@WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix FIX_BASE=$(abspath $(TOP_SPARE_FIX_RESULTS)) \
 	  FIX_WORK=$(CURDIR)/build/ppi_top/fix_work NUM_CORES=$(NUM_CORES) \
@@ -56,5 +61,6 @@ ppi_top-fix-run:
 # make fix-frozen writes them; make signoff checks that the committed configuration agrees.
 .PHONY: fix-frozen fix-frozen-check
 fix-frozen fix-frozen-check:
-	$(PYTHON) flow/lib/fix_frozen.py build/ppi_top/fix_edit.log build/ppi_top/fix_finish.log signoff/ppi_top_fix.toml \
+	$(PYTHON) flow/lib/fix_frozen.py build/ppi_top/fix_edit.log build/ppi_top/fix_split.log build/ppi_top/fix_finish.log \
+	  signoff/ppi_top_fix.toml \
 	  $(if $(filter fix-frozen-check,$@),--check)
