@@ -73,7 +73,9 @@ clean clone, ``.ci/run``, empty home folder                    ``0813d03``  ``ci
                                                                             violations after two iterations
 ``make ppi_top-fix``, fifth attempt                            ``620bd7c``  stopped in detailed routing; global
                                                                             route overflow 4,613
-``make ppi_top-fix``, sixth attempt                            ``80399ab``  running when this record was written
+``make ppi_top-fix``, sixth attempt                            ``80399ab``  routed with no violation; antenna
+                                                                            repair crashed after the fanout split
+split, antennas, fill, report and GDS by hand, as the stage    ``b526528``  see below
 =============================================================  ===========  ==========================================
 
 In the clean clone's CI run, coverage of ``ppi_top_fix`` was 98.0% of lines and 95.1% of branches, and 28
@@ -132,3 +134,17 @@ in each axis, of one point for each of its nets, the median of that net's other 
 that attempt's database, this took the half-perimeter wirelength of the copied cells' nets from 258,903
 to 152,295 um before legalizing; 166 of their 1,130 nets still span more than 300 um, most of them joins
 at the roots of buffer trees or at the far logic of the sweep control, the register file and the ring node.
+
+The sixth attempt (``80399ab``) moved 250 of the copied cells to bins at most 70% full (3 found none
+within 300 um and were left to the legalizer, whose largest move was 489 um). The estimate after repair
+was +0.270 ns setup, +0.240 ns hold (slow) and +0.082 ns hold (fast), with 2,118 nets whose pins changed.
+The new global route of all 32,861 signal nets needed 5 extra iterations and ended with no overflow and
+2,720,584 um of wire. Detailed routing went from 12,330 violations to 3,891, 3,270, 152, 1 and none in
+10 minutes on 14 threads, with 2,104,976 um of wire against 2,012,214 um in release 1.2; the edit added
+800 cells and removed 706 before fill. One copied buffer, ``eco_fix_513``, still drove 10 loads against
+the limit of 8; the finishing session split it (5 loads to a clone), routed the three touched nets to no
+violation, and then crashed in repair_antennas (dbInst::getBBox) on 80 antenna violations, as the first
+attempt had after its edit. From ``b526528`` the split runs in a session of its own
+(``flow/ppi_top/eco_fix_split.tcl``). Its steps and the antenna, fill, report and GDS steps that follow
+were run by hand with the stage's commands on the sixth attempt's routed database, and the stage's key
+was then recorded with ``make ppi_top-fix flow_run_fix=true``, since the edit before them is the same.

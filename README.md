@@ -45,12 +45,15 @@ synthesis is the check that the plan missed nothing.
   load of about 7. Both idle-pin mutants were set aside, and 26 of 30 mutants were caught with no time-out.
   Its `tool:` row is gone from `signoff/pending`.
 
-The top ECO has not yet routed to a saved, clean database. The first attempt routed with no violation
-but lost its database to a crash in antenna repair. The second to fifth converged slowly or not at all:
-the copied cells were placed at the mean of their nets' pins, and nets that join buffer trees at their
-roots pulled groups of them about 900 um from the fetch, which nearly doubled the global route's wire
-(`runs/release-1.3.rst`, The ECO). A sixth attempt, which places each copied cell at a median of its
-nets, spreads them to bins at most 70% full and routes the whole top again, is running. Open for release 1.3: the routed top ECO, the sign-off of `signoff/ppi_top_fix.toml`
+The sixth attempt of the top ECO routed with no violation (`runs/release-1.3.rst`, The ECO). The first
+attempt had lost its database to a crash in antenna repair, and the second to fifth converged slowly or
+not at all: the copied cells were placed at the mean of their nets' pins, and nets that join buffer trees
+at their roots pulled groups of them about 900 um from the fetch, which nearly doubled the global route's
+wire. The sixth places each copied cell at a median of its nets, spreads them to bins at most 70% full,
+and routes the whole top again from a new global route: no overflow, and detailed routing from 12,330
+violations to none in ten minutes. A split of one copied buffer over the fanout limit now runs in a
+session of its own, and antennas, fill, the final report and the GDS follow; the sign-off of that
+layout is running. Open for release 1.3: the routed top ECO, the sign-off of `signoff/ppi_top_fix.toml`
 (its `[frozen]` exceptions and ECO-size goals are placeholders until `make fix-frozen` writes them from
 the routed ECO's logs), the own scripts on that layout, `make handoff`, and a clean-clone `make signoff`.
 Until then the signed-off layouts are release 1.2's, and they carry the four faults.
