@@ -33,7 +33,10 @@ def read_logs(edit_log, split_log, finish_log):
     missing = [name for name in ("cells_added", "cells_removed", "nets_rerouted") if name not in counts]
     # the split session adds a clone and a net for each split driver, and the antenna repair its diodes
     splits = sum(1 for line in split if re.match(r"eco: split \S+ ", line))
-    diodes = sum(int(m.group(1)) for line in finish if (m := re.search(r"GRT-0015\] Inserted (\d+) diodes", line)))
+    diodes = [int(m.group(1)) for line in finish if (m := re.match(r"eco: (\d+) antenna diodes added$", line))]
+    if len(diodes) != 1:
+        sys.exit(f"fix_frozen: {finish_log} has no single count of antenna diodes")
+    diodes = diodes[0]
     if not any(re.match(r"eco: \d+ copied drivers split for fanout$", line) for line in split):
         sys.exit(f"fix_frozen: {split_log} has no count of split drivers")
     if "cells_added" in counts:

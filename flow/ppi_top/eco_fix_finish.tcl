@@ -9,18 +9,75 @@ set work $::env(FIX_WORK)
 set_thread_count $::env(NUM_CORES)
 read_db $work/split.odb
 set block [ord::get_db_block]
+set ::db [ord::get_db]
 source $work/renames.tcl
 
-# repair antennas with a margin, as the closure round does
-# The router's own check passed rerouted nets that sign-off's deck put over the limit, so each repair takes a
-# 30% margin and up to two more rounds, each after a detailed route.
+# repair antennas
+# repair_antennas crashed in dbInst::getBBox on this layout (80 nets over the limit after the whole top was
+# routed again), in a fresh session too. So a diode goes beside each gate pin that check_antennas reports,
+# on its net, and only the diodes move in legalizing; those nets are then routed again from a new global
+# route, which keeps every other wire. Up to three rounds.
 set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set diode_master [$::db findMaster sg13g2_antennanp]
+set diodes 0
+set report $work/antenna.rpt
 for {set round 0} {$round < 3} {incr round} {
-  if {![repair_antennas -ratio_margin 30 -iterations 3]} break
+  if {![check_antennas -report_file $report]} break
+  # the nets and pins of each violation
+  set pins {}
+  set net_name ""
+  set pin_name ""
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin: (\S+)} $line -> pin_name]} continue
+    if {[string match *VIOLATED* $line]} { dict set pins [list $net_name $pin_name] 1 }
+  }
+  close $in
+  if {![dict size $pins]} { error "eco: check_antennas reported violations but $report names no pin" }
+  set nets {}
+  set round_diodes {}
+  foreach key [dict keys $pins] {
+    lassign $key net_name pin_name
+    set net [$block findNet $net_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$net eq "NULL" || $inst eq "NULL"} { error "eco: no net $net_name or pin $pin_name in the layout" }
+    set diode [odb::dbInst_create $block $diode_master eco_fix_diode_$diodes]
+    incr diodes
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} { error "eco: no pin $pin_name in the layout" }
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend round_diodes $diode
+    dict set nets $net_name $net
+  }
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $round_diodes} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: antenna round $round, [llength $round_diodes] diodes on [dict size $nets] nets"
+  global_route -congestion_iterations 30 -allow_congestion
   detailed_route -droute_end_iter 64 -verbose 1 \
     -output_drc $work_home/reports/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)/5_route_drc.rpt
 }
-if {[check_antennas]} { error "eco: antenna violations remain after repair" }
+if {[check_antennas]} { error "eco: antenna violations remain after three rounds" }
+puts "eco: $diodes antenna diodes added"
 
 # fill and connect
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
