@@ -33,8 +33,8 @@ for {set round 0} {$round < 3} {incr round} {
   set pin_name ""
   set in [open $report]
   while {[gets $in line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
-    if {[regexp {^\s+Pin: (\S+)} $line -> pin_name]} continue
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
     if {[string match *VIOLATED* $line]} { dict set pins [list $net_name $pin_name] 1 }
   }
   close $in
