@@ -75,7 +75,7 @@ clean clone, ``.ci/run``, empty home folder                    ``0813d03``  ``ci
                                                                             route overflow 4,613
 ``make ppi_top-fix``, sixth attempt                            ``80399ab``  routed with no violation; antenna
                                                                             repair crashed after the fanout split
-split, antennas, fill, report and GDS by hand, as the stage    ``5f9c606``  see below
+split, antennas, fill, report and GDS by hand, as the stage    ``899ec3b``  see below
 =============================================================  ===========  ==========================================
 
 In the clean clone's CI run, coverage of ``ppi_top_fix`` was 98.0% of lines and 95.1% of branches, and 28
@@ -147,7 +147,7 @@ violation, and then crashed in repair_antennas (dbInst::getBBox) on 80 antenna v
 attempt had after its edit. From ``b526528`` the split runs in a session of its own
 (``flow/ppi_top/eco_fix_split.tcl``), which wrote the split database with no violation. repair_antennas
 then crashed the same way in a fresh session that only read that database, so the crash does not come
-from the edits of the session. From ``5f9c606`` the finishing session puts a diode beside each gate pin
+from the edits of the session. From ``899ec3b`` the finishing session puts a diode beside each gate pin
 that check_antennas reports (93 pins on 80 nets at first, across the whole top, since all of it was
 routed again), legalizes only the diodes, and routes those nets again, up to three rounds. The split and
 the steps after it were run by hand with the stage's commands on the sixth attempt's routed database,
