@@ -23,7 +23,10 @@ def read_logs(edit_log, split_log, finish_log):
     finish = open(finish_log).read().splitlines()
     removed = [m.group(1) for line in edit if (m := re.match(r"eco: removed (\S+) \(\S+\)$", line))]
     resized = [m.group(1) for line in edit if (m := re.match(r"eco: resized (\S+) from \S+ to \S+$", line))]
-    renamed = [m.group(1) for line in finish if (m := re.match(r"eco: renamed (\S+) to \S+$", line))]
+    # The plan names a renamed register without the escapes that the database keeps on brackets, and the
+    # removed cells are logged by their database names, so the renamed ones are written the same way.
+    renamed = [re.sub(r"(?<!\\)([\[\]])", r"\\\1", m.group(1))
+               for line in finish if (m := re.match(r"eco: renamed (\S+) to \S+$", line))]
     counts = {}
     for line in edit:
         if m := re.match(r"eco: (\d+) cells added, (\d+) cells removed before fill$", line):
