@@ -32,7 +32,7 @@ the 73 registers that lost their reset high, repairs timing on the edits and rou
 (stage `ppi_top-fix`, `mk/fix.mk`). The sign-off's `equiv` proof of the routed netlist against the new
 synthesis is the check that the plan missed nothing.
 
-**Release 1.3 is not signed off yet: its top layout is still being routed.** What stands:
+**Release 1.3 is not signed off yet: its top layout is built, and its sign-off had not finished when this README was written.** What stands:
 
 - Each test fails on the released RTL and passes on the mended one (`runs/release-1.3.rst`). The unit
   benches, the four-state reset simulation and the decay testbench pass on `build/fix/rtl`.
@@ -45,18 +45,25 @@ synthesis is the check that the plan missed nothing.
   load of about 7. Both idle-pin mutants were set aside, and 26 of 30 mutants were caught with no time-out.
   Its `tool:` row is gone from `signoff/pending`.
 
-The sixth attempt of the top ECO routed with no violation (`runs/release-1.3.rst`, The ECO). The first
-attempt had lost its database to a crash in antenna repair, and the second to fifth converged slowly or
-not at all: the copied cells were placed at the mean of their nets' pins, and nets that join buffer trees
-at their roots pulled groups of them about 900 um from the fetch, which nearly doubled the global route's
-wire. The sixth places each copied cell at a median of its nets, spreads them to bins at most 70% full,
-and routes the whole top again from a new global route: no overflow, and detailed routing from 12,330
-violations to none in ten minutes. A split of one copied buffer over the fanout limit now runs in a
-session of its own, and antennas, fill, the final report and the GDS follow; the sign-off of that
-layout is running. Open for release 1.3: the routed top ECO, the sign-off of `signoff/ppi_top_fix.toml`
-(its `[frozen]` exceptions and ECO-size goals are placeholders until `make fix-frozen` writes them from
-the routed ECO's logs), the own scripts on that layout, `make handoff`, and a clean-clone `make signoff`.
-Until then the signed-off layouts are release 1.2's, and they carry the four faults.
+The sixth attempt of the top ECO routed with no violation (`runs/top-fix`, `runs/release-1.3.rst`). The
+first attempt had lost its database to a crash in antenna repair, and the second to fifth converged slowly
+or not at all: the copied cells were placed at the mean of their nets' pins, and nets that join buffer
+trees at their roots pulled groups of them about 900 um from the fetch, which nearly doubled the global
+route's wire. The sixth places each copied cell at a median of its nets, spreads them to bins at most 70%
+full, and routes the whole top again from a new global route: no overflow, and detailed routing from
+12,330 violations to none in ten minutes (2,104,976 um of wire against 2,012,214 in release 1.2). The
+estimate after repair, before routing, was +0.270 ns setup and +0.082 ns hold at the fast corner. One
+copied buffer over the fanout limit is split in a session of its own; repair_antennas crashed on the
+routed layout in every session, so the finishing script puts a diode beside each gate pin that
+check_antennas reports (98 in two rounds) and routes those nets again. Those steps, the final report and
+the GDS were run by hand with the stage's commands on the routed edit, and the stage's key recorded after
+them (`runs/release-1.3.rst`). `make fix-frozen` wrote the `[frozen]` exceptions and ECO-size bounds of
+`signoff/ppi_top_fix.toml` from the stage's logs (`401a3de`).
+
+Open for release 1.3: the sign-off of `signoff/ppi_top_fix.toml` on that layout (started at `401a3de`,
+not finished when this README was written, so no check of it is claimed here: not timing, DRC, LVS,
+`equiv` or `frozen`), the own scripts on that layout, `make handoff`, and a clean-clone `make signoff`.
+Until it passes, the signed-off layouts are release 1.2's, and they carry the four faults.
 
 ### Release 1.2
 
