@@ -28,8 +28,9 @@ touched: its RTL, layout, views and sign-off are release 1.2's. At the top, `flo
 the routed netlist of release 1.2 with the synthesis of the mended RTL on random vectors, lists every
 register input whose function changes, and finds where the layout already holds each net that the new logic
 needs; `flow/ppi_top/eco_fix.tcl` removes the old logic behind those inputs, copies the new cells in, ties
-the 73 registers that lost their reset high, repairs timing on the edits and routes them
-(stage `ppi_top-fix`, `mk/fix.mk`). The sign-off's `equiv` proof of the routed netlist against the new
+the 73 registers that lost their reset high, places and repairs the new cells, and routes the whole top
+again; `eco_fix_split.tcl` and `eco_fix_finish.tcl` split a driver over the fanout limit, add antenna
+diodes, fill and rename (stage `ppi_top-fix`, `mk/fix.mk`). The sign-off's `equiv` proof of the routed netlist against the new
 synthesis is the check that the plan missed nothing.
 
 **Release 1.3 is not signed off yet: its top layout is built, and its sign-off had not finished when this README was written.** What stands:
@@ -146,8 +147,13 @@ against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 la
 Weaknesses found and not yet fixed:
 
 - The four faults of release 1.3 are still in the signed-off layouts, which are release 1.2's: the top's
-  functional ECO was being routed when this README was written (see Status), and its sign-off, own scripts,
-  hand-off and clean-clone run have not been run.
+  functional ECO is routed, but its sign-off had not finished when this README was written (see Status),
+  and its own scripts, hand-off and clean-clone run have not been run.
+- The release 1.3 top routes all of its signal nets again, so its wires are not release 1.2's and the
+  ECO-size bound on rerouted nets counts every net. The finishing steps after the edit were run by hand
+  with the stage's commands, and their result has not yet been rebuilt by `make ppi_top-fix` from an empty
+  folder. repair_antennas, which crashed on this layout, is replaced by one diode beside each reported
+  gate pin; the strict antenna deck has not been run on the new GDS.
 - `flow/lib/eco_plan.py` finds the register inputs whose function changes, and the layout nets that the new
   logic may take, by comparing both netlists on 49,152 random vectors (a third of them biased to ones and a
   third to zeros). A difference that only rare inputs show could be missed, so the sign-off's `equiv` proof
