@@ -428,9 +428,9 @@ signed off. A dash means the run did not reach that stage.
      - layouts equal to ``spare-cells``; ``SIGNOFF PASS`` at both levels (31 and 32 checks, ``record`` equal), own scripts 9 of 9; 5 h 21 min
    * - ``top-fix``
      - release 1.3 functional ECO of the top on the release 1.2 layout, sixth attempt: edit, repair, whole-top route, fanout split, antennas, fill, GDS
-     - +0.270 (estimate after repair, before routing)
-     - \-
-     - +0.240 / +0.082 (estimate after repair)
+     - -1.272 (sign-off; +0.270 estimated before routing)
+     - -2.336
+     - hold -0.079 at the fast corner (sign-off)
      - 0
      - 0 router violations after detailed routing, the split and each antenna round; the kit's decks not yet run
-     - 800 cells added and 706 removed before fill, then 1 split clone and 98 diodes; sign-off not finished when recorded (``release-1.3.rst``)
+     - 800 cells added and 706 removed before fill, then 1 split clone and 98 diodes; sign-off FAIL: equiv (17 registers), setup -1.272 and hold -0.079 ns, slew, capacitance and fanout, frozen; lvs and drc not run (``release-1.3.rst``)

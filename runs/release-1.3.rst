@@ -76,6 +76,8 @@ clean clone, ``.ci/run``, empty home folder                    ``0813d03``  ``ci
 ``make ppi_top-fix``, sixth attempt                            ``80399ab``  routed with no violation; antenna
                                                                             repair crashed after the fanout split
 split, antennas, fill, report and GDS by hand, as the stage    ``899ec3b``  see below
+``signoff run signoff/ppi_top_fix.toml -j 8``                  ``401a3de``  FAIL: equiv, slack, electrical, frozen;
+                                                                            lvs and drc could not run
 =============================================================  ===========  ==========================================
 
 In the clean clone's CI run, coverage of ``ppi_top_fix`` was 98.0% of lines and 95.1% of branches, and 28
@@ -153,3 +155,19 @@ routed again), legalizes only the diodes, and routes those nets again, up to thr
 the steps after it were run by hand with the stage's commands on the sixth attempt's routed database,
 since the edit before them is unchanged, and the stage's key was then recorded with
 ``make ppi_top-fix flow_run_fix=true``.
+
+The sign-off run on that layout (``401a3de``; its lines, copied while the function checks were still
+running, are in ``runs/top-fix/signoff_partial.txt``) failed. ``equiv`` found 17 of 3,927 registers whose
+next states differ from the synthesis of ``build/fix/rtl``: ``u_sweep_ctrl.clear_busy`` and the 16 bits of
+``u_sweep_ctrl.interval_count``. The plan had listed five changed inputs in the sweep control
+(``setup_hold``, ``state[1]``, ``state[4]`` and the enables of the prescale and timer clock gates) and not
+``clear_busy``, whose input follows the next state that the recenter mend changes; ``interval_count`` is
+clocked through the timer gate. The plan decides both what changed and which layout nets are equal by
+random simulation, and one of the two failed here; which one was not traced. Setup missed by 1.272 ns at
+the slow corner on 5 fetch endpoints and hold by 0.079 ns at the fast corner on 3 endpoints at
+``first_pending``, after estimates of +0.270 and +0.082 ns made before the whole top was routed again. 33
+pins broke the slew limit (worst ``eco_fix_220/A``, 3.342 ns against 2.507), 3 the capacitance limit and
+one repair buffer the fanout limit. ``frozen`` failed on 20 exception names that match no change, all
+``ANTENNA_*`` diodes that the edit's log lists as removed. ``lvs`` and ``drc`` could not run, since the
+partition's sign-off report was not rebuilt on this machine. Lock, design, size, structure, antenna,
+placement, crossings, grid, parasitics, corners, constrained, clocks, sdc and exceptions passed.

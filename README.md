@@ -33,7 +33,7 @@ again; `eco_fix_split.tcl` and `eco_fix_finish.tcl` split a driver over the fano
 diodes, fill and rename (stage `ppi_top-fix`, `mk/fix.mk`). The sign-off's `equiv` proof of the routed netlist against the new
 synthesis is the check that the plan missed nothing.
 
-**Release 1.3 is not signed off yet: its top layout is built, and its sign-off had not finished when this README was written.** What stands:
+**Release 1.3 is not signed off: its top layout is built, and the sign-off run on it fails.** What stands:
 
 - Each test fails on the released RTL and passes on the mended one (`runs/release-1.3.rst`). The unit
   benches, the four-state reset simulation and the decay testbench pass on `build/fix/rtl`.
@@ -61,10 +61,32 @@ the GDS were run by hand with the stage's commands on the routed edit, and the s
 them (`runs/release-1.3.rst`). `make fix-frozen` wrote the `[frozen]` exceptions and ECO-size bounds of
 `signoff/ppi_top_fix.toml` from the stage's logs (`401a3de`).
 
-Open for release 1.3: the sign-off of `signoff/ppi_top_fix.toml` on that layout (started at `401a3de`,
-not finished when this README was written, so no check of it is claimed here: not timing, DRC, LVS,
-`equiv` or `frozen`), the own scripts on that layout, `make handoff`, and a clean-clone `make signoff`.
-Until it passes, the signed-off layouts are release 1.2's, and they carry the four faults.
+The sign-off of `signoff/ppi_top_fix.toml` on that layout (`401a3de`, `runs/top-fix/signoff_partial.txt`,
+lines copied while the function checks were still running) fails:
+
+- `equiv`: 17 of 3,927 registers' next states differ from the synthesis of the mended RTL,
+  `u_sweep_ctrl.clear_busy` and all 16 bits of `u_sweep_ctrl.interval_count`. So the ECO plan, which finds
+  changed register inputs and equal layout nets by random simulation, missed or mismatched logic in the
+  sweep control: `clear_busy` follows the next state, which the recenter mend changes, and
+  `interval_count` is clocked through the timer gate, whose enable the plan did rebuild. The cause was not
+  traced further. This is the check that the plan is meant to meet, and the layout is functionally wrong
+  until it passes.
+- `slack`: setup -1.272 ns at the slow corner (5 endpoints in the fetch, `consume_beat[0]` to
+  `raw_data[2]`), and hold -0.079 ns at the fast corner (3 endpoints, the read-pointer synchronizer to
+  `first_pending`), against estimates of +0.270 and +0.082 ns made before the whole top was routed again.
+- `electrical`: 33 pins over the slew limit at the slow corner (worst `eco_fix_220/A`, 3.342 ns against
+  2.507), 3 over the capacitance limit (worst `fanout14315/X`, 402.9 fF) and one repair buffer at fanout 9.
+- `frozen`: 20 names in the exceptions match no change (`ANTENNA_*` diodes that the edit's log lists as
+  removed), so `fix_frozen.py` must list only what the final layout lacks or changed.
+- `lvs` and `drc` could not run: the partition's report, which they read, was not rebuilt on this machine
+  (`signoff run signoff/ppi_bank_spare.toml` was left out of the rebuild).
+
+Passed in that run: lock, design, size, structure, antenna, placement, crossings (8 of 8, with the
+mended qualified crossings), grid, parasitics, corners, constrained, clocks, sdc and exceptions. Open for
+release 1.3: an ECO round that meets `equiv`, slack, the electrical limits and `frozen`; the partition's
+sign-off on this machine and then DRC and LVS of the top; the own scripts, `make handoff` and a
+clean-clone `make signoff`. Until then the signed-off layouts are release 1.2's, and they carry the four
+faults.
 
 ### Release 1.2
 
@@ -147,7 +169,7 @@ against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 la
 Weaknesses found and not yet fixed:
 
 - The four faults of release 1.3 are still in the signed-off layouts, which are release 1.2's: the top's
-  functional ECO is routed, but its sign-off had not finished when this README was written (see Status),
+  functional ECO is routed, but its sign-off fails (`equiv`, slack, electrical, `frozen`; see Status),
   and its own scripts, hand-off and clean-clone run have not been run.
 - The release 1.3 top routes all of its signal nets again, so its wires are not release 1.2's and the
   ECO-size bound on rerouted nets counts every net. The finishing steps after the edit were run by hand
