@@ -3,9 +3,10 @@
 
 Reads the logs of the stage ppi_top-fix (flow/ppi_top/eco_fix.tcl, eco_fix_split.tcl and eco_fix_finish.tcl) and
 rewrites, in the configuration, the `except` list of [frozen] and the `max` of the goals cells_added,
-cells_removed and nets_rerouted. The exceptions are every release 1.2 cell that the ECO removed, resized or
-renamed. The goals are the counts that the stage logged, with the clones of split drivers and the antenna
-diodes of the later sessions added. Fails when a log lacks one of the lines it needs.
+cells_removed and nets_rerouted. The exceptions are every release 1.2 cell that the ECO removed or renamed,
+antenna diodes and cells resized in place aside, which sign-off's frozen check does not count as changes.
+The goals are the counts that the stage logged, counted as sign-off counts them: with the clones of split
+drivers, each renamed register as removed and added, and no antenna diode. Fails when a log lacks one of the lines it needs.
 
     fix_frozen.py EDIT_LOG SPLIT_LOG FINISH_LOG CONFIG [--check]
 
@@ -21,7 +22,10 @@ def read_logs(edit_log, split_log, finish_log):
     edit = open(edit_log).read().splitlines()
     split = open(split_log).read().splitlines()
     finish = open(finish_log).read().splitlines()
-    removed = [m.group(1) for line in edit if (m := re.match(r"eco: removed (\S+) \(\S+\)$", line))]
+    # Sign-off's frozen check counts no antenna diode as a change (it failed on 20 such names listed as
+    # removed), so the diodes that went with the old logic's nets are left out.
+    removed = [m.group(1) for line in edit if (m := re.match(r"eco: removed (\S+) \((\S+)\)$", line))
+               and "antenna" not in m.group(2)]
     resized = [m.group(1) for line in edit if (m := re.match(r"eco: resized (\S+) from \S+ to \S+$", line))]
     # The plan names a renamed register without the escapes that the database keeps on brackets, and the
     # removed cells are logged by their database names, so the renamed ones are written the same way.
@@ -34,17 +38,19 @@ def read_logs(edit_log, split_log, finish_log):
         if m := re.match(r"eco: (\d+) nets to route again$", line):
             counts["nets_rerouted"] = int(m.group(1))
     missing = [name for name in ("cells_added", "cells_removed", "nets_rerouted") if name not in counts]
-    # the split session adds a clone and a net for each split driver, and the antenna repair its diodes
+    # the split session adds a clone and a net for each split driver; the finishing session must have logged
+    # its diodes, which no bound counts
     splits = sum(1 for line in split if re.match(r"eco: split \S+ ", line))
-    diodes = [int(m.group(1)) for line in finish if (m := re.match(r"eco: (\d+) antenna diodes added$", line))]
-    if len(diodes) != 1:
+    if sum(1 for line in finish if re.match(r"eco: \d+ antenna diodes added$", line)) != 1:
         sys.exit(f"fix_frozen: {finish_log} has no single count of antenna diodes")
-    diodes = diodes[0]
     if not any(re.match(r"eco: \d+ copied drivers split for fanout$", line) for line in split):
         sys.exit(f"fix_frozen: {split_log} has no count of split drivers")
-    if "cells_added" in counts:
-        counts["cells_added"] += splits + diodes
-        counts["nets_rerouted"] = counts.get("nets_rerouted", 0) + splits
+    # Sign-off counts a renamed register as removed and added, and no antenna diode either way (a first run
+    # of the goals measured 874 added and 760 removed against 800 and 706 logged by the edit).
+    removed_diodes = sum(1 for line in edit if re.match(r"eco: removed \S+ \(\S*antenna\S*\)$", line))
+    counts["cells_added"] += splits + len(renamed)
+    counts["cells_removed"] += len(renamed) - removed_diodes
+    counts["nets_rerouted"] += splits
     if missing:
         sys.exit(f"fix_frozen: {edit_log} has no count of {', '.join(missing)}")
     if not removed or not renamed:
@@ -72,8 +78,8 @@ def rewrite(text, removed, resized, renamed, counts):
              f"# {len(removed)} cells removed, {len(resized)} resized, {len(renamed)} registers renamed\n"
              "except = [\n"
              f"  # removed\n{toml_list(removed)}\n")
-    if resized:
-        block += f"  # resized by the repair\n{toml_list(resized)}\n"
+    # A cell resized in place is no change to sign-off's frozen placement (it failed on one listed), so the
+    # resized cells are counted in the header only; one that also moved would fail the check by name.
     block += f"  # renamed\n{toml_list(renamed)}\n]"
     pattern = re.compile(r"(?:" + re.escape(MARK) + r"\n#[^\n]*\n)?except = \[(?:\]|\n.*?\n\])", re.S)
     if len(pattern.findall(text)) != 1:
