@@ -78,6 +78,7 @@ clean clone, ``.ci/run``, empty home folder                    ``0813d03``  ``ci
 split, antennas, fill, report and GDS by hand, as the stage    ``899ec3b``  see below
 ``signoff run signoff/ppi_top_fix.toml -j 8``                  ``401a3de``  FAIL: equiv, slack, electrical, frozen;
                                                                             lvs and drc could not run
+``signoff run signoff/ppi_top_fix.toml --only frozen,goals``   ``a04a6f3``  frozen passes; three ECO-size goals pass
 =============================================================  ===========  ==========================================
 
 In the clean clone's CI run, coverage of ``ppi_top_fix`` was 98.0% of lines and 95.1% of branches, and 28
@@ -167,7 +168,11 @@ random simulation, and one of the two failed here; which one was not traced. Set
 the slow corner on 5 fetch endpoints and hold by 0.079 ns at the fast corner on 3 endpoints at
 ``first_pending``, after estimates of +0.270 and +0.082 ns made before the whole top was routed again. 33
 pins broke the slew limit (worst ``eco_fix_220/A``, 3.342 ns against 2.507), 3 the capacitance limit and
-one repair buffer the fanout limit. ``frozen`` failed on 20 exception names that match no change, all
-``ANTENNA_*`` diodes that the edit's log lists as removed. ``lvs`` and ``drc`` could not run, since the
+one repair buffer the fanout limit. ``frozen`` failed on 20 exception names that match no change: 19 antenna
+diodes that the edit's log lists as removed, and ``u_readout/u_fifo/_2161_``, which the repair resized in
+place. From ``a04a6f3`` ``fix_frozen.py`` leaves both kinds out and counts the goals as sign-off does, and a
+run of ``--only frozen,goals`` on the same layout passed ``frozen`` (4 of 4) and the goals
+``cells_added`` (874), ``cells_removed`` (760) and ``nets_rerouted`` (19,901 of at most 32,862); its two
+other goals need figures of checks that it left out. ``lvs`` and ``drc`` could not run, since the
 partition's sign-off report was not rebuilt on this machine. Lock, design, size, structure, antenna,
 placement, crossings, grid, parasitics, corners, constrained, clocks, sdc and exceptions passed.

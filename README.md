@@ -76,14 +76,16 @@ lines copied while the function checks were still running) fails:
   `first_pending`), against estimates of +0.270 and +0.082 ns made before the whole top was routed again.
 - `electrical`: 33 pins over the slew limit at the slow corner (worst `eco_fix_220/A`, 3.342 ns against
   2.507), 3 over the capacitance limit (worst `fanout14315/X`, 402.9 fF) and one repair buffer at fanout 9.
-- `frozen`: 20 names in the exceptions match no change (`ANTENNA_*` diodes that the edit's log lists as
-  removed), so `fix_frozen.py` must list only what the final layout lacks or changed.
+- `frozen`: 20 names in the exceptions matched no change (19 antenna diodes that the edit's log lists as
+  removed, and one cell resized in place). From `a04a6f3` `fix_frozen.py` leaves both kinds out and counts
+  the goals as sign-off does; a run of `--only frozen,goals` on the same layout then passed `frozen`
+  and the three ECO-size goals (874 cells added, 760 removed, 19,901 of 32,862 nets rerouted).
 - `lvs` and `drc` could not run: the partition's report, which they read, was not rebuilt on this machine
   (`signoff run signoff/ppi_bank_spare.toml` was left out of the rebuild).
 
 Passed in that run: lock, design, size, structure, antenna, placement, crossings (8 of 8, with the
 mended qualified crossings), grid, parasitics, corners, constrained, clocks, sdc and exceptions. Open for
-release 1.3: an ECO round that meets `equiv`, slack, the electrical limits and `frozen`; the partition's
+release 1.3: an ECO round that meets `equiv`, slack and the electrical limits; the partition's
 sign-off on this machine and then DRC and LVS of the top; the own scripts, `make handoff` and a
 clean-clone `make signoff`. Until then the signed-off layouts are release 1.2's, and they carry the four
 faults.
