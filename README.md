@@ -171,8 +171,8 @@ against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 la
 Weaknesses found and not yet fixed:
 
 - The four faults of release 1.3 are still in the signed-off layouts, which are release 1.2's: the top's
-  functional ECO is routed, but its sign-off fails (`equiv`, slack, electrical; `frozen` as first configured; see Status),
-  and its own scripts, hand-off and clean-clone run have not been run.
+  functional ECO is routed, but its sign-off fails (`equiv`, slack, electrical; `frozen` as first
+  configured; see Status), and its own scripts, hand-off and clean-clone run have not been run.
 - The release 1.3 top routes all of its signal nets again, so its wires are not release 1.2's and the
   ECO-size bound on rerouted nets counts every net. The finishing steps after the edit were run by hand
   with the stage's commands, and their result has not yet been rebuilt by `make ppi_top-fix` from an empty
