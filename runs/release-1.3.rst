@@ -76,8 +76,7 @@ clean clone, ``.ci/run``, empty home folder                    ``0813d03``  ``ci
 ``make ppi_top-fix``, sixth attempt                            ``80399ab``  routed with no violation; antenna
                                                                             repair crashed after the fanout split
 split, antennas, fill, report and GDS by hand, as the stage    ``899ec3b``  see below
-``signoff run signoff/ppi_top_fix.toml -j 8``                  ``401a3de``  FAIL: equiv, slack, electrical, frozen;
-                                                                            lvs and drc could not run
+``signoff run signoff/ppi_top_fix.toml -j 8``                  ``401a3de``  SIGNOFF FAIL, 20 passed (see below)
 ``signoff run signoff/ppi_top_fix.toml --only frozen,goals``   ``a04a6f3``  frozen passes; three ECO-size goals pass
 =============================================================  ===========  ==========================================
 
@@ -157,8 +156,9 @@ the steps after it were run by hand with the stage's commands on the sixth attem
 since the edit before them is unchanged, and the stage's key was then recorded with
 ``make ppi_top-fix flow_run_fix=true``.
 
-The sign-off run on that layout (``401a3de``; its lines, copied while the function checks were still
-running, are in ``runs/top-fix/signoff_partial.txt``) failed. ``equiv`` found 17 of 3,927 registers whose
+The sign-off run on that layout (``401a3de``; its lines are in ``runs/top-fix/signoff.txt``) gave
+``SIGNOFF FAIL`` with 20 checks passed; failed: equiv, rtl, frozen, power, ir, drc, lvs, slack,
+electrical, levels, goals and record. ``equiv`` found 17 of 3,927 registers whose
 next states differ from the synthesis of ``build/fix/rtl``: ``u_sweep_ctrl.clear_busy`` and the 16 bits of
 ``u_sweep_ctrl.interval_count``. The plan had listed five changed inputs in the sweep control
 (``setup_hold``, ``state[1]``, ``state[4]`` and the enables of the prescale and timer clock gates) and not
@@ -173,6 +173,9 @@ diodes that the edit's log lists as removed, and ``u_readout/u_fifo/_2161_``, wh
 place. From ``a04a6f3`` ``fix_frozen.py`` leaves both kinds out and counts the goals as sign-off does, and a
 run of ``--only frozen,goals`` on the same layout passed ``frozen`` (4 of 4) and the goals
 ``cells_added`` (874), ``cells_removed`` (760) and ``nets_rerouted`` (19,901 of at most 32,862); its two
-other goals need figures of checks that it left out. ``lvs`` and ``drc`` could not run, since the
-partition's sign-off report was not rebuilt on this machine. Lock, design, size, structure, antenna,
-placement, crossings, grid, parasitics, corners, constrained, clocks, sdc and exceptions passed.
+other goals need figures of checks that it left out. ``rtl`` finds the same 17 registers against the RTL, while the locked bench
+(19 of 19), the gate-level simulation (24 of 24), coverage and mutants pass. ``lvs``, ``drc``, ``power``,
+``ir`` and ``levels`` could not run, since the partition's sign-off report was not rebuilt on this machine;
+``record`` needs a ``--record`` run. Lock, design, size, structure, antenna, placement, crossings, grid,
+parasitics, corners, constrained, clocks, sdc, exceptions, routing, coverage, bench, macros, gatesim and
+mutants passed.

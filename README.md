@@ -61,8 +61,8 @@ the GDS were run by hand with the stage's commands on the routed edit, and the s
 them (`runs/release-1.3.rst`). `make fix-frozen` wrote the `[frozen]` exceptions and ECO-size bounds of
 `signoff/ppi_top_fix.toml` from the stage's logs (`401a3de`).
 
-The sign-off of `signoff/ppi_top_fix.toml` on that layout (`401a3de`, `runs/top-fix/signoff_partial.txt`,
-lines copied while the function checks were still running) fails:
+The sign-off of `signoff/ppi_top_fix.toml` on that layout (`401a3de`, `runs/top-fix/signoff.txt`) gives
+`SIGNOFF FAIL` with 20 checks passed:
 
 - `equiv`: 17 of 3,927 registers' next states differ from the synthesis of the mended RTL,
   `u_sweep_ctrl.clear_busy` and all 16 bits of `u_sweep_ctrl.interval_count`. So the ECO plan, which finds
@@ -70,7 +70,8 @@ lines copied while the function checks were still running) fails:
   sweep control: `clear_busy` follows the next state, which the recenter mend changes, and
   `interval_count` is clocked through the timer gate, whose enable the plan did rebuild. The cause was not
   traced further. This is the check that the plan is meant to meet, and the layout is functionally wrong
-  until it passes.
+  until it passes. The `rtl` check finds the same 17 registers against the RTL; the locked bench (19 of
+  19), the gate-level simulation (24 of 24), coverage and mutants pass, so no bench meets the difference.
 - `slack`: setup -1.272 ns at the slow corner (5 endpoints in the fetch, `consume_beat[0]` to
   `raw_data[2]`), and hold -0.079 ns at the fast corner (3 endpoints, the read-pointer synchronizer to
   `first_pending`), against estimates of +0.270 and +0.082 ns made before the whole top was routed again.
@@ -80,11 +81,13 @@ lines copied while the function checks were still running) fails:
   removed, and one cell resized in place). From `a04a6f3` `fix_frozen.py` leaves both kinds out and counts
   the goals as sign-off does; a run of `--only frozen,goals` on the same layout then passed `frozen`
   and the three ECO-size goals (874 cells added, 760 removed, 19,901 of 32,862 nets rerouted).
-- `lvs` and `drc` could not run: the partition's report, which they read, was not rebuilt on this machine
-  (`signoff run signoff/ppi_bank_spare.toml` was left out of the rebuild).
+- `lvs`, `drc`, `power`, `ir` and `levels` could not run: the partition's report, which they read, was
+  not rebuilt on this machine (`signoff run signoff/ppi_bank_spare.toml` was left out of the rebuild).
+  `record` needs a `--record` run; `goals` failed on the first exception list's bound (see `frozen`).
 
 Passed in that run: lock, design, size, structure, antenna, placement, crossings (8 of 8, with the
-mended qualified crossings), grid, parasitics, corners, constrained, clocks, sdc and exceptions. Open for
+mended qualified crossings), grid, parasitics, corners, constrained, clocks, sdc, exceptions, routing,
+coverage, bench, macros, gatesim and mutants. Open for
 release 1.3: an ECO round that meets `equiv`, slack and the electrical limits; the partition's
 sign-off on this machine and then DRC and LVS of the top; the own scripts, `make handoff` and a
 clean-clone `make signoff`. Until then the signed-off layouts are release 1.2's, and they carry the four
