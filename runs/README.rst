@@ -433,4 +433,4 @@ signed off. A dash means the run did not reach that stage.
      - hold -0.079 at the fast corner (sign-off)
      - 0
      - 0 router violations after detailed routing, the split and each antenna round; the kit's decks not yet run
-     - 800 cells added and 706 removed before fill, then 1 split clone and 98 diodes; sign-off FAIL: equiv (17 registers), setup -1.272 and hold -0.079 ns, slew, capacitance and fanout, frozen; lvs and drc not run (``release-1.3.rst``)
+     - 800 cells added and 706 removed before fill, then 1 split clone and 98 diodes; ``SIGNOFF FAIL``, 20 passed: equiv and rtl (17 registers), setup -1.272 and hold -0.079 ns, slew, capacitance and fanout, frozen; lvs, drc, power, ir and levels not run without the partition report (``release-1.3.rst``)
