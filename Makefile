@@ -45,7 +45,7 @@ function: fix-rtl
 # unit benches of the partition, the conversion path and the I/O units on the release 1.3 RTL, the check that
 # no reset clears the held data of a qualified crossing, the write-back assertion against a partition that
 # delays its write-backs, the decay testbench, the formal comparison of the gated decay timer with a
-# free-running copy, and the strict antenna script on known reports
+# free-running copy, the strict antenna script on known reports, and the ECO plan and check on small netlists
 unit: eco-rtl fix-rtl
 	tests/bank/run.sh
 	tests/bank/write_back_mutant.sh
@@ -57,6 +57,7 @@ unit: eco-rtl fix-rtl
 	tests/decay/formal/run.sh
 	tests/decay/formal/run.sh mutant
 	tests/antenna/run.sh
+	tests/eco_plan/run.sh
 
 # four-state reset simulation in Icarus
 reset-x: fix-rtl

@@ -2,6 +2,7 @@
 # Functional ECO plan from a routed netlist and a new synthesis
 
 # Usage: eco_plan.py LAYOUT.v NEW.v PLAN.tcl --lib FILE.lib ... [--work DIR]
+#        eco_plan.py --check LAYOUT.v NEW.v --lib FILE.lib ... [--work DIR]
 #
 # Both netlists are flattened by Yosys with '/' between levels, which gives the names that the database
 # uses. Every register, latch, clock gate, macro pin and port is matched by name, the register names
@@ -10,6 +11,14 @@
 # ECO. The plan lists the endpoints, the new netlist's cells that drive them and are not in the layout, and
 # the layout pins that the copied cells connect to. A new-netlist net is taken from the layout where a cell
 # of the same hierarchy gives the same values there.
+#
+# Random values only suggest. Every equality that the plan rests on (an input that keeps its function, a net
+# taken from the layout, a constant) is then proved by ABC on a combinational miter of the two netlists, with
+# the matched registers' outputs and the ports as shared inputs. A claim that is not proved is dropped and
+# the plan made again without it, until every claim that it uses is proved.
+#
+# With --check, the script compares every input of the matched cells and every output port of LAYOUT.v (an
+# edited layout) with NEW.v by the same miter, and fails unless all of them are proved equal.
 
 import argparse
 import hashlib
@@ -29,8 +38,11 @@ SKIPPED_PORTS = re.compile(r"^scan_out")
 SUFFIX = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9_]*$|\$_[A-Z0-9]+_$")
 
 
+PREFIX = ["eco plan"]
+
+
 def fail(message):
-    print(f"eco plan: FAIL, {message}")
+    print(f"{PREFIX[0]}: FAIL, {message}")
     sys.exit(1)
 
 
@@ -212,28 +224,172 @@ def evaluate(design, bit):
     return design.values[bit]
 
 
+
+# combinational miter of the two netlists, proved by ABC
+# Register, latch, gate and macro outputs, ports and undriven nets are the miter's inputs, named by the same
+# keys as the random values, so that matched registers share one input. Each pair gives one output, the
+# exclusive or of its two nets; ABC replaces each output that it proves zero by a constant.
+class Miter:
+    def __init__(self, library, work):
+        self.library = library
+        self.work = work
+        self.inputs = {}
+        self.nodes = {}
+        self.lines = []
+        self.tables = {}
+
+    def input(self, key):
+        if key not in self.inputs:
+            self.inputs[key] = f"p{len(self.inputs)}"
+        return self.inputs[key]
+
+    def table(self, kind, pin, used):
+        key = (kind, pin, tuple(used))
+        if key not in self.tables:
+            text = self.library[kind]["functions"][pin]
+            if text not in functions:
+                functions[text] = compile_function(text)
+            rows = []
+            for index in range(1 << len(used)):
+                values = {name: (index >> position) & 1 for position, name in enumerate(used)}
+                if eval(functions[text], {"MASK": 1}, {"values": values}) & 1:
+                    rows.append("".join(str(values[name]) for name in used))
+            self.tables[key] = rows
+        return self.tables[key]
+
+    def node(self, design, bit):
+        if bit == "0":
+            return "c0"
+        if bit == "1":
+            return "c1"
+        if not isinstance(bit, int):
+            return self.input(("undefined", design.tag, bit))
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            key = (design.tag, current)
+            if key in self.nodes:
+                stack.pop()
+                continue
+            driver = design.drivers.get(current)
+            if driver is None:
+                self.nodes[key] = self.input(("undriven", design.tag, design.names.get(current, current)))
+                stack.pop()
+                continue
+            name, pin, index = driver
+            if name == "port":
+                self.nodes[key] = self.input(("port", pin, index))
+                stack.pop()
+                continue
+            if not design.combinational(name):
+                self.nodes[key] = self.input(("cell", design.key(name), pin))
+                stack.pop()
+                continue
+            kind, connections = design.cells[name]
+            text = self.library[kind]["functions"][pin]
+            used = [input_pin for input_pin in sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
+                    if input_pin in connections and self.library[kind]["directions"].get(input_pin) != "output"]
+            pending = [connections[input_pin][0] for input_pin in used if isinstance(connections[input_pin][0], int)
+                       and (design.tag, connections[input_pin][0]) not in self.nodes]
+            if pending:
+                stack.extend(pending)
+                continue
+            # a net on two pins of one cell enters the table once
+            names = {}
+            for input_pin in used:
+                input_bit = connections[input_pin][0]
+                names[input_pin] = self.nodes[(design.tag, input_bit)] if isinstance(input_bit, int) else self.node(design, input_bit)
+            unique = sorted(set(names.values()))
+            rows = set()
+            for row in self.table(kind, pin, used):
+                values = dict(zip(used, row))
+                assigned = {}
+                consistent = True
+                for input_pin, value in values.items():
+                    if assigned.setdefault(names[input_pin], value) != value:
+                        consistent = False
+                if consistent:
+                    rows.add("".join(assigned[name] for name in unique))
+            output = f"{design.tag[0]}{current}"
+            self.lines.append(f".names {' '.join(unique + [output])}")
+            self.lines.extend(f"{row} 1" if row else "1" for row in sorted(rows))
+            self.nodes[key] = output
+            stack.pop()
+        return self.nodes[(design.tag, bit)]
+
+    # prove each pair of (design, bit) equal; returns one flag a pair
+    def prove(self, pairs, tag):
+        if not pairs:
+            return []
+        outputs = []
+        lines = []
+        for index, (design_a, bit_a, design_b, bit_b) in enumerate(pairs):
+            a = self.node(design_a, bit_a)
+            b = self.node(design_b, bit_b)
+            outputs.append(f"o{index}")
+            lines.append(f".names {a} {b} o{index}\n10 1\n01 1" if a != b else f".names o{index}")
+        blif = self.work / f"{tag}.blif"
+        aig = self.work / f"{tag}.aig"
+        with open(blif, "w") as out:
+            out.write(".model miter\n")
+            out.write(".inputs " + " ".join(self.inputs.values()) + "\n")
+            out.write(".outputs " + " ".join(outputs) + "\n")
+            out.write(".names c0\n.names c1\n1\n")
+            out.write("\n".join(self.lines) + "\n")
+            out.write("\n".join(lines) + "\n.end\n")
+        if aig.exists():
+            aig.unlink()
+        log = self.work / f"{tag}.abc.log"
+        command = f"read_blif {blif}; strash; &get -n; &fraig -x; &sat -a -z -C 100000; &w {aig}"
+        result = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True)
+        log.write_text(result.stdout + result.stderr)
+        if result.returncode != 0 or not aig.is_file():
+            fail(f"ABC could not prove the miter, see {log}")
+        with open(aig, "rb") as handle:
+            header = handle.readline().split()
+            if len(header) < 6 or header[0] != b"aig":
+                fail(f"ABC wrote no AIGER header to {aig}")
+            latches, count = int(header[3]), int(header[4])
+            if count != len(pairs) or latches != 0:
+                fail(f"ABC's miter {aig} has {count} outputs and {latches} latches, expected {len(pairs)} and 0")
+            for _ in range(latches):
+                handle.readline()
+            flags = []
+            for _ in range(count):
+                line = handle.readline().strip()
+                if not line.isdigit():
+                    fail(f"unparsed output line {line!r} in {aig}")
+                flags.append(int(line) == 0)
+        return flags
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout")
     parser.add_argument("new")
-    parser.add_argument("plan")
+    parser.add_argument("plan", nargs="?")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--work", default=None)
+    parser.add_argument("--check", action="store_true",
+                        help="prove every matched input and output port of LAYOUT equal to NEW, and write no plan")
     parser.add_argument("--skip-unmatched", action="store_true",
                         help="leave out new registers and gates that the layout lacks (for trials on older layouts)")
     args = parser.parse_args()
-    plan_path = Path(args.plan)
-    work = Path(args.work) if args.work else plan_path.parent / "eco_plan"
+    if not args.check and not args.plan:
+        fail("no plan file named")
+    prefix = "eco check" if args.check else "eco plan"
+    PREFIX[0] = prefix
+    plan_path = Path(args.plan) if args.plan else None
+    work = Path(args.work) if args.work else (plan_path.parent / "eco_plan" if plan_path else Path("eco_check"))
     work.mkdir(parents=True, exist_ok=True)
     for path in [args.layout, args.new] + args.lib:
         if not Path(path).is_file():
             fail(f"missing {path}")
 
     library = read_liberty(args.lib)
-    print(f"eco plan: {len(library)} cells in {len(args.lib)} Liberty files")
+    print(f"{prefix}: {len(library)} cells in {len(args.lib)} Liberty files")
     layout = Design(flatten(args.layout, args.lib, work, "layout"), library, "layout")
     new = Design(flatten(args.new, args.lib, work, "new"), library, "new")
-    print(f"eco plan: layout {len(layout.cells)} cells, new netlist {len(new.cells)} cells")
+    print(f"{prefix}: layout {len(layout.cells)} cells, new netlist {len(new.cells)} cells")
 
     # match the registers, latches, gates and macros by name
     layout_keys = {}
@@ -250,15 +406,60 @@ def main():
             missing.append(name)
             continue
         matched[name] = found[0]
-    if missing and args.skip_unmatched:
-        print(f"eco plan: {len(missing)} registers, gates or macros of the new netlist left out, as asked")
+    if missing and args.skip_unmatched and not args.check:
+        print(f"{prefix}: {len(missing)} registers, gates or macros of the new netlist left out, as asked")
         missing = []
     if missing:
         for name in missing[:40]:
-            print(f"eco plan: no single layout cell for {name} ({new.kind(name)})")
+            print(f"{prefix}: no single layout cell for {name} ({new.kind(name)})")
         fail(f"{len(missing)} registers, gates or macros of the new netlist have no single match in the layout")
-    print(f"eco plan: {len(matched)} registers, gates and macros matched by name")
+    print(f"{prefix}: {len(matched)} registers, gates and macros matched by name")
 
+    # the compared points: every input of the matched cells and every output port
+    points = []
+    for name, layout_name in sorted(matched.items()):
+        kind, connections = new.cells[name]
+        layout_connections = layout.cells[layout_name][1]
+        for pin, bits in connections.items():
+            direction = new.directions[name].get(pin, "input")
+            if direction == "output" or SKIPPED_PINS.match(pin):
+                continue
+            for index, bit in enumerate(bits):
+                layout_bits = layout_connections.get(pin, [])
+                pin_name = f"{pin}[{index}]" if len(bits) > 1 else pin
+                points.append((layout_name, pin_name, index, bit, layout_bits[index] if index < len(layout_bits) else None))
+    for name, port in sorted(new.ports.items()):
+        if port["direction"] != "output" or SKIPPED_PORTS.match(name):
+            continue
+        layout_port = layout.ports.get(name)
+        if layout_port is None:
+            fail(f"output port {name} is not in the layout")
+        for index, bit in enumerate(port["bits"]):
+            points.append(("port", f"{name}[{index}]" if len(port["bits"]) > 1 else name, index, bit, layout_port["bits"][index]))
+
+    miter = Miter(library, work)
+    if args.check:
+        unconnected = [point for point in points if point[4] is None]
+        compared = [point for point in points if point[4] is not None]
+        flags = miter.prove([(new, point[3], layout, point[4]) for point in compared], "check")
+        differ = [point for point, flag in zip(compared, flags) if not flag] + unconnected
+        for layout_name, pin, index, bit, layout_bit in differ:
+            print(f"eco check: not proved equal {layout_name}/{pin}")
+        print(f"eco check: {len(compared) - len(differ) + len(unconnected)} of {len(points)} register, gate and "
+              f"macro inputs and output ports proved equal to the new netlist")
+        if differ:
+            fail(f"{len(differ)} points of {args.layout} are not proved equal to {args.new}")
+        print("eco check: PASS")
+        return
+    write_plan(args, plan_path, library, layout, new, matched, points, miter)
+
+
+# one plan, from the claims that are not refuted
+class Refuted(Exception):
+    pass
+
+
+def write_plan(args, plan_path, library, layout, new, matched, points, miter):
     # index the layout's combinational outputs by hierarchy and value
     layout_outputs = {}
     for bit, (name, pin, index) in layout.drivers.items():
@@ -274,10 +475,6 @@ def main():
     for entries in layout_outputs.values():
         entries.sort(key=lambda entry: (buffered(entry), entry))
 
-    # find where the layout already has each new-netlist net
-    # A net with the values of a register, latch, gate or macro output is that output, buffers aside. A new cell
-    # of the same kind whose inputs come from the same layout pins is a layout cell, whatever its name.
-    # Otherwise a layout net of the same name and values, or of the same hierarchy and values, is taken.
     def layout_driver(bit):
         driver = layout.drivers.get(bit)
         if driver is None:
@@ -301,7 +498,104 @@ def main():
     held = {}
     for bit, (name, pin, index) in layout.drivers.items():
         if name != "port" and not layout.combinational(name):
-            held.setdefault(evaluate(layout, bit), ("pin", name, pin))
+            held.setdefault(evaluate(layout, bit), []).append((bit, ("pin", name, pin)))
+
+    # Where several layout nets share a new net's values, the others are tried in the same proof, so that the
+    # next attempt can take one that is proved.
+    refuted = set()
+    proved = set()
+    for attempt in range(1, 21):
+        claims = {}
+        probes = {}
+        result = plan_once(library, layout, new, matched, points, layout_outputs, layout_driver, structure, held,
+                           refuted, proved, claims, probes)
+        pending = [claim for claim in list(claims) + list(probes) if claim not in proved and claim not in refuted]
+        pending = list(dict.fromkeys(pending))
+        flags = miter.prove([(new, claim[0], layout, claim[1]) for claim in pending], f"claims{attempt}")
+        wrong = {claim for claim, flag in zip(pending, flags) if not flag}
+        proved.update(claim for claim, flag in zip(pending, flags) if flag)
+        refuted.update(wrong)
+        used_wrong = [claim for claim in claims if claim in wrong]
+        print(f"eco plan: attempt {attempt}, {len(claims)} equalities used, {len(pending) - len(wrong)} of "
+              f"{len(pending)} new ones and candidates proved, {len(used_wrong)} used ones not proved")
+        for claim in used_wrong:
+            print(f"eco plan: not proved, {claims[claim]}")
+        if not used_wrong:
+            break
+    else:
+        fail("the plan still rests on equalities that are not proved after 20 attempts")
+    endpoints, cells, patches, boundary = result
+    kinds = {}
+    for endpoint in endpoints:
+        kinds[endpoint[4]] = kinds.get(endpoint[4], 0) + 1
+        print(f"eco plan: endpoint {endpoint[0]}/{endpoint[1]} {endpoint[4]}")
+    print(f"eco plan: {len(endpoints)} endpoints change ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
+    constants = sorted({bit for _, connections in cells.values() for bits in connections.values() for bit in bits
+                        if not isinstance(bit, int)} | {endpoint[3] for endpoint in endpoints if not isinstance(endpoint[3], int)})
+    reused = sum(1 for bit in boundary if new.drivers[bit][0] != "port" and new.combinational(new.drivers[bit][0]))
+    print(f"eco plan: {len(cells)} cells to copy, {len(patches)} inputs of layout cells to move, "
+          f"{len(boundary)} boundary nets ({reused} taken from layout logic), "
+          f"constants {constants}")
+
+    # write the plan
+    # Nets are named by their new-netlist bit, constants as const0 and const1.
+    def net(bit):
+        return bit if isinstance(bit, int) else f"const{bit}"
+
+    renames = sorted((layout.original[layout_name], new.original[name]) for name, layout_name in matched.items()
+                     if layout_name != name)
+    with open(plan_path, "w") as out:
+        out.write(f"# ECO plan from {args.layout} to {args.new}, written by flow/lib/eco_plan.py\n")
+        out.write("set plan_endpoints {}\n")
+        for layout_name, pin, index, bit, reason in endpoints:
+            layout_name = layout.original.get(layout_name, layout_name)
+            out.write(f"lappend plan_endpoints [list {{{layout_name}}} {{{pin}}} {net(bit)}]\n")
+        out.write("set plan_cells {}\n")
+        for name in sorted(cells):
+            kind, connections = cells[name]
+            pins = " ".join(f"{pin} {net(bits[0])}" for pin, bits in sorted(connections.items()))
+            out.write(f"lappend plan_cells [list {{{name}}} {kind} [list {pins}]]\n")
+        out.write("set plan_patches {}\n")
+        for name, pin, bit in patches:
+            out.write(f"lappend plan_patches [list {{{layout.original.get(name, name)}}} {pin} {net(bit)}]\n")
+        out.write("set plan_boundary {}\n")
+        for bit, where in sorted(boundary.items()):
+            if where[0] == "pin":
+                where = ("pin", layout.original.get(where[1], where[1]), where[2])
+            out.write(f"dict set plan_boundary {bit} [list {' '.join('{' + str(part) + '}' for part in where)}]\n")
+        out.write("set plan_renames {}\n")
+        for layout_name, name in renames:
+            out.write(f"lappend plan_renames [list {{{layout_name}}} {{{name}}}]\n")
+    print(f"eco plan: {len(renames)} registers take the new netlist's names")
+    print(f"eco plan: wrote {plan_path}")
+
+
+# make the plan once
+# Each equality of a new-netlist net with a layout net or a constant that the plan uses is entered in claims,
+# as (new bit, layout bit or constant) with a description; none in refuted is used.
+def plan_once(library, layout, new, matched, points, layout_outputs, layout_driver, structure, held, refuted, proved,
+              claims, probes):
+    def claim(bit, layout_bit, text):
+        if (bit, layout_bit) in refuted:
+            return False
+        claims[(bit, layout_bit)] = text
+        return True
+
+    # the first candidate that is proved, else the first that is not refuted, with the rest tried as probes
+    def choose(bit, candidates, text):
+        open_ones = [(layout_bit, where) for layout_bit, where in candidates if (bit, layout_bit) not in refuted]
+        for layout_bit, where in open_ones:
+            if (bit, layout_bit) in proved:
+                claim(bit, layout_bit, f"{text} is {where[1]}/{where[2]}")
+                return where
+        for layout_bit, where in open_ones[1:64]:
+            probes[(bit, layout_bit)] = text
+        if open_ones:
+            layout_bit, where = open_ones[0]
+            claim(bit, layout_bit, f"{text} is {where[1]}/{where[2]}")
+            return where
+        return None
+
     sources = {}
 
     def source(bit):
@@ -338,11 +632,13 @@ def main():
                 sources[current] = sources[inputs[text]]
                 continue
             value = evaluate(new, current)
-            if value in (0, MASK):
+            described = f"new net {new.names.get(current, current)}"
+            if value in (0, MASK) and claim(current, "1" if value else "0", f"{described} is constant {1 if value else 0}"):
                 sources[current] = ("constant", "1" if value else "0")
                 continue
-            if value in held:
-                sources[current] = held[value]
+            found = choose(current, held.get(value, []), described)
+            if found:
+                sources[current] = found
                 continue
             resolved = [(input_pin, sources[input_bit] if isinstance(input_bit, int) else ("constant", input_bit))
                         for input_pin, input_bit in inputs.items()]
@@ -353,50 +649,29 @@ def main():
                     continue
             if name in layout.cells and layout.combinational(name):
                 layout_connections = layout.cells[name][1]
-                if pin in layout_connections and evaluate(layout, layout_connections[pin][0]) == value:
+                if (pin in layout_connections and evaluate(layout, layout_connections[pin][0]) == value
+                        and claim(current, layout_connections[pin][0], f"{described} is {name}/{pin}")):
                     sources[current] = ("pin", name, pin)
                     continue
             scope = name.rsplit("/", 1)[0] if "/" in name else ""
-            same = layout_outputs.get((scope, value))
-            if same:
-                sources[current] = ("pin", same[0][0], same[0][1])
+            found = choose(current, [(layout.cells[layout_name][1][layout_pin][0], ("pin", layout_name, layout_pin))
+                                     for layout_name, layout_pin in layout_outputs.get((scope, value), [])], described)
+            if found:
+                sources[current] = found
         return sources[bit] if isinstance(bit, int) else None
 
     # compare every input of the matched cells and every output port
     endpoints = []
-
-    def compare(layout_name, pin, index, bit, layout_bit):
+    for layout_name, pin, index, bit, layout_bit in points:
         if layout_bit is None:
             endpoints.append((layout_name, pin, index, bit, "unconnected in the layout"))
+        elif (evaluate(new, bit) == evaluate(layout, layout_bit)
+              and claim(bit, layout_bit, f"{layout_name}/{pin} keeps its function")):
+            continue
         elif isinstance(bit, int) and source(bit) is None:
             endpoints.append((layout_name, pin, index, bit, "new logic"))
-        elif evaluate(new, bit) != evaluate(layout, layout_bit):
+        else:
             endpoints.append((layout_name, pin, index, bit, "differs"))
-
-    for name, layout_name in sorted(matched.items()):
-        kind, connections = new.cells[name]
-        layout_connections = layout.cells[layout_name][1]
-        for pin, bits in connections.items():
-            direction = new.directions[name].get(pin, "input")
-            if direction == "output" or SKIPPED_PINS.match(pin):
-                continue
-            for index, bit in enumerate(bits):
-                layout_bits = layout_connections.get(pin, [])
-                pin_name = f"{pin}[{index}]" if len(bits) > 1 else pin
-                compare(layout_name, pin_name, index, bit, layout_bits[index] if index < len(layout_bits) else None)
-    for name, port in sorted(new.ports.items()):
-        if port["direction"] != "output" or SKIPPED_PORTS.match(name):
-            continue
-        layout_port = layout.ports.get(name)
-        if layout_port is None:
-            fail(f"output port {name} is not in the layout")
-        for index, bit in enumerate(port["bits"]):
-            compare("port", f"{name}[{index}]" if len(port["bits"]) > 1 else name, index, bit, layout_port["bits"][index])
-    kinds = {}
-    for endpoint in endpoints:
-        kinds[endpoint[4]] = kinds.get(endpoint[4], 0) + 1
-        print(f"eco plan: endpoint {endpoint[0]}/{endpoint[1]} {endpoint[4]}")
-    print(f"eco plan: {len(endpoints)} endpoints change ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
 
     # find the stable hierarchies
     # Where four cells in five or more keep their name and kind, synthesis kept the hierarchy's structure, and a layout
@@ -409,9 +684,10 @@ def main():
         total, same = kept.get(scope, (0, 0))
         kept[scope] = (total + 1, same + (name in layout.cells and family(layout.kind(name)) == family(new.kind(name))))
     stable = {scope for scope, (total, same) in kept.items() if same >= 0.8 * total}
-    print(f"eco plan: {len(stable)} of {len(kept)} hierarchies keep their structure")
-    for scope, (total, same) in sorted(kept.items()):
-        print(f"eco plan: hierarchy {scope or '(top)'}: {same} of {total} cells kept by name and kind")
+    if not refuted:
+        print(f"eco plan: {len(stable)} of {len(kept)} hierarchies keep their structure")
+        for scope, (total, same) in sorted(kept.items()):
+            print(f"eco plan: hierarchy {scope or '(top)'}: {same} of {total} cells kept by name and kind")
 
     # decide how each net is made
     # A net is taken from the layout, made by a layout cell of a stable hierarchy edited in place (only the
@@ -495,50 +771,13 @@ def main():
                 wanted = make(bits[0])
                 if wanted == layout_driver(through_buffers(layout_connections[input_pin][0])):
                     continue
-                if evaluate(new, bits[0]) == evaluate(layout, layout_connections[input_pin][0]):
+                if (evaluate(new, bits[0]) == evaluate(layout, layout_connections[input_pin][0])
+                        and claim(bits[0], layout_connections[input_pin][0], f"{name}/{input_pin} keeps its function")):
                     continue
                 patches.append((name, input_pin, bits[0]))
         else:
             cells[name] = (kind, connections)
-    constants = sorted({bit for _, connections in cells.values() for bits in connections.values() for bit in bits
-                        if not isinstance(bit, int)} | {endpoint[3] for endpoint in endpoints if not isinstance(endpoint[3], int)})
-    reused = sum(1 for bit in boundary if new.drivers[bit][0] != "port" and new.combinational(new.drivers[bit][0]))
-    print(f"eco plan: {len(cells)} cells to copy, {len(patches)} inputs of layout cells to move, "
-          f"{len(boundary)} boundary nets ({reused} taken from layout logic), "
-          f"constants {constants}")
-
-    # write the plan
-    # Nets are named by their new-netlist bit, constants as const0 and const1.
-    def net(bit):
-        return bit if isinstance(bit, int) else f"const{bit}"
-
-    renames = sorted((layout.original[layout_name], new.original[name]) for name, layout_name in matched.items()
-                     if layout_name != name)
-    with open(plan_path, "w") as out:
-        out.write(f"# ECO plan from {args.layout} to {args.new}, written by flow/lib/eco_plan.py\n")
-        out.write("set plan_endpoints {}\n")
-        for layout_name, pin, index, bit, reason in endpoints:
-            layout_name = layout.original.get(layout_name, layout_name)
-            out.write(f"lappend plan_endpoints [list {{{layout_name}}} {{{pin}}} {net(bit)}]\n")
-        out.write("set plan_cells {}\n")
-        for name in sorted(cells):
-            kind, connections = cells[name]
-            pins = " ".join(f"{pin} {net(bits[0])}" for pin, bits in sorted(connections.items()))
-            out.write(f"lappend plan_cells [list {{{name}}} {kind} [list {pins}]]\n")
-        out.write("set plan_patches {}\n")
-        for name, pin, bit in patches:
-            out.write(f"lappend plan_patches [list {{{layout.original.get(name, name)}}} {pin} {net(bit)}]\n")
-        out.write("set plan_boundary {}\n")
-        for bit, where in sorted(boundary.items()):
-            if where[0] == "pin":
-                where = ("pin", layout.original.get(where[1], where[1]), where[2])
-            out.write(f"dict set plan_boundary {bit} [list {' '.join('{' + str(part) + '}' for part in where)}]\n")
-        out.write("set plan_renames {}\n")
-        for layout_name, name in renames:
-            out.write(f"lappend plan_renames [list {{{layout_name}}} {{{name}}}]\n")
-    print(f"eco plan: {len(renames)} registers take the new netlist's names")
-    print(f"eco plan: wrote {plan_path}")
-
+    return endpoints, cells, patches, boundary
 
 if __name__ == "__main__":
     main()
