@@ -6,7 +6,8 @@ rewrites, in the configuration, the `except` list of [frozen] and the `max` of t
 cells_removed and nets_rerouted. The exceptions are every release 1.2 cell that the ECO removed or renamed,
 antenna diodes and cells resized in place aside, which sign-off's frozen check does not count as changes.
 The goals are the counts that the stage logged, counted as sign-off counts them: with the clones of split
-drivers, each renamed register as removed and added, and no antenna diode. Fails when a log lacks one of the lines it needs.
+drivers and the buffers and nets of the repair in the finishing session, each renamed register as removed
+and added, and no antenna diode. Fails when a log lacks one of the lines it needs.
 
     fix_frozen.py EDIT_LOG SPLIT_LOG FINISH_LOG CONFIG [--check]
 
@@ -48,9 +49,14 @@ def read_logs(edit_log, split_log, finish_log):
     # Sign-off counts a renamed register as removed and added, and no antenna diode either way (a first run
     # of the goals measured 874 added and 760 removed against 800 and 706 logged by the edit).
     removed_diodes = sum(1 for line in edit if re.match(r"eco: removed \S+ \(\S*antenna\S*\)$", line))
-    counts["cells_added"] += splits + len(renamed)
+    # the repair in the finishing session adds buffers and their nets, and removes nothing
+    repaired = [(int(m.group(1)), int(m.group(2))) for line in finish
+                if (m := re.match(r"eco: repair: (\d+) cells added, \d+ cells resized, (\d+) nets added, \d+ nets routed again$", line))]
+    if len(repaired) != 1:
+        sys.exit(f"fix_frozen: {finish_log} has no single count of the repair's cells and nets")
+    counts["cells_added"] += splits + len(renamed) + repaired[0][0]
     counts["cells_removed"] += len(renamed) - removed_diodes
-    counts["nets_rerouted"] += splits
+    counts["nets_rerouted"] += splits + repaired[0][1]
     if missing:
         sys.exit(f"fix_frozen: {edit_log} has no count of {', '.join(missing)}")
     if not removed or not renamed:

@@ -65,6 +65,10 @@ exec $::env(PYTHON) flow/lib/eco_plan.py $work/layout.v $::env(FIX_NETLIST) $wor
 source $work/plan.tcl
 
 eco_begin
+# the release 1.2 cells, which the repair on the routed edit leaves alone
+set out [open $work/released.txt w]
+puts $out [join [dict keys $::eco_placed] \n]
+close $out
 
 # find a layout instance and pin by the plan's names
 # The database keeps the brackets of a name inside the hierarchy escaped.
@@ -268,20 +272,26 @@ foreach cell $removed {
 puts "eco: [llength $removed] cells of the old logic removed"
 
 # place the copied cells
-# Each cell starts at the middle of the layout pins on its nets, then moves to the middle of every pin on its
-# nets, the copied cells' included, round after round. Legalization follows below. A middle is the median in
-# each axis, and each net gives one point, the median of its other pins: with means, a copied net that joins a
-# buffer tree at its root far away pulled whole groups of copied cells 900 um from the fetch that they serve.
+# Each cell starts at the middle of the layout pins that its nets give it, then moves to the middle of the
+# points of every net, the copied cells' included, round after round. Legalization follows below. A middle is
+# the median in each axis. A net that the cell drives gives the median of its loads; a net that it reads gives
+# its driver's place, as the cell's input wire runs from there. With the median of every pin of a read net, a
+# copied cell whose input came from a buffer tree was pulled towards the tree's far loads: in an earlier
+# attempt copied cells of the fetch stood 1.1 to 1.4 mm from the registers that they serve, and sign-off read
+# 400 fF on such nets. Tie cells give no point, since they stand beside the pins they feed.
 set copied [lmap entry $added {lindex $entry 0}]
 proc net_points {inst copied_names skip_copied} {
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set drives [$iterm isOutputSignal]
     set net_points {}
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst} continue
+      if {!$drives && ![$other isOutputSignal]} continue
+      if {[string match eco_fix_tie_* [$other_inst getName]]} continue
       if {[dict exists $copied_names [$other_inst getName]]} {
         if {!$skip_copied} { lappend net_points [$other_inst getLocation] }
       } else {
@@ -418,9 +428,17 @@ dict for {name entry} $::eco_placed {
   puts "eco: resized $name from [lindex $entry 1] to [[$inst getMaster] getName]"
 }
 
+# prove the edited netlist equal to the new one at every register, gate and macro input and output port,
+# before any routing
+write_verilog $work/edited.v
+exec $::env(PYTHON) flow/lib/eco_plan.py --check $work/edited.v $::env(FIX_NETLIST) \
+  --lib $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib --lib $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  --lib $bank_views/ppi_bank_typ.lib --work $work/check_edit >@ stdout 2>@ stderr
+
 # legalize, route and save the edits
-# As eco_finish in flow/lib/eco_procs.tcl up to detailed routing. Antennas, fill and the renames follow in
-# flow/ppi_top/eco_fix_finish.tcl, in a session of its own: in this one, after the incremental global route,
+# As eco_finish in flow/lib/eco_procs.tcl up to detailed routing. The fanout split, antennas, the repair from
+# sign-off parasitics, fill and the renames follow in sessions of their own (flow/ppi_top/eco_fix_split.tcl,
+# eco_fix_antennas.tcl and eco_fix_finish.tcl): in this one, after the incremental global route,
 # repair_antennas crashed in dbInst::getBBox.
 set locked {}
 foreach inst [$block getInsts] {
