@@ -4,8 +4,6 @@ FIX_NETLIST = build/ppi_top_fix/results/ihp-sg13g2/ppi_top/base/1_2_yosys.v
 FIX_SIGNOFF = build/signoff-spare-extract/ppi_top
 FIX_PARASITICS = $(FIX_SIGNOFF)/parasitics
 TOP_FIX_RESULTS = build/ppi_top/results/ihp-sg13g2/ppi_top/fix
-FIX_REPAIR_SIGNOFF = build/ppi_top/fix_work/extract
-FIX_REPAIR_PARASITICS = $(FIX_REPAIR_SIGNOFF)/parasitics
 
 # sign-off parasitics of the release 1.2 layout
 section_fix_extract = finishing
@@ -19,16 +17,36 @@ $(eval $(call flow_stage,ppi_top,fix_extract,spare_fix))
 # The patched netlist is written earlier in the same make run, so it is named outright.
 section_fix = finishing
 flow_inputs_fix = $(FIX_NETLIST) $(wildcard flow/ppi_top/eco_fix.tcl flow/ppi_top/eco_fix_split.tcl flow/ppi_top/eco_fix_antennas.tcl \
-  flow/ppi_top/eco_fix_finish.tcl flow/lib/eco_plan.py flow/lib/eco_antennas.tcl flow/lib/eco_procs.tcl mk/fix.mk \
+  flow/ppi_top/eco_fix_repair.tcl flow/ppi_top/eco_fix_finish.tcl flow/lib/eco_plan.py flow/lib/eco_antennas.tcl flow/lib/eco_procs.tcl mk/fix.mk \
   signoff/ppi_top.limits.toml)
 flow_run_fix = $(MAKE) --no-print-directory ppi_top-fix-run
 $(eval $(call flow_stage,ppi_top,fix,fix_extract))
 ppi_top-fix: ppi_top_fix-synth
 
+# one round of repair from the sign-off extraction of a routed database: $(1) the round, $(2) the database
+# in build/ppi_top/fix_work; the round writes repaired$(1).odb there
+define fix_repair_round
+echo "ppi_top fix: sign-off extraction of $(2)"; \
+sed -e 's|^odb = .*|odb = "build/ppi_top/fix_work/$(2)"|' \
+  -e 's|^gds = .*|gds = "$(TOP_SPARE_FIX_RESULTS)/6_final.gds"|' signoff/ppi_top_fix.toml > build/ppi_top/fix_work/extract$(1).toml; \
+signoff run build/ppi_top/fix_work/extract$(1).toml --only parasitics -j $(NUM_CORES) --out build/ppi_top/fix_work/extract$(1) \
+  > build/ppi_top/fix_extract$(1).log 2>&1 || { tail -20 build/ppi_top/fix_extract$(1).log; exit 1; }; \
+grep -E "parasitics" build/ppi_top/fix_extract$(1).log; \
+echo "ppi_top fix: repair round $(1)"; \
+WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix FIX_WORK=$(CURDIR)/build/ppi_top/fix_work NUM_CORES=$(NUM_CORES) \
+  REPAIR_ROUND=$(1) REPAIR_IN=$(CURDIR)/build/ppi_top/fix_work/$(2) REPAIR_OUT=$(CURDIR)/build/ppi_top/fix_work/repaired$(1).odb \
+  REPAIR_PARASITICS=$(CURDIR)/build/ppi_top/fix_work/extract$(1)/parasitics BANK_VIEWS=$(abspath $(BANK_SPARE_VIEWS)) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  openroad -no_splash -exit flow/ppi_top/eco_fix_repair.tcl > build/ppi_top/fix_repair$(1).log 2>&1 \
+  || { tail -40 build/ppi_top/fix_repair$(1).log; exit 1; }; \
+grep -E "^eco: (worst|repair round|upsized|buffered|wrote)" build/ppi_top/fix_repair$(1).log
+endef
+
 # make ppi_top-fix-run edits and routes the release 1.2 layout, splits copied drivers over the fanout limit,
-# adds antenna diodes, extracts the result with the sign-off command, repairs timing and electrical limits
-# from that extraction, adds diodes on the nets that the repair routed again, and fills and renames, each step
-# in a session of its own; then it writes the final report and GDS of the flow variant fix.
+# adds antenna diodes, then twice extracts the result with the sign-off command and repairs timing and
+# electrical limits from that extraction (with diodes on the nets that the repair routed again), and fills
+# and renames, each step in a session of its own; then it writes the final report and GDS of the flow
+# variant fix.
 .PHONY: ppi_top-fix-run
 ppi_top-fix-run:
 	@test -f $(FIX_PARASITICS)/slow_1p08V_125C.spef || { echo "ppi_top fix: no parasitics in $(FIX_PARASITICS)"; exit 1; }
@@ -53,20 +71,15 @@ ppi_top-fix-run:
 	  openroad -no_splash -exit flow/ppi_top/eco_fix_antennas.tcl > build/ppi_top/fix_antennas.log 2>&1 \
 	  || { tail -40 build/ppi_top/fix_antennas.log; exit 1; }
 	@grep -E "^eco: (antenna|wrote|[0-9])" build/ppi_top/fix_antennas.log
-	@echo "ppi_top fix: sign-off extraction of the routed edit"
-	@sed -e 's|^odb = .*|odb = "build/ppi_top/fix_work/antennas.odb"|' \
-	  -e 's|^gds = .*|gds = "$(TOP_SPARE_FIX_RESULTS)/6_final.gds"|' signoff/ppi_top_fix.toml > build/ppi_top/fix_work/extract.toml
-	@signoff run build/ppi_top/fix_work/extract.toml --only parasitics -j $(NUM_CORES) --out $(FIX_REPAIR_SIGNOFF) \
-	  > build/ppi_top/fix_extract.log 2>&1 || { tail -20 build/ppi_top/fix_extract.log; exit 1; }
-	@grep -E "parasitics" build/ppi_top/fix_extract.log
-	@echo "ppi_top fix: timing and electrical repair, antennas, fill and names"
+	@$(call fix_repair_round,1,antennas.odb)
+	@$(call fix_repair_round,2,repaired1.odb)
+	@echo "ppi_top fix: fill and names"
 	@WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix FIX_BASE=$(abspath $(TOP_SPARE_FIX_RESULTS)) \
-	  FIX_WORK=$(CURDIR)/build/ppi_top/fix_work NUM_CORES=$(NUM_CORES) FIX_NETLIST=$(abspath $(FIX_NETLIST)) \
-	  REPAIR_PARASITICS=$(abspath $(FIX_REPAIR_PARASITICS)) BANK_VIEWS=$(abspath $(BANK_SPARE_VIEWS)) PYTHON=$(PYTHON) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  FIX_WORK=$(CURDIR)/build/ppi_top/fix_work FIX_NETLIST=$(abspath $(FIX_NETLIST)) PYTHON=$(PYTHON) \
+	  BANK_VIEWS=$(abspath $(BANK_SPARE_VIEWS)) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  openroad -no_splash -exit flow/ppi_top/eco_fix_finish.tcl > build/ppi_top/fix_finish.log 2>&1 \
 	  || { tail -40 build/ppi_top/fix_finish.log; exit 1; }
-	@grep -E "^(eco: (worst|repair|wrote|[0-9])|eco check: (PASS|[0-9]))" build/ppi_top/fix_finish.log
+	@grep -E "^(eco: (wrote|[0-9])|eco check: (PASS|[0-9]))" build/ppi_top/fix_finish.log
 	@echo "ppi_top fix: final report and GDS"
 	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/ppi_top/config.mk WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix \
@@ -79,6 +92,7 @@ ppi_top-fix-run:
 # make fix-frozen writes them; make signoff checks that the committed configuration agrees.
 .PHONY: fix-frozen fix-frozen-check
 fix-frozen fix-frozen-check:
-	$(PYTHON) flow/lib/fix_frozen.py build/ppi_top/fix_edit.log build/ppi_top/fix_split.log build/ppi_top/fix_finish.log \
+	$(PYTHON) flow/lib/fix_frozen.py build/ppi_top/fix_edit.log build/ppi_top/fix_split.log build/ppi_top/fix_repair1.log \
+	  build/ppi_top/fix_repair2.log build/ppi_top/fix_finish.log \
 	  signoff/ppi_top_fix.toml \
 	  $(if $(filter fix-frozen-check,$@),--check)

@@ -141,7 +141,20 @@ proc plan_net {bit} {
   if {[dict exists $::plan_boundary $bit] && [lindex [dict get $::plan_boundary $bit] 0] ne "constant"} {
     lassign [dict get $::plan_boundary $bit] kind name pin
     if {$kind eq "port"} {
-      set net [[$block findBTerm $name] getNet]
+      # An input port reaches its logic through the buffer or delay cell that the flow put after it; new
+      # loads join after that cell too, as sign-off wants a buffer between a port and logic (pix_tready had
+      # none after an earlier attempt).
+      set bterm [$block findBTerm $name]
+      set net [$bterm getNet]
+      if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} continue
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set net [$output getNet] }
+          }
+          break
+        }
+      }
     } else {
       set iterm [plan_iterm $name $pin]
       set net [$iterm getNet]
