@@ -47,8 +47,14 @@ endef
 # electrical limits from that extraction (with diodes on the nets that the repair routed again), and fills
 # and renames, each step in a session of its own; then it writes the final report and GDS of the flow
 # variant fix.
-.PHONY: ppi_top-fix-run
+# ppi_top-fix-edit runs the edit, the split and the first antenna rounds, and ppi_top-fix-repair the rest from
+# build/ppi_top/fix_work/antennas.odb, so that a failed repair can be run again without a new edit.
+.PHONY: ppi_top-fix-run ppi_top-fix-edit ppi_top-fix-repair
 ppi_top-fix-run:
+	@$(MAKE) --no-print-directory ppi_top-fix-edit
+	@$(MAKE) --no-print-directory ppi_top-fix-repair
+
+ppi_top-fix-edit:
 	@test -f $(FIX_PARASITICS)/slow_1p08V_125C.spef || { echo "ppi_top fix: no parasitics in $(FIX_PARASITICS)"; exit 1; }
 	@test -f $(TOP_SPARE_FIX_RESULTS)/6_final.odb || { echo "ppi_top fix: no release 1.2 layout in $(TOP_SPARE_FIX_RESULTS)"; exit 1; }
 	@test -f $(FIX_NETLIST) || { echo "ppi_top fix: no patched netlist $(FIX_NETLIST)"; exit 1; }
@@ -71,6 +77,9 @@ ppi_top-fix-run:
 	  openroad -no_splash -exit flow/ppi_top/eco_fix_antennas.tcl > build/ppi_top/fix_antennas.log 2>&1 \
 	  || { tail -40 build/ppi_top/fix_antennas.log; exit 1; }
 	@grep -E "^eco: (antenna|wrote|[0-9])" build/ppi_top/fix_antennas.log
+
+ppi_top-fix-repair:
+	@test -f build/ppi_top/fix_work/antennas.odb || { echo "ppi_top fix: no routed edit build/ppi_top/fix_work/antennas.odb"; exit 1; }
 	@$(call fix_repair_round,1,antennas.odb)
 	@$(call fix_repair_round,2,repaired1.odb)
 	@echo "ppi_top fix: fill and names"

@@ -80,13 +80,16 @@ repair_timing -hold -hold_margin 0.06 -skip_pin_swap -skip_gate_cloning
 repair_design -slew_margin 10 -cap_margin 10
 report_slack "after the repair"
 
-# repair_design judges nets by the estimator's parasitics and, with none, by wire load models, so it left
-# the slew and capacitance violations that the sign-off parasitics show (EST-0027). Each ECO driver still
-# over a limit takes the next drive strength of its kind, or, with none (nand3 and nand4 come in one size),
-# a buffer beside it that takes its loads; up to three passes. The limits are tightened by 10% for the
-# passes, since the diodes and new routes that follow add load: two repair buffers came out 14% over the
-# capacitance limit at sign-off after a round that met the limit on its own reading. The new nets have no
-# parasitics until they are routed. A release 1.2 driver is listed and left.
+# repair_design judges nets by the estimator's parasitics and, with none, by wire load models (EST-0027), so
+# it does not see the slew and capacitance that the sign-off parasitics show. Estimating every net from the
+# placement and reading the sign-off parasitics over the estimates made it act, but took the setup slack of
+# this round from +0.414 to -1.282 ns on its own reading, so it is not done.
+
+# Each ECO driver still over a slew or capacitance limit then takes the next drive strength of its kind, up
+# to three passes; one with none (nand3 and nand4 come in one size) is listed and left. The limits are
+# tightened by 10% for the passes, since the diodes and new routes that follow add load: two repair
+# buffers came out 14% over the capacitance limit at sign-off after a round that met the limit on its own
+# reading. A release 1.2 driver is listed and left.
 proc limit_violators {file} {
   report_check_types -max_slew -max_capacitance -violators > $file
   set drivers {}
@@ -94,7 +97,8 @@ proc limit_violators {file} {
   while {[gets $in line] >= 0} {
     if {![regexp {^(\S+)/(\w+)\s+\S+\s+\S+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
     set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ ""} $inst_name]] }
+    # the report drops the escapes that the database keeps on brackets inside the hierarchy
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]] }
     if {$inst eq "NULL"} { error "eco: no instance $inst_name from the line '$line'" }
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -117,12 +121,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set upsized 0
   foreach name [limit_violators $work/limits_${round}_$pass.rpt] {
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "eco: no instance $name for a limit, left"
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {[dict exists $released $name]} {
       puts "eco: release 1.2 driver $name ($master) is over a limit and is left"
       continue
     }
-    if {![regexp {^(.*)_(\d+)$} $master -> kind size]} continue
+    if {![regexp {^(.*)_(\d+)$} $master -> kind size]} {
+      puts "eco: $name ($master) is over a limit and is left"
+      continue
+    }
     set next ""
     foreach candidate [[ord::get_db] getLibs] {
       foreach other [$candidate getMasters] {
@@ -138,30 +149,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
       incr upsized
       continue
     }
-    # with no larger size, a buffer beside the driver takes its loads
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
-    }
-    if {$output eq "" || [string match *_drive* $name]} {
-      puts "eco: $name ($master) is over a limit and is left"
-      continue
-    }
-    set net [$output getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_drive$round]
-    set driven [odb::dbNet_create $block [$net getName]_drive$round]
-    foreach load [$net getITerms] {
-      if {$load eq $output || [$load isOutputSignal]} continue
-      $load disconnect
-      $load connect $driven
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $driven
-    lassign [$output getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "eco: buffered $name ($master) with [$buffer getName] for a slew or capacitance limit"
-    incr upsized
+    puts "eco: $name ($master) is over a limit and has no larger size, left"
+    continue
   }
   if {!$upsized} break
 }
