@@ -24,7 +24,7 @@ $(eval $(call flow_stage,ppi_top,fix,fix_extract))
 ppi_top-fix: ppi_top_fix-synth
 
 # one round of repair from the sign-off extraction of a routed database: $(1) the round, $(2) the database
-# in build/ppi_top/fix_work; the round writes repaired$(1).odb there
+# in build/ppi_top/fix_work, $(3) more settings of the round; the round writes repaired$(1).odb there
 define fix_repair_round
 echo "ppi_top fix: sign-off extraction of $(2)"; \
 sed -e 's|^odb = .*|odb = "build/ppi_top/fix_work/$(2)"|' \
@@ -34,7 +34,7 @@ signoff run build/ppi_top/fix_work/extract$(1).toml --only parasitics -j $(NUM_C
 grep -E "parasitics" build/ppi_top/fix_extract$(1).log; \
 echo "ppi_top fix: repair round $(1)"; \
 WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix FIX_WORK=$(CURDIR)/build/ppi_top/fix_work NUM_CORES=$(NUM_CORES) \
-  REPAIR_ROUND=$(1) REPAIR_IN=$(CURDIR)/build/ppi_top/fix_work/$(2) REPAIR_OUT=$(CURDIR)/build/ppi_top/fix_work/repaired$(1).odb \
+  REPAIR_ROUND=$(1) $(3) REPAIR_IN=$(CURDIR)/build/ppi_top/fix_work/$(2) REPAIR_OUT=$(CURDIR)/build/ppi_top/fix_work/repaired$(1).odb \
   REPAIR_PARASITICS=$(CURDIR)/build/ppi_top/fix_work/extract$(1)/parasitics BANK_VIEWS=$(abspath $(BANK_SPARE_VIEWS)) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   openroad -no_splash -exit flow/ppi_top/eco_fix_repair.tcl > build/ppi_top/fix_repair$(1).log 2>&1 \
@@ -47,8 +47,10 @@ endef
 # electrical limits from that extraction (with diodes on the nets that the repair routed again), and fills
 # and renames, each step in a session of its own; then it writes the final report and GDS of the flow
 # variant fix.
-# ppi_top-fix-edit runs the edit, the split and the first antenna rounds, and ppi_top-fix-repair the rest from
-# build/ppi_top/fix_work/antennas.odb, so that a failed repair can be run again without a new edit.
+# ppi_top-fix-edit runs the edit, the split and the first antenna rounds, ppi_top-fix-repair the two repair
+# rounds from build/ppi_top/fix_work/antennas.odb and then ppi_top-fix-finish, which runs a third round that
+# mends only slew and capacitance limits, fill and names, and the final report. So a failed step can be run
+# again without the ones before it.
 .PHONY: ppi_top-fix-run ppi_top-fix-edit ppi_top-fix-repair
 ppi_top-fix-run:
 	@$(MAKE) --no-print-directory ppi_top-fix-edit
@@ -82,6 +84,13 @@ ppi_top-fix-repair:
 	@test -f build/ppi_top/fix_work/antennas.odb || { echo "ppi_top fix: no routed edit build/ppi_top/fix_work/antennas.odb"; exit 1; }
 	@$(call fix_repair_round,1,antennas.odb)
 	@$(call fix_repair_round,2,repaired1.odb)
+	@$(MAKE) --no-print-directory ppi_top-fix-finish
+
+# the last round mends only slew and capacitance limits, then fill, names and the final report
+.PHONY: ppi_top-fix-finish
+ppi_top-fix-finish:
+	@test -f build/ppi_top/fix_work/repaired2.odb || { echo "ppi_top fix: no second repair round build/ppi_top/fix_work/repaired2.odb"; exit 1; }
+	@$(call fix_repair_round,3,repaired2.odb,REPAIR_LIMITS_ONLY=1)
 	@echo "ppi_top fix: fill and names"
 	@WORK_HOME=$(CURDIR)/build/ppi_top FLOW_VARIANT=fix FIX_BASE=$(abspath $(TOP_SPARE_FIX_RESULTS)) \
 	  FIX_WORK=$(CURDIR)/build/ppi_top/fix_work FIX_NETLIST=$(abspath $(FIX_NETLIST)) PYTHON=$(PYTHON) \
@@ -102,6 +111,6 @@ ppi_top-fix-repair:
 .PHONY: fix-frozen fix-frozen-check
 fix-frozen fix-frozen-check:
 	$(PYTHON) flow/lib/fix_frozen.py build/ppi_top/fix_edit.log build/ppi_top/fix_split.log build/ppi_top/fix_repair1.log \
-	  build/ppi_top/fix_repair2.log build/ppi_top/fix_finish.log \
+	  build/ppi_top/fix_repair2.log build/ppi_top/fix_repair3.log build/ppi_top/fix_finish.log \
 	  signoff/ppi_top_fix.toml \
 	  $(if $(filter fix-frozen-check,$@),--check)

@@ -1,13 +1,13 @@
 # Release 1.3 functional ECO of the top level, fill and names
 
-# Run by make ppi_top-fix-run, in a session of its own, on the result of the second repair round
-# (flow/ppi_top/eco_fix_repair.tcl). It fills, gives the registers the new netlist's names, proves the
+# Run by make ppi_top-fix-run, in a session of its own, on the result of the third repair round
+# (flow/ppi_top/eco_fix_repair.tcl), which mends only slew and capacitance limits. It fills, gives the registers the new netlist's names, proves the
 # netlist equal to the new one and writes the variant's fill stage.
 set work_home $::env(WORK_HOME)
 set base $::env(FIX_BASE)
 set variant $work_home/results/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)
 set work $::env(FIX_WORK)
-read_db $work/repaired2.odb
+read_db $work/repaired3.odb
 set block [ord::get_db_block]
 source $work/renames.tcl
 

@@ -74,19 +74,23 @@ set ::eco_placed {}
 foreach inst [$block getInsts] {
   dict set ::eco_placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-repair_design -slew_margin 10 -cap_margin 10
-# Release 1.2 cells are dont_touch for the setup repair: it sized buffers of the fetch that then had no room
-# in place, and taking those sizes back cost each round of the eighth attempt 0.25 to 0.38 ns.
-set touch_locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $released [$inst getName]] || [$inst isDoNotTouch]} continue
-  $inst setDoNotTouch 1
-  lappend touch_locked $inst
+# With REPAIR_LIMITS_ONLY set, the round runs only the limit passes below: the last round, after the second
+# repair left one of its own buffers 28% over the capacitance limit once its net was routed.
+if {![info exists ::env(REPAIR_LIMITS_ONLY)]} {
+  repair_design -slew_margin 10 -cap_margin 10
+  # Release 1.2 cells are dont_touch for the setup repair: it sized buffers of the fetch that then had no room
+  # in place, and taking those sizes back cost each round of the eighth attempt 0.25 to 0.38 ns.
+  set touch_locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend touch_locked $inst
+  }
+  repair_timing -setup -setup_margin 0.4 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  foreach inst $touch_locked { $inst setDoNotTouch 0 }
+  repair_timing -hold -hold_margin 0.06 -skip_pin_swap -skip_gate_cloning
+  repair_design -slew_margin 10 -cap_margin 10
 }
-repair_timing -setup -setup_margin 0.4 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-foreach inst $touch_locked { $inst setDoNotTouch 0 }
-repair_timing -hold -hold_margin 0.06 -skip_pin_swap -skip_gate_cloning
-repair_design -slew_margin 10 -cap_margin 10
 report_slack "after the repair"
 
 # repair_design judges nets by the estimator's parasitics and, with none, by wire load models (EST-0027), so
