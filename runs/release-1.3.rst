@@ -25,9 +25,12 @@ What changed since 1.2
 * The interface specification bounds the pixel-stream rule at 98% of core_clk, counts standby from the
   walker's last spoke, gives the top's full-clear time and two vid-reset behaviours.
 * ``flow/lib/eco_plan.py`` and ``flow/ppi_top/eco_fix.tcl`` plan and make the ECO on the release 1.2
-  layout, and ``flow/ppi_top/eco_fix_finish.tcl`` repairs antennas, fills and renames in a session of its
-  own (stages ``ppi_top-fix_extract`` and ``ppi_top-fix``, ``mk/fix.mk``). ``signoff/ppi_top_fix.toml``
-  signs off the result; ``make signoff`` ends with it, and ``make signoff-1.2`` repeats release 1.2.
+  layout; the plan proves each equality that it uses, and ``eco_plan.py --check`` proves the edited and the
+  finished netlists equal to the new synthesis. ``eco_fix_split.tcl``, ``eco_fix_antennas.tcl``, two rounds
+  of ``eco_fix_repair.tcl`` from sign-off extractions, and ``eco_fix_finish.tcl`` follow, each in a session
+  of its own (stages ``ppi_top-fix_extract`` and ``ppi_top-fix``, ``mk/fix.mk``).
+  ``signoff/ppi_top_fix.toml`` signs off the result; ``make signoff`` ends with it, and ``make
+  signoff-1.2`` repeats release 1.2.
 
 Tests, before and after the mend
 --------------------------------
@@ -78,6 +81,21 @@ clean clone, ``.ci/run``, empty home folder                    ``0813d03``  ``ci
 split, antennas, fill, report and GDS by hand, as the stage    ``899ec3b``  see below
 ``signoff run signoff/ppi_top_fix.toml -j 8``                  ``401a3de``  SIGNOFF FAIL, 20 passed (see below)
 ``signoff run signoff/ppi_top_fix.toml --only frozen,goals``   ``a04a6f3``  frozen passes; three ECO-size goals pass
+``make ppi_top-fix``, seventh attempt                          ``d58f20d``  routed; both proofs pass (8,782 points)
+``signoff run signoff/ppi_top_fix.toml -j 8 --record``         ``d58f20d``  SIGNOFF FAIL, 29 passed; slack -0.159
+                                                                            ns, electrical (2 capacitance, 1 port)
+clean clone, ``.ci/run``, empty home folder                    ``00ffacb``  ``ci: 5 passed, 0 failed``, 976 s
+                                                                            beside the eighth attempt
+``make ppi_top-fix``, eighth attempt, repair by                ``7ff0f0d``  routed; both proofs pass
+``make ppi_top-fix-repair``
+``signoff run signoff/ppi_top_fix.toml -j 8 --record``,        ``7ff0f0d``  20 checks done; slack -0.006 ns on one
+stopped                                                                     endpoint, electrical passes
+``make ppi_top-fix-repair``                                    ``c0876a5``  both rounds; proofs pass
+``signoff run signoff/ppi_top_fix.toml``, stopped              ``47155d5``  21 checks done; slack passes; one pin
+                                                                            over the capacitance limit
+``make ppi_top-fix-finish``                                    ``12c7558``  third round (limits); proofs pass
+``signoff run signoff/ppi_bank_spare.toml -j 6``               ``f4506e0``  SIGNOFF PASS, 31 checks
+``signoff run signoff/ppi_top_fix.toml -j 14 --record``        ``47155d5``  SIGNOFF PASS, 31 checks
 =============================================================  ===========  ==========================================
 
 In the clean clone's CI run, coverage of ``ppi_top_fix`` was 98.0% of lines and 95.1% of branches, and 28
@@ -179,3 +197,112 @@ other goals need figures of checks that it left out. ``rtl`` finds the same 17 r
 ``record`` needs a ``--record`` run. Lock, design, size, structure, antenna, placement, crossings, grid,
 parasitics, corners, constrained, clocks, sdc, exceptions, routing, coverage, bench, macros, gatesim and
 mutants passed.
+
+The seventh attempt
+-------------------
+
+Both sign-off findings of the sixth attempt were traced before the seventh. ``eco_plan.py --check`` (added
+at ``33138c1``) compares every input of the matched registers, gates and macros and every output port of
+two netlists by a combinational miter that ABC proves, with the matched registers' outputs and the ports
+as shared inputs. On the netlist of the sixth attempt's layout it found exactly two points that differ
+from the synthesis of ``build/fix/rtl``, ``u_sweep_ctrl/clear_busy``'s input and the enable of
+``u_sweep_ctrl/u_timer_gate``, and proved the other 8,780; the 17 registers of ``equiv`` are these two
+points, the 16 bits of ``interval_count`` being clocked through that gate. Random values had missed the
+first, and for the second the plan had taken a layout net whose values matched on every vector but whose
+function did not. The plan now proves every equality that it rests on, in the same miter: 7,863 of the 7,864
+that it used held at the first attempt, and the one that did not (``clear_busy``'s input keeping its function) made the
+input an endpoint. The plan lists 455 endpoints, ``clear_busy`` among them and the two decay gate enables
+not, since their function is proved unchanged. ``tests/eco_plan/run.sh`` (in ``make unit``) keeps this: a
+pair of one-register netlists that differ only when 128 inputs are all high, on which the random-only plan
+listed no endpoint.
+
+On the timing side, the copied cells of the fetch stood 1.1 to 1.4 mm from the registers that they serve:
+the median of every pin of a net that a copied cell reads includes the far loads of the buffer tree that
+feeds it. From ``d58f20d`` such a net gives its driver's place and a driven net the median of its loads.
+The repair before routing works from placement estimates, so the stage now adds a repair on the routed
+layout from the sign-off command's own extraction (``signoff run --only parasitics`` on a copy of the
+configuration that names the routed database). The antenna rounds run before that extraction, because two
+diodes and a reroute had taken one copied net from 296 to 403 fF.
+
+The seventh attempt (``make ppi_top-fix``, 8 threads, at ``d58f20d``) proved the edited netlist equal to
+the new synthesis at 8,782 of 8,782 points before routing. The estimate after the edit's repair was
++0.074 ns setup and +0.080 ns hold at the fast corner; the whole top routed from 4,129 violations to none;
+804 cells were added and 665 removed before fill; two copied buffers were split and 102 diodes added. On
+the sign-off extraction the layout read -1.782 ns setup and -0.033 ns fast hold, and +0.190 and +0.061 ns
+after the repair (44 buffers, 12 cells resized, one resize of a release 1.2 buffer taken back since it did
+not fit in place); 11 diodes went on the 108 rerouted nets, and the finished netlist was proved equal
+again.
+
+Its sign-off (``signoff run signoff/ppi_top_fix.toml -j 8 --record``, layout of ``d58f20d``) gave
+``SIGNOFF FAIL`` with 29 checks passed, among them ``equiv`` and ``rtl`` (3,927 and 3,952 registers'
+next states proved), ``frozen`` (4 of 4), ``goals`` (923 cells added, 719 removed, 19,792 of 32,952 nets
+rerouted), ``drc``, ``lvs``, ``power`` (10.21 mW), ``ir`` (0.098%), ``levels``, ``gatesim`` (24 of 24),
+``mutants`` and hold at every corner (+0.061 ns fast, +0.053 ns in shift). Two checks failed:
+
+* ``slack``: setup -0.159 ns at the slow corner on 2 of 8,233 endpoints, ``consume_beat[0]`` to
+  ``raw_data[10]`` in the fetch, through a chain of repair buffers and copied gates that each drive 120 to
+  200 fF. The repair had read +0.190 ns before its own 108 nets were routed again.
+* ``electrical``: two repair buffers over the capacitance limit (``fanout14376/X`` 348.8 fF and
+  ``u_sweep_ctrl/fanout14387/X`` 340.9 fF against 300), and ``pix_tready``, whose copied loads joined the
+  port's net ahead of the delay cell behind it (``port_buffers``).
+
+From ``00ffacb`` the repair runs twice, each time on a new sign-off extraction of the routed result, with
+a setup margin of 0.4 ns. repair_design judges nets by the estimator's parasitics and, with none, by wire
+load models, and it had left six copied drivers over the slew limit; so each ECO driver still over a slew
+or capacitance limit, read on the sign-off parasitics with limits 10% tighter, takes the next drive
+strength of its kind or, for a nand3 or nand4 (one size only), a buffer beside it that takes its loads.
+New loads of an input port join after the buffer or delay cell behind it.
+
+The eighth attempt
+------------------
+
+The eighth attempt (``make ppi_top-fix`` at ``00ffacb`` on 6 threads beside the seventh's sign-off)
+edited, split and added 120 diodes as the seventh had; its first repair session then stopped twice, on an
+instance name from the limits report without the database's bracket escapes and on inserting a buffer by
+odb calls (a null net once the loads had moved). A third try that estimated every net from the placement
+and read the sign-off parasitics over the estimates, so that repair_design would act, took the round's
+setup from +0.414 to -1.282 ns on its own reading and was stopped. From ``7ff0f0d`` a driver over a limit
+is only upsized, and ``make ppi_top-fix-repair`` runs the repair rounds, fill and names and the final report
+again from ``antennas.odb``; it ran on 14 threads, and the stage key was then recorded with
+``make ppi_top-fix flow_run_fix=true``. Round 1 read -1.206 ns setup and -0.034 ns fast hold before and
++0.414 and +0.062 ns after the repair, but six release 1.2 buffers of the fetch that it had sized had no
+room in place and took their old masters back, which left +0.034 ns; it added 54 buffers, routed 150 nets
+again and added 6 diodes. Round 2, on a new extraction, read -0.321 ns, +0.223 after the repair and -0.031
+after taking back one more size; 4 buffers, 17 nets, 5 diodes. The finished netlist was proved equal again.
+
+Its sign-off (``signoff run signoff/ppi_top_fix.toml -j 8 --record`` at ``7ff0f0d``) was stopped after 20
+checks had finished, to free the machine for the next repair: lock, design, size, structure, crossings,
+placement, antenna, equiv, grid, parasitics, electrical (19 of 19, the capacitance and port-buffer items
+included), corners, frozen, bench, coverage, constrained, clocks, sdc, exceptions and routing passed, and
+slack failed on one item, setup at the slow corner, -0.006 ns on one of 8,233 endpoints
+(``consume_beat[1]`` to ``raw_data[8]``). Hold passed at every corner. The sign-off read 0.025 ns better
+than round 2's own reading.
+
+From ``c0876a5`` release 1.2 cells are dont_touch during the setup repair, so that it buffers and sizes the
+ECO's cells instead of buffers that have no room. Tried on the eighth attempt's ``antennas.odb`` outside the
+build folder, the two rounds read +0.216 ns after round 1 and -0.099 ns before and +0.207 ns after round 2,
+with nothing taken back.
+
+The layout of record
+--------------------
+
+``make ppi_top-fix-repair`` at ``c0876a5`` (10 threads) ran both repair rounds again from the eighth
+attempt's ``antennas.odb`` with release 1.2 cells dont_touch for the setup repair, and gave the same
+readings as the trial (+0.216 and +0.207 ns; 54 and 5 buffers, 8 and 2 diodes). Its sign-off
+(configuration of ``47155d5``, stopped after 21 checks) passed slack (42 of 42 items) and failed
+``electrical`` on one pin: ``u_sweep_ctrl/fanout14427/X``, a ``buf_1`` that the second round's
+repair_design had added, at 383.3 fF against 300 once its net was routed. From ``12c7558``
+``make ppi_top-fix-finish`` runs a third round on a new extraction that only upsizes drivers over a limit
+(``REPAIR_LIMITS_ONLY``), then fill, names and the final report. It read +0.101 ns setup and +0.060 ns fast
+hold and upsized that buffer to ``buf_8``; the finished netlist was proved equal at 8,782 of 8,782 points.
+The stage key was recorded with ``make ppi_top-fix flow_run_fix=true`` after each of these runs.
+
+``signoff run signoff/ppi_top_fix.toml -j 14 --record`` on that layout gave ``SIGNOFF PASS``: 31 checks
+passed, ``rebuilt``, ``faults`` and ``record`` not applicable (its lines are in ``runs/top-fix/signoff.txt``;
+``record`` wrote 27 figures to ``runs/signoff.csv``). Setup +0.101 ns (slow), hold +0.060 ns (fast), 938
+cells added, 719 removed, 19,947 nets rerouted, 2,133,640 um of wire, 10.21 mW, IR drop 0.104%.
+``signoff run signoff/ppi_bank_spare.toml -j 6`` in the same session gave ``SIGNOFF PASS`` (31 checks).
+
+Not run for release 1.3 when this was written: the own scripts on this layout (``make own-checks`` was
+started after the sign-off), ``make handoff``, the strict antenna deck on the new GDS, the top's
+``--release`` run, and ``make ppi_top-fix`` from an empty folder in one go.

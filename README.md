@@ -25,73 +25,57 @@ RTL and passes on the mended one:
 `rtl/` stays release 1.0's; `make fix-rtl` applies the release 1.1 patches of `eco/` and then `fixes/` into
 `build/fix/rtl`, which the unit benches, CI and the release 1.3 configuration read. The partition is not
 touched: its RTL, layout, views and sign-off are release 1.2's. At the top, `flow/lib/eco_plan.py` compares
-the routed netlist of release 1.2 with the synthesis of the mended RTL on random vectors, lists every
-register input whose function changes, and finds where the layout already holds each net that the new logic
-needs; `flow/ppi_top/eco_fix.tcl` removes the old logic behind those inputs, copies the new cells in, ties
-the 73 registers that lost their reset high, places and repairs the new cells, and routes the whole top
-again; `eco_fix_split.tcl` and `eco_fix_finish.tcl` split a driver over the fanout limit, add antenna
-diodes, fill and rename (stage `ppi_top-fix`, `mk/fix.mk`). The sign-off's `equiv` proof of the routed netlist against the new
-synthesis is the check that the plan missed nothing.
+the routed netlist of release 1.2 with the synthesis of the mended RTL, lists every register input whose
+function changes, and finds where the layout already holds each net that the new logic needs. Random
+values suggest both; every equality that the plan uses is then proved by ABC on a combinational miter of
+the two netlists, and one that is not proved is dropped. `flow/ppi_top/eco_fix.tcl` removes the old logic
+behind the changed inputs, copies the new cells in, ties the 73 registers that lost their reset high,
+places each copied cell by its drivers and loads, repairs on estimates, proves the edited netlist equal to
+the new synthesis (`eco_plan.py --check`, every input of the matched registers, gates and macros and every
+output port) and routes the whole top again. `eco_fix_split.tcl` splits copied drivers over the fanout
+limit, `eco_fix_antennas.tcl` adds antenna diodes, and two rounds of `eco_fix_repair.tcl` each extract the
+routed layout with the sign-off command and repair setup, hold, slew and capacitance from that extraction;
+`eco_fix_finish.tcl` fills, renames and proves the finished netlist equal again (stage `ppi_top-fix`,
+`mk/fix.mk`). The sign-off's `equiv` and `rtl` proofs of the routed netlist are the checks of record.
 
-**Release 1.3 is not signed off: its top layout is built, and the sign-off run on it fails.** What stands:
+**Release 1.3 top: the sign-off run passes (`SIGNOFF PASS`, 31 checks).** What stands:
 
 - Each test fails on the released RTL and passes on the mended one (`runs/release-1.3.rst`). The unit
   benches, the four-state reset simulation and the decay testbench pass on `build/fix/rtl`.
-- The locked testbench passes on the mended RTL (`signoff run signoff/ppi_top_fix.toml --only
-  lock,design,bench`, 19 of 19 runs). In CI, coverage is 98.0% of lines and 95.1% of branches, and 28 of 30
-  mutants (93.3%) and 19 of 20 control mutants are caught.
-- `.ci/run` in a clean clone with an empty home folder passed at `e60a471` in 585 s and at `0813d03` in
-  927 s beside an ECO run (`ci: 5 passed, 0 failed`).
-- The partition's `--release` run of `signoff/ppi_bank_spare.toml` gave `SIGNOFF PASS` (31 checks) at a mean
-  load of about 7. Both idle-pin mutants were set aside, and 26 of 30 mutants were caught with no time-out.
-  Its `tool:` row is gone from `signoff/pending`.
+- The locked testbench passes on the mended RTL (19 of 19 runs). In CI at `00ffacb`, coverage was 98.0% of
+  lines and 94.9% of branches.
+- `.ci/run` in a clean clone with an empty home folder passed at `e60a471` (585 s), `0813d03` (927 s) and
+  `00ffacb` (976 s, beside an ECO run), each `ci: 5 passed, 0 failed`.
+- The partition's sign-off, `signoff run signoff/ppi_bank_spare.toml`, gave `SIGNOFF PASS` (31 checks) on
+  this machine in this session; its `--release` run had passed in the previous one.
 
-The sixth attempt of the top ECO routed with no violation (`runs/top-fix`, `runs/release-1.3.rst`). The
-first attempt had lost its database to a crash in antenna repair, and the second to fifth converged slowly
-or not at all: the copied cells were placed at the mean of their nets' pins, and nets that join buffer
-trees at their roots pulled groups of them about 900 um from the fetch, which nearly doubled the global
-route's wire. The sixth places each copied cell at a median of its nets, spreads them to bins at most 70%
-full, and routes the whole top again from a new global route: no overflow, and detailed routing from
-12,330 violations to none in ten minutes (2,104,976 um of wire against 2,012,214 in release 1.2). The
-estimate after repair, before routing, was +0.270 ns setup and +0.082 ns hold at the fast corner. One
-copied buffer over the fanout limit is split in a session of its own; repair_antennas crashed on the
-routed layout in every session, so the finishing script puts a diode beside each gate pin that
-check_antennas reports (98 in two rounds) and routes those nets again. Those steps, the final report and
-the GDS were run by hand with the stage's commands on the routed edit, and the stage's key recorded after
-them (`runs/release-1.3.rst`). `make fix-frozen` wrote the `[frozen]` exceptions and ECO-size bounds of
-`signoff/ppi_top_fix.toml` from the stage's logs (`401a3de`).
+The top ECO of record (`runs/top-fix/record.rst`) is the eighth attempt's edit with the repair of
+`c0876a5` and `12c7558`. The plan proved 7,863 of the 7,864 equalities that it first used and listed 455
+changed register inputs, `u_sweep_ctrl.clear_busy` among them; the edited netlist was proved equal to the
+new synthesis at all 8,782 compared points before routing, and the finished one again after it. The whole
+top routed from 11,974 violations to none; two copied buffers were split and 120 antenna diodes added.
+Three rounds then extracted the routed layout with the sign-off command and repaired it: setup went from
+-1.206 ns to +0.216 ns in the first round's reading, the second round read -0.099 ns before and +0.207 ns
+after, and the third, which only mends limits, read +0.101 ns and upsized one buffer that sign-off had
+found 28% over the capacitance limit. Release 1.2 cells are dont_touch for the setup repair and keep their
+places. The run record lists the attempts before it: random-only planning missed `clear_busy`'s input and
+rebuilt the decay timer's gate enable wrongly (the 17 registers of the first sign-off's `equiv`), and a
+repair that worked from placement estimates read setup 1.5 ns better than sign-off.
 
-The sign-off of `signoff/ppi_top_fix.toml` on that layout (`401a3de`, `runs/top-fix/signoff.txt`) gives
-`SIGNOFF FAIL` with 20 checks passed:
+The sign-off of `signoff/ppi_top_fix.toml` on that layout (`47155d5` configuration, layout of `12c7558`,
+`runs/top-fix/signoff.txt`): `SIGNOFF PASS` with 31 checks passed
+and `rebuilt`, `faults` and `record` not applicable (`record` wrote the run's 27 figures to
+`runs/signoff.csv`). Among them: `equiv` and `rtl` (3,927 and 3,952 registers' next states proved),
+`frozen` (every release 1.2 cell in place), the ECO-size goals (938 cells added, 719 removed, 19,947 of
+32,967 nets rerouted), setup +0.101 ns at the slow corner and hold +0.060 ns at the fast, `electrical`
+(19 of 19), `drc`, `lvs`, `power` (10.21 mW), `ir` (0.104%), `levels` with the partition's passing report,
+`gatesim` (24 of 24) and `mutants`.
 
-- `equiv`: 17 of 3,927 registers' next states differ from the synthesis of the mended RTL,
-  `u_sweep_ctrl.clear_busy` and all 16 bits of `u_sweep_ctrl.interval_count`. So the ECO plan, which finds
-  changed register inputs and equal layout nets by random simulation, missed or mismatched logic in the
-  sweep control: `clear_busy` follows the next state, which the recenter mend changes, and
-  `interval_count` is clocked through the timer gate, whose enable the plan did rebuild. The cause was not
-  traced further. This is the check that the plan is meant to meet, and the layout is functionally wrong
-  until it passes. The `rtl` check finds the same 17 registers against the RTL; the locked bench (19 of
-  19), the gate-level simulation (24 of 24), coverage and mutants pass, so no bench meets the difference.
-- `slack`: setup -1.272 ns at the slow corner (5 endpoints in the fetch, `consume_beat[0]` to
-  `raw_data[2]`), and hold -0.079 ns at the fast corner (3 endpoints, the read-pointer synchronizer to
-  `first_pending`), against estimates of +0.270 and +0.082 ns made before the whole top was routed again.
-- `electrical`: 33 pins over the slew limit at the slow corner (worst `eco_fix_220/A`, 3.342 ns against
-  2.507), 3 over the capacitance limit (worst `fanout14315/X`, 402.9 fF) and one repair buffer at fanout 9.
-- `frozen`: 20 names in the exceptions matched no change (19 antenna diodes that the edit's log lists as
-  removed, and one cell resized in place). From `a04a6f3` `fix_frozen.py` leaves both kinds out and counts
-  the goals as sign-off does; a run of `--only frozen,goals` on the same layout then passed `frozen`
-  and the three ECO-size goals (874 cells added, 760 removed, 19,901 of 32,862 nets rerouted).
-- `lvs`, `drc`, `power`, `ir` and `levels` could not run: the partition's report, which they read, was
-  not rebuilt on this machine (`signoff run signoff/ppi_bank_spare.toml` was left out of the rebuild).
-  `record` needs a `--record` run; `goals` failed on the first exception list's bound (see `frozen`).
-
-Passed in that run: lock, design, size, structure, antenna, placement, crossings (8 of 8, with the
-mended qualified crossings), grid, parasitics, corners, constrained, clocks, sdc, exceptions, routing,
-coverage, bench, macros, gatesim and mutants. Open for
-release 1.3: an ECO round that meets `equiv`, slack and the electrical limits; the partition's
-sign-off on this machine and then DRC and LVS of the top; the own scripts, `make handoff` and a
-clean-clone `make signoff`. Until then the signed-off layouts are release 1.2's, and they carry the four
-faults.
+Open for release 1.3: the project's own scripts on this layout (`make own-checks`, running when this was
+written; see the run record), `make handoff`, the strict antenna deck on the new GDS, the top's `--release`
+run and a clean-clone `make signoff`. The stage's last three steps were run as `make ppi_top-fix-repair`
+and `make ppi_top-fix-finish` after the edit, with the stage key recorded afterwards; `make ppi_top-fix`
+has not rebuilt the layout from an empty folder in one go.
 
 ### Release 1.2
 
@@ -173,22 +157,19 @@ against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 la
 
 Weaknesses found and not yet fixed:
 
-- The four faults of release 1.3 are still in the signed-off layouts, which are release 1.2's: the top's
-  functional ECO is routed, but its sign-off fails (`equiv`, slack, electrical; `frozen` as first
-  configured; see Status), and its own scripts, hand-off and clean-clone run have not been run.
+- Release 1.3's top is signed off by the sign-off command, but its own scripts, hand-off, strict antenna
+  deck, `--release` run and a clean-clone build had not been run when this was written (see Status).
 - The release 1.3 top routes all of its signal nets again, so its wires are not release 1.2's and the
-  ECO-size bound on rerouted nets counts every net. The finishing steps after the edit were run by hand
-  with the stage's commands, and their result has not yet been rebuilt by `make ppi_top-fix` from an empty
-  folder. repair_antennas, which crashed on this layout, is replaced by one diode beside each reported
-  gate pin; the strict antenna deck has not been run on the new GDS.
-- `flow/lib/eco_plan.py` finds the register inputs whose function changes, and the layout nets that the new
-  logic may take, by comparing both netlists on 49,152 random vectors (a third of them biased to ones and a
-  third to zeros). A difference that only rare inputs show could be missed, so the sign-off's `equiv` proof
-  of the routed netlist against the new synthesis is the check, and it has not run yet. The plan copies 615
-  cells, most of the fetch's beat assembly, since synthesis renumbered that module's cells. It chooses
-  among layout nets of equal value without their places: a new load joins a buffer tree at its root, which
-  may stand a millimetre away, and the placement of the copied cells can only soften that (166 of their
-  1,130 nets spanned more than 300 um in the offline trial of `80399ab`).
+  ECO-size bound on rerouted nets counts every net. repair_antennas, which crashed on this layout, is
+  replaced by one diode beside each reported gate pin. Setup has 0.101 ns to spare and fast hold 0.060 ns.
+- The repair rounds' limit passes read limits 10% tighter through a design-wide constraint, so a driver
+  that they upsize is pushed up to three sizes (one buffer went from `buf_1` to `buf_8`), and nine copied
+  nand3 and nand4 drivers that have no larger size stay above the tighter slew limit (sign-off passes them
+  against the real one). Inserting a buffer by odb calls in the repair session failed (a null net), so
+  none is inserted there.
+- `flow/lib/eco_plan.py` proves what it uses, but it still chooses among layout nets by value, without
+  their places; new loads may join a buffer tree far from them, and the copied cells of the fetch stand
+  where the spine has room, so the fetch's new paths carry long wires that the repair rounds buffer.
 - The fault of a ring reset at a request decode is covered by the structural check alone
   (`tests/io/crossing_reset.py`); no simulation models the reset reaching each flop at its own time.
 - The I/O benches' synchronizer model takes a change at once when it is older than 10 ns, the crossings'
