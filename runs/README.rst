@@ -427,10 +427,10 @@ signed off. A dash means the run did not reach that stage.
      - 0 markers, LVS clean
      - layouts equal to ``spare-cells``; ``SIGNOFF PASS`` at both levels (31 and 32 checks, ``record`` equal), own scripts 9 of 9; 5 h 21 min
    * - ``top-fix``
-     - release 1.3 functional ECO of the top on the release 1.2 layout, sixth attempt: edit, repair, whole-top route, fanout split, antennas, fill, GDS
-     - -1.272 (sign-off; +0.270 estimated before routing)
-     - -2.336
-     - hold -0.079 at the fast corner (sign-off)
+     - release 1.3 functional ECO of the top on the release 1.2 layout: eighth attempt's edit, whole-top route, fanout split and antennas, three repair rounds from sign-off extractions (``c0876a5``, ``12c7558``), fill, GDS
+     - +0.101 (sign-off)
      - 0
-     - 0 router violations after detailed routing, the split and each antenna round; the kit's decks not yet run
-     - 800 cells added and 706 removed before fill, then 1 split clone and 98 diodes; ``SIGNOFF FAIL``, 20 passed: equiv and rtl (17 registers), setup -1.272 and hold -0.079 ns, slew, capacitance and fanout, frozen; lvs, drc, power, ir and levels not run without the partition report (``release-1.3.rst``)
+     - +0.162 / +0.060 (sign-off, func)
+     - 0
+     - 0 markers, LVS clean (sign-off)
+     - 938 cells added and 719 removed (sign-off's counts), 19,947 nets rerouted; ``SIGNOFF PASS``, 31 checks, ``equiv`` and ``rtl`` proved (``release-1.3.rst``)
