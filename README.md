@@ -71,8 +71,12 @@ and `rebuilt`, `faults` and `record` not applicable (`record` wrote the run's 27
 (19 of 19), `drc`, `lvs`, `power` (10.21 mW), `ir` (0.104%), `levels` with the partition's passing report,
 `gatesim` (24 of 24) and `mutants`.
 
-Open for release 1.3: the project's own scripts on this layout (`make own-checks`, running when this was
-written; see the run record), `make handoff`, the strict antenna deck on the new GDS, the top's `--release`
+`make own-checks` on this layout (after the sign-off, at `6813c58`) passed 7 of 9 scripts: flat timing
+(setup +0.101, hold +0.053 ns), hold buffers, idle power (14.9%), scan shift, TopMetal2, floorplan and reset.
+Two fail and are open: `own-clock` (one skew check; core_clk insertion 4.788 ns) and `own-antenna`, the
+strict antenna deck on the new GDS (10 of 22 items). Their causes were not read yet.
+
+Open for release 1.3: those two own scripts, `make handoff`, the top's `--release`
 run and a clean-clone `make signoff`. The stage's last three steps were run as `make ppi_top-fix-repair`
 and `make ppi_top-fix-finish` after the edit, with the stage key recorded afterwards; `make ppi_top-fix`
 has not rebuilt the layout from an empty folder in one go.
@@ -157,8 +161,9 @@ against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 la
 
 Weaknesses found and not yet fixed:
 
-- Release 1.3's top is signed off by the sign-off command, but its own scripts, hand-off, strict antenna
-  deck, `--release` run and a clean-clone build had not been run when this was written (see Status).
+- Release 1.3's top is signed off by the sign-off command, but two own scripts fail on it (`own-clock`,
+  one skew check; `own-antenna`, 10 of 22 items of the strict deck), and its hand-off, `--release` run and
+  a clean-clone build have not been run (see Status).
 - The release 1.3 top routes all of its signal nets again, so its wires are not release 1.2's and the
   ECO-size bound on rerouted nets counts every net. repair_antennas, which crashed on this layout, is
   replaced by one diode beside each reported gate pin. Setup has 0.101 ns to spare and fast hold 0.060 ns.
