@@ -448,6 +448,23 @@ exec $::env(PYTHON) flow/lib/eco_plan.py --check $work/edited.v $::env(FIX_NETLI
   --lib $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib --lib $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
   --lib $bank_views/ppi_bank_typ.lib --work $work/check_edit >@ stdout 2>@ stderr
 
+# the clock nets, which keep their release 1.2 wires below
+# The ECO changes no clock pin. When the whole top was routed again with them, the core_clk arrivals moved
+# (latest register 4.788 ns against 4.683 in release 1.2) and the own script own-clock failed a skew check.
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+puts "eco: [dict size $clock_nets] clock nets"
+set out [open $work/clock_nets.txt w]
+puts $out [join [dict keys $clock_nets] \n]
+close $out
+
+# diodes beside the partitions' and SRAMs' pins, legalized with the copied cells below
+source flow/lib/eco_antennas.tcl
+set macro_diodes [eco_macro_pin_diodes eco_fix_macro_diode_ $clock_nets 100 40]
+puts "eco: $macro_diodes diodes beside partition and SRAM pins"
+
 # legalize, route and save the edits
 # As eco_finish in flow/lib/eco_procs.tcl up to detailed routing. The fanout split, antennas, the repair from
 # sign-off parasitics, fill and the renames follow in sessions of their own (flow/ppi_top/eco_fix_split.tcl,
@@ -482,16 +499,23 @@ global_route -end_incremental
 # took four iterations to reach 13,000: before it, about 2,500 nets that kept their pins had lost their wires
 # too, most of them in the crowded spine. Every signal wire is therefore cleared and the whole top routed
 # again from a new global route with the flow's settings, as the flow's own route converged in five
-# iterations. The placement, pins and outline stay as the ECO left them.
+# iterations. The placement, pins and outline stay as the ECO left them. Clock nets whose pins did not
+# change keep their wires, and the routers route around them.
 set cleared 0
+set kept_clock 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[dict exists $clock_nets [$net getName]] && [$net getWire] ne "NULL"} {
+    incr kept_clock
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr cleared
 }
 puts "eco: $cleared nets to route again"
+puts "eco: $kept_clock clock nets keep their wires"
 set_global_routing_layer_adjustment Metal2 0.45
 global_route -congestion_iterations 30 -allow_congestion -verbose
 write_db $work/edited.odb
@@ -505,9 +529,10 @@ foreach name $dead_nets {
 }
 
 # count the edits
+# Antenna diodes are left out, as sign-off counts none.
 set added_cells 0
 foreach inst [$block getInsts] {
-  if {[dict exists $::eco_placed [$inst getName]]} continue
+  if {[dict exists $::eco_placed [$inst getName]] || [string match *antenna* [[$inst getMaster] getName]]} continue
   incr added_cells
 }
 set removed_cells 0

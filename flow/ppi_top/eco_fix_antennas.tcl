@@ -9,6 +9,10 @@ set work $::env(FIX_WORK)
 set_thread_count $::env(NUM_CORES)
 read_db $work/split.odb
 source flow/lib/eco_antennas.tcl
+# diodes beside partition and SRAM pins whose nets the fanout split moved
+set pin_diodes [eco_macro_pin_diode_round eco_fix_pin_diode_ [eco_read_clock_nets $work/clock_nets.txt] \
+  $work_home/reports/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)/5_route_drc.rpt]
+puts "eco: $pin_diodes diodes beside partition and SRAM pins after the split"
 set diodes [eco_antenna_rounds eco_fix_diode_ $work/antenna.rpt \
   $work_home/reports/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)/5_route_drc.rpt]
 puts "eco: $diodes antenna diodes added to the routed edit"

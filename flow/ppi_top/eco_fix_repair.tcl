@@ -247,7 +247,11 @@ if {$routed} {
     -output_drc $work_home/reports/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)/5_route_drc.rpt
 }
 
-# antennas of the nets that the repair routed again
+# antennas of the nets that the repair routed again, first beside partition and SRAM pins that the repair
+# moved to new nets
+set pin_diodes [eco_macro_pin_diode_round eco_fix_repair${round}_pin_diode_ [eco_read_clock_nets $work/clock_nets.txt] \
+  $work_home/reports/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)/5_route_drc.rpt]
+puts "eco: repair round $round: $pin_diodes diodes beside partition and SRAM pins"
 set diodes [eco_antenna_rounds eco_fix_repair${round}_diode_ $work/antenna_repair$round.rpt \
   $work_home/reports/ihp-sg13g2/ppi_top/$::env(FLOW_VARIANT)/5_route_drc.rpt]
 puts "eco: repair round $round: $diodes antenna diodes added"
