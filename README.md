@@ -297,27 +297,31 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It regenerates the reference model's cases and checks the sine/cosine bound, runs the unit benches (the
-decay testbench on the patched RTL and the formal comparison of its timer among them), `signoff run --only lock,design,bench` of the partition,
-`--only lock,design,bench,coverage,mutants` of the 1.0 top and, beside it, `--only lock,design,bench` of
-the decay ECO's configuration on the patched RTL, the four-state reset simulation, the flow through global
-placement of the partition with its floorplan check, and `signoff run --early` at both levels. The
-sign-off checks run in one lane and the rest in another, side by side, with 7 sign-off and 4 flow threads;
-each lane's log is printed when both have ended (`build/ci/lane_1.log`, `lane_2.log`). It ends with a line
-`ci: N passed, M failed`. In a clean clone of `552e773` with an empty home folder, `.ci/run` took 15 minutes
-(909 s, `ci: 5 passed, 0 failed`); CI's own machine passed the previous submission's in 887 s.
+It regenerates the reference model's cases and checks the sine/cosine bound, runs the unit benches on the
+release 1.3 RTL (`build/fix/rtl`; the decay testbench, the formal comparison of the decay timer, the strict
+antenna script on known reports and the ECO plan and check on small netlists among them), `signoff run
+--only lock,design,bench` of the partition and `--only lock,design,bench,coverage,mutants` of the release
+1.3 top (`signoff/ppi_top_fix.toml`), the four-state reset simulation, the flow through global placement
+of the partition with its floorplan check, and `signoff run --early` at both levels. The sign-off checks
+run in one lane and the rest in another, side by side, with 7 sign-off and 4 flow threads; each lane's log
+is printed when both have ended (`build/ci/lane_1.log`, `lane_2.log`). It ends with a line
+`ci: N passed, M failed`. In a clean clone of `00ffacb` with an empty home folder, `.ci/run` took 976 s
+(`ci: 5 passed, 0 failed`).
 
 | target | what it does |
 |---|---|
 | `make ci` | the CI steps above |
 | `make cases` | the reference model's case files and the recursion error check |
 | `make model` | the combining buffer's Murphi models (rumur), outside CI |
+| `make fix-rtl`, `make eco-rtl` | the release 1.3 RTL in `build/fix/rtl` (the patches of `eco/`, then `fixes/`), and the release 1.1 RTL in `build/eco/rtl` |
 | `make ppi_bank-final`, `make ppi_top-final` | a level through routing and GDS, restarting from the first stage whose inputs changed |
-| `make signoff` | every level from a clean checkout to GDS with each level's routed ECO, the top's closure round, the partition's views and the release 1.1 decay ECO on the closure layout, then `signoff run` of the partition and of the decay ECO's configuration and the project's own scripts on the ECO layout |
-| `make signoff-1.0` | the same for release 1.0: the top's closure layout in `signoff/ppi_top.toml`, and the own scripts on it |
-| `make eco-rtl`, `make ppi_top-decay` | the patched RTL in `build/eco/rtl`, and the decay ECO with its synthesis and the closure layout's extraction, each stage keyed on its inputs |
-| `make ppi_top-picture VARIANT=decay STAGE=6_final CLOCK=1` | a layout picture by unit, with the clock nets' flight lines, in `build/pictures` |
-| `make handoff` | the hand-off views of release 1.2 after `make signoff`, only from passing sign-off runs: GDS, netlists (and the top with the partition as a black box), SPEF and Liberty at three corners, LEF, both modes' SDC, and the skew schedule report at both corners, each Liberty view checked against its level's timing |
+| `make ppi_top-fix` | the release 1.3 ECO of the top (`mk/fix.mk`): the mended RTL's synthesis, the sign-off extraction of the release 1.2 layout, and the stage that edits, routes, repairs and finishes it, each keyed on its inputs and built with everything it needs |
+| `make fix-frozen` | writes the `[frozen]` exceptions and ECO-size goals of `signoff/ppi_top_fix.toml` from the stage's logs; `make fix-frozen-check` fails if the committed configuration differs |
+| `make signoff` | release 1.3 from a clean checkout: the partition to its release 1.0 views, then the top's flow through the release 1.1 decay ECO beside the partition's spare ECO, its views and `signoff run signoff/ppi_bank_spare.toml`; then the top's spare ECO, the release 1.3 ECO, `fix-frozen-check`, `signoff run signoff/ppi_top_fix.toml` and the nine own scripts |
+| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the earlier releases' sign-offs and own scripts on their layouts |
+| `make own-checks` | the nine own scripts on release 1.3 (`make own-clock` and the like run one) |
+| `make ppi_top-picture VARIANT=fix STAGE=6_final CLOCK=1` | a layout picture by unit, with the clock nets' flight lines, in `build/pictures` |
+| `make handoff` | the hand-off views of release 1.3 after `make signoff`, only from passing sign-off runs: GDS, netlists (and the top with the partition as a black box), SPEF and Liberty at three corners, LEF, both modes' SDC, the skew schedule report at both corners and the spare cluster tables, each Liberty view checked against its level's timing |
 | `BENCH_PROBED=1 tests/bench/run_bench.sh` | the top bench built to also watch the clock gates, the partitions' clock pins and the macros' chip enables from inside, and to count the zero writes of each bank macro word in a clear |
 | `tests/decay/run.sh` | the decay testbench on the patched RTL (`DECAY_RTL=rtl` for 1.0); `DECAY_PROBED=1` builds it to watch the gates from inside, and the run `test=standby_decay` is the standby power workload |
 | `tests/bench/wake_mutants.sh` | mutants of the gate enables against the locked bench and of the decay timer and its gate terms against the decay testbench, some in the probed builds; each must be caught. `WAKE_SETS` and `WAKE_ONLY` pick them |
