@@ -195,3 +195,25 @@ proc eco_macro_pin_diode_round {prefix clock_nets drc_report} {
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report
   return $added
 }
+
+# a net's wire as a text: its length and the MD5 of its decoded paths, vias and points, or "none"
+proc eco_wire_signature {net} {
+  package require md5
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return none }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set text {}
+  # opcodes: 0 path, 1 junction, 4 point, 5 extended point, 6 block via, 7 tech via, 12 end
+  while {[set op [$decoder next]] != 12} {
+    switch -- $op {
+      0 - 1 { lappend text L [[$decoder getLayer] getName] }
+      4 { lappend text P [$decoder getPoint] }
+      5 { lappend text E [$decoder getPoint_ext] }
+      6 { lappend text B [[$decoder getVia] getName] }
+      7 { lappend text V [[$decoder getTechVia] getName] }
+      default { lappend text $op }
+    }
+  }
+  return "[$wire length] [::md5::md5 -hex $text]"
+}

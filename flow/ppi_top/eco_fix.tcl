@@ -459,9 +459,15 @@ puts "eco: [dict size $clock_nets] clock nets"
 set out [open $work/clock_nets.txt w]
 puts $out [join [dict keys $clock_nets] \n]
 close $out
+# and their release 1.2 wires, which the finishing session compares with its own
+source flow/lib/eco_antennas.tcl
+set out [open $work/clock_wires.txt w]
+foreach name [dict keys $clock_nets] {
+  puts $out [list $name {*}[eco_wire_signature [$block findNet $name]]]
+}
+close $out
 
 # diodes beside the partitions' and SRAMs' pins, legalized with the copied cells below
-source flow/lib/eco_antennas.tcl
 set macro_diodes [eco_macro_pin_diodes eco_fix_macro_diode_ $clock_nets 100 40]
 puts "eco: $macro_diodes diodes beside partition and SRAM pins"
 

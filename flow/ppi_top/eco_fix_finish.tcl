@@ -29,6 +29,20 @@ foreach rename $plan_renames {
   puts "eco: renamed $old to $new"
 }
 
+# compare the clock nets' wires with release 1.2's, which the edit recorded
+source flow/lib/eco_antennas.tcl
+set kept 0
+set changed {}
+set in [open $work/clock_wires.txt]
+while {[gets $in line] >= 0} {
+  set name [lindex $line 0]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [eco_wire_signature $net] eq [lrange $line 1 end]} { incr kept } else { lappend changed $name }
+}
+close $in
+puts "eco: [expr {$kept + [llength $changed]}] clock nets, $kept with their release 1.2 wires, [llength $changed] routed again"
+foreach name $changed { puts "eco: clock net $name routed again" }
+
 # prove the finished netlist equal to the new one, as after the edit
 write_verilog $work/finished.v
 exec $::env(PYTHON) flow/lib/eco_plan.py --check $work/finished.v $::env(FIX_NETLIST) \
