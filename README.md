@@ -38,14 +38,25 @@ routed layout with the sign-off command and repair setup, hold, slew and capacit
 `eco_fix_finish.tcl` fills, renames and proves the finished netlist equal again (stage `ppi_top-fix`,
 `mk/fix.mk`). The sign-off's `equiv` and `rtl` proofs of the routed netlist are the checks of record.
 
-**Release 1.3 top: the sign-off run passes (`SIGNOFF PASS`, 31 checks).** What stands:
+**Release 1.3 top: the layout of `12c7558` passed the sign-off command but failed two own scripts; the
+stage has been mended since, and the mended layout is not signed off yet.** From `eb9e5a6` the ECO keeps the
+release 1.2 wires of every clock net whose pins did not change (it changes no clock pin), and puts a diode
+beside each partition input, each gate that a partition output drives and each SRAM input of a net spanning
+100 um or more that has none within 40 um (`eco_macro_pin_diodes` in `flow/lib/eco_antennas.tcl`), in the
+edit, the antenna session and each repair round. From `c0b4242` the finishing session reports how many clock
+nets end with their release 1.2 wires. The layout of that stage, its sign-off and own scripts are recorded in
+`runs/top-fix/record.rst` once they have run; until then both misses stand in `signoff/pending`. The figures
+that follow are of the `12c7558` layout.
+
+What stands:
 
 - Each test fails on the released RTL and passes on the mended one (`runs/release-1.3.rst`). The unit
   benches, the four-state reset simulation and the decay testbench pass on `build/fix/rtl`.
 - The locked testbench passes on the mended RTL (19 of 19 runs). In CI at `00ffacb`, coverage was 98.0% of
   lines and 94.9% of branches.
-- `.ci/run` in a clean clone with an empty home folder passed at `e60a471` (585 s), `0813d03` (927 s) and
-  `00ffacb` (976 s, beside an ECO run), each `ci: 5 passed, 0 failed`.
+- `.ci/run` in a clean clone with an empty home folder passed at `e60a471` (585 s), `0813d03` (927 s),
+  `00ffacb` (976 s, beside an ECO run) and `c0b4242` (1,196 s, beside the top's flow on 8 threads), each
+  `ci: 5 passed, 0 failed`.
 - The partition's sign-off, `signoff run signoff/ppi_bank_spare.toml`, gave `SIGNOFF PASS` (31 checks) on
   this machine in this session; its `--release` run had passed in the previous one.
 
