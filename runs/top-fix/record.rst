@@ -184,3 +184,25 @@ passing ``build/signoff/ppi_bank_spare``. ``own-antenna`` reads only the GDS.
    PASS skew fast walker_acc: 112 sinks, offset -0.181 ns, planned -0.140, worst sink 0.062 ns from plan (limit 0.15)
    PASS clock_hierarchy fast: insertion core_clk 2.278 ns, pix_clk 0.418 ns, ring_clk 0.430 ns, vid_clk 0.754 ns; 0 insertion and 0 skew checks failed
    PASS own-clock: insertion core_clk 4.725 ns, pix_clk 0.970 ns, ring_clk 0.985 ns, vid_clk 1.757 ns; 0 insertion and 0 skew checks failed
+
+``make own-antenna``, the strict antenna deck on this layout's GDS (which had reported 22 items, 10 of them
+over 220, on the layout of ``12c7558``, and one net at 212.9 on releases 1.0 to 1.2), reports none:
+
+.. code-block:: text
+
+   own-antenna: build/ppi_top/results/ihp-sg13g2/ppi_top/fix/6_final.gds, log build/own/antenna.log
+   strict_antenna: running the strict deck on build/ppi_top/results/ihp-sg13g2/ppi_top/fix/6_final.gds with 4 threads, log build/own/antenna/ppi_top.log
+   strict_antenna: deck finished in 2296 s with status 0
+   PASS strict_antenna: 0 items, 0 within a tenth over the ratio, none further
+   PASS own-antenna: 0 items, 0 within a tenth over the ratio, none further
+
+The other scripts:
+
+.. code-block:: text
+
+   PASS own-hold-buffers: ppi_bank 0.54%, ppi_top 2.43%, chip 1.11%
+   PASS own-flat-timing: setup WNS 0.027 ns, hold WNS 0.053 ns over 4 sessions
+   PASS own-scan-shift: ppi_bank 2 chains, ppi_top 12 chains shift cleanly
+   PASS own-tm2-spacing: no violation in 1 layouts
+   PASS own-reset-x: no control output unknown after reset
+   PASS own-floorplan: ppi_bank 61 checks, 0 failed, ppi_top 88 checks, 0 failed
