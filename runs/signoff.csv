@@ -119,19 +119,19 @@ ppi_top_fix,bench_standby_blank_start_ns,1.50937e+06
 ppi_top_fix,bench_standby_end_ns,2.85332e+06
 ppi_top_fix,bench_standby_ns,165409
 ppi_top_fix,bench_standby_start_ns,1.50937e+06
-ppi_top_fix,cell_area_um2,566225
+ppi_top_fix,cell_area_um2,565900
 ppi_top_fix,core_area_um2,1.22866e+07
 ppi_top_fix,die_area_um2,1.26768e+07
-ppi_top_fix,excepted_endpoints,1096
+ppi_top_fix,excepted_endpoints,1098
 ppi_top_fix,exceptions,22
-ppi_top_fix,hold_slack_ns,0.060307
+ppi_top_fix,hold_slack_ns,0.068174
 ppi_top_fix,max_delays_ns,185.384
 ppi_top_fix,period_ns,10
-ppi_top_fix,power_mw,10.2145
-ppi_top_fix,setup_slack_ns,0.100651
+ppi_top_fix,power_mw,10.2344
+ppi_top_fix,setup_slack_ns,0.026814
 ppi_top_fix,synth_cells,24834
-ppi_top_fix,timed_endpoints,17736
-ppi_top_fix,wire_length_um,2.13364e+06
+ppi_top_fix,timed_endpoints,17737
+ppi_top_fix,wire_length_um,2.13518e+06
 ppi_top_spare,bench_load_active_end_ns,413537
 ppi_top_spare,bench_load_active_start_ns,330833
 ppi_top_spare,bench_load_blank_end_ns,124072

@@ -206,3 +206,13 @@ The other scripts:
    PASS own-tm2-spacing: no violation in 1 layouts
    PASS own-reset-x: no control output unknown after reset
    PASS own-floorplan: ppi_bank 61 checks, 0 failed, ppi_top 88 checks, 0 failed
+
+Sign-off
+--------
+
+``signoff run signoff/ppi_top_fix.toml -j 7 --record`` in the clean clone, configuration of ``f4dc0c6``
+(``signoff.txt`` holds the check lines): ``SIGNOFF PASS``, 31 checks. From its report: setup +0.027 ns at
+the slow corner, hold +0.068 ns at the fast; ``equiv`` 3,927 of 3,927 registers' next states and 916 of 916
+macro inputs proved equal to the synthesis, ``rtl`` 3,952 of 3,952 registers to the RTL; goals 905 cells
+added (at most 905), 719 removed (at most 719), 22,445 nets rerouted (at most 31,418); power 10.23 mW; IR
+drop 0.106% (VSS) and 0.069% (VDD).

@@ -38,15 +38,9 @@ routed layout with the sign-off command and repair setup, hold, slew and capacit
 `eco_fix_finish.tcl` fills, renames and proves the finished netlist equal again (stage `ppi_top-fix`,
 `mk/fix.mk`). The sign-off's `equiv` and `rtl` proofs of the routed netlist are the checks of record.
 
-**Release 1.3 top: the layout of `12c7558` passed the sign-off command but failed two own scripts; the
-stage has been mended since, and the mended layout is not signed off yet.** From `eb9e5a6` the ECO keeps the
-release 1.2 wires of every clock net whose pins did not change (it changes no clock pin), and puts a diode
-beside each partition input, each gate that a partition output drives and each SRAM input of a net spanning
-100 um or more that has none within 40 um (`eco_macro_pin_diodes` in `flow/lib/eco_antennas.tcl`), in the
-edit, the antenna session and each repair round. From `c0b4242` the finishing session reports how many clock
-nets end with their release 1.2 wires. The layout of that stage, its sign-off and own scripts are recorded in
-`runs/top-fix/record.rst` once they have run; until then both misses stand in `signoff/pending`. The figures
-that follow are of the `12c7558` layout.
+**Release 1.3 top: signed off: `SIGNOFF PASS` (31 checks) on the mended layout, and all nine own scripts pass.**** The layout is stage `ppi_top-fix` as committed
+from `c0b4242`, built in one go by `make ppi_top-fix NUM_CORES=8` in a clean clone (`runs/top-fix/record.rst`).
+Its figures come from that clone's runs with the configuration of `f4dc0c6`.
 
 What stands:
 
@@ -57,40 +51,60 @@ What stands:
 - `.ci/run` in a clean clone with an empty home folder passed at `e60a471` (585 s), `0813d03` (927 s),
   `00ffacb` (976 s, beside an ECO run) and `c0b4242` (1,196 s, beside the top's flow on 8 threads), each
   `ci: 5 passed, 0 failed`.
-- The partition's sign-off, `signoff run signoff/ppi_bank_spare.toml`, gave `SIGNOFF PASS` (31 checks) on
-  this machine in this session; its `--release` run had passed in the previous one.
+- The partition's sign-off, `signoff run signoff/ppi_bank_spare.toml`, gave `SIGNOFF PASS` (31 checks) in
+  the clean clone (below); its `--release` run passed in the previous session.
+- The ECO proves what it uses: the plan proved the 7,866 equalities of its last attempt and listed 455
+  changed register inputs; the edited netlist was proved equal to the new synthesis at all 8,782 compared
+  points before routing, and the finished one again after it. Release 1.2 cells keep their places
+  (`frozen`), 1,435 of the 1,526 clock nets end with their release 1.2 wires, and 80 diodes stand beside
+  partition and SRAM pins besides the 99 that the antenna rounds add. Three repair rounds from the sign-off
+  command's extraction read setup -1.453 ns before the first and +0.027 ns after the last.
+- `signoff run signoff/ppi_top_fix.toml --record` on it: `SIGNOFF PASS`, 31 checks passed and `rebuilt`, `faults` and `record` not applicable (`runs/top-fix/signoff.txt`; `record` wrote 27 figures to `runs/signoff.csv`). Among them `equiv` and `rtl` (3,927 and 3,952 registers' next states proved), `frozen`, the goals (905 cells added, 719 removed, 22,445 nets rerouted), setup +0.027 ns at the slow corner and hold +0.068 ns at the fast, `electrical` (19 of 19), `drc`, `lvs`, `antenna`, `power` (10.23 mW), `ir` (0.106%), `levels`, `gatesim` (24 of 24) and `mutants`.
+- `make own-checks`' nine scripts pass on this layout (run in the clean clone against an extraction-only
+  sign-off folder of the same layout and configuration, `runs/top-fix/record.rst`): flat timing (setup
+  +0.027 ns, hold +0.053 ns), clock (core_clk insertion 4.725 ns, registers spread 0.518 ns slow and
+  0.468 ns fast, every scheduled group within 0.096 ns of plan), hold buffers (1.11% of the chip), idle
+  power (14.9%: 5.902 of 39.485 mW), scan shift, TopMetal2, strict antenna (no item), floorplan and reset.
+  On the layout of `12c7558` the clock script had failed one skew check (insertion 4.788 ns), since the
+  ECO had routed the clock nets again with every signal net, and the strict antenna deck had reported 22
+  items, 10 over 220, since edits had moved partition inputs to nets without diodes and nets into the
+  partitions and SRAMs had been routed again.
+- The top's `--release` run (`--out build/signoff-release/ppi_top_fix`) had not ended when this was written; it is open.
+- `make handoff` from these runs had not ended when this was written; it is open.
 
-The top ECO of record (`runs/top-fix/record.rst`) is the eighth attempt's edit with the repair of
-`c0876a5` and `12c7558`. The plan proved 7,863 of the 7,864 equalities that it first used and listed 455
-changed register inputs, `u_sweep_ctrl.clear_busy` among them; the edited netlist was proved equal to the
-new synthesis at all 8,782 compared points before routing, and the finished one again after it. The whole
-top routed from 11,974 violations to none; two copied buffers were split and 120 antenna diodes added.
-Three rounds then extracted the routed layout with the sign-off command and repaired it: setup went from
--1.206 ns to +0.216 ns in the first round's reading, the second round read -0.099 ns before and +0.207 ns
-after, and the third, which only mends limits, read +0.101 ns and upsized one buffer that sign-off had
-found 28% over the capacitance limit. Release 1.2 cells are dont_touch for the setup repair and keep their
-places. The run record lists the attempts before it: random-only planning missed `clear_busy`'s input and
-rebuilt the decay timer's gate enable wrongly (the 17 registers of the first sign-off's `equiv`), and a
-repair that worked from placement estimates read setup 1.5 ns better than sign-off.
+The clean clone: `make signoff` started at `179f9b7` in an empty build folder at 15:35. While the partition's flow ran, the
+clone was moved to `c0b4242`; the commits between change only the inputs of the `ppi_top-fix` stage and the
+README. It built the partition and its views, `signoff run signoff/ppi_bank_spare.toml` gave `SIGNOFF PASS`
+(31 checks), and the top's flow ran through the release 1.0 closure. At 18:40 a watcher script that was meant to stop the run after
+`ppi_top-fix` matched its own recipe's text and stopped it inside the decay stage. `make ppi_top-fix
+NUM_CORES=8` then continued: every earlier stage was unchanged by key, the decay stage ran again from its
+start, and the spare ECO, its fix, the extraction, the synthesis and the ECO stage ran in one go (19:40 to
+21:08). `fix-frozen` then wrote the goals of the new logs into `signoff/ppi_top_fix.toml` (`f4dc0c6`: 905
+cells added and 31,418 nets rerouted at most, against 938 and 32,967 before; the exceptions unchanged), and
+the top's sign-off, its `--release` run and the own scripts ran by hand from that commit. So no single
+`make signoff` has run from an empty folder to its end at one commit for release 1.3; that run stays open.
 
-The sign-off of `signoff/ppi_top_fix.toml` on that layout (`47155d5` configuration, layout of `12c7558`,
-`runs/top-fix/signoff.txt`): `SIGNOFF PASS` with 31 checks passed
-and `rebuilt`, `faults` and `record` not applicable (`record` wrote the run's 27 figures to
-`runs/signoff.csv`). Among them: `equiv` and `rtl` (3,927 and 3,952 registers' next states proved),
-`frozen` (every release 1.2 cell in place), the ECO-size goals (938 cells added, 719 removed, 19,947 of
-32,967 nets rerouted), setup +0.101 ns at the slow corner and hold +0.060 ns at the fast, `electrical`
-(19 of 19), `drc`, `lvs`, `power` (10.21 mW), `ir` (0.104%), `levels` with the partition's passing report,
-`gatesim` (24 of 24) and `mutants`.
+The table of targets for release 1.3. Its figures come from the runs in the clean clone named above
+(run record `runs/top-fix`), made with the configuration of `f4dc0c6` on the layout of `c0b4242`'s stage.
 
-`make own-checks` on this layout (after the sign-off, at `6813c58`) passed 7 of 9 scripts: flat timing
-(setup +0.101, hold +0.053 ns), hold buffers, idle power (14.9%), scan shift, TopMetal2, floorplan and reset.
-Two fail and are open: `own-clock` (one skew check; core_clk insertion 4.788 ns) and `own-antenna`, the
-strict antenna deck on the new GDS (10 of 22 items). Their causes were not read yet.
-
-Open for release 1.3: those two own scripts, `make handoff`, the top's `--release`
-run and a clean-clone `make signoff`. The stage's last three steps were run as `make ppi_top-fix-repair`
-and `make ppi_top-fix-finish` after the edit, with the stage key recorded afterwards; `make ppi_top-fix`
-has not rebuilt the layout from an empty folder in one go.
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| partition sign-off (release 1.2's layout) | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | clean clone, `179f9b7` configuration (unchanged since) | met |
+| top sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks; every release 1.2 cell kept or listed | `top-fix` | met |
+| top `--release` run | `SIGNOFF PASS` | not ended when written | `top-fix` | open |
+| the mended RTL at the routed netlist | `equiv` and `rtl` prove it | proved: 3,927 and 3,952 registers' next states, 29 outputs, 916 macro inputs | `top-fix` | met |
+| ECO size, top (goals written from the stage's logs) | at most 905 cells added, 719 removed, 31,418 nets rerouted | 905 added, 719 removed, 22,445 rerouted | `top-fix` | met |
+| setup and hold | no negative slack | +0.027 ns setup (slow), +0.068 ns hold (fast) | `top-fix` | met, with little setup margin |
+| core_clk insertion through the hierarchy | at most 5.1 ns | 4.725 ns slow | own scripts, `top-fix` | met |
+| core_clk skew outside scheduled groups | at most 0.6 ns | 0.518 ns slow, 0.468 ns fast | own scripts, `top-fix` | met |
+| scheduled groups within 150 ps of plan, both corners | 0.15 ns | worst 0.096 ns (combine_entries, slow) | own scripts, `top-fix` | met |
+| flat timing, both modes and corners | no negative slack | +0.027 ns setup, +0.053 ns hold | own scripts, `top-fix` | met |
+| hold buffers | under 10% of cell area | 1.11% of the chip | own scripts, `top-fix` | met |
+| standby power, decay on at interval 16 | at most 15% of full load | 14.9% (5.902 of 39.485 mW) | own scripts, `top-fix` | met |
+| strict antenna deck | no item over 220 | no item | own scripts, `top-fix` | met |
+| scan shift, reset, TopMetal2, floorplan | every own script | pass | own scripts, `top-fix` | met |
+| `make handoff` | PASS from passing sign-off runs only | not ended when written | `top-fix` | open |
+| `make signoff` from a clean clone in one go | `SIGNOFF PASS` at both levels, every own script | not run to its end at one commit (see above) | clean clone | open |
 
 ### Release 1.2
 
@@ -172,12 +186,18 @@ against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 la
 
 Weaknesses found and not yet fixed:
 
-- Release 1.3's top is signed off by the sign-off command, but two own scripts fail on it (`own-clock`,
-  one skew check; `own-antenna`, 10 of 22 items of the strict deck), and its hand-off, `--release` run and
-  a clean-clone build have not been run (see Status).
-- The release 1.3 top routes all of its signal nets again, so its wires are not release 1.2's and the
-  ECO-size bound on rerouted nets counts every net. repair_antennas, which crashed on this layout, is
-  replaced by one diode beside each reported gate pin. Setup has 0.101 ns to spare and fast hold 0.060 ns.
+- No single `make signoff` has run from an empty build folder to its end for release 1.3: the clean clone's
+  run was stopped by a faulty watcher script and finished by hand from the same build (see Status). Release
+  1.2's took 5 h 21 min.
+- The release 1.3 top routes every signal net again except the clock nets, so its wires are not release
+  1.2's and the ECO-size bound on rerouted nets counts nearly every net. Of the clock nets, 91 of 1,526 end
+  with other wires than release 1.2's; which routing step tore up the 81 that kept their pins was not
+  traced. On a small block the detailed router routed again the two clock nets that carry a non-default
+  rule, with no other net cleared, and kept the rest. repair_antennas, which crashed on this layout, is
+  replaced by one diode beside each reported gate pin, and the diodes beside partition and SRAM pins are
+  put where no diode of the net stands within 40 um, by distance alone, not by the deck's figures. Setup
+  has 0.027 ns at sign-off to spare and fast hold 0.068 ns; the repair's own reading after its last round was
+  +0.027 ns.
 - The repair rounds' limit passes read limits 10% tighter through a design-wide constraint, so a driver
   that they upsize is pushed up to three sizes (one buffer went from `buf_1` to `buf_8`), and nine copied
   nand3 and nand4 drivers that have no larger size stay above the tighter slew limit (sign-off passes them
@@ -235,8 +255,9 @@ Weaknesses found and not yet fixed:
   lemmas that tie the two copies' timer registers, so its mutant is refuted by a lemma rather than at an
   output, and an enable held open is invisible to it (that costs power only, and the probed decay build
   catches it).
-- One net into spoke RAM 1, most likely `A_DIN[22]`, has an antenna ratio of 212.9 under the strict deck
-  against 200, within the 220 that may stand; no diode was added to the released layouts.
+- In releases 1.0 to 1.2, one net into spoke RAM 1, most likely `A_DIN[22]`, has an antenna ratio of 212.9
+  under the strict deck against 200, within the 220 that may stand; no diode was added to those layouts.
+  Release 1.3's strict deck reports no item.
 - `decay_pending` in the gate enable changes no port: sweep control forms its start in the timer. A mutant
   without it, one that holds the enable high (the ECO draw's control survivor 109, in both attempts),
   and each of the three timer gate enables held high are caught only by the probed decay build
