@@ -427,10 +427,10 @@ signed off. A dash means the run did not reach that stage.
      - 0 markers, LVS clean
      - layouts equal to ``spare-cells``; ``SIGNOFF PASS`` at both levels (31 and 32 checks, ``record`` equal), own scripts 9 of 9; 5 h 21 min
    * - ``top-fix``
-     - release 1.3 functional ECO of the top on the release 1.2 layout: eighth attempt's edit, whole-top route, fanout split and antennas, three repair rounds from sign-off extractions (``c0876a5``, ``12c7558``), fill, GDS
-     - +0.101 (sign-off)
+     - release 1.3 functional ECO of the top on the release 1.2 layout, built by ``make ppi_top-fix`` in one go in a clean clone at ``c0b4242``: the edit, diodes beside partition and SRAM pins, the route of every signal net with the clock nets' wires kept, fanout split and antennas, three repair rounds from sign-off extractions, fill, GDS
+     - +0.027 (sign-off)
      - 0
-     - +0.162 / +0.060 (sign-off, func)
+     - +0.068 (sign-off, fast)
      - 0
      - 0 markers, LVS clean (sign-off)
-     - 938 cells added and 719 removed (sign-off's counts), 19,947 nets rerouted; ``SIGNOFF PASS``, 31 checks, ``equiv`` and ``rtl`` proved (``release-1.3.rst``)
+     - 905 cells added and 719 removed, 22,445 nets rerouted (sign-off's counts); ``SIGNOFF PASS``, 31 checks, ``equiv`` and ``rtl`` proved; own scripts 9 of 9 (strict antenna no item, skew 0.518 ns); the layout of ``12c7558`` before it had failed ``own-clock`` and ``own-antenna``

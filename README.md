@@ -32,11 +32,13 @@ the two netlists, and one that is not proved is dropped. `flow/ppi_top/eco_fix.t
 behind the changed inputs, copies the new cells in, ties the 73 registers that lost their reset high,
 places each copied cell by its drivers and loads, repairs on estimates, proves the edited netlist equal to
 the new synthesis (`eco_plan.py --check`, every input of the matched registers, gates and macros and every
-output port) and routes the whole top again. `eco_fix_split.tcl` splits copied drivers over the fanout
-limit, `eco_fix_antennas.tcl` adds antenna diodes, and two rounds of `eco_fix_repair.tcl` each extract the
-routed layout with the sign-off command and repair setup, hold, slew and capacitance from that extraction;
-`eco_fix_finish.tcl` fills, renames and proves the finished netlist equal again (stage `ppi_top-fix`,
-`mk/fix.mk`). The sign-off's `equiv` and `rtl` proofs of the routed netlist are the checks of record.
+output port), puts a diode beside partition and SRAM pins that have none near them, and routes the
+whole top again except the clock nets, which keep their release 1.2 wires. `eco_fix_split.tcl` splits
+copied drivers over the fanout limit, `eco_fix_antennas.tcl` adds antenna diodes, and three rounds of
+`eco_fix_repair.tcl` each extract the routed layout with the sign-off command and repair from that
+extraction, setup, hold, slew and capacitance in the first two and only slew and capacitance in the third;
+`eco_fix_finish.tcl` reports the clock nets that kept their wires, fills, renames and proves the finished
+netlist equal again (stage `ppi_top-fix`, `mk/fix.mk`). The sign-off's `equiv` and `rtl` proofs of the routed netlist are the checks of record.
 
 **Release 1.3 top: signed off: `SIGNOFF PASS` (31 checks) on the mended layout, and all nine own scripts pass.**** The layout is stage `ppi_top-fix` as committed
 from `c0b4242`, built in one go by `make ppi_top-fix NUM_CORES=8` in a clean clone (`runs/top-fix/record.rst`).
