@@ -96,6 +96,16 @@ stopped                                                                     endp
 ``make ppi_top-fix-finish``                                    ``12c7558``  third round (limits); proofs pass
 ``signoff run signoff/ppi_bank_spare.toml -j 6``               ``f4506e0``  SIGNOFF PASS, 31 checks
 ``signoff run signoff/ppi_top_fix.toml -j 14 --record``        ``47155d5``  SIGNOFF PASS, 31 checks
+``make own-checks`` on that layout                             ``6813c58``  7 of 9; own-clock and own-antenna fail
+clean clone, ``make signoff`` from an empty build folder       ``179f9b7``  partition SIGNOFF PASS (31); stopped
+                                                                            by a faulty watcher in the top's decay stage
+same clone, ``make ppi_top-fix NUM_CORES=8``, mended stage     ``c0b4242``  built in one go, both proofs pass
+same clone, ``.ci/run`` beside it, empty home folder           ``c0b4242``  ``ci: 5 passed, 0 failed``, 1,196 s
+``signoff run signoff/ppi_top_fix.toml -j 7 --record``         ``f4dc0c6``  SIGNOFF PASS, 31 checks
+own scripts (extraction-only folder, see ``top-fix``)          ``f4dc0c6``  9 of 9 pass
+``make handoff``                                               ``f4dc0c6``  FAIL: top Liberty views, 3 of 154
+                                                                            figures missing (reset ports)
+``signoff run signoff/ppi_top_fix.toml --release -j 4``        ``f4dc0c6``  not ended when this was written
 =============================================================  ===========  ==========================================
 
 In the clean clone's CI run, coverage of ``ppi_top_fix`` was 98.0% of lines and 95.1% of branches, and 28
