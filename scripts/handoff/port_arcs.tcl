@@ -139,6 +139,9 @@ foreach name $probed {
   if {[get_property $port direction] eq "input"} {
     foreach {check delay} {setup max hold min} {
       foreach end [find_timing_paths -from $port -path_delay $delay -group_path_count 4 -endpoint_path_count 1] {
+        # An antenna diode's pin has no timing check; a max delay from the port still ends there, with no
+        # clock, and no view can carry that figure.
+        if {[get_property [get_cells -of_objects [$end pin]] ref_name] eq "sg13g2_antennanp"} continue
         set arrival [$end data_arrival_time]
         set insertion [$end target_clk_delay]
         set margin [$end margin]
