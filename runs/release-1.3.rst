@@ -104,7 +104,8 @@ same clone, ``.ci/run`` beside it, empty home folder           ``c0b4242``  ``ci
 ``signoff run signoff/ppi_top_fix.toml -j 7 --record``         ``f4dc0c6``  SIGNOFF PASS, 31 checks
 own scripts (extraction-only folder, see ``top-fix``)          ``f4dc0c6``  9 of 9 pass
 ``make handoff``                                               ``f4dc0c6``  FAIL: top Liberty views, 3 of 154
-                                                                            figures missing (reset ports)
+                                                                            figures missing (diode pins)
+``make handoff``                                               ``4695c84``  PASS, 38 views
 ``signoff run signoff/ppi_top_fix.toml --release -j 4``        ``f4dc0c6``  not ended when this was written
 =============================================================  ===========  ==========================================
 

@@ -72,12 +72,11 @@ What stands:
   items, 10 over 220, since edits had moved partition inputs to nets without diodes and nets into the
   partitions and SRAMs had been routed again.
 - The top's `--release` run (`--out build/signoff-release/ppi_top_fix`) had not ended when this was written; it is open.
-- `make handoff` from these runs fails (in the clean clone, 133 s): both levels' sign-off states, the SDC
-  replays, the partition's Liberty views and the skew schedule pass, but each of the top's three Liberty views
-  misses the figure that flat timing of the layout gives for `core_rst_n`, `pix_rst_n` and `ring_rst_n` as
-  a setup check without a clock (0.004 to 0.007 ns in the reference, "missing from the model"); every other
-  of the 154 figures is within 0.005 ns. The check's tolerance was not eased, nothing is handed off, and the
-  cause was not read. Release 1.2's hand-off (`54b2128`) remains the last that passed.
+- `make handoff` from these runs passes in the clean clone at `4695c84` (85 s): 38 views, each Liberty
+  view within 0.005 ns of its level's timing at every corner. Its first run failed on the top's three views:
+  the comparison counted the pins of antenna diodes that the ECO put on the `core_rst_n`, `pix_rst_n` and
+  `ring_rst_n` nets as endpoints of the reset ports' max delay, with no clock; from `4695c84` it passes
+  over diode pins and compares every other endpoint as before.
 
 The clean clone: `make signoff` started at `179f9b7` in an empty build folder at 15:35. While the partition's flow ran, the
 clone was moved to `c0b4242`; the commits between change only the inputs of the `ppi_top-fix` stage and the
@@ -110,7 +109,7 @@ The table of targets for release 1.3. Its figures come from the runs in the clea
 | standby power, decay on at interval 16 | at most 15% of full load | 14.9% (5.902 of 39.485 mW) | own scripts, `top-fix` | met |
 | strict antenna deck | no item over 220 | no item | own scripts, `top-fix` | met |
 | scan shift, reset, TopMetal2, floorplan | every own script | pass | own scripts, `top-fix` | met |
-| `make handoff` | PASS from passing sign-off runs only | FAIL: the top's Liberty views miss the reset ports' unclocked setup figures (3 of 154 in each view) | `top-fix` | open |
+| `make handoff` | PASS from passing sign-off runs only | PASS, 38 views, at `4695c84` | `top-fix` | met |
 | `make signoff` from a clean clone in one go | `SIGNOFF PASS` at both levels, every own script | not run to its end at one commit (see above) | clean clone | open |
 
 ### Release 1.2
@@ -193,9 +192,6 @@ against the ratio of 200, within the allowance of 220, in the 1.0 and the 1.1 la
 
 Weaknesses found and not yet fixed:
 
-- `make handoff` fails on release 1.3: the top's Liberty views carry no figure for the unclocked setup
-  check that flat timing finds from each of `core_rst_n`, `pix_rst_n` and `ring_rst_n` (0.004 to 0.007 ns).
-  Release 1.2's views had passed the same comparison; the cause was not read.
 - No single `make signoff` has run from an empty build folder to its end for release 1.3: the clean clone's
   run was stopped by a faulty watcher script and finished by hand from the same build (see Status). Release
   1.2's took 5 h 21 min.
