@@ -40,8 +40,8 @@ extraction, setup, hold, slew and capacitance in the first two and only slew and
 `eco_fix_finish.tcl` reports the clock nets that kept their wires, fills, renames and proves the finished
 netlist equal again (stage `ppi_top-fix`, `mk/fix.mk`). The sign-off's `equiv` and `rtl` proofs of the routed netlist are the checks of record.
 
-**Release 1.3 top: signed off: `SIGNOFF PASS` (31 checks) on the mended layout, and all nine own scripts pass.**** The layout is stage `ppi_top-fix` as committed
-from `c0b4242`, built in one go by `make ppi_top-fix NUM_CORES=8` in a clean clone (`runs/top-fix/record.rst`).
+**Release 1.3 top: `SIGNOFF PASS` (31 checks) on the mended layout, all nine own scripts pass, and `make
+handoff` passes.** The layout is stage `ppi_top-fix` as committed from `c0b4242`, built in one go by `make ppi_top-fix NUM_CORES=8` in a clean clone (`runs/top-fix/record.rst`).
 Its figures come from that clone's runs with the configuration of `f4dc0c6`.
 
 What stands:
