@@ -106,7 +106,7 @@ own scripts (extraction-only folder, see ``top-fix``)          ``f4dc0c6``  9 of
 ``make handoff``                                               ``f4dc0c6``  FAIL: top Liberty views, 3 of 154
                                                                             figures missing (diode pins)
 ``make handoff``                                               ``4695c84``  PASS, 38 views
-``signoff run signoff/ppi_top_fix.toml --release -j 4``        ``f4dc0c6``  not ended when this was written
+``signoff run signoff/ppi_top_fix.toml --release -j 4``        ``f4dc0c6``  SIGNOFF PASS, 32 checks
 =============================================================  ===========  ==========================================
 
 In the clean clone's CI run, coverage of ``ppi_top_fix`` was 98.0% of lines and 95.1% of branches, and 28

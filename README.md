@@ -40,8 +40,8 @@ extraction, setup, hold, slew and capacitance in the first two and only slew and
 `eco_fix_finish.tcl` reports the clock nets that kept their wires, fills, renames and proves the finished
 netlist equal again (stage `ppi_top-fix`, `mk/fix.mk`). The sign-off's `equiv` and `rtl` proofs of the routed netlist are the checks of record.
 
-**Release 1.3 top: `SIGNOFF PASS` (31 checks) on the mended layout, all nine own scripts pass, and `make
-handoff` passes.** The layout is stage `ppi_top-fix` as committed from `c0b4242`, built in one go by `make ppi_top-fix NUM_CORES=8` in a clean clone (`runs/top-fix/record.rst`).
+**Release 1.3 top: `SIGNOFF PASS` (31 checks) on the mended layout, all nine own scripts pass, the `--release`
+run and `make handoff` pass.** The layout is stage `ppi_top-fix` as committed from `c0b4242`, built in one go by `make ppi_top-fix NUM_CORES=8` in a clean clone (`runs/top-fix/record.rst`).
 Its figures come from that clone's runs with the configuration of `f4dc0c6`.
 
 What stands:
@@ -71,7 +71,9 @@ What stands:
   ECO had routed the clock nets again with every signal net, and the strict antenna deck had reported 22
   items, 10 over 220, since edits had moved partition inputs to nets without diodes and nets into the
   partitions and SRAMs had been routed again.
-- The top's `--release` run (`--out build/signoff-release/ppi_top_fix`) had not ended when this was written; it is open.
+- The top's `--release` run (`signoff run signoff/ppi_top_fix.toml --release -j 4 --out
+  build/signoff-release/ppi_top_fix`, configuration `f4dc0c6`): `SIGNOFF PASS`, 32 checks, `record` among
+  them (29 of 29 figures equal to `runs/signoff.csv`); `runs/top-fix/release.txt` holds its check lines.
 - `make handoff` from these runs passes in the clean clone at `4695c84` (85 s): 38 views, each Liberty
   view within 0.005 ns of its level's timing at every corner. Its first run failed on the top's three views:
   the comparison counted the pins of antenna diodes that the ECO put on the `core_rst_n`, `pix_rst_n` and
@@ -97,7 +99,7 @@ The table of targets for release 1.3. Its figures come from the runs in the clea
 |---|---|---|---|---|
 | partition sign-off (release 1.2's layout) | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | clean clone, `179f9b7` configuration (unchanged since) | met |
 | top sign-off, `frozen` included | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks; every release 1.2 cell kept or listed | `top-fix` | met |
-| top `--release` run | `SIGNOFF PASS` | not ended when written | `top-fix` | open |
+| top `--release` run | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks | `top-fix` | met |
 | the mended RTL at the routed netlist | `equiv` and `rtl` prove it | proved: 3,927 and 3,952 registers' next states, 29 outputs, 916 macro inputs | `top-fix` | met |
 | ECO size, top (goals written from the stage's logs) | at most 905 cells added, 719 removed, 31,418 nets rerouted | 905 added, 719 removed, 22,445 rerouted | `top-fix` | met |
 | setup and hold | no negative slack | +0.027 ns setup (slow), +0.068 ns hold (fast) | `top-fix` | met, with little setup margin |
