@@ -7,7 +7,7 @@ in SRAM. The image is streamed to the display controller in raster order, four p
 in IHP SG13G2 for a 100 MHz core clock as one top level, `ppi_top`, and four placements of one hardened
 partition, `ppi_bank`, with 18 SRAM macros.
 
-<img src="runs/top-decay-gates/layout.png" alt="ppi_top routed after the release 1.1 decay ECO, cells coloured by unit" width="360">
+<img src="runs/top-fix/top_layout.png" alt="ppi_top routed after the release 1.3 ECO, cells coloured by unit" width="360">
 
 ## Status
 
